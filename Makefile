@@ -1,0 +1,73 @@
+# Dendera-TAP build and check targets
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/dendera_tap.toml
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+
+.PHONY: help test ci unit cases model synth floorplan place cts route final early flow-check signoff views clean
+
+help:
+	@echo "make test        sign-off's lock, design and bench checks, with mutants"
+	@echo "make unit        unit tests of the decoders, front end and back end"
+	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
+	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
+	@echo "make place       the flow through global and detailed placement"
+	@echo "make early       sign-off's early checks on the placed database"
+	@echo "make flow-check  floorplan and scan targets on the placed database"
+	@echo "make ci          everything that CI runs"
+	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
+
+# Function
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+unit:
+	$(PYTHON) tests/unit/rs_decoder/run.py
+	$(PYTHON) tests/unit/front_end/run.py
+	$(PYTHON) tests/unit/back_end/run.py
+
+cases:
+	$(PYTHON) -m model.make_cases
+
+model:
+	bash formal/run.sh
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	mkdir -p build/place
+	cp $(FLOW_RESULTS)/3_place.odb build/place/dendera_tap.odb
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+early: build/place/dendera_tap.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/place/dendera_tap.odb
+
+flow-check: build/place/dendera_tap.odb
+	$(PYTHON) scripts/flow_check.py build/place/dendera_tap.odb
+
+ci: unit test place early flow-check
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/flow build/place build/signoff

@@ -1,0 +1,181 @@
+=========================
+Dendera-TAP design review
+=========================
+
+The plan of Dendera-TAP was reviewed before any design work by reviewers who had
+no part in it and had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case. A second reading of the revised plan found five
+more faults (rows 11 to 15). Every fault below held and is fixed in the
+plan, and no requirement was eased. The last column names the test or run that
+covers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The far-end rule was a count of 64 unacknowledged packets, not a window.
+       After NAK(0,0) and ACKs of 1 to 63 the far end may send (0,1) and 64 to
+       126. That is 127 live sequence numbers and 4,064 words against 2,048, and
+       the rule of 64 ahead releases 0 wrongly and logs it twice.
+     - high
+     - A send window of 64 from the oldest unacknowledged number. A number reads
+       as window (0 to 63 ahead), overrun (64 to 127) or stale (128 to 255), and
+       stale copies and verdicts are dropped and counted.
+     - Protocol model ``formal/messages.m`` and a testbench run with a NAK, ACKs
+       of the rest of the window and the retransmission after them. Neither is
+       written yet.
+   * - 2
+     - Verdicts can reach the tracker after the far end's reply to them. The
+       verdict path is about 74 ns and the forward header path about 52 ns, so
+       with less than 22 ns of far-end turnaround (s,1) arrives before NAK(s,0),
+       or packet rp+64 before ACK(rp). The retransmission is dropped and the
+       packet logged missing, or a late ACK makes a second record.
+     - high
+     - A newer attempt replaces the held copy without waiting for its NAK. Late
+       verdicts behind the pointer are stale. A clean reverse codeword is passed
+       on at zero syndromes. The specification states the shortest far-end
+       turnaround tolerated.
+     - Testbench run with the shortest far-end turnaround, a retransmission
+       before its NAK and window-limited streaming, not written yet.
+   * - 3
+     - After a lost ACK(P) the table is full (P to P+63), so the packet P+64 that
+       proves the loss is dropped and later logged missing. A lost NAK drops the
+       retransmission the same way.
+     - high
+     - Retransmissions replace the held copy. Spare slots and a pending
+       descriptor register hold the arriving copy while the overrun releases P.
+     - Testbench runs with an uncorrectable reverse block carrying an ACK, and
+       one carrying a NAK, at a full window, not written yet.
+   * - 4
+     - One-domain resets left the toggle handshakes dependent on history. After
+       two configuration writes (toggle 0) a cclk reset alone did not reload the
+       core's copy, a counter read right after a pclk reset could return the old
+       snapshot, and ``reg_ack`` was given while cclk was in reset.
+     - high
+     - Both ends of every handshake are reset by either domain's reset, the
+       configuration is sent again when a domain leaves reset, ``reg_ack`` is
+       withheld only during a pclk reset, and reads of a domain in reset return
+       reset values.
+     - Testbench runs with each domain's reset alone in mid-traffic, after an
+       even and an odd number of configuration writes, and a register access in
+       the first cycle after each reset, not written yet.
+   * - 5
+     - Deskew paired the wrong markers near 16 words of skew. Markers repeat
+       every 33 words, and with bit offsets of 0.05 and 0.95 words a skew of 16
+       words and the wrong pairing at 17 look alike. Every block is then
+       uncorrectable and deskew never realigns.
+     - high
+     - Markers carry an 8-bit block count, and deskew pairs equal counts.
+     - Testbench run at 16 words of skew with bit offsets at both extremes and
+       both lane orders, not written yet.
+   * - 6
+     - Under long record-port backpressure the release pointer stops while small
+       packets run on. 256 sequence numbers pass in 0.58 us, so a new packet
+       aliases a held one and losses leave no gap in the records.
+     - medium
+     - Sequence numbers are read against the release pointer, stale ones are
+       dropped, and skipped numbers are summed into one missing record.
+     - Testbench run with ``rec_ready`` low for 2 us under small packets, not
+       written yet.
+   * - 7
+     - An elastic buffer's read side could leave reset before its write side had
+       reset. With the lane clock stopped the write pointer stays at 5, the read
+       side restarts at 0 and reads stale entries, and the pointer later jumps
+       by more than one Gray step.
+     - medium
+     - Each side leaves reset only after seeing the other side reset. Lane
+       clocks run during reset, and a stopped lane clock holds the read side in
+       reset.
+     - Testbench run with a lane clock stopped during a cclk reset and then
+       restarted, not written yet.
+   * - 8
+     - ``FWD_RS_SYMBOLS`` of 5, 6 or 7 did not fit the 64-bit delay memory,
+       deskew and writer. At 6, cycle 5 needs bytes 30 to 35 from two memory
+       entries.
+     - medium
+     - Gearboxes from 64 to N bits and back around the forward decoder, and one
+       entry of read-ahead in the correction stage. Every value from 4 to 8
+       builds.
+     - Decoder unit test at every value from 4 to 8 against the reference
+       model, not written yet.
+   * - 9
+     - The whole 2% static drop was given to the block, although the chip's grid
+       drop adds to it.
+     - medium
+     - 1% for the block from its M7 pins and 1% for the chip. The block's limit
+       is 1%.
+     - Sign-off static drop check with the chip's landing points as sources, not
+       run yet.
+   * - 10
+     - The cell budget left out about 5,000 to 8,000 cells of hold buffers at the
+       992 macro inputs and in mode ``shift``, and the clock buffers. RiBM (about
+       7,000 cells) does not scale with N, so the forward decoder at N = 4 is
+       about 12,000 cells, not 9,000, and the reverse decoder about 12,000. The
+       outline at 54% is 128 x 193 um, not 126 x 190 um.
+     - medium
+     - The budget is corrected, the layout cells are listed apart from the
+       synthesized count, and the outline is recomputed.
+     - Cell count for each unit at the first synthesis and the utilization check
+       on the placed design, not run yet.
+   * - 11
+     - One lost header leaves a hole in the reorder ring, which is allocated in
+       arrival order, so a full window needs more than the 64 allocation
+       entries and the copies behind the hole have no space.
+     - high
+     - 68 slots of 30 words and a 68-bit free-slot map in place of the ring and
+       its allocation table. A cut, dropped or replaced copy frees its slot at
+       once.
+     - Testbench run with a lost header at a full window, not written yet.
+   * - 12
+     - After a reset, or an outage longer than the window, the release pointer
+       no longer matches the far end, and the tracker drops every accepted
+       packet as stale.
+     - high
+     - The pointer is unset after a cclk reset and loaded from the first good
+       copy of attempt 0. Four successive stale copies of attempt 0 reload it
+       from the fourth, after the old window is released.
+     - Testbench runs with a cclk reset in mid-traffic and with a long forward
+       outage, and the protocol model, not written yet.
+   * - 13
+     - One missed ACK holds the accepted packets behind it forever when forward
+       traffic stops, because no overrun comes to release them.
+     - high
+     - The ``TIMEOUT`` register releases the number at the pointer once it has
+       waited that long while a later number in the window is ready.
+     - Testbench run with a lost ACK followed by silence on the forward lanes,
+       not written yet.
+   * - 14
+     - The single-port sequence table cannot keep up with short packets, because
+       every arrival, verdict and release reads and writes it.
+     - medium
+     - The state, attempt and verdict of each number are kept in flops, and only
+       slot, length and status in the SRAM. An arrival takes one access, a
+       release one and a verdict none, at most 58 accesses in the 74 cycles of a
+       forward block.
+     - Testbench run with a stream of header-only packets at the full lane rate,
+       and the tracker pipeline model, not written yet.
+   * - 15
+     - The reset exit rule deadlocks a configuration crossing after a lane clock
+       stops. The pclk end waits to see the lane end reset, which can never
+       happen without its clock, and after the clock returns the lane end has no
+       reason to reset.
+     - high
+     - A four-phase reset handshake with its own pair of flags on every crossing.
+       A stopped lane clock holds only its own crossings, and the configuration
+       is delivered when the clock returns.
+     - Testbench run with a lane clock stopped during a pclk reset and a
+       ``LANE_CFG`` write before it restarts, not written yet.
+
+The reviewers also checked these budgets and found that they close: the bank
+read path (about 560 ps of 889), the RiBM loop (about 730 ps at RVT), the
+six-level syndrome and Chien XOR trees, lane input hold (one or two buffers),
+the delay memory depths (60 of 128 words forward, 70 of 128 reverse), the deskew
+depth of 20, the release latency of four cycles, and the pins on each edge (102
+west, 84 east, 77 north, 35 south).

@@ -1,0 +1,518 @@
+=====================
+Dendera-TAP interface
+=====================
+
+Dendera-TAP has one group of ports on each edge. The three lanes of the link
+enter on the west edge, each with its own recovered clock and reset. The record
+stream to the logger's record DMA and the core clock are on the east edge, the
+register port on the north edge and the scan ports on the south edge. The line
+format of the lanes and the retransmission rules are given in *Dendera-TAP
+specification*.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 9 6 40
+
+   * - Name
+     - Width
+     - Dir.
+     - Clock
+     - Edge
+     - Timing
+   * - ``fck0``
+     - 1
+     - in
+     - fck0
+     - west
+     - 500 MHz, lane 0 recovered clock
+   * - ``fwd0_data``
+     - 32
+     - in
+     - fck0
+     - west
+     - valid from 80 ps (min) to 900 ps (max) after the rising edge of ``fck0``
+       at its pin
+   * - ``fck0_rst_n``
+     - 1
+     - in
+     - fck0
+     - west
+     - active low, asserts at once, released through a two-stage synchronizer
+   * - ``fck1``
+     - 1
+     - in
+     - fck1
+     - west
+     - 500 MHz, lane 1 recovered clock
+   * - ``fwd1_data``
+     - 32
+     - in
+     - fck1
+     - west
+     - as ``fwd0_data``, against ``fck1``
+   * - ``fck1_rst_n``
+     - 1
+     - in
+     - fck1
+     - west
+     - as ``fck0_rst_n``
+   * - ``rck``
+     - 1
+     - in
+     - rck
+     - west
+     - 250 MHz, reverse lane recovered clock
+   * - ``rev_data``
+     - 32
+     - in
+     - rck
+     - west
+     - valid from 100 ps (min) to 1.8 ns (max) after the rising edge of ``rck``
+       at its pin
+   * - ``rck_rst_n``
+     - 1
+     - in
+     - rck
+     - west
+     - as ``fck0_rst_n``
+   * - ``cclk``
+     - 1
+     - in
+     - cclk
+     - east
+     - 1.125 GHz core clock
+   * - ``cclk_rst_n``
+     - 1
+     - in
+     - cclk
+     - east
+     - as ``fck0_rst_n``
+   * - ``rec_valid``
+     - 1
+     - out
+     - cclk
+     - east
+     - output delay 400 ps
+   * - ``rec_ready``
+     - 1
+     - in
+     - cclk
+     - east
+     - input delay 400 ps
+   * - ``rec_data``
+     - 64
+     - out
+     - cclk
+     - east
+     - output delay 400 ps
+   * - ``rec_tag``
+     - 16
+     - out
+     - cclk
+     - east
+     - output delay 400 ps
+   * - ``pclk``
+     - 1
+     - in
+     - pclk
+     - north
+     - 200 MHz register port clock
+   * - ``pclk_rst_n``
+     - 1
+     - in
+     - pclk
+     - north
+     - as ``fck0_rst_n``
+   * - ``reg_req``
+     - 1
+     - in
+     - pclk
+     - north
+     - input delay 2.5 ns
+   * - ``reg_we``
+     - 1
+     - in
+     - pclk
+     - north
+     - input delay 2.5 ns
+   * - ``reg_addr``
+     - 8
+     - in
+     - pclk
+     - north
+     - input delay 2.5 ns
+   * - ``reg_wdata``
+     - 32
+     - in
+     - pclk
+     - north
+     - input delay 2.5 ns
+   * - ``reg_ack``
+     - 1
+     - out
+     - pclk
+     - north
+     - output delay 2.5 ns
+   * - ``reg_rdata``
+     - 32
+     - out
+     - pclk
+     - north
+     - output delay 2.5 ns
+   * - ``test_clk``
+     - 1
+     - in
+     - test_clk
+     - south
+     - 100 MHz in mode ``shift``, replaces every clock
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - south
+     - 0 in mode ``func``, 1 in mode ``shift``
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - south
+     - 0 in mode ``func``, 1 in mode ``shift``
+   * - ``scan_in``
+     - 16
+     - in
+     - test_clk
+     - south
+     - chain inputs, timed on the chain's clock with no outside budget
+   * - ``scan_out``
+     - 16
+     - out
+     - test_clk
+     - south
+     - chain outputs, timed as ``scan_in``
+
+The lane inputs are timed against their clock at the pin, because the
+deserializer times its data to it. The record and register ports are timed
+against the mean arrival of their clock at the block's flops, which the
+neighbours match. Each reset pin is bounded to one period of its domain, with
+no hold check. Scan chains 0 to 11 run on cclk, and chains 12 to 15 on fck0,
+fck1, rck and pclk.
+
+
+Lane inputs
+===========
+
+Every rising edge of a lane clock brings one 32-bit word. The word carries 32
+consecutive line bits, the earliest in bit 0, at a fixed but unknown bit offset.
+Nothing is acknowledged, and the block never holds back a lane. While either end
+of a lane's elastic buffer is in reset, the lane's words are ignored.
+
+
+Record stream
+=============
+
+The record port is a valid/ready port on cclk. A beat is transferred in every
+cycle in which ``rec_valid`` and ``rec_ready`` are both 1. While ``rec_valid``
+is 1 and ``rec_ready`` is 0, ``rec_data`` and ``rec_tag`` hold their values.
+``rec_valid`` is 0 while cclk is in reset. ``rec_ready`` may change in any
+cycle and is ignored while ``rec_valid`` is 0.
+
+========  =========  =====================================================
+Tag bits  Field      Meaning
+========  =========  =====================================================
+15        direction  0 forward, 1 reverse
+14:7      sequence   sequence number of the packet, frame or first missing
+                     number
+6         first      first beat of a record
+5         last       last beat of a record
+4:3       status     0 clean, 1 corrected, 2 uncorrectable, 3 missing
+2:1       attempt    attempt of the packet or frame
+0         inferred   released without an ACK, by an overrun or the timeout
+========  =========  =====================================================
+
+Forward record
+   The packet's header word, then its payload words, one a beat. ``first`` is
+   set on the header and ``last`` on the final word, both on a packet without
+   payload. The status is the worst of the blocks that carried the packet.
+   ``inferred`` is set when the packet was released by an overrun or by the
+   release timeout without an ACK.
+
+Missing record
+   One beat with ``first`` and ``last`` set, status 3, attempt 0 and
+   ``inferred`` 0. The sequence field is the first number that the record
+   covers, and ``rec_data[8:0]`` is how many consecutive numbers it covers (1 to
+   256). All other data bits are 0. Consecutive missing numbers that are
+   released back to back are summed into one record.
+
+Reverse record
+   The frame's header word, then its payload words, each in ``rec_data[31:0]``
+   with ``rec_data[63:32]`` at 0. The direction bit is 1, the sequence and
+   attempt fields are copied from the frame header (bits 27:20 and 19:18), the
+   status comes from the blocks that carried the frame, and ``inferred`` is 0.
+
+Status 2 never appears in a record, because a packet or frame that touches an
+uncorrectable block is dropped.
+
+Forward records leave in sequence order, from the release pointer on. Reverse
+records leave in the order their frames arrived. The two directions interleave
+only at record boundaries. When both have a record ready at a boundary, the
+direction that did not send the previous record goes first.
+
+
+Register port
+=============
+
+The register port is a request/acknowledge port on pclk with 8-bit byte
+addresses and 32-bit data.
+
+* You raise ``reg_req`` and hold it, with ``reg_we``, ``reg_addr`` and
+  ``reg_wdata``, until ``reg_ack``.
+* The block answers with a one-cycle ``reg_ack``, never in the first cycle of a
+  request, and for a read with ``reg_rdata`` in the same cycle.
+* The transfer ends in the cycle in which ``reg_req`` and ``reg_ack`` are both
+  1. In the next cycle you lower ``reg_req`` or present the next request, so an
+  access takes at least two cycles.
+* ``reg_ack`` is withheld only while pclk is in reset. A request that is held
+  through a pclk reset is answered in the first cycle after it.
+
+Address bits 1:0 are ignored. A read of an address that is not in the map
+returns 0, and a write to it, or to a read-only register, completes without
+effect. A counter read is answered within 12 pclk cycles while cclk runs, and
+every other access at once.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 6 13 10 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Domain
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x7A90_0001
+     - pclk
+     - [31:0] block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0x0000_0003
+     - to cclk
+     - [0] ``fwd_record_en``, [1] ``rev_record_en``
+   * - 0x08
+     - ``TIMEOUT``
+     - RW
+     - 0x0000_0020
+     - to cclk
+     - [15:0] release timeout in units of 256 cclk cycles, 0 turns it off
+   * - 0x0C
+     - ``LANE_CFG``
+     - RW
+     - 0x0000_0042
+     - to fck0, fck1, rck
+     - [3:0] markers to lock, [7:4] missed markers to lose lock
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - from all
+     - see below
+   * - 0x14
+     - ``SCRATCH``
+     - RW
+     - 0x0000_0000
+     - pclk
+     - [31:0] free for software
+   * - 0x18
+     - ``CLEAR``
+     - WO
+     - reads 0
+     - to cclk
+     - [15:0] bit i clears the counter at 0x20 + 4i
+   * - 0x20 to 0x5C
+     - counters
+     - RO
+     - 0x0000_0000
+     - from cclk
+     - [31:0] count, saturating at 0xFFFF_FFFF
+
+Bits that the table does not list read as 0 and ignore writes.
+
+``CTRL.fwd_record_en`` and ``CTRL.rev_record_en`` turn the records of one
+direction on and off. A record of a direction that is off is released as usual
+and discarded whole at the record output.
+
+``LANE_CFG[3:0]`` is the number of good markers in a row, one block apart, before
+a lane locks. The first marker found only sets the bit offset, so 0, 1 and 2 all
+lock at the second marker. ``LANE_CFG[7:4]`` is the number of missed markers in a
+row that lose the lock, and 0 and 1 both lose it at the first miss.
+
+=============  ======================================================================
+STATUS bits    Meaning
+=============  ======================================================================
+0, 1, 2        forward lane 0, forward lane 1, reverse lane locked
+3              deskew aligned
+4              release pointer set
+5              cclk in reset, or its links to pclk still coming up
+6, 7, 8        fck0, fck1, rck in reset, or the lane's configuration link still coming
+               up
+31:9           0
+=============  ======================================================================
+
+Every ``STATUS`` bit passes a two-flop synchronizer into pclk, so a change
+appears a few cycles late.
+
+Counters
+--------
+
+Every counter is 32 bits wide, counts in cclk and saturates. A saturated counter
+stays at 0xFFFF_FFFF until it is cleared. Pulses from several sources in one
+cycle are added. A counter is cleared by writing its bit in ``CLEAR`` or by a
+cclk reset, and a pclk reset leaves it as it is.
+
+A counter read fetches one counter from cclk through the snapshot link. It
+starts only once every earlier setting and clear has reached cclk, so a read
+that follows a ``CLEAR`` write sees the cleared counter. The value is the
+counter's value in one cclk cycle between the request and the answer. While
+cclk is seen in reset, a counter read is answered at once with 0. Note that pclk
+sees the core's reset through a synchronizer, so a read answered within about
+three pclk cycles after cclk leaves reset can still return 0.
+
+=======  =========================  ==============================================  ===
+Address  Name                       Counts                                          Bit
+=======  =========================  ==============================================  ===
+0x20     ``FWD_BLOCKS``             forward blocks decoded                          0
+0x24     ``FWD_CORRECTED``          forward blocks corrected                        1
+0x28     ``FWD_UNCORRECTABLE``      forward blocks that could not be corrected      2
+0x2C     ``FWD_SYMBOLS_CORRECTED``  forward symbols corrected                       3
+0x30     ``REV_BLOCKS``             reverse blocks decoded                          4
+0x34     ``REV_CORRECTED``          reverse blocks corrected                        5
+0x38     ``REV_UNCORRECTABLE``      reverse blocks that could not be corrected      6
+0x3C     ``HEADER_ERRORS``          bad forward or reverse headers met while        7
+                                    synchronized
+0x40     ``STALE``                  stale copies and verdicts                       8
+0x44     ``DROPPED``                copies dropped (no slot, pending register       9
+                                    busy, packet cut)
+0x48     ``MISSING``                sequence numbers released as missing            10
+0x4C     ``INFERRED``               copies released as inferred                     11
+0x50     ``RETRANSMISSIONS``        copies with an attempt above 0                  12
+0x54     ``BLOCK_DROPS``            blocks dropped by a lane write side, deskew,    13
+                                    the reverse framer or a decoder
+0x58     ``REV_FRAMES_DROPPED``     reverse frames that did not fit                 14
+0x5C     ``LOCK_LOSSES``            losses of lock on any lane                      15
+=======  =========================  ==============================================  ===
+
+Configuration delivery
+----------------------
+
+``CTRL``, ``TIMEOUT`` and ``LANE_CFG`` are held in pclk, and a read returns the
+pclk value whatever the state of the destination. A write is sent to its domain
+through a toggle handshake with held data, and the destination takes all bits
+of the value in one cycle. The settings of a domain are sent again whenever its
+link comes up, after a reset of pclk, of cclk or of the lane, so a domain always
+ends with the value in the register. ``CLEAR`` bits collect in pclk until they
+are sent, and each is sent once.
+
+
+Requests that meet
+==================
+
+The block carries at most one copy and one verdict to the tracker in a cycle,
+one register access at a time, and one beat at the record port. The table gives
+the outcome wherever two of these, a reset or a release meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A counter is cleared in the cycle in which it counts.
+     - The clear wins, and the event of that cycle is not counted.
+   * - A ``CLEAR`` write follows another before the first has reached cclk.
+     - Both sets of bits are cleared. The clears can be applied in one cycle.
+   * - A counter is read while it counts.
+     - The read returns the snapshot, which includes every event up to one cclk
+       cycle after the request reached cclk and none after it.
+   * - ``CTRL``, ``TIMEOUT`` or ``LANE_CFG`` is written while the handshake of an
+       earlier write to it is in flight.
+     - The write is acknowledged at once. The destination ends with the last
+       value written, and an intermediate value can be skipped.
+   * - A configuration register is read while its handshake is in flight.
+     - The read returns the value last written (the pclk copy).
+   * - A register is written and read.
+     - The port carries one access at a time, so the order of the accesses is
+       the order of the results. A read that follows a write returns the new
+       value.
+   * - ``TIMEOUT`` changes while a sequence number is waiting.
+     - The wait is compared with the new value from the cycle in which it
+       arrives. Writing 0 stops the timeout at once.
+   * - ``CTRL`` changes in the middle of a record.
+     - The change takes effect at the next record boundary of that direction,
+       and no record is cut.
+   * - ``LANE_CFG`` changes while a lane is locked.
+     - The new thresholds apply from the next marker, and a locked lane stays
+       locked until it misses the new number of markers.
+   * - A packet write and a release read meet on one reorder buffer bank.
+     - The write goes first, and the read waits one cycle. Writes that win the
+       same bank in successive cycles hold the read for as many cycles, and the
+       release latency grows by the same number.
+   * - A copy and a verdict for one sequence number reach the tracker in the same
+       cycle, for example an ACK of attempt 0 and the retransmission of attempt 1.
+     - The copy is applied first and the verdict second. The ACK of attempt 0 is
+       then stale and counted in ``STALE``, and the retransmission is held. A
+       verdict for the same attempt as the copy applies to the new copy.
+   * - A verdict arrives for a sequence number whose release has been issued.
+     - A number leaves the window in the cycle its release is issued. A verdict
+       in that cycle or later is stale and counted, and the record is not
+       changed.
+   * - A copy arrives for a sequence number whose release has been issued.
+     - The copy is stale, dropped and counted in ``STALE``.
+   * - The release timeout fires in the cycle in which a copy or verdict for the
+       waiting number arrives.
+     - The copy or verdict is applied, and the timeout starts again.
+   * - A slot is freed in the cycle in which the packet writer asks for one.
+     - A freed slot is offered from the next cycle on.
+   * - ``rec_ready`` is low during a release.
+     - The beat holds at the port and the record is never cut. The output FIFO
+       stops returning credits and the release pauses between words. A record of
+       the other direction does not start until the record in progress has
+       ended.
+   * - ``rec_ready`` stays low until the window overruns.
+     - The overrun release waits for credits. The arriving copy waits in the
+       pending register. A further overrun copy that finds the register busy is
+       dropped and counted, and the numbers that the pointer must skip are
+       released as one missing record.
+   * - cclk is reset in the middle of a record.
+     - ``rec_valid`` falls, the rest of the record is lost, and the next record
+       after the reset starts with a first beat.
+   * - cclk is reset during a register access.
+     - The access completes. A read of a counter returns 0. A write to ``CTRL``
+       or ``TIMEOUT`` is kept in pclk and delivered when cclk leaves reset. A
+       ``CLEAR`` write has no further effect.
+   * - A lane domain is reset during an access to ``LANE_CFG``.
+     - The access completes, and the value is delivered when the lane leaves
+       reset.
+   * - pclk is reset during a register access.
+     - The access is abandoned without ``reg_ack``. A write that was not
+       acknowledged has no effect, and the configuration copies return to their
+       reset values. You must issue the access again after the reset.
+   * - An access is made in the first pclk cycle after pclk leaves reset.
+     - It is served normally.
+   * - A counter is read in the first cycle after cclk leaves reset.
+     - It returns the count since the reset ended, 0 unless an event has already
+       been counted.
+   * - A configuration register is read or written in the first cycle after its
+       destination domain leaves reset.
+     - It is served normally. The destination uses its reset value until the
+       reset handshake has finished and the value has arrived.

@@ -1,0 +1,1009 @@
+=========================
+Dendera-TAP specification
+=========================
+
+Dendera-TAP is one tap of the data-logger interface chip. It listens to both
+directions of one serial camera link and never drives it. It decodes both
+directions and hands the logger's record DMA every forward packet that the far
+end accepted, in sequence order, and every reverse frame, in arrival order. The
+block is one flat level, ``dendera_tap``, built in ASAP7 for a 1.125 GHz core
+clock at SS, 0.63 V and 100 C. The chip places it four times, once for each
+camera link.
+
+The deserializers and clock recovery sit outside the block, to the west. The
+forward direction arrives on two 32-bit lanes at 500 MHz (4 GB/s together) and
+the reverse direction on one 32-bit lane at 250 MHz (1 GB/s). Every port and
+register, and the record format, is specified in *Dendera-TAP interface*.
+
+
+Line format
+===========
+
+Lanes and markers
+-----------------
+
+Each lane carries 32-bit words, bit 0 first on the line. The deserializer packs
+32 consecutive line bits into one input word, the earliest bit in bit 0, at a
+bit offset k (0 to 31) that is unknown but fixed. For consecutive line words
+a[j] the input word is ``({a[j+1], a[j]} >> k)[31:0]``. The lane receiver finds
+k by searching all 32 offsets for the alignment marker.
+
+Every block is preceded on each lane by one alignment marker, which is not
+scrambled.
+
+======  ======================================================
+Bits    Marker field
+======  ======================================================
+31:8    fixed pattern ``24'hD2A73C``
+7:0     block count, modulo 256
+======  ======================================================
+
+Both forward lanes carry the same count for the same block, and deskew pairs
+markers of equal count. Markers repeat every 33 words on a forward lane, so
+without the count a skew of 16 words could be paired with the wrong block.
+
+Blocks and codewords
+--------------------
+
+==========================  ================================  ==============================
+                            Forward                           Reverse
+==========================  ================================  ==============================
+Block                       32 words W[0..31] of 64 bits      64 words R[0..63] of 32 bits
+Lane words a block          33 on each lane                   65
+Lane split                  lane 0 W[i][31:0],                one lane
+                            lane 1 W[i][63:32]
+Byte b                      byte b mod 8 of W[b/8]            byte b mod 4 of R[b/4]
+Block header                W[0]                              R[0]
+Payload words               W[1] to W[29]                     R[1] to R[59]
+Parity words                W[30], W[31]                      R[60] to R[63]
+Decoder symbols a cycle     ``FWD_RS_SYMBOLS`` (4 to 8)       4
+==========================  ================================  ==============================
+
+Within a word the byte of lowest number lies in bits 7:0, and the words of a
+block are sent in order, W[0] first.
+
+Byte 0 is a fill byte outside the code. It is zero before scrambling and the
+receiver ignores it. Bytes 1 to 255 form one systematic RS(255,239) codeword
+over GF(2^8) with the primitive polynomial x^8+x^4+x^3+x^2+1 (``0x11D``) and
+alpha = 2. Byte b is the coefficient of x^(255-b). Bytes 1 to 239 carry the
+message and bytes 240 to 255 the parity. The generator polynomial is the
+product of (x - alpha^i) for i = 0 to 15, so a codeword corrects up to t = 8
+symbol errors.
+
+The block header word carries the fill byte in bits 7:0 and, in bits 15:8, the
+word index of the first packet or frame header that starts in this block (1 to
+29 forward, 1 to 59 reverse), or 0 if none starts there. All other bits are 0. The parser restarts at this
+offset after a bad header or a block that was lost or could not be corrected.
+
+Scrambling
+----------
+
+The far end scrambles each direction after RS encoding with the
+self-synchronous polynomial x^58+x^39+1. The scrambled stream is the block
+words in order across blocks, markers excluded, with bit 0 of each word first.
+The far end sends s[n] = d[n] xor s[n-39] xor s[n-58], and the descrambler
+recovers d[n] = s[n] xor s[n-39] xor s[n-58] from the received bits, so you
+descramble before you decode. The descrambler state runs on across blocks and
+is not reset at lock. Its first 58 bits after a reset or a gap are wrong, and
+the first block after a lock can be uncorrectable.
+
+Note that one bit error on the line becomes three bit errors after the
+descrambler, 39 and 58 bits apart, which can fall in three different symbols.
+Two line bit errors in one codeword are therefore always corrected, and a third
+only when errors share symbols.
+
+Forward packets
+---------------
+
+A forward packet is one header word and 0 to 29 payload words of 64 bits. Packets
+are packed back to back into the payload words of consecutive blocks and cross
+block boundaries. Packets of type 0 are idle and are never logged. The usual
+idle is one all-zero word, which is a good header of type 0 and length 0.
+
+======  =====================================================
+Bits    Forward header field
+======  =====================================================
+7:0     CRC-8 over bits 63:8
+15:8    sequence number
+17:16   attempt
+22:18   length in payload words (0 to 29)
+23      reserved, 0
+27:24   type (0 idle, 1 data)
+31:28   reserved, 0
+63:32   application word, logged unchanged
+======  =====================================================
+
+A header is good when its CRC matches, its type is 0 or 1, its length is at
+most 29 and its reserved bits are 0.
+
+Reverse frames
+--------------
+
+A reverse frame is one header word and 0 to 58 payload words of 32 bits.
+
+======  =====================================================
+Bits    Reverse header field
+======  =====================================================
+7:0     CRC-8 over bits 31:8
+11:8    reserved, 0
+17:12   length in payload words (0 to 58, 0 for a verdict)
+19:18   attempt
+27:20   sequence number
+31:28   type (0 idle, 1 ACK, 2 NAK, 3 data frame)
+======  =====================================================
+
+A verdict (ACK or NAK) is a header of length 0 that names one forward copy by
+its sequence number and attempt. Frames of type 0 are idle and are not logged,
+and every frame of type 1 to 3 is logged. A verdict is passed to the retransmission tracker only when its
+header is good and its block was clean or corrected.
+
+Both headers use CRC-8 with the polynomial x^8+x^2+x+1 (``0x07``) and an
+initial value of 0. It is computed MSB first, from bit 63 (bit 31 in a reverse
+header) down to bit 8, with no reflection and no final XOR.
+
+
+Data flow and units
+===================
+
+In the forward direction the two lane receivers write into their elastic
+buffers, deskew pairs the lanes and merges them to 64 bits, and the descrambler
+and RS decoder follow. The packet writer parses the decoded words, checks the
+headers and writes each packet into a slot of the reorder buffer. The
+retransmission tracker keeps the state of every sequence number and releases
+delivered packets in sequence order to the record output.
+
+In the reverse direction the lane receiver, its elastic buffer, the reverse
+framer, the 32-bit descrambler and the reverse decoder lead to the frame parser. The parser passes
+verdicts to the tracker and writes every frame into the reverse record buffer,
+from which it goes to the record output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Cells, estimate
+   * - ``tap_lane_rx`` and ``tap_elastic_buffer``
+     - ``u_fwd0_rx``, ``u_fwd1_rx``, ``u_rev_rx``, ``u_fwd0_eb``, ``u_fwd1_eb``, ``u_rev_eb``
+     - lane and cclk
+     - 2,500 each, 7,500
+   * - ``tap_deskew``
+     - ``u_deskew``
+     - cclk
+     - 3,000
+   * - ``tap_rev_framer``
+     - ``u_rev_framer``
+     - cclk
+     - not in the plan
+   * - ``tap_descrambler``
+     - ``u_fwd_descrambler``, ``u_rev_descrambler``
+     - cclk
+     - 400 for both
+   * - ``tap_rs_decoder_fwd``
+     - ``u_fwd_decoder``
+     - cclk
+     - 18,000 at N = 8
+   * - ``tap_rs_decoder_rev``
+     - ``u_rev_decoder``
+     - cclk
+     - 12,000
+   * - ``tap_packet_writer``
+     - ``u_packet_writer``
+     - cclk
+     - 1,000
+   * - ``tap_retx_tracker``
+     - ``u_tracker``
+     - cclk
+     - 2,000
+   * - ``tap_reorder_buffer``
+     - ``u_reorder_buffer``
+     - cclk
+     - 1,500
+   * - ``tap_frame_parser`` and ``tap_rev_record_buffer``
+     - ``u_frame_parser``, ``u_rev_record_buffer``
+     - cclk
+     - 1,000
+   * - ``tap_record_out``
+     - ``u_record_out``
+     - cclk
+     - 800
+   * - ``tap_regs``
+     - ``u_regs``
+     - pclk
+     - 3,500
+   * - Total at synthesis
+     -
+     -
+     - 50,700
+
+Lane receivers
+--------------
+
+Each lane receiver registers the lane word at the pin and keeps the previous
+one, so that it sees 64 consecutive line bits. It compares the marker pattern at
+all 32 bit offsets in every cycle. While it hunts, it takes the lowest matching
+offset and then expects the next marker exactly one block later (33 words
+forward, 65 reverse). It locks when the number of good markers in a row reaches
+the threshold in ``LANE_CFG``, and writes from the marker that completes the
+lock. While it is locked, a missed marker is replaced by the expected one, with
+the previous block count plus one, so that deskew keeps its pairing through a
+single corrupted marker. After the number of missed markers in a row given in
+``LANE_CFG`` the lock is lost, the loss is counted and the receiver hunts again.
+
+Elastic buffers
+---------------
+
+Each elastic buffer holds 8 entries of 33 bits in flops, a word and its marker
+flag. The write and read pointers are 4-bit Gray codes, each brought to the
+other side through a two-flop synchronizer. The read side pops a word in every
+cycle in which the synchronized write pointer is ahead of its read pointer and
+presents it one cycle later, without backpressure. It runs more than twice as
+fast as a forward lane, so the buffer holds one or two words in normal
+operation.
+
+At each marker the receiver looks at the buffer level seen from the write side,
+plus the word still on its way in. It writes the block only when fewer than 6
+words are seen, and otherwise drops the marker and its block and counts the
+drop. The level seen runs up to four words above the true fill in steady
+traffic, because the read pointer comes back through a synchronizer. A threshold
+of 6 therefore drops no block while the read side keeps up, and still leaves a
+starting block three free entries. If the buffer fills in the middle of a block,
+the rest of that block is dropped and counted once. Nothing is written, and no
+drop is counted, while the buffer's write side is down. The buffer also carries
+the lane's block drops and lock losses into cclk as toggles for the counters.
+
+Deskew and reverse framer
+-------------------------
+
+Deskew holds each forward lane in a 20-entry FIFO. It pairs markers of equal
+block count and then emits the 32 words of the block as 64-bit words, lane 1 in
+bits 63:32, one whenever both FIFOs hold a data word. At 16 words of skew the
+leading FIFO holds 17 words when the partner marker arrives, three below its
+depth. Between blocks these rules apply:
+
+* A data word at the head of a FIFO belongs to a discarded block and is
+  dropped.
+* Of two head markers with different counts, the older one (by distance modulo
+  256) is discarded.
+* A head marker whose partner has not arrived when its FIFO is full is
+  discarded, so a partner 17 or more words late is never paired.
+* A marker that reaches the head while a block is being emitted cuts that block
+  short.
+
+Each discarded or cut block is counted and clears the aligned status, which is
+set again at the next pair. When either forward lane's elastic buffer is down,
+both FIFOs are flushed and the block being emitted is abandoned without a count.
+
+The reverse framer turns the reverse lane's words into blocks of 64 words with
+their block count. A marker that arrives before the 64th word cuts the block
+short and is counted. Words outside a block are dropped, and a reverse lane
+reset closes the open block without a count.
+
+Descramblers
+------------
+
+The descramblers take 64 bits a cycle forward and 32 bits reverse. Each keeps
+the last 58 received bits as its history, updates only on a valid word and adds
+one register stage. A cclk reset clears the history.
+
+RS decoders
+-----------
+
+The forward decoder takes one 64-bit word a cycle and is never stalled. A 64-to-N
+gearbox feeds the syndrome unit, where N is ``FWD_RS_SYMBOLS``. The key equation
+is solved by RiBM in 16 iterations, one a cycle. Chien search and Forney
+evaluation run at N positions a cycle, the correction stage reads the codeword
+back from the delay memory with one entry of read-ahead, and an N-to-64 gearbox
+restores the word stream. Parity words are not passed on. Every output word
+carries its index in the block and the block's FEC status, which is known from
+the first word. When every delay slot is busy, an arriving block is dropped
+whole and counted. A block cut short upstream is dropped, and decoding restarts
+at the next block. The constant-multiplier XOR trees in the syndrome and Chien
+units are registered after at most six XOR levels.
+
+The reverse decoder is the same design at 4 symbols a cycle over 64-word blocks.
+A reverse codeword whose syndromes are all zero is passed on as soon as they are
+known, which keeps verdict latency short.
+
+Parsing
+-------
+
+The packet writer and the frame parser follow the same rules, at 64 and 32
+bits. Each registers the decoded word together with its header checks and then
+steps its parse state on the registered word.
+
+=========  ====================================================================
+State      Meaning
+=========  ====================================================================
+LOST       not synchronized, waits for the next block header
+SEEK       waits for the word index that the block header names
+HEADER     the next payload word is a header or an idle word
+PAYLOAD    counts the payload words of the packet or frame in progress
+=========  ====================================================================
+
+A block continues the stream when its block count is one more than the last
+block's and the last block ended with its final payload word (index 29 forward,
+59 reverse). If a block does not continue the stream, or it is uncorrectable,
+the packet or frame in progress is cut. The parser then restarts at the block's
+first-header offset when the block is usable and the offset is in range, and
+otherwise waits for the next block. An uncorrectable block is never parsed. A
+bad header sends the parser to LOST, and the next block's offset restarts it.
+
+A good header of type 0 that is not all zero is taken as an idle packet of its
+length, and its words are skipped. A reverse ACK or NAK header with a length
+other than 0 is a bad header.
+
+Packet writer and reorder buffer
+--------------------------------
+
+The packet writer takes the slot that the tracker offers at each good data
+header and writes the header at word 30s of slot s, then the payload words
+after it. If no slot is offered, the packet is skipped and counted as dropped.
+The FEC status of a copy is the worst status of the blocks that carried it. At
+the last word the writer hands the copy (sequence, attempt, length, slot and
+status) to the tracker, in the cycle in which that word's write is presented to
+the banks. A cut packet gives its slot back at once and is counted.
+
+A packet write goes straight to its bank. A release enters the release address
+register, which drives the bank in the next cycle. In the cycle of the read a
+one-hot bank select is registered, so that the select has settled long before
+the read data arrives. The eight 64-bit read outputs then pass a two-level AND-OR
+gather into the gather register in the channel. A missing record uses the same
+pipeline without a bank read, and its count enters the gather as a ninth input.
+A write has priority over a release read on the same bank, because the decoder
+cannot be stalled.
+
+Frame parser and reverse record buffer
+--------------------------------------
+
+The frame parser passes an ACK or NAK to the tracker in the cycle after its
+header is parsed. It writes every frame of type 1 to 3 word by word into the
+reverse record buffer, and aborts the frame when it is cut.
+
+A frame is admitted at its header when the ring has room for all its words, with
+one word kept free so that equal pointers mean empty, and the descriptor FIFO
+has a free entry. A frame that does not fit is dropped whole and counted, and
+later frames that fit are still taken. A cut frame is removed by moving the
+ring's write pointer back to the frame's start. Writes and descriptor pushes go
+first. The read side fetches the next descriptor when no frame is being read,
+and reads the frame's words in the free cycles into a two-entry queue that feeds
+the record output.
+
+Record output
+-------------
+
+Forward beats from the gather register enter a six-entry output FIFO. The FIFO
+needs no ready, because the release engine holds one credit for each entry,
+spends one for each beat, missing records included, and gets it back one cycle
+after the beat leaves the FIFO. Reverse beats come from the reverse record
+buffer with valid and ready. At a record boundary, when both directions have a
+record waiting, the direction that did not send the previous record goes first,
+and a record is always sent whole.
+
+The port is a two-entry skid buffer, made of the port register that drives
+``rec_data`` and one skid register. A beat moves into it whenever the skid
+register is empty, and a beat that meets ``rec_ready`` low goes into the skid
+register, so ``rec_ready`` loads only these two registers.
+
+With ``CTRL.fwd_record_en`` or ``CTRL.rev_record_en`` at 0, the records of that
+direction are still released and are discarded whole at the record output. The
+enable is sampled at each record's first beat, and the forward credits return as
+usual, so the release pointer keeps moving.
+
+
+Memories
+========
+
+The block contains 13 SRAM macros, each behind a wrapper of the project's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size, um
+     - Ports
+     - Area, um2
+   * - Reorder buffer banks
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - single port, cclk
+     - 5,618
+   * - Reverse record buffer
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - single port, cclk
+     - 351
+   * - Forward sequence table and reverse descriptor FIFO
+     - ``fakeram7_64x28``
+     - 2
+     - 14.63 x 6.0
+     - single port, cclk
+     - 176
+   * - Forward FEC delay
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 1R1W, cclk
+     - 281
+   * - Reverse FEC delay
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 1R1W, cclk
+     - 234
+   * - Total
+     -
+     - 13
+     -
+     -
+     - 6,660
+
+The kit provides only typical views of these macros. Every figure in this
+specification that rests on them (read times, hold requirements, macro power)
+is an estimate.
+
+Reorder buffer
+--------------
+
+The eight banks hold 2,048 words of 64 bits, 16 KB, which is about 4.1 us of
+forward traffic at 4 GB/s and covers the retransmission round trip. A word
+address a selects bank a[2:0] and row a[10:3], so consecutive words of a packet
+fall in consecutive banks. A packet write has priority over a release read on
+the same bank, because the decoder cannot be stalled.
+
+The buffer is divided into 68 slots of 30 words, slot s starting at word 30s,
+because a packet is at most 30 words. This is the largest number of slots that
+fits (68 x 30 = 2,040 words, 8 words unused). The slots needed at the worst
+moment are:
+
+* 64 for one held copy of each sequence number in the window,
+* 1 for the copy that the packet writer is filling, which takes its slot at the
+  header, before the tracker sees it,
+* 1 for a copy waiting in the pending register during an overrun,
+* 1 for a copy whose release is still reading it after its number has left the
+  window.
+
+That is 67 of 68. A 68-bit free-slot map in flops replaces an arrival-order
+ring, so that a packet cut short, dropped or replaced frees its slot at once and
+never blocks the slots behind it. A slot is free again once its release has read
+its last word, or when its copy is dropped or replaced.
+
+Forward sequence table
+----------------------
+
+The sequence table (``u_tracker.u_seq_table``) has one entry for each sequence
+number modulo 64 and holds the slot (7 bits), length (5 bits), FEC status
+(2 bits) and attempt (2 bits) of the held copy, 16 of its 28 bits. The state of
+each number and its held attempt are kept in flops, so a verdict needs no table
+access. An arrival writes the table once and a release reads it once. A forward
+block takes 74.25 core cycles at the lane rate (33 lane words at 500 MHz), and
+it can bring at most 29 copies, so arrivals and releases together need at most
+58 accesses in 74 cycles. An arrival is never delayed, because the decoder is
+never stalled, and a release waits for a free cycle.
+
+Reverse record buffer and descriptor FIFO
+-----------------------------------------
+
+The reverse record buffer is a ring of 256 words of 32 bits, about 1 us of
+reverse traffic at one word every 4.5 core cycles, and room for four frames of
+the longest kind (59 words). The descriptor FIFO (``u_rev_record_buffer.u_desc``)
+holds 64 frames in flight, enough for 64 one-word verdicts, each with its start
+(8 bits), length (6), FEC status (2), sequence number (8) and attempt (2), 26 of
+its 28 bits.
+
+FEC delay memories
+------------------
+
+A codeword stays in its delay memory from its arrival until the correction
+stage reads it back, so the occupancy is the decoder latency counted in arriving
+words. The forward memory (128 entries of one 64-bit word) holds four forward
+codewords, and the peak occupancy at N = 8 is 60 words. The reverse memory
+(64 entries of two 32-bit words) holds two reverse codewords, and the peak
+occupancy is 70 of its 128 words. Both leave room for a codeword that is slow to
+decode without dropping the next block.
+
+
+Retransmission and release
+==========================
+
+The far end numbers its forward packets modulo 256 and resends a packet only
+after a NAK for it. The tracker decides from the copies and verdicts it sees
+which packets the far end accepted, and releases them in sequence order.
+
+.. include:: retransmission.rst
+
+
+Record stream
+=============
+
+Every record leaves on the 64-bit valid/ready port on the east edge, one word a
+beat, with a 16-bit tag. A forward record is the packet's header word followed by
+its payload words. A reverse record is the frame's header and payload words in
+the low 32 bits. A missing record is a single beat that stands for one or more
+sequence numbers that are released without a copy. The tag and data formats are
+specified in *Dendera-TAP interface*, section Record stream.
+
+Each direction keeps its own order, sequence order for forward records and
+arrival order for reverse records, and the two directions share the port at
+record boundaries.
+
+At full lane rates the forward direction needs at most 0.40 beats a cycle (0.44
+words a cycle, 29 of 32 of them payload) and the reverse direction 0.20 (one
+word every 4.5 cycles, 59 of 64 of them payload). That is 0.61 beats a cycle, so
+the record DMA can withhold ``rec_ready`` for about a third of the cycles on
+average without losing records. Longer backpressure stops the release pointer,
+and the retransmission rules then decide what is dropped.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+==========  ==========  =========  ===============  ==============================  ============
+Clock       Period      Frequency  Setup/hold unc.  Logic                           Pin
+==========  ==========  =========  ===============  ==============================  ============
+cclk        0.8889 ns   1.125 GHz  27 / 10 ps       about 85% of flops, 13 macros   east, middle
+fck0        2.0 ns      500 MHz    60 / 10 ps       lane 0 receiver                 west, north
+fck1        2.0 ns      500 MHz    60 / 10 ps       lane 1 receiver                 west, middle
+rck         4.0 ns      250 MHz    120 / 10 ps      reverse receiver                west, south
+pclk        5.0 ns      200 MHz    150 / 10 ps      register file                   north
+test_clk    10.0 ns     100 MHz    300 / 10 ps      every flop in mode ``shift``    south
+==========  ==========  =========  ===============  ==============================  ============
+
+The functional clocks are asynchronous to each other. The setup uncertainty is
+3% of each period. ``fck0`` and ``fck1`` come from the same far-end source but
+wander independently.
+
+Crossings
+---------
+
+Data crosses between domains only through these structures:
+
+* three elastic buffers (lane to cclk), with Gray pointers and data read under
+  the synchronized write pointer, which also carry the lanes' block drops and
+  lock losses as toggles,
+* four configuration links from pclk (to cclk and to each lane), with held data
+  and a toggle handshake,
+* one counter snapshot link between pclk and cclk, with held data and a toggle
+  handshake,
+* status bits into pclk, through two-flop synchronizers,
+* the resets, through the reset synchronizers and the reset handshakes below.
+
+Every synchronizer is a two-flop wrapper driven straight from a register.
+
+Resets
+------
+
+Each domain has its own active-low reset pin (``cclk_rst_n``, ``fck0_rst_n``,
+``fck1_rst_n``, ``rck_rst_n``, ``pclk_rst_n``). Each pin enters a two-stage
+reset synchronizer that asserts at once and releases on its clock. The logic
+behind it resets synchronously, which keeps every other flop scannable. A lane
+clock must run while its reset is asserted.
+
+No port accepts or presents a transfer while the logic behind it is in reset,
+and the register port never hangs on a domain in reset. What each port does is
+given in *Dendera-TAP interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset alone
+     - What happens
+   * - cclk
+     - Deskew, the reverse framer, the descramblers, the decoders, the back end
+       (release pointer unset, every number empty, every slot free), the record
+       output and the counters are reset. The read sides of the three elastic
+       buffers are reset and their write sides go down with them, so every lane
+       stops writing until the handshake completes. The core settings return to
+       their reset values during the reset, and the values in pclk are sent again
+       when cclk leaves reset. ``STATUS[5]`` is set.
+   * - fck0, fck1 or rck
+     - The lane receiver is reset and hunts again. Its elastic buffer goes down at
+       both ends, and the words in it are lost. A forward lane reset flushes
+       deskew for both forward lanes, and a reverse lane reset closes the
+       framer's open block. The lane's settings return to their reset value
+       during the reset, and the value in pclk is sent again when the lane leaves
+       reset. The lane's ``STATUS`` bit is set.
+   * - pclk
+     - The register port gives no ``reg_ack`` and the registers return to their
+       reset values. The configuration and snapshot links are reset at both ends,
+       so cclk and every lane receive the reset settings once pclk leaves reset.
+       A counter read that was waiting is abandoned. The counters keep counting.
+
+The SRAM contents are not cleared by a reset. After a cclk reset nothing refers
+to them, and every slot is written before it is read again. Copies and verdicts
+that a reset destroys are recovered by the retransmission rules, through an
+overrun or the release timeout.
+
+Reset handshake
+---------------
+
+Every crossing structure (the three elastic buffers, the four configuration
+links and the counter snapshot link) has a four-phase reset handshake of its own
+between its two ends. Each end has a request flag and an acknowledge flag and
+sees the other end's flags through a synchronizer.
+
+1. An end whose domain is reset raises its request and holds its acknowledge
+   high.
+2. The other end sees the request, takes its own end down and acknowledges.
+3. The first end sees the acknowledge and lowers its request.
+4. The other end sees the request low and lowers its acknowledge. Each end is up
+   again once all four flags are low.
+
+While an end is down, no pointer or toggle moves and no transfer is accepted or
+presented. The registers that the other end can see (Gray pointers, toggles) are
+cleared only while the other end is known to be down, so a reset of one end
+never shows the other end a pointer that jumps or a toggle that flips. The flags
+are separate from the pointers and toggles, so the exit never depends on how
+many transfers went before the reset.
+
+A lane clock that stops resets nothing. The read side reads the words already
+written, waits, and resumes when the clock returns. If the read side is reset
+while the lane clock is stopped, its handshake cannot complete and it stays in
+reset until the clock returns. In the same way a configuration link to a stopped
+lane stays down after a pclk reset, while the register port keeps working, and
+the lane receives the value in ``LANE_CFG`` once its clock returns. No clock
+detector is needed.
+
+Modes
+-----
+
+=======  ==============  ===========  ========================================
+Mode     ``test_mode``   ``scan_en``  Clocks
+=======  ==============  ===========  ========================================
+func     0               0            functional clocks
+shift    1               1            ``test_clk`` at 100 MHz replaces every
+                                      clock
+=======  ==============  ===========  ========================================
+
+Every clock root passes a clock mux that selects ``test_clk`` while
+``test_mode`` is 1. Clock gates carry ``scan_en`` on their test enable. In
+``test_mode`` each reset synchronizer passes its reset pin straight through, so
+the scan controls reset. The 16 scan chains are stitched in layout, each within
+one domain (12 on cclk and one each on fck0, fck1, rck and pclk).
+
+
+Floorplan
+=========
+
+The core size follows from the cell and macro areas at 54% utilization, with
+the outline at 3:2 and its long edges west and east.
+
+==================================  ==============
+Quantity                            Value
+==================================  ==============
+Standard cells, estimate            6,700 um2
+Macros (table above)                6,660 um2
+Core at 54% utilization             24,740 um2
+Width (short edge)                  128.4 um
+Height (long edge)                  192.6 um
+==================================  ==============
+
+The width is the square root of 24,740 x 2/3 and the height 1.5 times the width.
+The areas are estimates until the first synthesis fixes them.
+
+The core is divided into bands that follow the data flow from west to east.
+
+* The west band, 20 to 25 um wide, holds the three lane receivers beside their
+  pins (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides
+  of each elastic buffer and its synchronizers, so that the Gray buses stay
+  short. Deskew sits east of the forward receivers.
+* The centre, about 55 um wide, holds the forward decoder in the north and
+  middle with its delay memory at its middle, and the reverse decoder, its
+  delay memory and the frame parser in the south.
+* The east band, 48.4 um wide, holds the eight banks in two columns of four
+  (16.72 um each) that face each other across a channel of 15 um. The east
+  column (R0, pins west) stands flush with the east edge, and the west column
+  is its mirror image (MY, pins east). Each column is split two and two around a
+  gap at mid-height. Four banks are 168 um high, which leaves a gap of 24.6 um.
+  The gap in the east column holds the output stage, the record port and
+  ``cclk``. The gap in the west column holds the sequence table, with the
+  tracker beside it. The bank mux, the write data and the address fan-out lie in
+  the channel.
+* The reverse record buffer and its descriptor FIFO stand at the south end, just
+  west of the bank columns and close to the frame parser.
+* The register file lies along the north edge with the ``reg_*`` pins, and the
+  scan ports and the test input of the clock muxes along the south edge. Both
+  groups of pins lie over the centre band.
+
+=====  ====  ==============================================  ===============  =======
+Edge   Pins  Ports                                           Span             Pitch
+=====  ====  ==============================================  ===============  =======
+West   102   three lanes, each a clock, 32 data bits and a   each lane in     1.6 um
+             reset, ``fwd0`` north, ``fwd1`` middle,         its third of
+             ``rev`` south                                   the edge
+East   84    ``cclk``, ``cclk_rst_n``, record port           the 24.6 um gap  0.27 um
+North  77    ``pclk``, ``pclk_rst_n``, register port         centre band      0.7 um
+South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band      1.5 um
+             16 scan inputs, 16 scan outputs
+=====  ====  ==============================================  ===============  =======
+
+The pitch is the span, less a small margin at each end, over the pin count.
+The 298 pins fit easily except in the east gap, where the 84 record port
+pins leave about five M4 tracks between neighbours.
+
+
+Clocking
+========
+
+``cclk`` enters at the middle of the east edge. A trunk runs west from the pin on
+M5 and M6, and the branches reach the register flops and the clock pins of all
+13 macros, which hang on the register tree. The lane clocks enter on the west
+edge beside their data and drive short local trees, and ``pclk`` drives the
+register file in the north.
+
+=================================  =======  ==========
+Target                             Planned  Limit
+=================================  =======  ==========
+cclk insertion, pin to flop        300 ps   350 ps
+Skew within each domain            60 ps    80 ps
+Lane clock insertion               150 ps   350 ps
+Gray bus, each bit                          800 ps
+Gray bus, bit to bit                        300 ps
+=================================  =======  ==========
+
+The Gray limits hold for each of the six pointer buses (4 bits each, one each
+way for every elastic buffer) at both corners. The lane trees are kept under
+150 ps because the lane data is timed to the clock at the pin. The data window
+opens 80 ps after the clock on a forward lane, so with 150 ps of insertion and
+10 ps of hold uncertainty the capture flop needs about 80 ps more on its data
+path, which is one or two buffers.
+
+
+Power
+=====
+
+The grid uses the M1 and M2 rails of every row, with straps on M5 and M6 every
+5.4 um and on M7 every 10.8 um. The M7 straps are the block's power pins and
+feed the chip's grid. The chip's static drop limit of 2% is shared between the
+levels, because their drops add. The block takes 1% from its M7 pins down and the
+chip's grid the other 1% down to them. The block's drop is judged with the
+chip's landing points on M7 as the sources.
+
+==============================  =====  ==========  ========================================
+Source                          Count  Power each  Total
+==============================  =====  ==========  ========================================
+``fakeram_256x64`` bank         8      1.5 mW      12.0 mW
+Other macros                    5      0.8 mW      4.0 mW
+Standard cells                                     from the sustained workload's activity
+==============================  =====  ==========  ========================================
+
+The macro figures are estimates. Twelve of the 16 mW of macro power is drawn in
+the east band, so the straps there carry the most current.
+
+
+Timing and latency budgets
+==========================
+
+Bank read path
+--------------
+
+The read from a bank to the gather register in the channel sets the core clock.
+
+==============================================  ===========
+Step                                            Delay
+==============================================  ===========
+Bank read, typical view                         218 ps
+10% derate for a typical-only view              22 ps
+Wire of up to 110 um, 8-to-1 AND-OR mux, setup  about 213 ps
+Setup uncertainty                               27 ps
+Clock skew between bank and register            80 ps
+Total                                           about 560 ps
+Period                                          889 ps
+==============================================  ===========
+
+This leaves about 330 ps of margin. The figures rest on the typical-only macro
+views and are estimates.
+
+Decoder
+-------
+
+RiBM does one iteration a cycle, 16 cycles for a codeword, with a loop of about
+730 ps at RVT against 862 ps (the period less the setup uncertainty). At N = 8 a
+forward codeword takes 32 cycles to arrive at full rate, so the key equation is
+done in half that time, and at N = 4 in a quarter.
+
+Release latency
+---------------
+
+The release latency is counted from the edge that loads the release address
+register to the edge that puts the beat on ``rec_data``. It holds when the beat
+meets no bank write, the port is not sending a reverse record and ``rec_ready``
+is high.
+
+=================================  =======  ==========================================
+Stage                              Cycles   Register at its end
+=================================  =======  ==========================================
+Address to bank                    1        bank macro input (read edge)
+Bank read to gather                1        gather register
+Output FIFO                        1        FIFO entry
+FIFO to port                       1        port register (``rec_data``)
+Total                              4        limit 5, without bank conflicts
+=================================  =======  ==========================================
+
+Two assertions in the RTL check the two halves in every simulation. The reorder
+buffer checks that every read without a conflict reaches the gather register two
+cycles after the release address register (``release_to_gather``), and the
+record output checks that a forward beat that finds the FIFO empty and the port
+free is on ``rec_data`` two cycles after the gather register
+(``gather_to_port``).
+
+Decode latency
+--------------
+
+The plan estimates about 52 ns from the end of a forward block on the line to
+the tracker for the copies that it completes, and about 74 ns from the end of a
+reverse block for its verdicts. These figures set the shortest far-end
+turnaround that the retransmission rules tolerate. They are estimates, not
+limits, and the testbench's expected results hold over wider ranges.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget at the pin
+     - Margin inside the block
+   * - Forward lanes (fck0, fck1)
+     - data valid from 80 to 900 ps after the clock
+     - 1,040 ps of the 2 ns period for setup, and one or two buffers for hold
+   * - Reverse lane (rck)
+     - data valid from 100 ps to 1.8 ns after the clock
+     - 2,080 ps of the 4 ns period for setup
+   * - Record port (cclk)
+     - 400 ps in and out
+     - 462 ps of the 889 ps period
+   * - Register port (pclk)
+     - 2.5 ns in and out
+     - 2.35 ns of the 5 ns period
+
+The lane margins are taken against the clock at the pin, because the
+deserializer times its data to it. The record and register port delays are taken
+against the mean arrival of the clock at the block's flops, because the
+neighbours match the insertion delay. The margin is the period less the port
+delay and the setup uncertainty, before clock-to-output, wire and setup. The
+exact port timing is given in *Dendera-TAP interface*, section Ports.
+
+
+Sizing and cell budget
+======================
+
+The forward decoder's parallelism is set by ``FWD_RS_SYMBOLS`` (N), from 4 to 8.
+The forward capacity is N bytes a core cycle, 4.5 GB/s at N = 4 and 9 GB/s at
+N = 8, and every value exceeds the 4 GB/s of the lanes. The RiBM stage is about
+7,000 cells whatever N, so the forward decoder grows from about 12,000 cells at
+N = 4 to about 18,000 at N = 8. Every value must build and decode. The value is
+set at the first synthesis to the one that brings the block nearest 50,000
+cells, and 8 is planned.
+
+=================================================  ====================
+Item                                               Cells, estimate
+=================================================  ====================
+Synthesized logic at N = 8 (unit table)            50,700
+Hold cells at the 992 macro data and control       2,000 to 5,000
+inputs (50 ps of hold each, 286 of them at the
+two delay memories)
+Hold buffers for mode ``shift``                    about 1,700
+Clock buffers                                      a few hundred
+Total after layout                                 about 55,000 to 58,000
+=================================================  ====================
+
+The layout cells are listed apart because they are added after synthesis and do
+not appear in the synthesized count.
+
+
+Verification and sign-off
+=========================
+
+Testbench
+---------
+
+The self-checking top-level testbench (``dendera_tap_tb``) drives the block only
+at its ports. Each run plays one case that the Python reference model writes from
+this specification: the words of the three lanes, a timeline of resets, register
+accesses, ``rec_ready`` changes and stopped lane clocks, the expected records of
+each direction and the register values expected at the end. You select a run
+with ``+test=NAME``. A run prints its progress and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Records are matched for each direction on its own. Forward records must follow
+the model's release order, missing records must cover exactly the numbers that
+the model allows to be missing, and reverse records must follow the arrival
+order. Data is compared exactly and the tag under a mask that clears only the
+outcomes this specification leaves open, such as ``inferred`` in a race. Every
+run also checks the port rules of *Dendera-TAP interface*, every counter against
+the model's range at the end, and that beats inside a forward record come at
+most five cycles apart while ``rec_ready`` is high, which stands in for the
+release latency at the ports.
+
+==================  ==========================================================  ====================================
+Run                 Stimulus                                                    Shows
+==================  ==========================================================  ====================================
+``workload``        both forward lanes at 500 MHz and the reverse lane at       every record and counter as
+                    250 MHz full of traffic, ``rec_ready`` high                 expected, no block dropped,
+                                                                                throughput and power activity
+``capacity``        forward lanes clocked faster than the decoder can take      blocks dropped whole and counted,
+                                                                                records in order, peak throughput
+``skew``            16 words of lane-to-lane skew, bit offsets at both          deskew pairs markers of equal count
+                    extremes, both lane orders
+``fec_errors``      correctable and uncorrectable codewords in both             corrected data, cut packets, FEC
+                    directions, bad header CRCs                                 counters
+``verdicts``        NAK then ACKs of the rest of the window, shortest far-end   release order, missing and inferred
+                    turnaround, retransmission before its NAK, window wrap      records, stale and dropped counts
+                    and overrun, lost ACK and NAK at a full window, timeout
+``backpressure``    ``rec_ready`` low for 2 us under small packets              stalled records held, gap records
+                                                                                instead of aliasing
+``resets``          each domain's reset alone in mid-traffic after an even and  configuration sent again, nothing
+                    an odd number of configuration writes, an access in the     presented or acknowledged in reset,
+                    first cycle after each reset, a lane clock stopped during   traffic resumes
+                    a cclk reset
+``regs``            counter cleared while counting, writes while a handshake    register port outcomes
+                    is in flight, a read of a domain in reset, back-to-back
+                    requests
+``alignment``       loss of lock and relock on the lanes                        lock-loss counting and recovery
+==================  ==========================================================  ====================================
+
+In ``workload`` and ``capacity`` the testbench reads ``FWD_BLOCKS``,
+``REV_BLOCKS`` and ``BLOCK_DROPS`` twice, a whole number of blocks apart. A
+forward block carries 264 lane bytes (33 words on each of two lanes) and a
+reverse block 260, and the figures are these bytes over the window.
+
+=========================  ========  ============================================
+Figure                     Minimum   Meaning
+=========================  ========  ============================================
+``bench_fwd_mbps``         3,960     forward blocks taken at the lane rate, MB/s
+``bench_rev_mbps``         990       reverse blocks taken at the lane rate, MB/s
+``bench_fwd_peak_mbps``    4,500     forward blocks taken under overload, MB/s
+=========================  ========  ============================================
+
+The ``workload`` run also fails if any block is dropped in its window.
+
+Protocol models
+---------------
+
+The retransmission and release rules are model-checked in Murphi, with one
+model of the messages (``formal/messages.m``) and one of the tracker's pipeline,
+cycle by cycle. ``make model`` runs them outside CI. What they check and what
+they leave out is given under Retransmission and release, and every
+counterexample becomes a testbench run.
+
+Unit tests
+----------
+
+The decoder unit test runs every value of ``FWD_RS_SYMBOLS`` from 4 to 8 against
+the reference decoder. The front end and the back end have unit tests of their
+own, and the reorder buffer's test measures the release latency over 2,048
+back-to-back releases.
+
+Sign-off
+--------
+
+The block is signed off with ``signoff run signoff/dendera_tap.toml`` in both
+modes, with extracted parasitics, 5% OCV, setup and hold at SS and hold also at
+FF. It covers the testbench on RTL and netlists, coverage, mutants,
+equivalence, clock-domain crossings, port budgets, layout checks and the static
+drop. The project's own scripts measure the rest:
+
+* insertion delay and skew for each domain,
+* every Gray bus, each bit and bit to bit, at both corners,
+* utilization, pin sides, macro orientation and routing layers,
+* the SLVT share (at most 35% of cells),
+* the release latency,
+* a scan shift through every chain,
+* a four-state simulation in which no control output is unknown after reset.
+
+CI runs the lock, design and testbench checks, with mutants and later coverage,
+the flow through global placement and the early sign-off on every change. A full
+sign-off rebuilds the block from a clean checkout to GDS and runs the command and
+these scripts. The block is signed off when one such run ends in SIGNOFF PASS
+and every script passes.

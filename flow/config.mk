@@ -1,0 +1,63 @@
+# Dendera-TAP flow settings
+export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR := $(PROJECT_HOME)/flow
+
+export DESIGN_NAME = dendera_tap
+export DESIGN_NICKNAME = dendera_tap
+export PLATFORM = asap7
+export NUM_CORES ?= 6
+
+# The clock muxes' select lies ahead of the port budgets' reference pins, where report_checks -from never ends.
+export SKIP_REPORT_METRICS = 1
+
+# Sources
+# The macro models under rtl/macros serve simulation only; synthesis takes the kit's Liberty.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/wrappers/*.sv)) $(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/dendera_tap.sdc
+export TAP_FLOW_SDC = $(FLOW_DIR)/dendera_tap.sdc
+
+# Macros
+MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# Floorplan
+export TAP_UTILIZATION = 54
+export TAP_ASPECT = 1.5
+export TAP_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,84 @@
+# Macro placement
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {[$core xMin] / double($micron)}]
+set bottom [expr {[$core yMin] / double($micron)}]
+set right [expr {[$core xMax] / double($micron)}]
+set top [expr {[$core yMax] / double($micron)}]
+set middle [expr {($bottom + $top) / 2}]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# Find the macros by master and instance name
+set banks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set name [$inst getName]
+    set size [list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]]
+    dict set sizes $name $size
+    switch -glob -- "[$master getName] $name" {
+        "fakeram_256x64 *g_bank*" {
+            regexp {g_bank\\?\[(\d+)\\?\]} $name -> index
+            dict set banks $index $name
+        }
+        "fakeram7_64x28 *u_seq_table*" { set sequence_table $name }
+        "fakeram7_64x28 *u_desc*" { set descriptor_table $name }
+        "fakeram7_256x32 *" { set record_buffer $name }
+        "fakeregfile_128x64 *" { set forward_delay $name }
+        "fakeregfile_64x64 *" { set reverse_delay $name }
+        default { error "macros: no place planned for $name" }
+    }
+}
+if {[dict size $banks] != 8} {
+    error "macros: found [dict size $banks] reorder buffer banks, not 8"
+}
+
+proc place {name x y orientation} {
+    log_cmd place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
+}
+
+# Reorder buffer banks in two columns facing across the channel
+# The east column stands flush with the east edge, pins west, and leaves a gap at mid-height for the record port.
+# The west column is its mirror image, pins east.
+lassign [dict get $sizes [dict get $banks 0]] bank_width bank_height
+set channel 15.0
+set east [expr {$right - $bank_width}]
+set west [expr {$east - $channel - $bank_width}]
+set rows [list [expr {$top - $bank_height}] [expr {$top - 2 * $bank_height}] [expr {$bottom + $bank_height}] $bottom]
+set gap [expr {[lindex $rows 1] - [lindex $rows 2] - $bank_height}]
+if {$gap < 10.0} {
+    error "macros: the core is [format %.1f [expr {$top - $bottom}]] um high, which leaves a gap of [format %.1f $gap] um between the bank pairs"
+}
+foreach index {0 1 2 3} y $rows {
+    place [dict get $banks $index] $east $y R0
+    place [dict get $banks [expr {$index + 4}]] $west $y MY
+}
+
+# Sequence table in the west column's gap, pins toward the channel
+lassign [dict get $sizes $sequence_table] width height
+place $sequence_table [expr {$west + $bank_width - $width}] [expr {$middle - $height / 2}] MY
+
+# Reverse record buffer and its descriptor table at the south end of the banks, pins west toward the frame parser
+lassign [dict get $sizes $record_buffer] width height
+set record_x [expr {$west - 2 * $halo - $width}]
+place $record_buffer $record_x $bottom R0
+lassign [dict get $sizes $descriptor_table] descriptor_width descriptor_height
+place $descriptor_table [expr {$record_x + $width - $descriptor_width}] [expr {$bottom + $height + 2 * $halo}] R0
+
+# FEC delay memories in the centre band, east of the lane receivers, pins east toward the correction stages
+# The forward one sits north of the middle, the reverse one in the south.
+set lane_band 25.0
+lassign [dict get $sizes $forward_delay] width height
+set x [expr {($left + $lane_band + $west - 2 * $halo - $width) / 2}]
+place $forward_delay $x [expr {$bottom + 0.6 * ($top - $bottom) - $height / 2}] MY
+lassign [dict get $sizes $reverse_delay] width height
+set x [expr {($left + $lane_band + $record_x - 2 * $halo - $width) / 2}]
+place $reverse_delay $x [expr {$bottom + 0.2 * ($top - $bottom) - $height / 2}] MY
+
+# Fix them for the macro placer that follows
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}

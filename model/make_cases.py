@@ -1,0 +1,529 @@
+"""Test vector generator for the tap testbench"""
+
+import os
+import random
+import sys
+import time as clock
+
+from . import farend
+from . import line
+from . import tap
+
+NS = 1000
+US = 1_000_000
+COMMAND = "python3 -m model.make_cases"
+OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# scenario helpers
+def base_scenario(name, seed, duration_us):
+    s = farend.Scenario(name, seed)
+    s.duration = duration_us * US
+    s.end_time = duration_us * US
+    for domain in range(5):
+        s.events.append((100 * NS + 7 * NS * domain, 2, domain, 0, 0))
+    return s
+
+
+def mixed_lengths(seed, count, low=0, high=29):
+    rng = random.Random(seed)
+    lengths = [rng.randint(low, high) for _ in range(count)]
+    return lambda n: lengths[n] if n < count else None
+
+
+def sprinkle_errors(seed, first, last, every, bits, width):
+    """Flip a few line bits in every so many blocks, never in two blocks in a row."""
+    rng = random.Random(seed)
+    errors = {}
+    for block in range(first, last, every):
+        words = 32 if width == 64 else 64
+        flips = []
+        for _ in range(bits):
+            flips.append((rng.randrange(1, words - 2), rng.randrange(width)))
+        errors[block] = flips
+    return errors
+
+
+def burst_errors(words, width, seed, count=14):
+    """Flip enough line bits to make one block uncorrectable."""
+    rng = random.Random(seed)
+    flips = []
+    for position in rng.sample(range(2, words - 2), count):
+        flips.append((position, rng.randrange(width)))
+    return flips
+
+
+def reverse_fill(seed, low=0, high=58, start=0):
+    rng = random.Random(seed)
+    return lambda time: rng.randint(low, high) if time >= start else None
+
+
+# cases
+def case_workload():
+    s = base_scenario("workload", 11, 20)
+    s.notes = "sustained traffic at full rate in both directions with a few correctable errors"
+    last_start = 17 * US
+    s.packet_length = mixed_lengths(12, 100000)
+    s.may_start = lambda time, n: time < last_start
+    s.reverse_frame = reverse_fill(13, start=0)
+    s.forward_errors = sprinkle_errors(14, 12, 230, 13, 2, 64)
+    s.reverse_errors = sprinkle_errors(15, 6, 60, 11, 1, 32)
+    return s
+
+
+def verdict_block(built, n, attempt, frame_type):
+    for frame in built.frames:
+        if frame.n == n and frame.attempt == attempt and frame.frame_type == frame_type:
+            return frame.start[0]
+    raise SystemExit("no verdict for %d.%d" % (n, attempt))
+
+
+def widen(counters, names, high=0xFFFFFFFF, low=0):
+    for name in names:
+        counters[name] = (low, high)
+
+
+def case_capacity():
+    s = base_scenario("capacity", 21, 10)
+    s.notes = "forward lanes at 1.25 GHz, above what the decoder path can take; whole blocks are dropped"
+    s.lane_periods = [800, 800, 4000]
+    s.first_edges = [1000, 1230, 2210]
+    s.packet_length = mixed_lengths(22, 100000, 20, 29)
+    s.may_start = lambda time, n: time < 7 * US
+    s.reverse_frame = reverse_fill(23, 0, 20)
+    s.receiver_delay = 300 * NS
+
+    def adjust(built, forward, reverse, counters):
+        for item in forward:
+            item.kind = 3 if item.kind == 3 else 2
+            item.mask &= ~0x18
+        widen(counters, ["FWD_BLOCKS", "FWD_CORRECTED", "FWD_UNCORRECTABLE", "FWD_SYMBOLS_CORRECTED", "DROPPED",
+                         "MISSING", "STALE"])
+        widen(counters, ["BLOCK_DROPS"], low=1)
+        return forward, reverse, counters
+
+    s.adjust = adjust
+    s.loose = True
+    return s
+
+
+def case_skew():
+    s = base_scenario("skew", 31, 10)
+    s.notes = ("16 words of lane skew with fwd1 late (bit offsets 0 and 31), then the deserializers move so that "
+               "fwd0 is 16 words late (offsets 31 and 0); both lanes relock and deskew pairs the new order")
+    s.skew = [0, 16]
+    s.offsets = [0, 31, 7]
+    s.first_edges = [1000, 1000, 2210]
+    s.lead_blocks = 10
+    s.packet_length = mixed_lengths(32, 100000)
+    s.may_start = lambda time, n: time < 8 * US
+    s.reverse_frame = reverse_fill(33, 0, 30)
+    s.forward_errors = sprinkle_errors(34, 20, 140, 9, 1, 64)
+    for block in (73, 74, 75, 76, 77, 78, 79, 80, 81, 82, 83):
+        s.forward_errors.pop(block, None)
+
+    # move fwd0 31 words later and one bit on, fwd1 one bit on (offset 31 becomes 0 a word earlier)
+    s.lane_faults = [farend.LaneFault("insert", 0, 75, bits=31, shift=31),
+                     farend.LaneFault("slip", 1, 75, bits=1)]
+    s.loose = True
+    return s
+
+
+def case_fec_errors():
+    s = base_scenario("fec_errors", 51, 10)
+    s.notes = "uncorrectable forward blocks under long packets, bad packet headers, a lost reverse block of ACKs"
+    s.packet_length = mixed_lengths(52, 100000, 10, 29)
+    s.may_start = lambda time, n: time < 7500 * NS
+    s.bad_header = lambda n, attempt: attempt == 0 and n in (30, 75, 76)
+    s.reverse_frame = reverse_fill(53, 0, 10)
+    s.forward_errors = {20: burst_errors(32, 64, 54), 35: burst_errors(32, 64, 55),
+                        36: burst_errors(32, 64, 56), 52: burst_errors(32, 64, 57),
+                        44: [(9, 3), (17, 40)], 70: [(5, 60), (12, 7)]}
+    s.reverse_errors = {12: burst_errors(64, 32, 58), 18: [(20, 5)]}
+    return s
+
+
+class Phase:
+    """One stretch of far-end behaviour inside a case."""
+
+    def __init__(self, start, stop, lengths, receiver_delay=300 * NS, sender_delay=700 * NS, pace=None,
+                 naked=(), retransmit_delay=0, nak_first=False, limit=None, spacing=None):
+        self.start = start
+        self.stop = stop
+        self.lengths = lengths
+        self.receiver_delay = receiver_delay
+        self.sender_delay = sender_delay
+        self.pace = pace
+        self.naked = set(naked)
+        self.retransmit_delay = retransmit_delay
+        self.nak_first = nak_first
+        self.limit = limit
+        self.spacing = spacing
+        self.numbers = []
+
+
+def install_phases(s, phases):
+    """Drive the far end from a list of phases, each with its own packets and delays."""
+    phase_of = {}
+    place_of = {}
+
+    def phase_at(time):
+        current = phases[0]
+        for phase in phases:
+            if time >= phase.start:
+                current = phase
+        return current
+
+    def may_start(time, n):
+        phase = phase_at(time)
+        if time >= phase.stop:
+            return False
+        count = len(phase.numbers)
+        if phase.limit is not None and count >= phase.limit:
+            return False
+        if phase.pace is not None and time < phase.start + phase.pace * count:
+            return False
+        if phase.spacing is not None and time < phase.start + phase.spacing * count:
+            return False
+        phase_of[n] = phase
+        place_of[n] = count
+        phase.numbers.append(n)
+        return True
+
+    def packet_length(n):
+        phase = phase_of[n]
+        return 0 if place_of[n] in phase.naked and phase.nak_first else phase.lengths(n)
+
+    def naked(n, attempt):
+        return attempt == 0 and place_of[n] in phase_of[n].naked
+
+    def verdict_time(built, copy, ready):
+        if naked(copy.n, copy.attempt) and phase_of[copy.n].nak_first:
+            block = next(b for b in range(built.reverse_blocks) if built.reverse_time(b, 1) >= ready + 300 * NS)
+            return built.reverse_time(block, 1) - 20 * NS
+        return ready
+
+    s.may_start = may_start
+    s.packet_length = packet_length
+    s.verdict = lambda n, attempt: "nak" if naked(n, attempt) else "ack"
+    s.retransmit_delay = lambda n, attempt: phase_of[n].retransmit_delay if naked(n, attempt) else 0
+    s.verdict_time = verdict_time
+    s.receiver_delay = lambda time: phase_at(time).receiver_delay
+    s.sender_delay = lambda time: phase_at(time).sender_delay
+    return phases
+
+
+def case_verdicts():
+    s = base_scenario("verdicts", 61, 20)
+    s.notes = ("1: NAK of one copy, ACKs of the rest of the window, the retransmission after them. "
+               "2: shortest far-end turnaround (receiver 160 ns after a block, sender at once), races allowed. "
+               "3: NAKs first in a reverse block and resent at once, so retransmissions reach the tracker first. "
+               "4: window-limited streaming with a lost block of ACKs and a lost NAK at a full window (overruns). "
+               "5: a lone lost ACK after traffic stops, released by the timeout (TIMEOUT 8)")
+    phases = install_phases(s, [
+        Phase(500 * NS, 3800 * NS, mixed_lengths(62, 100000, 0, 3), naked=[10], retransmit_delay=2 * US),
+        Phase(4500 * NS, 7500 * NS, mixed_lengths(63, 100000, 0, 2), receiver_delay=160 * NS, sender_delay=0,
+              naked=range(5, 1000, 37)),
+        Phase(8 * US, 10500 * NS, mixed_lengths(64, 100000, 4, 8), sender_delay=0, pace=25 * NS,
+              naked=[20, 45, 46], nak_first=True),
+        Phase(11 * US, 14500 * NS, mixed_lengths(65, 100000, 2, 4), naked=[60]),
+        Phase(15 * US, 18 * US, mixed_lengths(66, 100000, 0, 5), spacing=1200 * NS, limit=3),
+        Phase(18 * US, 20 * US, lambda n: 0, limit=0),
+    ])
+    s.reverse_frame = reverse_fill(67, 0, 3)
+    write_register(s, 14500 * NS, 0x08, 8)
+
+    def choose_errors(built):
+        lost_acks = verdict_block(built, phases[3].numbers[30], 0, line.FRAME_ACK)
+        lost_nak = verdict_block(built, phases[3].numbers[60], 0, line.FRAME_NAK)
+        lone = verdict_block(built, phases[4].numbers[0], 0, line.FRAME_ACK)
+        for number, block in enumerate((lost_acks, lost_nak, lone)):
+            s.reverse_errors[block] = burst_errors(64, 32, 68 + number)
+
+    def allowed(built, difference):
+        race = phases[1].numbers
+        if difference[0] == "forward":
+            return race[0] <= difference[1] <= race[-1]
+        return difference[0] == "counter" and difference[1] in ("STALE", "INFERRED")
+
+    s.choose_errors = choose_errors
+    s.allowed = allowed
+    return s
+
+
+def case_backpressure():
+    s = base_scenario("backpressure", 111, 10)
+    s.notes = ("rec_ready low for 2 us under short packets from a fast far end; sequence numbers pass faster than "
+               "the release pointer can follow, so the tracker drops and sums gaps")
+    s.receiver_delay = 160 * NS
+    s.sender_delay = 0
+    s.packet_length = mixed_lengths(112, 100000, 0, 1)
+    s.may_start = lambda time, n: time < 7500 * NS
+    stall = (3 * US, 5 * US)
+    s.events.append((stall[0], 3, 0, 0, 0))
+    s.events.append((stall[1], 3, 0, 0, 1))
+    s.race = True
+
+    def adjust(built, forward, reverse, counters):
+        band_low = stall[0] - 300 * NS
+        band_high = stall[1] + 800 * NS
+        numbers = [c.n for c in built.copies if band_low <= built.forward_end(c.end[0]) <= band_high]
+        # the tap may count a gap short by whole wraps of 256, so these numbers may also be absent
+        for item in forward:
+            if min(numbers) - 64 <= item.number <= max(numbers):
+                item.kind = 3
+                item.mask &= ~0x1
+        frames = [f.index for f in built.frames
+                  if stall[0] - 300 * NS <= built.reverse_end(f.end[0]) <= stall[1] + 500 * NS]
+        for item in reverse:
+            if min(frames) <= item.number <= max(frames):
+                item.kind = 3
+        widen(counters, ["STALE", "INFERRED", "REV_FRAMES_DROPPED"])
+        widen(counters, ["DROPPED", "MISSING"], low=1)
+        return forward, reverse, counters
+
+    s.adjust = adjust
+    return s
+
+
+def reset_pulse(s, domain, start, length):
+    s.events.append((start, 1, domain, 0, 0))
+    s.events.append((start + length, 2, domain, 0, 0))
+
+
+def read_check(s, time, address, mask, value):
+    s.events.append((time, 5, address, mask, value))
+
+
+def write_register(s, time, address, value):
+    s.events.append((time, 4, address, 0, value))
+    if address in s.registers:
+        s.registers[address] = value
+
+
+def case_resets():
+    s = base_scenario("resets", 121, 20)
+    s.notes = ("cclk leaves reset with the link near sequence 130 and retransmissions in flight; then fck0, fck1, "
+               "rck and cclk (with fck0 stopped inside) are each reset alone in mid-traffic, after two TIMEOUT "
+               "writes and three LANE_CFG writes; a lone lost ACK then shows that TIMEOUT 8 survived the cclk "
+               "reset; a pclk reset returns TIMEOUT to 32; a register access follows each reset at once")
+    s.events = [e for e in s.events if e[2] != 0]
+    s.events.append((2300 * NS, 2, 0, 0, 0))
+    read_check(s, 2300 * NS, 0x04, 0xFFFFFFFF, 0x3)
+    s.sequence_base = 80
+    lengths = mixed_lengths(122, 100000)
+    phases = install_phases(s, [
+        Phase(500 * NS, 12500 * NS, lengths, naked=[44, 46, 47, 49]),
+        Phase(13 * US, 16 * US, lengths, spacing=1200 * NS, limit=3),
+        Phase(18 * US, 18500 * NS, lengths),
+    ])
+    s.reverse_frame = reverse_fill(123, 0, 20)
+    write_register(s, 300 * NS, 0x08, 16)
+    write_register(s, 400 * NS, 0x08, 8)
+    for time in (500 * NS, 600 * NS, 700 * NS):
+        write_register(s, time, 0x0C, 0x42)
+
+    reset_pulse(s, 1, 4000 * NS, 500 * NS)
+    read_check(s, 4500 * NS, 0x00, 0xFFFFFFFF, 0x7A900001)
+    reset_pulse(s, 2, 5500 * NS, 500 * NS)
+    read_check(s, 6000 * NS, 0x0C, 0xFFFFFFFF, 0x42)
+    reset_pulse(s, 3, 6500 * NS, 800 * NS)
+    read_check(s, 7300 * NS, 0x00, 0xFFFFFFFF, 0x7A900001)
+    reset_pulse(s, 0, 10500 * NS, 1 * US)
+    read_check(s, 11 * US, 0x10, 0x20, 0x20)
+    read_check(s, 11100 * NS, 0x48, 0xFFFFFFFF, 0)
+    read_check(s, 11500 * NS, 0x04, 0xFFFFFFFF, 0x3)
+    s.events.append((10700 * NS, 6, 1, 0, 0))
+    s.events.append((11300 * NS, 7, 1, 0, 0))
+    s.lane_faults.append(farend.LaneFault("stop", 0, 0, start=10700 * NS, stop=11300 * NS))
+    reset_pulse(s, 4, 17500 * NS, 200 * NS)
+    read_check(s, 17700 * NS, 0x08, 0xFFFFFFFF, 32)
+    s.registers[0x08] = 32
+
+    def choose_errors(built):
+        block = verdict_block(built, phases[1].numbers[0], 0, line.FRAME_ACK)
+        s.reverse_errors[block] = burst_errors(64, 32, 124)
+
+    s.choose_errors = choose_errors
+    s.loose = True
+    return s
+
+
+def case_regs():
+    s = base_scenario("regs", 171, 10)
+    s.notes = ("counters cleared while they count (one CLEAR, then two back to back), TIMEOUT written three times "
+               "back to back, STATUS read while fck1 is in reset, reverse records switched off for 1.5 us, "
+               "SCRATCH written and read back to back")
+    s.packet_length = mixed_lengths(172, 100000)
+    s.may_start = lambda time, n: time < 8 * US
+    s.reverse_frame = reverse_fill(173, 0, 20)
+    write_register(s, 3000 * NS, 0x18, 0x0001)
+    write_register(s, 4000 * NS, 0x18, 0x0010)
+    write_register(s, 4000 * NS + 1, 0x18, 0x0020)
+    for step, value in enumerate((8, 12, 20)):
+        write_register(s, 5000 * NS + step, 0x08, value)
+    read_check(s, 5000 * NS + 3, 0x08, 0xFFFFFFFF, 20)
+    reset_pulse(s, 2, 6000 * NS, 300 * NS)
+    read_check(s, 6100 * NS, 0x10, 0x80, 0x80)
+    write_register(s, 7000 * NS, 0x04, 0x1)
+    write_register(s, 8500 * NS, 0x04, 0x3)
+    write_register(s, 8500 * NS, 0x14, 0xC0FFEE11)
+    read_check(s, 8500 * NS + 1, 0x14, 0xFFFFFFFF, 0xC0FFEE11)
+    s.registers[0x14] = 0xC0FFEE11
+    off = (7000 * NS, 8500 * NS)
+
+    def adjust(built, forward, reverse, counters):
+        kept = []
+        for item in reverse:
+            frame = built.frames[item.number]
+            end = built.reverse_end(frame.end[0])
+            if off[0] + 200 * NS <= end <= off[1] - 400 * NS:
+                continue
+            if off[0] - 300 * NS <= end <= off[1] + 300 * NS:
+                item.kind = 3
+            kept.append(item)
+        return forward, kept, counters
+
+    s.adjust = adjust
+    s.loose = True
+    return s
+
+
+def case_alignment():
+    s = base_scenario("alignment", 161, 13)
+    s.notes = ("fwd1 slips one bit and relocks, the reverse lane carries five blocks of garbage and relocks, "
+               "fwd0 carries two blocks of garbage without losing lock")
+    s.packet_length = mixed_lengths(162, 100000)
+    s.may_start = lambda time, n: time < 10500 * NS
+    s.reverse_frame = reverse_fill(163, 0, 20)
+    s.lane_faults = [farend.LaneFault("slip", 1, 40), farend.LaneFault("garbage", 2, 16, blocks=5),
+                     farend.LaneFault("garbage", 0, 120, blocks=2)]
+    s.loose = True
+    return s
+
+
+CASES = [case_workload, case_capacity, case_skew, case_fec_errors, case_verdicts, case_backpressure,
+         case_resets, case_regs, case_alignment]
+
+
+# file output
+def write_hex(path, name, width, values, notes=None):
+    digits = width // 4
+    with open(path, "w") as handle:
+        handle.write("// generated by %s (case %s)\n" % (COMMAND, name))
+        if notes:
+            handle.write("// %s\n" % notes)
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def item_word(item, first_beat):
+    return (item.kind << 60) | (item.mask << 40) | (item.sequence << 32) \
+        | (len(item.beats) << 24) | first_beat
+
+
+def write_case(s, built, lanes, forward, reverse, counters, rp_set):
+    folder = os.path.join(OUTPUT, s.name)
+    os.makedirs(folder, exist_ok=True)
+
+    # expected records
+    for direction, items in (("fwd", forward), ("rev", reverse)):
+        item_words = []
+        beat_words = []
+        for item in items:
+            item_words.append(item_word(item, len(beat_words)))
+            for tag, data in item.beats:
+                beat_words.append((tag << 64) | data)
+        write_hex(os.path.join(folder, direction + "_items.hex"), s.name, 64, item_words)
+        write_hex(os.path.join(folder, direction + "_beats.hex"), s.name, 80, beat_words)
+        if direction == "fwd":
+            forward_counts = (len(item_words), len(beat_words))
+        else:
+            reverse_counts = (len(item_words), len(beat_words))
+
+    # lanes
+    for name, words in zip(("fwd0", "fwd1", "rev"), lanes):
+        write_hex(os.path.join(folder, name + ".hex"), s.name, 32, words)
+
+    # register checks at the end
+    checks = [(0x00, 0xFFFFFFFF, 0x7A900001, 0x7A900001)]
+    for address in sorted(s.registers):
+        checks.append((address, 0xFFFFFFFF, s.registers[address], s.registers[address]))
+    status = 0x0F | (0x10 if rp_set else 0)
+    status_mask = 0x1EF if rp_set is None else 0x1FF
+    checks.append((0x10, status_mask, status & status_mask, status & status_mask))
+    for address, name in tap.COUNTERS:
+        low, high = counters[name]
+        checks.append((address, 0xFFFFFFFF, low, high))
+    write_hex(os.path.join(folder, "regs.hex"), s.name, 128,
+              [(a << 120) | (m << 64) | (low << 32) | high for a, m, low, high in checks])
+
+    # events and parameters
+    events = sorted(s.events)
+    write_hex(os.path.join(folder, "events.hex"), s.name, 128,
+              [(t << 80) | (k << 72) | (a << 64) | (m << 32) | d for t, k, a, m, d in events])
+    params = [1, s.cclk_period, s.lane_periods[0], s.lane_periods[1], s.lane_periods[2], s.pclk_period,
+              s.cclk_first_edge, s.first_edges[0], s.first_edges[1], s.first_edges[2], s.pclk_first_edge,
+              len(lanes[0]), len(lanes[1]), len(lanes[2]),
+              forward_counts[0], forward_counts[1], reverse_counts[0], reverse_counts[1],
+              len(checks), len(events), s.end_time, s.rs_symbols, 0]
+    write_hex(os.path.join(folder, "params.hex"), s.name, 64, params, s.notes)
+    return forward_counts, reverse_counts
+
+
+def generate(builder):
+    started = clock.time()
+    s = builder()
+    print("case %s: building the line" % s.name, flush=True)
+    built = farend.Line(s)
+    built.build()
+    lanes = built.lane_words()
+
+    print("case %s: decoding %d forward and %d reverse blocks" % (
+        s.name, built.forward_blocks, built.reverse_blocks), flush=True)
+    forward_results = tap.decode_direction(built.forward_line, 8, built.forward_clean)
+    reverse_results = tap.decode_direction(built.reverse_line, 4, built.reverse_clean)
+
+    warnings = []
+    outcomes = [tap.predict(built, variant, forward_results, reverse_results, warnings)
+                for variant in tap.VARIANTS]
+    forward, reverse, counters, differences = tap.merge(outcomes)
+    if hasattr(s, "adjust"):
+        forward, reverse, counters = s.adjust(built, forward, reverse, counters)
+    for text in sorted(set(warnings)):
+        print("case %s: note: %s" % (s.name, text))
+    allowed = [d for d in differences if s.loose or s.race or s.allowed(built, d)]
+    refused = [d for d in differences if d not in allowed]
+    if refused:
+        for _, _, text in refused[:20]:
+            print("case %s: %s" % (s.name, text))
+        raise SystemExit("case %s: outcome depends on the tap's latency" % s.name)
+    for _, _, text in allowed[:6]:
+        print("case %s: allowed: %s" % (s.name, text))
+    if len(allowed) > 6:
+        print("case %s: allowed: %d more differences" % (s.name, len(allowed) - 6))
+    rp_states = set(o.rp_set for o in outcomes)
+    rp_set = rp_states.pop() if len(rp_states) == 1 else None
+
+    forward_counts, reverse_counts = write_case(s, built, lanes, forward, reverse, counters, rp_set)
+    kinds = [sum(1 for i in forward if i.kind == k) for k in range(4)]
+    print("case %s: %d packets sent, forward items %s (kinds 0..3), %d beats; reverse %d frames, %d beats; %.1f s"
+          % (s.name, len(built.copies), kinds, forward_counts[1], reverse_counts[0], reverse_counts[1],
+             clock.time() - started), flush=True)
+    for name, (low, high) in counters.items():
+        if high:
+            print("case %s:   %-22s %d..%d" % (s.name, name, low, high))
+
+
+def main(names):
+    selected = [b for b in CASES if not names or b.__name__[5:] in names]
+    for builder in selected:
+        generate(builder)
+    total = 0
+    for root, _, files in os.walk(OUTPUT):
+        total += sum(os.path.getsize(os.path.join(root, f)) for f in files)
+    print("wrote %d cases to %s, %.1f MB in total" % (len(selected), OUTPUT, total / 1e6))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

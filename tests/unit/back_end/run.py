@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Back-end unit tests.
+
+Each bench is built with Verilator into build/be/ and run twice: once as it is,
+where it must print TEST PASS, and once with +break=1, where it feeds itself a
+bad input and must print TEST FAIL.
+"""
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+HERE = Path(__file__).resolve().parent
+BUILD = ROOT / "build" / "be"
+
+WRAPPERS = ["rtl/wrappers/tap_sram_256x64.sv", "rtl/wrappers/tap_sram_256x32.sv",
+            "rtl/wrappers/tap_sram_64x28.sv"]
+MACROS = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_256x32.sv",
+          "rtl/macros/fakeram7_64x28.sv"]
+MEMORIES = WRAPPERS + MACROS
+
+# Bad-input runs of each bench (+break=N); break 2 of the reorder buffer must trip its latency assertion
+BREAKS = {"reorder_buffer": [1, 2]}
+
+BENCHES = {
+    "reorder_buffer": ["rtl/tap_reorder_buffer.sv", "rtl/tap_record_out.sv"],
+    "record_out": ["rtl/tap_record_out.sv"],
+    "packet_writer": ["rtl/tap_packet_writer.sv"],
+    "reverse_path": ["rtl/tap_frame_parser.sv", "rtl/tap_rev_record_buffer.sv", "rtl/tap_record_out.sv"],
+    "retx_tracker": ["rtl/tap_retx_tracker.sv", "rtl/tap_reorder_buffer.sv", "rtl/tap_record_out.sv"],
+}
+
+
+def build(name, sources):
+    top = f"tb_{name}"
+    bench = HERE / f"{top}.sv"
+    out = BUILD / name
+    out.mkdir(parents=True, exist_ok=True)
+    files = [str(ROOT / f) for f in MEMORIES + sources] + [str(bench)]
+    missing = [f for f in files if not Path(f).exists()]
+    if missing:
+        return None, "missing " + ", ".join(missing)
+    cmd = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--build-jobs", "2",
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top, "-Mdir", str(out),
+           "-o", top] + files
+    result = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True)
+    (out / "build.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        return None, f"build failed, see {out / 'build.log'}"
+    return out / top, None
+
+
+def run(binary, plusargs, log):
+    try:
+        result = subprocess.run([str(binary)] + plusargs, cwd=ROOT, capture_output=True, text=True, timeout=300)
+        text = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        text = "time-out\n"
+    log.write_text(text)
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    last = lines[-1] if lines else ""
+    assertion = any("Assertion failed" in line or "%Error" in line for line in lines)
+    return last, assertion, text
+
+
+def main():
+    names = sys.argv[1:] or list(BENCHES)
+    passed = 0
+    failed = 0
+    for name in names:
+        start = time.time()
+        print(f"[{name}] building", flush=True)
+        binary, problem = build(name, BENCHES[name])
+        if binary is None:
+            print(f"[{name}] FAIL: {problem}", flush=True)
+            failed += 2
+            continue
+
+        last, assertion, text = run(binary, [], BUILD / name / "run.log")
+        for line in text.splitlines():
+            if line.startswith(("ERROR", "stream", "conflict", "fill", "missing", "case", "latency")):
+                print(f"[{name}]   {line}", flush=True)
+        if last == "TEST PASS" and not assertion:
+            print(f"[{name}] pass ({time.time() - start:.1f} s)", flush=True)
+            passed += 1
+        else:
+            print(f"[{name}] FAIL: last line '{last}', see {BUILD / name / 'run.log'}", flush=True)
+            failed += 1
+
+        for mode in BREAKS.get(name, [1]):
+            log = BUILD / name / f"break{mode}.log"
+            last, assertion, _ = run(binary, [f"+break={mode}"], log)
+            if last.startswith("TEST FAIL") or assertion:
+                kind = "assertion" if assertion else "bench check"
+                print(f"[{name}] bad input {mode} seen to fail ({kind}): pass", flush=True)
+                passed += 1
+            else:
+                print(f"[{name}] FAIL: bad input {mode} not caught, see {log}", flush=True)
+                failed += 1
+
+    print(f"{passed} passed, {failed} failed", flush=True)
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
