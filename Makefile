@@ -2,14 +2,14 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-THREADS ?= 8
+THREADS ?= 6
 SIGNOFF_CONFIG := signoff/dendera_tap.toml
 
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model synth floorplan place cts route final early flow-check signoff views clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final early flow-check signoff views clean
 
 help:
 	@echo "make test        sign-off's lock, design and bench checks, with mutants"
@@ -36,6 +36,11 @@ cases:
 
 model:
 	bash formal/run.sh
+
+# The reference model's own checks: the codec self-test and the vectors against the line
+model-check:
+	$(PYTHON) -m model.rs
+	$(PYTHON) -m model.check_cases
 
 # Flow stages
 synth:
@@ -64,7 +69,7 @@ early: build/place/dendera_tap.odb
 flow-check: build/place/dendera_tap.odb
 	$(PYTHON) scripts/flow_check.py build/place/dendera_tap.odb
 
-ci: unit test place early flow-check
+ci: model-check unit test place early flow-check
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)

@@ -28,9 +28,8 @@ covers each fault.
      - A send window of 64 from the oldest unacknowledged number. A number reads
        as window (0 to 63 ahead), overrun (64 to 127) or stale (128 to 255), and
        stale copies and verdicts are dropped and counted.
-     - Protocol model ``formal/messages.m`` and a testbench run with a NAK, ACKs
-       of the rest of the window and the retransmission after them. Neither is
-       written yet.
+     - Protocol model ``formal/messages.m``, and testbench run ``verdicts`` (a
+       NAK, ACKs of the rest of the window, the retransmission after them).
    * - 2
      - Verdicts can reach the tracker after the far end's reply to them. The
        verdict path is about 74 ns and the forward header path about 52 ns, so
@@ -42,8 +41,8 @@ covers each fault.
        verdicts behind the pointer are stale. A clean reverse codeword is passed
        on at zero syndromes. The specification states the shortest far-end
        turnaround tolerated.
-     - Testbench run with the shortest far-end turnaround, a retransmission
-       before its NAK and window-limited streaming, not written yet.
+     - Testbench run ``verdicts`` (shortest far-end turnaround, a retransmission
+       before its NAK, window-limited streaming).
    * - 3
      - After a lost ACK(P) the table is full (P to P+63), so the packet P+64 that
        proves the loss is dropped and later logged missing. A lost NAK drops the
@@ -51,8 +50,8 @@ covers each fault.
      - high
      - Retransmissions replace the held copy. Spare slots and a pending
        descriptor register hold the arriving copy while the overrun releases P.
-     - Testbench runs with an uncorrectable reverse block carrying an ACK, and
-       one carrying a NAK, at a full window, not written yet.
+     - Testbench runs ``verdicts`` (a lost block of ACKs and a lost NAK at a full
+       window) and ``fec_errors`` (an uncorrectable reverse block).
    * - 4
      - One-domain resets left the toggle handshakes dependent on history. After
        two configuration writes (toggle 0) a cclk reset alone did not reload the
@@ -63,9 +62,9 @@ covers each fault.
        configuration is sent again when a domain leaves reset, ``reg_ack`` is
        withheld only during a pclk reset, and reads of a domain in reset return
        reset values.
-     - Testbench runs with each domain's reset alone in mid-traffic, after an
-       even and an odd number of configuration writes, and a register access in
-       the first cycle after each reset, not written yet.
+     - Testbench runs ``resets`` (each domain's reset alone in mid-traffic after
+       an even and an odd number of configuration writes, an access in the first
+       cycle after each reset) and ``regs``.
    * - 5
      - Deskew paired the wrong markers near 16 words of skew. Markers repeat
        every 33 words, and with bit offsets of 0.05 and 0.95 words a skew of 16
@@ -73,8 +72,8 @@ covers each fault.
        uncorrectable and deskew never realigns.
      - high
      - Markers carry an 8-bit block count, and deskew pairs equal counts.
-     - Testbench run at 16 words of skew with bit offsets at both extremes and
-       both lane orders, not written yet.
+     - Testbench run ``skew`` (16 words, bit offsets at both extremes, both lane
+       orders).
    * - 6
      - Under long record-port backpressure the release pointer stops while small
        packets run on. 256 sequence numbers pass in 0.58 us, so a new packet
@@ -82,8 +81,8 @@ covers each fault.
      - medium
      - Sequence numbers are read against the release pointer, stale ones are
        dropped, and skipped numbers are summed into one missing record.
-     - Testbench run with ``rec_ready`` low for 2 us under small packets, not
-       written yet.
+     - Testbench run ``backpressure`` (``rec_ready`` low for 2 us under packets
+       of one and two words).
    * - 7
      - An elastic buffer's read side could leave reset before its write side had
        reset. With the lane clock stopped the write pointer stays at 5, the read
@@ -93,8 +92,8 @@ covers each fault.
      - Each side leaves reset only after seeing the other side reset. Lane
        clocks run during reset, and a stopped lane clock holds the read side in
        reset.
-     - Testbench run with a lane clock stopped during a cclk reset and then
-       restarted, not written yet.
+     - Testbench run ``resets`` (``fck0`` stopped during a cclk reset), and the
+       elastic buffer unit test (read side reset with the write clock stopped).
    * - 8
      - ``FWD_RS_SYMBOLS`` of 5, 6 or 7 did not fit the 64-bit delay memory,
        deskew and writer. At 6, cycle 5 needs bytes 30 to 35 from two memory
@@ -104,7 +103,7 @@ covers each fault.
        entry of read-ahead in the correction stage. Every value from 4 to 8
        builds.
      - Decoder unit test at every value from 4 to 8 against the reference
-       model, not written yet.
+       model.
    * - 9
      - The whole 2% static drop was given to the block, although the chip's grid
        drop adds to it.
@@ -122,8 +121,8 @@ covers each fault.
      - medium
      - The budget is corrected, the layout cells are listed apart from the
        synthesized count, and the outline is recomputed.
-     - Cell count for each unit at the first synthesis and the utilization check
-       on the placed design, not run yet.
+     - Cell count for each unit at the first synthesis, and the floorplan check
+       on the placed design. Neither has run yet.
    * - 11
      - One lost header leaves a hole in the reorder ring, which is allocated in
        arrival order, so a full window needs more than the 64 allocation
@@ -132,7 +131,9 @@ covers each fault.
      - 68 slots of 30 words and a 68-bit free-slot map in place of the ring and
        its allocation table. A cut, dropped or replaced copy frees its slot at
        once.
-     - Testbench run with a lost header at a full window, not written yet.
+     - Testbench run ``fec_errors`` (packets cut by uncorrectable blocks) and the
+       packet writer unit test (lost and uncorrectable blocks). No run cuts a
+       packet at a full window yet.
    * - 12
      - After a reset, or an outage longer than the window, the release pointer
        no longer matches the far end, and the tracker drops every accepted
@@ -141,16 +142,18 @@ covers each fault.
      - The pointer is unset after a cclk reset and loaded from the first good
        copy of attempt 0. Four successive stale copies of attempt 0 reload it
        from the fourth, after the old window is released.
-     - Testbench runs with a cclk reset in mid-traffic and with a long forward
-       outage, and the protocol model, not written yet.
+     - Testbench run ``resets`` (cclk held in reset while the link runs, the
+       pointer loaded from the first copy after it) and ``formal/messages.m``,
+       which also covers the reload. No testbench run has a long forward outage
+       yet.
    * - 13
      - One missed ACK holds the accepted packets behind it forever when forward
        traffic stops, because no overrun comes to release them.
      - high
      - The ``TIMEOUT`` register releases the number at the pointer once it has
        waited that long while a later number in the window is ready.
-     - Testbench run with a lost ACK followed by silence on the forward lanes,
-       not written yet.
+     - Testbench runs ``verdicts`` and ``resets`` (a lost ACK released by the
+       timeout), and ``formal/messages.m``.
    * - 14
      - The single-port sequence table cannot keep up with short packets, because
        every arrival, verdict and release reads and writes it.
@@ -159,8 +162,8 @@ covers each fault.
        slot, length and status in the SRAM. An arrival takes one access, a
        release one and a verdict none, at most 58 accesses in the 74 cycles of a
        forward block.
-     - Testbench run with a stream of header-only packets at the full lane rate,
-       and the tracker pipeline model, not written yet.
+     - Testbench run ``backpressure`` (packets of one and two words from a fast
+       far end). The tracker pipeline model is not written yet.
    * - 15
      - The reset exit rule deadlocks a configuration crossing after a lane clock
        stops. The pclk end waits to see the lane end reset, which can never
@@ -170,8 +173,9 @@ covers each fault.
      - A four-phase reset handshake with its own pair of flags on every crossing.
        A stopped lane clock holds only its own crossings, and the configuration
        is delivered when the clock returns.
-     - Testbench run with a lane clock stopped during a pclk reset and a
-       ``LANE_CFG`` write before it restarts, not written yet.
+     - Register file unit test (lane 0 stopped, pclk reset alone, ``LANE_CFG``
+       written and delivered once the clock returns). No testbench run has it
+       yet.
 
 The reviewers also checked these budgets and found that they close: the bank
 read path (about 560 ps of 889), the RiBM loop (about 730 ps at RVT), the

@@ -217,8 +217,9 @@ Record stream
 The record port is a valid/ready port on cclk. A beat is transferred in every
 cycle in which ``rec_valid`` and ``rec_ready`` are both 1. While ``rec_valid``
 is 1 and ``rec_ready`` is 0, ``rec_data`` and ``rec_tag`` hold their values.
-``rec_valid`` is 0 while cclk is in reset. ``rec_ready`` may change in any
-cycle and is ignored while ``rec_valid`` is 0.
+``rec_valid`` is 0 from the first cclk edge after ``cclk_rst_n`` falls until
+the reset has ended. ``rec_ready`` may change in any cycle and is ignored while
+``rec_valid`` is 0.
 
 ========  =========  =====================================================
 Tag bits  Field      Meaning
@@ -276,12 +277,12 @@ addresses and 32-bit data.
   1. In the next cycle you lower ``reg_req`` or present the next request, so an
   access takes at least two cycles.
 * ``reg_ack`` is withheld only while pclk is in reset. A request that is held
-  through a pclk reset is answered in the first cycle after it.
+  through a pclk reset is served after the reset as a new request.
 
 Address bits 1:0 are ignored. A read of an address that is not in the map
 returns 0, and a write to it, or to a read-only register, completes without
 effect. A counter read is answered within 12 pclk cycles while cclk runs, and
-every other access at once.
+every other access in the second cycle of its request.
 
 Register map
 ------------
@@ -427,51 +428,117 @@ Requests that meet
 ==================
 
 The block carries at most one copy and one verdict to the tracker in a cycle,
-one register access at a time, and one beat at the record port. The table gives
+one register access at a time and one beat at the record port. The tables give
 the outcome wherever two of these, a reset or a release meet on one address or
 resource.
 
+Registers
+---------
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 38 62
 
    * - Case
      - Outcome
-   * - A counter is cleared in the cycle in which it counts.
-     - The clear wins, and the event of that cycle is not counted.
-   * - A ``CLEAR`` write follows another before the first has reached cclk.
-     - Both sets of bits are cleared. The clears can be applied in one cycle.
-   * - A counter is read while it counts.
-     - The read returns the snapshot, which includes every event up to one cclk
-       cycle after the request reached cclk and none after it.
-   * - ``CTRL``, ``TIMEOUT`` or ``LANE_CFG`` is written while the handshake of an
-       earlier write to it is in flight.
-     - The write is acknowledged at once. The destination ends with the last
-       value written, and an intermediate value can be skipped.
-   * - A configuration register is read while its handshake is in flight.
-     - The read returns the value last written (the pclk copy).
-   * - A register is written and read.
-     - The port carries one access at a time, so the order of the accesses is
-       the order of the results. A read that follows a write returns the new
-       value.
-   * - ``TIMEOUT`` changes while a sequence number is waiting.
+   * - ``CLEAR`` and an event for the same counter in the same cclk cycle.
+     - The counter is cleared and then counts the event.
+   * - A counter read and events in the same cclk cycle.
+     - The read returns the value before that cycle's events.
+   * - A write to ``CTRL``, ``TIMEOUT`` or ``LANE_CFG`` while the transfer of an
+       earlier write is in flight.
+     - The register takes the new value at once, and a read returns it. The value
+       is sent after the transfer in flight, and only the last value written is
+       sure to arrive.
+   * - A ``CLEAR`` write while a transfer to cclk is in flight.
+     - The bits are kept and sent with the next transfer.
+   * - A counter read after a ``CLEAR`` write.
+     - The read waits until the clear has reached cclk, and returns the count
+       since the clear.
+   * - A ``CLEAR`` write while cclk is in reset.
+     - The clear is applied when cclk leaves reset.
+   * - A counter read while cclk is in reset.
+     - The read is answered at once with 0.
+   * - A write to ``CTRL`` or ``TIMEOUT`` while cclk is in reset.
+     - The write completes in pclk, and the value is sent when cclk leaves reset.
+   * - A write to ``LANE_CFG`` while a lane is in reset or its clock is stopped.
+     - The write completes in pclk, and the value is sent to that lane when it
+       leaves reset or its clock returns.
+   * - A pclk reset during an access.
+     - No ``reg_ack`` is given during the reset. A request that is still held is
+       served after the reset as a new request, so a write takes effect and a
+       read returns the value after the reset. A pending ``CLEAR`` is lost.
+   * - An access in the first pclk cycle after pclk leaves reset.
+     - It is served normally.
+   * - A counter read just after cclk leaves reset.
+     - It returns 0 for about three pclk cycles, and then the count since the
+       reset ended.
+   * - A configuration register read or written just after its destination leaves
+       reset.
+     - It is served normally. The destination uses its reset value until its link
+       is up and the value has arrived.
+   * - ``TIMEOUT`` changes while a sequence number waits.
      - The wait is compared with the new value from the cycle in which it
        arrives. Writing 0 stops the timeout at once.
-   * - ``CTRL`` changes in the middle of a record.
-     - The change takes effect at the next record boundary of that direction,
-       and no record is cut.
    * - ``LANE_CFG`` changes while a lane is locked.
-     - The new thresholds apply from the next marker, and a locked lane stays
-       locked until it misses the new number of markers.
-   * - A packet write and a release read meet on one reorder buffer bank.
-     - The write goes first, and the read waits one cycle. Writes that win the
-       same bank in successive cycles hold the read for as many cycles, and the
-       release latency grows by the same number.
+     - The new thresholds apply from the next marker.
+   * - A record enable in ``CTRL`` is cleared in the middle of a record.
+     - The record in progress is sent whole, and the next record of that
+       direction is discarded.
+
+Release path
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - A packet write and a release read on one reorder buffer bank in one cycle.
+     - The write goes first and the read waits one cycle. On one address the read
+       returns the new word.
+   * - Several writes in a row on the bank of a waiting read.
+     - The read waits until its bank has a cycle without a write, and the release
+       latency grows by the same number of cycles.
+   * - A write and a read of the reverse record buffer, or a descriptor push and
+       fetch, in one cycle.
+     - The write or push goes first, and the read is issued in the next free
+       cycle.
+   * - A reverse frame that does not fit the record buffer.
+     - It is dropped whole at its header and counted in ``REV_FRAMES_DROPPED``.
+       Later frames that fit are taken.
+   * - Both directions have a record ready at a record boundary.
+     - The direction that did not send the previous record goes first.
+   * - ``rec_ready`` is low during a release.
+     - The beat holds at the port and the skid register takes the next one. The
+       output FIFO fills, the credits run out and the release stops between two
+       beats. It resumes the same record when credits return. No beat is lost and
+       no record is cut.
+   * - ``rec_ready`` stays low until the window overruns.
+     - The overrun release waits for credits, and the arriving copy waits in the
+       pending register. A further overrun copy that finds the register busy is
+       dropped and counted, and the numbers that the pointer must skip are
+       released as one missing record.
+   * - A slot is freed in the cycle in which the packet writer asks for one.
+     - A freed slot is offered from the next cycle on.
+   * - cclk is reset in the middle of a record.
+     - The rest of the record is lost, and the first record after the reset
+       starts with a first beat.
+
+Tracker
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
    * - A copy and a verdict for one sequence number reach the tracker in the same
        cycle, for example an ACK of attempt 0 and the retransmission of attempt 1.
      - The copy is applied first and the verdict second. The ACK of attempt 0 is
-       then stale and counted in ``STALE``, and the retransmission is held. A
-       verdict for the same attempt as the copy applies to the new copy.
+       then stale and counted in ``STALE``, and the retransmission is held.
    * - A verdict arrives for a sequence number whose release has been issued.
      - A number leaves the window in the cycle its release is issued. A verdict
        in that cycle or later is stale and counted, and the record is not
@@ -481,38 +548,3 @@ resource.
    * - The release timeout fires in the cycle in which a copy or verdict for the
        waiting number arrives.
      - The copy or verdict is applied, and the timeout starts again.
-   * - A slot is freed in the cycle in which the packet writer asks for one.
-     - A freed slot is offered from the next cycle on.
-   * - ``rec_ready`` is low during a release.
-     - The beat holds at the port and the record is never cut. The output FIFO
-       stops returning credits and the release pauses between words. A record of
-       the other direction does not start until the record in progress has
-       ended.
-   * - ``rec_ready`` stays low until the window overruns.
-     - The overrun release waits for credits. The arriving copy waits in the
-       pending register. A further overrun copy that finds the register busy is
-       dropped and counted, and the numbers that the pointer must skip are
-       released as one missing record.
-   * - cclk is reset in the middle of a record.
-     - ``rec_valid`` falls, the rest of the record is lost, and the next record
-       after the reset starts with a first beat.
-   * - cclk is reset during a register access.
-     - The access completes. A read of a counter returns 0. A write to ``CTRL``
-       or ``TIMEOUT`` is kept in pclk and delivered when cclk leaves reset. A
-       ``CLEAR`` write has no further effect.
-   * - A lane domain is reset during an access to ``LANE_CFG``.
-     - The access completes, and the value is delivered when the lane leaves
-       reset.
-   * - pclk is reset during a register access.
-     - The access is abandoned without ``reg_ack``. A write that was not
-       acknowledged has no effect, and the configuration copies return to their
-       reset values. You must issue the access again after the reset.
-   * - An access is made in the first pclk cycle after pclk leaves reset.
-     - It is served normally.
-   * - A counter is read in the first cycle after cclk leaves reset.
-     - It returns the count since the reset ended, 0 unless an event has already
-       been counted.
-   * - A configuration register is read or written in the first cycle after its
-       destination domain leaves reset.
-     - It is served normally. The destination uses its reset value until the
-       reset handshake has finished and the value has arrived.

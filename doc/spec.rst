@@ -153,9 +153,9 @@ retransmission tracker keeps the state of every sequence number and releases
 delivered packets in sequence order to the record output.
 
 In the reverse direction the lane receiver, its elastic buffer, the reverse
-framer, the 32-bit descrambler and the reverse decoder lead to the frame parser. The parser passes
-verdicts to the tracker and writes every frame into the reverse record buffer,
-from which it goes to the record output.
+framer, the 32-bit descrambler and the reverse decoder lead to the frame parser.
+The parser passes verdicts to the tracker and writes every frame into the
+reverse record buffer, from which it goes to the record output.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ from which it goes to the record output.
    * - ``tap_rev_framer``
      - ``u_rev_framer``
      - cclk
-     - not in the plan
+     - not estimated
    * - ``tap_descrambler``
      - ``u_fwd_descrambler``, ``u_rev_descrambler``
      - cclk

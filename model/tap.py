@@ -232,7 +232,8 @@ class Parsed:
         self.cuts = []
 
 
-def parse_direction(decoded, results, end_of, latency_of, payload_words, header_good, known, reverse):
+def parse_direction(decoded, results, end_of, latency_of, payload_words, header_good, known, reverse,
+                    core_resets=()):
     """Parse packets or frames from the decoded blocks; return what reaches the back end."""
     parsed = Parsed()
     arrival = {}
@@ -249,11 +250,15 @@ def parse_direction(decoded, results, end_of, latency_of, payload_words, header_
             continue
         status, _, words = results[block]
         after_gap = previous is None or previous != block - 1
+        previous_arrival = arrival.get(previous)
         previous = block
         if after_gap or status == STATUS_UNCORRECTABLE:
-            if current is not None:
+            # a cclk reset in the gap clears the parser without counting a cut
+            reset = previous_arrival is not None and any(
+                previous_arrival <= time < arrival[block] for time in core_resets)
+            if current is not None and not reset:
                 parsed.cuts.append((arrival[block], current))
-                current = None
+            current = None
             mode = "resync"
             if status == STATUS_UNCORRECTABLE:
                 continue
@@ -517,12 +522,13 @@ def predict(built, variant, forward_results, reverse_results, warnings):
 
     forward_latency = variant.latency_function(0)
     reverse_latency = variant.latency_function(1)
+    core_resets = [assert_time for assert_time, _ in prediction.resets[0][1:]]
     forward = parse_direction(forward_decoded, forward_results, built.forward_end,
                               forward_latency, 29, line.forward_header_good,
-                              prediction.copies_by_start, False)
+                              prediction.copies_by_start, False, core_resets)
     reverse = parse_direction(reverse_decoded, reverse_results, built.reverse_end,
                               reverse_latency, 59, line.reverse_header_good,
-                              prediction.frames_by_start, True)
+                              prediction.frames_by_start, True, core_resets)
 
     # collect timed events
     events = []

@@ -32,6 +32,8 @@ module tap_rs_chien
   logic                  last;
   logic [8:0][7:0]       locator_term;
   logic [7:0][7:0]       evaluator_term;
+  logic [8:0][7:0]       locator_step;
+  logic [7:0][7:0]       evaluator_step;
   logic [4:0]            length;
   logic [TAG_BITS-1:0]   tag;
 
@@ -100,26 +102,40 @@ module tap_rs_chien
       tag <= load_tag;
     end else if (active) begin
       base <= base + 9'(SYMBOLS);
-      for (int i = 0; i < 9; i++)
-        locator_term[i] <= gf_scale(locator_term[i], i * SYMBOLS);
-      for (int i = 0; i < 8; i++)
-        evaluator_term[i] <= gf_scale(evaluator_term[i], (i + 16) * SYMBOLS);
+      locator_term <= locator_step;
+      evaluator_term <= evaluator_step;
     end
   end
 
+  for (genvar i = 0; i < 9; i++) begin : g_locator_step
+    localparam logic [7:0][7:0] STEP = gf_columns(i * SYMBOLS);
+    assign locator_step[i] = gf_apply(locator_term[i], STEP);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_evaluator_step
+    localparam logic [7:0][7:0] STEP = gf_columns((i + 16) * SYMBOLS);
+    assign evaluator_step[i] = gf_apply(evaluator_term[i], STEP);
+  end
+
   // evaluate both polynomial halves and the evaluator at every lane
-  always_comb begin
-    for (int k = 0; k < SYMBOLS; k++) begin
-      even_next[k] = '0;
-      odd_next[k] = '0;
-      value_next[k] = '0;
-      for (int i = 0; i < 9; i += 2)
-        even_next[k] = even_next[k] ^ gf_scale(locator_term[i], i * k);
-      for (int i = 1; i < 9; i += 2)
-        odd_next[k] = odd_next[k] ^ gf_scale(locator_term[i], i * k);
-      for (int i = 0; i < 8; i++)
-        value_next[k] = value_next[k] ^ gf_scale(evaluator_term[i], (i + 16) * k);
+  for (genvar k = 0; k < SYMBOLS; k++) begin : g_lane
+    logic [8:0][7:0] locator_lane;
+    logic [7:0][7:0] evaluator_lane;
+
+    for (genvar i = 0; i < 9; i++) begin : g_locator
+      localparam logic [7:0][7:0] COLUMNS = gf_columns(i * k);
+      assign locator_lane[i] = gf_apply(locator_term[i], COLUMNS);
     end
+
+    for (genvar i = 0; i < 8; i++) begin : g_evaluator
+      localparam logic [7:0][7:0] COLUMNS = gf_columns((i + 16) * k);
+      assign evaluator_lane[i] = gf_apply(evaluator_term[i], COLUMNS);
+    end
+
+    assign even_next[k] = locator_lane[0] ^ locator_lane[2] ^ locator_lane[4] ^ locator_lane[6] ^ locator_lane[8];
+    assign odd_next[k] = locator_lane[1] ^ locator_lane[3] ^ locator_lane[5] ^ locator_lane[7];
+    assign value_next[k] = evaluator_lane[0] ^ evaluator_lane[1] ^ evaluator_lane[2] ^ evaluator_lane[3] ^
+                           evaluator_lane[4] ^ evaluator_lane[5] ^ evaluator_lane[6] ^ evaluator_lane[7];
   end
 
   always_ff @(posedge clk) begin

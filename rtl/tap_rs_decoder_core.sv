@@ -188,8 +188,8 @@ module tap_rs_decoder_core #(
   end
 
   // hold nonzero syndromes until the solver is free
-  // Slot admission keeps at most one block waiting here, because a block can only start
-  // after the block two ahead of it has left the Chien search.
+  // One block at most waits here. With every slot taken by errored blocks, the oldest leaves the
+  // search over 30 cycles before its last read frees a slot, so the solver is free first.
   assign hold_load = syndrome_done && !syndrome_zero;
   assign solver_start = hold_valid && solver_ready;
 

@@ -72,6 +72,7 @@ module tap_rs_decoder_fwd #(
     .we    (mem_write),
     .waddr ({mem_write_slot, mem_write_word}),
     .wdata (mem_write_data),
+    .wmask ({64{1'b1}}),
     .re    (mem_read),
     .raddr ({mem_read_slot, mem_read_word}),
     .rdata (mem_read_data)

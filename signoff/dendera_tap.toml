@@ -8,6 +8,26 @@ synth = "build/flow/results/asap7/dendera_tap/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dendera_tap/base/6_final.odb"
 gds = "build/flow/results/asap7/dendera_tap/base/6_final.gds"
 
+# Every port: the driver and load of the SDC
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports have no outside budget in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# In shift mode every port is timed on the test clock, 40% of its period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -174,6 +174,8 @@ module dendera_tap_tb;
     bit           previous_valid;
     bit           previous_ready;
     bit           previous_in_reset;
+    int           cclk_reset_samples;
+    bit           cclk_released;
     logic [79:0]  previous_beat;
     logic [79:0]  fwd_record [$];
     logic [79:0]  rev_record [$];
@@ -197,6 +199,8 @@ module dendera_tap_tb;
     bit           measure_done [8];
     bit           previous_ack;
     bit           pclk_previous_in_reset;
+    int           pclk_reset_samples;
+    bit           pclk_released;
 
     // Report progress
     task automatic note(input string text);
@@ -640,13 +644,19 @@ module dendera_tap_tb;
             beat = {rec_tag, rec_data};
             protocol_cycles = protocol_cycles + 1;
 
-            // No record while cclk is in reset
-            if (in_reset && previous_in_reset && rec_valid) begin
+            // No record while cclk is in reset; flops start at random in netlists, so allow three edges at first
+            if (in_reset) begin
+                cclk_reset_samples = cclk_reset_samples + 1;
+            end else begin
+                cclk_reset_samples = 0;
+                cclk_released = 1;
+            end
+            if (in_reset && rec_valid && cclk_reset_samples >= (cclk_released ? 2 : 4)) begin
                 fail("rec_valid high while cclk is in reset");
             end
 
             // Hold the record while the port is stalled
-            if (previous_valid && !previous_ready && !in_reset && !previous_in_reset) begin
+            if (cclk_released && previous_valid && !previous_ready && !in_reset && !previous_in_reset) begin
                 if (!rec_valid) begin
                     fail($sformatf("rec_valid dropped while stalled, record %s", beat_text(previous_beat)));
                 end else if (beat != previous_beat) begin
@@ -672,13 +682,19 @@ module dendera_tap_tb;
         forever begin
             @(posedge pclk);
             #3.0;
-            if (reg_ack && !pclk_rst_n && pclk_previous_in_reset) begin
+            if (!pclk_rst_n) begin
+                pclk_reset_samples = pclk_reset_samples + 1;
+            end else begin
+                pclk_reset_samples = 0;
+                pclk_released = 1;
+            end
+            if (reg_ack && !pclk_rst_n && pclk_reset_samples >= (pclk_released ? 2 : 4)) begin
                 fail("reg_ack while pclk is in reset");
             end
-            if (reg_ack && !reg_req) begin
+            if (pclk_released && reg_ack && !reg_req) begin
                 fail("reg_ack without reg_req");
             end
-            if (reg_ack && previous_ack) begin
+            if (pclk_released && reg_ack && previous_ack) begin
                 fail("reg_ack high for two cycles");
             end
             previous_ack = reg_ack;
@@ -1058,8 +1074,12 @@ module dendera_tap_tb;
         previous_valid = 0;
         previous_ready = 0;
         previous_in_reset = 1;
+        cclk_reset_samples = 0;
+        cclk_released = 0;
         previous_ack = 0;
         pclk_previous_in_reset = 1;
+        pclk_reset_samples = 0;
+        pclk_released = 0;
         ready_dropped_since_beat = 1;
         foreach (measure_done[i]) begin
             measure_done[i] = 0;

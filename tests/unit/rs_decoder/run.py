@@ -212,9 +212,11 @@ def generate(config, seed):
     vectors.idle(600, ERRORS_LANE_RATE)
 
     # random gaps inside and between blocks
+    # Reverse words come at most one in two cycles here, since two slots do not cover full rate.
+    choices = (2, 2, 3, 4, 6) if config.reverse else (0, 0, 0, 1, 2, 5)
     for _ in range(50):
         block = add_errors(rng, codeword_block(rng), rng.sample(range(0, 256), rng.randrange(13)))
-        gaps = [rng.choice((0, 0, 0, 1, 2, 5)) for _ in range(words)]
+        gaps = [rng.choice(choices) for _ in range(words)]
         gaps[0] = rng.choice((0, 0, 3, 30, 150))
         vectors.send(block, RANDOM_GAPS, gaps=gaps)
     vectors.idle(600, RANDOM_GAPS)

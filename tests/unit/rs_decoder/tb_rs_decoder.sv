@@ -269,6 +269,8 @@ module tb_rs_decoder #(
         $display("section %0d: 1 block, %0d dropped, latency %0d cycles", s, section_drops[s], section_latency_min[s]);
     end
     $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "decoder test failed");
     $finish;
   end
 
