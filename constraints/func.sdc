@@ -92,11 +92,10 @@ foreach {port clock} {cclk_rst_n cclk fck0_rst_n fck0 fck1_rst_n fck1 rck_rst_n 
 # The functional clocks are asynchronous. Each crossing passes a synchronizer and is bounded by the shorter of its two
 # periods, so that a synchronized value is never older than one cycle of the faster clock; hold is not checked across.
 foreach {launch capture} {
-    fck0 cclk  cclk fck0
-    fck1 cclk  cclk fck1
-    rck cclk   cclk rck
+    fck0 cclk  cclk fck0  fck0 pclk  pclk fck0
+    fck1 cclk  cclk fck1  fck1 pclk  pclk fck1
+    rck cclk   cclk rck   rck pclk   pclk rck
     pclk cclk  cclk pclk
-    pclk fck0  pclk fck1  pclk rck
 } {
     set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
     set_max_delay -ignore_clock_latency $bound -from [get_clocks $launch] -to [get_clocks $capture]

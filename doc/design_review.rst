@@ -63,8 +63,8 @@ covers each fault.
        withheld only during a pclk reset, and reads of a domain in reset return
        reset values.
      - Testbench runs ``resets`` (each domain's reset alone in mid-traffic after
-       an even and an odd number of configuration writes, an access in the first
-       cycle after each reset) and ``regs``.
+       an even number of ``TIMEOUT`` writes and an odd number of ``LANE_CFG``
+       writes, an access right after each reset) and ``regs``.
    * - 5
      - Deskew paired the wrong markers near 16 words of skew. Markers repeat
        every 33 words, and with bit offsets of 0.05 and 0.95 words a skew of 16
@@ -99,9 +99,9 @@ covers each fault.
        deskew and writer. At 6, cycle 5 needs bytes 30 to 35 from two memory
        entries.
      - medium
-     - Gearboxes from 64 to N bits and back around the forward decoder, and one
-       entry of read-ahead in the correction stage. Every value from 4 to 8
-       builds.
+     - The syndromes run at the word rate and the correction works on whole
+       words, so only the Chien search depends on N and no data is regrouped.
+       Every value from 4 to 8 builds.
      - Decoder unit test at every value from 4 to 8 against the reference
        model.
    * - 9

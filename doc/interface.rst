@@ -376,8 +376,9 @@ Counters
 --------
 
 Every counter is 32 bits wide, counts in cclk and saturates. A saturated counter
-stays at 0xFFFF_FFFF until it is cleared. Pulses from several sources in one
-cycle are added. A counter is cleared by writing its bit in ``CLEAR`` or by a
+stays at 0xFFFF_FFFF until it is cleared. ``BLOCK_DROPS`` adds the drops of all
+its sources in a cycle, while ``HEADER_ERRORS`` and ``DROPPED`` count the cycles
+in which at least one of their causes occurs. A counter is cleared by writing its bit in ``CLEAR`` or by a
 cclk reset, and a pclk reset leaves it as it is.
 
 A counter read fetches one counter from cclk through the snapshot link. It
@@ -398,11 +399,11 @@ Address  Name                       Counts                                      
 0x30     ``REV_BLOCKS``             reverse blocks decoded                          4
 0x34     ``REV_CORRECTED``          reverse blocks corrected                        5
 0x38     ``REV_UNCORRECTABLE``      reverse blocks that could not be corrected      6
-0x3C     ``HEADER_ERRORS``          bad forward or reverse headers met while        7
-                                    synchronized
+0x3C     ``HEADER_ERRORS``          cycles with a bad forward or reverse header     7
+                                    met while synchronized
 0x40     ``STALE``                  stale copies and verdicts                       8
-0x44     ``DROPPED``                copies dropped (no slot, pending register       9
-                                    busy, packet cut)
+0x44     ``DROPPED``                cycles in which a copy is dropped (no slot,     9
+                                    pending register busy, packet cut)
 0x48     ``MISSING``                sequence numbers released as missing            10
 0x4C     ``INFERRED``               copies released as inferred                     11
 0x50     ``RETRANSMISSIONS``        copies with an attempt above 0                  12

@@ -290,21 +290,29 @@ one register stage. A cclk reset clears the history.
 RS decoders
 -----------
 
-The forward decoder takes one 64-bit word a cycle and is never stalled. A 64-to-N
-gearbox feeds the syndrome unit, where N is ``FWD_RS_SYMBOLS``. The key equation
-is solved by RiBM in 16 iterations, one a cycle. Chien search and Forney
-evaluation run at N positions a cycle, the correction stage reads the codeword
-back from the delay memory with one entry of read-ahead, and an N-to-64 gearbox
-restores the word stream. Parity words are not passed on. Every output word
-carries its index in the block and the block's FEC status, which is known from
-the first word. When every delay slot is busy, an arriving block is dropped
-whole and counted. A block cut short upstream is dropped, and decoding restarts
-at the next block. The constant-multiplier XOR trees in the syndrome and Chien
+Both decoders share one core. The forward decoder takes one 64-bit word a cycle
+and is never stalled. Its syndromes are computed at the word rate, eight symbols
+a cycle, and the correction works on whole words read back from the delay
+memory, so only the Chien search depends on N (``FWD_RS_SYMBOLS``) and no data
+is regrouped. The key equation is solved by RiBM in 16 iterations, one a cycle.
+The Chien search and the Forney evaluation run at N positions a cycle, with N
+tower-field inverters and N multipliers. A codeword counts as corrected when the
+number of roots found equals the degree that RiBM reports. Each delay slot keeps
+its own table of up to eight error positions and values, so the search never
+waits for the output.
+
+Blocks leave in arrival order. Every output word carries its index in the block
+and the block's FEC status, which is known from the first word, and the counter
+pulses of a block come with its first output word. Parity words are not passed
+on. A block that finds every delay slot taken is dropped whole and counted, and
+a start of block while a block is still arriving drops the cut block and
+restarts its slot. The constant-multiplier XOR trees in the syndrome and Chien
 units are registered after at most six XOR levels.
 
-The reverse decoder is the same design at 4 symbols a cycle over 64-word blocks.
+The reverse decoder is the same core at 4 symbols a cycle over 64-word blocks.
 A reverse codeword whose syndromes are all zero is passed on as soon as they are
-known, which keeps verdict latency short.
+known, unless an older block is still being decoded, which keeps verdict latency
+short.
 
 Parsing
 -------
@@ -499,13 +507,21 @@ its 28 bits.
 FEC delay memories
 ------------------
 
-A codeword stays in its delay memory from its arrival until the correction
-stage reads it back, so the occupancy is the decoder latency counted in arriving
-words. The forward memory (128 entries of one 64-bit word) holds four forward
-codewords, and the peak occupancy at N = 8 is 60 words. The reverse memory
-(64 entries of two 32-bit words) holds two reverse codewords, and the peak
-occupancy is 70 of its 128 words. Both leave room for a codeword that is slow to
-decode without dropping the next block.
+Each delay memory is divided into codeword slots. The forward memory (128
+entries of one 64-bit word) holds four slots of 32 words, and the reverse memory
+(64 entries of two 32-bit words) two slots of 64 words. A codeword takes a slot
+at its first word and frees it when its last word has been read back, and a
+block that finds every slot taken is dropped whole and counted. At the lane rate
+a forward block arrives every 74.25 cycles and a reverse block every 292.5
+cycles, so a codeword can stay about 297 cycles in the forward memory and 585
+cycles in the reverse memory before a block is dropped. These are the latency
+budgets of the two decoders.
+
+The decoder unit test measures 61 cycles (N = 8) and 93 cycles (N = 4 and
+reverse) from the last input word of a block with errors to its first output
+word. At the lane rate a forward codeword then stays about 74 + 93 + 30 = 197
+cycles at N = 4 (arrival, decoding, output), and a reverse codeword about
+288 + 93 + 60 = 441 cycles, both within their budgets.
 
 
 Retransmission and release
@@ -926,32 +942,62 @@ the model's range at the end, and that beats inside a forward record come at
 most five cycles apart while ``rec_ready`` is high, which stands in for the
 release latency at the ports.
 
-==================  ==========================================================  ====================================
-Run                 Stimulus                                                    Shows
-==================  ==========================================================  ====================================
-``workload``        both forward lanes at 500 MHz and the reverse lane at       every record and counter as
-                    250 MHz full of traffic, ``rec_ready`` high                 expected, no block dropped,
-                                                                                throughput and power activity
-``capacity``        forward lanes clocked faster than the decoder can take      blocks dropped whole and counted,
-                                                                                records in order, peak throughput
-``skew``            16 words of lane-to-lane skew, bit offsets at both          deskew pairs markers of equal count
-                    extremes, both lane orders
-``fec_errors``      correctable and uncorrectable codewords in both             corrected data, cut packets, FEC
-                    directions, bad header CRCs                                 counters
-``verdicts``        NAK then ACKs of the rest of the window, shortest far-end   release order, missing and inferred
-                    turnaround, retransmission before its NAK, window wrap      records, stale and dropped counts
-                    and overrun, lost ACK and NAK at a full window, timeout
-``backpressure``    ``rec_ready`` low for 2 us under small packets              stalled records held, gap records
-                                                                                instead of aliasing
-``resets``          each domain's reset alone in mid-traffic after an even and  configuration sent again, nothing
-                    an odd number of configuration writes, an access in the     presented or acknowledged in reset,
-                    first cycle after each reset, a lane clock stopped during   traffic resumes
-                    a cclk reset
-``regs``            counter cleared while counting, writes while a handshake    register port outcomes
-                    is in flight, a read of a domain in reset, back-to-back
-                    requests
-``alignment``       loss of lock and relock on the lanes                        lock-loss counting and recovery
-==================  ==========================================================  ====================================
+Each run lasts 10 to 20 us. Every clock runs at its specified period unless the
+table says otherwise, ``rec_ready`` is high unless it says otherwise, and every
+domain leaves reset at about 100 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus
+     - Shows
+   * - ``workload``
+     - traffic in both directions at the full lane rate, packets of 0 to 29
+       words, a few correctable line errors
+     - every record, tag and counter as expected, no block dropped, throughput
+       and the activity for power
+   * - ``capacity``
+     - forward lanes at 1.25 GHz, more than the decoder path can take
+     - whole blocks dropped and counted, records in sequence order with the gaps
+       covered, peak throughput
+   * - ``skew``
+     - 16 words of skew with ``fwd1`` late (bit offsets 0 and 31), then with
+       ``fwd0`` late
+     - both lanes relock, and deskew pairs markers of equal count in either order
+   * - ``fec_errors``
+     - uncorrectable forward blocks under long packets, corrected blocks, bad
+       packet headers, an uncorrectable reverse block of ACKs
+     - corrected data, cut packets, missing records, FEC and header counters
+   * - ``verdicts``
+     - a NAK and ACKs of the rest of the window before the retransmission, the
+       shortest far-end turnaround, retransmissions that reach the tracker before
+       their NAK, a lost block of ACKs and a lost NAK at a full window, a lone
+       lost ACK released by the timeout
+     - release order, inferred and missing records, stale, dropped and
+       retransmission counts
+   * - ``backpressure``
+     - ``rec_ready`` low for 2 us under packets of one or two words from a fast
+       far end
+     - stalled records held, skipped numbers summed into missing records instead
+       of aliasing, drop counts
+   * - ``resets``
+     - cclk leaving reset in mid-traffic, each domain reset alone in mid-traffic
+       after an even number of ``TIMEOUT`` writes and an odd number of
+       ``LANE_CFG`` writes, ``fck0`` stopped during a cclk reset, a register
+       access right after each reset
+     - settings kept or returned to their reset values, nothing presented or
+       acknowledged in reset, traffic resumes
+   * - ``regs``
+     - counters cleared while they count, ``TIMEOUT`` written three times back
+       to back, ``STATUS`` read while ``fck1`` is in reset, reverse records off
+       for 1.5 us, ``SCRATCH`` written and read back to back
+     - register port outcomes of *Dendera-TAP interface*
+   * - ``alignment``
+     - ``fwd1`` slips one bit, the reverse lane carries five blocks of garbage,
+       ``fwd0`` carries two blocks of garbage without losing lock
+     - lock loss, relock and their counts, records around the loss
 
 In ``workload`` and ``capacity`` the testbench reads ``FWD_BLOCKS``,
 ``REV_BLOCKS`` and ``BLOCK_DROPS`` twice, a whole number of blocks apart. A

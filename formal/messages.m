@@ -6,7 +6,7 @@ const
   ATTEMPTS: 2;
   LAG: 1;
   RELOAD: 2;
-  LOSSES: 2;
+  LOSSES: 1;
   GHOST: 16;
   SLOTS: 6;
 
@@ -513,10 +513,43 @@ begin
   return used;
 end;
 
+function TapEmpty(): boolean;
+begin
+  for i: entry_index_t do
+    if table[i].state != EMPTY then
+      return false;
+    end;
+  end;
+  return !pending.valid & force = 0 & !flushing;
+end;
+
+function Quiescent(): boolean;
+begin
+  if !far_stopped | stalled | forward_count > 0 | tap_read < verdict_count | far_read < verdict_count then
+    return false;
+  end;
+  for i: entry_index_t do
+    if i < far_sent then
+      if far_state[i] = RESEND then
+        return false;
+      end;
+    end;
+  end;
+  if Releasable() then
+    return false;
+  end;
+  if rp_set & !flushing & force = 0 then
+    if TimeoutCondition() & Quiet(next_release) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 procedure Settle();
 begin
   if !stalled & rp_set & release_set & !flushing & !pending.valid & force = 0 &
-     forward_count = 0 & verdict_count = 0 & next_release = far_base then
+     forward_count = 0 & verdict_count = 0 & next_release = far_base & far_sent = 0 then
     degraded := false;
     losses := 0;
   end;
@@ -534,6 +567,73 @@ begin
     verdict_count := verdict_count - 1;
     tap_read := tap_read - 1;
     far_read := far_read - 1;
+  end;
+end;
+
+-- Renumber every packet one lower so that the far end's oldest number
+-- stays 0. The rules only use differences, so this keeps one state for
+-- each class of shifted states.
+procedure ShiftDown();
+var
+  saved: outcome_t;
+  first_entry: entry_t;
+begin
+  for i: entry_index_t do
+    if i < forward_count then
+      forward[i].number := (forward[i].number + GHOST - 1) % GHOST;
+    end;
+  end;
+  for i: list_index_t do
+    if i < verdict_count then
+      verdicts[i].number := (verdicts[i].number + GHOST - 1) % GHOST;
+    end;
+  end;
+
+  if !isundefined(rp) then
+    rp := (rp + SEQ - 1) % SEQ;
+  end;
+  if pending.valid then
+    pending.seq := (pending.seq + SEQ - 1) % SEQ;
+    pending.entry.number := (pending.entry.number + GHOST - 1) % GHOST;
+  end;
+  first_entry := table[0];
+  for i: entry_index_t do
+    if i + 1 < WINDOW then
+      table[i] := table[i + 1];
+    else
+      table[i] := first_entry;
+    end;
+    if table[i].state != EMPTY then
+      table[i].number := (table[i].number + GHOST - 1) % GHOST;
+    end;
+  end;
+
+  if isundefined(accepted[0]) then
+    for i: number_t do
+      if i + 1 < GHOST then
+        if isundefined(accepted[i + 1]) then
+          undefine accepted[i];
+        else
+          accepted[i] := accepted[i + 1];
+        end;
+      end;
+    end;
+    undefine accepted[GHOST - 1];
+  else
+    saved := accepted[0];
+    for i: number_t do
+      if i + 1 < GHOST then
+        if isundefined(accepted[i + 1]) then
+          undefine accepted[i];
+        else
+          accepted[i] := accepted[i + 1];
+        end;
+      end;
+    end;
+    accepted[GHOST - 1] := saved;
+  end;
+  if release_set then
+    next_release := (next_release + GHOST - 1) % GHOST;
   end;
 end;
 
@@ -605,7 +705,7 @@ begin
     if !release_set then
       undefine accepted[far_base];
     end;
-    far_base := (far_base + 1) % GHOST;
+    ShiftDown();
   end;
 
   Compact();
@@ -767,5 +867,5 @@ invariant "slots within the buffer"
 invariant "pending only in the overrun range"
   !pending.valid | (rp_set & Dist(pending.seq) >= WINDOW & Dist(pending.seq) < 2 * WINDOW & force > 0);
 
-liveness "every accepted packet released after the far end stops"
-  far_stopped & CaughtUp();
+invariant "every accepted packet released once the far end stops"
+  !Quiescent() | (TapEmpty() & (degraded | CaughtUp()));

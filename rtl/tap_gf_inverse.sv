@@ -1,26 +1,23 @@
 // GF(2^8) inverse, two-stage pipeline
 
-// The inverse is taken in the tower field GF((2^4)^2) with nibble polynomial x^4+x+1 and
-// y^2+y+12. The two basis changes map 0x11D to the tower field and back. Zero maps to zero.
 module tap_gf_inverse (
   input  logic       clk,
   input  logic [7:0] value,
   output logic [7:0] inverse
 );
 
-  localparam logic [7:0][7:0] TO_TOWER   = {8'h1A, 8'h4D, 8'hCE, 8'h35, 8'h2A, 8'h45, 8'h20, 8'h01};
-  localparam logic [7:0][7:0] FROM_TOWER = {8'h2F, 8'h9C, 8'h02, 8'h8A, 8'h44, 8'h99, 8'h4E, 8'h01};
-  localparam logic [15:0][3:0] NIBBLE_INVERSE = {
-    4'h8, 4'h3, 4'h4, 4'hA, 4'h5, 4'hC, 4'h2, 4'hF,
-    4'h6, 4'h7, 4'hB, 4'hD, 4'hE, 4'h9, 4'h1, 4'h0
-  };
+  // The inverse is taken in the tower field GF((2^4)^2) with nibble polynomial x^4+x+1 and
+  // y^2+y+12. The two basis changes map 0x11D to the tower field and back. Zero maps to zero.
+  localparam logic [63:0] TO_TOWER = 64'h1A4D_CE35_2A45_2001;
+  localparam logic [63:0] FROM_TOWER = 64'h2F9C_028A_4499_4E01;
+  localparam logic [63:0] NIBBLE_INVERSE = 64'h834A_5C2F_67BD_E910;
 
-  function automatic logic [7:0] change_basis(input logic [7:0] element, input logic [7:0][7:0] columns);
+  function automatic logic [7:0] change_basis(input logic [7:0] element, input logic [63:0] columns);
     logic [7:0] mapped;
     mapped = '0;
     for (int j = 0; j < 8; j++)
       if (element[j])
-        mapped = mapped ^ columns[j];
+        mapped = mapped ^ columns[8*j +: 8];
     return mapped;
   endfunction
 
@@ -68,7 +65,7 @@ module tap_gf_inverse (
   end
 
   // invert the norm and map back
-  assign norm_inverse = NIBBLE_INVERSE[norm_q];
+  assign norm_inverse = NIBBLE_INVERSE[4*norm_q +: 4];
   assign tower_inverse = {nibble_multiply(high_q, norm_inverse), nibble_multiply(high_q ^ low_q, norm_inverse)};
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module tap_gf_multiply
 
   // scale the multiplicand by alpha^0..alpha^7
   for (genvar i = 0; i < 8; i++) begin : g_shift
-    localparam logic [7:0][7:0] COLUMNS = gf_columns(i);
+    localparam logic [63:0] COLUMNS = gf_columns(i);
     assign shifted[i] = gf_apply(multiplicand, COLUMNS);
   end
 

@@ -62,7 +62,7 @@ module tap_rs_chien
 
   logic [3:0]              count;
   logic [3:0]              count_start;
-  logic [SYMBOLS-1:0][3:0] index;
+  logic [SYMBOLS-1:0][3:0] prefix;
   logic [3:0]              roots;
 
   logic                    valid_3;
@@ -70,7 +70,9 @@ module tap_rs_chien
   logic [7:0]              base_3;
   logic [4:0]              length_3;
   logic [TAG_BITS-1:0]     tag_3;
-  logic [SYMBOLS-1:0][7:0] slot_3;
+  logic [SYMBOLS-1:0]      root_3;
+  logic [3:0]              count_3;
+  logic [SYMBOLS-1:0][3:0] prefix_3;
   logic [SYMBOLS-1:0][7:0] value_3;
   logic [SYMBOLS-1:0][7:0] inverse_3;
   logic [SYMBOLS-1:0][7:0] product_3;
@@ -78,6 +80,7 @@ module tap_rs_chien
   logic [7:0]              base_4;
   logic [SYMBOLS-1:0][7:0] slot_4;
   logic [SYMBOLS-1:0][7:0] error_4;
+  logic [7:0]              lane_slot;
 
   // step the search registers by SYMBOLS positions
   assign first = (base == 9'd0);
@@ -108,12 +111,12 @@ module tap_rs_chien
   end
 
   for (genvar i = 0; i < 9; i++) begin : g_locator_step
-    localparam logic [7:0][7:0] STEP = gf_columns(i * SYMBOLS);
+    localparam logic [63:0] STEP = gf_columns(i * SYMBOLS);
     assign locator_step[i] = gf_apply(locator_term[i], STEP);
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_evaluator_step
-    localparam logic [7:0][7:0] STEP = gf_columns((i + 16) * SYMBOLS);
+    localparam logic [63:0] STEP = gf_columns((i + 16) * SYMBOLS);
     assign evaluator_step[i] = gf_apply(evaluator_term[i], STEP);
   end
 
@@ -123,12 +126,12 @@ module tap_rs_chien
     logic [7:0][7:0] evaluator_lane;
 
     for (genvar i = 0; i < 9; i++) begin : g_locator
-      localparam logic [7:0][7:0] COLUMNS = gf_columns(i * k);
+      localparam logic [63:0] COLUMNS = gf_columns(i * k);
       assign locator_lane[i] = gf_apply(locator_term[i], COLUMNS);
     end
 
     for (genvar i = 0; i < 8; i++) begin : g_evaluator
-      localparam logic [7:0][7:0] COLUMNS = gf_columns((i + 16) * k);
+      localparam logic [63:0] COLUMNS = gf_columns((i + 16) * k);
       assign evaluator_lane[i] = gf_apply(evaluator_term[i], COLUMNS);
     end
 
@@ -185,31 +188,29 @@ module tap_rs_chien
     );
   end
 
-  // give each root the next free table entry
+  // count roots ahead of each lane and in the block so far
   assign count_start = first_2 ? 4'd0 : count;
 
   always_comb begin
-    roots = count_start;
+    roots = '0;
     for (int k = 0; k < SYMBOLS; k++) begin
-      index[k] = roots;
+      prefix[k] = roots;
       roots = roots + 4'(root_2[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid_2)
-      count <= roots;
+      count <= count_start + roots;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
-      slot_3 <= '0;
+      root_3 <= '0;
     end else begin
       valid_3 <= valid_2;
-      for (int k = 0; k < SYMBOLS; k++)
-        for (int j = 0; j < 8; j++)
-          slot_3[k][j] <= root_2[k] && (index[k] == 4'(j));
+      root_3 <= root_2;
     end
   end
 
@@ -218,6 +219,8 @@ module tap_rs_chien
     base_3 <= base_2;
     length_3 <= length_2;
     tag_3 <= tag_2;
+    count_3 <= count_start;
+    prefix_3 <= prefix;
     value_3 <= value_2;
   end
 
@@ -230,17 +233,19 @@ module tap_rs_chien
     );
   end
 
-  // The block is corrected only when the root count equals the register length L.
+  // give each root the next free table entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
       slot_4 <= '0;
     end else begin
       done <= valid_3 && last_3;
-      slot_4 <= slot_3;
+      for (int k = 0; k < SYMBOLS; k++)
+        slot_4[k] <= root_3[k] ? 8'(9'h001 << (count_3 + prefix_3[k])) : 8'h00;
     end
   end
 
+  // The block is corrected only when the root count equals the register length L.
   always_ff @(posedge clk) begin
     base_4 <= base_3;
     error_4 <= product_3;
@@ -256,9 +261,10 @@ module tap_rs_chien
     record_write = '0;
     record_position = '0;
     record_value = '0;
-    for (int j = 0; j < 8; j++) begin
-      for (int k = 0; k < SYMBOLS; k++) begin
-        if (slot_4[k][j]) begin
+    for (int k = 0; k < SYMBOLS; k++) begin
+      lane_slot = slot_4[k];
+      for (int j = 0; j < 8; j++) begin
+        if (lane_slot[j]) begin
           record_write[j] = 1'b1;
           record_position[j] = record_position[j] | (base_4 + 8'(k));
           record_value[j] = record_value[j] | error_4[k];

@@ -56,6 +56,7 @@ module tap_rs_decoder_core #(
   logic [SLOT_BITS-1:0]  fill_slot;
   logic [INDEX_BITS-1:0] fill_word;
   logic [SLOT_BITS:0]    stored;
+  logic [SLOT_BITS:0]    stored_next;
   logic                  slot_free;
   logic                  open_block;
   logic                  write;
@@ -96,8 +97,10 @@ module tap_rs_decoder_core #(
   logic [SLOTS-1:0][1:0]      slot_status;
   logic [SLOTS-1:0][3:0]      slot_symbols;
   logic [SLOTS-1:0][7:0]      slot_count;
-  logic [SLOTS-1:0][7:0][7:0] error_position;
-  logic [SLOTS-1:0][7:0][7:0] error_value;
+  logic [7:0]                 error_enable [SLOTS];
+  logic [7:0]                 error_position [SLOTS][8];
+  logic [7:0]                 error_value [SLOTS][8];
+  logic [7:0]                 read_enable;
 
   logic                  reading;
   logic [SLOT_BITS-1:0]  out_slot;
@@ -137,7 +140,6 @@ module tap_rs_decoder_core #(
 
   // take a slot at the first word, or drop the block
   // A start of block while a block is still filling restarts that slot and drops the cut block.
-  assign slot_free = (stored != (SLOT_BITS + 1)'(SLOTS));
   assign open_block = word_sob && (filling || slot_free);
   assign write = word_valid && (word_sob ? (filling || slot_free) : filling);
   assign write_slot = (word_sob && !filling) ? out_slot + stored[SLOT_BITS-1:0] : fill_slot;
@@ -274,10 +276,12 @@ module tap_rs_decoder_core #(
       if (syndrome_done && syndrome_zero && syndrome_slot == SLOT_BITS'(s)) begin
         slot_status[s] <= STATUS_CLEAN;
         slot_symbols[s] <= '0;
+        error_enable[s] <= '0;
       end
       if (search_done && search_slot == SLOT_BITS'(s)) begin
         slot_status[s] <= search_corrected ? STATUS_CORRECTED : STATUS_UNCORRECTABLE;
         slot_symbols[s] <= search_symbols;
+        error_enable[s] <= search_corrected ? 8'(9'h0FF >> (4'd8 - search_symbols)) : 8'h00;
       end
       for (int j = 0; j < 8; j++) begin
         if (record_write[j] && search_slot == SLOT_BITS'(s)) begin
@@ -293,12 +297,15 @@ module tap_rs_decoder_core #(
   assign next_slot = reading ? out_slot + 1'b1 : out_slot;
   assign next_ready = (stored > (SLOT_BITS + 1)'(reading)) && slot_ready[next_slot];
 
+  assign stored_next = stored + (SLOT_BITS + 1)'(commit) - (SLOT_BITS + 1)'(last_read);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       out_slot <= '0;
       read_word <= '0;
       stored <= '0;
+      slot_free <= 1'b1;
     end else begin
       if (!reading || last_read) begin
         reading <= next_ready;
@@ -307,7 +314,8 @@ module tap_rs_decoder_core #(
       end else begin
         read_word <= read_word + 1'b1;
       end
-      stored <= stored + (SLOT_BITS + 1)'(commit) - (SLOT_BITS + 1)'(last_read);
+      stored <= stored_next;
+      slot_free <= (stored_next != (SLOT_BITS + 1)'(SLOTS));
     end
   end
 
@@ -318,9 +326,9 @@ module tap_rs_decoder_core #(
   // build the correction mask of the word being read
   always_comb begin
     read_mask = '0;
+    read_enable = error_enable[out_slot];
     for (int j = 0; j < 8; j++) begin
-      if (slot_status[out_slot] == STATUS_CORRECTED && 4'(j) < slot_symbols[out_slot] &&
-          error_position[out_slot][j][7:LANE_BITS] == read_word) begin
+      if (read_enable[j] && error_position[out_slot][j][7:LANE_BITS] == read_word) begin
         for (int l = 0; l < WORD_SYMBOLS; l++)
           if (error_position[out_slot][j][LANE_BITS-1:0] == LANE_BITS'(l))
             read_mask[8*l +: 8] = read_mask[8*l +: 8] | error_value[out_slot][j];

@@ -16,32 +16,34 @@ module tap_rs_syndrome
   output logic                 zero
 );
 
-  logic                            term_valid;
-  logic                            term_first;
-  logic                            term_last;
-  logic [15:0][SYMBOLS-1:0][7:0]   scaled;
-  logic [15:0][7:0]                feedback;
-  logic [15:0][7:0]                term_next;
-  logic [15:0][7:0]                term;
+  logic             term_valid;
+  logic             term_first;
+  logic             term_last;
+  logic [15:0][7:0] feedback;
+  logic [15:0][7:0] term_next;
+  logic [15:0][7:0] term;
 
   // fold one word into a term per syndrome
   // Symbol k of the word carries the higher power, so it is scaled by alpha^(j*(SYMBOLS-1-k)).
   for (genvar j = 0; j < 16; j++) begin : g_syndrome
+    logic [SYMBOLS-1:0][7:0] scaled;
+    logic [7:0]              sum;
+
     for (genvar k = 0; k < SYMBOLS; k++) begin : g_symbol
-      localparam logic [7:0][7:0] COLUMNS = gf_columns(j * (SYMBOLS - 1 - k));
-      assign scaled[j][k] = gf_apply(in_symbols[8*k +: 8], COLUMNS);
+      localparam logic [63:0] COLUMNS = gf_columns(j * (SYMBOLS - 1 - k));
+      assign scaled[k] = gf_apply(in_symbols[8*k +: 8], COLUMNS);
     end
 
-    localparam logic [7:0][7:0] STEP = gf_columns(j * SYMBOLS);
-    assign feedback[j] = gf_apply(syndromes[j], STEP);
-  end
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      term_next[j] = '0;
+    always_comb begin
+      sum = '0;
       for (int k = 0; k < SYMBOLS; k++)
-        term_next[j] = term_next[j] ^ scaled[j][k];
+        sum = sum ^ scaled[k];
     end
+
+    assign term_next[j] = sum;
+
+    localparam logic [63:0] STEP = gf_columns(j * SYMBOLS);
+    assign feedback[j] = gf_apply(syndromes[j], STEP);
   end
 
   always_ff @(posedge clk) begin

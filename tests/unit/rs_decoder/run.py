@@ -40,6 +40,20 @@ RANDOM_GAPS = 8
 CUT_BLOCK = 9
 SINGLE_ERRORED = 10
 SINGLE_CLEAN = 11
+SECTION_NAMES = {
+    CLEAN_FULL_RATE: "clean, full rate",
+    RANDOM_ERRORS: "0 to 8 errors",
+    OVER_LIMIT: "9 to 12 errors",
+    MISCORRECTION: "decodes to another codeword",
+    BURSTS: "bursts and line errors",
+    PARITY_AND_FILL: "parity and fill byte",
+    ERRORS_FULL_RATE: "8 errors, full rate",
+    ERRORS_LANE_RATE: "8 errors, lane rate",
+    RANDOM_GAPS: "random gaps",
+    CUT_BLOCK: "cut blocks",
+    SINGLE_ERRORED: "single errored block",
+    SINGLE_CLEAN: "single clean block",
+}
 
 
 class Config:
@@ -231,7 +245,7 @@ def generate(config, seed):
     return vectors
 
 
-def build(config, extra):
+def build(config):
     directory = BUILD / config.name
     command = [
         "verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -240,8 +254,6 @@ def build(config, extra):
         "-y", str(REPO / "rtl" / "wrappers"), "-y", str(REPO / "rtl" / "macros"),
         "-CFLAGS", "-O1",
     ]
-    for path in extra:
-        command += ["-y", str(path)]
     command += [str(REPO / "rtl" / name) for name in SOURCES]
     command.append(str(REPO / "tests" / "unit" / "rs_decoder" / "tb_rs_decoder.sv"))
     result = subprocess.run(command, capture_output=True, text=True)
@@ -252,8 +264,6 @@ def build(config, extra):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--extra", action="append", default=[], type=Path,
-                        help="additional source directory searched for modules")
     args = parser.parse_args()
 
     configs = [Config(f"fwd_n{n}", False, n) for n in (4, 5, 6, 7, 8)] + [Config("rev", True, 4)]
@@ -268,7 +278,7 @@ def main():
     results = {}
     for config in configs:
         print(f"building {config.name}", flush=True)
-        if not build(config, args.extra):
+        if not build(config):
             print(f"  build failed, see {BUILD / (config.name + '.build.log')}")
             results[config.name] = None
             continue
@@ -277,7 +287,12 @@ def main():
              f"+expected={BUILD / (config.name + '.expected.hex')}"],
             capture_output=True, text=True, timeout=300)
         (BUILD / f"{config.name}.run.log").write_text(run.stdout + run.stderr)
-        print("\n".join("  " + line for line in run.stdout.splitlines() if not line.startswith("- ")), flush=True)
+        for line in run.stdout.splitlines():
+            section = re.match(r"section (\d+):", line)
+            if section:
+                line += f" ({SECTION_NAMES[int(section.group(1))]})"
+            if not line.startswith("- "):
+                print("  " + line, flush=True)
         results[config.name] = run.stdout
 
     failures = 0

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Release latency in simulation
+
+Shown to fail on tests/cases/checks/latency_idle, where the lanes stay silent and no release is measured, and with
+--limit 3 on the workload case, where every free release takes 4 cycles.
+"""
+import argparse
+import collections
+import glob
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+BENCH = os.path.join(ROOT, "tests", "unit", "latency", "tb_release_latency.sv")
+LIMIT = 5
+CLASSES = ["free", "bank conflict", "port stalled", "behind reverse", "queued"]
+
+# Netlist names of the probes, tried in order
+PROBES = {
+    "load_valid": ["u_reorder_buffer.rl_valid", "rl_valid", "u_tracker.rl_valid"],
+    "load_ready": ["u_reorder_buffer.rl_ready", "rl_ready", "u_tracker.rl_ready"],
+    "held_valid": ["u_reorder_buffer.release_valid"],
+    "held_conflict": ["u_reorder_buffer.conflict"],
+}
+TAG_PROBE = ["u_reorder_buffer.rl_tag", "rl_tag", "u_tracker.rl_tag"]
+
+
+def fail(message):
+    print(f"latency: {message}")
+    print("FAIL release latency")
+    return 1
+
+
+def sources(netlist, extra):
+    if netlist:
+        files = [netlist] + sorted(glob.glob(os.path.join(ROOT, "rtl", "macros", "*.sv")))
+    else:
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            design = json.load(handle)
+        files = [name for pattern in design["files"] for name in sorted(glob.glob(os.path.join(ROOT, pattern)))]
+        files += sorted(glob.glob(os.path.join(ROOT, "rtl", "macros", "*.sv")))
+        files.append(os.path.join(ROOT, "sim", "asap7_cells.sv"))
+    return files + extra
+
+
+def write_probes(netlist, folder):
+    """Find the probe nets in a flat netlist and write them as bench wires."""
+    with open(netlist) as handle:
+        text = handle.read()
+    declared = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.MULTILINE))
+    names = {name.lstrip("\\") for name in declared}
+    lines = []
+    for probe, candidates in list(PROBES.items()) + [("load_tag", TAG_PROBE)]:
+        found = next((name for name in candidates if name in names), None)
+        if not found:
+            raise LookupError(f"no net for {probe} in the netlist (tried {', '.join(candidates)})")
+        width = "[15:0] " if probe == "load_tag" else ""
+        reference = f"dut.\\{found} " if "." in found else f"dut.{found}"
+        lines.append(f"    wire {width}{probe} = {reference};")
+        print(f"latency: {probe} probes {found}")
+    with open(os.path.join(folder, "release_probes.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Cycles from the release address register to rec_data.")
+    parser.add_argument("--case", default="tests/cases/workload", help="case folder in the vector format")
+    parser.add_argument("--netlist", help="a flat netlist of dendera_tap in place of the RTL")
+    parser.add_argument("--cells", nargs="*", default=[], help="cell models for the netlist (default: from Liberty)")
+    parser.add_argument("--extra", nargs="*", default=[], help="further sources, such as a unit's stand-in")
+    parser.add_argument("--limit", type=int, default=LIMIT)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "latency"))
+    args = parser.parse_args()
+
+    # Check the tools and inputs
+    if not shutil.which("verilator"):
+        return fail("verilator is not on the path")
+    case = os.path.join(ROOT, args.case) if not os.path.isabs(args.case) else args.case
+    missing = [os.path.join(case, name) for name in ("params.hex", "events.hex", "fwd0.hex", "fwd1.hex", "rev.hex")
+               if not os.path.isfile(os.path.join(case, name))]
+    files = sources(args.netlist, args.extra + args.cells)
+    if args.netlist and not args.cells and os.path.isfile(args.netlist):
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import scan_flush
+        with open(args.netlist) as handle:
+            cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", handle.read(), re.MULTILINE))
+        folder = os.path.join(args.build, "netlist")
+        os.makedirs(folder, exist_ok=True)
+        try:
+            files.append(scan_flush.write_models(scan_flush.liberty_texts(os.path.join(folder, "liberty")), cells, {},
+                                                 folder))
+        except (OSError, LookupError, RuntimeError) as error:
+            return fail(f"cell models: {error}")
+    missing += [name for name in files + [BENCH] if not os.path.isfile(name)]
+    if missing:
+        return fail(f"missing {', '.join(missing)}")
+    for name in args.extra:
+        print(f"latency: note: {name} is added to the design's sources")
+
+    # Build the bench
+    kind = "netlist" if args.netlist else "rtl"
+    folder = os.path.join(args.build, kind)
+    os.makedirs(folder, exist_ok=True)
+    defines = []
+    if args.netlist:
+        try:
+            write_probes(args.netlist, folder)
+        except LookupError as error:
+            return fail(str(error))
+        defines = ["+define+NETLIST_PROBES", f"-I{folder}"]
+    print(f"latency: building the bench on the {kind} ({len(files)} files)")
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-ZERODLY", "--top-module", "tb_release_latency", f"-I{os.path.join(ROOT, 'tb')}",
+               *defines, BENCH, *files, "--Mdir", os.path.join(folder, "obj"), "-o", "latency_sim"]
+    build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    with open(os.path.join(folder, "build.log"), "w") as handle:
+        handle.write(build.stdout + build.stderr)
+    if build.returncode:
+        errors = [line for line in (build.stdout + build.stderr).splitlines() if line.startswith("%Error")]
+        return fail("the bench does not build: " + ("; ".join(errors[:3]) or f"exit {build.returncode}"))
+
+    # Run the case
+    print(f"latency: running {os.path.relpath(case, ROOT)}")
+    try:
+        run = subprocess.run([os.path.join(folder, "obj", "latency_sim"), f"+case={case}", "+verilator+quiet"],
+                             cwd=ROOT, capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        return fail("the bench ran past 600 s")
+    output = run.stdout + run.stderr
+    with open(os.path.join(folder, "run.log"), "w") as handle:
+        handle.write(output)
+    errors = [line for line in output.splitlines() if "LATENCY ERROR" in line or line.startswith("%Error")]
+    if run.returncode or errors or "LATENCY done" not in output:
+        return fail("the bench did not finish cleanly: " + ("; ".join(errors[:3]) or f"exit {run.returncode}"))
+
+    # Sort the beats by what they met on the way
+    beats = collections.defaultdict(list)
+    pattern = re.compile(r"LATENCY beat \d+ tag \w+ cycles (\d+) conflict (\d) stall (\d) reverse (\d) queued (\d)")
+    for match in pattern.finditer(output):
+        cycles, conflict, stall, reverse, queued = (int(word) for word in match.groups())
+        kind = ("bank conflict" if conflict else "port stalled" if stall else "behind reverse" if reverse else
+                "queued" if queued else "free")
+        beats[kind].append(cycles)
+    print(f"{'release':<16}{'beats':>8}{'min':>6}{'max':>6}  cycles: beats")
+    for kind in CLASSES:
+        found = beats.get(kind, [])
+        spread = ", ".join(f"{c}: {n}" for c, n in sorted(collections.Counter(found).items()))
+        print(f"{kind:<16}{len(found):>8}{min(found, default=0):>6}{max(found, default=0):>6}  {spread}")
+
+    # Judge the free releases
+    free = beats.get("free", [])
+    if not free:
+        return fail("no release reached rec_data without a bank conflict, a stall or a late beat ahead of it")
+    worst = max(free)
+    verdict = "PASS" if worst <= args.limit else "FAIL"
+    print(f"{verdict} release latency {worst} cycles at most over {len(free)} free releases (limit {args.limit})")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
