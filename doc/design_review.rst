@@ -6,9 +6,9 @@ The plan of Dendera-TAP was reviewed before any design work by reviewers who had
 no part in it and had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the revised plan found five
-more faults (rows 11 to 15). Every fault below held and is fixed in the
-plan, and no requirement was eased. The last column names the test or run that
-covers each fault.
+more faults (rows 11 to 15). Every fault below held and is fixed, and no
+requirement was eased. The last column names the test or run that covers each
+fault.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +140,9 @@ covers each fault.
        packet as stale.
      - high
      - The pointer is unset after a cclk reset and loaded from the first good
-       copy of attempt 0. Four successive stale copies of attempt 0 reload it
-       from the fourth, after the old window is released.
+       copy of attempt 0. The fourth stale copy of attempt 0 in a row releases
+       the old window and unsets the pointer, and the next copy of attempt 0
+       loads it after one missing record for the numbers in between.
      - Testbench run ``resets`` (cclk held in reset while the link runs, the
        pointer loaded from the first copy after it) and ``formal/messages.m``,
        which also covers the reload. No testbench run has a long forward outage
@@ -150,29 +151,31 @@ covers each fault.
      - One missed ACK holds the accepted packets behind it forever when forward
        traffic stops, because no overrun comes to release them.
      - high
-     - The ``TIMEOUT`` register releases the number at the pointer once it has
-       waited that long while a later number in the window is ready.
+     - The ``TIMEOUT`` register forces out the number at the pointer once it has
+       waited that long, if it is held or NAKed or any later number in the
+       window has a copy or verdict.
      - Testbench runs ``verdicts`` and ``resets`` (a lost ACK released by the
        timeout), and ``formal/messages.m``.
    * - 14
      - The single-port sequence table cannot keep up with short packets, because
        every arrival, verdict and release reads and writes it.
      - medium
-     - The state, attempt and verdict of each number are kept in flops, and only
-       slot, length and status in the SRAM. An arrival takes one access, a
-       release one and a verdict none, at most 58 accesses in the 74 cycles of a
-       forward block.
-     - Testbench run ``backpressure`` (packets of one and two words from a fast
-       far end). The tracker pipeline model is not written yet.
+     - The state, attempt and slot of each number are kept in flops, and only
+       the length, status and attempt in the SRAM. An arrival takes one access,
+       a release one and a verdict none, at most 58 accesses in the 74 cycles of
+       a forward block.
+     - Tracker pipeline model ``formal/tracker_pipeline.m`` and testbench run
+       ``backpressure`` (packets of one and two words from a fast far end).
    * - 15
      - The reset exit rule deadlocks a configuration crossing after a lane clock
        stops. The pclk end waits to see the lane end reset, which can never
        happen without its clock, and after the clock returns the lane end has no
        reason to reset.
      - high
-     - A four-phase reset handshake with its own pair of flags on every crossing.
-       A stopped lane clock holds only its own crossings, and the configuration
-       is delivered when the clock returns.
+     - A four-phase reset handshake on every crossing, with a request and an
+       acknowledge flag at each end, apart from the data toggles. A stopped lane
+       clock holds only its own crossings, and the configuration is delivered
+       when the clock returns.
      - Register file unit test (lane 0 stopped, pclk reset alone, ``LANE_CFG``
        written and delivered once the clock returns). No testbench run has it
        yet.

@@ -517,12 +517,11 @@ Release path
        beats. It resumes the same record when credits return. No beat is lost and
        no record is cut.
    * - ``rec_ready`` stays low until the window overruns.
-     - The overrun release waits for credits, and the arriving copy waits in the
-       pending register. A further overrun copy that finds the register busy is
-       dropped and counted, and the numbers that the pointer must skip are
-       released as one missing record.
-   * - A slot is freed in the cycle in which the packet writer asks for one.
-     - A freed slot is offered from the next cycle on.
+     - The arriving copy waits in the pending register. Numbers without a copy
+       join one missing record, which needs no credit until it is sent, so the
+       pointer keeps moving over them, while a held copy waits for credits. A
+       further overrun copy for another number that finds the register busy is
+       dropped and counted in ``DROPPED``.
    * - cclk is reset in the middle of a record.
      - The rest of the record is lost, and the first record after the reset
        starts with a first beat.
@@ -537,15 +536,25 @@ Tracker
    * - Case
      - Outcome
    * - A copy and a verdict for one sequence number reach the tracker in the same
-       cycle, for example an ACK of attempt 0 and the retransmission of attempt 1.
-     - The copy is applied first and the verdict second. The ACK of attempt 0 is
-       then stale and counted in ``STALE``, and the retransmission is held.
-   * - A verdict arrives for a sequence number whose release has been issued.
-     - A number leaves the window in the cycle its release is issued. A verdict
-       in that cycle or later is stale and counted, and the record is not
-       changed.
-   * - A copy arrives for a sequence number whose release has been issued.
-     - The copy is stale, dropped and counted in ``STALE``.
-   * - The release timeout fires in the cycle in which a copy or verdict for the
-       waiting number arrives.
-     - The copy or verdict is applied, and the timeout starts again.
+       cycle.
+     - The copy is applied first, and the verdict sees its result. An ACK of
+       attempt 0 that comes with the retransmission of attempt 1 is then stale
+       and counted in ``STALE``, and the retransmission is held.
+   * - A copy or verdict arrives for the number at the release pointer in the
+       cycle in which the release engine would release it.
+     - The engine waits one cycle and decides again. An ACK that meets a forced
+       release of the same number therefore gives a normal record, not an
+       inferred one.
+   * - A copy or verdict arrives for a number that the engine has already
+       released.
+     - The pointer has moved past it, so it is stale, dropped and counted in
+       ``STALE``.
+   * - A copy write and a release read of the sequence table in one cycle.
+     - The write goes first, and the release waits one cycle.
+   * - Slots are freed (a cut packet, a replaced, NAKed or dropped copy, the last
+       word of a release) and one is taken in the same cycle.
+     - All are applied to the free map in that cycle, and a freed slot can be
+       offered from the next cycle on.
+   * - The release timeout expires in the cycle in which a copy or verdict for
+       the number at the pointer arrives.
+     - The copy or verdict restarts the timer, and the number is not forced out.

@@ -484,15 +484,18 @@ its last word, or when its copy is dropped or replaced.
 Forward sequence table
 ----------------------
 
-The sequence table (``u_tracker.u_seq_table``) has one entry for each sequence
-number modulo 64 and holds the slot (7 bits), length (5 bits), FEC status
-(2 bits) and attempt (2 bits) of the held copy, 16 of its 28 bits. The state of
-each number and its held attempt are kept in flops, so a verdict needs no table
-access. An arrival writes the table once and a release reads it once. A forward
-block takes 74.25 core cycles at the lane rate (33 lane words at 500 MHz), and
-it can bring at most 29 copies, so arrivals and releases together need at most
-58 accesses in 74 cycles. An arrival is never delayed, because the decoder is
-never stalled, and a release waits for a free cycle.
+The tracker keeps the state, the held attempt and the slot of each sequence
+number modulo 64 in flops, so that a replacement, a NAK or a drop frees the
+older slot in the same cycle, and a verdict needs no table access. The sequence
+table (``u_tracker.u_seq_table``) holds only what the release needs, the length
+(5 bits), FEC status (2 bits) and attempt (2 bits) of the held copy, 9 of its 28
+bits. It is written once when a copy enters its entry and read once when the
+entry is released as a packet.
+
+A forward block takes 74.25 core cycles at the lane rate (33 lane words at
+500 MHz) and can bring at most 29 copies, so arrivals and releases together need
+at most 58 table accesses in 74 cycles. A copy write has priority because the
+decoder cannot be stalled, and a release waits a cycle for the port.
 
 Reverse record buffer and descriptor FIFO
 -----------------------------------------
@@ -823,7 +826,9 @@ Decoder
 -------
 
 RiBM does one iteration a cycle, 16 cycles for a codeword, with a loop of about
-730 ps at RVT against 862 ps (the period less the setup uncertainty). At N = 8 a
+730 ps at RVT against 862 ps (the period less the setup uncertainty). The forward
+decoder at N = 8, synthesized alone and repaired before placement without wires,
+has no violation, and its worst path is 659 ps of 889 in the Chien root count. At N = 8 a
 forward codeword takes 32 cycles to arrive at full rate, so the key equation is
 done in half that time, and at N = 4 in a quarter.
 
@@ -916,6 +921,14 @@ Total after layout                                 about 55,000 to 58,000
 
 The layout cells are listed apart because they are added after synthesis and do
 not appear in the synthesized count.
+
+The decoders synthesized alone, without their delay memories, come to 22,700
+cells forward at N = 8, 20,000 at N = 4 and 17,200 reverse, of which RiBM is
+8,700. That is well above the plan's 18,000, 12,000 and 12,000, and it moves the
+synthesized total to about 60,600 cells at N = 8 and 57,900 at N = 4. At the
+plan's average cell area that is about 8,000 um2 of cells at N = 8, and the core
+at 54% grows to about 135 x 202 um. The first synthesis of the whole block fixes
+N and the outline from its own count.
 
 
 Verification and sign-off
@@ -1019,7 +1032,7 @@ Protocol models
 
 The retransmission and release rules are model-checked in Murphi, with one
 model of the messages (``formal/messages.m``) and one of the tracker's pipeline,
-cycle by cycle. ``make model`` runs them outside CI. What they check and what
+cycle by cycle, with all its tables (``formal/tracker_pipeline.m``). ``make model`` runs them outside CI. What they check and what
 they leave out is given under Retransmission and release, and every
 counterexample becomes a testbench run.
 

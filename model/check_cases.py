@@ -194,7 +194,8 @@ def main(arguments):
     if arguments[:1] == ["--cases"]:
         root = arguments[1]
         arguments = arguments[2:]
-    names = arguments or sorted(os.listdir(root))
+    # tests/cases/checks holds the target scripts' inputs, not a bench case
+    names = arguments or sorted(name for name in os.listdir(root) if name != "checks")
     failed = [name for name in names if not check_case(name, root)]
     if failed:
         print("vector check FAILED: %s" % ", ".join(failed))

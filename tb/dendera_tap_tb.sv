@@ -12,8 +12,6 @@ module dendera_tap_tb;
     localparam int FORMAT_VERSION = 1;
 
     // Register map
-    localparam logic [7:0] REG_ID = 8'h00;
-    localparam logic [7:0] REG_STATUS = 8'h10;
     localparam logic [7:0] REG_FWD_BLOCKS = 8'h20;
     localparam logic [7:0] REG_REV_BLOCKS = 8'h30;
     localparam logic [7:0] REG_BLOCK_DROPS = 8'h54;
@@ -21,9 +19,8 @@ module dendera_tap_tb;
     // Record framing and port limits
     localparam int RELEASE_GAP_LIMIT = 5;
     localparam int REG_ACK_LIMIT = 400;
-    localparam int MAX_PRINTED_ERRORS = 25;
 
-    // Lane bytes a block carries, marker included
+    // Lane words of a block, marker included
     localparam int FWD_BLOCK_WORDS = 33;
     localparam int REV_BLOCK_WORDS = 65;
 
@@ -40,7 +37,6 @@ module dendera_tap_tb;
     // Item kinds
     localparam logic [3:0] ITEM_RECORD = 4'd0;
     localparam logic [3:0] ITEM_MISSING = 4'd1;
-    localparam logic [3:0] ITEM_RECORD_OR_MISSING = 4'd2;
     localparam logic [3:0] ITEM_OPTIONAL = 4'd3;
 
     // Register requests: end checks and the bench's own measurement reads
@@ -61,32 +57,32 @@ module dendera_tap_tb;
 
     // Ports
     logic        cclk;
-    logic        cclk_rst_n;
+    logic        cclk_rst_n = 1'b0;
     logic        fck0;
-    logic        fck0_rst_n;
+    logic        fck0_rst_n = 1'b0;
     logic [31:0] fwd0_data;
     logic        fck1;
-    logic        fck1_rst_n;
+    logic        fck1_rst_n = 1'b0;
     logic [31:0] fwd1_data;
     logic        rck;
-    logic        rck_rst_n;
+    logic        rck_rst_n = 1'b0;
     logic [31:0] rev_data;
     logic        rec_valid;
-    logic        rec_ready;
+    logic        rec_ready = 1'b1;
     logic [63:0] rec_data;
     logic [15:0] rec_tag;
     logic        pclk;
-    logic        pclk_rst_n;
-    logic        reg_req;
-    logic        reg_we;
-    logic [7:0]  reg_addr;
-    logic [31:0] reg_wdata;
+    logic        pclk_rst_n = 1'b0;
+    logic        reg_req = 1'b0;
+    logic        reg_we = 1'b0;
+    logic [7:0]  reg_addr = '0;
+    logic [31:0] reg_wdata = '0;
     logic        reg_ack;
     logic [31:0] reg_rdata;
     logic        test_clk;
-    logic        test_mode;
-    logic        scan_en;
-    logic [15:0] scan_in;
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [15:0] scan_in = '0;
     logic [15:0] scan_out;
 
     dendera_tap dut (
@@ -145,19 +141,19 @@ module dendera_tap_tb;
     logic [79:0]  fwd_beats [MAX_BEATS];
     logic [79:0]  rev_beats [MAX_BEATS];
     logic [127:0] reg_checks [MAX_REG_CHECKS];
-    int           event_count;
-    int           fwd_item_count;
-    int           rev_item_count;
-    int           reg_check_count;
-    longint       end_time_ps;
-    longint       base_ps;
+    int           event_count = 0;
+    int           fwd_item_count = 0;
+    int           rev_item_count = 0;
+    int           reg_check_count = 0;
+    longint       end_time_ps = 0;
+    longint       base_ps = 0;
     string        case_list [$];
-    bit           clocks_on;
-    longint       cclk_period_ps;
-    longint       cclk_first_ps;
-    longint       pclk_period_ps;
-    longint       pclk_first_ps;
-    bit           loaded;
+    bit           clocks_on = 0;
+    longint       cclk_period_ps = 0;
+    longint       cclk_first_ps = 0;
+    longint       pclk_period_ps = 0;
+    longint       pclk_first_ps = 0;
+    bit           loaded = 0;
 
     // Results
     int           error_count = 0;
@@ -167,40 +163,46 @@ module dendera_tap_tb;
     longint       cclk_cycle = 0;
 
     // Record port state
-    bit           ready_random;
-    bit           ready_level;
-    int           ready_threshold;
-    logic [31:0]  ready_state;
-    bit           previous_valid;
-    bit           previous_ready;
-    bit           previous_in_reset;
-    int           cclk_reset_samples;
-    bit           cclk_released;
-    logic [79:0]  previous_beat;
+    bit           ready_random = 0;
+    bit           ready_level = 1;
+    int           ready_threshold = 256;
+    logic [31:0]  ready_state = 32'h1;
+    bit           previous_valid = 0;
+    bit           previous_ready = 0;
+    bit           previous_in_reset = 1;
+    int           cclk_reset_samples = 0;
+    bit           cclk_released = 0;
+    logic [79:0]  previous_beat = '0;
     logic [79:0]  fwd_record [$];
     logic [79:0]  rev_record [$];
-    bit           fwd_resync;
-    bit           rev_resync;
-    int           open_direction;
-    int           fwd_item_index;
-    int           rev_item_index;
-    longint       fwd_last_beat_cycle;
-    bit           ready_dropped_since_beat;
+    bit           fwd_resync = 0;
+    bit           rev_resync = 0;
+    int           open_direction = -1;
+    int           fwd_item_index = 0;
+    int           rev_item_index = 0;
+    longint       fwd_last_beat_cycle = 0;
+    bit           ready_dropped_since_beat = 0;
     int           fwd_worst_gap = 0;
-    int           fwd_records_seen;
-    int           rev_records_seen;
-    int           missing_records_seen;
+    int           fwd_records_seen = 0;
+    int           rev_records_seen = 0;
+    int           missing_records_seen = 0;
+    bit           matching_closed = 0;
+    bit           fwd_ignored = 0;
+    bit           rev_ignored = 0;
+    int           late_records = 0;
+    bit           show_records = 0;
+    int           printed_errors = 25;
 
     // Register port state
     reg_request_t reg_queue [$];
-    bit           reg_busy;
+    bit           reg_busy = 0;
     logic [31:0]  measure_value [8];
     realtime      measure_time [8];
     bit           measure_done [8];
-    bit           previous_ack;
-    bit           pclk_previous_in_reset;
-    int           pclk_reset_samples;
-    bit           pclk_released;
+    bit           previous_ack = 0;
+    bit           pclk_previous_in_reset = 1;
+    int           pclk_reset_samples = 0;
+    bit           pclk_released = 0;
 
     // Report progress
     task automatic note(input string text);
@@ -210,9 +212,9 @@ module dendera_tap_tb;
     // Count and print one failed check
     task automatic fail(input string text);
         error_count = error_count + 1;
-        if (error_count <= MAX_PRINTED_ERRORS) begin
+        if (error_count <= printed_errors) begin
             $display("[%0.3f ns] ERROR %s (cclk cycle %0d)", $realtime, text, cclk_cycle);
-        end else if (error_count == MAX_PRINTED_ERRORS + 1) begin
+        end else if (error_count == printed_errors + 1) begin
             $display("[%0.3f ns] ERROR further errors are counted, not printed", $realtime);
         end
     endtask
@@ -444,6 +446,16 @@ module dendera_tap_tb;
         return "no difference";
     endfunction
 
+    // Move to the next item of a sequence number after a mismatch, so that one fault gives one error
+    task automatic resync_forward(input logic [7:0] sequence_number, input bit data_record);
+        for (int i = fwd_item_index; i < fwd_item_count && i < fwd_item_index + 300; i++) begin
+            if (fwd_items[i][39:32] == sequence_number && !(data_record && fwd_items[i][63:60] == ITEM_MISSING)) begin
+                fwd_item_index = i;
+                return;
+            end
+        end
+    endtask
+
     // Match a completed forward record against the release order
     task automatic match_forward();
         logic [15:0] tag;
@@ -463,12 +475,6 @@ module dendera_tap_tb;
         end
 
         if (tag[4:3] == 2'd3) begin
-            // Skip optional items ahead of this sequence number
-            while (fwd_item_index < fwd_item_count && fwd_items[fwd_item_index][63:60] == ITEM_OPTIONAL
-                   && fwd_items[fwd_item_index][39:32] != sequence_number) begin
-                fwd_item_index = fwd_item_index + 1;
-            end
-
             missing_records_seen = missing_records_seen + 1;
             covered = int'(data[8:0]);
             if (fwd_record.size() != 1 || !tag[6] || !tag[5]) begin
@@ -477,6 +483,13 @@ module dendera_tap_tb;
             if (tag[2:1] != 2'd0 || tag[0] || data[63:9] != '0 || covered < 1 || covered > 256) begin
                 fail($sformatf("malformed missing record: %s", beat_text(fwd_record[0])));
             end
+
+            // Skip optional items ahead of this sequence number
+            while (fwd_item_index < fwd_item_count && fwd_items[fwd_item_index][63:60] == ITEM_OPTIONAL
+                   && fwd_items[fwd_item_index][39:32] != sequence_number) begin
+                fwd_item_index = fwd_item_index + 1;
+            end
+
             for (int i = 0; i < covered; i++) begin
                 if (fwd_item_index >= fwd_item_count) begin
                     fail($sformatf("missing record for sequence %0d covers %0d numbers beyond the expected release order",
@@ -485,9 +498,9 @@ module dendera_tap_tb;
                 end
                 item = fwd_items[fwd_item_index];
                 if (item[63:60] == ITEM_RECORD || item[39:32] != 8'(sequence_number + i)) begin
-                    fail($sformatf("missing record for sequence %0d (count %0d): expected item %0d is kind %0d sequence %0d",
+                    fail($sformatf("missing record for sequence %0d (count %0d) where item %0d (kind %0d, sequence %0d) was expected",
                                    sequence_number, covered, fwd_item_index, item[63:60], item[39:32]));
-                    fwd_item_index = fwd_item_index + 1;
+                    resync_forward(8'(sequence_number + covered), 1);
                     break;
                 end
                 fwd_item_index = fwd_item_index + 1;
@@ -510,7 +523,13 @@ module dendera_tap_tb;
         if (item[63:60] == ITEM_MISSING || item[39:32] != sequence_number) begin
             fail($sformatf("forward record %s where item %0d (kind %0d, sequence %0d) was expected",
                            tag_text(tag), fwd_item_index, item[63:60], item[39:32]));
-        end else if (!record_equals(fwd_record, item, 0)) begin
+            resync_forward(sequence_number, 1);
+            item = fwd_items[fwd_item_index];
+            if (item[39:32] != sequence_number) begin
+                return;
+            end
+        end
+        if (!record_equals(fwd_record, item, 0)) begin
             fail($sformatf("forward record sequence %0d, item %0d: %s", sequence_number, fwd_item_index,
                            record_difference(fwd_record, item, 0)));
         end
@@ -546,10 +565,23 @@ module dendera_tap_tb;
             return;
         end
         item = rev_items[rev_item_index];
-        if (!record_equals(rev_record, item, 1)) begin
-            fail($sformatf("reverse record, item %0d: %s", rev_item_index, record_difference(rev_record, item, 1)));
+        if (record_equals(rev_record, item, 1)) begin
+            rev_item_index = rev_item_index + 1;
+            return;
         end
-        rev_item_index = rev_item_index + 1;
+
+        // Look ahead for this frame, so that a lost or an extra frame gives one error
+        for (int i = rev_item_index + 1; i < rev_item_count && i <= rev_item_index + 64; i++) begin
+            if (record_equals(rev_record, rev_items[i], 1)) begin
+                fail($sformatf("reverse items %0d to %0d never logged before %s", rev_item_index, i - 1,
+                               beat_text(rev_record[0])));
+                rev_item_index = i + 1;
+                return;
+            end
+        end
+        fail($sformatf("reverse record %s (%0d beats) not expected here; next expected item %0d: %s",
+                       beat_text(rev_record[0]), rev_record.size(), rev_item_index,
+                       record_difference(rev_record, item, 1)));
     endtask
 
     // Take one beat from the record port
@@ -561,10 +593,33 @@ module dendera_tap_tb;
         tag = beat[79:64];
         reverse = tag[15];
 
-        // Keep directions apart except at record boundaries
+        // Check that directions change only at record boundaries
         if (open_direction >= 0 && open_direction != int'(reverse)) begin
             fail($sformatf("%s beat inside an open %s record: %s", reverse ? "reverse" : "forward",
                            reverse ? "forward" : "reverse", beat_text(beat)));
+        end
+
+        // Skip records that start after the end time
+        if (tag[6] && matching_closed && (reverse ? rev_record.size() : fwd_record.size()) == 0) begin
+            late_records = late_records + 1;
+            if (reverse) begin
+                rev_ignored = 1;
+            end else begin
+                fwd_ignored = 1;
+            end
+        end
+        if (reverse ? rev_ignored : fwd_ignored) begin
+            if (tag[5]) begin
+                if (reverse) begin
+                    rev_ignored = 0;
+                end else begin
+                    fwd_ignored = 0;
+                end
+            end
+            return;
+        end
+        if (show_records && tag[6]) begin
+            note($sformatf("record %s, first data %016h", tag_text(tag), beat[63:0]));
         end
 
         if (!reverse) begin
@@ -644,7 +699,7 @@ module dendera_tap_tb;
             beat = {rec_tag, rec_data};
             protocol_cycles = protocol_cycles + 1;
 
-            // No record while cclk is in reset; flops start at random in netlists, so allow three edges at first
+            // Check that no record is presented in cclk reset, allowing three edges at first for netlist flops that start at random
             if (in_reset) begin
                 cclk_reset_samples = cclk_reset_samples + 1;
             end else begin
@@ -655,7 +710,7 @@ module dendera_tap_tb;
                 fail("rec_valid high while cclk is in reset");
             end
 
-            // Hold the record while the port is stalled
+            // Check that a stalled record is held
             if (cclk_released && previous_valid && !previous_ready && !in_reset && !previous_in_reset) begin
                 if (!rec_valid) begin
                     fail($sformatf("rec_valid dropped while stalled, record %s", beat_text(previous_beat)));
@@ -921,6 +976,8 @@ module dendera_tap_tb;
         longint fwd_taken;
         longint rev_taken;
         longint drops;
+        longint fwd_close_ps;
+        longint rev_close_ps;
 
         start_ps = window_start_ps();
         fwd_block_ps = longint'(FWD_BLOCK_WORDS) * u_fwd0_lane.period_ps;
@@ -939,16 +996,24 @@ module dendera_tap_tb;
         queue_request(REQ_MEASURE, REG_BLOCK_DROPS, '0, '1, '0, '0, 2);
         wait (measure_done[0] && measure_done[1] && measure_done[2]);
 
-        wait_until_ps(longint'(measure_time[0] * 1000.0) + fwd_blocks * fwd_block_ps);
+        fwd_close_ps = longint'(measure_time[0] * 1000.0) + fwd_blocks * fwd_block_ps;
+        rev_close_ps = longint'(measure_time[1] * 1000.0) + rev_blocks * rev_block_ps;
+
+        // Close each window on time, the earlier one first
+        if (!peak && rev_close_ps < fwd_close_ps) begin
+            wait_until_ps(rev_close_ps);
+            queue_request(REQ_MEASURE, REG_REV_BLOCKS, '0, '1, '0, '0, 4);
+        end
+        wait_until_ps(fwd_close_ps);
         queue_request(REQ_MEASURE, REG_FWD_BLOCKS, '0, '1, '0, '0, 3);
         queue_request(REQ_MEASURE, REG_BLOCK_DROPS, '0, '1, '0, '0, 5);
-        if (!peak) begin
-            wait_until_ps(longint'(measure_time[1] * 1000.0) + rev_blocks * rev_block_ps);
+        if (!peak && rev_close_ps >= fwd_close_ps) begin
+            wait_until_ps(rev_close_ps);
             queue_request(REQ_MEASURE, REG_REV_BLOCKS, '0, '1, '0, '0, 4);
         end
         wait (measure_done[3] && measure_done[5] && (peak || measure_done[4]));
 
-        // Lane bytes that the decoders took in, over the time they were offered
+        // Work out the lane bytes taken in over each window
         fwd_taken = longint'(measure_value[3] - measure_value[0]);
         rev_taken = longint'(measure_value[4] - measure_value[1]);
         drops = longint'(measure_value[5] - measure_value[2]);
@@ -980,6 +1045,7 @@ module dendera_tap_tb;
         int left;
 
         wait_until_case_ps(end_time_ps);
+        matching_closed = 1;
         note($sformatf("end time: %0d forward and %0d reverse records seen, checking %0d registers",
                        fwd_records_seen, rev_records_seen, reg_check_count));
         for (int i = 0; i < reg_check_count; i++) begin
@@ -1017,7 +1083,10 @@ module dendera_tap_tb;
             fail($sformatf("%0d reverse items never logged in all", left));
         end
         if (fwd_record.size() > 0 || rev_record.size() > 0) begin
-            fail("a record is still open at the end");
+            fail("a record that started before the end time is still open");
+        end
+        if (late_records > 0) begin
+            note($sformatf("%0d records started after the end time and were not matched", late_records));
         end
         if (u_fwd0_lane.ran_out || u_fwd1_lane.ran_out || u_rev_lane.ran_out) begin
             fail("a lane ran out of words before the end");
@@ -1025,8 +1094,8 @@ module dendera_tap_tb;
     endtask
 
     // Stop a case that overruns its end time
-    int  case_number;
-    bit  case_running;
+    int  case_number = 0;
+    bit  case_running = 0;
 
     initial begin
         int watched;
@@ -1069,6 +1138,10 @@ module dendera_tap_tb;
         fwd_records_seen = 0;
         rev_records_seen = 0;
         missing_records_seen = 0;
+        matching_closed = 0;
+        fwd_ignored = 0;
+        rev_ignored = 0;
+        late_records = 0;
         ready_random = 0;
         ready_level = 1;
         previous_valid = 0;
@@ -1123,8 +1196,8 @@ module dendera_tap_tb;
 
     // Print the totals and the verdict
     task automatic report_run();
-        note($sformatf("%0d records matched, %0d register checks, %0d record-port cycles watched, worst forward gap %0d cycles",
-                       record_checks, register_checks, protocol_cycles, fwd_worst_gap));
+        note($sformatf("%0d records matched (%0d of them missing records in the last case), %0d register checks, %0d record-port cycles watched, worst forward gap %0d cycles",
+                       record_checks, missing_records_seen, register_checks, protocol_cycles, fwd_worst_gap));
         if (record_checks + register_checks == 0) begin
             fail("the run checked nothing");
         end
@@ -1142,6 +1215,10 @@ module dendera_tap_tb;
         bit own_case;
 
         init_bench();
+        show_records = $test$plusargs("show_records");
+        if ($test$plusargs("all_errors")) begin
+            printed_errors = 1000000;
+        end
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
@@ -1174,7 +1251,7 @@ module dendera_tap_tb;
     task automatic run_case();
         real period_ns;
 
-        // The tool's period must agree with the case's cclk
+        // Check the tool's period against the case's cclk
         if ($value$plusargs("period_ns=%f", period_ns)) begin
             if (period_ns * 1000.0 > real'(cclk_period_ps) * 1.01 || period_ns * 1000.0 < real'(cclk_period_ps) * 0.99) begin
                 fail($sformatf("+period_ns=%0.4f differs from the case's cclk period of %0d ps", period_ns,

@@ -7,24 +7,17 @@ module tap_tb_lane (
     localparam int DEPTH = 16384;
 
     logic [31:0] words [DEPTH];
-    int          count;
-    longint      period_ps;
-    longint      first_edge_ps;
-    bit          started;
-    bit          enabled;
-    bit          ran_out;
-    longint      edge_index;
+    int          count = 0;
+    longint      period_ps = 2000;
+    longint      first_edge_ps = 0;
+    bit          started = 0;
+    bit          enabled = 1;
+    bit          ran_out = 0;
+    longint      edge_index = 0;
 
     initial begin
         clk = 1'b0;
         data = '0;
-        count = 0;
-        period_ps = 2000;
-        first_edge_ps = 0;
-        started = 0;
-        enabled = 1;
-        ran_out = 0;
-        edge_index = 0;
     end
 
     // Load the case's words for this lane

@@ -144,6 +144,11 @@ module tb_retx_tracker;
     int          slots_taken = 0;
 
     task automatic send_copy(input int seq, input int attempt, input int length, input int status);
+        send_copy_verdict(seq, attempt, length, status, 0, 0, 0, 0);
+    endtask
+
+    task automatic send_copy_verdict(input int seq, input int attempt, input int length, input int status,
+            input logic with_verdict, input logic ack, input int verdict_seq, input int verdict_attempt);
         int slot;
         while (!alloc_valid) begin
             tick();
@@ -157,7 +162,14 @@ module tb_retx_tracker;
             wr_valid = 1'b1;
             wr_addr = 11'(30 * slot + i);
             wr_data = copy_word(seq, attempt, length, i);
+            if (break_mode == 1 && seq == 5 && i == length) begin
+                wr_data = wr_data ^ 64'h1;
+            end
             if (i == length) begin
+                vd_valid = with_verdict;
+                vd_ack = ack;
+                vd_seq = 8'(verdict_seq);
+                vd_attempt = 2'(verdict_attempt);
                 cp_valid = 1'b1;
                 cp_seq = 8'(seq);
                 cp_attempt = 2'(attempt);
@@ -169,6 +181,7 @@ module tb_retx_tracker;
         end
         wr_valid = 1'b0;
         cp_valid = 1'b0;
+        vd_valid = 1'b0;
     endtask
 
     // A packet cut in mid-write gives its slot back
@@ -238,14 +251,16 @@ module tb_retx_tracker;
 
     task automatic expect_missing(input int seq, input int count);
         record_t r;
-        r.kind = 1;
-        r.seq = seq;
-        r.attempt = 0;
-        r.length = 0;
-        r.status = 3;
-        r.inferred = 0;
-        r.count = count;
-        expect_records.push_back(r);
+        for (int i = 0; i < count; i++) begin
+            r.kind = 1;
+            r.seq = (seq + i) % 256;
+            r.attempt = 0;
+            r.length = 0;
+            r.status = 3;
+            r.inferred = 0;
+            r.count = 1;
+            expect_records.push_back(r);
+        end
     endtask
 
     always @(posedge clk) begin
@@ -257,7 +272,27 @@ module tb_retx_tracker;
             retransmissions_seen <= retransmissions_seen + int'(retransmission);
         end
         if (rst_n && rec_valid && rec_ready) begin
-            if (expect_records.size() == 0) begin
+            if (rec_tag[4:3] == 2'd3) begin
+                // A missing record covers the next rec_data[8:0] expected missing numbers
+                int count;
+                count = int'(rec_data[8:0]);
+                if (rec_tag !== {1'b0, rec_tag[14:7], 1'b1, 1'b1, 2'd3, 2'd0, 1'b0} || rec_data[63:9] != 0
+                        || count == 0 || beat != 0) begin
+                    $display("ERROR cycle %0d: malformed missing record %h/%h", cycle, rec_tag, rec_data);
+                    errors++;
+                end
+                for (int i = 0; i < count; i++) begin
+                    if (expect_records.size() == 0 || expect_records[0].kind != 1
+                            || expect_records[0].seq != (int'(rec_tag[14:7]) + i) % 256) begin
+                        $display("ERROR cycle %0d: missing record %0d+%0d, number %0d not expected missing", cycle,
+                            rec_tag[14:7], count, (int'(rec_tag[14:7]) + i) % 256);
+                        errors++;
+                        break;
+                    end
+                    void'(expect_records.pop_front());
+                end
+                records_seen++;
+            end else if (expect_records.size() == 0) begin
                 $display("ERROR cycle %0d: unexpected beat %h/%h", cycle, rec_tag, rec_data);
                 errors++;
             end else begin
@@ -265,19 +300,14 @@ module tb_retx_tracker;
                 logic [15:0] tag;
                 logic [63:0] data;
                 r = expect_records[0];
-                if (r.kind == 1) begin
-                    tag = {1'b0, 8'(r.seq), 1'b1, 1'b1, 2'd3, 2'd0, 1'b0};
-                    data = 64'(r.count);
-                end else begin
-                    tag = {1'b0, 8'(r.seq), (beat == 0), (beat == r.length), 2'(r.status), 2'(r.attempt),
-                        1'(r.inferred)};
-                    data = copy_word(r.seq, r.attempt, r.length, beat);
-                end
-                if (rec_tag !== tag || rec_data !== data) begin
+                tag = {1'b0, 8'(r.seq), (beat == 0), (beat == r.length), 2'(r.status), 2'(r.attempt),
+                    1'(r.inferred)};
+                data = copy_word(r.seq, r.attempt, r.length, beat);
+                if (r.kind != 0 || rec_tag !== tag || rec_data !== data) begin
                     $display("ERROR cycle %0d: beat %h/%h, expected %h/%h", cycle, rec_tag, rec_data, tag, data);
                     errors++;
                 end
-                if (r.kind == 1 || beat == r.length) begin
+                if (beat == r.length) begin
                     void'(expect_records.pop_front());
                     beat = 0;
                     records_seen++;
@@ -292,14 +322,50 @@ module tb_retx_tracker;
         repeat (cycles) tick();
     endtask
 
+    task automatic deliver(input int seq, input int length, input int status);
+        send_copy(seq, 0, length, status);
+        send_verdict(1'b1, seq, 0);
+        expect_packet(seq, 0, length, status, 0);
+    endtask
+
+    // Every slot is back in the free map or on offer
+    task automatic check_slots(input string name);
+        int free_slots;
+        free_slots = 0;
+        for (int i = 0; i < 68; i++) begin
+            free_slots += int'(dut.free_map[i]);
+        end
+        free_slots += int'(alloc_valid);
+        if (free_slots != 68) begin
+            $display("ERROR: case %s leaves %0d of 68 slots free", name, free_slots);
+            errors++;
+        end
+    endtask
+
+    task automatic check_counts(input string name, input int stale_count, input int dropped_count,
+            input int missing_count, input int inferred_count, input int retransmission_count);
+        if (stale_seen != stale_count || dropped_seen != dropped_count || missing_seen != missing_count
+                || inferred_seen != inferred_count || retransmissions_seen != retransmission_count) begin
+            $display("ERROR: case %s counts stale %0d dropped %0d missing %0d inferred %0d retransmissions %0d,",
+                name, stale_seen, dropped_seen, missing_seen, inferred_seen, retransmissions_seen);
+            $display("       expected %0d %0d %0d %0d %0d", stale_count, dropped_count, missing_count, inferred_count,
+                retransmission_count);
+            errors++;
+        end
+    endtask
+
     task automatic check_done(input string name);
-        settle(60);
+        for (int waited = 0; waited < 5000 && expect_records.size() != 0; waited++) begin
+            tick();
+        end
+        settle(40);
         if (expect_records.size() != 0) begin
             $display("ERROR: case %s, %0d records never came, next sequence %0d", name, expect_records.size(),
                 expect_records[0].seq);
             errors++;
             expect_records.delete();
         end
+        check_slots(name);
         $display("case %s: %0d records", name, records_seen);
     endtask
 
@@ -309,6 +375,11 @@ module tb_retx_tracker;
         rst_n = 1'b1;
         records_seen = 0;
         beat = 0;
+        missing_seen = 0;
+        inferred_seen = 0;
+        stale_seen = 0;
+        dropped_seen = 0;
+        retransmissions_seen = 0;
         tick();
     endtask
 
@@ -317,6 +388,328 @@ module tb_retx_tracker;
             break_mode = 0;
         end
         restart();
+
+        // Case: in-order delivery; the first attempt-0 copy loads rp
+        for (int q = 0; q < 20; q++) begin
+            deliver(q, (q * 7) % 30, q % 2);
+        end
+        check_done("in order");
+        check_counts("in order", 0, 0, 0, 0, 0);
+
+        // Case: verdicts in reverse order; release waits for the pointer
+        restart();
+        for (int q = 30; q < 40; q++) begin
+            send_copy(q, 0, q - 30, 0);
+            expect_packet(q, 0, q - 30, 0, 0);
+        end
+        for (int q = 39; q >= 30; q--) begin
+            send_verdict(1'b1, q, 0);
+        end
+        check_done("reverse verdicts");
+
+        // Case: NAK frees the copy, the retransmission is held and delivered in its place
+        restart();
+        send_copy(50, 0, 3, 0);
+        send_copy(51, 0, 4, 0);
+        send_copy(52, 0, 5, 1);
+        send_verdict(1'b0, 51, 0);
+        send_verdict(1'b1, 50, 0);
+        send_verdict(1'b1, 52, 0);
+        expect_packet(50, 0, 3, 0, 0);
+        settle(20);
+        send_copy(51, 1, 4, 1);
+        send_verdict(1'b1, 51, 1);
+        expect_packet(51, 1, 4, 1, 0);
+        expect_packet(52, 0, 5, 1, 0);
+        check_done("NAK and retransmission");
+        check_counts("NAK and retransmission", 0, 0, 0, 0, 1);
+
+        // Case: a retransmission before its NAK replaces the held copy in place; the late NAK is stale
+        restart();
+        send_copy(60, 0, 6, 0);
+        send_copy(60, 1, 7, 0);
+        send_verdict(1'b0, 60, 0);
+        send_verdict(1'b1, 60, 1);
+        expect_packet(60, 1, 7, 0, 0);
+        check_done("retransmission before NAK");
+        check_counts("retransmission before NAK", 1, 0, 0, 0, 1);
+
+        // Case: ACK of attempt 0 and the copy of attempt 1 in one cycle, the copy goes first
+        restart();
+        send_copy(70, 0, 2, 0);
+        send_copy_verdict(70, 1, 2, 0, 1'b1, 1'b1, 70, 0);
+        settle(10);
+        send_verdict(1'b1, 70, 1);
+        expect_packet(70, 1, 2, 0, 0);
+        check_done("copy and ACK in one cycle");
+        check_counts("copy and ACK in one cycle", 1, 0, 0, 0, 1);
+
+        // Case: ACKs for copies the tap never held become one missing record
+        restart();
+        deliver(80, 1, 0);
+        send_verdict(1'b1, 81, 0);
+        send_verdict(1'b1, 82, 0);
+        send_verdict(1'b1, 83, 0);
+        expect_missing(81, 3);
+        deliver(84, 0, 0);
+        check_done("ACK without copy");
+        check_counts("ACK without copy", 0, 0, 3, 0, 0);
+
+        // Case: a verdict for a newer attempt than the held one frees it and reads as missing
+        restart();
+        send_copy(90, 0, 2, 0);
+        send_verdict(1'b1, 90, 1);
+        expect_missing(90, 1);
+        deliver(91, 1, 0);
+        check_done("verdict newer than held");
+        check_counts("verdict newer than held", 0, 0, 1, 0, 0);
+
+        // Case: an overrun releases the held number without an ACK, the arrival waits in the pending register
+        restart();
+        send_copy(100, 0, 3, 0);
+        expect_packet(100, 0, 3, 0, 1);
+        for (int q = 101; q <= 110; q++) begin
+            deliver(q, q % 4, 0);
+        end
+        settle(20);
+        send_copy(164, 0, 2, 1);
+        for (int q = 111; q <= 163; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        expect_missing(111, 53);
+        send_verdict(1'b1, 164, 0);
+        expect_packet(164, 0, 2, 1, 0);
+        check_done("overrun");
+        check_counts("overrun", 0, 0, 53, 1, 0);
+
+        // Case: the ACK for rp meets the forced release of the same number, the record is not inferred
+        restart();
+        send_copy(120, 0, 1, 0);
+        settle(10);
+        send_copy_verdict(184, 0, 0, 0, 1'b1, 1'b1, 120, 0);
+        expect_packet(120, 0, 1, 0, 0);
+        for (int q = 121; q <= 183; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        expect_missing(121, 63);
+        send_verdict(1'b1, 184, 0);
+        expect_packet(184, 0, 0, 0, 0);
+        check_done("ACK with forced release");
+        check_counts("ACK with forced release", 0, 0, 63, 0, 0);
+
+        // Case: with the port stalled the forced release waits for credits, so a second overrun copy finds the
+        // pending register busy and is dropped; rp still moves past its number
+        restart();
+        rec_ready = 1'b0;
+        for (int q = 130; q <= 132; q++) begin
+            deliver(q, 29, 0);
+        end
+        send_copy(133, 0, 1, 0);
+        expect_packet(133, 0, 1, 0, 1);
+        settle(20);
+        send_copy(196, 0, 1, 0);
+        send_copy(197, 0, 1, 0);
+        settle(20);
+        rec_ready = 1'b1;
+        settle(200);
+        for (int q = 134; q <= 195; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        expect_missing(134, 62);
+        send_verdict(1'b1, 196, 0);
+        expect_packet(196, 0, 1, 0, 0);
+        send_verdict(1'b1, 197, 0);
+        expect_missing(197, 1);
+        check_done("pending busy");
+        check_counts("pending busy", 0, 1, 63, 1, 0);
+
+        // Case: a verdict in the overrun range forces the release and waits in the pending register itself
+        restart();
+        send_copy(140, 0, 2, 0);
+        expect_packet(140, 0, 2, 0, 1);
+        settle(10);
+        send_verdict(1'b1, 204, 0);
+        settle(30);
+        for (int q = 141; q <= 203; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        expect_missing(141, 64);
+        check_done("verdict in overrun");
+        check_counts("verdict in overrun", 0, 0, 64, 1, 0);
+
+        // Case: NAK and retransmission of the number held in the pending register
+        restart();
+        rec_ready = 1'b0;
+        for (int q = 150; q <= 152; q++) begin
+            deliver(q, 29, 0);
+        end
+        send_copy(153, 0, 1, 0);
+        expect_packet(153, 0, 1, 0, 1);
+        settle(20);
+        send_copy(217, 0, 3, 0);
+        send_verdict(1'b0, 217, 0);
+        send_copy(217, 1, 4, 1);
+        settle(20);
+        rec_ready = 1'b1;
+        settle(200);
+        for (int q = 154; q <= 216; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        expect_missing(154, 63);
+        send_verdict(1'b1, 217, 1);
+        expect_packet(217, 1, 4, 1, 0);
+        check_done("retransmission in pending");
+        check_counts("retransmission in pending", 0, 0, 63, 1, 1);
+
+        // Case: the timeout releases a NAKed number whose retransmission never comes
+        restart();
+        timeout = 16'd1;
+        send_copy(12, 0, 4, 0);
+        send_verdict(1'b0, 12, 0);
+        expect_missing(12, 1);
+        settle(400);
+        check_done("timeout, NAKed number");
+        check_counts("timeout, NAKed number", 0, 0, 1, 0, 0);
+        timeout = 16'd32;
+
+        // Case: forward traffic stops after a copy whose ACK was lost; the timeout releases it
+        restart();
+        timeout = 16'd1;
+        send_copy(10, 0, 4, 0);
+        expect_packet(10, 0, 4, 0, 1);
+        settle(200);
+        if (records_seen != 0) begin
+            $display("ERROR: timeout fired before 256 cycles");
+            errors++;
+        end
+        settle(100);
+        check_done("timeout, traffic stops");
+        check_counts("timeout, traffic stops", 0, 0, 0, 1, 0);
+
+        // Case: a number that never comes is released as missing by the timeout while a later one waits
+        restart();
+        deliver(20, 2, 0);
+        send_copy(22, 0, 3, 0);
+        send_verdict(1'b1, 22, 0);
+        expect_missing(21, 1);
+        expect_packet(22, 0, 3, 0, 0);
+        settle(400);
+        check_done("timeout, number lost");
+        check_counts("timeout, number lost", 0, 0, 1, 0, 0);
+        timeout = 16'd32;
+
+        // Case: copies and verdicts behind the pointer are stale; a cut packet gives its slot back
+        restart();
+        for (int q = 40; q < 45; q++) begin
+            deliver(q, 1, 0);
+        end
+        settle(20);
+        send_copy(35, 0, 2, 0);
+        send_verdict(1'b1, 36, 0);
+        send_copy(44, 1, 2, 0);
+        send_cut(5);
+        send_cut(1);
+        deliver(45, 0, 0);
+        check_done("stale and cut");
+        check_counts("stale and cut", 3, 0, 0, 0, 1);
+
+        // Case: an attempt above 0 can not load the pointer
+        restart();
+        send_copy(5, 1, 1, 0);
+        send_verdict(1'b1, 5, 1);
+        deliver(6, 1, 0);
+        check_done("unset pointer");
+        check_counts("unset pointer", 2, 0, 0, 0, 1);
+
+        // Case: four stale attempt-0 copies in a row flush the old window; the next copy loads rp after a gap
+        restart();
+        deliver(200, 1, 0);
+        send_copy(201, 0, 2, 0);
+        send_verdict(1'b1, 202, 0);
+        expect_packet(201, 0, 2, 0, 1);
+        expect_missing(202, 63);
+        settle(20);
+        for (int q = 191; q <= 194; q++) begin
+            send_copy(q, 0, 0, 0);
+        end
+        settle(150);
+        send_copy(195, 0, 1, 0);
+        send_verdict(1'b1, 195, 0);
+        expect_missing(9, 186);
+        expect_packet(195, 0, 1, 0, 0);
+        check_done("reload");
+        check_counts("reload", 4, 0, 63 + 186, 1, 0);
+
+        // Case: long backpressure holds the release, then every record leaves whole
+        restart();
+        rec_ready = 1'b0;
+        for (int q = 0; q < 40; q++) begin
+            deliver(q, (q * 11) % 30, 0);
+        end
+        settle(300);
+        rec_ready = 1'b1;
+        check_done("backpressure");
+
+        // Case: random rec_ready under traffic
+        restart();
+        fork
+            begin
+                for (int q = 0; q < 50; q++) begin
+                    deliver(q, (q * 13) % 30, q % 2);
+                end
+            end
+            begin
+                repeat (3000) begin
+                    rec_ready = ($urandom_range(99) < 40);
+                    tick();
+                end
+                rec_ready = 1'b1;
+            end
+        join
+        check_done("random ready");
+
+        // Case: full rate after a stall, long packets and single-word packets
+        restart();
+        rec_ready = 1'b0;
+        for (int q = 0; q < 40; q++) begin
+            deliver(q, 29, 0);
+        end
+        settle(50);
+        begin
+            int start;
+            int beats;
+            start = cycle;
+            rec_ready = 1'b1;
+            while (expect_records.size() != 0 && cycle - start < 5000) begin
+                tick();
+            end
+            beats = 40 * 30;
+            $display("case throughput: %0d beats of 30-word records in %0d cycles", beats, cycle - start);
+            if (cycle - start > beats + beats / 20 + 20) begin
+                $display("ERROR: release slower than 0.95 beats a cycle");
+                errors++;
+            end
+        end
+        check_done("throughput, 30 words");
+        rec_ready = 1'b0;
+        for (int q = 40; q < 100; q++) begin
+            deliver(q, 0, 0);
+        end
+        settle(50);
+        begin
+            int start;
+            start = cycle;
+            rec_ready = 1'b1;
+            while (expect_records.size() != 0 && cycle - start < 5000) begin
+                tick();
+            end
+            $display("case throughput: 60 single-word records in %0d cycles", cycle - start);
+            if (cycle - start > 130) begin
+                $display("ERROR: single-word records slower than 0.46 a cycle");
+                errors++;
+            end
+        end
+        check_done("throughput, 1 word");
 
         if (errors == 0) begin
             $display("TEST PASS");
