@@ -7,6 +7,7 @@ const
   SLOTS: 5;
   LENGTHS: 2;
   CREDITS: 1;
+  RUN_MAX: 2;
 
   -- Select how a copy or verdict for the pending number is steered:
   -- 0 by distance alone, 1 to the pending image while it is valid.
@@ -20,7 +21,7 @@ type
   entry_index_t: 0..WINDOW-1;
   force_t: 0..WINDOW;
   credit_t: 0..CREDITS;
-  run_t: 0..SEQ;
+  run_t: 0..RUN_MAX;
 
   tap_state_t: enum { EMPTY, HELD, NAKED, DELIVERED, ACKED_MISSING };
   owner_t: enum { FREE, WRITER, TABLE, PENDING, RELEASE };
@@ -390,6 +391,11 @@ begin
             force := force - 1;
           end;
         end;
+      elsif missing_run = RUN_MAX then
+        if credits > 0 then
+          credits := credits - 1;
+          missing_run := 0;
+        end;
       else
         missing_run := missing_run + 1;
         ClearEntry(table[i]);
@@ -467,8 +473,8 @@ begin
   end;
 end;
 
--- A verdict in the cycle in which a copy reaches the tracker is only
--- explored for the same number, to keep the run short.
+-- A verdict in a cycle with a writer word is only explored when the word
+-- completes a copy of the same number, to keep the run short.
 function Completes(word: boolean; start_length: length_t): boolean;
 begin
   if !word then
@@ -489,8 +495,8 @@ rule "cycle"
   !stopped &
   (verdict_kind != 0 | verdict_offset = 0 & verdict_attempt = 0) &
   (word & !writer_busy | start_offset = 0 & start_attempt = 0 & start_length = 0) &
-  (verdict_kind = 0 | !Completes(word, start_length) |
-   verdict_offset = (writer_busy ? writer_seq : start_offset))
+  (verdict_kind = 0 | !word |
+   Completes(word, start_length) & verdict_offset = (writer_busy ? writer_seq : start_offset))
 ==>
 var
   start_offset_seq: seq_t;

@@ -42,6 +42,7 @@ module tap_lane_rx #(
     logic        loss_reached;
     logic        writing;
     logic [4:0]  pending_level;
+    logic        drop_block;
     logic        room_for_block;
     logic        buffer_full;
     logic [7:0]  block_count;
@@ -95,6 +96,10 @@ module tap_lane_rx #(
     assign pending_level = {1'b0, ew_level} + {4'd0, ew_valid};
     assign room_for_block = pending_level < 5'd6;
     assign buffer_full = pending_level >= 5'd8;
+
+    // Drop only odd-numbered blocks while the buffer runs high
+    // Both forward lanes then drop the same blocks when their lanes outrun cclk, and deskew still pairs the even ones.
+    assign drop_block = buffer_full || (!room_for_block && marker_count[0]);
     assign marker_count = marker_seen ? aligned_word[7:0] : block_count + 8'd1;
 
     // Start a block at a marker that keeps or completes the lock
@@ -171,9 +176,9 @@ module tap_lane_rx #(
             if (at_marker && state != HUNT) begin
                 block_count <= marker_count;
                 if (block_start) begin
-                    writing <= ew_link_up && room_for_block;
-                    ew_valid <= ew_link_up && room_for_block;
-                    ew_block_drop <= ew_link_up && !room_for_block;
+                    writing <= ew_link_up && !drop_block;
+                    ew_valid <= ew_link_up && !drop_block;
+                    ew_block_drop <= ew_link_up && drop_block;
                 end else begin
                     writing <= 1'b0;
                 end

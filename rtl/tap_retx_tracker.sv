@@ -150,6 +150,7 @@ module tap_retx_tracker (
     logic        verdict_on_verdict;
     logic        verdict_on_new_copy;
     logic        verdict_same_index;
+    logic [6:0]  rule_on_copy;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -197,6 +198,7 @@ module tap_retx_tracker (
             verdict_on_verdict <= (vd_seq == verdict_seq);
             verdict_on_new_copy <= (vd_seq == cp_seq);
             verdict_same_index <= cp_valid && (vd_seq[5:0] == cp_seq[5:0]);
+            rule_on_copy <= verdict_rule(HELD, cp_attempt, vd_ack, vd_attempt);
         end
     end
 
@@ -305,7 +307,6 @@ module tap_retx_tracker (
     logic [6:0]  rp_slot;
     logic [63:0] occupied;
 
-    assign rp_select = 64'd1 << rp[5:0];
 
     always_comb begin
         copy_entry_state = '0;
@@ -385,20 +386,13 @@ module tap_retx_tracker (
     logic        verdict_hit_new;
     logic        verdict_in_window;
     logic        verdict_in_overrun;
-    logic        verdict_after_copy;
     logic [2:0]  old_state;
     logic [1:0]  old_attempt;
     logic [6:0]  old_slot;
     logic [4:0]  old_length;
     logic [1:0]  old_status;
-    logic [2:0]  target_state;
-    logic [1:0]  target_attempt;
     logic [6:0]  target_slot;
-    logic [6:0]  rule_plain;
-    logic [6:0]  rule_on_copy;
-    logic [6:0]  verdict_result;
-    logic [2:0]  verdict_next_state;
-    logic [1:0]  verdict_next_attempt;
+    logic [1:0]  verdict_result;
     logic        verdict_free_held;
     logic        verdict_is_stale;
     logic        verdict_changes;
@@ -407,7 +401,8 @@ module tap_retx_tracker (
     logic        verdict_stale;
     logic        verdict_dropped;
 
-    assign verdict_active = verdict_valid && !flushing && !reload && (rp_set || copy_load);
+    // A reload in this cycle cancels the verdict's effects, gated where they are written, not here
+    assign verdict_active = verdict_valid && !flushing && (rp_set || copy_load);
     assign verdict_hit_old = verdict_active && pend_valid && verdict_pending_seq_match;
     assign verdict_hit_new = verdict_active && copy_new_pending && verdict_on_new_copy;
     assign verdict_in_window = verdict_active && !verdict_hit_old && !verdict_hit_new && verdict_class[10];
@@ -430,19 +425,25 @@ module tap_retx_tracker (
         end
     end
 
-    // Evaluate the verdict both on the state before this cycle and on the copy's result, then choose late
-    assign verdict_after_copy = (verdict_hit_old && copy_take_pending) || verdict_hit_new
-        || (verdict_in_window && verdict_same_index && copy_take_entry);
+    // Evaluate the verdict both on the state before this cycle and on the copy's result, which is known from
+    // the inputs alone and computed with them, then choose late; the entry and the pending image apart
+    logic [6:0]  entry_rule;
+    logic [6:0]  pend_rule;
+    logic [6:0]  entry_result;
+    logic [6:0]  pend_result;
+
+    assign entry_rule = verdict_rule(verdict_entry_state, verdict_entry_attempt, verdict_ack, verdict_attempt);
+    assign pend_rule = verdict_rule(pend_state, pend_attempt, verdict_ack, verdict_attempt);
+    assign entry_result = (verdict_same_index && copy_take_entry) ? rule_on_copy : entry_rule;
+    assign pend_result = (verdict_hit_new || copy_take_pending) ? rule_on_copy : pend_rule;
 
     always_comb begin
-        if (verdict_hit_old) begin
-            target_state = pend_state;
-            target_attempt = pend_attempt;
+        if (verdict_hit_old || verdict_hit_new) begin
+            verdict_result = pend_result[1:0];
         end else begin
-            target_state = verdict_entry_state;
-            target_attempt = verdict_entry_attempt;
+            verdict_result = entry_result[1:0];
         end
-        if (verdict_after_copy) begin
+        if (verdict_hit_new || (verdict_hit_old && copy_take_pending) || (verdict_same_index && copy_take_entry)) begin
             target_slot = copy_slot;
         end else if (verdict_hit_old) begin
             target_slot = pend_slot;
@@ -451,20 +452,15 @@ module tap_retx_tracker (
         end
     end
 
-    assign rule_plain = verdict_rule(target_state, target_attempt, verdict_ack, verdict_attempt);
-    assign rule_on_copy = verdict_rule(HELD, copy_attempt, verdict_ack, verdict_attempt);
-    assign verdict_result = verdict_after_copy ? rule_on_copy : rule_plain;
-    assign verdict_next_state = verdict_result[6:4];
-    assign verdict_next_attempt = verdict_result[3:2];
     assign verdict_free_held = verdict_result[1];
     assign verdict_is_stale = verdict_result[0];
     assign verdict_changes = (verdict_hit_old || verdict_hit_new || verdict_in_window) && !verdict_is_stale;
     assign verdict_new_pending = verdict_in_overrun && !copy_new_pending && (!pend_valid || drain_now);
     assign verdict_pending_busy = verdict_in_overrun && !verdict_new_pending;
-    assign verdict_stale = (verdict_valid && !verdict_active)
+    assign verdict_stale = (verdict_valid && (!verdict_active || reload))
         || (verdict_active && !verdict_hit_old && !verdict_hit_new && verdict_class[8])
         || ((verdict_hit_old || verdict_hit_new || verdict_in_window) && verdict_is_stale);
-    assign verdict_dropped = verdict_pending_busy;
+    assign verdict_dropped = verdict_pending_busy && !reload;
 
     // Pick the number at rp for release
     logic        forced;
@@ -505,18 +501,13 @@ module tap_retx_tracker (
     assign force_verdict = (verdict_active && verdict_class[9]) ? verdict_class[6:0] : 7'd0;
     assign force_event = reload ? 7'd64 : {6'd0, timeout_force};
 
-    always_comb begin
-        force_now = force_held;
-        if (force_by_copy > force_now) begin
-            force_now = force_by_copy;
-        end
-        if (force_by_verdict > force_now) begin
-            force_now = force_by_verdict;
-        end
-        if (force_by_event > force_now) begin
-            force_now = force_by_event;
-        end
-    end
+    logic [6:0]  force_first;
+    logic [6:0]  force_second;
+
+    // Take the largest of the four as a two-level tree
+    assign force_first = (force_by_copy > force_held) ? force_by_copy : force_held;
+    assign force_second = (force_by_event > force_by_verdict) ? force_by_event : force_by_verdict;
+    assign force_now = (force_second > force_first) ? force_second : force_first;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -564,11 +555,14 @@ module tap_retx_tracker (
         end
     end
 
+    // Keep rp's entry select as a one-hot register beside rp
     always_ff @(posedge clk) begin
         if (copy_load) begin
             rp <= copy_seq;
+            rp_select <= copy_select;
         end else if (commit) begin
             rp <= rp + 8'd1;
+            rp_select <= {rp_select[62:0], rp_select[63]};
         end
     end
 
@@ -586,17 +580,17 @@ module tap_retx_tracker (
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 entry_state[i] <= EMPTY;
-            end else if (verdict_in_window && verdict_select[i]) begin
-                entry_state[i] <= verdict_next_state;
-                entry_attempt[i] <= verdict_next_attempt;
-                entry_slot[i] <= target_slot;
+            end else if (verdict_in_window && verdict_select[i] && !reload) begin
+                entry_state[i] <= entry_result[6:4];
+                entry_attempt[i] <= entry_result[3:2];
+                entry_slot[i] <= (verdict_same_index && copy_take_entry) ? copy_slot : verdict_entry_slot;
             end else if ((copy_in_window || copy_load) && copy_select[i]) begin
                 entry_state[i] <= copy_take_entry ? HELD : copy_entry_state;
                 entry_attempt[i] <= copy_take_entry ? copy_attempt : copy_entry_attempt;
                 entry_slot[i] <= copy_take_entry ? copy_slot : copy_entry_slot;
             end else if (drain_now && (pend_seq[5:0] == 6'(i))) begin
-                entry_state[i] <= verdict_hit_old ? verdict_next_state : old_state;
-                entry_attempt[i] <= verdict_hit_old ? verdict_next_attempt : old_attempt;
+                entry_state[i] <= verdict_hit_old ? pend_result[6:4] : old_state;
+                entry_attempt[i] <= verdict_hit_old ? pend_result[3:2] : old_attempt;
                 entry_slot[i] <= old_slot;
             end else if (commit && rp_select[i]) begin
                 entry_state[i] <= EMPTY;
@@ -617,10 +611,20 @@ module tap_retx_tracker (
         end
     end
 
+    // Derive the flags from the registered distance, because the new-pending decision comes late: an overrun
+    // arrival is 64 ahead at least and reaches the window only when it is exactly 64 ahead and rp moves
     always_ff @(posedge clk) begin
         pend_distance <= pend_distance_next;
-        pend_in_window <= (pend_distance_next[7:6] == 2'b00);
-        pend_at_rp <= (pend_distance_next == 8'd0);
+        if (copy_new_pending) begin
+            pend_in_window <= (copy_class[6:0] == 7'd1) && commit;
+            pend_at_rp <= 1'b0;
+        end else if (verdict_new_pending) begin
+            pend_in_window <= (verdict_class[6:0] == 7'd1) && commit;
+            pend_at_rp <= 1'b0;
+        end else begin
+            pend_in_window <= (pend_distance[7:6] == 2'b00) || ((pend_distance == 8'd64) && commit);
+            pend_at_rp <= commit ? (pend_distance == 8'd1) : (pend_distance == 8'd0);
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -644,8 +648,8 @@ module tap_retx_tracker (
     always_ff @(posedge clk) begin
         if (copy_new_pending) begin
             pend_seq <= copy_seq;
-            pend_state <= verdict_hit_new ? verdict_next_state : HELD;
-            pend_attempt <= verdict_hit_new ? verdict_next_attempt : copy_attempt;
+            pend_state <= verdict_hit_new ? pend_result[6:4] : HELD;
+            pend_attempt <= verdict_hit_new ? pend_result[3:2] : copy_attempt;
             pend_slot <= copy_slot;
             pend_length <= copy_length;
             pend_status <= copy_status;
@@ -654,8 +658,8 @@ module tap_retx_tracker (
             pend_state <= verdict_ack ? ACKED_MISSING : NAKED;
             pend_attempt <= verdict_attempt;
         end else begin
-            pend_state <= verdict_hit_old ? verdict_next_state : old_state;
-            pend_attempt <= verdict_hit_old ? verdict_next_attempt : old_attempt;
+            pend_state <= verdict_hit_old ? pend_result[6:4] : old_state;
+            pend_attempt <= verdict_hit_old ? pend_result[3:2] : old_attempt;
             pend_slot <= old_slot;
             pend_length <= old_length;
             pend_status <= old_status;
@@ -677,7 +681,7 @@ module tap_retx_tracker (
             table_write_data <= {copy_attempt, copy_status, copy_length};
         end else if (drain_now) begin
             table_write_index <= pend_seq[5:0];
-            table_write_data <= {verdict_hit_old ? verdict_next_attempt : old_attempt, old_status, old_length};
+            table_write_data <= {verdict_hit_old ? pend_result[3:2] : old_attempt, old_status, old_length};
         end
     end
 
@@ -704,6 +708,7 @@ module tap_retx_tracker (
     logic        read_to_stream;
     logic        queued_to_stream;
     logic        gap_join;
+    logic [9:0]  run_base;
 
     assign output_free = !rl_valid || rl_ready;
     assign credit_ok = (credits != 3'd0) || cr_return;
@@ -716,6 +721,7 @@ module tap_retx_tracker (
     assign stream_done = issue_beat && (stream_left == 5'd0);
     assign queued_to_stream = queued_valid && !stream_active;
     assign gap_join = engine_idle && (gap_count != 8'd0);
+    assign run_base = run_count - (issue_run ? run_chunk : 10'd0) + (gap_join ? {2'd0, gap_count} : 10'd0);
     assign read_to_stream = read_valid && !stream_active && !queued_valid;
 
     always_ff @(posedge clk) begin
@@ -739,8 +745,7 @@ module tap_retx_tracker (
             end else if (stream_done) begin
                 stream_active <= 1'b0;
             end
-            run_count <= run_count - (issue_run ? run_chunk : 10'd0) + {9'd0, commit_missing}
-                + (gap_join ? {2'd0, gap_count} : 10'd0);
+            run_count <= commit_missing ? run_base + 10'd1 : run_base;
             if (copy_load && gap) begin
                 gap_count <= copy_seq - rp;
             end else if (gap_join) begin
@@ -873,7 +878,7 @@ module tap_retx_tracker (
         end else begin
             writer_free <= free_valid;
             copy_freed <= copy_free;
-            verdict_freed <= verdict_changes && verdict_free_held;
+            verdict_freed <= verdict_changes && verdict_free_held && !reload;
             reload_freed <= reload && pend_valid && ((pend_state == HELD) || (pend_state == DELIVERED));
             release_freed <= read_out_valid && rl_ready;
         end
@@ -896,17 +901,38 @@ module tap_retx_tracker (
         end
     end
 
-    always_comb begin
-        offer_onehot = '0;
-        offer_index = 7'd0;
-        for (int s = SLOTS - 1; s >= 0; s--) begin
-            if (free_map[s]) begin
-                offer_index = 7'(s);
-            end
-        end
-        offer_found = |free_map;
-        offer_onehot[offer_index] = offer_found;
+    // Find the lowest free slot as a one-hot, in groups of eight to keep the OR trees short
+    logic [8:0] group_free;
+
+    for (genvar g = 0; g < 9; g++) begin : g_group
+        assign group_free[g] = |free_map[(g == 8 ? SLOTS - 1 : 8 * g + 7):8 * g];
     end
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_offer
+        logic lower_in_group;
+        logic lower_group;
+
+        if (i % 8 == 0) begin : g_group_start
+            assign lower_in_group = 1'b0;
+        end else begin : g_group_rest
+            assign lower_in_group = |free_map[i - 1:(i / 8) * 8];
+        end
+        if (i < 8) begin : g_first_group
+            assign lower_group = 1'b0;
+        end else begin : g_later_group
+            assign lower_group = |group_free[i / 8 - 1:0];
+        end
+        assign offer_onehot[i] = free_map[i] && !lower_in_group && !lower_group;
+    end
+
+    always_comb begin
+        offer_index = 7'd0;
+        for (int i = 0; i < SLOTS; i++) begin
+            offer_index = offer_index | (offer_onehot[i] ? 7'(i) : 7'd0);
+        end
+    end
+
+    assign offer_found = |group_free;
 
     assign offer_load = !alloc_valid || alloc_take;
 
@@ -935,7 +961,8 @@ module tap_retx_tracker (
             drain_into_empty: assert (entry_state[pend_seq[5:0]] == EMPTY);
         end
         if (rst_n && pend_valid) begin
-            pending_distance: assert (pend_distance == pend_seq - rp);
+            pending_distance: assert ((pend_distance == pend_seq - rp) && (pend_in_window == (pend_distance < 8'd64))
+                && (pend_at_rp == (pend_distance == 8'd0)));
         end
         if (rst_n) begin
             free_once: assert ((freed & free_map) == '0);

@@ -146,9 +146,6 @@ module dendera_tap_tb;
     int           rev_item_count = 0;
     int           reg_check_count = 0;
     longint       end_time_ps = 0;
-    longint       base_ps = 0;
-    string        case_list [$];
-    bit           clocks_on = 0;
     longint       cclk_period_ps = 0;
     longint       cclk_first_ps = 0;
     longint       pclk_period_ps = 0;
@@ -217,11 +214,6 @@ module dendera_tap_tb;
         end else if (error_count == printed_errors + 1) begin
             $display("[%0.3f ns] ERROR further errors are counted, not printed", $realtime);
         end
-    endtask
-
-    // Wait until a time of the case, in ps from its start
-    task automatic wait_until_case_ps(input longint time_ps);
-        wait_until_ps(base_ps + time_ps);
     endtask
 
     // Wait until an absolute time in ps
@@ -318,15 +310,15 @@ module dendera_tap_tb;
 
         // Take the clocks from the case
         cclk_period_ps = longint'(params[1]);
-        cclk_first_ps = base_ps + longint'(params[6]);
+        cclk_first_ps = longint'(params[6]);
         u_fwd0_lane.period_ps = longint'(params[2]);
-        u_fwd0_lane.first_edge_ps = base_ps + longint'(params[7]);
+        u_fwd0_lane.first_edge_ps = longint'(params[7]);
         u_fwd1_lane.period_ps = longint'(params[3]);
-        u_fwd1_lane.first_edge_ps = base_ps + longint'(params[8]);
+        u_fwd1_lane.first_edge_ps = longint'(params[8]);
         u_rev_lane.period_ps = longint'(params[4]);
-        u_rev_lane.first_edge_ps = base_ps + longint'(params[9]);
+        u_rev_lane.first_edge_ps = longint'(params[9]);
         pclk_period_ps = longint'(params[5]);
-        pclk_first_ps = base_ps + longint'(params[10]);
+        pclk_first_ps = longint'(params[10]);
         end_time_ps = longint'(params[20]);
         loaded = 1;
 
@@ -341,29 +333,25 @@ module dendera_tap_tb;
     // Core, register and test clocks
     initial begin
         cclk = 1'b0;
+        wait (loaded);
+        #(real'(cclk_first_ps) / 1000.0);
         forever begin
-            wait (clocks_on);
-            #(real'(cclk_first_ps) / 1000.0 - $realtime);
-            while (clocks_on) begin
-                cclk = 1'b1;
-                #(real'(cclk_period_ps / 2) / 1000.0);
-                cclk = 1'b0;
-                #(real'(cclk_period_ps - cclk_period_ps / 2) / 1000.0);
-            end
+            cclk = 1'b1;
+            #(real'(cclk_period_ps / 2) / 1000.0);
+            cclk = 1'b0;
+            #(real'(cclk_period_ps - cclk_period_ps / 2) / 1000.0);
         end
     end
 
     initial begin
         pclk = 1'b0;
+        wait (loaded);
+        #(real'(pclk_first_ps) / 1000.0);
         forever begin
-            wait (clocks_on);
-            #(real'(pclk_first_ps) / 1000.0 - $realtime);
-            while (clocks_on) begin
-                pclk = 1'b1;
-                #(real'(pclk_period_ps / 2) / 1000.0);
-                pclk = 1'b0;
-                #(real'(pclk_period_ps - pclk_period_ps / 2) / 1000.0);
-            end
+            pclk = 1'b1;
+            #(real'(pclk_period_ps / 2) / 1000.0);
+            pclk = 1'b0;
+            #(real'(pclk_period_ps - pclk_period_ps / 2) / 1000.0);
         end
     end
 
@@ -899,7 +887,7 @@ module dendera_tap_tb;
             time_ps = longint'(entry[127:80]);
             kind = entry[79:72];
             argument = entry[71:64];
-            wait_until_case_ps(time_ps);
+            wait_until_ps(time_ps);
             case (kind)
                 EVENT_RESET_ASSERT: begin
                     note($sformatf("assert reset of domain %0d", argument));
@@ -959,7 +947,7 @@ module dendera_tap_tb;
                 start = longint'(events[i][127:80]);
             end
         end
-        return base_ps + start + 1000000;
+        return start + 1000000;
     endfunction
 
     // Read block counters over whole numbers of blocks on each direction
@@ -982,8 +970,8 @@ module dendera_tap_tb;
         start_ps = window_start_ps();
         fwd_block_ps = longint'(FWD_BLOCK_WORDS) * u_fwd0_lane.period_ps;
         rev_block_ps = longint'(REV_BLOCK_WORDS) * u_rev_lane.period_ps;
-        fwd_blocks = (base_ps + end_time_ps - start_ps - 200000) / fwd_block_ps;
-        rev_blocks = (base_ps + end_time_ps - start_ps - 200000) / rev_block_ps;
+        fwd_blocks = (end_time_ps - start_ps - 200000) / fwd_block_ps;
+        rev_blocks = (end_time_ps - start_ps - 200000) / rev_block_ps;
         if (fwd_blocks < 20 || (!peak && rev_blocks < 8)) begin
             fail($sformatf("throughput window too short: %0d forward and %0d reverse blocks", fwd_blocks, rev_blocks));
             return;
@@ -1044,7 +1032,7 @@ module dendera_tap_tb;
         logic [63:0] item;
         int left;
 
-        wait_until_case_ps(end_time_ps);
+        wait_until_ps(end_time_ps);
         matching_closed = 1;
         note($sformatf("end time: %0d forward and %0d reverse records seen, checking %0d registers",
                        fwd_records_seen, rev_records_seen, reg_check_count));
@@ -1093,40 +1081,20 @@ module dendera_tap_tb;
         end
     endtask
 
-    // Stop a case that overruns its end time
-    int  case_number = 0;
-    bit  case_running = 0;
+    // Stop a run that overruns its end time
+    bit case_running = 0;
 
     initial begin
-        int watched;
-        longint deadline;
-        forever begin
-            wait (case_running);
-            watched = case_number;
-            deadline = base_ps + end_time_ps + 30000000;
-            wait_until_ps(deadline);
-            if (case_running && case_number == watched) begin
-                fail("watchdog: the case did not finish 30 us after its end time");
-                $display("BENCH FAIL");
-                $finish;
-            end
-            wait (!case_running || case_number != watched);
+        wait (case_running);
+        wait_until_ps(end_time_ps + 30000000);
+        if (case_running) begin
+            fail("watchdog: the case did not finish 30 us after its end time");
+            $display("BENCH FAIL");
+            $finish;
         end
     end
 
-    // List the cases that a run plays, when no case carries the run's own name
-    task automatic list_cases(input string run);
-        case_list.delete();
-        case (run)
-            "skew": case_list = '{"skew", "skew_swap"};
-            "verdicts": case_list = '{"verdicts_nak_window", "verdicts_turnaround",
-                                      "verdicts_early_retransmission", "verdicts_window", "verdicts_lost"};
-            "resets": case_list = '{"reset_cclk", "reset_lanes", "reset_link_mid", "reset_pclk"};
-            default: case_list = '{run};
-        endcase
-    endtask
-
-    // Clear the checking state before a case
+    // Clear the checking state
     task automatic clear_case_state();
         fwd_record.delete();
         rev_record.delete();
@@ -1159,20 +1127,6 @@ module dendera_tap_tb;
         end
     endtask
 
-    // Assert every reset and stop the clocks between cases
-    task automatic stop_case();
-        for (int domain = 0; domain < 5; domain++) begin
-            set_reset(domain, 1'b0);
-        end
-        clocks_on = 0;
-        u_fwd0_lane.started = 0;
-        u_fwd1_lane.started = 0;
-        u_rev_lane.started = 0;
-        #20.0;
-        base_ps = longint'($realtime * 1000.0) + 1000;
-        base_ps = base_ps - base_ps % 1000;
-    endtask
-
     // Start with every reset asserted and nothing counted
     task automatic init_bench();
         test_mode = 1'b0;
@@ -1187,9 +1141,6 @@ module dendera_tap_tb;
         ready_state = 32'h1;
         reg_busy = 0;
         loaded = 0;
-        base_ps = 0;
-        clocks_on = 0;
-        case_number = 0;
         case_running = 0;
         clear_case_state();
     endtask
@@ -1210,10 +1161,8 @@ module dendera_tap_tb;
         $finish;
     endtask
 
-    // Run the cases that +test names
+    // Run the case that +test names
     initial begin
-        bit own_case;
-
         init_bench();
         show_records = $test$plusargs("show_records");
         if ($test$plusargs("all_errors")) begin
@@ -1222,32 +1171,14 @@ module dendera_tap_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        case_dir = {"tests/cases/", test_name};
-        own_case = file_present("params.hex");
-        if (own_case) begin
-            case_list = '{test_name};
-        end else begin
-            list_cases(test_name);
-        end
-
-        foreach (case_list[i]) begin
-            if (i > 0) begin
-                stop_case();
-            end
-            clear_case_state();
-            loaded = 0;
-            load_case(case_list[i]);
-            if (!loaded) begin
-                break;
-            end
-            note($sformatf("case %0d of %0d: %s", i + 1, case_list.size(), case_list[i]));
+        load_case(test_name);
+        if (loaded) begin
             run_case();
         end
-
         report_run();
     end
 
-    // Play, measure and settle one case
+    // Play, measure and settle the case
     task automatic run_case();
         real period_ns;
 
@@ -1259,9 +1190,7 @@ module dendera_tap_tb;
             end
         end
 
-        case_number = case_number + 1;
         case_running = 1;
-        clocks_on = 1;
         u_fwd0_lane.started = 1;
         u_fwd1_lane.started = 1;
         u_rev_lane.started = 1;

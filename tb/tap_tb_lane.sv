@@ -27,8 +27,6 @@ module tap_tb_lane (
         end
         $readmemh(path, words);
         count = words_expected;
-        enabled = 1;
-        ran_out = 0;
     endtask
 
     // Run the free-running clock and gate the pin while the lane is stopped
@@ -37,31 +35,28 @@ module tap_tb_lane (
         realtime low_ns;
         realtime drive_ns;
 
+        wait (started);
+        high_ns = real'(period_ps / 2) / 1000.0;
+        low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+        drive_ns = (high_ns > 0.6) ? 0.3 : high_ns / 2.0;
+        #(real'(first_edge_ps) / 1000.0);
+
         forever begin
-            wait (started);
-            high_ns = real'(period_ps / 2) / 1000.0;
-            low_ns = real'(period_ps - period_ps / 2) / 1000.0;
-            drive_ns = (high_ns > 0.6) ? 0.3 : high_ns / 2.0;
-            edge_index = 0;
-            #(real'(first_edge_ps) / 1000.0 - $realtime);
+            clk = enabled;
+            #(drive_ns);
 
-            while (started) begin
-                clk = enabled;
-                #(drive_ns);
-
-                // Present word n after the n-th edge
-                if (edge_index < longint'(count)) begin
-                    data = words[edge_index];
-                end else begin
-                    data = '0;
-                    ran_out = 1;
-                end
-                edge_index = edge_index + 1;
-                #(high_ns - drive_ns);
-
-                clk = 1'b0;
-                #(low_ns);
+            // Present word n after the n-th edge
+            if (edge_index < longint'(count)) begin
+                data = words[edge_index];
+            end else begin
+                data = '0;
+                ran_out = 1;
             end
+            edge_index = edge_index + 1;
+            #(high_ns - drive_ns);
+
+            clk = 1'b0;
+            #(low_ns);
         end
     end
 

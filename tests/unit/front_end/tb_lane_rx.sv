@@ -31,6 +31,7 @@ module tb_lane_rx;
     int          losses;
     bit          bad;
     int          drop_count = -1;
+    int          busy_count = -1;
     int          full_count = -1;
     int          down_count = -1;
     bit          checking = 1'b0;
@@ -55,7 +56,7 @@ module tb_lane_rx;
     );
 
     // Fill the buffer or drop the link at chosen blocks
-    assign level = (dut.at_marker && dut.marker_count == 8'(drop_count)) ? 4'd6
+    assign level = (dut.at_marker && (dut.marker_count == 8'(drop_count) || dut.marker_count == 8'(busy_count))) ? 4'd6
                  : (dut.block_count == 8'(full_count) && dut.position >= 7'd10) ? 4'd8 : 4'd0;
     assign link_up = !(dut.at_marker && dut.marker_count == 8'(down_count));
 
@@ -195,20 +196,22 @@ module tb_lane_rx;
         check("one missed marker loses lock", 0, 1);
         loss_markers = 4'd4;
 
-        // Drop whole blocks on a busy buffer, the rest of a block on a full one, nothing with the link down
+        // Drop an odd block on a busy buffer, keep an even one, the rest of a block on a full one, nothing with the link down
         build(10);
-        drop_count = 3 + 7;
+        busy_count = 3 + 7;
+        drop_count = 4 + 7;
         full_count = 5 + 7;
         down_count = 7 + 7;
         for (int block = 1; block <= 9; block++) begin
             if (block == 5) begin
                 expect_block(block, 10);
-            end else if (block != 3 && block != 7) begin
+            end else if (block != 4 && block != 7) begin
                 expect_block(block, BLOCK_WORDS);
             end
         end
         send(9);
         check("block drops on a busy buffer, a full buffer and a down link", 2, 0);
+        busy_count = -1;
         drop_count = -1;
         full_count = -1;
         down_count = -1;
