@@ -180,6 +180,58 @@ fault.
        written and delivered once the clock returns). No testbench run has it
        yet.
 
+Changes to the plan
+===================
+
+Later work changed the plan in four places. Each change is given with the case
+against the plan, or the reason for it, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 26 24
+
+   * - No.
+     - Case or reason
+     - Severity
+     - Change
+     - Test or run
+   * - 16
+     - The gearboxes of finding 8 regroup symbols across memory entries at N = 5,
+       6 and 7, with a read-ahead entry in the correction stage. Computing the
+       syndromes at the word rate and correcting whole words needs no regrouping
+       at any N.
+     - low
+     - The decoder has no gearboxes. Syndromes run at eight (reverse four)
+       symbols a cycle, Chien search and Forney evaluation at N into an error
+       table for each delay slot, and the correction works on whole words.
+     - Decoder unit test at every value of N from 4 to 8.
+   * - 17
+     - The case of row 11: an arrival-order ring leaves the space of a cut packet
+       behind live copies.
+     - high
+     - The reorder buffer is 68 slots of 30 words with a 68-bit free-slot map in
+       place of the ring and its allocation table.
+     - Packet writer and tracker unit tests, testbench run ``fec_errors``.
+   * - 18
+     - With the ring gone no allocation table is needed, and after row 14 the
+       forward sequence state sits in flops.
+     - low
+     - The second 64x28 table holds the reverse frame descriptors, 64 frames in
+       flight, as a FIFO.
+     - Reverse path unit test, testbench run ``workload``.
+   * - 19
+     - With both forward lanes faster than cclk, each lane dropped alternate
+       blocks on its own, so deskew never found both halves of a block. No
+       forward block was decoded (``FWD_BLOCKS`` 0, ``BLOCK_DROPS`` 1,254 after
+       10 us).
+     - high
+     - A lane whose buffer runs high drops only blocks with an odd count, so both
+       forward lanes drop the same blocks. A full buffer still drops any block.
+     - Testbench run ``capacity`` and the front-end unit tests.
+
+Checked budgets
+===============
+
 The reviewers also checked these budgets and found that they close: the bank
 read path (about 560 ps of 889), the RiBM loop (about 730 ps at RVT), the
 six-level syndrome and Chien XOR trees, lane input hold (one or two buffers),

@@ -377,8 +377,9 @@ Counters
 
 Every counter is 32 bits wide, counts in cclk and saturates. A saturated counter
 stays at 0xFFFF_FFFF until it is cleared. ``BLOCK_DROPS`` adds the drops of all
-its sources in a cycle, while ``HEADER_ERRORS`` and ``DROPPED`` count the cycles
-in which at least one of their causes occurs. A counter is cleared by writing its bit in ``CLEAR`` or by a
+its sources in a cycle and ``MISSING`` the numbers that a missing record covers,
+while ``HEADER_ERRORS``, ``STALE`` and ``DROPPED`` count the cycles in which at
+least one of their causes occurs. A counter is cleared by writing its bit in ``CLEAR`` or by a
 cclk reset, and a pclk reset leaves it as it is.
 
 A counter read fetches one counter from cclk through the snapshot link. It
@@ -401,12 +402,15 @@ Address  Name                       Counts                                      
 0x38     ``REV_UNCORRECTABLE``      reverse blocks that could not be corrected      6
 0x3C     ``HEADER_ERRORS``          cycles with a bad forward or reverse header     7
                                     met while synchronized
-0x40     ``STALE``                  stale copies and verdicts                       8
+0x40     ``STALE``                  cycles with a stale copy or verdict             8
 0x44     ``DROPPED``                cycles in which a copy is dropped (no slot,     9
-                                    pending register busy, packet cut)
+                                    packet cut, pending register busy, flush)
+                                    or an overrun verdict finds the pending
+                                    register busy
 0x48     ``MISSING``                sequence numbers released as missing            10
-0x4C     ``INFERRED``               copies released as inferred                     11
-0x50     ``RETRANSMISSIONS``        copies with an attempt above 0                  12
+0x4C     ``INFERRED``               held copies released without an ACK             11
+0x50     ``RETRANSMISSIONS``        copies with an attempt above 0 that reach the   12
+                                    tracker
 0x54     ``BLOCK_DROPS``            blocks dropped by a lane write side, deskew,    13
                                     the reverse framer or a decoder
 0x58     ``REV_FRAMES_DROPPED``     reverse frames that did not fit                 14
@@ -479,8 +483,8 @@ Registers
      - It is served normally. The destination uses its reset value until its link
        is up and the value has arrived.
    * - ``TIMEOUT`` changes while a sequence number waits.
-     - The wait is compared with the new value from the cycle in which it
-       arrives. Writing 0 stops the timeout at once.
+     - The wait is compared with the new value from the cycle after it arrives
+       in cclk. Writing 0 stops the timeout at once.
    * - ``LANE_CFG`` changes while a lane is locked.
      - The new thresholds apply from the next marker.
    * - A record enable in ``CTRL`` is cleared in the middle of a record.
@@ -519,9 +523,7 @@ Release path
    * - ``rec_ready`` stays low until the window overruns.
      - The arriving copy waits in the pending register. Numbers without a copy
        join one missing record, which needs no credit until it is sent, so the
-       pointer keeps moving over them, while a held copy waits for credits. A
-       further overrun copy for another number that finds the register busy is
-       dropped and counted in ``DROPPED``.
+       pointer keeps moving over them, while a held copy waits for credits.
    * - cclk is reset in the middle of a record.
      - The rest of the record is lost, and the first record after the reset
        starts with a first beat.
@@ -548,13 +550,19 @@ Tracker
    * - A copy or verdict arrives for a number that the engine has already
        released.
      - The pointer has moved past it, so it is stale, dropped and counted in
-       ``STALE``.
+       ``STALE``. The record is not changed.
+   * - A stale copy and a stale verdict arrive in one cycle.
+     - ``STALE`` counts the cycle once.
+   * - An overrun copy or verdict for another number finds the pending register
+       busy.
+     - It is dropped and counted in ``DROPPED``. The forced count is still
+       raised, so the pointer moves past its number.
    * - A copy write and a release read of the sequence table in one cycle.
      - The write goes first, and the release waits one cycle.
    * - Slots are freed (a cut packet, a replaced, NAKed or dropped copy, the last
        word of a release) and one is taken in the same cycle.
-     - All are applied to the free map in that cycle, and a freed slot can be
-       offered from the next cycle on.
+     - All are applied. A freed slot passes a register before it enters the free
+       map, so it can be offered from the third cycle after the free.
    * - The release timeout expires in the cycle in which a copy or verdict for
        the number at the pointer arrives.
      - The copy or verdict restarts the timer, and the number is not forced out.

@@ -163,7 +163,7 @@ reverse record buffer, from which it goes to the record output.
    * - Unit
      - Instances
      - Clock
-     - Cells, estimate
+     - Cells, first estimate
    * - ``tap_lane_rx`` and ``tap_elastic_buffer``
      - ``u_fwd0_rx``, ``u_fwd1_rx``, ``u_rev_rx``, ``u_fwd0_eb``, ``u_fwd1_eb``, ``u_rev_eb``
      - lane and cclk
@@ -243,13 +243,15 @@ fast as a forward lane, so the buffer holds one or two words in normal
 operation.
 
 At each marker the receiver looks at the buffer level seen from the write side,
-plus the word still on its way in. It writes the block only when fewer than 6
-words are seen, and otherwise drops the marker and its block and counts the
-drop. The level seen runs up to four words above the true fill in steady
-traffic, because the read pointer comes back through a synchronizer. A threshold
-of 6 therefore drops no block while the read side keeps up, and still leaves a
-starting block three free entries. If the buffer fills in the middle of a block,
-the rest of that block is dropped and counted once. Nothing is written, and no
+plus the word still on its way in. The level seen runs up to four words above
+the true fill in steady traffic, because the read pointer comes back through a
+synchronizer, so 6 or more words mean that the lane is running ahead of cclk.
+The receiver then drops the marker and its block if the block count is odd, and
+writes even blocks as usual. Both forward lanes come from one source and run
+ahead together, so they drop the same blocks and deskew still finds pairs. A
+threshold of 6 drops no block while the read side keeps up. If the buffer fills
+in the middle of a block, the rest of that block is dropped, whatever its count.
+Every dropped block is counted once. Nothing is written, and no
 drop is counted, while the buffer's write side is down. The buffer also carries
 the lane's block drops and lock losses into cclk as toggles for the counters.
 
@@ -361,6 +363,58 @@ gather into the gather register in the channel. A missing record uses the same
 pipeline without a bank read, and its count enters the gather as a ninth input.
 A write has priority over a release read on the same bank, because the decoder
 cannot be stalled.
+
+Retransmission tracker
+----------------------
+
+The tracker keeps the state of every sequence number in the window in flops,
+indexed by the number modulo 64.
+
+===================  =======  ==================================================
+Item                 Where    Contents
+===================  =======  ==================================================
+entry state          flops    EMPTY, HELD, NAKED, DELIVERED or ACKED_MISSING
+entry attempt, slot  flops    held attempt (2 bits), reorder buffer slot (7)
+sequence table       SRAM     length, FEC status and attempt of the held copy
+pending register     flops    one number in the overrun range, with its entry
+forced count         flops    numbers from the pointer on that must be released
+free map             flops    68 bits, the offered slot kept out of it
+===================  =======  ==================================================
+
+Copies and verdicts pass one input register, where their distances from the
+release pointer are computed for every value that the pointer can take in the
+next cycle, and are applied in the following cycle. Both paths have the same
+latency, so a copy and a verdict that reach the tracker in one cycle are applied
+in the same cycle, the copy first.
+
+The release engine looks at the number at the pointer in every cycle. A
+DELIVERED number, or a HELD one while the forced count is not zero, is committed
+as a packet. Its entry is cleared, the pointer moves on and the sequence table is
+read. The packet then passes a read stage, a one-entry queue and the stream
+register, which issues one word for each credit. An ACKED_MISSING number, or an
+EMPTY or NAKED one while forced, is committed as missing and joins the current
+missing run without a credit. The run is issued as one missing record of up to
+256 numbers before the next packet's first word, or as soon as no missing number
+was committed in the previous cycle. A packet commit waits while the sequence
+table's write register holds a write, and a missing commit waits until no packet
+is in the engine.
+
+A released slot is freed when the reorder buffer reads the packet's last word
+from its bank, not when the word is issued, because writes can hold that bank
+for several cycles. Freed slots pass one register before they enter the free
+map. The lowest free slot of every group of eight is kept as a registered
+one-hot, so that an offer only picks the first group that has one.
+
+==========================================  ==========================================
+Measured in the tracker unit test           Result
+==========================================  ==========================================
+30-word records after a stall               1,200 beats in 1,239 cycles (0.97 a cycle)
+One-word records after a stall              60 records in 111 cycles (0.54 a cycle)
+Timeout at ``TIMEOUT`` = 1                  record after 256 to 300 cycles
+==========================================  ==========================================
+
+The forward path needs at most 0.40 beats a cycle, so the engine keeps up with
+the lanes for every packet length.
 
 Frame parser and reverse record buffer
 --------------------------------------
@@ -484,10 +538,9 @@ its last word, or when its copy is dropped or replaced.
 Forward sequence table
 ----------------------
 
-The tracker keeps the state, the held attempt and the slot of each sequence
-number modulo 64 in flops, so that a replacement, a NAK or a drop frees the
-older slot in the same cycle, and a verdict needs no table access. The sequence
-table (``u_tracker.u_seq_table``) holds only what the release needs, the length
+Because the tracker keeps the state, the held attempt and the slot of each
+number in flops, a replacement, a NAK or a drop frees the older slot without a
+table access, and a verdict needs none either. The sequence table (``u_tracker.u_seq_table``) holds only what the release needs, the length
 (5 bits), FEC status (2 bits) and attempt (2 bits) of the held copy, 9 of its 28
 bits. It is written once when a copy enters its entry and read once when the
 entry is released as a packet.
@@ -707,7 +760,9 @@ Height (long edge)                  192.6 um
 ==================================  ==============
 
 The width is the square root of 24,740 x 2/3 and the height 1.5 times the width.
-The areas are estimates until the first synthesis fixes them.
+These are the first estimates. The first synthesis of the whole block fixes them,
+and the unit counts under Sizing and cell budget already point to a core of
+about 142 x 213 um.
 
 The core is divided into bands that follow the data flow from west to east.
 
@@ -832,11 +887,35 @@ has no violation, and its worst path is 659 ps of 889 in the Chien root count. A
 forward codeword takes 32 cycles to arrive at full rate, so the key equation is
 done in half that time, and at N = 4 in a quarter.
 
+Back-end units before layout
+----------------------------
+
+Each back-end unit was timed alone after synthesis, at SS with RVT cells, an
+ideal 889 ps clock, and no wires or uncertainty.
+
+============================  ==========================================
+Unit                          Setup slack
+============================  ==========================================
+Packet writer                 +337 ps
+Reorder buffer                +400 ps (bank read to gather register,
+                              323 ps)
+Frame parser                  +406 ps
+Reverse record buffer         +127 ps
+Record output                 +278 ps
+Retransmission tracker        -4 ps
+============================  ==========================================
+
+The tracker has no margin yet. Its entry-update paths need the flow's sizing and
+threshold-voltage swap, or one more pipeline stage, which the pipeline model
+would have to follow.
+
 Release latency
 ---------------
 
 The release latency is counted from the edge that loads the release address
-register to the edge that puts the beat on ``rec_data``. It holds when the beat
+register to the edge that puts the beat on ``rec_data``. The release engine's
+own stream and output registers come before that register and are not counted.
+It holds when the beat
 meets no bank write, the port is not sending a reverse record and ``rec_ready``
 is high.
 
@@ -860,7 +939,7 @@ free is on ``rec_data`` two cycles after the gather register
 Decode latency
 --------------
 
-The plan estimates about 52 ns from the end of a forward block on the line to
+The first estimate is about 52 ns from the end of a forward block on the line to
 the tracker for the copies that it completes, and about 74 ns from the end of a
 reverse block for its verdicts. These figures set the shortest far-end
 turnaround that the retransmission rules tolerate. They are estimates, not
@@ -901,34 +980,50 @@ Sizing and cell budget
 
 The forward decoder's parallelism is set by ``FWD_RS_SYMBOLS`` (N), from 4 to 8.
 The forward capacity is N bytes a core cycle, 4.5 GB/s at N = 4 and 9 GB/s at
-N = 8, and every value exceeds the 4 GB/s of the lanes. The RiBM stage is about
-7,000 cells whatever N, so the forward decoder grows from about 12,000 cells at
-N = 4 to about 18,000 at N = 8. Every value must build and decode. The value is
-set at the first synthesis to the one that brings the block nearest 50,000
-cells, and 8 is planned.
+N = 8, and every value exceeds the 4 GB/s of the lanes. Every value must build
+and decode. The value is set at the first synthesis of the whole block to the
+one that brings it nearest 50,000 cells, and 8 was the first choice.
+
+The units that have been synthesized alone come well above their first
+estimates.
+
+==========================================  ===========  =====================
+Unit                                        First        Synthesized alone
+                                            estimate
+==========================================  ===========  =====================
+Forward decoder, N = 8                      18,000       22,700
+Forward decoder, N = 4                      12,000       20,000
+Reverse decoder                             12,000       17,200
+Retransmission tracker                      2,000        12,000
+Record output                               800          3,200
+Packet writer                               1,000        1,100
+Reorder buffer                              1,500        1,000
+Frame parser and reverse record buffer      1,000        1,900
+==========================================  ===========  =====================
+
+RiBM alone is 8,700 cells whatever N, so N = 4 saves only 2,700 cells. The
+tracker grows because 64 entries of state, attempt and slot sit in flops with
+three 64-way reads, and the record output because of its six 80-bit FIFO entries
+and two skid registers. With the front end and the register file at their first
+estimates (14,400 cells), the block comes to about 73,500 cells at N = 8 and
+70,800 at N = 4, well above the 50,000 first estimated. At the first estimate's
+average cell area that is about 9,700 um2 of cells at N = 8, and the core at 54%
+grows to about 142 x 213 um.
+
+Layout adds cells that the synthesized count does not contain, so they are
+listed apart.
 
 =================================================  ====================
 Item                                               Cells, estimate
 =================================================  ====================
-Synthesized logic at N = 8 (unit table)            50,700
+Synthesized logic at N = 8                         about 73,500
 Hold cells at the 992 macro data and control       2,000 to 5,000
 inputs (50 ps of hold each, 286 of them at the
 two delay memories)
 Hold buffers for mode ``shift``                    about 1,700
 Clock buffers                                      a few hundred
-Total after layout                                 about 55,000 to 58,000
+Total after layout                                 about 78,000 to 81,000
 =================================================  ====================
-
-The layout cells are listed apart because they are added after synthesis and do
-not appear in the synthesized count.
-
-The decoders synthesized alone, without their delay memories, come to 22,700
-cells forward at N = 8, 20,000 at N = 4 and 17,200 reverse, of which RiBM is
-8,700. That is well above the plan's 18,000, 12,000 and 12,000, and it moves the
-synthesized total to about 60,600 cells at N = 8 and 57,900 at N = 4. At the
-plan's average cell area that is about 8,000 um2 of cells at N = 8, and the core
-at 54% grows to about 135 x 202 um. The first synthesis of the whole block fixes
-N and the outline from its own count.
 
 
 Verification and sign-off

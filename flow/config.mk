@@ -11,11 +11,11 @@ export NUM_CORES ?= 6
 export SKIP_REPORT_METRICS = 1
 
 # Sources
-# The macro models under rtl/macros serve simulation only; synthesis takes the kit's Liberty.
+# Synthesis reads the macros' Liberty from the kit. The models under rtl/macros serve simulation only.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/wrappers/*.sv)) $(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FLOW_DIR)/dendera_tap.sdc
 export TAP_FLOW_SDC = $(FLOW_DIR)/dendera_tap.sdc
+export SDC_FILE = $(TAP_FLOW_SDC)
 
 # Macros
 MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
@@ -52,9 +52,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
+# The stock tree of BUFx24 put cclk's registers 260 to 510 ps from the pin. BUFx12 with levels balanced across the
+# clock gates gave 370 to 460 ps.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Repair
+# Hold keeps 10 ps in hand, since a block's hold reads 4 to 6 ps worse in flat timing at the chip.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 

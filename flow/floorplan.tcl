@@ -1,4 +1,6 @@
 # Floorplan outline
+
+# Swap in the scan flops, which count toward the starting utilization
 source $::env(FLOW_DIR)/scan_replace.tcl
 
 # Measure cells and macros

@@ -76,7 +76,7 @@ lassign [dict get $sizes $reverse_delay] width height
 set x [expr {($left + $lane_band + $record_x - 2 * $halo - $width) / 2}]
 place $reverse_delay $x [expr {$bottom + 0.2 * ($top - $bottom) - $height / 2}] MY
 
-# Fix them for the macro placer that follows
+# Fix them, so that the macro placer that follows leaves them
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -1,10 +1,12 @@
 # Power grid
+
+# Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: M1 and M2 rails, straps on M5, M6 and M7, block pins on M7
+# Lay M1 and M2 rails and M5 to M7 straps, with the block's pins on M7
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +19,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts 78 nm apart: pdngen's default array puts them 34 nm apart, and the deck asks 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Macro grid: the macros' M4 rails reach the M5 straps that cross them
+# Join the macros' M4 rails to the M5 straps that cross them
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {

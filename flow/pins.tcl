@@ -34,21 +34,21 @@ proc span {low high} {
     format "%.2f-%.2f" $low $high
 }
 
-# West: the three lanes beside their receivers, fwd0 north, fwd1 in the middle, rev south
+# Put the lanes on the west edge beside their receivers, fwd0 north, fwd1 in the middle and rev south
 set third [expr {($top - $bottom) / 3}]
 foreach {lane clock reset} {fwd0 fck0 fck0_rst_n fwd1 fck1 fck1_rst_n rev rck rck_rst_n} low [list [expr {$bottom + 2 * $third}] [expr {$bottom + $third}] $bottom] {
     set names [concat $clock [lsort -dictionary [lmap port [get_ports ${lane}_data*] {get_name $port}]] $reset]
     set_io_pin_constraint -pin_names $names -region left:[span [expr {$low + 4}] [expr {$low + $third - 4}]]
 }
 
-# East: core clock and record port in the gap between the bank pairs
+# Put the core clock and the record port on the east edge, in the gap between the bank pairs
 set names [lmap port [get_ports {cclk cclk_rst_n rec_*}] {get_name $port}]
 set_io_pin_constraint -pin_names $names -region right:[span [expr {$gap_bottom + 1}] [expr {$gap_top - 1}]]
 
-# North: register port over the centre band
+# Put the register port on the north edge over the centre band
 set names [lmap port [get_ports {pclk pclk_rst_n reg_*}] {get_name $port}]
 set_io_pin_constraint -pin_names $names -region top:[span [expr {$left + $lane_band}] [expr {$west_column - 2}]]
 
-# South: test and scan ports over the centre band
+# Put the test and scan ports on the south edge over the centre band
 set names [lmap port [get_ports {test_clk test_mode scan_*}] {get_name $port}]
 set_io_pin_constraint -pin_names $names -region bottom:[span [expr {$left + $lane_band}] [expr {$west_column - 2}]]

@@ -27,7 +27,10 @@ proc clock_leaves {root} {
     return $leaves
 }
 
-# Hang each macro clock pin on the nearest leaf of its registers' tree
+# Give each macro clock pin a buffer of its own beside it, at the depth of the registers' leaves
+# The buffer copies the nearest leaf buffer of the macro's clock and shares that buffer's input, so the macro is
+# clocked with the registers around it, without the long wire of a far leaf net.
+set micron [$block getDbUnitsPerMicron]
 foreach entry $::macro_clock_pins {
     lassign $entry name pin root
     set iterm [[$block findInst $name] findITerm $pin]
@@ -41,16 +44,26 @@ foreach entry $::macro_clock_pins {
             set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
             if {$distance < $nearest} {
                 set nearest $distance
-                set best $net
+                set best [$driver getInst]
             }
         }
     }
     if {$best eq ""} {
         error "cts: no register tree below $root for $name/$pin"
     }
-    $iterm connect $best
-    puts "cts: $name/$pin on [$best getName], [format %.1f [expr {$nearest / 1000.0}]] um from its buffer"
+    set buffer_name [string map {. _ \\ "" [ _ ] _} "clkbuf_macro_${name}_$pin"]
+    set buffer [odb::dbInst_create $block [$best getMaster] $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set x [expr {[$box xMin] > [[[$block findInst $name] getBBox] xMin] + 1000 ? [$box xMax] + 2 * $micron : [$box xMin] - 2 * $micron - [[$best getMaster] getWidth]}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name/$pin on its own [[$best getMaster] getName], beside [$best getName] [format %.1f [expr {$nearest / double($micron)}]] um away"
 }
+global_connect
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

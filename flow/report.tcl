@@ -1,11 +1,10 @@
 # Timing report of a stage
-# Run from ORFS's scripts, for example: make ... RUN_SCRIPT=$(FLOW_DIR)/report.tcl run (see the Makefile's place-report)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 estimate_parasitics -placement
 set out [open $::env(REPORTS_DIR)/$::env(REPORT_NAME).timing.txt w]
 
-# Sum slack by path group at each corner: one group a clock, then the bounded crossings and resets
+# Sum slack by path group at each corner, one group a clock and one for the bounded paths
 foreach corner {slow fast} side {max min} {
     foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] [list "path delay"]] {
         set paths [find_timing_paths -path_delay $side -path_group $group -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -21,7 +20,7 @@ foreach corner {slow fast} side {max min} {
     }
 }
 
-# Keep the worst paths
+# Keep the worst paths and the electrical checks
 puts $out ""
 close $out
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/$::env(REPORT_NAME).timing.txt

@@ -13,6 +13,10 @@ const
   -- 0 by distance alone, 1 to the pending image while it is valid.
   PENDING_STEER: 1;
 
+  -- Select whether the engine commits rp from a pending image for rp:
+  -- 0 no (the image must drain first), 1 yes.
+  PENDING_COMMIT: 1;
+
 type
   seq_t: 0..SEQ-1;
   attempt_t: 0..ATTEMPTS-1;
@@ -205,6 +209,7 @@ var
   drain_ok: boolean;
   old_rp: seq_t;
   found: boolean;
+  from_pending: boolean;
 begin
   copy_valid := false;
   port_busy := false;
@@ -364,15 +369,34 @@ begin
     engine := STREAM;
     undefine read_data;
   else
-    -- commit the number at rp, from the state at the start of the cycle
+    -- commit the number at rp; a pending image for rp stands in for its entry
     i := old_rp % WINDOW;
-    st := table[i].state;
+    from_pending := pend_valid & pend_seq = rp & PENDING_COMMIT = 1;
+    st := from_pending ? pend_entry.state : table[i].state;
     if rp = old_rp & !touch_rp & (st = DELIVERED | st = ACKED_MISSING | force > 0) then
       if st = DELIVERED | st = HELD then
         if missing_run > 0 then
           if credits > 0 then
             credits := credits - 1;
             missing_run := 0;
+          end;
+        elsif from_pending then
+          read_data.length := pend_length;
+          read_data.attempt := pend_entry.attempt;
+          engine := READ;
+          engine_slot := pend_entry.slot;
+          engine_seq := rp;
+          engine_attempt := pend_entry.attempt;
+          assert content[engine_slot].seq = rp & content[engine_slot].attempt = engine_attempt
+            "committed pending image holds another copy";
+          Take(engine_slot, PENDING, RELEASE);
+          pend_valid := false;
+          undefine pend_seq;
+          ClearEntry(pend_entry);
+          undefine pend_length;
+          rp := (rp + 1) % SEQ;
+          if force > 0 then
+            force := force - 1;
           end;
         elsif !port_busy then
           port_busy := true;
@@ -398,6 +422,12 @@ begin
         end;
       else
         missing_run := missing_run + 1;
+        if from_pending then
+          pend_valid := false;
+          undefine pend_seq;
+          ClearEntry(pend_entry);
+          undefine pend_length;
+        end;
         ClearEntry(table[i]);
         rp := (rp + 1) % SEQ;
         if force > 0 then
@@ -577,6 +607,9 @@ begin
 end;
 
 -- Properties
+
+invariant "pending number never behind the pointer"
+  pend_valid -> Dist(pend_seq) < 2 * WINDOW;
 
 invariant "free map matches the owners"
   forall k: slot_t do free_map[k] = (owner[k] = FREE) end;

@@ -85,8 +85,11 @@ def widen(counters, names, high=0xFFFFFFFF, low=0):
 
 def case_capacity():
     s = base_scenario("capacity", 21, 10)
-    s.notes = "forward lanes at 1.25 GHz, above what the decoder path can take; whole blocks are dropped"
-    s.lane_periods = [800, 800, 4000]
+    s.notes = ("forward lanes at 1 GHz (8 GB/s), twice the lane rate and within one word a core cycle per lane; "
+               "the decoder drops whole blocks when FWD_RS_SYMBOLS is below 8")
+    # Keep each lane below one word a core cycle: a lane that outruns cclk overflows its 8-entry elastic
+    # buffer inside every block, so no block could reach the decoder path that this case measures.
+    s.lane_periods = [1000, 1000, 4000]
     s.first_edges = [1000, 1230, 2210]
     s.packet_length = mixed_lengths(22, 100000, 20, 29)
     s.may_start = lambda time, n: time < 7 * US
@@ -99,7 +102,12 @@ def case_capacity():
             item.mask &= ~0x18
         widen(counters, ["FWD_BLOCKS", "FWD_CORRECTED", "FWD_UNCORRECTABLE", "FWD_SYMBOLS_CORRECTED", "DROPPED",
                          "MISSING", "STALE"])
-        widen(counters, ["BLOCK_DROPS"], low=1)
+        # whole-block drops depend on FWD_RS_SYMBOLS (none at 8, which takes 9 GB/s)
+        widen(counters, ["BLOCK_DROPS"])
+        # the record port runs near its 9 GB/s, so reverse frames that do not fit may be dropped
+        for item in reverse:
+            item.kind = 3
+        widen(counters, ["REV_FRAMES_DROPPED"])
         return forward, reverse, counters
 
     s.adjust = adjust
@@ -251,6 +259,31 @@ def case_verdicts():
     return s
 
 
+def certainly_dropped(built, stall):
+    """Return the reverse frames that find the reverse record buffer full during a record-port stall.
+
+    Nothing leaves the buffer while rec_ready is low, so once the frames that certainly arrived after the
+    stall began have filled it (64 descriptors, 255 words, plus a few beats held in the output stage), every
+    later frame that certainly arrives before the stall ends is dropped. Keeping these frames out of the
+    expected list matters because one-word verdicts repeat their beats every 256 numbers, and an optional
+    stretch of more than 256 of them lets the matching land a wrap early."""
+    low, high = tap.REVERSE_LATENCY
+    margin = 20 * NS
+    descriptors = 0
+    words = 0
+    dropped = set()
+    for frame in built.frames:
+        end = built.reverse_end(frame.end[0])
+        if end + low < stall[0] + margin:
+            continue
+        if descriptors < 64 + 8 and words + len(frame.words) <= 255 + 16:
+            descriptors += 1
+            words += len(frame.words)
+        elif end + high < stall[1] - margin:
+            dropped.add(frame.index)
+    return dropped
+
+
 def case_backpressure():
     s = base_scenario("backpressure", 111, 10)
     s.notes = ("rec_ready low for 2 us under short packets from a fast far end; sequence numbers pass faster than "
@@ -275,6 +308,8 @@ def case_backpressure():
                 item.mask &= ~0x1
         frames = [f.index for f in built.frames
                   if stall[0] - 300 * NS <= built.reverse_end(f.end[0]) <= stall[1] + 500 * NS]
+        dropped = certainly_dropped(built, stall)
+        reverse = [item for item in reverse if item.number not in dropped]
         for item in reverse:
             if min(frames) <= item.number <= max(frames):
                 item.kind = 3
@@ -485,7 +520,8 @@ def generate(builder):
     reverse_results = tap.decode_direction(built.reverse_line, 4, built.reverse_clean)
 
     warnings = []
-    outcomes = [tap.predict(built, variant, forward_results, reverse_results, warnings)
+    edges = tap.edge_blocks(built)
+    outcomes = [tap.predict(built, variant, forward_results, reverse_results, warnings, edges)
                 for variant in tap.VARIANTS]
     forward, reverse, counters, differences = tap.merge(outcomes)
     if hasattr(s, "adjust"):

@@ -35,10 +35,11 @@ REVERSE_LATENCY = (10 * NS, 200 * NS)
 class Variant:
     """One assumption about the tap's latencies and where its gaps begin and end."""
 
-    def __init__(self, forward, reverse, edge, timeout_shift, jitter=None):
+    def __init__(self, forward, reverse, edge, timeout_shift, jitter=None, reverse_edge=None):
         self.forward_latency = FORWARD_LATENCY[0] + forward * (FORWARD_LATENCY[1] - FORWARD_LATENCY[0]) // 2
         self.reverse_latency = REVERSE_LATENCY[0] + reverse * (REVERSE_LATENCY[1] - REVERSE_LATENCY[0]) // 2
         self.edge = edge
+        self.reverse_edge = reverse_edge or edge
         self.timeout_shift = timeout_shift
         self.jitter = jitter
 
@@ -52,9 +53,14 @@ class Variant:
         values = {}
         return lambda block: values.setdefault(block, rng.randint(low, high))
 
+    def early(self, lanes):
+        """Return whether this variant puts outage edges early for the direction of these lanes."""
+        return (self.reverse_edge if 2 in lanes else self.edge) == "early"
+
     def __repr__(self):
+        edge = self.edge if self.reverse_edge == self.edge else "%s/%s" % (self.edge, self.reverse_edge)
         return "Variant(f=%d ns, r=%d ns, %s, timeout %+d%s)" % (
-            self.forward_latency // NS, self.reverse_latency // NS, self.edge, self.timeout_shift,
+            self.forward_latency // NS, self.reverse_latency // NS, edge, self.timeout_shift,
             ", jitter %d" % self.jitter if self.jitter is not None else "")
 
 
@@ -67,6 +73,9 @@ VARIANTS = [
     Variant(1, 1, "late", 0),
     Variant(1, 1, "early", 0, jitter=1),
     Variant(1, 1, "late", 0, jitter=2),
+    # the two directions resume independently after an outage
+    Variant(1, 1, "early", 0, reverse_edge="late"),
+    Variant(1, 1, "late", 0, reverse_edge="early"),
 ]
 
 
@@ -128,15 +137,23 @@ class Prediction:
         return blocks
 
     def _relock(self, lanes, time, blocks):
-        early = self.variant.edge == "early"
+        early = self.variant.early(lanes)
         first = max(self._first_marker_after(lane, time, blocks) for lane in lanes)
         return first + (1 if early else 2)
+
+    def _core_resume(self, lanes, release, blocks):
+        """Return the first block written after cclk leaves reset with the lanes locked.
+
+        The buffer handshake takes a few lane and core cycles, so the marker right after the release may or
+        may not be caught."""
+        if self.variant.early(lanes):
+            return max(self._first_marker_after(lane, release, blocks) for lane in lanes)
+        return max(self._first_marker_after(lane, release + 60 * NS, blocks) for lane in lanes) + 1
 
     def schedule(self):
         """Return the lost intervals of blocks for each direction, as (first lost, first decoded)."""
         s = self.scenario
         built = self.built
-        early = self.variant.edge == "early"
         forward = []
         reverse = []
         nf = built.forward_blocks
@@ -151,23 +168,31 @@ class Prediction:
             for assert_time, release in self.resets[domain]:
                 if assert_time == 0:
                     ready = max(release, cclk[0][1]) + 30 * NS
-                    lost.append((0, self._relock(lanes, ready, blocks)))
+                    # lanes that locked while cclk was still in reset write from the first marker after it
+                    locked = self._relock(lanes, release + 30 * NS, blocks) + 1
+                    if locked < blocks and self._lane_marker_time(lanes[0], locked) < cclk[0][1]:
+                        lost.append((0, self._core_resume(lanes, cclk[0][1], blocks)))
+                    else:
+                        lost.append((0, self._relock(lanes, ready, blocks)))
                     continue
+                early = self.variant.early(lanes)
                 margin = 0 if early else 150 * NS
                 first_lost = next(b for b in range(blocks) if end_of(b) >= assert_time - margin)
-                lost.append((first_lost, self._relock(lanes, release + 30 * NS, blocks)))
+                # the receiver can catch the first marker right after its reset ends
+                lost.append((first_lost, self._relock(lanes, release + (0 if early else 30 * NS), blocks)))
                 self.events.append((assert_time, "lock_loss_maybe", None))
         for assert_time, release in cclk[1:]:
             for lanes, lost, blocks, end_of, latency in (
                     ([0, 1], forward, nf, built.forward_end, self.variant.forward_latency),
                     ([2], reverse, nr, built.reverse_end, self.variant.reverse_latency)):
-                margin = 0 if early else 100 * NS
+                margin = 0 if self.variant.early(lanes) else 100 * NS
                 first_lost = next(b for b in range(blocks) if end_of(b) + latency >= assert_time - margin)
-                lost.append((first_lost, self._relock(lanes, release + 60 * NS, blocks) - 1))
+                lost.append((first_lost, self._core_resume(lanes, release, blocks)))
 
         # lane faults
         for fault in s.lane_faults:
             lost = forward if fault.lane < 2 else reverse
+            early = self.variant.early([fault.lane])
             start = fault.block if early else fault.block - 1
             if fault.kind == "stop":
                 blocks = nf if fault.lane < 2 else nr
@@ -232,8 +257,22 @@ class Parsed:
         self.cuts = []
 
 
+def edge_blocks(built):
+    """Return the forward and reverse blocks that the tap may decode first after a gap.
+
+    Each variant puts the end of an outage at its own block, and the tap may resume at any block in between,
+    where the descrambler starts cold and the block can come out clean or corrected."""
+    schedules = [Prediction(built, variant, []).schedule() for variant in VARIANTS]
+    edges = (set(), set())
+    for direction in range(2):
+        for position in range(len(schedules[0][direction])):
+            resumes = [schedule[direction][position][1] for schedule in schedules]
+            edges[direction].update(range(min(resumes), max(resumes) + 1))
+    return edges
+
+
 def parse_direction(decoded, results, end_of, latency_of, payload_words, header_good, known, reverse,
-                    core_resets=()):
+                    core_resets=(), edges=frozenset()):
     """Parse packets or frames from the decoded blocks; return what reaches the back end."""
     parsed = Parsed()
     arrival = {}
@@ -283,13 +322,13 @@ def parse_direction(decoded, results, end_of, latency_of, payload_words, header_
                 if origin is None:
                     raise AssertionError("parsed a header the far end never sent at %s" % ((block, index),))
                 current = {"origin": origin, "words": [word], "length": length,
-                           "blocks": [block], "uncertain": after_gap}
+                           "blocks": [block], "uncertain": after_gap or block in edges}
                 mode = "payload"
             else:
                 current["words"].append(word)
                 if current["blocks"][-1] != block:
                     current["blocks"].append(block)
-                    current["uncertain"] |= after_gap
+                    current["uncertain"] |= after_gap or block in edges
             if mode == "payload" and len(current["words"]) == current["length"] + 1:
                 current["status"] = max(results[b][0] for b in current["blocks"])
                 current["time"] = arrival[block]
@@ -310,6 +349,13 @@ class Tracker:
         self.scenario = prediction.scenario
         self.base = self.scenario.sequence_base
         self.releases = []
+        # numbers whose copy may find the pending register busy (tracker rule: dropped and counted)
+        self.risk = set()
+        built = prediction.built
+        block_cycles = 33 * self.scenario.lane_periods[0] // self.scenario.cclk_period
+        self.block_step = max(block_cycles - 32, 1)
+        longest_frame = max((len(frame.words) for frame in built.frames), default=1)
+        self.drain_margin = 30 + longest_frame + 16
         self.clear(0)
 
     def clear(self, time):
@@ -318,6 +364,8 @@ class Tracker:
         self.stale_run = 0
         self.rp_since = time
         self.activity = {}
+        self.busy_until = None
+        self.busy_numbers = set()
 
     def warn(self, text):
         self.prediction.warnings.append("%s: %s" % (self.prediction.variant, text))
@@ -336,7 +384,7 @@ class Tracker:
             self.releases.append((time, self.rp, "data", entry["copy"], False))
         elif state == HELD and forced:
             self.releases.append((time, self.rp, "data", entry["copy"], True))
-            self.counters.add("INFERRED")
+            self.counters.add("INFERRED", certain=self.rp not in self.risk)
         else:
             self.releases.append((time, self.rp, "missing", None, False))
             self.counters.add("MISSING")
@@ -406,6 +454,26 @@ class Tracker:
         self.table = {}
         self.stale_run = 0
 
+    def overrun_copy(self, item, index, released):
+        """Note an overrun copy that can meet the pending register still holding an earlier one.
+
+        The pending register holds one number until the forced releases before it have been committed, and
+        the release engine streams them at the pace of the record port, which no rule fixes. An overrun copy of
+        another number that ends sooner than that after the previous one may therefore be dropped. Positions
+        are counted in core cycles from the words on the line, one word a cycle at most from the decoder."""
+        block, word = item["origin"].end
+        position = block * self.block_step + word
+        if self.busy_until is not None and position < self.busy_until and index not in self.busy_numbers:
+            self.risk.add(index)
+            self.counters.add("DROPPED", certain=False)
+            self.counters.add("MISSING", certain=False)
+        beats = sum(len(entry[3]["words"]) for entry in released if entry[2] == "data")
+        horizon = position + beats + self.drain_margin
+        if self.busy_until is None or position >= self.busy_until:
+            self.busy_numbers = set()
+        self.busy_numbers.add(index)
+        self.busy_until = max(self.busy_until or 0, horizon)
+
     def copy(self, time, item):
         origin = item["origin"]
         sequence = origin.sequence
@@ -432,7 +500,9 @@ class Tracker:
             self.stale_run = 0
         index = self.rp + distance
         if distance >= 64:
+            released = len(self.releases)
             self.force_to(time, index - 63)
+            self.overrun_copy(item, index, self.releases[released:])
         if index != origin.n:
             self.warn("copy %d read as number %d" % (origin.n, index))
         self.activity[index] = time
@@ -510,9 +580,10 @@ class Outcome:
         self.reverse = {}
         self.counters = None
         self.releases = []
+        self.risk = set()
 
 
-def predict(built, variant, forward_results, reverse_results, warnings):
+def predict(built, variant, forward_results, reverse_results, warnings, edges=(frozenset(), frozenset())):
     """Run one variant of the tap model and return its outcome."""
     s = built.scenario
     prediction = Prediction(built, variant, warnings)
@@ -525,21 +596,21 @@ def predict(built, variant, forward_results, reverse_results, warnings):
     core_resets = [assert_time for assert_time, _ in prediction.resets[0][1:]]
     forward = parse_direction(forward_decoded, forward_results, built.forward_end,
                               forward_latency, 29, line.forward_header_good,
-                              prediction.copies_by_start, False, core_resets)
+                              prediction.copies_by_start, False, core_resets, edges[0])
     reverse = parse_direction(reverse_decoded, reverse_results, built.reverse_end,
                               reverse_latency, 59, line.reverse_header_good,
-                              prediction.frames_by_start, True, core_resets)
+                              prediction.frames_by_start, True, core_resets, edges[1])
 
     # collect timed events
     events = []
     for block, ok in enumerate(forward_decoded):
         if ok:
-            after_gap = block == 0 or not forward_decoded[block - 1]
+            after_gap = block == 0 or not forward_decoded[block - 1] or block in edges[0]
             events.append((built.forward_end(block) + forward_latency(block), 1, "fwd_block",
                            (forward_results[block], after_gap)))
     for block, ok in enumerate(reverse_decoded):
         if ok:
-            after_gap = block == 0 or not reverse_decoded[block - 1]
+            after_gap = block == 0 or not reverse_decoded[block - 1] or block in edges[1]
             events.append((built.reverse_end(block) + reverse_latency(block), 1, "rev_block",
                            (reverse_results[block], after_gap)))
     for item in forward.items:
@@ -573,10 +644,27 @@ def predict(built, variant, forward_results, reverse_results, warnings):
     in_reset_until = prediction.resets[0][0][1]
     record_cut = 0 if variant.edge == "early" else 60 * NS
     cclk_asserts = [a for a, _ in prediction.resets[0][1:]]
+    longest_frame = max((len(frame.words) for frame in built.frames), default=1)
 
     def record_lost(time):
         return any(a - record_cut <= time < a for a in cclk_asserts)
 
+    def port_times(records, other_longest):
+        """Return when each record has left the port at the latest, in the late variants.
+
+        Records that the model releases together leave one beat a cycle, and by round robin a record of the
+        other direction may go between any two, so a backlog can still be waiting when cclk is reset."""
+        times = []
+        last = 0
+        for time, beats in records:
+            if variant.edge == "early":
+                times.append(time)
+                continue
+            last = max(last, time) + (beats + other_longest) * s.cclk_period
+            times.append(last)
+        return times
+
+    reverse_arrivals = []
     for time, _, kind, payload in events:
         if time > late_end:
             break
@@ -596,6 +684,8 @@ def predict(built, variant, forward_results, reverse_results, warnings):
         if kind == "reset":
             counters.low = {name: 0 for name in counters.low}
             counters.high = {name: 0 for name in counters.high}
+            # lanes that come back at different markers, or a lane clock stopped inside the reset, cost blocks
+            counters.add("BLOCK_DROPS", 4, certain=False)
             tracker.clear(payload)
             in_reset_until = payload
             continue
@@ -641,21 +731,30 @@ def predict(built, variant, forward_results, reverse_results, warnings):
             origin = payload["origin"]
             if origin.frame_type in (line.FRAME_ACK, line.FRAME_NAK):
                 tracker.verdict(time, payload)
-            if not record_lost(time):
-                outcome.reverse[origin.index] = (payload, time > end - 500 * NS)
+            reverse_arrivals.append((time, origin.index, payload))
     tracker.timeout_until(end)
     waiting = tracker.waiting_at_end(end)
     if waiting is not None and waiting < end + 3000 * NS:
         warnings.append("%s: a release timeout is pending at the end (earliest %.2f us)" % (variant, waiting / 1e6))
 
+    # reverse records, lost when cclk is reset before they leave
+    leave = port_times([(time, len(payload["words"])) for time, _, payload in reverse_arrivals], 30)
+    for (time, index, payload), out in zip(reverse_arrivals, leave):
+        if record_lost(time) or any(time < a <= out for a in cclk_asserts):
+            continue
+        outcome.reverse[index] = (payload, time > end - 500 * NS)
+
     # records of the forward direction
-    for time, index, kind, item, inferred in tracker.releases:
-        if time > end or record_lost(time):
+    leave = port_times([(r[0], len(r[3]["words"]) if r[2] == "data" else 1) for r in tracker.releases],
+                       longest_frame)
+    for (time, index, kind, item, inferred), out in zip(tracker.releases, leave):
+        if time > end or record_lost(time) or any(time < a <= out for a in cclk_asserts):
             continue
         outcome.forward[index] = (kind, item, inferred, time > end - 500 * NS)
     outcome.counters = counters
     outcome.releases = tracker.releases
     outcome.rp_set = tracker.rp is not None
+    outcome.risk = set(tracker.risk)
     outcome.base = s.sequence_base
     return outcome
 
@@ -714,6 +813,7 @@ def merge(outcomes):
     """Combine the variants into expected items and counter ranges."""
     differences = []
     forward = []
+    risk = set().union(*(o.risk for o in outcomes))
     indices = sorted(set().union(*(o.forward.keys() for o in outcomes)))
     for index in indices:
         entries = [o.forward.get(index) for o in outcomes]
@@ -737,6 +837,11 @@ def merge(outcomes):
             kind = 1
         else:
             kind = 2
+        # a copy that may meet a busy pending register is either delivered or covered by a missing record
+        if index in risk and kind == 0:
+            kind = 2
+        if index in risk:
+            mask &= ~0x1
         sequence = (outcomes[0].base + index) & 0xFF
         forward.append(Item(kind, mask, sequence, beats, index))
 

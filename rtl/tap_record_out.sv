@@ -154,7 +154,7 @@ module tap_record_out (
         end
     end
 
-    // Keep the latency check out of synthesis, which does not read assertions
+    // Keep the latency and credit checks out of synthesis, which does not read assertions
 `ifdef VERILATOR
     logic        check_arrived;
     logic        check_moved;
@@ -169,6 +169,9 @@ module tap_record_out (
         check_beat[1] <= check_beat[0];
         if (rst_n && check_moved) begin
             gather_to_port: assert (rec_valid && {rec_tag, rec_data} == check_beat[1]);
+        end
+        if (rst_n && rb_valid) begin
+            fifo_room: assert ((fifo_count != 3'(FIFO_DEPTH)) || fifo_pop);
         end
     end
 `endif

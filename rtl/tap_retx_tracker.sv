@@ -40,6 +40,7 @@ module tap_retx_tracker (
 );
 
     localparam int SLOTS = 68;
+    // One credit for each entry of the record output's FIFO
     localparam int CREDITS = 6;
 
     localparam logic [2:0] EMPTY = 3'd0;
@@ -110,7 +111,8 @@ module tap_retx_tracker (
     logic [1:0]  stale_zero;
     logic        flushing;
     logic        gap;
-    logic [23:0] wait_count;
+    logic [7:0]  wait_cycles;
+    logic [15:0] wait_units;
     logic        committed;
     logic        loaded;
 
@@ -350,8 +352,18 @@ module tap_retx_tracker (
     assign copy_in_overrun = copy_active && !copy_hit_pending && copy_class[9];
     assign copy_in_stale = copy_active && copy_class[8];
 
-    assign copy_take_entry = copy_load
-        || (copy_in_window && copy_takes(copy_entry_state, copy_entry_attempt, copy_attempt));
+    // Let every entry apply the copy rule to its own state, so that the write does not wait for the entry read
+    logic [63:0] copy_take_at;
+    logic [63:0] copy_writes;
+
+    always_comb begin
+        for (int i = 0; i < 64; i++) begin
+            copy_take_at[i] = copy_select[i] && copy_takes(entry_state[i], entry_attempt[i], copy_attempt);
+            copy_writes[i] = (copy_in_window && copy_take_at[i]) || (copy_load && copy_select[i]);
+        end
+    end
+
+    assign copy_take_entry = copy_load || (copy_in_window && (|copy_take_at));
     assign copy_replace_entry = copy_in_window && (copy_entry_state == HELD) && (copy_attempt > copy_entry_attempt);
     assign copy_take_pending = copy_hit_pending && copy_takes(pend_state, pend_attempt, copy_attempt);
     assign copy_replace_pending = copy_hit_pending && (pend_state == HELD) && (copy_attempt > pend_attempt);
@@ -429,19 +441,19 @@ module tap_retx_tracker (
     // the inputs alone and computed with them, then choose late; the entry and the pending image apart
     logic [6:0]  entry_rule;
     logic [6:0]  pend_rule;
-    logic [6:0]  entry_result;
+    logic [1:0]  entry_result;
     logic [6:0]  pend_result;
 
     assign entry_rule = verdict_rule(verdict_entry_state, verdict_entry_attempt, verdict_ack, verdict_attempt);
     assign pend_rule = verdict_rule(pend_state, pend_attempt, verdict_ack, verdict_attempt);
-    assign entry_result = (verdict_same_index && copy_take_entry) ? rule_on_copy : entry_rule;
+    assign entry_result = (verdict_same_index && copy_take_entry) ? rule_on_copy[1:0] : entry_rule[1:0];
     assign pend_result = (verdict_hit_new || copy_take_pending) ? rule_on_copy : pend_rule;
 
     always_comb begin
         if (verdict_hit_old || verdict_hit_new) begin
             verdict_result = pend_result[1:0];
         end else begin
-            verdict_result = entry_result[1:0];
+            verdict_result = entry_result;
         end
         if (verdict_hit_new || (verdict_hit_old && copy_take_pending) || (verdict_same_index && copy_take_entry)) begin
             target_slot = copy_slot;
@@ -494,7 +506,7 @@ module tap_retx_tracker (
 
     assign forced = (force_held != 7'd0) || (force_by_copy != 7'd0) || (force_by_verdict != 7'd0)
         || (force_by_event != 7'd0);
-    assign wait_expired = (timeout != 16'd0) && (wait_count[23:8] >= timeout);
+    assign wait_expired = (timeout != 16'd0) && (wait_units >= timeout);
     assign timeout_force = rp_set && !flushing && wait_expired && !rp_blocked
         && ((rp_state == HELD) || (rp_state == NAKED) || (|occupied));
     assign force_copy = (copy_active && copy_class[9]) ? copy_class[6:0] : 7'd0;
@@ -566,12 +578,16 @@ module tap_retx_tracker (
         end
     end
 
-    // Restart the wait on every move of rp and on every copy or verdict for it
+    // Restart the wait on every move of rp and on every copy or verdict for it; count it in units of 256 cycles
     always_ff @(posedge clk) begin
         if (!rp_set || commit || rp_blocked) begin
-            wait_count <= 24'd0;
-        end else if (wait_count != 24'hff_ffff) begin
-            wait_count <= wait_count + 24'd1;
+            wait_cycles <= 8'd0;
+            wait_units <= 16'd0;
+        end else begin
+            wait_cycles <= wait_cycles + 8'd1;
+            if ((wait_cycles == 8'hff) && (wait_units != 16'hffff)) begin
+                wait_units <= wait_units + 16'd1;
+            end
         end
     end
 
@@ -581,13 +597,13 @@ module tap_retx_tracker (
             if (!rst_n) begin
                 entry_state[i] <= EMPTY;
             end else if (verdict_in_window && verdict_select[i] && !reload) begin
-                entry_state[i] <= entry_result[6:4];
-                entry_attempt[i] <= entry_result[3:2];
-                entry_slot[i] <= (verdict_same_index && copy_take_entry) ? copy_slot : verdict_entry_slot;
-            end else if ((copy_in_window || copy_load) && copy_select[i]) begin
-                entry_state[i] <= copy_take_entry ? HELD : copy_entry_state;
-                entry_attempt[i] <= copy_take_entry ? copy_attempt : copy_entry_attempt;
-                entry_slot[i] <= copy_take_entry ? copy_slot : copy_entry_slot;
+                entry_state[i] <= copy_writes[i] ? rule_on_copy[6:4] : entry_rule[6:4];
+                entry_attempt[i] <= copy_writes[i] ? rule_on_copy[3:2] : entry_rule[3:2];
+                entry_slot[i] <= copy_writes[i] ? copy_slot : verdict_entry_slot;
+            end else if (copy_writes[i]) begin
+                entry_state[i] <= HELD;
+                entry_attempt[i] <= copy_attempt;
+                entry_slot[i] <= copy_slot;
             end else if (drain_now && (pend_seq[5:0] == 6'(i))) begin
                 entry_state[i] <= verdict_hit_old ? pend_result[6:4] : old_state;
                 entry_attempt[i] <= verdict_hit_old ? pend_result[3:2] : old_attempt;
@@ -601,13 +617,22 @@ module tap_retx_tracker (
     // Pending register, with its distance from rp and the flags of that distance kept alongside
     logic [7:0]  pend_distance_next;
 
+    // Decrement every candidate in parallel and pick with the late decisions
+    logic [7:0]  copy_distance_less;
+    logic [7:0]  verdict_distance_less;
+    logic [7:0]  pend_distance_less;
+
+    assign copy_distance_less = copy_distance - 8'd1;
+    assign verdict_distance_less = verdict_distance - 8'd1;
+    assign pend_distance_less = pend_distance - 8'd1;
+
     always_comb begin
         if (copy_new_pending) begin
-            pend_distance_next = copy_distance - 8'(commit);
+            pend_distance_next = commit ? copy_distance_less : copy_distance;
         end else if (verdict_new_pending) begin
-            pend_distance_next = verdict_distance - 8'(commit);
+            pend_distance_next = commit ? verdict_distance_less : verdict_distance;
         end else begin
-            pend_distance_next = pend_distance - 8'(commit);
+            pend_distance_next = commit ? pend_distance_less : pend_distance;
         end
     end
 
@@ -901,38 +926,45 @@ module tap_retx_tracker (
         end
     end
 
-    // Find the lowest free slot as a one-hot, in groups of eight to keep the OR trees short
-    logic [8:0] group_free;
+    // Keep the lowest free slot of every group of eight as a registered one-hot, so that an offer only has to
+    // pick the first group that has one
+    logic [71:0] free_map_next;
+    logic [7:0]  group_first [9];
+    logic [8:0]  group_has;
+    logic [8:0]  first_group;
+
+    assign free_map_next = {4'd0, (free_map | freed) & ~(offer_load ? offer_onehot : '0)};
 
     for (genvar g = 0; g < 9; g++) begin : g_group
-        assign group_free[g] = |free_map[(g == 8 ? SLOTS - 1 : 8 * g + 7):8 * g];
-    end
-
-    for (genvar i = 0; i < SLOTS; i++) begin : g_offer
-        logic lower_in_group;
-        logic lower_group;
-
-        if (i % 8 == 0) begin : g_group_start
-            assign lower_in_group = 1'b0;
-        end else begin : g_group_rest
-            assign lower_in_group = |free_map[i - 1:(i / 8) * 8];
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                group_has[g] <= 1'b1;
+                group_first[g] <= 8'd1;
+            end else begin
+                group_has[g] <= |free_map_next[8 * g +: 8];
+                for (int k = 0; k < 8; k++) begin
+                    group_first[g][k] <= free_map_next[8 * g + k]
+                        && ((free_map_next[8 * g +: 8] & ((8'd1 << k) - 8'd1)) == 8'd0);
+                end
+            end
         end
-        if (i < 8) begin : g_first_group
-            assign lower_group = 1'b0;
-        end else begin : g_later_group
-            assign lower_group = |group_free[i / 8 - 1:0];
+
+        if (g == 0) begin : g_first
+            assign first_group[g] = group_has[g];
+        end else begin : g_later
+            assign first_group[g] = group_has[g] && !(|group_has[g - 1:0]);
         end
-        assign offer_onehot[i] = free_map[i] && !lower_in_group && !lower_group;
     end
 
     always_comb begin
         offer_index = 7'd0;
         for (int i = 0; i < SLOTS; i++) begin
+            offer_onehot[i] = first_group[i / 8] && group_first[i / 8][i % 8];
             offer_index = offer_index | (offer_onehot[i] ? 7'(i) : 7'd0);
         end
     end
 
-    assign offer_found = |group_free;
+    assign offer_found = |group_has;
 
     assign offer_load = !alloc_valid || alloc_take;
 
@@ -941,7 +973,7 @@ module tap_retx_tracker (
             free_map <= '1;
             alloc_valid <= 1'b0;
         end else begin
-            free_map <= (free_map | freed) & ~(offer_load ? offer_onehot : '0);
+            free_map <= free_map_next[SLOTS-1:0];
             if (offer_load) begin
                 alloc_valid <= offer_found;
             end

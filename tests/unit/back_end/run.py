@@ -20,8 +20,9 @@ MACROS = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_256x32.sv",
           "rtl/macros/fakeram7_64x28.sv"]
 MEMORIES = WRAPPERS + MACROS
 
-# Bad-input runs of each bench (+break=N); break 2 of the reorder buffer must trip its latency assertion
-BREAKS = {"reorder_buffer": [1, 2]}
+# Bad-input runs of each bench (+break=N); break 2 trips an assertion in the RTL (reorder buffer: release
+# latency, record output: output FIFO overrun when the source ignores its credits, tracker: a slot freed twice)
+BREAKS = {"reorder_buffer": [1, 2], "record_out": [1, 2], "retx_tracker": [1, 2]}
 
 BENCHES = {
     "reorder_buffer": ["rtl/tap_reorder_buffer.sv", "rtl/tap_record_out.sv"],

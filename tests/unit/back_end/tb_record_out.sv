@@ -74,8 +74,8 @@ module tb_record_out;
             rb_valid <= 1'b0;
         end else begin
             logic send;
-            send = (credits - (rb_valid ? 1 : 0) + (cr_return ? 1 : 0) > 0) && (fwd_records < fwd_limit)
-                && ($urandom_range(99) < fwd_rate);
+            send = ((credits - (rb_valid ? 1 : 0) + (cr_return ? 1 : 0) > 0) || break_mode == 2)
+                && (fwd_records < fwd_limit) && ($urandom_range(99) < fwd_rate);
             credits <= credits - (send ? 1 : 0) + (cr_return ? 1 : 0);
             if (credits < 0) begin
                 $display("ERROR cycle %0d: credits below zero", cycle);

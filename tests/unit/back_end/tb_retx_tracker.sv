@@ -389,6 +389,14 @@ module tb_retx_tracker;
         end
         restart();
 
+        // Free a slot that is already free, which the tracker's own check must catch
+        if (break_mode == 2) begin
+            free_valid = 1'b1;
+            free_slot = 7'd67;
+            tick();
+            free_valid = 1'b0;
+        end
+
         // Case: in-order delivery; the first attempt-0 copy loads rp
         for (int q = 0; q < 20; q++) begin
             deliver(q, (q * 7) % 30, q % 2);
