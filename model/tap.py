@@ -340,6 +340,10 @@ def parse_direction(decoded, results, end_of, latency_of, payload_words, header_
     return parsed
 
 
+# backlog of a record-port stall that the release engine may still be draining
+DRAIN_NS = 1000 * NS
+
+
 class Tracker:
     """Retransmission tracker and release engine, one event at a time."""
 
@@ -366,6 +370,20 @@ class Tracker:
         self.activity = {}
         self.busy_until = None
         self.busy_numbers = set()
+
+    def port_stalled(self, time):
+        """True from a fall of rec_ready until DRAIN_NS after it rises again."""
+        low = None
+        for when, kind, _, _, value in sorted(self.scenario.events):
+            if kind != 3:
+                continue
+            if value & 1 == 0 and low is None:
+                low = when
+            elif value & 1 and low is not None:
+                if low <= time <= when + DRAIN_NS:
+                    return True
+                low = None
+        return low is not None and time >= low
 
     def warn(self, text):
         self.prediction.warnings.append("%s: %s" % (self.prediction.variant, text))
@@ -454,13 +472,15 @@ class Tracker:
         self.table = {}
         self.stale_run = 0
 
-    def overrun_copy(self, item, index, released):
+    def overrun_copy(self, time, item, index, released):
         """Note an overrun copy that can meet the pending register still holding an earlier one.
 
-        The pending register holds one number until the forced releases before it have been committed, and
-        the release engine streams them at the pace of the record port, which no rule fixes. An overrun copy of
-        another number that ends sooner than that after the previous one may therefore be dropped. Positions
-        are counted in core cycles from the words on the line, one word a cycle at most from the decoder."""
+        The pending register holds one number until the forced releases before it have been committed. A copy
+        may be dropped for a busy pending register only while the record port is stalled, or while the
+        backlog of a stall drains; at any other time every overrun copy must be kept. Positions are counted in
+        core cycles from the words on the line, one word a cycle at most from the decoder."""
+        if not self.port_stalled(time):
+            return
         block, word = item["origin"].end
         position = block * self.block_step + word
         if self.busy_until is not None and position < self.busy_until and index not in self.busy_numbers:
@@ -502,7 +522,7 @@ class Tracker:
         if distance >= 64:
             released = len(self.releases)
             self.force_to(time, index - 63)
-            self.overrun_copy(item, index, self.releases[released:])
+            self.overrun_copy(time, item, index, self.releases[released:])
         if index != origin.n:
             self.warn("copy %d read as number %d" % (origin.n, index))
         self.activity[index] = time

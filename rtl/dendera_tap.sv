@@ -1,6 +1,6 @@
 // Dendera-TAP camera-link tap
 module dendera_tap #(
-    parameter int FWD_RS_SYMBOLS = 8
+    parameter int FWD_RS_SYMBOLS = 4
 ) (
     // West: lane receivers
     input  logic        fck0,
