@@ -69,13 +69,16 @@ set_output_delay {*}$pclk_at -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$pclk_at -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan ports
-# Chains 0 to 11 run on cclk and 12 to 15 on fck0, fck1, rck and pclk. The ports carry nothing in this mode,
-# so they are timed on their chain's clock with no outside budget.
+# Chains 0 to 11 run on cclk and 12 to 15 on fck0, fck1, rck and pclk. The ports carry nothing in this mode;
+# they are timed on their chain's clock with 40% of its period outside, as in shift mode.
 foreach {bits clock} {{0 11} cclk {12 12} fck0 {13 13} fck1 {14 14} rck {15 15} pclk} {
     set chain_at [at_mean_arrival $clock]
+    set chain_budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
     for {set bit [lindex $bits 0]} {$bit <= [lindex $bits 1]} {incr bit} {
-        set_input_delay {*}$chain_at 0 [get_ports "scan_in\[$bit\]"]
-        set_output_delay {*}$chain_at 0 [get_ports "scan_out\[$bit\]"]
+        set_input_delay {*}$chain_at -max $chain_budget [get_ports "scan_in\[$bit\]"]
+        set_input_delay {*}$chain_at -min 0 [get_ports "scan_in\[$bit\]"]
+        set_output_delay {*}$chain_at -max $chain_budget [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$chain_at -min 0 [get_ports "scan_out\[$bit\]"]
     }
 }
 

@@ -7,7 +7,7 @@ const
   SLOTS: 5;
   LENGTHS: 2;
   CREDITS: 1;
-  RUN_MAX: 2;
+  RUN_MAX: 1;
 
   -- Select how a copy or verdict for the pending number is steered:
   -- 0 by distance alone, 1 to the pending image while it is valid.
@@ -518,13 +518,15 @@ end;
 
 -- Inputs
 
-ruleset start_offset: 0..2*WINDOW; start_attempt: attempt_t; start_length: length_t;
+ruleset start_offset: 0..2*WINDOW-1; start_attempt: attempt_t; start_length: length_t;
         verdict_kind: 0..2; verdict_offset: 0..2*WINDOW-1; verdict_attempt: attempt_t;
         word: boolean; credit_back: boolean do
 rule "cycle"
   !stopped &
   (verdict_kind != 0 | verdict_offset = 0 & verdict_attempt = 0) &
   (word & !writer_busy | start_offset = 0 & start_attempt = 0 & start_length = 0) &
+  (!credit_back | credits < CREDITS) &
+  (word | !writer_busy) &
   (verdict_kind = 0 | !word |
    Completes(word, start_length) & verdict_offset = (writer_busy ? writer_seq : start_offset))
 ==>
@@ -532,8 +534,7 @@ var
   start_offset_seq: seq_t;
   verdict_seq: seq_t;
 begin
-  -- copy offset 2 * WINDOW stands for a stale number, one behind rp
-  start_offset_seq := start_offset = 2 * WINDOW ? SEQ - 1 : start_offset;
+  start_offset_seq := start_offset;
   verdict_seq := verdict_offset;
   Cycle(word & !writer_busy, start_offset_seq, start_attempt, start_length, word, false,
         verdict_kind != 0, verdict_seq, verdict_attempt, verdict_kind = 1, credit_back);

@@ -159,18 +159,27 @@ module tap_record_out (
     logic        check_arrived;
     logic        check_moved;
     logic [79:0] check_beat [2];
+    // Judge nothing before the first reset has acted, because a random start can leave rst_n high at first
+    logic        reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
 
     // Check the second half of the release latency: a forward beat that finds the FIFO empty, and the port
     // free in the next cycle, is on rec_data two cycles after the gather register
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
         check_arrived <= rst_n && rb_valid && !fifo_head_valid;
         check_beat[0] <= {rb_tag, rb_data};
         check_moved <= rst_n && check_arrived && pick_forward && port_accept && port_load && !discard;
         check_beat[1] <= check_beat[0];
-        if (rst_n && check_moved) begin
+        if (reset_seen && rst_n && check_moved) begin
             gather_to_port: assert (rec_valid && {rec_tag, rec_data} == check_beat[1]);
         end
-        if (rst_n && rb_valid) begin
+        if (reset_seen && rst_n && rb_valid) begin
             fifo_room: assert ((fifo_count != 3'(FIFO_DEPTH)) || fifo_pop);
         end
     end

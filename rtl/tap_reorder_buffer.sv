@@ -126,14 +126,23 @@ module tap_reorder_buffer (
 `ifdef VERILATOR
     logic        check_go [2];
     logic [15:0] check_tag [2];
+    // Judge nothing before the first reset has acted, because a random start can leave rst_n high at first
+    logic        reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
 
     // Check the first half of the release latency: release_addr to the gather register in two cycles
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
         check_go[0] <= rst_n && release_go;
         check_tag[0] <= release_tag;
         check_go[1] <= rst_n && check_go[0];
         check_tag[1] <= check_tag[0];
-        if (rst_n && check_go[1]) begin
+        if (reset_seen && rst_n && check_go[1]) begin
             release_to_gather: assert (rb_valid && rb_tag == check_tag[1]);
         end
     end

@@ -42,6 +42,7 @@ module tap_retx_tracker (
     localparam int SLOTS = 68;
     // One credit for each entry of the record output's FIFO
     localparam int CREDITS = 6;
+    localparam int PENDING = 2;
 
     localparam logic [2:0] EMPTY = 3'd0;
     localparam logic [2:0] HELD = 3'd1;
@@ -81,6 +82,16 @@ module tap_retx_tracker (
         return {next_state, next_attempt, free_held, is_stale};
     endfunction
 
+    // Missing run not empty, at 256 or more, at 256 or less
+    function automatic logic [2:0] run_flags(input logic [9:0] count);
+        return {count != 10'd0, count >= 10'd256, count <= 10'd256};
+    endfunction
+
+    // Forced count still above zero after this cycle's commit
+    function automatic logic stays_forced(input logic [6:0] count, input logic commit_now);
+        return (count[6:1] != 6'd0) || (count[0] && !commit_now);
+    endfunction
+
     // Class of a distance from rp: window, overrun, stale, at rp, and the forced count an overrun asks for
     function automatic logic [10:0] distance_class(input logic [7:0] distance);
         return {distance[7:6] == 2'b00, distance[7:6] == 2'b01, distance[7], distance == 8'd0,
@@ -89,21 +100,10 @@ module tap_retx_tracker (
 
     // Window state
     logic [7:0]  rp;
+    logic [63:0] rp_select;
     logic [2:0]  entry_state [64];
     logic [1:0]  entry_attempt [64];
     logic [6:0]  entry_slot [64];
-    logic        pend_valid;
-    logic [7:0]  pend_seq;
-    logic [7:0]  pend_distance;
-    logic        pend_in_window;
-    logic        pend_at_rp;
-    logic [2:0]  pend_state;
-    logic [1:0]  pend_attempt;
-    logic [6:0]  pend_slot;
-    logic [4:0]  pend_length;
-    logic [1:0]  pend_status;
-    logic        pend_from_copy;
-    logic        pend_from_verdict;
     logic [6:0]  force_held;
     logic [6:0]  force_by_copy;
     logic [6:0]  force_by_verdict;
@@ -113,11 +113,30 @@ module tap_retx_tracker (
     logic        gap;
     logic [7:0]  wait_cycles;
     logic [15:0] wait_units;
-    logic        committed;
-    logic        loaded;
+    logic        flushing_next;
+    logic        rp_set_next;
+    logic        copy_load;
+    logic        commit;
+    logic        gate_active_next;
+    logic        gate_load_next;
+
+    // Pending queue: overrun arrivals wait here, each with its image, until their entry is free
+    logic        pend_valid [PENDING];
+    logic [7:0]  pend_seq [PENDING];
+    logic [7:0]  pend_distance [PENDING];
+    logic        pend_in_window [PENDING];
+    logic        pend_at_rp [PENDING];
+    logic [2:0]  pend_state [PENDING];
+    logic [1:0]  pend_attempt [PENDING];
+    logic [6:0]  pend_slot [PENDING];
+    logic [4:0]  pend_length [PENDING];
+    logic [1:0]  pend_status [PENDING];
+    logic [PENDING-1:0] pend_take_copy;
+    logic [PENDING-1:0] pend_take_verdict;
+    logic [PENDING-1:0] pend_valid_next;
 
     // Register the inputs with their distances and matches, computed a cycle ahead against every value that rp
-    // and the pending number can take in the next cycle
+    // and the pending numbers can take in the next cycle
     logic        copy_valid;
     logic [7:0]  copy_seq;
     logic [1:0]  copy_attempt;
@@ -125,42 +144,95 @@ module tap_retx_tracker (
     logic [6:0]  copy_slot;
     logic [1:0]  copy_status;
     logic [63:0] copy_select;
-    logic [7:0]  copy_from_rp;
-    logic [7:0]  copy_from_next;
-    logic [7:0]  copy_from_load;
-    logic [10:0] copy_class_rp;
-    logic [10:0] copy_class_next;
-    logic [10:0] copy_class_load;
-    logic        copy_on_pend;
-    logic        copy_on_copy;
-    logic        copy_on_verdict;
+    logic        copy_attempt_zero;
+    logic [7:0]  copy_distance;
+    logic [10:0] copy_class;
+    logic        copy_on_pend [PENDING];
+    logic        copy_active;
+    logic        copy_unset_stale;
+    logic        copy_to_window;
+    logic        copy_to_overrun;
     logic        verdict_valid;
     logic        verdict_ack;
     logic [7:0]  verdict_seq;
     logic [1:0]  verdict_attempt;
     logic [63:0] verdict_select;
     logic [7:0]  verdict_from_rp;
-    logic [7:0]  verdict_from_next;
-    logic [7:0]  verdict_from_load;
     logic [7:0]  verdict_from_copy;
     logic [10:0] verdict_class_rp;
-    logic [10:0] verdict_class_next;
-    logic [10:0] verdict_class_load;
     logic [10:0] verdict_class_copy;
-    logic        verdict_on_pend;
-    logic        verdict_on_copy;
-    logic        verdict_on_verdict;
+    logic        verdict_on_pend [PENDING];
+    logic        verdict_active;
+    logic        verdict_to_window;
+    logic        verdict_to_overrun;
+    logic        verdict_to_window_on_load;
+    logic        verdict_to_overrun_on_load;
     logic        verdict_on_new_copy;
     logic        verdict_same_index;
     logic [6:0]  rule_on_copy;
 
+    // Measure the arrivals from the value rp takes at the coming edge, with the three candidates computed side
+    // by side and picked by this cycle's load and commit
+    logic [7:0]  cp_distance;
+    logic [7:0]  vd_distance;
+
+    always_comb begin
+        if (copy_load) begin
+            cp_distance = cp_seq - copy_seq;
+            vd_distance = vd_seq - copy_seq;
+        end else if (commit) begin
+            cp_distance = cp_seq - rp - 8'd1;
+            vd_distance = vd_seq - rp - 8'd1;
+        end else begin
+            cp_distance = cp_seq - rp;
+            vd_distance = vd_seq - rp;
+        end
+    end
+
+    // Match the arrivals against the pending images as they stand after this cycle
+    logic [PENDING-1:0] cp_on_pend;
+    logic [PENDING-1:0] vd_on_pend;
+    logic [10:0] cp_class;
+    logic [10:0] vd_class_rp;
+    logic [10:0] vd_class_copy;
+
+    always_comb begin
+        for (int k = 0; k < PENDING; k++) begin
+            if (pend_take_copy[k]) begin
+                cp_on_pend[k] = pend_valid_next[k] && (cp_seq == copy_seq);
+                vd_on_pend[k] = pend_valid_next[k] && (vd_seq == copy_seq);
+            end else if (pend_take_verdict[k]) begin
+                cp_on_pend[k] = pend_valid_next[k] && (cp_seq == verdict_seq);
+                vd_on_pend[k] = pend_valid_next[k] && (vd_seq == verdict_seq);
+            end else begin
+                cp_on_pend[k] = pend_valid_next[k] && (cp_seq == pend_seq[k]);
+                vd_on_pend[k] = pend_valid_next[k] && (vd_seq == pend_seq[k]);
+            end
+        end
+    end
+
+    assign cp_class = distance_class(cp_distance);
+    assign vd_class_rp = distance_class(vd_distance);
+    assign vd_class_copy = distance_class(vd_seq - cp_seq);
+    assign gate_active_next = !flushing_next && rp_set_next;
+    assign gate_load_next = !flushing_next && !rp_set_next;
+
+    // Register whether the arrivals act at all, from the pointer's state after this cycle
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             copy_valid <= 1'b0;
             verdict_valid <= 1'b0;
+            copy_active <= 1'b0;
+            copy_load <= 1'b0;
+            copy_unset_stale <= 1'b0;
+            verdict_active <= 1'b0;
         end else begin
             copy_valid <= cp_valid;
             verdict_valid <= vd_valid;
+            copy_active <= cp_valid && gate_active_next;
+            copy_load <= cp_valid && gate_load_next && (cp_attempt == 2'd0);
+            copy_unset_stale <= cp_valid && gate_load_next && (cp_attempt != 2'd0);
+            verdict_active <= vd_valid && (gate_active_next || (cp_valid && gate_load_next && (cp_attempt == 2'd0)));
         end
     end
 
@@ -172,32 +244,31 @@ module tap_retx_tracker (
             copy_slot <= cp_slot;
             copy_status <= cp_status;
             copy_select <= 64'd1 << cp_seq[5:0];
-            copy_from_rp <= cp_seq - rp;
-            copy_from_next <= cp_seq - rp - 8'd1;
-            copy_from_load <= cp_seq - copy_seq;
-            copy_class_rp <= distance_class(cp_seq - rp);
-            copy_class_next <= distance_class(cp_seq - rp - 8'd1);
-            copy_class_load <= distance_class(cp_seq - copy_seq);
-            copy_on_pend <= (cp_seq == pend_seq);
-            copy_on_copy <= (cp_seq == copy_seq);
-            copy_on_verdict <= (cp_seq == verdict_seq);
+            copy_attempt_zero <= (cp_attempt == 2'd0);
+            copy_distance <= cp_distance;
+            copy_class <= cp_class;
+            for (int k = 0; k < PENDING; k++) begin
+                copy_on_pend[k] <= cp_on_pend[k];
+            end
+            copy_to_window <= cp_class[10] && !(|cp_on_pend);
+            copy_to_overrun <= cp_class[9] && !(|cp_on_pend);
         end
         if (vd_valid) begin
             verdict_ack <= vd_ack;
             verdict_seq <= vd_seq;
             verdict_attempt <= vd_attempt;
             verdict_select <= 64'd1 << vd_seq[5:0];
-            verdict_from_rp <= vd_seq - rp;
-            verdict_from_next <= vd_seq - rp - 8'd1;
-            verdict_from_load <= vd_seq - copy_seq;
+            verdict_from_rp <= vd_distance;
             verdict_from_copy <= vd_seq - cp_seq;
-            verdict_class_rp <= distance_class(vd_seq - rp);
-            verdict_class_next <= distance_class(vd_seq - rp - 8'd1);
-            verdict_class_load <= distance_class(vd_seq - copy_seq);
-            verdict_class_copy <= distance_class(vd_seq - cp_seq);
-            verdict_on_pend <= (vd_seq == pend_seq);
-            verdict_on_copy <= (vd_seq == copy_seq);
-            verdict_on_verdict <= (vd_seq == verdict_seq);
+            verdict_class_rp <= vd_class_rp;
+            verdict_class_copy <= vd_class_copy;
+            for (int k = 0; k < PENDING; k++) begin
+                verdict_on_pend[k] <= vd_on_pend[k];
+            end
+            verdict_to_window <= vd_class_rp[10] && !(|vd_on_pend);
+            verdict_to_overrun <= vd_class_rp[9] && !(|vd_on_pend);
+            verdict_to_window_on_load <= vd_class_copy[10] && !(|vd_on_pend);
+            verdict_to_overrun_on_load <= vd_class_copy[9] && !(|vd_on_pend);
             verdict_on_new_copy <= (vd_seq == cp_seq);
             verdict_same_index <= cp_valid && (vd_seq[5:0] == cp_seq[5:0]);
             rule_on_copy <= verdict_rule(HELD, cp_attempt, vd_ack, vd_attempt);
@@ -228,6 +299,9 @@ module tap_retx_tracker (
     logic [1:0]  stream_status;
     logic [1:0]  stream_attempt;
     logic [9:0]  run_count;
+    logic        run_nonzero;
+    logic        run_full;
+    logic        run_within;
     logic [7:0]  run_start;
     logic [7:0]  gap_count;
     logic        run_grew;
@@ -248,67 +322,45 @@ module tap_retx_tracker (
     // Free map; the offered slot is kept out of it
     logic [SLOTS-1:0] free_map;
 
-    // Pick the distances that hold in this cycle
-    logic [7:0]  copy_distance;
+    // Pick the verdict's distance from the copy that loads rp in this cycle, if any
     logic [7:0]  verdict_distance;
-    logic [10:0] copy_class;
     logic [10:0] verdict_class;
-    logic        copy_load;
-    logic        copy_active;
-    logic        copy_hit_pending;
-    logic        verdict_pending_seq_match;
 
-    assign copy_load = copy_valid && !flushing && !rp_set && (copy_attempt == 2'd0);
-    assign copy_active = copy_valid && !flushing && rp_set;
+    // A reload in this cycle cancels the verdict's effects, gated where they are written, not here
+    assign verdict_distance = copy_load ? verdict_from_copy : verdict_from_rp;
+    assign verdict_class = copy_load ? verdict_class_copy : verdict_class_rp;
+
+    // Pick the arrivals that meet an image of the pending queue
+    logic [PENDING-1:0] copy_hit;
+    logic [PENDING-1:0] verdict_hit_old;
+    logic               copy_hit_pending;
+    logic               copy_hit_index;
 
     always_comb begin
-        if (loaded) begin
-            copy_distance = copy_from_load;
-            copy_class = copy_class_load;
-        end else if (committed) begin
-            copy_distance = copy_from_next;
-            copy_class = copy_class_next;
-        end else begin
-            copy_distance = copy_from_rp;
-            copy_class = copy_class_rp;
-        end
-        if (copy_load) begin
-            verdict_distance = verdict_from_copy;
-            verdict_class = verdict_class_copy;
-        end else if (loaded) begin
-            verdict_distance = verdict_from_load;
-            verdict_class = verdict_class_load;
-        end else if (committed) begin
-            verdict_distance = verdict_from_next;
-            verdict_class = verdict_class_next;
-        end else begin
-            verdict_distance = verdict_from_rp;
-            verdict_class = verdict_class_rp;
-        end
-        if (pend_from_copy) begin
-            copy_hit_pending = copy_active && pend_valid && copy_on_copy;
-            verdict_pending_seq_match = verdict_on_copy;
-        end else if (pend_from_verdict) begin
-            copy_hit_pending = copy_active && pend_valid && copy_on_verdict;
-            verdict_pending_seq_match = verdict_on_verdict;
-        end else begin
-            copy_hit_pending = copy_active && pend_valid && copy_on_pend;
-            verdict_pending_seq_match = verdict_on_pend;
+        for (int k = 0; k < PENDING; k++) begin
+            copy_hit[k] = copy_active && copy_on_pend[k];
+            verdict_hit_old[k] = verdict_active && verdict_on_pend[k];
         end
     end
 
-    // Read the entries through one-hot selects
+    assign copy_hit_pending = |copy_hit;
+    assign copy_hit_index = copy_hit[1];
+
+    // Read the entries through one-hot selects, for rp and the number after it as well
     logic [2:0]  copy_entry_state;
     logic [1:0]  copy_entry_attempt;
     logic [6:0]  copy_entry_slot;
     logic [2:0]  verdict_entry_state;
     logic [1:0]  verdict_entry_attempt;
     logic [6:0]  verdict_entry_slot;
-    logic [63:0] rp_select;
+    logic [63:0] next_select;
     logic [2:0]  rp_state;
     logic [6:0]  rp_slot;
+    logic [2:0]  next_state;
+    logic [6:0]  next_slot;
     logic [63:0] occupied;
 
+    assign next_select = {rp_select[62:0], rp_select[63]};
 
     always_comb begin
         copy_entry_state = '0;
@@ -319,6 +371,8 @@ module tap_retx_tracker (
         verdict_entry_slot = '0;
         rp_state = '0;
         rp_slot = '0;
+        next_state = '0;
+        next_slot = '0;
         for (int i = 0; i < 64; i++) begin
             copy_entry_state = copy_entry_state | (entry_state[i] & {3{copy_select[i]}});
             copy_entry_attempt = copy_entry_attempt | (entry_attempt[i] & {2{copy_select[i]}});
@@ -328,6 +382,8 @@ module tap_retx_tracker (
             verdict_entry_slot = verdict_entry_slot | (entry_slot[i] & {7{verdict_select[i]}});
             rp_state = rp_state | (entry_state[i] & {3{rp_select[i]}});
             rp_slot = rp_slot | (entry_slot[i] & {7{rp_select[i]}});
+            next_state = next_state | (entry_state[i] & {3{next_select[i]}});
+            next_slot = next_slot | (entry_slot[i] & {7{next_select[i]}});
             occupied[i] = (entry_state[i] != EMPTY) && !rp_select[i];
         end
     end
@@ -339,6 +395,7 @@ module tap_retx_tracker (
     logic        copy_take_entry;
     logic        copy_take_pending;
     logic        copy_new_pending;
+    logic        copy_new_index;
     logic        copy_pending_busy;
     logic        copy_replace_entry;
     logic        copy_replace_pending;
@@ -347,9 +404,12 @@ module tap_retx_tracker (
     logic        copy_free;
     logic [6:0]  copy_free_slot;
     logic        reload;
+    logic [2:0]  hit_state;
+    logic [1:0]  hit_attempt;
+    logic [6:0]  hit_slot;
 
-    assign copy_in_window = copy_active && !copy_hit_pending && copy_class[10];
-    assign copy_in_overrun = copy_active && !copy_hit_pending && copy_class[9];
+    assign copy_in_window = copy_active && copy_to_window;
+    assign copy_in_overrun = copy_active && copy_to_overrun;
     assign copy_in_stale = copy_active && copy_class[8];
 
     // Let every entry apply the copy rule to its own state, so that the write does not wait for the entry read
@@ -363,118 +423,202 @@ module tap_retx_tracker (
         end
     end
 
+    assign hit_state = pend_state[copy_hit_index];
+    assign hit_attempt = pend_attempt[copy_hit_index];
+    assign hit_slot = pend_slot[copy_hit_index];
+
     assign copy_take_entry = copy_load || (copy_in_window && (|copy_take_at));
     assign copy_replace_entry = copy_in_window && (copy_entry_state == HELD) && (copy_attempt > copy_entry_attempt);
-    assign copy_take_pending = copy_hit_pending && copy_takes(pend_state, pend_attempt, copy_attempt);
-    assign copy_replace_pending = copy_hit_pending && (pend_state == HELD) && (copy_attempt > pend_attempt);
-    // The pending register takes a new overrun copy when the old image drains in this very cycle
-    assign copy_new_pending = copy_in_overrun && (!pend_valid || pend_in_window);
-    assign copy_pending_busy = copy_in_overrun && !copy_new_pending;
-    assign reload = copy_in_stale && (copy_attempt == 2'd0) && (stale_zero == 2'd3);
-
-    assign copy_stale = (copy_valid && !flushing && !rp_set && (copy_attempt != 2'd0)) || copy_in_stale
-        || (copy_in_window && !copy_take_entry) || (copy_hit_pending && !copy_take_pending);
-    assign copy_dropped = (copy_valid && flushing) || copy_pending_busy;
-    assign copy_free = copy_stale || copy_dropped || copy_replace_entry || copy_replace_pending;
+    assign copy_take_pending = copy_hit_pending && copy_takes(hit_state, hit_attempt, copy_attempt);
+    assign copy_replace_pending = copy_hit_pending && (hit_state == HELD) && (copy_attempt > hit_attempt);
+    assign reload = copy_in_stale && copy_attempt_zero && (stale_zero == 2'd3);
 
     always_comb begin
         if (copy_replace_entry) begin
             copy_free_slot = copy_entry_slot;
         end else if (copy_replace_pending) begin
-            copy_free_slot = pend_slot;
+            copy_free_slot = hit_slot;
         end else begin
             copy_free_slot = copy_slot;
         end
     end
 
-    // Drain the pending image once its number is in the window and the table port is free
-    logic drain_now;
+    // Drain one pending image a cycle once its number is in the window. A window copy may use the table port,
+    // so the drain yields to every window copy, not only to one that is taken, to keep the decision early.
+    logic [PENDING-1:0] drain_ready;
+    logic               drain_now;
+    logic               drain_index;
+    logic [PENDING-1:0] free_for_copy;
+    logic [PENDING-1:0] free_for_verdict;
 
-    assign drain_now = pend_valid && pend_in_window && !reload && !copy_take_entry;
-
-    // Apply the verdict after the copy
-    logic        verdict_active;
-    logic        verdict_hit_old;
-    logic        verdict_hit_new;
-    logic        verdict_in_window;
-    logic        verdict_in_overrun;
-    logic [2:0]  old_state;
-    logic [1:0]  old_attempt;
-    logic [6:0]  old_slot;
-    logic [4:0]  old_length;
-    logic [1:0]  old_status;
-    logic [6:0]  target_slot;
-    logic [1:0]  verdict_result;
-    logic        verdict_free_held;
-    logic        verdict_is_stale;
-    logic        verdict_changes;
-    logic        verdict_new_pending;
-    logic        verdict_pending_busy;
-    logic        verdict_stale;
-    logic        verdict_dropped;
-
-    // A reload in this cycle cancels the verdict's effects, gated where they are written, not here
-    assign verdict_active = verdict_valid && !flushing && (rp_set || copy_load);
-    assign verdict_hit_old = verdict_active && pend_valid && verdict_pending_seq_match;
-    assign verdict_hit_new = verdict_active && copy_new_pending && verdict_on_new_copy;
-    assign verdict_in_window = verdict_active && !verdict_hit_old && !verdict_hit_new && verdict_class[10];
-    assign verdict_in_overrun = verdict_active && !verdict_hit_old && !verdict_hit_new && verdict_class[9];
-
-    // Old pending image after the copy
     always_comb begin
-        if (copy_take_pending) begin
-            old_state = HELD;
-            old_attempt = copy_attempt;
-            old_slot = copy_slot;
-            old_length = copy_length;
-            old_status = copy_status;
-        end else begin
-            old_state = pend_state;
-            old_attempt = pend_attempt;
-            old_slot = pend_slot;
-            old_length = pend_length;
-            old_status = pend_status;
+        for (int k = 0; k < PENDING; k++) begin
+            drain_ready[k] = pend_valid[k] && pend_in_window[k];
         end
     end
 
-    // Evaluate the verdict both on the state before this cycle and on the copy's result, which is known from
-    // the inputs alone and computed with them, then choose late; the entry and the pending image apart
-    logic [6:0]  entry_rule;
-    logic [6:0]  pend_rule;
-    logic [1:0]  entry_result;
-    logic [6:0]  pend_result;
+    assign drain_index = !drain_ready[0];
+    assign drain_now = (|drain_ready) && !reload && !copy_load && !copy_in_window;
 
-    assign entry_rule = verdict_rule(verdict_entry_state, verdict_entry_attempt, verdict_ack, verdict_attempt);
-    assign pend_rule = verdict_rule(pend_state, pend_attempt, verdict_ack, verdict_attempt);
-    assign entry_result = (verdict_same_index && copy_take_entry) ? rule_on_copy[1:0] : entry_rule[1:0];
-    assign pend_result = (verdict_hit_new || copy_take_pending) ? rule_on_copy : pend_rule;
+    // A new copy takes an empty place, or the place whose image drains in this very cycle; a new verdict takes
+    // an empty place only, so that it does not wait for the drain decision
+    always_comb begin
+        for (int k = 0; k < PENDING; k++) begin
+            free_for_copy[k] = !pend_valid[k] || (drain_ready[k] && (drain_index == 1'(k)));
+            free_for_verdict[k] = !pend_valid[k] && !(copy_new_pending && (copy_new_index == 1'(k)));
+        end
+    end
+
+    assign copy_new_pending = copy_in_overrun && (|free_for_copy);
+    assign copy_new_index = !free_for_copy[0];
+    assign copy_pending_busy = copy_in_overrun && !copy_new_pending;
+
+    assign copy_stale = copy_unset_stale || copy_in_stale
+        || (copy_in_window && !copy_take_entry) || (copy_hit_pending && !copy_take_pending);
+    assign copy_dropped = (copy_valid && flushing) || copy_pending_busy;
+    assign copy_free = copy_stale || copy_dropped || copy_replace_entry || copy_replace_pending;
+
+    // Apply the verdict after the copy
+    logic        verdict_hit_new;
+    logic        verdict_hit_any;
+    logic        verdict_hit_index;
+    logic        verdict_in_window;
+    logic        verdict_in_overrun;
+    logic        verdict_new_pending;
+    logic        verdict_new_index;
+    logic        verdict_pending_busy;
+    logic [1:0]  verdict_result;
+    logic        verdict_free_held;
+    logic        verdict_is_stale;
+    logic        verdict_dropped;
+    logic [6:0]  target_slot;
+
+    assign verdict_hit_new = verdict_active && copy_new_pending && verdict_on_new_copy;
+    assign verdict_hit_any = (|verdict_hit_old) || verdict_hit_new;
+    assign verdict_hit_index = verdict_hit_old[1];
+    // A verdict for the copy that enters the queue in this cycle reads as an overrun too, so the window test
+    // needs only the queue's old images
+    assign verdict_in_window = verdict_active && (copy_load ? verdict_to_window_on_load : verdict_to_window);
+    assign verdict_in_overrun = verdict_active && !verdict_hit_new
+        && (copy_load ? verdict_to_overrun_on_load : verdict_to_overrun);
+
+    // Pending images after the copy, and the verdict rule on each of them
+    logic [2:0]  old_state [PENDING];
+    logic [1:0]  old_attempt [PENDING];
+    logic [6:0]  old_slot [PENDING];
+    logic [4:0]  old_length [PENDING];
+    logic [1:0]  old_status [PENDING];
+    logic [6:0]  pend_result [PENDING];
 
     always_comb begin
-        if (verdict_hit_old || verdict_hit_new) begin
-            verdict_result = pend_result[1:0];
-        end else begin
-            verdict_result = entry_result;
+        for (int k = 0; k < PENDING; k++) begin
+            if (copy_take_pending && (copy_hit_index == 1'(k))) begin
+                old_state[k] = HELD;
+                old_attempt[k] = copy_attempt;
+                old_slot[k] = copy_slot;
+                old_length[k] = copy_length;
+                old_status[k] = copy_status;
+                pend_result[k] = rule_on_copy;
+            end else begin
+                old_state[k] = pend_state[k];
+                old_attempt[k] = pend_attempt[k];
+                old_slot[k] = pend_slot[k];
+                old_length[k] = pend_length[k];
+                old_status[k] = pend_status[k];
+                pend_result[k] = verdict_rule(pend_state[k], pend_attempt[k], verdict_ack, verdict_attempt);
+            end
         end
-        if (verdict_hit_new || (verdict_hit_old && copy_take_pending) || (verdict_same_index && copy_take_entry)) begin
-            target_slot = copy_slot;
-        end else if (verdict_hit_old) begin
-            target_slot = pend_slot;
+    end
+
+    // Evaluate the verdict on the entry read only for counts and frees; the entries apply the rule themselves
+    logic [6:0]  entry_rule;
+
+    assign entry_rule = verdict_rule(verdict_entry_state, verdict_entry_attempt, verdict_ack, verdict_attempt);
+
+    // Result on a pending image, or on the copy that enters the queue in this cycle
+    assign verdict_result = verdict_hit_new ? rule_on_copy[1:0] : pend_result[verdict_hit_index][1:0];
+
+    // Pick the slot that the verdict frees in the next cycle, because whether the copy took the entry is known
+    // late
+    logic        target_copy;
+    logic        target_pending;
+    logic [6:0]  target_copy_slot;
+    logic [6:0]  target_pending_slot;
+    logic [6:0]  target_entry_slot;
+
+    always_ff @(posedge clk) begin
+        target_copy <= verdict_hit_new || ((|verdict_hit_old) && copy_take_pending && (copy_hit_index == verdict_hit_index))
+            || (verdict_same_index && copy_take_entry);
+        target_pending <= |verdict_hit_old;
+        target_copy_slot <= copy_slot;
+        target_pending_slot <= pend_slot[verdict_hit_index];
+        target_entry_slot <= verdict_entry_slot;
+    end
+
+    always_comb begin
+        if (target_copy) begin
+            target_slot = target_copy_slot;
+        end else if (target_pending) begin
+            target_slot = target_pending_slot;
         end else begin
-            target_slot = verdict_entry_slot;
+            target_slot = target_entry_slot;
         end
     end
 
     assign verdict_free_held = verdict_result[1];
     assign verdict_is_stale = verdict_result[0];
-    assign verdict_changes = (verdict_hit_old || verdict_hit_new || verdict_in_window) && !verdict_is_stale;
-    assign verdict_new_pending = verdict_in_overrun && !copy_new_pending && (!pend_valid || drain_now);
+    assign verdict_new_pending = verdict_in_overrun && (|free_for_verdict);
+    assign verdict_new_index = !free_for_verdict[0];
     assign verdict_pending_busy = verdict_in_overrun && !verdict_new_pending;
-    assign verdict_stale = (verdict_valid && (!verdict_active || reload))
-        || (verdict_active && !verdict_hit_old && !verdict_hit_new && verdict_class[8])
-        || ((verdict_hit_old || verdict_hit_new || verdict_in_window) && verdict_is_stale);
     assign verdict_dropped = verdict_pending_busy && !reload;
 
-    // Pick the number at rp for release
+    // Finish the stale count and the verdict's free in the next cycle from registered parts, because whether the
+    // copy took its entry is known late; only the verdict on the entry in the window depends on it
+    logic        late_take;
+    logic        late_same_entry;
+    logic        late_window_copy;
+    logic        late_entry_case;
+    logic [1:0]  late_rule_on_copy;
+    logic [1:0]  late_entry_rule;
+    logic        late_free_other;
+    logic        late_stale_other;
+    logic        verdict_frees;
+    logic        stale_now;
+    logic [1:0]  late_entry_result;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            late_window_copy <= 1'b0;
+            late_entry_case <= 1'b0;
+            late_free_other <= 1'b0;
+            late_stale_other <= 1'b0;
+        end else begin
+            late_window_copy <= copy_in_window;
+            late_entry_case <= verdict_in_window && !reload;
+            late_free_other <= verdict_hit_any && verdict_free_held && !verdict_is_stale && !reload;
+            late_stale_other <= copy_unset_stale || copy_in_stale || (copy_hit_pending && !copy_take_pending)
+                || (verdict_valid && (!verdict_active || reload))
+                || (verdict_active && !verdict_hit_any && verdict_class[8])
+                || (verdict_hit_any && verdict_is_stale);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        late_take <= copy_take_entry;
+        late_same_entry <= verdict_same_index;
+        late_rule_on_copy <= rule_on_copy[1:0];
+        late_entry_rule <= entry_rule[1:0];
+    end
+
+    assign late_entry_result = (late_same_entry && late_take) ? late_rule_on_copy : late_entry_rule;
+    assign verdict_frees = late_free_other || (late_entry_case && late_entry_result[1] && !late_entry_result[0]);
+    assign stale_now = late_stale_other || (late_window_copy && !late_take) || (late_entry_case && late_entry_result[0]);
+
+    // Decide the release of the number at rp from a registered view of its entry. The view is read a cycle
+    // ahead, so a commit waits one cycle after every write that may have changed that entry.
+    logic [2:0]  rp_view_state;
+    logic [6:0]  rp_view_slot;
+    logic        rp_touched;
     logic        forced;
     logic        rp_blocked;
     logic        rp_packet;
@@ -482,21 +626,61 @@ module tap_retx_tracker (
     logic        engine_idle;
     logic        commit_packet;
     logic        commit_missing;
-    logic        commit;
+    logic        pend_holds_rp;
 
-    assign rp_blocked = (copy_valid && copy_class[7]) || (verdict_valid && verdict_class[7])
-        || (pend_valid && pend_at_rp);
-    assign rp_packet = (rp_state == DELIVERED) || ((rp_state == HELD) && forced);
-    assign rp_missing = (rp_state == ACKED_MISSING) || (((rp_state == EMPTY) || (rp_state == NAKED)) && forced);
+    always_comb begin
+        pend_holds_rp = 1'b0;
+        for (int k = 0; k < PENDING; k++) begin
+            pend_holds_rp = pend_holds_rp || (pend_valid[k] && pend_at_rp[k]);
+        end
+    end
+
+    assign rp_blocked = (copy_valid && copy_class[7]) || (verdict_valid && verdict_class[7]) || pend_holds_rp
+        || rp_touched;
+    assign rp_packet = (rp_view_state == DELIVERED) || ((rp_view_state == HELD) && forced);
+    assign rp_missing = (rp_view_state == ACKED_MISSING)
+        || (((rp_view_state == EMPTY) || (rp_view_state == NAKED)) && forced);
     assign engine_idle = !read_valid && !queued_valid && !stream_active;
     // Hold commits until a gap left by a reload has joined the run, so that it keeps its place in the order
     assign commit_packet = rp_set && !rp_blocked && rp_packet && !table_write && (gap_count == 8'd0)
         && ({1'b0, read_valid} + {1'b0, queued_valid} + {1'b0, stream_active} < 2'd2);
     assign commit_missing = rp_set && !rp_blocked && rp_missing && engine_idle && (gap_count == 8'd0)
-        && (run_count < 10'd256);
+        && !run_full;
     assign commit = commit_packet || commit_missing;
 
-    // Keep the forced count as a held part and the raises of the last cycle, all counted from rp
+    // Mark the view stale when the entry it will show is written in this cycle: a copy or verdict for that
+    // number, its drain from the pending queue, or a load of rp
+    logic        touch_rp;
+    logic        touch_next;
+    logic [PENDING-1:0] pend_at_next;
+
+    always_comb begin
+        for (int k = 0; k < PENDING; k++) begin
+            pend_at_next[k] = (pend_distance[k] == 8'd1);
+        end
+    end
+
+    assign touch_rp = (copy_valid && copy_class[7]) || (verdict_valid && verdict_class[7])
+        || (drain_now && pend_at_rp[drain_index]);
+    assign touch_next = (copy_valid && copy_class[10] && (copy_class[6:0] == 7'd2))
+        || (verdict_valid && verdict_class[10] && (verdict_class[6:0] == 7'd2))
+        || (drain_now && pend_at_next[drain_index]);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rp_touched <= 1'b1;
+        end else begin
+            rp_touched <= copy_load || (commit ? touch_next : touch_rp);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        rp_view_state <= commit ? next_state : rp_state;
+        rp_view_slot <= commit ? next_slot : rp_slot;
+    end
+
+    // Keep the forced count as a held part and the raises of the last cycle, all counted from rp, and whether
+    // any of them is above zero as a flag of its own
     logic        wait_expired;
     logic        timeout_force;
     logic [6:0]  force_copy;
@@ -504,31 +688,51 @@ module tap_retx_tracker (
     logic [6:0]  force_event;
     logic [6:0]  force_now;
 
-    assign forced = (force_held != 7'd0) || (force_by_copy != 7'd0) || (force_by_verdict != 7'd0)
-        || (force_by_event != 7'd0);
     assign wait_expired = (timeout != 16'd0) && (wait_units >= timeout);
     assign timeout_force = rp_set && !flushing && wait_expired && !rp_blocked
-        && ((rp_state == HELD) || (rp_state == NAKED) || (|occupied));
+        && ((rp_view_state == HELD) || (rp_view_state == NAKED) || (|occupied));
     assign force_copy = (copy_active && copy_class[9]) ? copy_class[6:0] : 7'd0;
     assign force_verdict = (verdict_active && verdict_class[9]) ? verdict_class[6:0] : 7'd0;
     assign force_event = reload ? 7'd64 : {6'd0, timeout_force};
 
-    logic [6:0]  force_first;
-    logic [6:0]  force_second;
+    // Count a commit off every part first, then take the largest of the four with all six comparisons side by
+    // side, which keeps the commit out of the comparison tree
+    logic [6:0]  force_part [4];
+    logic [3:0]  force_wins;
 
-    // Take the largest of the four as a two-level tree
-    assign force_first = (force_by_copy > force_held) ? force_by_copy : force_held;
-    assign force_second = (force_by_event > force_by_verdict) ? force_by_event : force_by_verdict;
-    assign force_now = (force_second > force_first) ? force_second : force_first;
+    assign force_part[0] = (commit && (force_held != 7'd0)) ? force_held - 7'd1 : force_held;
+    assign force_part[1] = (commit && (force_by_copy != 7'd0)) ? force_by_copy - 7'd1 : force_by_copy;
+    assign force_part[2] = (commit && (force_by_verdict != 7'd0)) ? force_by_verdict - 7'd1 : force_by_verdict;
+    assign force_part[3] = (commit && (force_by_event != 7'd0)) ? force_by_event - 7'd1 : force_by_event;
+    assign force_wins[0] = (force_held >= force_by_copy) && (force_held >= force_by_verdict)
+        && (force_held >= force_by_event);
+    assign force_wins[1] = (force_by_copy > force_held) && (force_by_copy >= force_by_verdict)
+        && (force_by_copy >= force_by_event);
+    assign force_wins[2] = (force_by_verdict > force_held) && (force_by_verdict > force_by_copy)
+        && (force_by_verdict >= force_by_event);
+    assign force_wins[3] = (force_by_event > force_held) && (force_by_event > force_by_copy)
+        && (force_by_event > force_by_verdict);
+
+    always_comb begin
+        force_now = '0;
+        for (int j = 0; j < 4; j++) begin
+            force_now = force_now | (force_part[j] & {7{force_wins[j]}});
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             force_held <= 7'd0;
+            forced <= 1'b0;
             force_by_copy <= 7'd0;
             force_by_verdict <= 7'd0;
             force_by_event <= 7'd0;
         end else begin
-            force_held <= (commit && (force_now != 7'd0)) ? force_now - 7'd1 : force_now;
+            force_held <= force_now;
+            forced <= stays_forced(force_held, commit) || stays_forced(force_by_copy, commit)
+                || stays_forced(force_by_verdict, commit) || stays_forced(force_by_event, commit)
+                || stays_forced(force_copy, commit) || stays_forced(force_verdict, commit)
+                || stays_forced(force_event, commit);
             force_by_copy <= (commit && (force_copy != 7'd0)) ? force_copy - 7'd1 : force_copy;
             force_by_verdict <= (commit && (force_verdict != 7'd0)) ? force_verdict - 7'd1 : force_verdict;
             force_by_event <= (commit && (force_event != 7'd0)) ? force_event - 7'd1 : force_event;
@@ -536,32 +740,26 @@ module tap_retx_tracker (
     end
 
     // Update the pointer and the reload state; a flush ends once nothing is forced any more
+    assign rp_set_next = copy_load || (rp_set && !(flushing && !forced && !reload));
+    assign flushing_next = reload || (flushing && forced);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             rp_set <= 1'b0;
             stale_zero <= 2'd0;
             flushing <= 1'b0;
             gap <= 1'b0;
-            committed <= 1'b0;
-            loaded <= 1'b0;
         end else begin
-            committed <= commit;
-            loaded <= copy_load;
+            rp_set <= rp_set_next;
+            flushing <= flushing_next;
             if (copy_load) begin
-                rp_set <= 1'b1;
                 gap <= 1'b0;
             end else if (flushing && !forced && !reload) begin
-                rp_set <= 1'b0;
                 gap <= 1'b1;
-            end
-            if (reload) begin
-                flushing <= 1'b1;
-            end else if (!forced) begin
-                flushing <= 1'b0;
             end
             if (reload || copy_load || copy_in_window || copy_hit_pending || copy_in_overrun) begin
                 stale_zero <= 2'd0;
-            end else if (copy_in_stale && (copy_attempt == 2'd0)) begin
+            end else if (copy_in_stale && copy_attempt_zero) begin
                 stale_zero <= stale_zero + 2'd1;
             end
         end
@@ -574,7 +772,7 @@ module tap_retx_tracker (
             rp_select <= copy_select;
         end else if (commit) begin
             rp <= rp + 8'd1;
-            rp_select <= {rp_select[62:0], rp_select[63]};
+            rp_select <= next_select;
         end
     end
 
@@ -591,103 +789,108 @@ module tap_retx_tracker (
         end
     end
 
-    // Write the entries
+    // Write the entries; each applies the verdict rule to its own state, or to the copy written with it
+    logic [5:0]  drain_entry;
+    logic [2:0]  drain_state;
+    logic [1:0]  drain_attempt;
+    logic [6:0]  drain_slot;
+
+    assign drain_entry = pend_seq[drain_index][5:0];
+    assign drain_state = verdict_hit_old[drain_index] ? pend_result[drain_index][6:4] : old_state[drain_index];
+    assign drain_attempt = verdict_hit_old[drain_index] ? pend_result[drain_index][3:2] : old_attempt[drain_index];
+    assign drain_slot = old_slot[drain_index];
+
     for (genvar i = 0; i < 64; i++) begin : g_entry
+        logic [6:0] own_rule;
+
+        assign own_rule = verdict_rule(entry_state[i], entry_attempt[i], verdict_ack, verdict_attempt);
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 entry_state[i] <= EMPTY;
             end else if (verdict_in_window && verdict_select[i] && !reload) begin
-                entry_state[i] <= copy_writes[i] ? rule_on_copy[6:4] : entry_rule[6:4];
-                entry_attempt[i] <= copy_writes[i] ? rule_on_copy[3:2] : entry_rule[3:2];
-                entry_slot[i] <= copy_writes[i] ? copy_slot : verdict_entry_slot;
+                entry_state[i] <= copy_writes[i] ? rule_on_copy[6:4] : own_rule[6:4];
+                entry_attempt[i] <= copy_writes[i] ? rule_on_copy[3:2] : own_rule[3:2];
+                if (copy_writes[i]) begin
+                    entry_slot[i] <= copy_slot;
+                end
             end else if (copy_writes[i]) begin
                 entry_state[i] <= HELD;
                 entry_attempt[i] <= copy_attempt;
                 entry_slot[i] <= copy_slot;
-            end else if (drain_now && (pend_seq[5:0] == 6'(i))) begin
-                entry_state[i] <= verdict_hit_old ? pend_result[6:4] : old_state;
-                entry_attempt[i] <= verdict_hit_old ? pend_result[3:2] : old_attempt;
-                entry_slot[i] <= old_slot;
+            end else if (drain_now && (drain_entry == 6'(i))) begin
+                entry_state[i] <= drain_state;
+                entry_attempt[i] <= drain_attempt;
+                entry_slot[i] <= drain_slot;
             end else if (commit && rp_select[i]) begin
                 entry_state[i] <= EMPTY;
             end
         end
     end
 
-    // Pending register, with its distance from rp and the flags of that distance kept alongside
-    logic [7:0]  pend_distance_next;
-
-    // Decrement every candidate in parallel and pick with the late decisions
+    // Pending queue, with the distance of each number from rp and the flags of that distance kept alongside
     logic [7:0]  copy_distance_less;
     logic [7:0]  verdict_distance_less;
-    logic [7:0]  pend_distance_less;
 
+    // Decrement every candidate in parallel and pick with the late decisions
     assign copy_distance_less = copy_distance - 8'd1;
     assign verdict_distance_less = verdict_distance - 8'd1;
-    assign pend_distance_less = pend_distance - 8'd1;
 
-    always_comb begin
-        if (copy_new_pending) begin
-            pend_distance_next = commit ? copy_distance_less : copy_distance;
-        end else if (verdict_new_pending) begin
-            pend_distance_next = commit ? verdict_distance_less : verdict_distance;
-        end else begin
-            pend_distance_next = commit ? pend_distance_less : pend_distance;
-        end
-    end
+    for (genvar k = 0; k < PENDING; k++) begin : g_pending
+        logic [7:0] distance_less;
 
-    // Derive the flags from the registered distance, because the new-pending decision comes late: an overrun
-    // arrival is 64 ahead at least and reaches the window only when it is exactly 64 ahead and rp moves
-    always_ff @(posedge clk) begin
-        pend_distance <= pend_distance_next;
-        if (copy_new_pending) begin
-            pend_in_window <= (copy_class[6:0] == 7'd1) && commit;
-            pend_at_rp <= 1'b0;
-        end else if (verdict_new_pending) begin
-            pend_in_window <= (verdict_class[6:0] == 7'd1) && commit;
-            pend_at_rp <= 1'b0;
-        end else begin
-            pend_in_window <= (pend_distance[7:6] == 2'b00) || ((pend_distance == 8'd64) && commit);
-            pend_at_rp <= commit ? (pend_distance == 8'd1) : (pend_distance == 8'd0);
-        end
-    end
+        assign pend_take_copy[k] = copy_new_pending && (copy_new_index == 1'(k));
+        assign pend_take_verdict[k] = verdict_new_pending && (verdict_new_index == 1'(k));
+        assign pend_valid_next[k] = !reload && (pend_take_copy[k] || pend_take_verdict[k]
+            || (pend_valid[k] && !(drain_now && (drain_index == 1'(k)))));
+        assign distance_less = pend_distance[k] - 8'd1;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            pend_valid <= 1'b0;
-            pend_from_copy <= 1'b0;
-            pend_from_verdict <= 1'b0;
-        end else begin
-            pend_from_copy <= copy_new_pending && !reload;
-            pend_from_verdict <= verdict_new_pending && !reload;
-            if (reload) begin
-                pend_valid <= 1'b0;
-            end else if (copy_new_pending || verdict_new_pending) begin
-                pend_valid <= 1'b1;
-            end else if (drain_now) begin
-                pend_valid <= 1'b0;
+        // Derive the flags from the registered distance, because the new-pending decision comes late: an
+        // overrun arrival is 64 ahead at least and reaches the window only when it is exactly 64 ahead and rp
+        // moves
+        always_ff @(posedge clk) begin
+            if (pend_take_copy[k]) begin
+                pend_distance[k] <= commit ? copy_distance_less : copy_distance;
+                pend_in_window[k] <= (copy_class[6:0] == 7'd1) && commit;
+                pend_at_rp[k] <= 1'b0;
+            end else if (pend_take_verdict[k]) begin
+                pend_distance[k] <= commit ? verdict_distance_less : verdict_distance;
+                pend_in_window[k] <= (verdict_class[6:0] == 7'd1) && commit;
+                pend_at_rp[k] <= 1'b0;
+            end else begin
+                pend_distance[k] <= commit ? distance_less : pend_distance[k];
+                pend_in_window[k] <= (pend_distance[k][7:6] == 2'b00) || ((pend_distance[k] == 8'd64) && commit);
+                pend_at_rp[k] <= commit ? (pend_distance[k] == 8'd1) : (pend_distance[k] == 8'd0);
             end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        if (copy_new_pending) begin
-            pend_seq <= copy_seq;
-            pend_state <= verdict_hit_new ? pend_result[6:4] : HELD;
-            pend_attempt <= verdict_hit_new ? pend_result[3:2] : copy_attempt;
-            pend_slot <= copy_slot;
-            pend_length <= copy_length;
-            pend_status <= copy_status;
-        end else if (verdict_new_pending) begin
-            pend_seq <= verdict_seq;
-            pend_state <= verdict_ack ? ACKED_MISSING : NAKED;
-            pend_attempt <= verdict_attempt;
-        end else begin
-            pend_state <= verdict_hit_old ? pend_result[6:4] : old_state;
-            pend_attempt <= verdict_hit_old ? pend_result[3:2] : old_attempt;
-            pend_slot <= old_slot;
-            pend_length <= old_length;
-            pend_status <= old_status;
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                pend_valid[k] <= 1'b0;
+            end else begin
+                pend_valid[k] <= pend_valid_next[k];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (pend_take_copy[k]) begin
+                pend_seq[k] <= copy_seq;
+                pend_state[k] <= verdict_hit_new ? rule_on_copy[6:4] : HELD;
+                pend_attempt[k] <= verdict_hit_new ? rule_on_copy[3:2] : copy_attempt;
+                pend_slot[k] <= copy_slot;
+                pend_length[k] <= copy_length;
+                pend_status[k] <= copy_status;
+            end else if (pend_take_verdict[k]) begin
+                pend_seq[k] <= verdict_seq;
+                pend_state[k] <= verdict_ack ? ACKED_MISSING : NAKED;
+                pend_attempt[k] <= verdict_attempt;
+            end else begin
+                pend_state[k] <= verdict_hit_old[k] ? pend_result[k][6:4] : old_state[k];
+                pend_attempt[k] <= verdict_hit_old[k] ? pend_result[k][3:2] : old_attempt[k];
+                pend_slot[k] <= old_slot[k];
+                pend_length[k] <= old_length[k];
+                pend_status[k] <= old_status[k];
+            end
         end
     end
 
@@ -700,13 +903,14 @@ module tap_retx_tracker (
         end
     end
 
+    // Pick the drain first: it never meets a window copy, so the copy's late take decision stays out of the mux
     always_ff @(posedge clk) begin
-        if (copy_take_entry) begin
+        if (drain_now) begin
+            table_write_index <= drain_entry;
+            table_write_data <= {drain_attempt, old_status[drain_index], old_length[drain_index]};
+        end else if (copy_valid) begin
             table_write_index <= copy_seq[5:0];
             table_write_data <= {copy_attempt, copy_status, copy_length};
-        end else if (drain_now) begin
-            table_write_index <= pend_seq[5:0];
-            table_write_data <= {verdict_hit_old ? pend_result[3:2] : old_attempt, old_status, old_length};
         end
     end
 
@@ -730,24 +934,36 @@ module tap_retx_tracker (
     logic        credit_ok;
     logic [9:0]  run_chunk;
     logic        stream_done;
+    logic        stream_free;
     logic        read_to_stream;
     logic        queued_to_stream;
     logic        gap_join;
-    logic [9:0]  run_base;
+    logic [9:0]  gap_term;
+    logic [9:0]  run_after_issue;
+    logic [9:0]  base_after_issue;
+    logic [9:0]  base_kept;
+    logic        run_empties;
 
     assign output_free = !rl_valid || rl_ready;
     assign credit_ok = (credits != 3'd0) || cr_return;
-    assign run_chunk = (run_count >= 10'd256) ? 10'd256 : run_count;
+    assign run_chunk = run_full ? 10'd256 : run_count;
     // Hold a growing run while nothing else waits, so that back-to-back missing numbers share one record
-    assign issue_run = output_free && credit_ok && (run_count != 10'd0) && (!stream_active || stream_first)
-        && ((run_count >= 10'd256) || !run_grew || !engine_idle);
+    assign issue_run = output_free && credit_ok && run_nonzero && (!stream_active || stream_first)
+        && (run_full || !run_grew || !engine_idle);
     assign issue_beat = output_free && credit_ok && stream_active && !issue_run;
     assign issue = issue_run || issue_beat;
     assign stream_done = issue_beat && (stream_left == 5'd0);
-    assign queued_to_stream = queued_valid && !stream_active;
+    // Load the next packet into the stream in the cycle its predecessor issues its last beat
+    assign stream_free = !stream_active || stream_done;
+    assign queued_to_stream = queued_valid && stream_free;
     assign gap_join = engine_idle && (gap_count != 8'd0);
-    assign run_base = run_count - (issue_run ? run_chunk : 10'd0) + (gap_join ? {2'd0, gap_count} : 10'd0);
-    assign read_to_stream = read_valid && !stream_active && !queued_valid;
+    // Add the gap and the commit to both outcomes of the issue decision, and pick late
+    assign gap_term = gap_join ? {2'd0, gap_count} : 10'd0;
+    assign run_after_issue = run_full ? {run_count[9:8] - 2'd1, run_count[7:0]} : 10'd0;
+    assign base_after_issue = run_after_issue + gap_term;
+    assign base_kept = run_count + gap_term;
+    assign run_empties = issue_run ? run_within : !run_nonzero;
+    assign read_to_stream = read_valid && stream_free && !queued_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -755,6 +971,9 @@ module tap_retx_tracker (
             queued_valid <= 1'b0;
             stream_active <= 1'b0;
             run_count <= 10'd0;
+            run_nonzero <= 1'b0;
+            run_full <= 1'b0;
+            run_within <= 1'b1;
             gap_count <= 8'd0;
             run_grew <= 1'b0;
             credits <= 3'(CREDITS);
@@ -770,7 +989,13 @@ module tap_retx_tracker (
             end else if (stream_done) begin
                 stream_active <= 1'b0;
             end
-            run_count <= commit_missing ? run_base + 10'd1 : run_base;
+            case ({issue_run, commit_missing})
+                2'b00: {run_count, run_nonzero, run_full, run_within} <= {base_kept, run_flags(base_kept)};
+                2'b01: {run_count, run_nonzero, run_full, run_within} <= {base_kept + 10'd1, run_flags(base_kept + 10'd1)};
+                2'b10: {run_count, run_nonzero, run_full, run_within} <= {base_after_issue, run_flags(base_after_issue)};
+                default: {run_count, run_nonzero, run_full, run_within} <= {base_after_issue + 10'd1,
+                    run_flags(base_after_issue + 10'd1)};
+            endcase
             if (copy_load && gap) begin
                 gap_count <= copy_seq - rp;
             end else if (gap_join) begin
@@ -783,9 +1008,9 @@ module tap_retx_tracker (
 
     // Start a run at rp, or behind it for a gap, whenever the run is empty after this cycle's record
     always_ff @(posedge clk) begin
-        if ((run_count == (issue_run ? run_chunk : 10'd0)) && commit_missing) begin
+        if (run_empties && commit_missing) begin
             run_start <= rp;
-        end else if ((run_count == (issue_run ? run_chunk : 10'd0)) && gap_join) begin
+        end else if (run_empties && gap_join) begin
             run_start <= rp - gap_count;
         end else if (issue_run) begin
             run_start <= run_start + run_chunk[7:0];
@@ -795,9 +1020,9 @@ module tap_retx_tracker (
     always_ff @(posedge clk) begin
         if (commit_packet) begin
             read_seq <= rp;
-            read_slot <= rp_slot;
-            read_base <= 11'({rp_slot, 5'd0}) - 11'({rp_slot, 1'b0});
-            read_inferred <= (rp_state == HELD);
+            read_slot <= rp_view_slot;
+            read_base <= 11'({rp_view_slot, 5'd0}) - 11'({rp_view_slot, 1'b0});
+            read_inferred <= (rp_view_state == HELD);
         end
         if (read_valid && !read_to_stream) begin
             queued_seq <= read_seq;
@@ -860,7 +1085,7 @@ module tap_retx_tracker (
         end
     end
 
-    // Free a released slot once its last word has been read from its bank, which can be several cycles after
+    // Free a released slot in the cycle its last word is read from its bank, which can be several cycles after
     // the beat is taken while writes hold that bank
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -876,53 +1101,52 @@ module tap_retx_tracker (
         end
     end
 
-    // Register freed slots, then return them and offer the lowest free one
-    logic             writer_free;
-    logic [6:0]       writer_free_slot;
-    logic             copy_freed;
-    logic [6:0]       copy_freed_slot;
-    logic             verdict_freed;
-    logic [6:0]       verdict_freed_slot;
-    logic             reload_freed;
-    logic [6:0]       reload_freed_slot;
-    logic             release_freed;
-    logic [6:0]       release_freed_slot;
-    logic [SLOTS-1:0] freed;
-    logic [SLOTS-1:0] offer_onehot;
-    logic [6:0]       offer_index;
-    logic             offer_found;
-    logic             offer_load;
+    // Register the other freed slots, then return them all and offer the lowest free one
+    logic               writer_free;
+    logic [6:0]         writer_free_slot;
+    logic               copy_freed;
+    logic [6:0]         copy_freed_slot;
+    logic [PENDING-1:0] reload_freed;
+    logic [6:0]         reload_freed_slot [PENDING];
+    logic               release_freed;
+    logic [SLOTS-1:0]   freed;
+    logic [SLOTS-1:0]   offer_onehot;
+    logic [6:0]         offer_index;
+    logic               offer_found;
+    logic               offer_load;
+
+    assign release_freed = read_out_valid && rl_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             writer_free <= 1'b0;
             copy_freed <= 1'b0;
-            verdict_freed <= 1'b0;
-            reload_freed <= 1'b0;
-            release_freed <= 1'b0;
+            reload_freed <= '0;
         end else begin
             writer_free <= free_valid;
             copy_freed <= copy_free;
-            verdict_freed <= verdict_changes && verdict_free_held && !reload;
-            reload_freed <= reload && pend_valid && ((pend_state == HELD) || (pend_state == DELIVERED));
-            release_freed <= read_out_valid && rl_ready;
+            for (int k = 0; k < PENDING; k++) begin
+                reload_freed[k] <= reload && pend_valid[k] && ((pend_state[k] == HELD) || (pend_state[k] == DELIVERED));
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         writer_free_slot <= free_slot;
         copy_freed_slot <= copy_free_slot;
-        verdict_freed_slot <= target_slot;
-        reload_freed_slot <= pend_slot;
-        release_freed_slot <= read_out_slot;
+        for (int k = 0; k < PENDING; k++) begin
+            reload_freed_slot[k] <= pend_slot[k];
+        end
     end
 
     always_comb begin
         freed = '0;
         for (int s = 0; s < SLOTS; s++) begin
             freed[s] = (writer_free && (writer_free_slot == 7'(s))) || (copy_freed && (copy_freed_slot == 7'(s)))
-                || (verdict_freed && (verdict_freed_slot == 7'(s))) || (reload_freed && (reload_freed_slot == 7'(s)))
-                || (release_freed && (release_freed_slot == 7'(s)));
+                || (verdict_frees && (target_slot == 7'(s))) || (release_freed && (read_out_slot == 7'(s)));
+            for (int k = 0; k < PENDING; k++) begin
+                freed[s] = freed[s] || (reload_freed[k] && (reload_freed_slot[k] == 7'(s)));
+            end
         end
     end
 
@@ -988,15 +1212,34 @@ module tap_retx_tracker (
 
     // Keep the consistency checks out of synthesis, which does not read assertions
 `ifdef VERILATOR
-    always_ff @(posedge clk) begin
-        if (rst_n && drain_now) begin
-            drain_into_empty: assert (entry_state[pend_seq[5:0]] == EMPTY);
+    // Judge nothing before the first reset has acted, because a random start can leave rst_n high at first
+    logic reset_seen;
+
+    initial begin
+        reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
         end
-        if (rst_n && pend_valid) begin
-            pending_distance: assert ((pend_distance == pend_seq - rp) && (pend_in_window == (pend_distance < 8'd64))
-                && (pend_at_rp == (pend_distance == 8'd0)));
+        if (reset_seen && rst_n && drain_now) begin
+            drain_into_empty: assert (entry_state[drain_entry] == EMPTY);
         end
-        if (rst_n) begin
+        for (int k = 0; k < PENDING; k++) begin
+            if (reset_seen && rst_n && pend_valid[k]) begin
+                pending_distance: assert ((pend_distance[k] == pend_seq[k] - rp)
+                    && (pend_in_window[k] == (pend_distance[k] < 8'd64)) && (pend_at_rp[k] == (pend_distance[k] == 8'd0)));
+            end
+        end
+        if (reset_seen && rst_n && !rp_touched) begin
+            rp_view: assert ((rp_view_state == rp_state)
+                && (((rp_state != HELD) && (rp_state != DELIVERED)) || (rp_view_slot == rp_slot)));
+        end
+        if (reset_seen && rst_n) begin
+            run_flags_kept: assert ({run_nonzero, run_full, run_within} == run_flags(run_count));
+            forced_flag: assert (forced == ((force_held != 7'd0) || (force_by_copy != 7'd0)
+                || (force_by_verdict != 7'd0) || (force_by_event != 7'd0)));
             free_once: assert ((freed & free_map) == '0);
         end
     end
@@ -1011,10 +1254,10 @@ module tap_retx_tracker (
             inferred <= 1'b0;
             retransmission <= 1'b0;
         end else begin
-            stale <= copy_stale || verdict_stale;
+            stale <= stale_now;
             dropped <= copy_dropped || verdict_dropped;
             missing <= issue_run ? run_chunk[8:0] : 9'd0;
-            inferred <= commit_packet && (rp_state == HELD);
+            inferred <= commit_packet && (rp_view_state == HELD);
             retransmission <= copy_valid && (copy_attempt != 2'd0);
         end
     end

@@ -14,12 +14,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Scan ports have no outside budget in functional mode
+# Scan ports carry nothing in functional mode; 40% of the chain clock's period outside, at least that of cclk
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
 
 # In shift mode every port is timed on the test clock, 40% of its period each way
 [[timing.port]]

@@ -234,7 +234,7 @@ module dendera_tap_tb;
                          tag[15], tag[14:7], tag[6], tag[5], tag[4:3], tag[2:1], tag[0]);
     endfunction
 
-    // Open one vector file, failing the run when it is absent
+    // Check that a vector file exists
     function automatic bit file_present(input string name);
         int handle;
         handle = $fopen({case_dir, "/", name}, "r");
@@ -451,6 +451,8 @@ module dendera_tap_tb;
         logic [7:0] sequence_number;
         logic [63:0] item;
         int covered;
+        int delivered_first;
+        int delivered_count;
 
         tag = fwd_record[0][79:64];
         data = fwd_record[0][63:0];
@@ -478,6 +480,9 @@ module dendera_tap_tb;
                 fwd_item_index = fwd_item_index + 1;
             end
 
+            // Consume the covered numbers, reporting once any that should have been delivered
+            delivered_first = -1;
+            delivered_count = 0;
             for (int i = 0; i < covered; i++) begin
                 if (fwd_item_index >= fwd_item_count) begin
                     fail($sformatf("missing record for sequence %0d covers %0d numbers beyond the expected release order",
@@ -485,13 +490,24 @@ module dendera_tap_tb;
                     break;
                 end
                 item = fwd_items[fwd_item_index];
-                if (item[63:60] == ITEM_RECORD || item[39:32] != 8'(sequence_number + i)) begin
+                if (item[39:32] != 8'(sequence_number + i)) begin
                     fail($sformatf("missing record for sequence %0d (count %0d) where item %0d (kind %0d, sequence %0d) was expected",
                                    sequence_number, covered, fwd_item_index, item[63:60], item[39:32]));
                     resync_forward(8'(sequence_number + covered), 1);
                     break;
                 end
+                if (item[63:60] == ITEM_RECORD) begin
+                    if (delivered_first < 0) begin
+                        delivered_first = fwd_item_index;
+                    end
+                    delivered_count = delivered_count + 1;
+                end
                 fwd_item_index = fwd_item_index + 1;
+            end
+            if (delivered_count > 0) begin
+                fail($sformatf("missing record for sequence %0d (count %0d) covers %0d packets expected delivered, the first item %0d (sequence %0d)",
+                               sequence_number, covered, delivered_count, delivered_first,
+                               fwd_items[delivered_first][39:32]));
             end
             return;
         end

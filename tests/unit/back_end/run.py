@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Back-end unit tests.
 
-Each bench is built with Verilator into build/be/ and run twice: once as it is,
+Each bench is built with Verilator into build/unit/back_end/ (or the folder given with --out) and run twice: once as it is,
 where it must print TEST PASS, and once with +break=1, where it feeds itself a
 bad input and must print TEST FAIL.
 """
+import argparse
 import subprocess
 import sys
 import time
@@ -12,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "be"
+BUILD = ROOT / "build" / "unit" / "back_end"
 
 WRAPPERS = ["rtl/wrappers/tap_sram_256x64.sv", "rtl/wrappers/tap_sram_256x32.sv",
             "rtl/wrappers/tap_sram_64x28.sv"]
@@ -66,7 +67,14 @@ def run(binary, plusargs, log):
 
 
 def main():
-    names = sys.argv[1:] or list(BENCHES)
+    global BUILD
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", help="build folder")
+    parser.add_argument("names", nargs="*", choices=[[]] + list(BENCHES), help="benches to run (all by default)")
+    args = parser.parse_args()
+    if args.out:
+        BUILD = Path(args.out).resolve()
+    names = args.names or list(BENCHES)
     passed = 0
     failed = 0
     for name in names:

@@ -505,8 +505,9 @@ module tb_retx_tracker;
         check_done("ACK with forced release");
         check_counts("ACK with forced release", 0, 0, 63, 0, 0);
 
-        // Case: with the port stalled the forced release waits for credits, so a second overrun copy finds the
-        // pending register busy and is dropped; rp still moves past its number
+        // Case: with the port stalled the forced releases wait for credits, so a third overrun copy finds both
+        // places of the pending queue busy and is dropped; rp still moves past its number, and the late ACK of
+        // the number it forced out is stale
         restart();
         rec_ready = 1'b0;
         for (int q = 130; q <= 132; q++) begin
@@ -516,20 +517,20 @@ module tb_retx_tracker;
         expect_packet(133, 0, 1, 0, 1);
         settle(20);
         send_copy(196, 0, 1, 0);
-        send_copy(197, 0, 1, 0);
+        send_copy(197, 0, 2, 0);
+        send_copy(198, 0, 1, 0);
+        expect_missing(134, 62);
+        expect_packet(196, 0, 1, 0, 0);
+        expect_packet(197, 0, 2, 0, 0);
+        expect_missing(198, 1);
         settle(20);
         rec_ready = 1'b1;
         settle(200);
-        for (int q = 134; q <= 195; q++) begin
+        for (int q = 134; q <= 198; q++) begin
             send_verdict(1'b1, q, 0);
         end
-        expect_missing(134, 62);
-        send_verdict(1'b1, 196, 0);
-        expect_packet(196, 0, 1, 0, 0);
-        send_verdict(1'b1, 197, 0);
-        expect_missing(197, 1);
         check_done("pending busy");
-        check_counts("pending busy", 0, 1, 63, 1, 0);
+        check_counts("pending busy", 1, 1, 63, 1, 0);
 
         // Case: a verdict in the overrun range forces the release and waits in the pending register itself
         restart();
