@@ -37,7 +37,7 @@ still never logs one packet under another packet's number, but it can log a numb
 The turnaround follows from the tap's own latencies. A verdict takes about 74 ns from the reverse
 pins to the tracker, and a forward header about 52 ns from the forward pins. A reply that the far
 end sends less than 22 ns after the verdict passed the tap can therefore reach the tracker first.
-The remaining 8 ns cover the tracker's cycle from a verdict to the release it allows. With a
+The remaining 8 ns are margin for the spread of both latencies and the tracker's cycle. With a
 shorter turnaround the rules below stay correct, but the released packet can carry ``inferred``
 instead of being a plain packet record, and a burst of such replies can overflow the pending
 register (see Limits).

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/bin/bash
 # Protocol model checks
 set -u
 
@@ -24,22 +24,24 @@ check() {
         return 1
     fi
 
+    # Print every 20th progress line while the verifier runs.
     echo "== $name: checking (limit ${limit} s)"
     start=$(date +%s)
-    timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
-    status=$?
+    timeout "$limit" "$build/$name" 2>&1 | tee "$build/$name.log" |
+        awk '/states explored/ { if (++n % 20 == 0) { print; fflush() } }'
+    status=${PIPESTATUS[0]}
     seconds=$(( $(date +%s) - start ))
-    grep -E 'states explored' "$build/$name.log" | awk 'NR % 50 == 0' | tail -n 5
+
     if [ "$status" -eq 124 ]; then
         echo "FAIL $name: did not finish within ${limit} s"
         return 1
     fi
     if [ "$status" -ne 0 ] || ! grep -q 'No error found' "$build/$name.log"; then
-        grep -E 'Assertion failed|invariant .* failed|deadlock|error' "$build/$name.log" | head -n 3
-        echo "FAIL $name: see $build/$name.log"
+        grep -E 'Assertion failed|invariant .* failed|deadlock' "$build/$name.log" | head -n 3
+        echo "FAIL $name: exit status $status, see $build/$name.log"
         return 1
     fi
-    states=$(grep -E '^[[:space:]]*[0-9]+ states' "$build/$name.log" | awk '{print $1}')
+    states=$(grep -E '^[[:space:]]*[0-9]+ states,' "$build/$name.log" | awk '{print $1}')
     echo "PASS $name: $states states in ${seconds} s"
     return 0
 }

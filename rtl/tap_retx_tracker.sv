@@ -1139,11 +1139,21 @@ module tap_retx_tracker (
         end
     end
 
+    // Offer a slot freed by a release or a copy at once when the map has none, which saves the cycle through the
+    // map while slots are short
+    logic        bypass_release;
+    logic        bypass_copy;
+
+    assign bypass_release = offer_load && !offer_found && release_freed;
+    assign bypass_copy = offer_load && !offer_found && !release_freed && copy_freed;
+
     always_comb begin
         freed = '0;
         for (int s = 0; s < SLOTS; s++) begin
-            freed[s] = (writer_free && (writer_free_slot == 7'(s))) || (copy_freed && (copy_freed_slot == 7'(s)))
-                || (verdict_frees && (target_slot == 7'(s))) || (release_freed && (read_out_slot == 7'(s)));
+            freed[s] = (writer_free && (writer_free_slot == 7'(s)))
+                || (copy_freed && !bypass_copy && (copy_freed_slot == 7'(s)))
+                || (verdict_frees && (target_slot == 7'(s)))
+                || (release_freed && !bypass_release && (read_out_slot == 7'(s)));
             for (int k = 0; k < PENDING; k++) begin
                 freed[s] = freed[s] || (reload_freed[k] && (reload_freed_slot[k] == 7'(s)));
             end
@@ -1199,13 +1209,17 @@ module tap_retx_tracker (
         end else begin
             free_map <= free_map_next[SLOTS-1:0];
             if (offer_load) begin
-                alloc_valid <= offer_found;
+                alloc_valid <= offer_found || bypass_release || bypass_copy;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (offer_load) begin
+        if (bypass_release) begin
+            alloc_slot <= read_out_slot;
+        end else if (bypass_copy) begin
+            alloc_slot <= copy_freed_slot;
+        end else if (offer_load) begin
             alloc_slot <= offer_index;
         end
     end

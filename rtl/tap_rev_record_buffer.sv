@@ -170,8 +170,10 @@ module tap_rev_record_buffer (
         end
     end
 
-    // Read the frame's words while the queue has room
-    assign read_issue = frame_active && !word_write && ({1'b0, queue_count} + {2'd0, read_inflight} < 3'd2);
+    // Read the frame's words while the queue has room, counting the word that leaves it in this cycle, so that
+    // a frame streams at one word a cycle
+    assign read_issue = frame_active && !word_write
+        && ({1'b0, queue_count} + {2'd0, read_inflight} - {2'd0, queue_pop} < 3'd2);
     assign read_tag = {1'b1, read_seq, read_first, (read_left == 6'd1), read_status, read_attempt, 1'b0};
 
     always_ff @(posedge clk) begin
