@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS ?= 6
 SIGNOFF_CONFIG := signoff/dendera_tap.toml
 
@@ -9,7 +10,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final early flow-check signoff views clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush targets signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design and bench checks, with mutants"
@@ -63,16 +64,53 @@ route:
 final:
 	$(ORFS) finish
 
-early: build/place/dendera_tap.odb
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_NAME=3_place
+
+place-image:
+	$(PYTHON_EXE) scripts/flow_image.py $(FLOW_RESULTS)/3_place.odb build/flow/place.png
+
+early:
 	signoff run $(SIGNOFF_CONFIG) --early build/place/dendera_tap.odb
 
-flow-check: build/place/dendera_tap.odb
-	$(PYTHON) scripts/flow_check.py build/place/dendera_tap.odb
+# The project's own target scripts
+flow-check:
+	$(PYTHON_EXE) scripts/flow_check.py $(FLOW_RESULTS)
 
-ci: model-check unit test place early flow-check
+slvt:
+	$(PYTHON_EXE) scripts/slvt_share.py $(FLOW_RESULTS)/3_place.odb
 
+utilization:
+	$(PYTHON) scripts/utilization.py $(FLOW_RESULTS)/3_place.odb
+
+xprop:
+	$(PYTHON) scripts/xprop_reset.py
+
+xprop-netlist:
+	$(PYTHON) scripts/xprop_reset.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+latency:
+	$(PYTHON) scripts/release_latency.py
+
+latency-netlist:
+	$(PYTHON) scripts/release_latency.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+gray-bus:
+	$(PYTHON) scripts/gray_bus.py $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.odb
+
+targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check
+
+ci: model-check unit test place early flow-check slvt utilization xprop latency
+
+# Sign-off runs the command and then every own target script, and fails if either misses
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) -k targets || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/place build/signoff

@@ -49,6 +49,7 @@ module tb_retx_tracker;
 
     int          break_mode = 0;
     int          errors = 0;
+    logic        strict_alloc = 1'b0;
     int          cycle = 0;
 
     tap_retx_tracker dut (
@@ -150,6 +151,11 @@ module tb_retx_tracker;
     task automatic send_copy_verdict(input int seq, input int attempt, input int length, input int status,
             input logic with_verdict, input logic ack, input int verdict_seq, input int verdict_attempt);
         int slot;
+        // A real packet writer skips a packet that finds no slot offered at its header
+        if (strict_alloc && !alloc_valid) begin
+            $display("ERROR cycle %0d: no slot offered for the copy of %0d", cycle, seq);
+            errors++;
+        end
         while (!alloc_valid) begin
             tick();
         end
@@ -387,6 +393,12 @@ module tb_retx_tracker;
         if (!$value$plusargs("break=%d", break_mode)) begin
             break_mode = 0;
         end
+
+        // Run a few cycles from the power-up state before the first reset, as a random-start simulation does
+        if ($test$plusargs("late_reset")) begin
+            rst_n = 1'b1;
+            settle(4);
+        end
         restart();
 
         // Free a slot that is already free, which the tracker's own check must catch
@@ -531,6 +543,31 @@ module tb_retx_tracker;
         end
         check_done("pending busy");
         check_counts("pending busy", 1, 1, 63, 1, 0);
+
+        // Case: the ACKs of a whole window are lost, so every later copy proves one number; with the port
+        // flowing, each copy must find a slot and a place in the pending queue
+        restart();
+        for (int q = 0; q < 64; q++) begin
+            send_copy(q, 0, 2, 0);
+        end
+        settle(20);
+        for (int q = 0; q < 16; q++) begin
+            expect_packet(q, 0, 2, 0, 1);
+        end
+        for (int q = 16; q < 80; q++) begin
+            expect_packet(q, 0, 2, 0, 0);
+        end
+        strict_alloc = 1'b1;
+        for (int q = 64; q < 80; q++) begin
+            send_copy(q, 0, 2, 0);
+        end
+        strict_alloc = 1'b0;
+        settle(40);
+        for (int q = 16; q < 80; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        check_done("lost block of ACKs");
+        check_counts("lost block of ACKs", 0, 0, 0, 16, 0);
 
         // Case: a verdict in the overrun range forces the release and waits in the pending register itself
         restart();
