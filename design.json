@@ -86,7 +86,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=regs",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=reset_parity",
+      "+test=outage"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 # Timing repair on the built tree
 set block [ord::get_db_block]
 
-# Collect the leaf nets of a clock tree: nets below the root, through buffers only, that clock a register
+# Collect the nets below a clock root, through buffers only, that clock a register
 proc clock_leaves {root} {
     set leaves {}
     set waiting [list $root]
@@ -58,7 +58,14 @@ foreach entry $::macro_clock_pins {
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set x [expr {[$box xMin] > [[[$block findInst $name] getBBox] xMin] + 1000 ? [$box xMax] + 2 * $micron : [$box xMin] - 2 * $micron - [[$best getMaster] getWidth]}]
+
+    # Put it just outside the macro's pin edge, where detailed placement finds it a row
+    set macro_box [[$block findInst $name] getBBox]
+    if {[$box xMin] > [$macro_box xMin] + $micron} {
+        set x [expr {[$box xMax] + 2 * $micron}]
+    } else {
+        set x [expr {[$box xMin] - 2 * $micron - [[$best getMaster] getWidth]}]
+    }
     $buffer setLocation $x [$box yMin]
     $buffer setPlacementStatus PLACED
     puts "cts: $name/$pin on its own [[$best getMaster] getName], beside [$best getName] [format %.1f [expr {$nearest / double($micron)}]] um away"

@@ -1,8 +1,8 @@
 # Clock tree preparation
 
 # Take the macros' clock pins off their nets
-# The tree builder gives the macros a tree of their own, which reaches them well before the registers. They are
-# hung on the registers' tree after it is built (post_cts.tcl).
+# The tree builder gives the macros a tree of their own, which reaches them well before the registers. Each gets a
+# buffer on the registers' tree once that is built.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

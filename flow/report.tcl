@@ -4,9 +4,9 @@ load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 estimate_parasitics -placement
 set out [open $::env(REPORTS_DIR)/$::env(REPORT_NAME).timing.txt w]
 
-# Sum slack by path group at each corner, one group a clock and one for the bounded paths
+# Sum slack by clock at each corner
 foreach corner {slow fast} side {max min} {
-    foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] [list "path delay"]] {
+    foreach group [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         set paths [find_timing_paths -path_delay $side -path_group $group -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
         set total 0.0
         foreach path $paths {
@@ -14,7 +14,7 @@ foreach corner {slow fast} side {max min} {
         }
         set worst [find_timing_paths -path_delay $side -path_group $group -corner $corner]
         set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
-        set line [format "%-5s %-4s %-10s worst %8s ps  total %10.1f ps  failing %d" $corner $side $group $slack $total [llength $paths]]
+        set line [format "%-5s %-4s %-9s worst %8s ps  total %10.1f ps  failing %d" $corner $side $group $slack $total [llength $paths]]
         puts $line
         puts $out $line
     }

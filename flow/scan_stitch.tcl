@@ -50,7 +50,8 @@ dict for {domain indices} $chains {
     }]]
     set count [llength $members]
     set strips [llength $indices]
-    foreach index $indices strip [lrange {0 1 2 3 4 5 6 7 8 9 10 11} 0 [expr {$strips - 1}]] {
+    set strip 0
+    foreach index $indices {
         set part [lrange $members [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
 
         # Run north up the west half of the strip and back south down the east half, so both ends lie near the scan pins
@@ -86,6 +87,7 @@ dict for {domain indices} $chains {
         foreach inst $order {
             puts $report "  [$inst getName]"
         }
+        incr strip
     }
 }
 close $report

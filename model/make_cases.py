@@ -133,8 +133,16 @@ def case_skew():
     # move fwd0 31 words later and one bit on, fwd1 one bit on (offset 31 becomes 0 a word earlier)
     s.lane_faults = [farend.LaneFault("insert", 0, 75, bits=31, shift=31),
                      farend.LaneFault("slip", 1, 75, bits=1)]
+    random_ready(s, 1000 * NS, 208, 0x5EED)
     s.loose = True
     return s
+
+
+def random_ready(s, start, level, seed, stop=None):
+    """Drive rec_ready at random (high with probability level/256 each cycle) from start until stop."""
+    s.events.append((start, 8, 0, 0, (seed << 16) | level))
+    if stop is not None:
+        s.events.append((stop, 3, 0, 0, 1))
 
 
 def case_fec_errors():
@@ -384,6 +392,203 @@ def case_resets():
     return s
 
 
+def marker_after(probe, lane, time):
+    """Return the time of the first marker of a lane at or after a time."""
+    block = 0
+    while probe.marker_time(lane, block) < time:
+        block += 1
+    return probe.marker_time(lane, block)
+
+
+def lone_lost_ack(s, phase, seed):
+    """Lose the ACK of a phase's first packet on the reverse line at the tap; return a getter of its copy end."""
+    found = {}
+
+    def choose(built):
+        number = phase.numbers[0]
+        s.reverse_errors[verdict_block(built, number, 0, line.FRAME_ACK)] = burst_errors(64, 32, seed)
+        copy = next(c for c in built.copies if c.n == number and c.attempt == 0)
+        found["end"] = built.forward_end(copy.end[0])
+
+    return choose, found
+
+
+def case_reset_parity():
+    s = base_scenario("reset_parity", 131, 24)
+    s.notes = ("each domain reset alone after the other parity of configuration writes than in resets: cclk after "
+               "one TIMEOUT write (a lone lost ACK then leaves at the new timeout), pclk after one TIMEOUT and one "
+               "LANE_CFG write (the core then uses the reset value, and a later write still arrives), fck0, fck1 "
+               "and rck after two LANE_CFG writes (STATUS shows lock at the new marker count), then rck stopped "
+               "through a pclk reset and LANE_CFG written after it restarts (the lane relocks at the new count)")
+    probe = farend.Line(s)
+    lengths = mixed_lengths(132, 100000)
+    phases = install_phases(s, [
+        Phase(500 * NS, 2800 * NS, lengths),
+        Phase(4000 * NS, 7000 * NS, lengths, spacing=1200 * NS, limit=3),
+        Phase(7000 * NS, 8600 * NS, lengths),
+        Phase(9000 * NS, 12000 * NS, lengths, spacing=1200 * NS, limit=3),
+        Phase(12000 * NS, 17000 * NS, lengths),
+        Phase(17000 * NS, 24000 * NS, lengths, limit=0),
+    ])
+    s.reverse_frame = reverse_fill(133, 0, 20)
+    s.counter_reads = []
+
+    # cclk after an odd count: one TIMEOUT write, then the lone lost ACK leaves at 12 x 256 cycles
+    write_register(s, 300 * NS, 0x08, 12)
+    reset_pulse(s, 0, 2000 * NS, 500 * NS)
+    read_check(s, 2500 * NS, 0x08, 0xFFFFFFFF, 12)
+    s.counter_reads.append((2500 * NS, 0x4C))
+
+    # pclk after an odd count of both links
+    write_register(s, 7200 * NS, 0x08, 4)
+    write_register(s, 7200 * NS, 0x0C, 0x45)
+    reset_pulse(s, 4, 8000 * NS, 200 * NS)
+    read_check(s, 8200 * NS, 0x08, 0xFFFFFFFF, 32)
+    read_check(s, 8200 * NS, 0x0C, 0xFFFFFFFF, 0x42)
+
+    # lanes after an even count: lock takes six markers afterwards; each release just after a marker
+    write_register(s, 12000 * NS, 0x0C, 0x43)
+    write_register(s, 12100 * NS, 0x0C, 0x46)
+    for domain, lane, start, early, late in ((1, 0, 12500 * NS, 250 * NS, 700 * NS),
+                                             (2, 1, 13800 * NS, 250 * NS, 700 * NS),
+                                             (3, 2, 15000 * NS, 900 * NS, 1900 * NS)):
+        release = marker_after(probe, lane, start + 300 * NS) + 10 * NS
+        s.events.append((start, 1, domain, 0, 0))
+        s.events.append((release, 2, domain, 0, 0))
+        read_check(s, release, 0x0C, 0xFFFFFFFF, 0x46)
+        read_check(s, release + early, 0x10, 1 << lane, 0)
+        read_check(s, release + late, 0x10, 1 << lane, 1 << lane)
+
+    # rck stopped through a pclk reset; LANE_CFG written once the clock is back
+    stop, restart = 18000 * NS, 18600 * NS
+    s.events.append((stop, 6, 3, 0, 0))
+    reset_pulse(s, 4, 18100 * NS, 200 * NS)
+    read_check(s, 18300 * NS, 0x08, 0xFFFFFFFF, 32)
+    read_check(s, 18500 * NS, 0x10, 0x1E0, 0x100)
+    s.events.append((restart, 7, 3, 0, 0))
+    s.lane_faults.append(farend.LaneFault("stop", 2, 0, start=stop, stop=restart))
+    write_register(s, 18650 * NS, 0x0C, 0x48)
+    read_check(s, 19000 * NS, 0x10, 0x100, 0)
+    read_check(s, restart + 2000 * NS, 0x10, 0x4, 0)
+    read_check(s, restart + 3400 * NS, 0x10, 0x4, 0x4)
+
+    # lone lost ACKs of the cclk and pclk parts
+    first_lone, first_found = lone_lost_ack(s, phases[1], 134)
+    second_lone, second_found = lone_lost_ack(s, phases[3], 135)
+
+    def choose_errors(built):
+        first_lone(built)
+        second_lone(built)
+        end = first_found["end"]
+        s.counter_reads.extend([(end + 2200 * NS, 0x4C), (end + 3500 * NS, 0x4C)])
+        end = second_found["end"]
+        s.counter_reads.extend([(end + 1500 * NS, 0x4C), (end + 2600 * NS, 0x4C)])
+        write_register(s, end + 2000 * NS, 0x08, 6)
+        s.registers[0x08] = 32
+
+    s.choose_errors = choose_errors
+    s.registers[0x0C] = 0x48
+
+    def verify(built, outcomes):
+        # the STATUS reads of lock need the marker counts to differ by a wide margin
+        for lane, release, early, late in lock_reads:
+            period = probe.marker_time(lane, 1) - probe.marker_time(lane, 0)
+            first = marker_after(probe, lane, release + 5 * NS)
+            old_lock = first + period
+            new_lock = first + 5 * period
+            assert old_lock + 40 * NS < release + early < new_lock - 40 * NS, (lane, release)
+            assert new_lock + 40 * NS < release + late, (lane, release)
+
+    lock_reads = []
+    for when, kind, argument, _, _ in s.events:
+        if kind == 2 and argument in (1, 2, 3) and when > 1000 * NS:
+            lane = argument - 1
+            lock_reads.append((lane, when, 250 * NS if lane < 2 else 900 * NS, 700 * NS if lane < 2 else 1900 * NS))
+    s.verify = verify
+    s.loose = True
+    return s
+
+
+def case_outage():
+    s = base_scenario("outage", 141, 15)
+    s.notes = ("1: window-limited streaming, a forward block lost at the tap cuts a packet and loses copies while "
+               "the far end NAKs the next one. 2: a 29-word packet whose ACK is lost, 63 short packets, then the "
+               "overrun copy 64 ahead and its ACK soon after. 3: every lane clock stopped at the tap for 1.5 us "
+               "while the far end moves 180 numbers on, so four stale copies reload the pointer. 4: a window of "
+               "64 copies of 29 words delivered at once by the last ACK, then 29 empty packets at once (the stated "
+               "capacity limit: each is a record, missing, or left unreleased when its ACK is an overrun too)")
+    s.end_time = 24 * US
+    s.duration = 24 * US
+    fast = dict(receiver_delay=160 * NS, sender_delay=0)
+    phases = install_phases(s, [
+        Phase(500 * NS, 3500 * NS, mixed_lengths(142, 100000, 0, 3), naked=[120]),
+        Phase(4000 * NS, 4400 * NS, lambda n: 29, limit=1),
+        Phase(4400 * NS, 4900 * NS, mixed_lengths(143, 100000, 0, 1), limit=63),
+        Phase(4900 * NS, 7000 * NS, mixed_lengths(144, 100000, 0, 3), pace=150 * NS, limit=8),
+        Phase(7600 * NS, 9000 * NS, lambda n: 0, limit=180, **fast),
+        Phase(11000 * NS, 12500 * NS, mixed_lengths(145, 100000, 0, 5), pace=300 * NS),
+        Phase(13000 * NS, 18000 * NS, lambda n: 29, limit=64, naked=[0], retransmit_delay=4500 * NS),
+        Phase(18000 * NS, 21000 * NS, lambda n: 0, limit=29, **fast),
+    ])
+    s.reverse_frame = reverse_fill(146, 0, 3)
+
+    # stop every lane clock at the tap only; the far end sees the whole burst of phase 5
+    stop, restart = 7500 * NS, 9000 * NS
+    for lane in range(3):
+        s.events.append((stop, 6, lane + 1, 0, 0))
+        s.events.append((restart, 7, lane + 1, 0, 0))
+        s.lane_faults.append(farend.LaneFault("stop", lane, 0, start=stop, stop=restart))
+
+    def choose_errors(built):
+        # lose the forward block that carries the copies just before the NAKed one
+        naked = phases[0].numbers[120]
+        before = next(c for c in built.copies if c.n == naked - 3 and c.attempt == 0)
+        s.forward_errors[before.end[0]] = burst_errors(32, 64, 147)
+        # lose the lone ACK of the long packet
+        s.reverse_errors[verdict_block(built, phases[1].numbers[0], 0, line.FRAME_ACK)] = burst_errors(64, 32, 148)
+
+    s.choose_errors = choose_errors
+
+    def verify(built, outcomes):
+        burst = phases[4].numbers
+        last = max(built.forward_end(c.end[0]) for c in built.copies if c.n in burst)
+        assert len(burst) == 180 and last < restart - 100 * NS, (len(burst), last)
+        # every variant must reload the pointer and end with it set
+        for outcome in outcomes:
+            assert outcome.rp_set
+        print("case outage: burst %d..%d ends %.2f us, before the restart at %.2f us" % (
+            burst[0], burst[-1], last / 1e6, restart / 1e6))
+
+    def adjust(built, forward, reverse, counters):
+        # Overrun copies beyond the free slots and the pending queue may be dropped. Their ACKs can be overruns
+        # that find the pending queue busy as well, and such a number then waits for later traffic to force it,
+        # so it may be a record, missing, or not released at all.
+        limited = set(phases[7].numbers)
+        for item in forward:
+            if item.number in limited:
+                item.kind = 3
+                item.mask &= ~0x1
+        for name, extra in (("DROPPED", 2 * len(limited)), ("MISSING", len(limited))):
+            low, high = counters[name]
+            counters[name] = (low, high + extra)
+
+        # one reverse record goes between two forward records of the drain, so frames that do not fit are dropped
+        last_ack = next(f for f in built.frames if f.n == phases[6].numbers[0] and f.attempt == 1
+                        and f.frame_type == line.FRAME_ACK)
+        drain_start = built.reverse_end(last_ack.end[0]) - 200 * NS
+        drain_stop = drain_start + 3500 * NS
+        for item in reverse:
+            if drain_start <= built.reverse_end(built.frames[item.number].end[0]) <= drain_stop:
+                item.kind = 3
+        widen(counters, ["REV_FRAMES_DROPPED"])
+        return forward, reverse, counters
+
+    s.adjust = adjust
+    s.verify = verify
+    s.loose = True
+    return s
+
+
 def case_regs():
     s = base_scenario("regs", 171, 10)
     s.notes = ("counters cleared while they count (one CLEAR, then two back to back), TIMEOUT written three times "
@@ -433,12 +638,15 @@ def case_alignment():
     s.reverse_frame = reverse_fill(163, 0, 20)
     s.lane_faults = [farend.LaneFault("slip", 1, 40), farend.LaneFault("garbage", 2, 16, blocks=5),
                      farend.LaneFault("garbage", 0, 120, blocks=2)]
+    # random rec_ready only away from the overrun copies that follow the lost ACKs (6.3 to 8.4 us)
+    random_ready(s, 1000 * NS, 208, 0xA11E, stop=5000 * NS)
+    random_ready(s, 9500 * NS, 208, 0xA11F)
     s.loose = True
     return s
 
 
 CASES = [case_workload, case_capacity, case_skew, case_fec_errors, case_verdicts, case_backpressure,
-         case_resets, case_regs, case_alignment]
+         case_resets, case_regs, case_alignment, case_reset_parity, case_outage]
 
 
 # file output
@@ -538,6 +746,17 @@ def generate(builder):
         print("case %s: allowed: %s" % (s.name, text))
     if len(allowed) > 6:
         print("case %s: allowed: %d more differences" % (s.name, len(allowed) - 6))
+    for when, address in getattr(s, "counter_reads", ()):
+        values = set().union(*(o.snapshots[(when, address)] for o in outcomes))
+        if len(values) != 1 or len(set(values.pop())) != 1:
+            raise SystemExit("case %s: counter %02x read at %d ns is not certain: %s"
+                             % (s.name, address, when // NS, sorted(set().union(
+                                 *(o.snapshots[(when, address)] for o in outcomes)))))
+        value = next(iter(outcomes[0].snapshots[(when, address)]))[0]
+        print("case %s: counter %02x read at %d ns: %d" % (s.name, address, when // NS, value))
+        read_check(s, when, address, 0xFFFFFFFF, value)
+    if hasattr(s, "verify"):
+        s.verify(built, outcomes)
     rp_states = set(o.rp_set for o in outcomes)
     rp_set = rp_states.pop() if len(rp_states) == 1 else None
 

@@ -114,17 +114,33 @@ class Prediction:
         self.copies_by_start = {copy.start: copy for copy in built.copies}
         self.frames_by_start = {frame.start: frame for frame in built.frames}
 
+    def register_changes(self, address, reset_value):
+        """Return [(time, value)] of a configuration register, a pclk reset returning it to its reset value."""
+        changes = [(0, reset_value)]
+        for when, kind, argument, _, data in sorted(self.scenario.events):
+            if kind == 4 and argument == address:
+                changes.append((when, data))
+            elif kind == 1 and argument == 4:
+                changes.append((when, reset_value))
+        return changes
+
     def timeout_at(self, time):
         """Return the TIMEOUT value in force in the core at a time."""
         value = 32
-        for when, kind, argument, _, data in sorted(self.scenario.events):
+        for when, data in self.register_changes(0x08, 32):
             if when > time:
                 break
-            if kind == 4 and argument == 0x08:
-                value = data
-            elif kind == 1 and argument == 4:
-                value = 32
+            value = data
         return value
+
+    def lock_markers(self, time):
+        """Return the markers a lane needs to lock when it starts hunting at a time (LANE_CFG[3:0])."""
+        value = 0x42
+        for when, data in self.register_changes(0x0C, 0x42):
+            if when > time:
+                break
+            value = data
+        return max(value & 0xF, 2)
 
     # block schedule
     def _lane_marker_time(self, lane, block):
@@ -139,7 +155,8 @@ class Prediction:
     def _relock(self, lanes, time, blocks):
         early = self.variant.early(lanes)
         first = max(self._first_marker_after(lane, time, blocks) for lane in lanes)
-        return first + (1 if early else 2)
+        markers = self.lock_markers(time)
+        return first + (markers - 1 if early else markers)
 
     def _core_resume(self, lanes, release, blocks):
         """Return the first block written after cclk leaves reset with the lanes locked.
@@ -199,9 +216,13 @@ class Prediction:
                 end_of = built.forward_end if fault.lane < 2 else built.reverse_end
                 margin = 0 if early else 150 * NS
                 start = next(b for b in range(blocks) if end_of(b) >= fault.start - margin)
-                resume = self._first_marker_after(fault.lane, fault.stop, blocks) + (1 if early else 7)
+                # the restarted lane may miss four markers, then hunts and locks again
+                markers = self.lock_markers(fault.stop + 3 * (built.marker_time(fault.lane, 1)
+                                                              - built.marker_time(fault.lane, 0)))
+                resume = self._first_marker_after(fault.lane, fault.stop, blocks) + (1 if early else 5 + markers)
                 lost.append((start, resume))
                 self.events.append((fault.stop + 300 * NS, "lock_loss_maybe", fault))
+                self.events.append((fault.stop, "garbage_blocks", ("FWD_" if fault.lane < 2 else "REV_", 4)))
                 continue
             if fault.kind in ("slip", "insert"):
                 resume = fault.block + (4 if early else 6)
@@ -360,6 +381,10 @@ class Tracker:
         self.block_step = max(block_cycles - 32, 1)
         longest_frame = max((len(frame.words) for frame in built.frames), default=1)
         self.drain_margin = 30 + longest_frame + 16
+        self.longest_frame = longest_frame
+        # a TIMEOUT write reaches the core a little after the register access
+        self.timeout_changes = [(when + (100 * NS if when else 0), value)
+                                for when, value in prediction.register_changes(0x08, 32)]
         self.clear(0)
 
     def clear(self, time):
@@ -370,14 +395,21 @@ class Tracker:
         self.activity = {}
         self.busy_until = None
         self.busy_numbers = set()
+        self.flush_until = None
+        self.gap_from = None
 
     def port_stalled(self, time):
-        """True from a fall of rec_ready until DRAIN_NS after it rises again."""
+        """True from a fall of rec_ready until DRAIN_NS after it rises again.
+
+        A stretch of random rec_ready counts as a stall throughout, since it may hold the port low for any
+        number of cycles."""
         low = None
         for when, kind, _, _, value in sorted(self.scenario.events):
-            if kind != 3:
+            if kind == 8 and value & 0xFF < 256 and low is None:
+                low = when
+            elif kind != 3:
                 continue
-            if value & 1 == 0 and low is None:
+            elif value & 1 == 0 and low is None:
                 low = when
             elif value & 1 and low is not None:
                 if low <= time <= when + DRAIN_NS:
@@ -432,20 +464,30 @@ class Tracker:
                 return True
         return False
 
-    def timeout_length(self):
-        units = self.prediction.timeout_at(self.rp_since)
-        if units == 0:
-            return None
-        return (units + self.prediction.variant.timeout_shift) * 256 * self.scenario.cclk_period
+    def timeout_fire(self):
+        """Return when the number at the pointer times out, or None.
+
+        The wait is compared with the TIMEOUT value in force at each moment, so a write that lowers it below
+        the time already waited releases the number as soon as the value arrives."""
+        start = max(self.rp_since, self.activity.get(self.rp, 0))
+        changes = self.timeout_changes
+        for position, (when, units) in enumerate(changes):
+            following = changes[position + 1][0] if position + 1 < len(changes) else None
+            if following is not None and following <= start:
+                continue
+            if units == 0:
+                continue
+            length = (units + self.prediction.variant.timeout_shift) * 256 * self.scenario.cclk_period
+            fire = max(start + length, when)
+            if following is None or fire < following:
+                return fire
+        return None
 
     def timeout_until(self, time):
         """Apply release timeouts that fire before the given time."""
         while self.rp is not None and self.timeout_condition():
-            length = self.timeout_length()
-            if length is None:
-                return
-            fire = max(self.rp_since, self.activity.get(self.rp, 0)) + length
-            if fire > time:
+            fire = self.timeout_fire()
+            if fire is None or fire > time:
                 return
             self.release_one(fire, True)
             self.run_releases(fire)
@@ -454,23 +496,38 @@ class Tracker:
         """Return the earliest time a pending timeout could fire, if one is pending at the end."""
         if self.rp is None or not self.timeout_condition():
             return None
-        length = self.timeout_length()
-        if length is None:
-            return None
-        return max(self.rp_since, self.activity.get(self.rp, 0)) + length
+        return self.timeout_fire()
 
     def reload(self, time, origin):
-        """Flush the old window, then cover the numbers up to the new copy with one gap."""
-        self.warn("pointer reloaded at %d" % origin.n)
+        """Flush the old window and unset the pointer; the next attempt-0 copy loads it after one gap.
+
+        The copy that completes the run of stale copies is dropped, and so is every copy and verdict until the
+        flush has released the old window: at least one cycle for each of its 64 numbers, and in the late
+        variants also every beat of the held copies it streams, with a reverse record between any two."""
+        self.warn("pointer reloaded after copy %d" % origin.n)
+        first = len(self.releases)
         self.force_to(time, self.rp + 64)
+        flushed = self.releases[first:]
+        cycles = 64 + 8
+        if self.prediction.variant.edge == "late":
+            cycles = 64 * 2 + sum(len(entry[3]["words"]) + self.longest_frame + 4
+                                  for entry in flushed if entry[2] == "data") + 60
+        self.flush_until = time + cycles * self.scenario.cclk_period
+        self.gap_from = self.rp
+        self.rp = None
+        self.table = {}
+        self.stale_run = 0
+
+    def load_after_gap(self, time, origin):
+        """Release the numbers between the flushed window and the copy that loads the pointer."""
+        self.rp = self.gap_from
         gap = (origin.sequence - (self.base + self.rp)) & 0xFF
         for _ in range(gap):
             self.release_one(time, True)
         if self.rp != origin.n:
             self.warn("reload gap reaches %d, the copy is %d" % (self.rp, origin.n))
         self.rp = origin.n
-        self.table = {}
-        self.stale_run = 0
+        self.gap_from = None
 
     def overrun_copy(self, time, item, index, released):
         """Note an overrun copy that can meet the pending register still holding an earlier one.
@@ -498,12 +555,17 @@ class Tracker:
         origin = item["origin"]
         sequence = origin.sequence
         attempt = origin.attempt
+        if self.flush_until is not None and time < self.flush_until:
+            self.counters.add("DROPPED")
+            return
         if self.rp is None:
             if attempt != 0:
                 self.counters.add("STALE", certain=False)
                 self.counters.add("DROPPED", certain=False)
                 self.warn("retransmission %d.%d while the pointer is unset" % (origin.n, attempt))
                 return
+            if self.gap_from is not None:
+                self.load_after_gap(time, origin)
             self.rp = origin.n
             self.rp_since = time
         distance = self.distance(sequence)
@@ -512,10 +574,9 @@ class Tracker:
             if attempt != 0:
                 return
             self.stale_run += 1
-            if self.stale_run < 4:
-                return
-            self.reload(time, origin)
-            distance = 0
+            if self.stale_run == 4:
+                self.reload(time, origin)
+            return
         elif attempt == 0:
             self.stale_run = 0
         index = self.rp + distance
@@ -546,7 +607,7 @@ class Tracker:
         sequence = origin.sequence
         attempt = origin.attempt
         ack = origin.frame_type == line.FRAME_ACK
-        if self.rp is None:
+        if self.rp is None or (self.flush_until is not None and time < self.flush_until):
             self.counters.add("STALE", certain=False)
             return
         distance = self.distance(sequence)
@@ -650,6 +711,10 @@ def predict(built, variant, forward_results, reverse_results, warnings, edges=(f
             events.append((end_of(first), 1, "gap", resume - first))
     for assert_time, release in prediction.resets[0][1:]:
         events.append((assert_time, 0, "reset", release))
+    # counter reads: the value is taken in some cycle between the request and the answer
+    for when, address in getattr(s, "counter_reads", ()):
+        for offset in (0, 150 * NS):
+            events.append((when + offset, 3, "snapshot", (when, address)))
     for when, kind, argument, _, data in s.events:
         if kind == 4 and argument == 0x18:
             events.append((when, 0, "clear_high", data))
@@ -685,9 +750,20 @@ def predict(built, variant, forward_results, reverse_results, warnings, edges=(f
         return times
 
     reverse_arrivals = []
+    snapshots = {}
+    names = dict(COUNTERS)
     for time, _, kind, payload in events:
         if time > late_end:
             break
+        if kind == "snapshot":
+            name = names[payload[1]]
+            if time < in_reset_until:
+                value = (0, 0)
+            else:
+                tracker.timeout_until(time)
+                value = (counters.low[name], counters.high[name])
+            snapshots.setdefault(payload, set()).add(value)
+            continue
         if kind in ("copy", "frame") and time > end:
             continue
         if kind in ("clear_high", "clear_low"):
@@ -772,6 +848,7 @@ def predict(built, variant, forward_results, reverse_results, warnings, edges=(f
             continue
         outcome.forward[index] = (kind, item, inferred, time > end - 500 * NS)
     outcome.counters = counters
+    outcome.snapshots = snapshots
     outcome.releases = tracker.releases
     outcome.rp_set = tracker.rp is not None
     outcome.risk = set(tracker.risk)

@@ -159,6 +159,7 @@ module tap_record_out (
     logic        check_arrived;
     logic        check_moved;
     logic [79:0] check_beat [2];
+
     // Judge nothing before the first reset has acted, because a random start can leave rst_n high at first
     logic        reset_seen;
 

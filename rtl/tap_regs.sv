@@ -73,7 +73,6 @@ module tap_regs (
     logic        core_send;
     logic        core_ready;
     logic        core_link_up;
-    logic        core_in_reset;
     logic        core_dirty;
     logic [33:0] core_config;
     logic        core_load;
@@ -81,7 +80,6 @@ module tap_regs (
     logic [2:0]  lane_send;
     logic [2:0]  lane_ready;
     logic [2:0]  lane_link_up;
-    logic [2:0]  lane_in_reset;
     logic [2:0]  lane_dirty;
     logic [7:0]  fwd0_config;
     logic [7:0]  fwd1_config;
@@ -184,7 +182,7 @@ module tap_regs (
         .src_data      ({clear_pending, timeout, ctrl}),
         .src_ready     (core_ready),
         .src_link_up   (core_link_up),
-        .src_peer_reset(core_in_reset),
+        .src_peer_reset(),
         .dst_clk       (cclk),
         .dst_rst_n     (cclk_rst_n),
         .dst_data      (core_config),
@@ -205,7 +203,7 @@ module tap_regs (
         .src_data      (lane_config),
         .src_ready     (lane_ready[0]),
         .src_link_up   (lane_link_up[0]),
-        .src_peer_reset(lane_in_reset[0]),
+        .src_peer_reset(),
         .dst_clk       (fck0),
         .dst_rst_n     (fck0_rst_n),
         .dst_data      (fwd0_config),
@@ -222,7 +220,7 @@ module tap_regs (
         .src_data      (lane_config),
         .src_ready     (lane_ready[1]),
         .src_link_up   (lane_link_up[1]),
-        .src_peer_reset(lane_in_reset[1]),
+        .src_peer_reset(),
         .dst_clk       (fck1),
         .dst_rst_n     (fck1_rst_n),
         .dst_data      (fwd1_config),
@@ -239,7 +237,7 @@ module tap_regs (
         .src_data      (lane_config),
         .src_ready     (lane_ready[2]),
         .src_link_up   (lane_link_up[2]),
-        .src_peer_reset(lane_in_reset[2]),
+        .src_peer_reset(),
         .dst_clk       (rck),
         .dst_rst_n     (rck_rst_n),
         .dst_data      (rev_config),
@@ -338,7 +336,8 @@ module tap_regs (
         .q    (core_status_seen)
     );
 
-    assign status = {23'd0, lane_in_reset, core_in_reset, core_status_seen, lane_locked_seen};
+    // A domain reads as in reset until its configuration link is up again, which also covers a stopped lane clock
+    assign status = {23'd0, ~lane_link_up, ~core_link_up, core_status_seen, lane_locked_seen};
 
     // Select the register read
     always_comb begin

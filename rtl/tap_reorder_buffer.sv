@@ -126,6 +126,7 @@ module tap_reorder_buffer (
 `ifdef VERILATOR
     logic        check_go [2];
     logic [15:0] check_tag [2];
+
     // Judge nothing before the first reset has acted, because a random start can leave rst_n high at first
     logic        reset_seen;
 

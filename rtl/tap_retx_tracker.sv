@@ -135,8 +135,7 @@ module tap_retx_tracker (
     logic [PENDING-1:0] pend_take_verdict;
     logic [PENDING-1:0] pend_valid_next;
 
-    // Register the inputs with their distances and matches, computed a cycle ahead against every value that rp
-    // and the pending numbers can take in the next cycle
+    // Input register
     logic        copy_valid;
     logic [7:0]  copy_seq;
     logic [1:0]  copy_attempt;
@@ -304,6 +303,7 @@ module tap_retx_tracker (
     logic        run_within;
     logic [7:0]  run_start;
     logic [7:0]  gap_count;
+    logic        gap_waiting;
     logic        run_grew;
     logic [2:0]  credits;
     logic [6:0]  rl_slot;
@@ -547,7 +547,8 @@ module tap_retx_tracker (
     logic [6:0]  target_entry_slot;
 
     always_ff @(posedge clk) begin
-        target_copy <= verdict_hit_new || ((|verdict_hit_old) && copy_take_pending && (copy_hit_index == verdict_hit_index))
+        target_copy <= verdict_hit_new
+            || ((|verdict_hit_old) && copy_take_pending && (copy_hit_index == verdict_hit_index))
             || (verdict_same_index && copy_take_entry);
         target_pending <= |verdict_hit_old;
         target_copy_slot <= copy_slot;
@@ -612,7 +613,8 @@ module tap_retx_tracker (
 
     assign late_entry_result = (late_same_entry && late_take) ? late_rule_on_copy : late_entry_rule;
     assign verdict_frees = late_free_other || (late_entry_case && late_entry_result[1] && !late_entry_result[0]);
-    assign stale_now = late_stale_other || (late_window_copy && !late_take) || (late_entry_case && late_entry_result[0]);
+    assign stale_now = late_stale_other || (late_window_copy && !late_take)
+        || (late_entry_case && late_entry_result[0]);
 
     // Decide the release of the number at rp from a registered view of its entry. The view is read a cycle
     // ahead, so a commit waits one cycle after every write that may have changed that entry.
@@ -642,9 +644,9 @@ module tap_retx_tracker (
         || (((rp_view_state == EMPTY) || (rp_view_state == NAKED)) && forced);
     assign engine_idle = !read_valid && !queued_valid && !stream_active;
     // Hold commits until a gap left by a reload has joined the run, so that it keeps its place in the order
-    assign commit_packet = rp_set && !rp_blocked && rp_packet && !table_write && (gap_count == 8'd0)
+    assign commit_packet = rp_set && !rp_blocked && rp_packet && !table_write && !gap_waiting
         && ({1'b0, read_valid} + {1'b0, queued_valid} + {1'b0, stream_active} < 2'd2);
-    assign commit_missing = rp_set && !rp_blocked && rp_missing && engine_idle && (gap_count == 8'd0)
+    assign commit_missing = rp_set && !rp_blocked && rp_missing && engine_idle && !gap_waiting
         && !run_full;
     assign commit = commit_packet || commit_missing;
 
@@ -956,13 +958,28 @@ module tap_retx_tracker (
     // Load the next packet into the stream in the cycle its predecessor issues its last beat
     assign stream_free = !stream_active || stream_done;
     assign queued_to_stream = queued_valid && stream_free;
-    assign gap_join = engine_idle && (gap_count != 8'd0);
+    assign gap_join = engine_idle && gap_waiting;
     // Add the gap and the commit to both outcomes of the issue decision, and pick late
     assign gap_term = gap_join ? {2'd0, gap_count} : 10'd0;
     assign run_after_issue = run_full ? {run_count[9:8] - 2'd1, run_count[7:0]} : 10'd0;
     assign base_after_issue = run_after_issue + gap_term;
     assign base_kept = run_count + gap_term;
     assign run_empties = issue_run ? run_within : !run_nonzero;
+
+    // Take the four outcomes of the issue and commit decisions with their flags, and pick late
+    logic [9:0]  run_option [4];
+    logic [2:0]  run_option_flags [4];
+
+    assign run_option[0] = base_kept;
+    assign run_option[1] = base_kept + 10'd1;
+    assign run_option[2] = base_after_issue;
+    assign run_option[3] = base_after_issue + 10'd1;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            run_option_flags[j] = run_flags(run_option[j]);
+        end
+    end
     assign read_to_stream = read_valid && stream_free && !queued_valid;
 
     always_ff @(posedge clk) begin
@@ -975,6 +992,7 @@ module tap_retx_tracker (
             run_full <= 1'b0;
             run_within <= 1'b1;
             gap_count <= 8'd0;
+            gap_waiting <= 1'b0;
             run_grew <= 1'b0;
             credits <= 3'(CREDITS);
         end else begin
@@ -989,17 +1007,14 @@ module tap_retx_tracker (
             end else if (stream_done) begin
                 stream_active <= 1'b0;
             end
-            case ({issue_run, commit_missing})
-                2'b00: {run_count, run_nonzero, run_full, run_within} <= {base_kept, run_flags(base_kept)};
-                2'b01: {run_count, run_nonzero, run_full, run_within} <= {base_kept + 10'd1, run_flags(base_kept + 10'd1)};
-                2'b10: {run_count, run_nonzero, run_full, run_within} <= {base_after_issue, run_flags(base_after_issue)};
-                default: {run_count, run_nonzero, run_full, run_within} <= {base_after_issue + 10'd1,
-                    run_flags(base_after_issue + 10'd1)};
-            endcase
+            run_count <= run_option[{issue_run, commit_missing}];
+            {run_nonzero, run_full, run_within} <= run_option_flags[{issue_run, commit_missing}];
             if (copy_load && gap) begin
                 gap_count <= copy_seq - rp;
+                gap_waiting <= (copy_seq != rp);
             end else if (gap_join) begin
                 gap_count <= 8'd0;
+                gap_waiting <= 1'b0;
             end
             run_grew <= commit_missing;
             credits <= credits - 3'(issue) + 3'(cr_return);
@@ -1243,7 +1258,8 @@ module tap_retx_tracker (
         for (int k = 0; k < PENDING; k++) begin
             if (reset_seen && rst_n && pend_valid[k]) begin
                 pending_distance: assert ((pend_distance[k] == pend_seq[k] - rp)
-                    && (pend_in_window[k] == (pend_distance[k] < 8'd64)) && (pend_at_rp[k] == (pend_distance[k] == 8'd0)));
+                    && (pend_in_window[k] == (pend_distance[k] < 8'd64))
+                    && (pend_at_rp[k] == (pend_distance[k] == 8'd0)));
             end
         end
         if (reset_seen && rst_n && !rp_touched) begin
@@ -1251,6 +1267,7 @@ module tap_retx_tracker (
                 && (((rp_state != HELD) && (rp_state != DELIVERED)) || (rp_view_slot == rp_slot)));
         end
         if (reset_seen && rst_n) begin
+            gap_flag: assert (gap_waiting == (gap_count != 8'd0));
             run_flags_kept: assert ({run_nonzero, run_full, run_within} == run_flags(run_count));
             forced_flag: assert (forced == ((force_held != 7'd0) || (force_by_copy != 7'd0)
                 || (force_by_verdict != 7'd0) || (force_by_event != 7'd0)));

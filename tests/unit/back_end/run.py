@@ -25,6 +25,11 @@ MEMORIES = WRAPPERS + MACROS
 # latency, record output: output FIFO overrun when the source ignores its credits, tracker: a slot freed twice)
 BREAKS = {"reorder_buffer": [1, 2], "record_out": [1, 2], "retx_tracker": [1, 2]}
 
+# Random-start runs: every flop and memory starts at all ones or at random, and the first reset comes a few
+# cycles late, so that an assertion that judges the state before reset fails the run
+RANDOM_STARTS = {"retx_tracker": [["+late_reset", "+verilator+rand+reset+1"],
+                                  ["+late_reset", "+verilator+rand+reset+2", "+verilator+seed+7"]]}
+
 BENCHES = {
     "reorder_buffer": ["rtl/tap_reorder_buffer.sv", "rtl/tap_record_out.sv"],
     "record_out": ["rtl/tap_record_out.sv"],
@@ -43,7 +48,7 @@ def build(name, sources):
     missing = [f for f in files if not Path(f).exists()]
     if missing:
         return None, "missing " + ", ".join(missing)
-    cmd = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--build-jobs", "2",
+    cmd = ["verilator", "--binary", "--timing", "--assert", "--x-initial", "unique", "-j", "2", "--build-jobs", "2",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", top, "-Mdir", str(out),
            "-o", top] + files
     result = subprocess.run(cmd, cwd=ROOT, capture_output=True, text=True)
@@ -96,6 +101,16 @@ def main():
         else:
             print(f"[{name}] FAIL: last line '{last}', see {BUILD / name / 'run.log'}", flush=True)
             failed += 1
+
+        for number, plusargs in enumerate(RANDOM_STARTS.get(name, [])):
+            log = BUILD / name / f"random_start{number}.log"
+            last, assertion, _ = run(binary, plusargs, log)
+            if last == "TEST PASS" and not assertion:
+                print(f"[{name}] random start {' '.join(plusargs)}: pass", flush=True)
+                passed += 1
+            else:
+                print(f"[{name}] FAIL: random start {' '.join(plusargs)}, last line '{last}', see {log}", flush=True)
+                failed += 1
 
         for mode in BREAKS.get(name, [1]):
             log = BUILD / name / f"break{mode}.log"

@@ -49,7 +49,7 @@ module tb_retx_tracker;
 
     int          break_mode = 0;
     int          errors = 0;
-    logic        strict_alloc = 1'b0;
+    logic        reset_done = 1'b0;
     int          cycle = 0;
 
     tap_retx_tracker dut (
@@ -151,11 +151,6 @@ module tb_retx_tracker;
     task automatic send_copy_verdict(input int seq, input int attempt, input int length, input int status,
             input logic with_verdict, input logic ack, input int verdict_seq, input int verdict_attempt);
         int slot;
-        // A real packet writer skips a packet that finds no slot offered at its header
-        if (strict_alloc && !alloc_valid) begin
-            $display("ERROR cycle %0d: no slot offered for the copy of %0d", cycle, seq);
-            errors++;
-        end
         while (!alloc_valid) begin
             tick();
         end
@@ -188,6 +183,41 @@ module tb_retx_tracker;
         wr_valid = 1'b0;
         cp_valid = 1'b0;
         vd_valid = 1'b0;
+    endtask
+
+    // Stand-in packet writer at full rate: each header takes the offered slot in its own cycle and the next
+    // header follows the last word at once; a header that finds no slot is an error
+    task automatic send_burst(input int first, input int count, input int length, input int attempt);
+        int slot;
+        for (int q = first; q < first + count; q++) begin
+            if (!alloc_valid) begin
+                $display("ERROR cycle %0d: no slot offered for the copy of %0d", cycle, q % 256);
+                errors++;
+                alloc_take = 1'b0;
+                wr_valid = 1'b0;
+                cp_valid = 1'b0;
+                while (!alloc_valid) begin
+                    tick();
+                end
+            end
+            slot = int'(alloc_slot);
+            for (int i = 0; i <= length; i++) begin
+                alloc_take = (i == 0);
+                wr_valid = 1'b1;
+                wr_addr = 11'(30 * slot + i);
+                wr_data = copy_word(q % 256, attempt, length, i);
+                cp_valid = (i == length);
+                cp_seq = 8'(q);
+                cp_attempt = 2'(attempt);
+                cp_length = 5'(length);
+                cp_slot = 7'(slot);
+                cp_status = 2'd0;
+                tick();
+            end
+        end
+        alloc_take = 1'b0;
+        wr_valid = 1'b0;
+        cp_valid = 1'b0;
     endtask
 
     // A packet cut in mid-write gives its slot back
@@ -269,15 +299,19 @@ module tb_retx_tracker;
         end
     endtask
 
+    // Judge the ports only after the first reset
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_done <= 1'b1;
+        end
+        if (rst_n && reset_done) begin
             missing_seen <= missing_seen + int'(missing);
             inferred_seen <= inferred_seen + int'(inferred);
             stale_seen <= stale_seen + int'(stale);
             dropped_seen <= dropped_seen + int'(dropped);
             retransmissions_seen <= retransmissions_seen + int'(retransmission);
         end
-        if (rst_n && rec_valid && rec_ready) begin
+        if (rst_n && reset_done && rec_valid && rec_ready) begin
             if (rec_tag[4:3] == 2'd3) begin
                 // A missing record covers the next rec_data[8:0] expected missing numbers
                 int count;
@@ -545,29 +579,79 @@ module tb_retx_tracker;
         check_counts("pending busy", 1, 1, 63, 1, 0);
 
         // Case: the ACKs of a whole window are lost, so every later copy proves one number; with the port
-        // flowing, each copy must find a slot and a place in the pending queue
+        // flowing, copies of three words back to back must each find a slot and a place in the pending queue
         restart();
         for (int q = 0; q < 64; q++) begin
             send_copy(q, 0, 2, 0);
         end
         settle(20);
-        for (int q = 0; q < 16; q++) begin
+        for (int q = 0; q < 24; q++) begin
             expect_packet(q, 0, 2, 0, 1);
         end
-        for (int q = 16; q < 80; q++) begin
+        for (int q = 24; q < 88; q++) begin
             expect_packet(q, 0, 2, 0, 0);
         end
-        strict_alloc = 1'b1;
-        for (int q = 64; q < 80; q++) begin
-            send_copy(q, 0, 2, 0);
-        end
-        strict_alloc = 1'b0;
+        send_burst(64, 24, 2, 0);
         settle(40);
-        for (int q = 16; q < 80; q++) begin
+        for (int q = 24; q < 88; q++) begin
             send_verdict(1'b1, q, 0);
         end
         check_done("lost block of ACKs");
-        check_counts("lost block of ACKs", 0, 0, 0, 16, 0);
+        check_counts("lost block of ACKs", 0, 0, 0, 24, 0);
+
+        // Case: the ACK of a pending number comes in the cycles around the write of its image to its entry; the
+        // verdict must reach the image or the entry, never neither (protocol counterexample 3)
+        for (int delay = 0; delay < 8; delay++) begin
+            restart();
+            expect_packet(0, 0, 29, 0, 1);
+            send_copy(0, 0, 29, 0);
+            for (int q = 1; q < 64; q++) begin
+                send_copy(q, 0, 0, 0);
+                send_verdict(1'b1, q, 0);
+                expect_packet(q, 0, 0, 0, 0);
+            end
+            settle(20);
+            expect_packet(64, 0, 0, 0, 0);
+            send_copy(64, 0, 0, 0);
+            settle(delay);
+            send_verdict(1'b1, 64, 0);
+            check_done($sformatf("ACK of a pending number, %0d cycles after it", delay));
+            check_counts($sformatf("ACK of a pending number, %0d cycles after it", delay), 0, 0, 0, 1, 0);
+        end
+
+        // Case: a forced release reaches the pending number while window copies keep the table port busy
+        // (protocol counterexample 4)
+        restart();
+        for (int q = 0; q < 64; q++) begin
+            send_copy(q, 0, 0, 0);
+        end
+        for (int q = 1; q < 30; q++) begin
+            send_verdict(1'b0, q, 0);
+        end
+        settle(10);
+        for (int q = 0; q < 64; q++) begin
+            expect_packet(q, (q >= 1 && q < 30) ? 1 : 0, 0, 0, 1);
+        end
+        expect_packet(64, 0, 0, 0, 1);
+        expect_missing(65, 62);
+        expect_packet(127, 0, 0, 0, 0);
+        expect_packet(128, 0, 0, 0, 0);
+        send_copy(64, 0, 0, 0);
+        send_burst(1, 29, 0, 1);
+        send_copy(127, 0, 0, 0);
+        settle(40);
+        send_copy(128, 0, 0, 0);
+        for (int q = 65; q < 127; q++) begin
+            send_verdict(1'b1, q, 0);
+        end
+        send_verdict(1'b1, 127, 0);
+        send_verdict(1'b1, 128, 0);
+        check_done("forced release at the pending number");
+        check_counts("forced release at the pending number", 0, 0, 62, 65, 29);
+        if (dut.pend_valid[0] || dut.pend_valid[1]) begin
+            $display("ERROR: case forced release at the pending number leaves the pending queue busy");
+            errors++;
+        end
 
         // Case: a verdict in the overrun range forces the release and waits in the pending register itself
         restart();

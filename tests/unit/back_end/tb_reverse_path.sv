@@ -263,6 +263,8 @@ module tb_reverse_path;
     int          aborts_seen;
     int          header_errors_seen;
     int          beat;
+    int          drain_gaps = 0;
+    logic        draining = 1'b0;
     int          drop_allowed;
 
     always @(posedge clk) begin
@@ -286,6 +288,10 @@ module tb_reverse_path;
             header_errors_seen += int'(header_error);
             frames_dropped += int'(frame_dropped);
 
+            // A record in progress must not pause while the port is free and nothing is written
+            if (draining && beat != 0 && !rec_valid) begin
+                drain_gaps++;
+            end
             if (rec_valid && rec_ready) begin
                 int f;
                 // A dropped frame is skipped; the next record must match a later expected frame
@@ -356,7 +362,10 @@ module tb_reverse_path;
         end
         rd_valid = 1'b0;
         rec_ready = 1'b1;
+        repeat (2) tick();
+        draining = 1'b1;
         repeat (3000) tick();
+        draining = 1'b0;
     endtask
 
     task automatic run_case(input int kind, input string name, input int ready_rate, input int allow_drop);
@@ -369,6 +378,7 @@ module tb_reverse_path;
         aborts_seen = 0;
         header_errors_seen = 0;
         beat = 0;
+        drain_gaps = 0;
         drop_allowed = allow_drop;
         generate_case(kind, 300, kind == 3 ? 10 : 58);
         derive_expected();
@@ -381,6 +391,10 @@ module tb_reverse_path;
         if (verdicts_seen != expect_verdicts.size() || frames_logged + frames_dropped != expect_frames.size()
                 || aborts_seen != expect_aborts || header_errors_seen != expect_header_errors) begin
             $display("ERROR: case %s counts differ", name);
+            errors++;
+        end
+        if (drain_gaps != 0) begin
+            $display("ERROR: case %s, records paused %0d times while draining with the port free", name, drain_gaps);
             errors++;
         end
         if (!allow_drop && frames_dropped != 0) begin
@@ -402,6 +416,7 @@ module tb_reverse_path;
         run_case(2, "lost and uncorrectable blocks", 70, 0);
         run_case(3, "short frames, port mostly stalled, descriptor FIFO full", 2, 1);
         run_case(0, "long frames, port mostly stalled, ring full", 2, 1);
+        run_case(0, "long frames, port stalled, then drained at one word a cycle", 0, 1);
         if (errors == 0) begin
             $display("TEST PASS");
         end else begin
