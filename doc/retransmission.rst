@@ -39,8 +39,8 @@ pins to the tracker, and a forward header about 52 ns from the forward pins. A r
 end sends less than 22 ns after the verdict passed the tap can therefore reach the tracker first.
 The remaining 8 ns are margin for the spread of both latencies and the tracker's cycle. With a
 shorter turnaround the rules below stay correct, but the released packet can carry ``inferred``
-instead of being a plain packet record, and a burst of such replies can overflow the pending
-register (see Limits).
+instead of being a plain packet record, and a burst of such replies can fill the pending
+queue (see Overrun and the pending queue).
 
 A copy always reaches the tracker before its own verdict, because the receiver answers only after
 the whole copy has passed the tap and the verdict path is the longer one.
@@ -166,31 +166,39 @@ The release engine looks at the entry of ``rp``. A DELIVERED entry is released a
 and an ACKED_MISSING entry as a missing record. Any other state waits, unless the number is
 forced by an overrun, a timeout or a reload. Each release moves ``rp`` on by one. Consecutive
 missing numbers are summed into one missing record that names the first number and the count. The
-count is kept while the record port is stalled, so the pointer passes missing numbers without
-credits.
+count needs no credit until its record is sent, so the pointer passes missing numbers while the
+record port is stalled.
 
-A packet record is read from its slot one word per credit. Its slot returns to the free map when
-the address of the last word has been issued. The engine streams one packet at a time and commits
-the next number only when it is idle.
+A packet record is read from its slot one word per credit. The engine holds at most two committed
+packets, and it starts streaming the next one in the cycle of the previous one's last word. A
+released slot returns to the free map when the reorder buffer has read the packet's last word from
+its bank, because writes on that bank can hold the read for several cycles.
 
-Overrun and the pending register
---------------------------------
+Overrun and the pending queue
+-----------------------------
 
 A copy or verdict at ``d`` in 64 to 127 forces the release of every number up to ``s - 64``, so the
-tracker raises its force count to ``d - 63``. The copy or verdict itself is kept in the pending
-register, which acts as a 65th entry for that one number:
+tracker raises its force count to ``d - 63``. The copy or verdict itself waits in the pending
+queue. The queue has two places, and each acts as a 65th entry for one number.
 
-* If the register is empty, it takes the number, with the entry state that the tables above give
+* A copy takes an empty place, or the place whose image is written to its entry in the same
+  cycle. A verdict takes an empty place. The new image has the state that the tables above give
   for an EMPTY entry.
-* If it already holds the same number, the copy or verdict is applied to it as to an entry. This
-  holds while the number is in the overrun range and after it has entered the window, until the
-  register has been written into its entry.
-* If it holds another number, the copy is dropped (``DROPPED``) and the verdict ignored. The force
-  count is raised all the same.
+* A copy or verdict for a number held in the queue is applied to its image as to an entry,
+  whatever its distance from ``rp``, until the image has been written to its entry.
+* When both places hold other numbers, the copy is dropped or the verdict ignored, and either is
+  counted in ``DROPPED``. The force count is raised all the same, so ``rp`` moves past the number.
 
-The register is written into its entry when the entry is free and the sequence table port is not
-used by a copy. When the pointer reaches the register's number first, the engine releases the
-number straight from the register, which holds the slot, length and status.
+One image a cycle is written to its entry, once its number is in the window and the entry is
+EMPTY. The write yields to every copy in the window, because the sequence table has one port. The
+engine never commits the number at ``rp`` while an image holds it, so the image is written first.
+
+Both places fill only around a stall of the record port, when the forced releases wait for
+credits, and in the case given under Limits. A copy of a link that keeps to the assumptions may
+therefore be dropped, for a full queue or for want of a slot, only from the cycle in which
+``rec_ready`` falls until 1 us after it rises again, which covers the stall and the drain of its
+backlog. At any other time every copy is kept, including the copy 64 ahead of a lost ACK that
+proves the loss.
 
 Timeout
 -------
@@ -211,7 +219,7 @@ missing record marks a reset, because the tap does not know where it stood.
 
 Four attempt-0 copies in a row that read as stale show that the tap has fallen more than 128
 numbers behind (a long record-port stall, or a long loss on both directions). The tracker then
-drops the pending register, forces the whole window, and drops every copy and verdict until the
+empties the pending queue, forces the whole window, and drops every copy and verdict until the
 window has been released. It then unsets the pointer but keeps its value. The next attempt-0 copy
 loads ``rp``, and a missing record for the numbers in between, ``(s - rp) mod 256`` of them, is
 released first. That count is exact when fewer than 256 numbers went by.
@@ -232,66 +240,35 @@ engine. The outcome is fixed as follows.
    * - retransmission ``(s, a+1)`` and NAK ``(s, a)``
      - the retransmission replaces the older copy, the NAK is then stale
    * - copy or verdict for the number at ``rp`` while the engine could commit it
-     - the engine waits one cycle, so an ACK that arrives with a forced release gives a plain packet record
+     - the engine does not commit in that cycle, so an ACK that arrives with a forced release gives a
+       plain packet record
    * - ACK for a number whose packet is being streamed
      - stale, the number is behind ``rp``
-   * - copy write and a release read of the sequence table
-     - the copy is written, the release waits one cycle
-   * - copy write and a pending register write
-     - the copy is written, the register waits
-   * - slot freed (release, replacement, NAK, drop, cut) and a new slot taken
-     - all applied in the same cycle, a freed slot can be offered in the next cycle
 
-Tables and pipeline
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - structure
-     - size
-     - contents
-   * - entry flops
-     - 64 x 12 bits
-     - state (3), attempt (2), slot (7)
-   * - ``u_seq_table``
-     - 64 x 28, single port
-     - length, FEC status, attempt, written when a copy enters its entry, read once at its release
-   * - pending register
-     - 1
-     - number, entry image, length, FEC status
-   * - free map
-     - 68 bits
-     - one bit a slot of 30 words
-   * - force count
-     - 7 bits
-     - numbers from ``rp`` on that must be released
-   * - missing run
-     - 9 bits
-     - count of the missing record being summed
-
-Each cycle the tracker classifies the copy and then the verdict against ``rp`` as it stood at the
-start of the cycle, and writes the entry flops at the end of the cycle. The release engine uses
-the same cycle's start state, commits at most one number, and issues the sequence table read in
-that cycle. Its data is used in the next cycle, and the first word address follows. The pending
-register is written into its entry last, and never before the entry is free.
-
-The reorder buffer holds 68 slots. A copy takes a slot at its header. At any time a slot belongs to
-exactly one of: the packet writer, an entry, the pending register, the release engine, or the free
-map. At most 64 entries hold a slot, so 64 + 1 (writer) + 1 (pending) + 1 (release) = 67 slots are
-ever in use when nothing is being freed.
+Where the tracker's own resources meet (the sequence table port, the pending queue, the free map),
+the outcomes are given in *Dendera-TAP interface*, section Requests that meet.
 
 Limits
 ------
 
-The engine frees an entry only when it commits the number, and it streams one packet at a time.
-After a window of full-length packets is delivered at once (for example when the oldest number's
-retransmission is ACKed last), the far end may send 64 new numbers at once. If those are short,
-they arrive as overruns faster than the engine frees entries (one per 31 cycles), and every
-overrun beyond the pending register is dropped and logged missing. The same happens when a lost
-reverse block hides many ACKs, and under record-port backpressure. Every such number is still
-logged exactly once, in order. Holding those copies would need more entries and more slots than
-the 68 slots of 30 words provide.
+The reorder buffer has 68 fixed slots of 30 words, which hold the window and four more copies.
+Suppose that a whole window of long copies is delivered at once, for example when the oldest
+number's retransmission is ACKed last, and that the far end then sends short new packets at once.
+The engine drains the window at one beat a cycle, about 31 cycles a packet, and frees one entry and
+one slot for each packet. The new copies arrive as overruns faster than that, and those beyond the
+free slots and the pending queue are dropped and counted in ``DROPPED``. The ``outage`` run shows
+this with 64 delivered copies of 29 words followed by 29 empty packets sent at once. The limit is
+kept, because holding such copies needs word-granular allocation and room for 128 live numbers,
+which would bring back the arrival-order buffer whose faults are rows 11 and 17 of *Dendera-TAP
+design review*.
+
+A dropped number is released as missing when its ACK arrives in the window, or when a later
+overrun or the timeout forces it. Its ACK can also arrive as an overrun while the pending queue is
+full, and is then ignored too. If no later number in the window has a copy or verdict, such a
+number stays EMPTY and ``rp`` waits at it until later traffic forces it out, that is, a copy or
+verdict 64 or more ahead of it, or a later copy or verdict in the window followed by the timeout.
+In the ``outage`` run 16 numbers wait in this way after the far end stops. No number is ever
+logged twice or out of order.
 
 Model checking
 --------------
@@ -301,6 +278,7 @@ The rules were model-checked with Rumur before the tracker's RTL was written, in
 to 7) and 2 attempts, which keeps the ratios of the design and is the smallest size at which two
 numbers share an entry and copies, verdicts and releases collide. ``make model`` runs them with
 ``formal/run.sh``, which fails on any error and on a model that does not finish in 5 minutes.
+Their state counts and run times are given under Verification and sign-off.
 
 ``formal/messages.m`` models the far-end sender, the line, the receiver's verdicts and the
 tracker's rules as atomic steps. The tap may lose any copy or verdict, the far end may act on one
@@ -313,12 +291,12 @@ without stalls, resets or the loss of a whole window of copies, an accepted copy
 tap is never dropped.
 
 ``formal/tracker_pipeline.m`` models the tracker cycle by cycle: the packet writer's slot, the entry
-flops, the single-port sequence table with its read data one cycle later, the free map, the pending
-register, and the release engine with its credits and missing run. Inputs are free (any copy or
-verdict in the window and overrun ranges, cut packets, any credit return). It checks that every
-slot has exactly one holder, that the free map agrees, that a released slot holds the released
-copy and its table entry describes it, and that the tracker reaches an idle state once the inputs
-stop.
+flops, the single-port sequence table with its read data one cycle later, the free map, one
+pending register, and the release engine with its credits and missing run. Inputs are free (any
+copy or verdict in the window and overrun ranges, cut packets, any credit return). It checks that
+every slot has exactly one holder, that the free map agrees, that a released slot holds the
+released copy and its table entry describes it, and that the tracker reaches an idle state once the
+inputs stop.
 
 What the models leave out:
 
@@ -330,66 +308,62 @@ What the models leave out:
   stale copies and verdicts, and copy lengths beyond one payload word. The words of one copy
   arrive in consecutive cycles, a verdict shares a cycle with a writer word only when that word
   completes a copy of the same number, there is one credit, and the missing run is capped at one.
-  Without these cuts the model did not finish in 5 minutes. It has 5 slots, the window plus
-  three, so the check that a slot is always free when a copy starts shows that 67 of the 68 slots
-  suffice at full size.
+  Without these cuts the model did not finish in 5 minutes. It has 5 slots, the window plus three
+  (writer, pending register, release), and never found a copy without a free slot.
 
-The two other ``messages.m`` rows were run once with ``LAG`` set to 0 and to 2 (a whole window).
-Neither is part of ``make model``, to keep it within its time.
+The tracker's RTL differs from the cycle model in these points, none of which changes a record:
 
-.. list-table:: Results
-   :header-rows: 1
-
-   * - model
-     - states
-     - time (4 threads)
-     - result
-   * - ``messages.m``, far end one verdict ahead
-     - 44,655,954
-     - 119 s
-     - no error
-   * - ``messages.m``, far end never ahead
-     - 21,517,026
-     - 99 s (2 threads)
-     - no error
-   * - ``messages.m``, far end a whole window ahead
-     - 75,689,762
-     - 381 s (2 threads)
-     - no error
-   * - ``tracker_pipeline.m``
-     - 1,866,972
-     - 181 s
-     - no error
+* The pending queue has two places instead of one, so an overrun copy is dropped only when both
+  hold other numbers. The 68 slots then hold 64 entries, the packet writer's copy and three copies
+  shared by the pending queue and released packets.
+* The number at ``rp`` is never committed from a pending image. While an image holds that number,
+  commits wait until the image has been written to its entry, which yields only to copies in the
+  window and so waits at most the length of one codeword. The model runs with the image commit
+  (``PENDING_COMMIT`` 1).
+* A commit waits one cycle more after a copy, verdict or pending image has written the entry at
+  ``rp``, and after ``rp`` is loaded, because the engine decides from a view of that entry read a
+  cycle earlier.
+* The engine holds up to two committed packets, and a released slot is freed when the packet's
+  last word is read from its bank, not when its address is issued.
 
 Counterexamples and decisions
 -----------------------------
 
+Each failing case that the models found is a test.
+
 .. list-table::
    :header-rows: 1
+   :widths: 14 40 26 20
 
    * - model
      - failing case
      - decision
+     - test or run
    * - ``messages.m``
      - The far end sends one packet, the tap loses its ACK, and the far end sends nothing more.
        The timeout needed a later number in the window, so the packet was never released.
      - The timeout also forces a HELD or NAKED number at ``rp``.
+     - Tracker unit test (timeout, traffic stops), testbench runs ``resets`` and
+       ``reset_parity`` (a lone lost ACK released by the timeout).
    * - ``tracker_pipeline.m``
      - An overrun copy waits in the pending register. The forced release of the number before it
        reads the sequence table, so the register cannot be written back in that cycle. In the
        next cycle the ACK for the register's number reads as in the window and goes to the empty
        entry. The number is released as missing while its ACKed copy stays in the register, whose
        slot is never freed.
-     - Copies and verdicts for the register's number go to the register until it has been
-       written back.
+     - Copies and verdicts for a pending number go to its image until the image has been
+       written to its entry.
+     - Tracker unit test (the ACK 0 to 7 cycles after the copy), testbench run ``outage``
+       (from the line, the ACK 160 ns or more after the copy).
    * - ``tracker_pipeline.m``
      - An overrun copy waits in the pending register while copies keep the sequence table port
        busy. A later overrun forces the release up to the register's number, which is passed as
        missing, and the register is left behind the pointer.
-     - The engine releases a number straight from the pending register when the pointer reaches
-       it.
+     - The pointer never passes a pending number. The model releases it straight from the
+       register, and the RTL writes the image to its entry first.
+     - Tracker unit test (forced release at the pending number).
 
 The model also showed that the following cases are unreachable on a link that keeps to the
 assumptions: a copy for a DELIVERED or ACKED_MISSING entry, a copy older than the held one, an ACK
 for an older attempt, and a verdict for a DELIVERED or ACKED_MISSING entry. The tracker drops or
-ignores them rather than replacing an accepted copy. Each failing case above is a testbench case.
+ignores them rather than replacing an accepted copy.

@@ -163,59 +163,44 @@ reverse record buffer, from which it goes to the record output.
    * - Unit
      - Instances
      - Clock
-     - Cells, first estimate
    * - ``tap_lane_rx`` and ``tap_elastic_buffer``
      - ``u_fwd0_rx``, ``u_fwd1_rx``, ``u_rev_rx``, ``u_fwd0_eb``, ``u_fwd1_eb``, ``u_rev_eb``
      - lane and cclk
-     - 2,500 each, 7,500
    * - ``tap_deskew``
      - ``u_deskew``
      - cclk
-     - 3,000
    * - ``tap_rev_framer``
      - ``u_rev_framer``
      - cclk
-     - not estimated
    * - ``tap_descrambler``
      - ``u_fwd_descrambler``, ``u_rev_descrambler``
      - cclk
-     - 400 for both
    * - ``tap_rs_decoder_fwd``
      - ``u_fwd_decoder``
      - cclk
-     - 18,000 at N = 8
    * - ``tap_rs_decoder_rev``
      - ``u_rev_decoder``
      - cclk
-     - 12,000
    * - ``tap_packet_writer``
      - ``u_packet_writer``
      - cclk
-     - 1,000
    * - ``tap_retx_tracker``
      - ``u_tracker``
      - cclk
-     - 2,000
    * - ``tap_reorder_buffer``
      - ``u_reorder_buffer``
      - cclk
-     - 1,500
    * - ``tap_frame_parser`` and ``tap_rev_record_buffer``
      - ``u_frame_parser``, ``u_rev_record_buffer``
      - cclk
-     - 1,000
    * - ``tap_record_out``
      - ``u_record_out``
      - cclk
-     - 800
    * - ``tap_regs``
      - ``u_regs``
      - pclk
-     - 3,500
-   * - Total at synthesis
-     -
-     -
-     - 50,700
+
+The cell count of every unit is given under Sizing and cell budget.
 
 Lane receivers
 --------------
@@ -254,6 +239,15 @@ in the middle of a block, the rest of that block is dropped, whatever its count.
 Every dropped block is counted once. Nothing is written, and no
 drop is counted, while the buffer's write side is down. The buffer also carries
 the lane's block drops and lock losses into cclk as toggles for the counters.
+
+The crossing limits the lane rate. The 8 entries, less the synchronizer lag,
+leave room for only a few words of growth inside a block, so a lane must write
+fewer words than cclk reads (1.125 G words a second). A lane that runs slightly
+ahead of cclk loses its odd blocks. A lane far ahead, at 1.25 G words a second
+for example, overfills the buffer inside every block, and no block passes. The
+specified lanes run at less than half the core's word rate, and the forward
+path's capacity is measured with both forward lanes at 1 GHz (8 GB/s), below
+the limit of the crossing.
 
 Deskew and reverse framer
 -------------------------
@@ -368,49 +362,62 @@ Retransmission tracker
 ----------------------
 
 The tracker keeps the state of every sequence number in the window in flops,
-indexed by the number modulo 64.
+indexed by the number modulo 64, so that a verdict needs no table access. The
+sequence table holds only what a release needs.
 
-===================  =======  ==================================================
-Item                 Where    Contents
-===================  =======  ==================================================
-entry state          flops    EMPTY, HELD, NAKED, DELIVERED or ACKED_MISSING
-entry attempt, slot  flops    held attempt (2 bits), reorder buffer slot (7)
-sequence table       SRAM     length, FEC status and attempt of the held copy
-pending register     flops    one number in the overrun range, with its entry
-forced count         flops    numbers from the pointer on that must be released
-free map             flops    68 bits, the offered slot kept out of it
-===================  =======  ==================================================
+====================  ====================  ==============================================
+Item                  Size                  Contents
+====================  ====================  ==============================================
+entry flops           64 x 12 bits          state (3 bits), held attempt (2), slot (7)
+``u_seq_table``       64 x 28, single port  length, FEC status and attempt of the held
+                                            copy (9 bits), written when a copy enters its
+                                            entry and read once at its release
+pending queue         2 places              number and entry image (state, attempt, slot,
+                                            length, FEC status)
+forced count          7 bits                numbers from ``rp`` on to release whatever
+                                            their state
+missing run           9 bits                count of the missing record being summed
+free map              68 bits               one bit a slot, the offered slot kept out
+====================  ====================  ==============================================
 
-Copies and verdicts pass one input register, where their distances from the
-release pointer are computed for every value that the pointer can take in the
-next cycle, and are applied in the following cycle. Both paths have the same
-latency, so a copy and a verdict that reach the tracker in one cycle are applied
-in the same cycle, the copy first.
+Copies and verdicts pass one input register and are applied in the following
+cycle. In the input register their distances from the value that ``rp`` takes
+at that edge are computed, together with their matches against the pending
+images, so that the cycle that applies them starts from registered decisions.
+Both paths have the same latency, so a copy and a verdict that reach the tracker
+in one cycle are applied in the same cycle, the copy first. Every entry applies
+the copy rule and the verdict rule to its own state.
 
-The release engine looks at the number at the pointer in every cycle. A
-DELIVERED number, or a HELD one while the forced count is not zero, is committed
-as a packet. Its entry is cleared, the pointer moves on and the sequence table is
-read. The packet then passes a read stage, a one-entry queue and the stream
-register, which issues one word for each credit. An ACKED_MISSING number, or an
-EMPTY or NAKED one while forced, is committed as missing and joins the current
-missing run without a credit. The run is issued as one missing record of up to
-256 numbers before the next packet's first word, or as soon as no missing number
-was committed in the previous cycle. A packet commit waits while the sequence
-table's write register holds a write, and a missing commit waits until no packet
-is in the engine.
+The release engine decides from a registered view of the entry at ``rp``, which
+is read a cycle ahead together with the entry after it. A packet commit clears
+the entry, moves ``rp`` on and reads the sequence table. The packet then passes
+a read stage, a one-entry queue and the stream register, which issues one word
+for each credit and takes the next packet in the cycle of its last word. A
+missing commit adds the number to the missing run without a credit. A commit
+waits in these cases:
 
-A released slot is freed when the reorder buffer reads the packet's last word
-from its bank, not when the word is issued, because writes can hold that bank
-for several cycles. Freed slots pass one register before they enter the free
-map. The lowest free slot of every group of eight is kept as a registered
-one-hot, so that an offer only picks the first group that has one.
+* a copy or verdict for the number at ``rp`` is applied in this cycle,
+* a pending image holds the number at ``rp``,
+* the entry at ``rp`` was written in the previous cycle, or ``rp`` was loaded,
+  because the view is a cycle old,
+* the sequence table's write register holds a write (packet commits),
+* a packet is in the engine (missing commits) or two are (packet commits).
+
+A released slot is freed in the cycle in which the reorder buffer reads the
+packet's last word from its bank. Slots freed by a cut packet, a dropped or
+replaced copy, a NAK or a reload pass one register first. The lowest free slot
+of every group of eight is kept as a registered one-hot, so that an offer only
+picks the first group that has one. When the free map is empty, a slot freed by
+a release or a copy is offered directly in the next cycle.
 
 ==========================================  ==========================================
 Measured in the tracker unit test           Result
 ==========================================  ==========================================
-30-word records after a stall               1,200 beats in 1,239 cycles (0.97 a cycle)
-One-word records after a stall              60 records in 111 cycles (0.54 a cycle)
+30-word records after a stall               1,200 beats in 1,200 cycles (1.0 a cycle)
+One-word records after a stall              60 records in 85 cycles (0.71 a cycle)
 Timeout at ``TIMEOUT`` = 1                  record after 256 to 300 cycles
+Three-word overrun copies back to back,     24 of 24 kept
+a full window of HELD numbers
 ==========================================  ==========================================
 
 The forward path needs at most 0.40 beats a cycle, so the engine keeps up with
@@ -430,7 +437,8 @@ later frames that fit are still taken. A cut frame is removed by moving the
 ring's write pointer back to the frame's start. Writes and descriptor pushes go
 first. The read side fetches the next descriptor when no frame is being read,
 and reads the frame's words in the free cycles into a two-entry queue that feeds
-the record output.
+the record output. A read is issued whenever the queue has room after the
+cycle's pop, so a frame leaves at one word a cycle while nothing is written.
 
 Record output
 -------------
@@ -526,24 +534,28 @@ moment are:
 * 64 for one held copy of each sequence number in the window,
 * 1 for the copy that the packet writer is filling, which takes its slot at the
   header, before the tracker sees it,
-* 1 for a copy waiting in the pending register during an overrun,
-* 1 for a copy whose release is still reading it after its number has left the
-  window.
+* 3 shared by the copies in the pending queue and by released copies whose last
+  word has not yet been read from its bank.
 
-That is 67 of 68. A 68-bit free-slot map in flops replaces an arrival-order
-ring, so that a packet cut short, dropped or replaced frees its slot at once and
-never blocks the slots behind it. A slot is free again once its release has read
-its last word, or when its copy is dropped or replaced.
+That is all 68. A commit moves a slot from the window to the release side and
+never needs a slot of its own. While the window is full of HELD numbers whose
+ACKs were lost, every new copy is an overrun that forces one release, and the
+released slot comes back about seven cycles plus the packet's length after the
+copy arrives. Overrun copies of three words or more that arrive back to back
+are therefore all kept. When copies can still find no slot is given under
+Retransmission and release.
+
+A 68-bit free-slot map in flops replaces an arrival-order ring, so that a packet
+cut short, dropped or replaced frees its slot at once and never blocks the slots
+behind it.
 
 Forward sequence table
 ----------------------
 
 Because the tracker keeps the state, the held attempt and the slot of each
 number in flops, a replacement, a NAK or a drop frees the older slot without a
-table access, and a verdict needs none either. The sequence table (``u_tracker.u_seq_table``) holds only what the release needs, the length
-(5 bits), FEC status (2 bits) and attempt (2 bits) of the held copy, 9 of its 28
-bits. It is written once when a copy enters its entry and read once when the
-entry is released as a packet.
+table access, and a verdict needs none either. The sequence table
+(``u_tracker.u_seq_table``) holds only what the release needs, 9 of its 28 bits.
 
 A forward block takes 74.25 core cycles at the lane rate (33 lane words at
 500 MHz) and can bring at most 29 copies, so arrivals and releases together need

@@ -53,9 +53,9 @@ export PLACE_DENSITY = 0.60
 
 # Clock tree
 # The stock tree of BUFx24 put cclk's registers 260 to 510 ps from the pin. BUFx12 with levels balanced across the
-# clock gates gave 370 to 460 ps.
+# clock gates gave 370 to 460 ps, and the SLVT flavour takes a few ps off each level.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -72,6 +72,9 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# Reorder the scan chains along the built tree
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TAP_FLOW_SDC)
@@ -79,5 +82,11 @@ estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
 repair_timing_helper
+detailed_placement
+
+# Repair hold again on the legalized cells
+# Legalization moves hold buffers away from their pins, and the first pass left some 50 endpoints short.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,9 @@ import random
 
 from . import line
 
+# shortest far-end turnaround, from a verdict's reverse block passing the tap to the reply passing it, ps
+SHORTEST_TURNAROUND = 30_000
+
 WINDOW = 64
 
 
@@ -212,7 +215,10 @@ class Line:
                         words = [line.reverse_header(frame_type, sequence, attempt, 0)]
                         receiving = Frame(len(self.frames), frame_type, sequence, attempt, words)
                         receiving.n = n
-                        heapq.heappush(observations, (time + at_time(s.sender_delay, time), len(self.frames), n, attempt, ack))
+                        # The sender can act only once the whole reverse block has passed the tap, plus the
+                        # shortest turnaround that the specification allows.
+                        seen = max(time + at_time(s.sender_delay, time), self.reverse_end(block) + SHORTEST_TURNAROUND)
+                        heapq.heappush(observations, (seen, len(self.frames), n, attempt, ack))
                     else:
                         length = s.reverse_frame(time)
                         if length is not None:

@@ -233,7 +233,7 @@ def case_verdicts():
     s = base_scenario("verdicts", 61, 20)
     s.notes = ("1: NAK of one copy, ACKs of the rest of the window, the retransmission after them. "
                "2: shortest far-end turnaround (receiver 160 ns after a block, sender at once), races allowed. "
-               "3: NAKs first in a reverse block and resent at once, so retransmissions reach the tracker first. "
+               "3: NAKs first in a reverse block and resent at the shortest turnaround, so retransmissions can reach the tracker first, races allowed. "
                "4: window-limited streaming with a lost block of ACKs and a lost NAK at a full window (overruns). "
                "5: a lone lost ACK after traffic stops, released by the timeout (TIMEOUT 8)")
     phases = install_phases(s, [
@@ -256,8 +256,10 @@ def case_verdicts():
         for number, block in enumerate((lost_acks, lost_nak, lone)):
             s.reverse_errors[block] = burst_errors(64, 32, 68 + number)
 
+    # Phases 2 and 3 run at the shortest turnaround, where the specification lets inferred and the order of a
+    # verdict and its reply vary with the tap's latency.
     def allowed(built, difference):
-        race = phases[1].numbers
+        race = phases[1].numbers + phases[2].numbers
         if difference[0] == "forward":
             return race[0] <= difference[1] <= race[-1]
         return difference[0] == "counter" and difference[1] in ("STALE", "INFERRED")

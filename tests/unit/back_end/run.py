@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Back-end unit tests.
 
-Each bench is built with Verilator into build/unit/back_end/ (or the folder given with --out) and run twice: once as it is,
-where it must print TEST PASS, and once with +break=1, where it feeds itself a
-bad input and must print TEST FAIL.
+Each bench is built with Verilator into build/unit/back_end/ (or the folder
+given with --out) and run: once as it is, where it must print TEST PASS, from a
+random start where it has one, and once for each bad input (+break=N), where it
+must fail.
 """
 import argparse
 import subprocess
