@@ -6,8 +6,8 @@ The plan of Dendera-TAP was reviewed before any design work by reviewers who had
 no part in it and had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the revised plan found five
-more faults (rows 11 to 15). Every fault below held and is fixed, and no
-requirement was eased. The last column names the test or run that covers each
+more faults (rows 11 to 15). Every fault in this table held and is fixed, and
+no requirement was eased. The last column names the test or run that covers each
 fault.
 
 .. list-table::
@@ -49,9 +49,11 @@ fault.
        retransmission the same way.
      - high
      - Retransmissions replace the held copy. Spare slots and a pending
-       descriptor register hold the arriving copy while the overrun releases P.
+       queue hold the arriving copy while the overrun releases P.
      - Testbench runs ``verdicts`` (a lost block of ACKs and a lost NAK at a full
-       window) and ``fec_errors`` (an uncorrectable reverse block).
+       window), ``fec_errors`` (an uncorrectable reverse block) and ``outage``
+       (the lost ACK of a long packet proved by the copy 64 ahead). In
+       ``verdicts`` one overrun copy still finds no free slot.
    * - 4
      - One-domain resets left the toggle handshakes dependent on history. After
        two configuration writes (toggle 0) a cclk reset alone did not reload the
@@ -64,7 +66,8 @@ fault.
        reset values.
      - Testbench runs ``resets`` (each domain's reset alone in mid-traffic after
        an even number of ``TIMEOUT`` writes and an odd number of ``LANE_CFG``
-       writes, an access right after each reset) and ``regs``.
+       writes), ``reset_parity`` (the other parity for every domain), both with
+       an access right after each reset, and ``regs``.
    * - 5
      - Deskew paired the wrong markers near 16 words of skew. Markers repeat
        every 33 words, and with bit offsets of 0.05 and 0.95 words a skew of 16
@@ -121,8 +124,9 @@ fault.
      - medium
      - The budget is corrected, the layout cells are listed apart from the
        synthesized count, and the outline is recomputed.
-     - Cell count for each unit at the first synthesis, and the floorplan check
-       on the placed design. Neither has run yet.
+     - The first synthesis of the whole block (73,714 cells), with the units
+       synthesized alone, and the floorplan check on the placed design, which
+       passed (run *Clock tree and repair, full RTL*).
    * - 11
      - One lost header leaves a hole in the reorder ring, which is allocated in
        arrival order, so a full window needs more than the 64 allocation
@@ -131,9 +135,9 @@ fault.
      - 68 slots of 30 words and a 68-bit free-slot map in place of the ring and
        its allocation table. A cut, dropped or replaced copy frees its slot at
        once.
-     - Testbench run ``fec_errors`` (packets cut by uncorrectable blocks) and the
-       packet writer unit test (lost and uncorrectable blocks). No run cuts a
-       packet at a full window yet.
+     - Testbench runs ``fec_errors`` (packets cut by uncorrectable blocks) and
+       ``outage`` (a forward block lost at a full window), and the packet writer
+       unit test (lost and uncorrectable blocks).
    * - 12
      - After a reset, or an outage longer than the window, the release pointer
        no longer matches the far end, and the tracker drops every accepted
@@ -143,10 +147,10 @@ fault.
        copy of attempt 0. The fourth stale copy of attempt 0 in a row releases
        the old window and unsets the pointer, and the next copy of attempt 0
        loads it after one missing record for the numbers in between.
-     - Testbench run ``resets`` (cclk held in reset while the link runs, the
-       pointer loaded from the first copy after it) and ``formal/messages.m``,
-       which also covers the reload. No testbench run has a long forward outage
-       yet.
+     - Testbench runs ``resets`` (cclk held in reset while the link runs, the
+       pointer loaded from the first copy after it) and ``outage`` (all lanes
+       stopped while the far end moves 180 numbers on, the reload after four
+       stale copies), and ``formal/messages.m``.
    * - 13
      - One missed ACK holds the accepted packets behind it forever when forward
        traffic stops, because no overrun comes to release them.
@@ -154,8 +158,8 @@ fault.
      - The ``TIMEOUT`` register forces out the number at the pointer once it has
        waited that long, if it is held or NAKed or any later number in the
        window has a copy or verdict.
-     - Testbench runs ``verdicts`` and ``resets`` (a lost ACK released by the
-       timeout), and ``formal/messages.m``.
+     - Testbench runs ``verdicts``, ``resets`` and ``reset_parity`` (a lost ACK
+       released by the timeout), and ``formal/messages.m``.
    * - 14
      - The single-port sequence table cannot keep up with short packets, because
        every arrival, verdict and release reads and writes it.
@@ -176,15 +180,16 @@ fault.
        acknowledge flag at each end, apart from the data toggles. A stopped lane
        clock holds only its own crossings, and the configuration is delivered
        when the clock returns.
-     - Register file unit test (lane 0 stopped, pclk reset alone, ``LANE_CFG``
-       written and delivered once the clock returns). No testbench run has it
-       yet.
+     - Testbench run ``reset_parity`` (``rck`` stopped with a pclk reset inside
+       the stop, ``STATUS[8]`` at 1 until the clock returns, ``LANE_CFG``
+       delivered after it), and the register file unit test.
 
 Changes to the plan
 ===================
 
-Later work changed the plan in four places. Each change is given with the case
-against the plan, or the reason for it, and the test or run that covers it.
+Later work changed the plan in four places and found one limit, which is kept.
+Each row gives the case against the plan, or the reason for the change, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +225,34 @@ against the plan, or the reason for it, and the test or run that covers it.
        flight, as a FIFO.
      - Reverse path unit test, testbench run ``workload``.
    * - 19
-     - With both forward lanes faster than cclk, each lane dropped alternate
-       blocks on its own, so deskew never found both halves of a block. No
-       forward block was decoded (``FWD_BLOCKS`` 0, ``BLOCK_DROPS`` 1,254 after
-       10 us).
+     - With both forward lanes ahead of cclk, each lane dropped blocks on its own
+       when its buffer ran high, so the lanes dropped different blocks and
+       deskew found no pairs. With the lanes at 1.25 GHz no forward block was
+       decoded (``FWD_BLOCKS`` 0, ``BLOCK_DROPS`` 1,254 after 10 us).
      - high
      - A lane whose buffer runs high drops only blocks with an odd count, so both
        forward lanes drop the same blocks. A full buffer still drops any block.
-     - Testbench run ``capacity`` and the front-end unit tests.
+       At 1.25 GHz a lane still overfills its buffer inside every block, which
+       the specification states as a limit of the crossing.
+     - Lane receiver unit test (an odd block dropped and an even one kept on a
+       busy buffer). The ``capacity`` run drives the lanes at 1 GHz, below that
+       limit.
+   * - 20
+     - A window of 64 copies of 29 words is delivered at once, when the oldest
+       number's retransmission is ACKed last, and the far end then sends 29
+       empty packets at once. The engine frees a slot about every 31 cycles
+       while it drains the window, so the new copies arrive as overruns faster
+       than slots and pending places come free. The copies beyond them are
+       dropped and logged as missing, although the far end accepted them. If
+       their ACKs also arrive as overruns, those numbers are released only when
+       later traffic forces them.
+     - medium
+     - None. The 68 fixed slots of 30 words are kept and the specification
+       states the limit. Keeping such copies needs word-granular allocation and
+       room for 128 live numbers, which would bring back the arrival-order
+       buffer of rows 11 and 17.
+     - Testbench run ``outage`` (its last phase), in which these numbers are
+       optional in the expected records.
 
 Checked budgets
 ===============

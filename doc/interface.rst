@@ -363,13 +363,15 @@ STATUS bits    Meaning
 0, 1, 2        forward lane 0, forward lane 1, reverse lane locked
 3              deskew aligned
 4              release pointer set
-5              cclk in reset, or its links to pclk still coming up
-6, 7, 8        fck0, fck1, rck in reset, or the lane's configuration link still coming
-               up
+5              the configuration link to cclk is not up
+6, 7, 8        the configuration link to fck0, fck1 or rck is not up
 31:9           0
 =============  ======================================================================
 
-Every ``STATUS`` bit passes a two-flop synchronizer into pclk, so a change
+A configuration link goes down a few pclk cycles after either of its domains
+enters reset, and is up again once its reset handshake has completed. After a
+pclk reset, the link to a lane whose clock has stopped stays down until the
+clock returns. Bits 0 to 4 pass a two-flop synchronizer into pclk, so a change
 appears a few cycles late.
 
 Counters
@@ -404,9 +406,9 @@ Address  Name                       Counts                                      
                                     met while synchronized
 0x40     ``STALE``                  cycles with a stale copy or verdict             8
 0x44     ``DROPPED``                cycles in which a copy is dropped (no slot,     9
-                                    packet cut, pending register busy, flush)
-                                    or an overrun verdict finds the pending
-                                    register busy
+                                    packet cut, pending queue full, flush) or
+                                    an overrun verdict finds the pending queue
+                                    full
 0x48     ``MISSING``                sequence numbers released as missing            10
 0x4C     ``INFERRED``               held copies released without an ACK             11
 0x50     ``RETRANSMISSIONS``        copies with an attempt above 0 that reach the   12
@@ -427,6 +429,12 @@ of the value in one cycle. The settings of a domain are sent again whenever its
 link comes up, after a reset of pclk, of cclk or of the lane, so a domain always
 ends with the value in the register. ``CLEAR`` bits collect in pclk until they
 are sent, and each is sent once.
+
+When cclk or a lane leaves reset, the value in pclk reaches it within 10 cycles
+of its own clock and 6 pclk cycles after its reset pin is released. Until then
+the domain uses the reset value. That is at most 50 ns for a forward lane and
+70 ns for the reverse lane, less than one block (66 ns and 260 ns), so a lane
+that leaves reset locks with the value in ``LANE_CFG``.
 
 
 Requests that meet
@@ -521,9 +529,13 @@ Release path
        beats. It resumes the same record when credits return. No beat is lost and
        no record is cut.
    * - ``rec_ready`` stays low until the window overruns.
-     - The arriving copy waits in the pending register. Numbers without a copy
+     - The arriving copy waits in the pending queue. Numbers without a copy
        join one missing record, which needs no credit until it is sent, so the
-       pointer keeps moving over them, while a held copy waits for credits.
+       pointer keeps moving over them, while a held copy waits for credits. Around
+       such a stall an overrun copy that finds the pending queue full or no free
+       slot is dropped and counted in ``DROPPED``. The time within which this may
+       happen is given in *Dendera-TAP specification*, section Overrun and the
+       pending queue.
    * - cclk is reset in the middle of a record.
      - The rest of the record is lost, and the first record after the reset
        starts with a first beat.
@@ -553,16 +565,28 @@ Tracker
        ``STALE``. The record is not changed.
    * - A stale copy and a stale verdict arrive in one cycle.
      - ``STALE`` counts the cycle once.
-   * - An overrun copy or verdict for another number finds the pending register
-       busy.
+   * - An overrun copy finds both places of the pending queue holding other
+       numbers.
      - It is dropped and counted in ``DROPPED``. The forced count is still
        raised, so the pointer moves past its number.
+   * - An overrun verdict finds no empty place in the pending queue.
+     - It is ignored and counted in ``DROPPED``. The forced count is still
+       raised.
+   * - A copy or verdict arrives for a number held in the pending queue.
+     - It is applied to that number's image, whatever its distance from the
+       pointer, until the image has been written to its entry.
+   * - A copy in the window and the write of a pending image to its entry in
+       one cycle.
+     - The copy is written first. The image is written in the next cycle without
+       a copy in the window.
    * - A copy write and a release read of the sequence table in one cycle.
      - The write goes first, and the release waits one cycle.
    * - Slots are freed (a cut packet, a replaced, NAKed or dropped copy, the last
        word of a release) and one is taken in the same cycle.
-     - All are applied. A freed slot passes a register before it enters the free
-       map, so it can be offered from the third cycle after the free.
+     - All are applied. The slot of a release enters the free map in the cycle
+       in which its last word is read from its bank, and can be offered in the
+       next cycle. Any other freed slot passes a register first and can be
+       offered from the third cycle after the free.
    * - The release timeout expires in the cycle in which a copy or verdict for
        the number at the pointer arrives.
      - The copy or verdict restarts the timer, and the number is not forced out.

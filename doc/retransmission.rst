@@ -30,13 +30,16 @@ still never logs one packet under another packet's number, but it can log a numb
    * - verdicts
      - one verdict for every copy, in the order of the copies
    * - far-end turnaround
-     - at least 30 ns from a verdict passing the tap to the far end's reply passing the tap
+     - at least 30 ns from the end of the reverse block that carries a verdict passing the tap to
+       the far end's reply passing the tap
    * - release timeout
      - ``TIMEOUT`` must be longer than the far end's longest time from a copy to its retransmission or final verdict
 
-The turnaround follows from the tap's own latencies. A verdict takes about 74 ns from the reverse
-pins to the tracker, and a forward header about 52 ns from the forward pins. A reply that the far
-end sends less than 22 ns after the verdict passed the tap can therefore reach the tracker first.
+The far end can act on a verdict only once it has received and decoded the whole reverse block
+that carries it, so the turnaround is counted from the end of that block. Its bound follows from
+the tap's own latencies. A verdict reaches the tracker about 74 ns after the end of its reverse
+block passes the tap, and a copy about 52 ns after the end of its forward block. A reply that
+passes the tap less than 22 ns after the verdict's block can therefore reach the tracker first.
 The remaining 8 ns are margin for the spread of both latencies and the tracker's cycle. With a
 shorter turnaround the rules below stay correct, but the released packet can carry ``inferred``
 instead of being a plain packet record, and a burst of such replies can fill the pending
@@ -169,10 +172,8 @@ missing numbers are summed into one missing record that names the first number a
 count needs no credit until its record is sent, so the pointer passes missing numbers while the
 record port is stalled.
 
-A packet record is read from its slot one word per credit. The engine holds at most two committed
-packets, and it starts streaming the next one in the cycle of the previous one's last word. A
-released slot returns to the free map when the reorder buffer has read the packet's last word from
-its bank, because writes on that bank can hold the read for several cycles.
+A packet record is read from its slot one word per credit. Its slot returns to the free map once
+the reorder buffer has read the last word from its bank.
 
 Overrun and the pending queue
 -----------------------------
@@ -194,10 +195,10 @@ EMPTY. The write yields to every copy in the window, because the sequence table 
 engine never commits the number at ``rp`` while an image holds it, so the image is written first.
 
 Both places fill only around a stall of the record port, when the forced releases wait for
-credits, and in the case given under Limits. A copy of a link that keeps to the assumptions may
-therefore be dropped, for a full queue or for want of a slot, only from the cycle in which
-``rec_ready`` falls until 1 us after it rises again, which covers the stall and the drain of its
-backlog. At any other time every copy is kept, including the copy 64 ahead of a lost ACK that
+credits, and in the case given under Limits. Apart from that case, a copy of a link that keeps to
+the assumptions may be dropped, for a full queue or for want of a slot, only from the cycle in
+which ``rec_ready`` falls until 1 us after it rises again, which covers the stall and the drain of
+its backlog. At any other time every copy is kept, including the copy 64 ahead of a lost ACK that
 proves the loss.
 
 Timeout

@@ -393,8 +393,10 @@ is read a cycle ahead together with the entry after it. A packet commit clears
 the entry, moves ``rp`` on and reads the sequence table. The packet then passes
 a read stage, a one-entry queue and the stream register, which issues one word
 for each credit and takes the next packet in the cycle of its last word. A
-missing commit adds the number to the missing run without a credit. A commit
-waits in these cases:
+missing commit adds the number to the missing run without a credit. The run is
+issued as one missing record of up to 256 numbers before the next packet's first
+word, or as soon as no missing number was committed in the previous cycle. A
+commit waits in these cases:
 
 * a copy or verdict for the number at ``rp`` is applied in this cycle,
 * a pending image holds the number at ``rp``,
@@ -415,13 +417,14 @@ Measured in the tracker unit test           Result
 ==========================================  ==========================================
 30-word records after a stall               1,200 beats in 1,200 cycles (1.0 a cycle)
 One-word records after a stall              60 records in 85 cycles (0.71 a cycle)
-Timeout at ``TIMEOUT`` = 1                  record after 256 to 300 cycles
+Timeout at ``TIMEOUT`` = 1 (256 cycles)     no record in 200 cycles, the record
+                                            within 300
 Three-word overrun copies back to back,     24 of 24 kept
 a full window of HELD numbers
 ==========================================  ==========================================
 
-The forward path needs at most 0.40 beats a cycle, so the engine keeps up with
-the lanes for every packet length.
+The engine therefore keeps up with the forward records at full lane rate (see
+Record stream) for every packet length.
 
 Frame parser and reverse record buffer
 --------------------------------------
@@ -542,8 +545,8 @@ never needs a slot of its own. While the window is full of HELD numbers whose
 ACKs were lost, every new copy is an overrun that forces one release, and the
 released slot comes back about seven cycles plus the packet's length after the
 copy arrives. Overrun copies of three words or more that arrive back to back
-are therefore all kept. When copies can still find no slot is given under
-Retransmission and release.
+are therefore all kept. The cases in which a copy can still find no slot are
+given under Retransmission and release.
 
 A 68-bit free-slot map in flops replaces an arrival-order ring, so that a packet
 cut short, dropped or replaced frees its slot at once and never blocks the slots
@@ -585,11 +588,10 @@ cycles, so a codeword can stay about 297 cycles in the forward memory and 585
 cycles in the reverse memory before a block is dropped. These are the latency
 budgets of the two decoders.
 
-The decoder unit test measures 61 cycles (N = 8) and 93 cycles (N = 4 and
-reverse) from the last input word of a block with errors to its first output
-word. At the lane rate a forward codeword then stays about 74 + 93 + 30 = 197
-cycles at N = 4 (arrival, decoding, output), and a reverse codeword about
-288 + 93 + 60 = 441 cycles, both within their budgets.
+With the decode latencies that the decoder unit test measures (see
+Verification and sign-off), a forward codeword at N = 4 stays about
+74 + 93 + 30 = 197 cycles at the lane rate (arrival, decoding, output), and a
+reverse codeword about 288 + 93 + 60 = 441 cycles, both within their budgets.
 
 
 Retransmission and release
@@ -688,14 +690,16 @@ given in *Dendera-TAP interface*.
        buffers are reset and their write sides go down with them, so every lane
        stops writing until the handshake completes. The core settings return to
        their reset values during the reset, and the values in pclk are sent again
-       when cclk leaves reset. ``STATUS[5]`` is set.
+       when cclk leaves reset. ``STATUS[5]`` reads 1 until the core's
+       configuration link is up again.
    * - fck0, fck1 or rck
      - The lane receiver is reset and hunts again. Its elastic buffer goes down at
        both ends, and the words in it are lost. A forward lane reset flushes
        deskew for both forward lanes, and a reverse lane reset closes the
        framer's open block. The lane's settings return to their reset value
        during the reset, and the value in pclk is sent again when the lane leaves
-       reset. The lane's ``STATUS`` bit is set.
+       reset. The lane's ``STATUS`` bit (6, 7 or 8) reads 1 until its
+       configuration link is up again.
    * - pclk
      - The register port gives no ``reg_ack`` and the registers return to their
        reset values. The configuration and snapshot links are reset at both ends,
@@ -733,9 +737,11 @@ A lane clock that stops resets nothing. The read side reads the words already
 written, waits, and resumes when the clock returns. If the read side is reset
 while the lane clock is stopped, its handshake cannot complete and it stays in
 reset until the clock returns. In the same way a configuration link to a stopped
-lane stays down after a pclk reset, while the register port keeps working, and
-the lane receives the value in ``LANE_CFG`` once its clock returns. No clock
-detector is needed.
+lane stays down after a pclk reset, while the register port keeps working. The
+lane's ``STATUS`` bit reads 1 meanwhile, and the lane receives the value in
+``LANE_CFG`` once its clock returns. No clock detector is needed. How soon a
+re-sent value arrives is given in *Dendera-TAP interface*, section Configuration
+delivery.
 
 Modes
 -----
@@ -759,62 +765,67 @@ Floorplan
 =========
 
 The core size follows from the cell and macro areas at 54% utilization, with
-the outline at 3:2 and its long edges west and east.
+the outline at 3:2 and its long edges west and east. It is taken from the
+synthesized netlist of the whole block, measured after the scan flops have been
+swapped in, in the run recorded as *Clock tree and repair, full RTL*.
 
-==================================  ==============
-Quantity                            Value
-==================================  ==============
-Standard cells, estimate            6,700 um2
-Macros (table above)                6,660 um2
-Core at 54% utilization             24,740 um2
-Width (short edge)                  128.4 um
-Height (long edge)                  192.6 um
-==================================  ==============
+==================================  ====================  =====================
+Quantity                            Plan                  Synthesized netlist
+==================================  ====================  =====================
+Standard cell area                  6,700 um2             about 10,850 um2
+Macros (table above)                6,660 um2             6,660 um2
+Core, width x height                128.4 x 192.6 um      146.88 x 220.32 um
+Utilization of the core             54%                   54.1%
+Die, with a 2.16 um margin                                151.20 x 224.64 um
+==================================  ====================  =====================
 
-The width is the square root of 24,740 x 2/3 and the height 1.5 times the width.
-These are the first estimates. The first synthesis of the whole block fixes them,
-and the unit counts under Sizing and cell budget already point to a core of
-about 142 x 213 um.
+The width is the square root of the core area over 1.5, rounded to a multiple of
+eight placement sites (0.432 um), and the height is 1.5 times the width, rounded
+to a multiple of eight rows (2.16 um). The cell area is what remains of 54.1%
+of the core after the macros.
 
 The core is divided into bands that follow the data flow from west to east.
 
-* The west band, 20 to 25 um wide, holds the three lane receivers beside their
-  pins (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides
-  of each elastic buffer and its synchronizers, so that the Gray buses stay
-  short. Deskew sits east of the forward receivers.
-* The centre, about 55 um wide, holds the forward decoder in the north and
-  middle with its delay memory at its middle, and the reverse decoder, its
-  delay memory and the frame parser in the south.
-* The east band, 48.4 um wide, holds the eight banks in two columns of four
+* The west band, 25 um wide, holds the three lane receivers beside their pins
+  (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides of
+  each elastic buffer and its synchronizers, so that the Gray buses stay short.
+  Deskew sits east of the forward receivers.
+* The centre, about 73 um wide, holds the forward decoder in the north and
+  middle, with its delay memory at 60% of the core height, and the reverse
+  decoder, its delay memory (at 20% of the height) and the frame parser in the
+  south. Both delay memories face east, toward their correction stages.
+* The east band, 48.44 um wide, holds the eight banks in two columns of four
   (16.72 um each) that face each other across a channel of 15 um. The east
   column (R0, pins west) stands flush with the east edge, and the west column
   is its mirror image (MY, pins east). Each column is split two and two around a
-  gap at mid-height. Four banks are 168 um high, which leaves a gap of 24.6 um.
+  gap at mid-height. Four banks are 168 um high, which leaves a gap of 52.32 um.
   The gap in the east column holds the output stage, the record port and
   ``cclk``. The gap in the west column holds the sequence table, with the
   tracker beside it. The bank mux, the write data and the address fan-out lie in
   the channel.
 * The reverse record buffer and its descriptor FIFO stand at the south end, just
-  west of the bank columns and close to the frame parser.
+  west of the bank columns and close to the frame parser, with their pins west.
 * The register file lies along the north edge with the ``reg_*`` pins, and the
   scan ports and the test input of the clock muxes along the south edge. Both
   groups of pins lie over the centre band.
 
-=====  ====  ==============================================  ===============  =======
-Edge   Pins  Ports                                           Span             Pitch
-=====  ====  ==============================================  ===============  =======
-West   102   three lanes, each a clock, 32 data bits and a   each lane in     1.6 um
-             reset, ``fwd0`` north, ``fwd1`` middle,         its third of
-             ``rev`` south                                   the edge
-East   84    ``cclk``, ``cclk_rst_n``, record port           the 24.6 um gap  0.27 um
-North  77    ``pclk``, ``pclk_rst_n``, register port         centre band      0.7 um
-South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band      1.5 um
+=====  ====  ==============================================  =====================  =======
+Edge   Pins  Ports                                           Span                   Pitch
+=====  ====  ==============================================  =====================  =======
+West   102   three lanes, each a clock, 32 data bits and a   each lane in its       1.9 um
+             reset, ``fwd0`` north, ``fwd1`` middle,         third of the edge,
+             ``rev`` south                                   65.4 um
+East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 50.3 um       0.6 um
+North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 71.4 um   0.93 um
+South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 71.4 um   2.0 um
              16 scan inputs, 16 scan outputs
-=====  ====  ==============================================  ===============  =======
+=====  ====  ==============================================  =====================  =======
 
-The pitch is the span, less a small margin at each end, over the pin count.
-The 298 pins fit easily except in the east gap, where the 84 record port
-pins leave about five M4 tracks between neighbours.
+The span keeps 4 um clear at each end of a lane's third and 1 um at each end of
+the east gap, and the centre band's span runs from 25 um to 2 um short of the
+west bank column. The west and east pins are on M4 and the north and south pins
+on M5. The tightest edge is the east gap, which still leaves about 12 M4 tracks
+between neighbouring pins.
 
 
 Clocking
@@ -895,9 +906,9 @@ Decoder
 RiBM does one iteration a cycle, 16 cycles for a codeword, with a loop of about
 730 ps at RVT against 862 ps (the period less the setup uncertainty). The forward
 decoder at N = 8, synthesized alone and repaired before placement without wires,
-has no violation, and its worst path is 659 ps of 889 in the Chien root count. At N = 8 a
-forward codeword takes 32 cycles to arrive at full rate, so the key equation is
-done in half that time, and at N = 4 in a quarter.
+has no violation, and its worst path is 659 ps of 889 in the Chien root count. A
+forward codeword takes 32 cycles to arrive at full rate, whatever N, so the key
+equation is done in half that time.
 
 Back-end units before layout
 ----------------------------
@@ -914,12 +925,12 @@ Reorder buffer                +400 ps (bank read to gather register,
 Frame parser                  +406 ps
 Reverse record buffer         +127 ps
 Record output                 +278 ps
-Retransmission tracker        -4 ps
+Retransmission tracker        +121 ps
 ============================  ==========================================
 
-The tracker has no margin yet. Its entry-update paths need the flow's sizing and
-threshold-voltage swap, or one more pipeline stage, which the pipeline model
-would have to follow.
+The tracker's figure is for its restructured pipeline, in which the input
+register carries each copy's and verdict's distance and pending matches, and the
+release decides from a registered view of the entry at ``rp``.
 
 Release latency
 ---------------
@@ -951,11 +962,10 @@ free is on ``rec_data`` two cycles after the gather register
 Decode latency
 --------------
 
-The first estimate is about 52 ns from the end of a forward block on the line to
-the tracker for the copies that it completes, and about 74 ns from the end of a
-reverse block for its verdicts. These figures set the shortest far-end
-turnaround that the retransmission rules tolerate. They are estimates, not
-limits, and the testbench's expected results hold over wider ranges.
+The time from the end of a block on the line to the tracker sets the shortest
+far-end turnaround, and its estimates are given under Link assumptions. They are
+not limits. The testbench's expected results hold for any latency from 20 to
+160 ns forward and from 10 to 200 ns reverse.
 
 Ports
 -----
@@ -990,52 +1000,50 @@ exact port timing is given in *Dendera-TAP interface*, section Ports.
 Sizing and cell budget
 ======================
 
-The forward decoder's parallelism is set by ``FWD_RS_SYMBOLS`` (N), from 4 to 8.
-The forward capacity is N bytes a core cycle, 4.5 GB/s at N = 4 and 9 GB/s at
-N = 8, and every value exceeds the 4 GB/s of the lanes. Every value must build
-and decode. The value is set at the first synthesis of the whole block to the
-one that brings it nearest 50,000 cells, and 8 was the first choice.
+The forward decoder's parallelism is set by ``FWD_RS_SYMBOLS`` (N), from 4 to 8,
+and every value builds and decodes. A clean forward block leaves the decoder at
+the word rate, 9 GB/s at any N. A block with errors needs 256/N cycles of Chien
+search, so the decoder takes such blocks at N bytes a core cycle, 4.5 GB/s at
+N = 4 and 9 GB/s at N = 8. Every value exceeds the 4 GB/s of the lanes. The block
+is built with N = 4, the value that comes nearest the planned 50,000 cells. The
+choice saves little, because RiBM alone is 8,700 cells whatever N.
 
-The units that have been synthesized alone come well above their first
-estimates.
+The whole block comes to 73,714 cells at synthesis (*Clock tree and repair,
+full RTL*), far above the planned 50,000. The units that were synthesized alone
+(Yosys and ABC onto ASAP7 RVT cells, the decoders without their delay memories)
+show where the excess lies.
 
-==========================================  ===========  =====================
-Unit                                        First        Synthesized alone
-                                            estimate
-==========================================  ===========  =====================
-Forward decoder, N = 8                      18,000       22,700
-Forward decoder, N = 4                      12,000       20,000
-Reverse decoder                             12,000       17,200
-Retransmission tracker                      2,000        12,000
-Record output                               800          3,200
-Packet writer                               1,000        1,100
-Reorder buffer                              1,500        1,000
-Frame parser and reverse record buffer      1,000        1,900
-==========================================  ===========  =====================
+==========================================  ==================  ====================
+Unit                                        Planned             Synthesized alone
+==========================================  ==================  ====================
+Forward decoder, N = 4                      12,000              20,000
+Forward decoder, N = 8                      18,000              22,700
+Reverse decoder                             12,000              17,200
+Retransmission tracker                      2,000               12,000
+Record output                               800                 3,200
+Reverse record buffer                       1,000 with the      1,200
+                                            frame parser
+Frame parser                                                    700
+Packet writer                               1,000               1,100
+Reorder buffer                              1,500               1,000
+Lane receivers, deskew, reverse framer,     14,400              about 17,300, the
+descramblers, register file and wrappers                        rest of the netlist
+==========================================  ==================  ====================
 
-RiBM alone is 8,700 cells whatever N, so N = 4 saves only 2,700 cells. The
-tracker grows because 64 entries of state, attempt and slot sit in flops with
-three 64-way reads, and the record output because of its six 80-bit FIFO entries
-and two skid registers. With the front end and the register file at their first
-estimates (14,400 cells), the block comes to about 73,500 cells at N = 8 and
-70,800 at N = 4, well above the 50,000 first estimated. At the first estimate's
-average cell area that is about 9,700 um2 of cells at N = 8, and the core at 54%
-grows to about 142 x 213 um.
+The two RS decoders take about 37,000 cells against 24,000 planned. Besides
+RiBM, each keeps an error table for every delay slot and runs N tower-field
+inverters and multipliers in its search. The tracker takes about 12,000 cells
+against 2,000, because it keeps the state, attempt and slot of all 64 entries in
+flops, with three 64-way reads and a pending queue, so that a copy can arrive in
+every cycle and a verdict needs no table access. The record output adds 2,400
+cells for its six 80-bit FIFO entries and two skid registers. No function was cut
+to meet the plan, and none was padded. The core grows to match (see Floorplan).
 
-Layout adds cells that the synthesized count does not contain, so they are
-listed apart.
-
-=================================================  ====================
-Item                                               Cells, estimate
-=================================================  ====================
-Synthesized logic at N = 8                         about 73,500
-Hold cells at the 992 macro data and control       2,000 to 5,000
-inputs (50 ps of hold each, 286 of them at the
-two delay memories)
-Hold buffers for mode ``shift``                    about 1,700
-Clock buffers                                      a few hundred
-Total after layout                                 about 78,000 to 81,000
-=================================================  ====================
+Layout adds cells that the synthesized count does not contain. The plan allowed
+2,000 to 5,000 hold cells at the 992 macro inputs, about 1,700 hold buffers for
+mode ``shift`` and a few hundred clock buffers. Repair after the clock tree
+inserted 8,753 hold buffers, 5,398 of them at scan inputs (*Clock tree and
+repair, full RTL*).
 
 
 Verification and sign-off
@@ -1062,7 +1070,7 @@ the model's range at the end, and that beats inside a forward record come at
 most five cycles apart while ``rec_ready`` is high, which stands in for the
 release latency at the ports.
 
-Each run lasts 10 to 20 us. Every clock runs at its specified period unless the
+Each run lasts 10 to 24 us. Every clock runs at its specified period unless the
 table says otherwise, ``rec_ready`` is high unless it says otherwise, and every
 domain leaves reset at about 100 ns.
 
@@ -1079,12 +1087,12 @@ domain leaves reset at about 100 ns.
      - every record, tag and counter as expected, no block dropped, throughput
        and the activity for power
    * - ``capacity``
-     - forward lanes at 1.25 GHz, more than the decoder path can take
-     - whole blocks dropped and counted, records in sequence order with the gaps
-       covered, peak throughput
+     - forward lanes at 1 GHz (8 GB/s offered), packets of 20 to 29 words
+     - blocks that the decoder cannot take are dropped whole and counted,
+       records stay in sequence order with the gaps covered, peak throughput
    * - ``skew``
      - 16 words of skew with ``fwd1`` late (bit offsets 0 and 31), then with
-       ``fwd0`` late
+       ``fwd0`` late, ``rec_ready`` random (208 in 256 cycles) from 1 us
      - both lanes relock, and deskew pairs markers of equal count in either order
    * - ``fec_errors``
      - uncorrectable forward blocks under long packets, corrected blocks, bad
@@ -1103,12 +1111,13 @@ domain leaves reset at about 100 ns.
      - stalled records held, skipped numbers summed into missing records instead
        of aliasing, drop counts
    * - ``resets``
-     - cclk leaving reset in mid-traffic, each domain reset alone in mid-traffic
-       after an even number of ``TIMEOUT`` writes and an odd number of
-       ``LANE_CFG`` writes, ``fck0`` stopped during a cclk reset, a register
+     - cclk held in reset while the link runs, then each domain reset alone in
+       mid-traffic after an even number of ``TIMEOUT`` writes and an odd number
+       of ``LANE_CFG`` writes, ``fck0`` stopped during a cclk reset, a register
        access right after each reset
      - settings kept or returned to their reset values, nothing presented or
-       acknowledged in reset, traffic resumes
+       acknowledged in reset, traffic resumes, the timeout setting in force after
+       the cclk reset
    * - ``regs``
      - counters cleared while they count, ``TIMEOUT`` written three times back
        to back, ``STATUS`` read while ``fck1`` is in reset, reverse records off
@@ -1116,8 +1125,24 @@ domain leaves reset at about 100 ns.
      - register port outcomes of *Dendera-TAP interface*
    * - ``alignment``
      - ``fwd1`` slips one bit, the reverse lane carries five blocks of garbage,
-       ``fwd0`` carries two blocks of garbage without losing lock
+       ``fwd0`` carries two blocks of garbage without losing lock, ``rec_ready``
+       random at times
      - lock loss, relock and their counts, records around the loss
+   * - ``reset_parity``
+     - each domain reset alone after the other parity of configuration writes
+       than in ``resets``, each release followed at once by a register access,
+       the lanes released just after a marker, ``rck`` stopped with a pclk reset
+       inside the stop
+     - the timeout and lock counts that each domain uses afterwards, ``STATUS[8]``
+       at 1 while the ``rck`` link is down, relock at the new count
+   * - ``outage``
+     - a forward block lost at a full window, a lost ACK of a long packet proved by
+       the copy 64 ahead, all three lanes stopped for 1.5 us while a fast far end
+       moves 180 numbers on, a delivered window of 29-word copies followed by 29
+       empty packets at once
+     - a cut packet at a full window, the pending number's ACK from the line, the
+       reload after four stale copies with one missing record for the gap, the
+       capacity limit under Retransmission and release
 
 In ``workload`` and ``capacity`` the testbench reads ``FWD_BLOCKS``,
 ``REV_BLOCKS`` and ``BLOCK_DROPS`` twice, a whole number of blocks apart. A
@@ -1129,27 +1154,131 @@ Figure                     Minimum   Meaning
 =========================  ========  ============================================
 ``bench_fwd_mbps``         3,960     forward blocks taken at the lane rate, MB/s
 ``bench_rev_mbps``         990       reverse blocks taken at the lane rate, MB/s
-``bench_fwd_peak_mbps``    4,500     forward blocks taken under overload, MB/s
+``bench_fwd_peak_mbps``    4,500     forward blocks taken with the forward lanes
+                                     at 1 GHz, MB/s
 =========================  ========  ============================================
 
 The ``workload`` run also fails if any block is dropped in its window.
 
+Testbench results
+-----------------
+
+The results below are from the sign-off bench check (``signoff run
+signoff/dendera_tap.toml --only lock,design,bench``) on the RTL and vectors as
+they stand, with ``FWD_RS_SYMBOLS`` at 4. Ten of the eleven runs pass.
+
+=====================================  =======  ==========================================
+Run                                    Result   Figures, or the first error
+=====================================  =======  ==========================================
+``workload``                           pass     ``bench_fwd_mbps`` 3,999.4,
+                                                ``bench_rev_mbps`` 999.7, no block
+                                                dropped, steady from 1,132 to 19,747 ns
+``capacity``                           pass     ``bench_fwd_peak_mbps`` 7,996.3, all that
+                                                the lanes offer
+``verdicts``                           fail     at 13,872.7 ns a missing record for
+                                                sequence 226, which the model expects
+                                                delivered
+``skew``, ``fec_errors``,              pass
+``backpressure``, ``resets``,
+``regs``, ``alignment``,
+``reset_parity``, ``outage``
+=====================================  =======  ==========================================
+
+The failure of ``verdicts`` lies in its phase with a lost block of ACKs at a full
+window. One overrun copy finds no free slot while the record port flows, which
+the rule under Overrun and the pending queue does not allow.
+
 Protocol models
 ---------------
 
-The retransmission and release rules are model-checked in Murphi, with one
-model of the messages (``formal/messages.m``) and one of the tracker's pipeline,
-cycle by cycle, with all its tables (``formal/tracker_pipeline.m``). ``make model`` runs them outside CI. What they check and what
-they leave out is given under Retransmission and release, and every
-counterexample becomes a testbench run.
+``make model`` runs ``formal/run.sh``, which turns each model into a verifier
+with Rumur, compiles it and fails on any error or on a run longer than 5
+minutes. What each model checks and leaves out is given under Model checking.
+The table gives the recorded run of each model. The two rows with the far end
+never ahead or a whole window ahead set ``LAG`` to 0 and 2, and they are not
+part of ``make model``, to keep it within its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``messages.m``, far end one verdict ahead
+     - 44,655,954
+     - 119 s, 4 threads
+     - no error
+   * - ``messages.m``, far end never ahead
+     - 21,517,026
+     - 99 s, 2 threads
+     - no error
+   * - ``messages.m``, far end a whole window ahead
+     - 75,689,762
+     - 381 s, 2 threads
+     - no error
+   * - ``tracker_pipeline.m``
+     - 1,866,972
+     - 181 s, 4 threads
+     - no error
 
 Unit tests
 ----------
 
-The decoder unit test runs every value of ``FWD_RS_SYMBOLS`` from 4 to 8 against
-the reference decoder. The front end and the back end have unit tests of their
-own, and the reorder buffer's test measures the release latency over 2,048
-back-to-back releases.
+``make unit`` runs the unit tests of the decoders, the front end and the back
+end. The decoder test plays 346 blocks through every value of
+``FWD_RS_SYMBOLS`` from 4 to 8 and through the reverse decoder, and checks every
+output word against the reference decoder. Its sections cover clean blocks,
+0 to 8 and 9 to 12 symbol errors, blocks that decode to another codeword, bursts
+and line errors, parity and fill bytes, full rate and lane rate, random gaps and
+cut blocks. Its last run on the current RTL passed at every value.
+
+=========================================  ===========  ===========  ===========
+Decoder unit test                          N = 8        N = 4        Reverse
+=========================================  ===========  ===========  ===========
+Checks passed, failed                      343, 0       325, 0       323, 0
+Latency of a block with errors             61 cycles    93 cycles    93 cycles
+Latency of a clean block                   7 cycles     7 cycles     7 cycles
+40 blocks with 8 errors each, back to      40 at 32     22 at 64     20 at 125
+back: blocks decoded, cycles a block
+40 blocks with 8 errors each at the lane   none         none         none
+rate: blocks dropped
+=========================================  ===========  ===========  ===========
+
+The latency runs from the last input word of a block to its first output word.
+
+The front-end tests cover the lane receiver, the elastic buffer (with the read
+side reset while the write clock is stopped), deskew, the reverse framer, the
+descrambler and the register file, and their last run passed all 128 checks.
+The back-end tests cover the packet writer, the reorder buffer, the tracker with
+the three counterexamples of the protocol models, the reverse path and the record
+output. Their last run passed all 15 items, among them the tracker from random
+starts and every bad input seen to fail. The reorder buffer's test measures a
+worst release latency of 4 cycles over 2,048 back-to-back releases.
+
+Layout
+------
+
+The flow has reached the clock tree with setup and hold repair on the netlist of
+the whole block. The figures below are from that run, *Clock tree and repair,
+full RTL*.
+
+=======================================  =====================================
+Figure                                   Result
+=======================================  =====================================
+cclk setup, worst and total slack        +9.4 ps, 0 ps (slow corner)
+cclk hold, worst and total slack         -6.4 ps, -110 ps, 56 endpoints
+                                         (fast corner)
+test_clk hold, worst and total slack     -9.5 ps, -301 ps (fast corner)
+cclk insertion delay to registers        349 to 427 ps, median 387 ps
+                                         (limit 350 ps)
+Lane clocks and pclk insertion delay     180 to 224 ps
+Floorplan and placement checks           all 8 passed
+=======================================  =====================================
+
+Routing, the static drop, DRC, LVS and sign-off timing with extracted
+parasitics have not been run yet. The sign-off coverage and mutant checks have
+given no result yet.
 
 Sign-off
 --------

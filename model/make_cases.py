@@ -235,7 +235,7 @@ def case_verdicts():
                "2: shortest far-end turnaround (receiver 160 ns after a block, sender at once), races allowed. "
                "3: NAKs first in a reverse block and resent at the shortest turnaround, so retransmissions can reach the tracker first, races allowed. "
                "4: window-limited streaming with a lost block of ACKs and a lost NAK at a full window (overruns). "
-               "5: a lone lost ACK after traffic stops, released by the timeout (TIMEOUT 8)")
+               "5: a lone lost ACK after traffic stops, held to the end under TIMEOUT 0x1008 (the timeout release itself is in resets and reset_parity)")
     phases = install_phases(s, [
         Phase(500 * NS, 3800 * NS, mixed_lengths(62, 100000, 0, 3), naked=[10], retransmit_delay=2 * US),
         Phase(4500 * NS, 7500 * NS, mixed_lengths(63, 100000, 0, 2), receiver_delay=160 * NS, sender_delay=0,
@@ -247,7 +247,8 @@ def case_verdicts():
         Phase(18 * US, 20 * US, lambda n: 0, limit=0),
     ])
     s.reverse_frame = reverse_fill(67, 0, 3)
-    write_register(s, 14500 * NS, 0x08, 8)
+    # TIMEOUT's upper bits must count: 0x1008 (about 0.93 ms) holds the lone number to the end of the run
+    write_register(s, 14500 * NS, 0x08, 0x1008)
 
     def choose_errors(built):
         lost_acks = verdict_block(built, phases[3].numbers[30], 0, line.FRAME_ACK)

@@ -68,6 +68,35 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and test_mode low"
 
+# Static drop feed points
+# The chip's M8 straps cross the block every 21.6 um, VDD and VSS alternating 10.8 um apart, and land by vias on
+# each of the block's fourteen M7 straps of their net, so each rail is fed at its 140 crossings.
+[power]
+sources.VDD = [
+    ["M7", 5.948, 10.8], ["M7", 16.748, 10.8], ["M7", 27.548, 10.8], ["M7", 38.348, 10.8], ["M7", 49.148, 10.8], ["M7", 59.948, 10.8], ["M7", 70.748, 10.8], ["M7", 81.548, 10.8], ["M7", 92.348, 10.8], ["M7", 103.148, 10.8], ["M7", 113.948, 10.8], ["M7", 124.748, 10.8], ["M7", 135.548, 10.8], ["M7", 146.348, 10.8],
+    ["M7", 5.948, 32.4], ["M7", 16.748, 32.4], ["M7", 27.548, 32.4], ["M7", 38.348, 32.4], ["M7", 49.148, 32.4], ["M7", 59.948, 32.4], ["M7", 70.748, 32.4], ["M7", 81.548, 32.4], ["M7", 92.348, 32.4], ["M7", 103.148, 32.4], ["M7", 113.948, 32.4], ["M7", 124.748, 32.4], ["M7", 135.548, 32.4], ["M7", 146.348, 32.4],
+    ["M7", 5.948, 54.0], ["M7", 16.748, 54.0], ["M7", 27.548, 54.0], ["M7", 38.348, 54.0], ["M7", 49.148, 54.0], ["M7", 59.948, 54.0], ["M7", 70.748, 54.0], ["M7", 81.548, 54.0], ["M7", 92.348, 54.0], ["M7", 103.148, 54.0], ["M7", 113.948, 54.0], ["M7", 124.748, 54.0], ["M7", 135.548, 54.0], ["M7", 146.348, 54.0],
+    ["M7", 5.948, 75.6], ["M7", 16.748, 75.6], ["M7", 27.548, 75.6], ["M7", 38.348, 75.6], ["M7", 49.148, 75.6], ["M7", 59.948, 75.6], ["M7", 70.748, 75.6], ["M7", 81.548, 75.6], ["M7", 92.348, 75.6], ["M7", 103.148, 75.6], ["M7", 113.948, 75.6], ["M7", 124.748, 75.6], ["M7", 135.548, 75.6], ["M7", 146.348, 75.6],
+    ["M7", 5.948, 97.2], ["M7", 16.748, 97.2], ["M7", 27.548, 97.2], ["M7", 38.348, 97.2], ["M7", 49.148, 97.2], ["M7", 59.948, 97.2], ["M7", 70.748, 97.2], ["M7", 81.548, 97.2], ["M7", 92.348, 97.2], ["M7", 103.148, 97.2], ["M7", 113.948, 97.2], ["M7", 124.748, 97.2], ["M7", 135.548, 97.2], ["M7", 146.348, 97.2],
+    ["M7", 5.948, 118.8], ["M7", 16.748, 118.8], ["M7", 27.548, 118.8], ["M7", 38.348, 118.8], ["M7", 49.148, 118.8], ["M7", 59.948, 118.8], ["M7", 70.748, 118.8], ["M7", 81.548, 118.8], ["M7", 92.348, 118.8], ["M7", 103.148, 118.8], ["M7", 113.948, 118.8], ["M7", 124.748, 118.8], ["M7", 135.548, 118.8], ["M7", 146.348, 118.8],
+    ["M7", 5.948, 140.4], ["M7", 16.748, 140.4], ["M7", 27.548, 140.4], ["M7", 38.348, 140.4], ["M7", 49.148, 140.4], ["M7", 59.948, 140.4], ["M7", 70.748, 140.4], ["M7", 81.548, 140.4], ["M7", 92.348, 140.4], ["M7", 103.148, 140.4], ["M7", 113.948, 140.4], ["M7", 124.748, 140.4], ["M7", 135.548, 140.4], ["M7", 146.348, 140.4],
+    ["M7", 5.948, 162.0], ["M7", 16.748, 162.0], ["M7", 27.548, 162.0], ["M7", 38.348, 162.0], ["M7", 49.148, 162.0], ["M7", 59.948, 162.0], ["M7", 70.748, 162.0], ["M7", 81.548, 162.0], ["M7", 92.348, 162.0], ["M7", 103.148, 162.0], ["M7", 113.948, 162.0], ["M7", 124.748, 162.0], ["M7", 135.548, 162.0], ["M7", 146.348, 162.0],
+    ["M7", 5.948, 183.6], ["M7", 16.748, 183.6], ["M7", 27.548, 183.6], ["M7", 38.348, 183.6], ["M7", 49.148, 183.6], ["M7", 59.948, 183.6], ["M7", 70.748, 183.6], ["M7", 81.548, 183.6], ["M7", 92.348, 183.6], ["M7", 103.148, 183.6], ["M7", 113.948, 183.6], ["M7", 124.748, 183.6], ["M7", 135.548, 183.6], ["M7", 146.348, 183.6],
+    ["M7", 5.948, 205.2], ["M7", 16.748, 205.2], ["M7", 27.548, 205.2], ["M7", 38.348, 205.2], ["M7", 49.148, 205.2], ["M7", 59.948, 205.2], ["M7", 70.748, 205.2], ["M7", 81.548, 205.2], ["M7", 92.348, 205.2], ["M7", 103.148, 205.2], ["M7", 113.948, 205.2], ["M7", 124.748, 205.2], ["M7", 135.548, 205.2], ["M7", 146.348, 205.2],
+]
+sources.VSS = [
+    ["M7", 4.860, 21.6], ["M7", 15.660, 21.6], ["M7", 26.460, 21.6], ["M7", 37.260, 21.6], ["M7", 48.060, 21.6], ["M7", 58.860, 21.6], ["M7", 69.660, 21.6], ["M7", 80.460, 21.6], ["M7", 91.260, 21.6], ["M7", 102.060, 21.6], ["M7", 112.860, 21.6], ["M7", 123.660, 21.6], ["M7", 134.460, 21.6], ["M7", 145.260, 21.6],
+    ["M7", 4.860, 43.2], ["M7", 15.660, 43.2], ["M7", 26.460, 43.2], ["M7", 37.260, 43.2], ["M7", 48.060, 43.2], ["M7", 58.860, 43.2], ["M7", 69.660, 43.2], ["M7", 80.460, 43.2], ["M7", 91.260, 43.2], ["M7", 102.060, 43.2], ["M7", 112.860, 43.2], ["M7", 123.660, 43.2], ["M7", 134.460, 43.2], ["M7", 145.260, 43.2],
+    ["M7", 4.860, 64.8], ["M7", 15.660, 64.8], ["M7", 26.460, 64.8], ["M7", 37.260, 64.8], ["M7", 48.060, 64.8], ["M7", 58.860, 64.8], ["M7", 69.660, 64.8], ["M7", 80.460, 64.8], ["M7", 91.260, 64.8], ["M7", 102.060, 64.8], ["M7", 112.860, 64.8], ["M7", 123.660, 64.8], ["M7", 134.460, 64.8], ["M7", 145.260, 64.8],
+    ["M7", 4.860, 86.4], ["M7", 15.660, 86.4], ["M7", 26.460, 86.4], ["M7", 37.260, 86.4], ["M7", 48.060, 86.4], ["M7", 58.860, 86.4], ["M7", 69.660, 86.4], ["M7", 80.460, 86.4], ["M7", 91.260, 86.4], ["M7", 102.060, 86.4], ["M7", 112.860, 86.4], ["M7", 123.660, 86.4], ["M7", 134.460, 86.4], ["M7", 145.260, 86.4],
+    ["M7", 4.860, 108.0], ["M7", 15.660, 108.0], ["M7", 26.460, 108.0], ["M7", 37.260, 108.0], ["M7", 48.060, 108.0], ["M7", 58.860, 108.0], ["M7", 69.660, 108.0], ["M7", 80.460, 108.0], ["M7", 91.260, 108.0], ["M7", 102.060, 108.0], ["M7", 112.860, 108.0], ["M7", 123.660, 108.0], ["M7", 134.460, 108.0], ["M7", 145.260, 108.0],
+    ["M7", 4.860, 129.6], ["M7", 15.660, 129.6], ["M7", 26.460, 129.6], ["M7", 37.260, 129.6], ["M7", 48.060, 129.6], ["M7", 58.860, 129.6], ["M7", 69.660, 129.6], ["M7", 80.460, 129.6], ["M7", 91.260, 129.6], ["M7", 102.060, 129.6], ["M7", 112.860, 129.6], ["M7", 123.660, 129.6], ["M7", 134.460, 129.6], ["M7", 145.260, 129.6],
+    ["M7", 4.860, 151.2], ["M7", 15.660, 151.2], ["M7", 26.460, 151.2], ["M7", 37.260, 151.2], ["M7", 48.060, 151.2], ["M7", 58.860, 151.2], ["M7", 69.660, 151.2], ["M7", 80.460, 151.2], ["M7", 91.260, 151.2], ["M7", 102.060, 151.2], ["M7", 112.860, 151.2], ["M7", 123.660, 151.2], ["M7", 134.460, 151.2], ["M7", 145.260, 151.2],
+    ["M7", 4.860, 172.8], ["M7", 15.660, 172.8], ["M7", 26.460, 172.8], ["M7", 37.260, 172.8], ["M7", 48.060, 172.8], ["M7", 58.860, 172.8], ["M7", 69.660, 172.8], ["M7", 80.460, 172.8], ["M7", 91.260, 172.8], ["M7", 102.060, 172.8], ["M7", 112.860, 172.8], ["M7", 123.660, 172.8], ["M7", 134.460, 172.8], ["M7", 145.260, 172.8],
+    ["M7", 4.860, 194.4], ["M7", 15.660, 194.4], ["M7", 26.460, 194.4], ["M7", 37.260, 194.4], ["M7", 48.060, 194.4], ["M7", 58.860, 194.4], ["M7", 69.660, 194.4], ["M7", 80.460, 194.4], ["M7", 91.260, 194.4], ["M7", 102.060, 194.4], ["M7", 112.860, 194.4], ["M7", 123.660, 194.4], ["M7", 134.460, 194.4], ["M7", 145.260, 194.4],
+    ["M7", 4.860, 216.0], ["M7", 15.660, 216.0], ["M7", 26.460, 216.0], ["M7", 37.260, 216.0], ["M7", 48.060, 216.0], ["M7", 58.860, 216.0], ["M7", 69.660, 216.0], ["M7", 80.460, 216.0], ["M7", 91.260, 216.0], ["M7", 102.060, 216.0], ["M7", 112.860, 216.0], ["M7", 123.660, 216.0], ["M7", 134.460, 216.0], ["M7", 145.260, 216.0],
+]
+
 # Resets, asserted at once and released through each domain's synchronizer
 [[crossing]]
 scheme = "reset"
