@@ -47,9 +47,9 @@ proc leaf_groups {members} {
     return $groups
 }
 
-# Order the leaves in bands of 12 um from south to north, alternately west to east and back
-proc order_leaves {groups micron} {
-    set keys {}
+# Find the centre of each leaf's flops
+proc leaf_centres {groups micron} {
+    set centres {}
     dict for {leaf members} $groups {
         set sum_x 0.0
         set sum_y 0.0
@@ -58,12 +58,33 @@ proc order_leaves {groups micron} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set x [expr {$sum_x / [llength $members] / $micron}]
-        set y [expr {$sum_y / [llength $members] / $micron}]
-        set band [expr {int($y / 12.0)}]
-        lappend keys [list $leaf $band [expr {$band % 2 ? -$x : $x}]]
+        lappend centres [list $leaf [expr {$sum_x / [llength $members] / $micron}] \
+            [expr {$sum_y / [llength $members] / $micron}] [llength $members]]
     }
-    return [lmap key [lsort -integer -index 1 [lsort -real -index 2 $keys]] {lindex $key 0}]
+    return $centres
+}
+
+# Cut leaves, sorted along one axis, into parts of about equal flop count
+proc cut_leaves {centres parts} {
+    set total 0
+    foreach centre $centres {
+        incr total [lindex $centre 3]
+    }
+    set result {}
+    set current {}
+    set done 0
+    foreach centre $centres {
+        set size [lindex $centre 3]
+        set target [expr {([llength $result] + 1) * $total / double($parts)}]
+        if {[llength $result] < $parts - 1 && [llength $current] && $done + $size / 2.0 > $target} {
+            lappend result $current
+            set current {}
+        }
+        lappend current $centre
+        incr done $size
+    }
+    lappend result $current
+    return $result
 }
 
 # Chain the flops of one leaf by nearest neighbour, starting next to the previous flop
@@ -90,32 +111,27 @@ proc order_flops {members x y} {
     return $order
 }
 
-# Cut a domain's ordered leaves into chains of about equal length, at leaf boundaries
+# Cut each domain into strips of equal count from west to east, one chain a strip
+# Each chain runs north through the west half of its strip and back south through the east half, so that both
+# ends lie near the scan pins on the south edge.
 set chains {}
 set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
 dict for {domain members} $pools {
     set indices [lmap {index name} $chain_domains {expr {$name eq $domain ? $index : [continue]}}]
     set groups [leaf_groups $members]
-    set total [llength $members]
-    set count [llength $indices]
-    set chain 0
-    set done 0
-    set current {}
-    set x 0
-    set y 0
-    foreach leaf [order_leaves $groups $micron] {
-        set flops [order_flops [dict get $groups $leaf] $x $y]
-        lassign [[lindex $flops end] getLocation] x y
-        set target [expr {($chain + 1) * $total / double($count)}]
-        if {$chain < $count - 1 && [llength $current] && $done + [llength $flops] / 2.0 > $target} {
-            dict set chains [lindex $indices $chain] $current
-            set current {}
-            incr chain
+    set strips [cut_leaves [lsort -real -index 1 [leaf_centres $groups $micron]] [llength $indices]]
+    foreach index $indices strip $strips {
+        lassign [cut_leaves $strip 2] west east
+        set x [expr {[lindex $strip 0 1] * $micron}]
+        set y 0
+        set order {}
+        foreach centre [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]] {
+            set flops [order_flops [dict get $groups [lindex $centre 0]] $x $y]
+            lassign [[lindex $flops end] getLocation] x y
+            lappend order {*}$flops
         }
-        lappend current {*}$flops
-        incr done [llength $flops]
+        dict set chains $index $order
     }
-    dict set chains [lindex $indices $chain] $current
 }
 
 # Join scan_in, each flop's output to the next one's scan input, and the last output to scan_out

@@ -39,6 +39,8 @@ module tap_packet_writer (
     } parse_state_t;
 
     localparam logic [1:0] UNCORRECTABLE = 2'd2;
+    // The last slot is the 8-word tail of the buffer
+    localparam logic [6:0] SHORT_SLOT = 7'd68;
 
     // Find which header bits feed each CRC check bit, so that every check is one balanced XOR tree
     function automatic logic [511:0] crc_masks();
@@ -101,6 +103,7 @@ module tap_packet_writer (
     logic         cut;
     logic         bad_header;
     logic         slot_missing;
+    logic         slot_ready;
 
     // Check the header CRC, zero when it matches
     for (genvar k = 0; k < 8; k++) begin : g_crc
@@ -140,9 +143,11 @@ module tap_packet_writer (
     assign slot_base = 11'({alloc_slot, 5'd0}) - 11'({alloc_slot, 1'b0});
     assign status_merged = (word_status > cp_status) ? word_status : cp_status;
 
+    // Take the short slot only for a packet of up to 7 payload words
+    assign slot_ready = alloc_valid && ((alloc_slot != SHORT_SLOT) || (length[4:3] == 2'd0));
     assign bad_header = word_valid && at_header && !word_zero && !word_good;
-    assign write_header = word_valid && at_header && !word_zero && word_good && data_type && alloc_valid;
-    assign slot_missing = word_valid && at_header && !word_zero && word_good && data_type && !alloc_valid;
+    assign write_header = word_valid && at_header && !word_zero && word_good && data_type && slot_ready;
+    assign slot_missing = word_valid && at_header && !word_zero && word_good && data_type && !slot_ready;
     assign alloc_take = write_header;
     assign write_payload = word_valid && !block_start && (state == PAYLOAD) && keep;
     assign copy_done = (write_header && (length == 5'd0)) || (write_payload && (words_left == 5'd1));
@@ -170,7 +175,7 @@ module tap_packet_writer (
                 end else if (!word_good) begin
                     state_next = LOST;
                 end else begin
-                    keep_next = data_type && alloc_valid;
+                    keep_next = data_type && slot_ready;
                     words_left_next = length;
                     if (length == 5'd0) begin
                         state_next = HEADER;

@@ -39,7 +39,8 @@ module tap_retx_tracker (
     output logic        retransmission
 );
 
-    localparam int SLOTS = 68;
+    // Slot 68 is the 8-word tail of the buffer, for packets of up to 7 payload words
+    localparam int SLOTS = 69;
     // One credit for each entry of the record output's FIFO
     localparam int CREDITS = 6;
     localparam int PENDING = 2;
@@ -148,6 +149,9 @@ module tap_retx_tracker (
     logic [10:0] copy_class;
     logic        copy_on_pend [PENDING];
     logic        copy_active;
+    logic        header_taken;
+    logic        arrival_overrun;
+    logic [6:0]  arrival_force;
     logic        copy_unset_stale;
     logic        copy_to_window;
     logic        copy_to_overrun;
@@ -225,6 +229,8 @@ module tap_retx_tracker (
             copy_load <= 1'b0;
             copy_unset_stale <= 1'b0;
             verdict_active <= 1'b0;
+            header_taken <= 1'b0;
+            arrival_overrun <= 1'b0;
         end else begin
             copy_valid <= cp_valid;
             verdict_valid <= vd_valid;
@@ -232,6 +238,10 @@ module tap_retx_tracker (
             copy_load <= cp_valid && gate_load_next && (cp_attempt == 2'd0);
             copy_unset_stale <= cp_valid && gate_load_next && (cp_attempt != 2'd0);
             verdict_active <= vd_valid && (gate_active_next || (cp_valid && gate_load_next && (cp_attempt == 2'd0)));
+            // Raise the force from the header of an overrun copy, a cycle after its slot is taken, when cp_seq
+            // already holds its number. The finished copy raises it again to the same mark.
+            header_taken <= alloc_take;
+            arrival_overrun <= (cp_valid || header_taken) && gate_active_next && cp_class[9];
         end
     end
 
@@ -252,6 +262,7 @@ module tap_retx_tracker (
             copy_to_window <= cp_class[10] && !(|cp_on_pend);
             copy_to_overrun <= cp_class[9] && !(|cp_on_pend);
         end
+        arrival_force <= cp_class[6:0];
         if (vd_valid) begin
             verdict_ack <= vd_ack;
             verdict_seq <= vd_seq;
@@ -693,7 +704,7 @@ module tap_retx_tracker (
     assign wait_expired = (timeout != 16'd0) && (wait_units >= timeout);
     assign timeout_force = rp_set && !flushing && wait_expired && !rp_blocked
         && ((rp_view_state == HELD) || (rp_view_state == NAKED) || (|occupied));
-    assign force_copy = (copy_active && copy_class[9]) ? copy_class[6:0] : 7'd0;
+    assign force_copy = arrival_overrun ? arrival_force : 7'd0;
     assign force_verdict = (verdict_active && verdict_class[9]) ? verdict_class[6:0] : 7'd0;
     assign force_event = reload ? 7'd64 : {6'd0, timeout_force};
 
@@ -1129,6 +1140,8 @@ module tap_retx_tracker (
     logic [6:0]         offer_index;
     logic               offer_found;
     logic               offer_load;
+    logic               offer_short;
+    logic               offer_swap;
 
     assign release_freed = read_out_valid && rl_ready;
 
@@ -1168,7 +1181,8 @@ module tap_retx_tracker (
             freed[s] = (writer_free && (writer_free_slot == 7'(s)))
                 || (copy_freed && !bypass_copy && (copy_freed_slot == 7'(s)))
                 || (verdict_frees && (target_slot == 7'(s)))
-                || (release_freed && !bypass_release && (read_out_slot == 7'(s)));
+                || (release_freed && !bypass_release && (read_out_slot == 7'(s)))
+                || (offer_swap && (s == SLOTS - 1));
             for (int k = 0; k < PENDING; k++) begin
                 freed[s] = freed[s] || (reload_freed[k] && (reload_freed_slot[k] == 7'(s)));
             end
@@ -1182,7 +1196,7 @@ module tap_retx_tracker (
     logic [8:0]  group_has;
     logic [8:0]  first_group;
 
-    assign free_map_next = {4'd0, (free_map | freed) & ~(offer_load ? offer_onehot : '0)};
+    assign free_map_next = {3'd0, (free_map | freed) & ~(offer_load ? offer_onehot : '0)};
 
     for (genvar g = 0; g < 9; g++) begin : g_group
         always_ff @(posedge clk) begin
@@ -1215,7 +1229,11 @@ module tap_retx_tracker (
 
     assign offer_found = |group_has;
 
-    assign offer_load = !alloc_valid || alloc_take;
+    // Put the short slot back and offer a full one as soon as the map has one, because the writer takes the
+    // short slot only for a short packet
+    assign offer_short = alloc_valid && (alloc_slot == 7'(SLOTS - 1));
+    assign offer_swap = offer_short && offer_found && !alloc_take;
+    assign offer_load = !alloc_valid || alloc_take || offer_swap;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

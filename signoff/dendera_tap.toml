@@ -61,6 +61,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# Registers are whole words
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port ignores address bits 1:0, since every register is a 32-bit word"
+
 # Scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -115,8 +121,10 @@ reason = "the reset synchronizers are bypassed in test mode and every reset pin 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fwd0_eb.write_gray", "u_fwd1_eb.write_gray", "u_rev_eb.write_gray",
-        "u_fwd0_eb.read_gray", "u_fwd1_eb.read_gray", "u_rev_eb.read_gray"]
-reason = "Gray-coded elastic buffer pointers, one bit changes at a time"
+        "u_fwd0_eb.read_gray", "u_fwd1_eb.read_gray", "u_rev_eb.read_gray",
+        "u_fwd0_eb.write_pointer[3]", "u_fwd1_eb.write_pointer[3]", "u_rev_eb.write_pointer[3]",
+        "u_fwd0_eb.read_pointer[3]", "u_fwd1_eb.read_pointer[3]", "u_rev_eb.read_pointer[3]"]
+reason = "Gray-coded elastic buffer pointers, one bit changes at a time; synthesis merges each Gray top bit with the binary pointer's"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -145,7 +153,7 @@ reason = "toggle handshake, one change per transfer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.*.request_data", "u_regs.u_snapshot.response_held"]
+from = ["u_regs.*.request_data", "u_regs.u_snapshot.src_response"]
 reason = "held data captured when the synchronized toggle changes"
 
 # Status bits read by the register port

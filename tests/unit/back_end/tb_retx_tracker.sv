@@ -372,12 +372,12 @@ module tb_retx_tracker;
     task automatic check_slots(input string name);
         int free_slots;
         free_slots = 0;
-        for (int i = 0; i < 68; i++) begin
+        for (int i = 0; i < 69; i++) begin
             free_slots += int'(dut.free_map[i]);
         end
         free_slots += int'(alloc_valid);
-        if (free_slots != 68) begin
-            $display("ERROR: case %s leaves %0d of 68 slots free", name, free_slots);
+        if (free_slots != 69) begin
+            $display("ERROR: case %s leaves %0d of 69 slots free", name, free_slots);
             errors++;
         end
     endtask
@@ -598,6 +598,29 @@ module tb_retx_tracker;
         end
         check_done("lost block of ACKs");
         check_counts("lost block of ACKs", 0, 0, 0, 24, 0);
+
+        // Case: as above, but every second copy of the window is one word longer than the overrun copies, so
+        // the forced releases fall behind the arrivals; 12 copies back to back must each find a slot
+        for (int longer = 3; longer <= 4; longer++) begin
+            restart();
+            for (int q = 0; q < 64; q++) begin
+                send_copy(q, 0, ((q % 2) == 1) ? longer : longer - 1, 0);
+            end
+            settle(20);
+            for (int q = 0; q < 12; q++) begin
+                expect_packet(q, 0, ((q % 2) == 1) ? longer : longer - 1, 0, 1);
+            end
+            for (int q = 12; q < 76; q++) begin
+                expect_packet(q, 0, (q < 64 && (q % 2) == 1) ? longer : longer - 1, 0, 0);
+            end
+            send_burst(64, 12, longer - 1, 0);
+            settle(40);
+            for (int q = 12; q < 76; q++) begin
+                send_verdict(1'b1, q, 0);
+            end
+            check_done($sformatf("lost block of ACKs, window copies up to %0d words", longer + 1));
+            check_counts($sformatf("lost block of ACKs, window copies up to %0d words", longer + 1), 0, 0, 0, 12, 0);
+        end
 
         // Case: the ACK of a pending number comes in the cycles around the write of its image to its entry; the
         // verdict must reach the image or the entry, never neither (protocol counterexample 3)
