@@ -107,6 +107,7 @@ scan-flush:
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check
 
 ci: model-check unit test place early flow-check slvt utilization xprop latency
+	@echo "make ci: every step passed"
 
 # Sign-off runs the command and then every own target script, and fails if either misses
 signoff: final

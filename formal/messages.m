@@ -9,6 +9,7 @@ const
   LOSSES: 1;
   GHOST: 16;
   SLOTS: 6;
+  PLACES: 2;
 
   -- Select the timeout rule: 0 as first planned, 1 as revised.
   TIMEOUT_RULE: 1;
@@ -22,6 +23,7 @@ type
   count_t: 0..WINDOW;
   list_index_t: 0..WINDOW+LAG-1;
   list_count_t: 0..WINDOW+LAG;
+  place_t: 0..PLACES-1;
 
   far_state_t: enum { OUT, RESEND, ACKED, ABANDONED };
   tap_state_t: enum { EMPTY, HELD, NAKED, DELIVERED, ACKED_MISSING };
@@ -71,7 +73,7 @@ var
   rp: seq_t;
   rp_set: boolean;
   table: array [entry_index_t] of entry_t;
-  pending: pending_t;
+  pending: array [place_t] of pending_t;
   force: count_t;
   stale_zero: 0..RELOAD-1;
   flushing: boolean;
@@ -239,25 +241,64 @@ begin
   undefine table[i].number;
 end;
 
+procedure ClearPlace(k: place_t);
+begin
+  pending[k].valid := false;
+  undefine pending[k].seq;
+  pending[k].entry.state := EMPTY;
+  undefine pending[k].entry.attempt;
+  undefine pending[k].entry.number;
+end;
+
 procedure ClearPending();
 begin
-  pending.valid := false;
-  undefine pending.seq;
-  pending.entry.state := EMPTY;
-  undefine pending.entry.attempt;
-  undefine pending.entry.number;
+  for k: place_t do
+    ClearPlace(k);
+  end;
+end;
+
+-- Keep a single image in place 0. The places are alike, so this keeps one
+-- state for each pair of swapped queues.
+procedure CompactPending();
+begin
+  if !pending[0].valid & pending[1].valid then
+    pending[0] := pending[1];
+    ClearPlace(1);
+  end;
 end;
 
 procedure DropPending();
 var
   c: copy_t;
 begin
-  if pending.valid & pending.entry.state = HELD then
-    c.number := pending.entry.number;
-    c.attempt := pending.entry.attempt;
-    DropCopy(c);
+  for k: place_t do
+    if pending[k].valid & pending[k].entry.state = HELD then
+      c.number := pending[k].entry.number;
+      c.attempt := pending[k].entry.attempt;
+      DropCopy(c);
+    end;
   end;
   ClearPending();
+end;
+
+function PlaceOf(s: seq_t): 0..PLACES;
+begin
+  for k: place_t do
+    if pending[k].valid & pending[k].seq = s then
+      return k;
+    end;
+  end;
+  return PLACES;
+end;
+
+function EmptyPlace(): 0..PLACES;
+begin
+  for k: place_t do
+    if !pending[k].valid then
+      return k;
+    end;
+  end;
+  return PLACES;
 end;
 
 procedure Load(s: seq_t; n: number_t);
@@ -301,6 +342,7 @@ procedure TapCopy(c: copy_t);
 var
   s: seq_t;
   d: seq_t;
+  k: 0..PLACES;
 begin
   s := c.number % SEQ;
 
@@ -324,12 +366,16 @@ begin
   elsif d < 2 * WINDOW then
     stale_zero := 0;
     Force(d - WINDOW + 1);
-    if !pending.valid then
-      pending.valid := true;
-      pending.seq := s;
-      ApplyCopy(pending.entry, c);
-    elsif pending.seq = s then
-      ApplyCopy(pending.entry, c);
+    k := PlaceOf(s);
+    if k = PLACES then
+      k := EmptyPlace();
+      if k != PLACES then
+        pending[k].valid := true;
+        pending[k].seq := s;
+      end;
+    end;
+    if k != PLACES then
+      ApplyCopy(pending[k].entry, c);
     else
       DropCopy(c);
     end;
@@ -349,6 +395,7 @@ procedure TapVerdict(v: verdict_t);
 var
   s: seq_t;
   d: seq_t;
+  k: 0..PLACES;
 begin
   if flushing | !rp_set then
     return;
@@ -360,12 +407,30 @@ begin
     ApplyVerdict(table[s % WINDOW], v);
   elsif d < 2 * WINDOW then
     Force(d - WINDOW + 1);
-    if !pending.valid then
-      pending.valid := true;
-      pending.seq := s;
-      ApplyVerdict(pending.entry, v);
-    elsif pending.seq = s then
-      ApplyVerdict(pending.entry, v);
+    k := PlaceOf(s);
+    if k = PLACES then
+      k := EmptyPlace();
+      if k != PLACES then
+        pending[k].valid := true;
+        pending[k].seq := s;
+      end;
+    end;
+    if k != PLACES then
+      ApplyVerdict(pending[k].entry, v);
+    end;
+  end;
+end;
+
+-- A good header proves that the far end sent its number, so an overrun
+-- header forces the release even when the rest of the copy is lost.
+procedure TapHeader(c: copy_t);
+var
+  d: seq_t;
+begin
+  if rp_set & !flushing then
+    d := Dist(c.number % SEQ);
+    if d >= WINDOW & d < 2 * WINDOW then
+      Force(d - WINDOW + 1);
     end;
   end;
 end;
@@ -385,14 +450,17 @@ procedure DrainPending();
 var
   i: entry_index_t;
 begin
-  if pending.valid & rp_set then
-    if Dist(pending.seq) < WINDOW then
-      i := pending.seq % WINDOW;
-      assert table[i].state = EMPTY "pending entry written over a live entry";
-      table[i] := pending.entry;
-      ClearPending();
+  for k: place_t do
+    if pending[k].valid & rp_set then
+      if Dist(pending[k].seq) < WINDOW then
+        i := pending[k].seq % WINDOW;
+        assert table[i].state = EMPTY "pending entry written over a live entry";
+        table[i] := pending[k].entry;
+        ClearPlace(k);
+      end;
     end;
   end;
+  CompactPending();
 end;
 
 procedure ReleaseOne();
@@ -497,9 +565,9 @@ begin
   return true;
 end;
 
-function SlotsUsed(): 0..WINDOW+1;
+function SlotsUsed(): 0..WINDOW+PLACES;
 var
-  used: 0..WINDOW+1;
+  used: 0..WINDOW+PLACES;
 begin
   used := 0;
   for i: entry_index_t do
@@ -507,8 +575,10 @@ begin
       used := used + 1;
     end;
   end;
-  if pending.valid & pending.entry.state = HELD then
-    used := used + 1;
+  for k: place_t do
+    if pending[k].valid & pending[k].entry.state = HELD then
+      used := used + 1;
+    end;
   end;
   return used;
 end;
@@ -520,7 +590,7 @@ begin
       return false;
     end;
   end;
-  return !pending.valid & force = 0 & !flushing;
+  return !pending[0].valid & !pending[1].valid & force = 0 & !flushing;
 end;
 
 function Quiescent(): boolean;
@@ -548,7 +618,7 @@ end;
 
 procedure Settle();
 begin
-  if !stalled & rp_set & release_set & !flushing & !pending.valid & force = 0 &
+  if !stalled & rp_set & release_set & !flushing & !pending[0].valid & !pending[1].valid & force = 0 &
      forward_count = 0 & verdict_count = 0 & next_release = far_base & far_sent = 0 then
     degraded := false;
     losses := 0;
@@ -592,9 +662,11 @@ begin
   if !isundefined(rp) then
     rp := (rp + SEQ - 1) % SEQ;
   end;
-  if pending.valid then
-    pending.seq := (pending.seq + SEQ - 1) % SEQ;
-    pending.entry.number := (pending.entry.number + GHOST - 1) % GHOST;
+  for k: place_t do
+    if pending[k].valid then
+      pending[k].seq := (pending[k].seq + SEQ - 1) % SEQ;
+      pending[k].entry.number := (pending[k].entry.number + GHOST - 1) % GHOST;
+    end;
   end;
   first_entry := table[0];
   for i: entry_index_t do
@@ -714,9 +786,10 @@ end;
 
 -- Line: the copy passes the tap, then the far-end receiver gives its verdict.
 
-ruleset seen: boolean; ack: boolean do
+-- seen: 0 lost, 1 taken whole, 2 only its header taken (the packet is cut)
+ruleset seen: 0..2; ack: boolean do
 rule "copy passes the tap and the receiver"
-  forward_count > 0 & (seen | losses < LOSSES) & (stalled | !TapBusy())
+  forward_count > 0 & (seen = 1 | losses < LOSSES) & (stalled | !TapBusy())
 ==>
 var
   c: copy_t;
@@ -743,10 +816,13 @@ begin
   verdict_count := verdict_count + 1;
 
   -- Losing a whole window of copies in a row is an outage of the tap.
-  if seen then
+  if seen = 1 then
     lost_in_row := 0;
     TapCopy(c);
   else
+    if seen = 2 then
+      TapHeader(c);
+    end;
     losses := losses + 1;
     lost_in_row := lost_in_row + 1;
     if lost_in_row = WINDOW then
@@ -865,7 +941,13 @@ invariant "slots within the buffer"
   SlotsUsed() <= SLOTS;
 
 invariant "pending only in the overrun range"
-  !pending.valid | (rp_set & Dist(pending.seq) >= WINDOW & Dist(pending.seq) < 2 * WINDOW & force > 0);
+  forall k: place_t do
+    !pending[k].valid |
+      (rp_set & Dist(pending[k].seq) >= WINDOW & Dist(pending[k].seq) < 2 * WINDOW & force > 0)
+  end;
+
+invariant "pending places hold different numbers"
+  !(pending[0].valid & pending[1].valid & pending[0].seq = pending[1].seq);
 
 invariant "every accepted packet released once the far end stops"
   !Quiescent() | (TapEmpty() & (degraded | CaughtUp()));

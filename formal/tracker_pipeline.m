@@ -4,18 +4,14 @@ const
   WINDOW: 2;
   SEQ: 8;
   ATTEMPTS: 2;
-  SLOTS: 5;
+  PLACES: 2;
   LENGTHS: 2;
-  CREDITS: 1;
   RUN_MAX: 1;
 
-  -- Select how a copy or verdict for the pending number is steered:
-  -- 0 by distance alone, 1 to the pending image while it is valid.
-  PENDING_STEER: 1;
-
-  -- Select whether the engine commits rp from a pending image for rp:
-  -- 0 no (the image must drain first), 1 yes.
-  PENDING_COMMIT: 1;
+  -- Full slots: window, packet writer and three shared by the pending queue
+  -- and released packets. One more slot is the short one, which fits only a
+  -- packet without payload.
+  SLOTS: WINDOW + 5;
 
 type
   seq_t: 0..SEQ-1;
@@ -23,13 +19,13 @@ type
   length_t: 0..LENGTHS-1;
   slot_t: scalarset(SLOTS);
   entry_index_t: 0..WINDOW-1;
+  place_t: 0..PLACES-1;
+  place_pick_t: 0..PLACES;
   force_t: 0..WINDOW;
-  credit_t: 0..CREDITS;
   run_t: 0..RUN_MAX;
 
   tap_state_t: enum { EMPTY, HELD, NAKED, DELIVERED, ACKED_MISSING };
-  owner_t: enum { FREE, WRITER, TABLE, PENDING, RELEASE };
-  engine_t: enum { IDLE, READ, STREAM };
+  owner_t: enum { FREE, OFFER, WRITER, TABLE, PENDING, RELEASE };
 
   entry_t: record
     state: tap_state_t;
@@ -37,9 +33,34 @@ type
     slot: slot_t;
   end;
 
+  image_t: record
+    valid: boolean;
+    seq: seq_t;
+    entry: entry_t;
+    length: length_t;
+  end;
+
   descriptor_t: record
     length: length_t;
     attempt: attempt_t;
+  end;
+
+  packet_t: record
+    valid: boolean;
+    seq: seq_t;
+    slot: slot_t;
+    attempt: attempt_t;
+    length: length_t;
+    left: length_t;
+    first: boolean;
+  end;
+
+  beat_t: record
+    valid: boolean;
+    missing: boolean;
+    seq: seq_t;
+    slot: slot_t;
+    last: boolean;
   end;
 
   content_t: record
@@ -61,22 +82,22 @@ var
   rp: seq_t;
   table: array [entry_index_t] of entry_t;
   sram: array [entry_index_t] of descriptor_t;
-  read_data: descriptor_t;
-  pend_valid: boolean;
-  pend_seq: seq_t;
-  pend_entry: entry_t;
-  pend_length: length_t;
+  table_write: boolean;
+  rp_touched: boolean;
+  pending: array [place_t] of image_t;
   force: force_t;
   free_map: array [slot_t] of boolean;
+  offer_valid: boolean;
+  offer_slot: slot_t;
+  short_slot: slot_t;
 
-  -- release engine
-  engine: engine_t;
-  engine_slot: slot_t;
-  engine_seq: seq_t;
-  engine_attempt: attempt_t;
-  engine_left: 0..LENGTHS;
+  -- release engine and the two beat registers in front of the bank read
+  read: packet_t;
+  queued: packet_t;
+  stream: packet_t;
   missing_run: run_t;
-  credits: credit_t;
+  release_beat: beat_t;
+  address_beat: beat_t;
 
   -- inputs stopped, for the deadlock check
   stopped: boolean;
@@ -84,10 +105,16 @@ var
   -- checker
   owner: array [slot_t] of owner_t;
   content: array [slot_t] of content_t;
+  next_record: seq_t;
 
 function Dist(s: seq_t): seq_t;
 begin
   return (s + SEQ - rp) % SEQ;
+end;
+
+function Holds(st: tap_state_t): boolean;
+begin
+  return st = HELD | st = DELIVERED;
 end;
 
 procedure Take(slot: slot_t; previous: owner_t; next_owner: owner_t);
@@ -111,7 +138,35 @@ begin
   undefine e.slot;
 end;
 
--- Copy rules, shared by the table entry and the pending image
+procedure ClearImage(var m: image_t);
+begin
+  m.valid := false;
+  undefine m.seq;
+  ClearEntry(m.entry);
+  undefine m.length;
+end;
+
+procedure ClearPacket(var p: packet_t);
+begin
+  p.valid := false;
+  undefine p.seq;
+  undefine p.slot;
+  undefine p.attempt;
+  undefine p.length;
+  undefine p.left;
+  undefine p.first;
+end;
+
+procedure ClearBeat(var b: beat_t);
+begin
+  b.valid := false;
+  undefine b.missing;
+  undefine b.seq;
+  undefine b.slot;
+  undefine b.last;
+end;
+
+-- Copy rules, shared by the table entry and the pending images
 
 procedure ApplyCopy(var e: entry_t; holder: owner_t; slot: slot_t; a: attempt_t; var taken: boolean);
 begin
@@ -139,9 +194,8 @@ begin
   end;
 end;
 
-procedure ApplyVerdict(var e: entry_t; holder: owner_t; a: attempt_t; ack: boolean; var dropped: boolean);
+procedure ApplyVerdict(var e: entry_t; holder: owner_t; a: attempt_t; ack: boolean);
 begin
-  dropped := false;
   switch e.state
   case EMPTY:
     e.attempt := a;
@@ -154,14 +208,12 @@ begin
         FreeSlot(e.slot, holder);
         undefine e.slot;
         e.state := NAKED;
-        dropped := true;
       end;
     elsif a > e.attempt then
       FreeSlot(e.slot, holder);
       undefine e.slot;
       e.attempt := a;
       e.state := ack ? ACKED_MISSING : NAKED;
-      dropped := true;
     end;
   case NAKED:
     if a > e.attempt then
@@ -172,19 +224,33 @@ begin
   end;
 end;
 
-function ToPending(s: seq_t): boolean;
+function PlaceOf(s: seq_t): place_pick_t;
 begin
-  if PENDING_STEER = 1 then
-    return pend_valid & pend_seq = s;
+  for k: place_t do
+    if pending[k].valid & pending[k].seq = s then
+      return k;
+    end;
   end;
-  return false;
+  return PLACES;
 end;
 
-procedure RaiseForce(d: seq_t);
+function Raise(current: force_t; d: seq_t): force_t;
 begin
-  if d - WINDOW + 1 > force then
-    force := d - WINDOW + 1;
+  if d >= WINDOW & d < 2 * WINDOW & d - WINDOW + 1 > current then
+    return d - WINDOW + 1;
   end;
+  return current;
+end;
+
+function EngineCount(): 0..3;
+var
+  n: 0..3;
+begin
+  n := 0;
+  if read.valid then n := n + 1; end;
+  if queued.valid then n := n + 1; end;
+  if stream.valid then n := n + 1; end;
+  return n;
 end;
 
 -- One cycle
@@ -192,31 +258,65 @@ end;
 procedure Cycle(start: boolean; start_offset: seq_t; start_attempt: attempt_t; start_length: length_t;
                 word: boolean; cut: boolean;
                 verdict: boolean; verdict_offset: seq_t; verdict_attempt: attempt_t; verdict_ack: boolean;
-                credit_back: boolean);
+                ready: boolean);
 var
   copy_valid: boolean;
   copy_seq: seq_t;
   copy_attempt: attempt_t;
   copy_length: length_t;
   copy_slot: slot_t;
-  port_busy: boolean;
-  touch_rp: boolean;
-  taken: boolean;
-  d: seq_t;
-  i: entry_index_t;
-  s: seq_t;
+  copy_distance: seq_t;
+  copy_place: place_pick_t;
+  copy_in_window: boolean;
+  copy_new: boolean;
+  copy_new_place: place_t;
+  copy_image: image_t;
+  verdict_seq: seq_t;
+  verdict_place: place_pick_t;
+  verdict_new: boolean;
+  verdict_new_place: place_t;
+  verdict_image: image_t;
+  raise: force_t;
+  forced: boolean;
+  blocked: boolean;
   st: tap_state_t;
-  drain_ok: boolean;
-  old_rp: seq_t;
+  commit_packet: boolean;
+  commit_missing: boolean;
+  drain_now: boolean;
+  drain_place: place_t;
+  touch_rp: boolean;
+  touch_next: boolean;
+  table_write_next: boolean;
+  idle: boolean;
+  output_free: boolean;
+  issue_run: boolean;
+  issue_beat: boolean;
+  stream_done: boolean;
+  stream_free: boolean;
+  issued: beat_t;
+  released_slot: slot_t;
+  released: boolean;
+  take: boolean;
+  swap: boolean;
+  map_has_full: boolean;
+  map_has_short: boolean;
+  taken: boolean;
+  i: entry_index_t;
   found: boolean;
-  from_pending: boolean;
 begin
   copy_valid := false;
-  port_busy := false;
+  take := false;
+  raise := 0;
+  forced := force > 0;
   touch_rp := false;
-  old_rp := rp;
+  touch_next := false;
+  table_write_next := false;
+  ClearImage(copy_image);
+  ClearImage(verdict_image);
+  copy_new := false;
+  verdict_new := false;
 
-  -- Writer: cut, word, or start a new packet
+  -- Writer: cut, word, or take the offered slot at a header
   if writer_busy then
     if cut then
       FreeSlot(writer_slot, WRITER);
@@ -225,24 +325,14 @@ begin
       writer_words := writer_words + 1;
       if writer_words = writer_length + 1 then
         copy_valid := true;
-        copy_seq := writer_seq;
-        copy_attempt := writer_attempt;
-        copy_length := writer_length;
-        copy_slot := writer_slot;
         writer_busy := false;
       end;
     end;
   elsif start then
-    found := false;
-    for k: slot_t do
-      if !found & free_map[k] then
-        found := true;
-        writer_slot := k;
-      end;
-    end;
-    assert found "no free slot for a new copy";
-    free_map[writer_slot] := false;
-    Take(writer_slot, FREE, WRITER);
+    assert offer_valid & (offer_slot != short_slot | start_length = 0) "header without a fitting slot";
+    take := true;
+    writer_slot := offer_slot;
+    Take(writer_slot, OFFER, WRITER);
     writer_busy := true;
     writer_seq := (rp + start_offset) % SEQ;
     writer_attempt := start_attempt;
@@ -252,15 +342,21 @@ begin
     content[writer_slot].attempt := start_attempt;
     content[writer_slot].length := start_length;
 
+    -- force from the header of an overrun copy
+    raise := Raise(raise, start_offset);
+
     -- a packet without payload is complete with its header
     if start_length = 0 then
       copy_valid := true;
-      copy_seq := writer_seq;
-      copy_attempt := writer_attempt;
-      copy_length := writer_length;
-      copy_slot := writer_slot;
       writer_busy := false;
     end;
+  end;
+  if copy_valid then
+    copy_seq := writer_seq;
+    copy_attempt := writer_attempt;
+    copy_length := writer_length;
+    copy_slot := writer_slot;
+    copy_distance := Dist(copy_seq);
   end;
   if !writer_busy then
     undefine writer_slot;
@@ -269,39 +365,74 @@ begin
     undefine writer_length;
     undefine writer_words;
   end;
+  if verdict then
+    verdict_seq := (rp + verdict_offset) % SEQ;
+  end;
+
+  -- Decide the commit from the state at the start of the cycle
+  i := rp % WINDOW;
+  st := table[i].state;
+  blocked := rp_touched | PlaceOf(rp) != PLACES;
+  if copy_valid then
+    blocked := blocked | copy_distance = 0;
+  end;
+  if verdict then
+    blocked := blocked | verdict_offset = 0;
+  end;
+  idle := EngineCount() = 0;
+  commit_packet := !blocked & (st = DELIVERED | st = HELD & forced) & !table_write & EngineCount() < 2;
+  commit_missing := !blocked & (st = ACKED_MISSING | (st = EMPTY | st = NAKED) & forced) & idle &
+                    missing_run < RUN_MAX;
+
+  -- Decide the drain, which yields to every copy for the window
+  copy_place := PLACES;
+  copy_in_window := false;
+  if copy_valid then
+    copy_place := PlaceOf(copy_seq);
+    copy_in_window := copy_place = PLACES & copy_distance < WINDOW;
+  end;
+  drain_now := false;
+  for k: place_t do
+    if !drain_now & pending[k].valid & Dist(pending[k].seq) < WINDOW & !copy_in_window then
+      drain_now := true;
+      drain_place := k;
+    end;
+  end;
 
   -- Copy
   if copy_valid then
-    d := Dist(copy_seq);
-    if d = 0 then
+    if copy_distance = 0 then
       touch_rp := true;
     end;
-    if ToPending(copy_seq) then
-      ApplyCopy(pend_entry, PENDING, copy_slot, copy_attempt, taken);
+    if copy_distance = 1 then
+      touch_next := true;
+    end;
+    raise := Raise(raise, copy_distance);
+    if copy_place != PLACES then
+      ApplyCopy(pending[copy_place].entry, PENDING, copy_slot, copy_attempt, taken);
       if taken then
-        pend_length := copy_length;
+        pending[copy_place].length := copy_length;
       end;
-    elsif d < WINDOW then
+    elsif copy_in_window then
       i := copy_seq % WINDOW;
       ApplyCopy(table[i], TABLE, copy_slot, copy_attempt, taken);
       if taken then
         sram[i].length := copy_length;
         sram[i].attempt := copy_attempt;
-        port_busy := true;
+        table_write_next := true;
       end;
-    elsif d < 2 * WINDOW then
-      RaiseForce(d);
-      if !pend_valid then
-        pend_valid := true;
-        pend_seq := copy_seq;
-        ClearEntry(pend_entry);
-        ApplyCopy(pend_entry, PENDING, copy_slot, copy_attempt, taken);
-        pend_length := copy_length;
-      elsif pend_seq = copy_seq then
-        ApplyCopy(pend_entry, PENDING, copy_slot, copy_attempt, taken);
-        if taken then
-          pend_length := copy_length;
+    elsif copy_distance < 2 * WINDOW then
+      for k: place_t do
+        if !copy_new & (!pending[k].valid | drain_now & drain_place = k) then
+          copy_new := true;
+          copy_new_place := k;
         end;
+      end;
+      if copy_new then
+        copy_image.valid := true;
+        copy_image.seq := copy_seq;
+        ApplyCopy(copy_image.entry, PENDING, copy_slot, copy_attempt, taken);
+        copy_image.length := copy_length;
       else
         FreeSlot(copy_slot, WRITER);
       end;
@@ -312,161 +443,222 @@ begin
 
   -- Verdict, after the copy of the same cycle
   if verdict then
-    s := (rp + verdict_offset) % SEQ;
-    d := verdict_offset;
-    if d = 0 then
+    if verdict_offset = 0 then
       touch_rp := true;
     end;
-    if ToPending(s) then
-      ApplyVerdict(pend_entry, PENDING, verdict_attempt, verdict_ack, taken);
-      if taken then
-        undefine pend_length;
+    if verdict_offset = 1 then
+      touch_next := true;
+    end;
+    raise := Raise(raise, verdict_offset);
+    verdict_place := PlaceOf(verdict_seq);
+    if verdict_place != PLACES then
+      ApplyVerdict(pending[verdict_place].entry, PENDING, verdict_attempt, verdict_ack);
+      if !Holds(pending[verdict_place].entry.state) then
+        undefine pending[verdict_place].length;
       end;
-    elsif d < WINDOW then
-      ApplyVerdict(table[s % WINDOW], TABLE, verdict_attempt, verdict_ack, taken);
-      if taken then
-        undefine sram[s % WINDOW];
+    elsif copy_new & verdict_seq = copy_seq then
+      ApplyVerdict(copy_image.entry, PENDING, verdict_attempt, verdict_ack);
+      if !Holds(copy_image.entry.state) then
+        undefine copy_image.length;
       end;
-    elsif d < 2 * WINDOW then
-      RaiseForce(d);
-      if !pend_valid then
-        pend_valid := true;
-        pend_seq := s;
-        ClearEntry(pend_entry);
-        ApplyVerdict(pend_entry, PENDING, verdict_attempt, verdict_ack, taken);
-        undefine pend_length;
-      elsif pend_seq = s then
-        ApplyVerdict(pend_entry, PENDING, verdict_attempt, verdict_ack, taken);
-        if taken then
-          undefine pend_length;
+    elsif verdict_offset < WINDOW then
+      i := verdict_seq % WINDOW;
+      ApplyVerdict(table[i], TABLE, verdict_attempt, verdict_ack);
+      if !Holds(table[i].state) then
+        undefine sram[i];
+      end;
+    else
+      for k: place_t do
+        if !verdict_new & !pending[k].valid & !(copy_new & copy_new_place = k) then
+          verdict_new := true;
+          verdict_new_place := k;
         end;
+      end;
+      if verdict_new then
+        verdict_image.valid := true;
+        verdict_image.seq := verdict_seq;
+        ApplyVerdict(verdict_image.entry, PENDING, verdict_attempt, verdict_ack);
       end;
     end;
   end;
 
-  -- Release engine: stream one word a credit
-  if engine = STREAM then
-    if credits > 0 then
-      assert owner[engine_slot] = RELEASE "released slot owned by another copy";
-      assert content[engine_slot].seq = engine_seq & content[engine_slot].attempt = engine_attempt
-        "released slot holds another copy";
-      credits := credits - 1;
-      if engine_left = 0 then
-        FreeSlot(engine_slot, RELEASE);
-        engine := IDLE;
-        undefine engine_slot;
-        undefine engine_seq;
-        undefine engine_attempt;
-        undefine engine_left;
-      else
-        engine_left := engine_left - 1;
+  -- Drain one image into its entry
+  if drain_now then
+    i := pending[drain_place].seq % WINDOW;
+    assert table[i].state = EMPTY "pending image written over a live entry";
+    if Dist(pending[drain_place].seq) = 0 then
+      touch_rp := true;
+    end;
+    if Dist(pending[drain_place].seq) = 1 then
+      touch_next := true;
+    end;
+    table[i] := pending[drain_place].entry;
+    if Holds(table[i].state) then
+      Take(table[i].slot, PENDING, TABLE);
+      sram[i].length := pending[drain_place].length;
+      sram[i].attempt := table[i].attempt;
+      table_write_next := true;
+    end;
+    table_write_next := true;
+    ClearImage(pending[drain_place]);
+  end;
+  if copy_new then
+    pending[copy_new_place] := copy_image;
+  end;
+  if verdict_new then
+    pending[verdict_new_place] := verdict_image;
+  end;
+
+  -- Issue a beat or the missing run, and read the beat in front of the bank
+  output_free := !release_beat.valid | ready;
+  issue_run := output_free & missing_run > 0 & (!stream.valid | stream.first);
+  issue_beat := output_free & stream.valid & !issue_run;
+  stream_done := issue_beat & stream.left = 0;
+  stream_free := !stream.valid | stream_done;
+  ClearBeat(issued);
+  if issue_run then
+    issued.valid := true;
+    issued.missing := true;
+    next_record := (next_record + missing_run) % SEQ;
+    missing_run := 0;
+  elsif issue_beat then
+    assert owner[stream.slot] = RELEASE "released slot owned by another copy";
+    assert content[stream.slot].seq = stream.seq & content[stream.slot].attempt = stream.attempt
+      "released slot holds another copy";
+    if stream.first then
+      assert stream.seq = next_record "record out of order";
+      next_record := (next_record + 1) % SEQ;
+    end;
+    issued.valid := true;
+    issued.missing := false;
+    issued.seq := stream.seq;
+    issued.slot := stream.slot;
+    issued.last := stream.left = 0;
+    stream.first := false;
+    if stream.left > 0 then
+      stream.left := stream.left - 1;
+    end;
+  end;
+
+  released := false;
+  if ready then
+    if address_beat.valid & !address_beat.missing then
+      assert owner[address_beat.slot] = RELEASE & content[address_beat.slot].seq = address_beat.seq
+        "bank read from a slot that no longer holds the released copy";
+      if address_beat.last then
+        released := true;
+        released_slot := address_beat.slot;
       end;
     end;
-  elsif engine = READ then
-    assert read_data.length = content[engine_slot].length & read_data.attempt = engine_attempt
+    address_beat := release_beat;
+  end;
+  if output_free then
+    release_beat := issued;
+  end;
+
+  -- Move packets through read, queue and stream
+  if read.valid then
+    assert read.length = content[read.slot].length & read.attempt = content[read.slot].attempt
       "descriptor read does not match the released copy";
-    engine_left := read_data.length;
-    engine := STREAM;
-    undefine read_data;
+  end;
+  if stream_done then
+    ClearPacket(stream);
+  end;
+  if stream_free & queued.valid then
+    stream := queued;
+    ClearPacket(queued);
+    if read.valid then
+      queued := read;
+    end;
+  elsif stream_free & read.valid then
+    stream := read;
+  elsif read.valid then
+    queued := read;
+  end;
+  if stream_free & stream.valid then
+    stream.first := true;
+    stream.left := stream.length;
+  end;
+  ClearPacket(read);
+
+  -- Commit the number at rp
+  i := rp % WINDOW;
+  if commit_packet then
+    read.valid := true;
+    read.seq := rp;
+    read.slot := table[i].slot;
+    read.attempt := table[i].attempt;
+    read.length := sram[i].length;
+    assert content[read.slot].seq = rp & content[read.slot].attempt = read.attempt
+      "committed entry holds another copy";
+    Take(read.slot, TABLE, RELEASE);
+    ClearEntry(table[i]);
+    undefine sram[i];
+  elsif commit_missing then
+    assert (next_record + missing_run) % SEQ = rp "missing number out of order";
+    missing_run := missing_run + 1;
+    ClearEntry(table[i]);
+  end;
+
+  -- Offer a slot: a full one first, the short one only when no full one is free
+  map_has_full := false;
+  map_has_short := free_map[short_slot];
+  for k: slot_t do
+    if free_map[k] & k != short_slot then
+      map_has_full := true;
+    end;
+  end;
+  swap := offer_valid & offer_slot = short_slot & map_has_full & !take;
+  if released then
+    FreeSlot(released_slot, RELEASE);
+  end;
+  if !offer_valid | take | swap then
+    if swap then
+      Take(short_slot, OFFER, FREE);
+      free_map[short_slot] := true;
+    end;
+    offer_valid := false;
+    undefine offer_slot;
+    found := false;
+    for k: slot_t do
+      if !found & map_has_full & k != short_slot & free_map[k] & !(released & k = released_slot) then
+        found := true;
+        offer_slot := k;
+      end;
+    end;
+    if !found & !map_has_full & map_has_short & !(swap) then
+      found := true;
+      offer_slot := short_slot;
+    end;
+    if !found & !map_has_full & !map_has_short & released then
+      found := true;
+      offer_slot := released_slot;
+    end;
+    if found then
+      offer_valid := true;
+      free_map[offer_slot] := false;
+      Take(offer_slot, FREE, OFFER);
+    end;
+  end;
+
+  -- Pointer, forced count and the registered flags
+  if commit_packet | commit_missing then
+    rp := (rp + 1) % SEQ;
+    rp_touched := touch_next;
+    if raise < force then
+      raise := force;
+    end;
+    if raise > 0 then
+      raise := raise - 1;
+    end;
   else
-    -- commit the number at rp; a pending image for rp stands in for its entry
-    i := old_rp % WINDOW;
-    from_pending := pend_valid & pend_seq = rp & PENDING_COMMIT = 1;
-    st := from_pending ? pend_entry.state : table[i].state;
-    if rp = old_rp & !touch_rp & (st = DELIVERED | st = ACKED_MISSING | force > 0) then
-      if st = DELIVERED | st = HELD then
-        if missing_run > 0 then
-          if credits > 0 then
-            credits := credits - 1;
-            missing_run := 0;
-          end;
-        elsif from_pending then
-          read_data.length := pend_length;
-          read_data.attempt := pend_entry.attempt;
-          engine := READ;
-          engine_slot := pend_entry.slot;
-          engine_seq := rp;
-          engine_attempt := pend_entry.attempt;
-          assert content[engine_slot].seq = rp & content[engine_slot].attempt = engine_attempt
-            "committed pending image holds another copy";
-          Take(engine_slot, PENDING, RELEASE);
-          pend_valid := false;
-          undefine pend_seq;
-          ClearEntry(pend_entry);
-          undefine pend_length;
-          rp := (rp + 1) % SEQ;
-          if force > 0 then
-            force := force - 1;
-          end;
-        elsif !port_busy then
-          port_busy := true;
-          read_data := sram[i];
-          engine := READ;
-          engine_slot := table[i].slot;
-          engine_seq := rp;
-          engine_attempt := table[i].attempt;
-          assert content[engine_slot].seq = rp & content[engine_slot].attempt = engine_attempt
-            "committed entry holds another copy";
-          Take(engine_slot, TABLE, RELEASE);
-          ClearEntry(table[i]);
-          undefine sram[i];
-          rp := (rp + 1) % SEQ;
-          if force > 0 then
-            force := force - 1;
-          end;
-        end;
-      elsif missing_run = RUN_MAX then
-        if credits > 0 then
-          credits := credits - 1;
-          missing_run := 0;
-        end;
-      else
-        missing_run := missing_run + 1;
-        if from_pending then
-          pend_valid := false;
-          undefine pend_seq;
-          ClearEntry(pend_entry);
-          undefine pend_length;
-        end;
-        ClearEntry(table[i]);
-        rp := (rp + 1) % SEQ;
-        if force > 0 then
-          force := force - 1;
-        end;
-      end;
-    elsif missing_run > 0 & credits > 0 then
-      credits := credits - 1;
-      missing_run := 0;
+    rp_touched := touch_rp;
+    if raise < force then
+      raise := force;
     end;
   end;
-
-  -- Pending drain into a free entry
-  if pend_valid then
-    if Dist(pend_seq) < WINDOW then
-      i := pend_seq % WINDOW;
-      drain_ok := table[i].state = EMPTY;
-      if pend_entry.state = HELD | pend_entry.state = DELIVERED then
-        drain_ok := drain_ok & !port_busy;
-      end;
-      if drain_ok then
-        table[i] := pend_entry;
-        if pend_entry.state = HELD | pend_entry.state = DELIVERED then
-          Take(pend_entry.slot, PENDING, TABLE);
-          sram[i].length := pend_length;
-          sram[i].attempt := pend_entry.attempt;
-        end;
-        pend_valid := false;
-        undefine pend_seq;
-        ClearEntry(pend_entry);
-        undefine pend_length;
-      end;
-    end;
-  end;
-
-  -- Credit return from the output FIFO
-  if credit_back & credits < CREDITS then
-    credits := credits + 1;
-  end;
+  force := raise;
+  table_write := table_write_next;
 end;
 
 -- Renumber so that rp is 0. The rules only use distances from rp, so
@@ -488,17 +680,32 @@ begin
     if writer_busy then
       writer_seq := (writer_seq + SEQ - k) % SEQ;
     end;
-    if pend_valid then
-      pend_seq := (pend_seq + SEQ - k) % SEQ;
+    for p: place_t do
+      if pending[p].valid then
+        pending[p].seq := (pending[p].seq + SEQ - k) % SEQ;
+      end;
     end;
-    if engine != IDLE then
-      engine_seq := (engine_seq + SEQ - k) % SEQ;
+    if read.valid then
+      read.seq := (read.seq + SEQ - k) % SEQ;
+    end;
+    if queued.valid then
+      queued.seq := (queued.seq + SEQ - k) % SEQ;
+    end;
+    if stream.valid then
+      stream.seq := (stream.seq + SEQ - k) % SEQ;
+    end;
+    if release_beat.valid & !release_beat.missing then
+      release_beat.seq := (release_beat.seq + SEQ - k) % SEQ;
+    end;
+    if address_beat.valid & !address_beat.missing then
+      address_beat.seq := (address_beat.seq + SEQ - k) % SEQ;
     end;
     for j: slot_t do
-      if owner[j] != FREE then
+      if owner[j] != FREE & owner[j] != OFFER then
         content[j].seq := (content[j].seq + SEQ - k) % SEQ;
       end;
     end;
+    next_record := (next_record + SEQ - k) % SEQ;
     rp := 0;
   end;
 end;
@@ -516,17 +723,22 @@ begin
   return start_length = 0;
 end;
 
+function Fits(start_length: length_t): boolean;
+begin
+  return offer_valid & (offer_slot != short_slot | start_length = 0);
+end;
+
 -- Inputs
 
 ruleset start_offset: 0..2*WINDOW-1; start_attempt: attempt_t; start_length: length_t;
         verdict_kind: 0..2; verdict_offset: 0..2*WINDOW-1; verdict_attempt: attempt_t;
-        word: boolean; credit_back: boolean do
+        word: boolean; ready: boolean do
 rule "cycle"
   !stopped &
   (verdict_kind != 0 | verdict_offset = 0 & verdict_attempt = 0) &
   (word & !writer_busy | start_offset = 0 & start_attempt = 0 & start_length = 0) &
-  (!credit_back | credits < CREDITS) &
   (word | !writer_busy) &
+  (!word | writer_busy | Fits(start_length)) &
   (verdict_kind = 0 | !word |
    Completes(word, start_length) & verdict_offset = (writer_busy ? writer_seq : start_offset))
 ==>
@@ -537,7 +749,7 @@ begin
   start_offset_seq := start_offset;
   verdict_seq := verdict_offset;
   Cycle(word & !writer_busy, start_offset_seq, start_attempt, start_length, word, false,
-        verdict_kind != 0, verdict_seq, verdict_attempt, verdict_kind = 1, credit_back);
+        verdict_kind != 0, verdict_seq, verdict_attempt, verdict_kind = 1, ready);
   Normalize();
 end;
 end;
@@ -546,7 +758,7 @@ rule "cycle with a cut packet"
   !stopped & writer_busy
 ==>
 begin
-  Cycle(false, 0, 0, 0, false, true, false, 0, 0, false, false);
+  Cycle(false, 0, 0, 0, false, true, false, 0, 0, false, true);
   Normalize();
 end;
 
@@ -567,15 +779,16 @@ end;
 
 function Done(): boolean;
 begin
-  if writer_busy | pend_valid | force > 0 | engine != IDLE | missing_run > 0 | credits < CREDITS then
+  if writer_busy | force > 0 | EngineCount() > 0 | missing_run > 0 | release_beat.valid | address_beat.valid then
     return false;
   end;
-  for i: entry_index_t do
-    if table[i].state = DELIVERED | table[i].state = ACKED_MISSING then
-      if i = rp % WINDOW then
-        return false;
-      end;
+  for k: place_t do
+    if pending[k].valid then
+      return false;
     end;
+  end;
+  if table[rp % WINDOW].state = DELIVERED | table[rp % WINDOW].state = ACKED_MISSING then
+    return false;
   end;
   return true;
 end;
@@ -587,6 +800,7 @@ begin
   stopped := false;
 end;
 
+ruleset k: slot_t do
 startstate
 begin
   writer_busy := false;
@@ -594,60 +808,89 @@ begin
   for i: entry_index_t do
     ClearEntry(table[i]);
   end;
-  pend_valid := false;
-  ClearEntry(pend_entry);
-  force := 0;
-  for k: slot_t do
-    free_map[k] := true;
-    owner[k] := FREE;
+  table_write := false;
+  rp_touched := true;
+  for p: place_t do
+    ClearImage(pending[p]);
   end;
-  engine := IDLE;
+  force := 0;
+  for j: slot_t do
+    free_map[j] := true;
+    owner[j] := FREE;
+  end;
+  short_slot := k;
+  offer_valid := false;
+  ClearPacket(read);
+  ClearPacket(queued);
+  ClearPacket(stream);
   missing_run := 0;
-  credits := CREDITS;
+  ClearBeat(release_beat);
+  ClearBeat(address_beat);
   stopped := false;
+  next_record := 0;
+end;
 end;
 
 -- Properties
 
-invariant "pending number never behind the pointer"
-  pend_valid -> Dist(pend_seq) < 2 * WINDOW;
+function ReleaseHolds(k: slot_t): boolean;
+begin
+  return (read.valid & read.slot = k) | (queued.valid & queued.slot = k) | (stream.valid & stream.slot = k) |
+         (release_beat.valid & !release_beat.missing & release_beat.slot = k) |
+         (address_beat.valid & !address_beat.missing & address_beat.slot = k);
+end;
+
+invariant "pending numbers never behind the pointer"
+  forall p: place_t do pending[p].valid -> Dist(pending[p].seq) < 2 * WINDOW end;
+
+invariant "pending places hold different numbers"
+  !(pending[0].valid & pending[1].valid & pending[0].seq = pending[1].seq);
 
 invariant "free map matches the owners"
   forall k: slot_t do free_map[k] = (owner[k] = FREE) end;
 
+invariant "offered slot is reserved"
+  forall k: slot_t do (owner[k] = OFFER) = (offer_valid & offer_slot = k) end;
+
+invariant "short slot holds only a packet without payload"
+  (owner[short_slot] != FREE & owner[short_slot] != OFFER) -> content[short_slot].length = 0;
+
 invariant "each held copy owns its own slot"
   forall i: entry_index_t do
-    (table[i].state = HELD | table[i].state = DELIVERED) ->
+    Holds(table[i].state) ->
       (owner[table[i].slot] = TABLE &
        content[table[i].slot].seq % WINDOW = i &
        content[table[i].slot].attempt = table[i].attempt &
        forall j: entry_index_t do
-         (j != i & (table[j].state = HELD | table[j].state = DELIVERED)) -> table[j].slot != table[i].slot
+         (j != i & Holds(table[j].state)) -> table[j].slot != table[i].slot
        end)
   end;
 
 invariant "table entries hold numbers in the window"
   forall i: entry_index_t do
-    (table[i].state = HELD | table[i].state = DELIVERED) ->
-      Dist(content[table[i].slot].seq) < WINDOW
+    Holds(table[i].state) -> Dist(content[table[i].slot].seq) < WINDOW
   end;
 
-invariant "pending copy owns its slot"
-  (pend_valid & (pend_entry.state = HELD | pend_entry.state = DELIVERED)) ->
-    (owner[pend_entry.slot] = PENDING & content[pend_entry.slot].seq = pend_seq &
-     content[pend_entry.slot].attempt = pend_entry.attempt & content[pend_entry.slot].length = pend_length);
+invariant "pending copies own their slots"
+  forall p: place_t do
+    (pending[p].valid & Holds(pending[p].entry.state)) ->
+      (owner[pending[p].entry.slot] = PENDING & content[pending[p].entry.slot].seq = pending[p].seq &
+       content[pending[p].entry.slot].attempt = pending[p].entry.attempt &
+       content[pending[p].entry.slot].length = pending[p].length)
+  end;
 
 invariant "every slot has one holder"
   forall k: slot_t do
     (owner[k] = TABLE ->
-       exists i: entry_index_t do (table[i].state = HELD | table[i].state = DELIVERED) & table[i].slot = k end) &
-    (owner[k] = PENDING -> (pend_valid & (pend_entry.state = HELD | pend_entry.state = DELIVERED) & pend_entry.slot = k)) &
+       exists i: entry_index_t do Holds(table[i].state) & table[i].slot = k end) &
+    (owner[k] = PENDING ->
+       exists p: place_t do pending[p].valid & Holds(pending[p].entry.state) & pending[p].entry.slot = k end) &
     (owner[k] = WRITER -> (writer_busy & writer_slot = k)) &
-    (owner[k] = RELEASE -> (engine != IDLE & engine_slot = k))
+    (owner[k] = RELEASE -> ReleaseHolds(k))
   end;
 
 invariant "descriptor table matches the held copy"
   forall i: entry_index_t do
-    (table[i].state = HELD | table[i].state = DELIVERED) ->
+    Holds(table[i].state) ->
       (sram[i].length = content[table[i].slot].length & sram[i].attempt = table[i].attempt)
   end;
