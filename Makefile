@@ -13,7 +13,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 .PHONY: help test ci unit cases model model-check synth floorplan place cts route final place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush targets signoff clean
 
 help:
-	@echo "make test        sign-off's lock, design and bench checks, with mutants"
+	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "make unit        unit tests of the decoders, front end and back end"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
@@ -25,7 +25,7 @@ help:
 
 # Function
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 unit:
 	$(PYTHON) tests/unit/rs_decoder/run.py

@@ -52,8 +52,7 @@ fault.
        queue hold the arriving copy while the overrun releases P.
      - Testbench runs ``verdicts`` (a lost block of ACKs and a lost NAK at a full
        window), ``fec_errors`` (an uncorrectable reverse block) and ``outage``
-       (the lost ACK of a long packet proved by the copy 64 ahead). In
-       ``verdicts`` one overrun copy still finds no free slot.
+       (the lost ACK of a long packet proved by the copy 64 ahead).
    * - 4
      - One-domain resets left the toggle handshakes dependent on history. After
        two configuration writes (toggle 0) a cclk reset alone did not reload the
@@ -187,7 +186,7 @@ fault.
 Changes to the plan
 ===================
 
-Later work changed the plan in four places and found one limit, which is kept.
+Later work changed the plan in five places and found one limit, which is kept.
 Each row gives the case against the plan, or the reason for the change, and the
 test or run that covers it.
 
@@ -214,8 +213,9 @@ test or run that covers it.
      - The case of row 11: an arrival-order ring leaves the space of a cut packet
        behind live copies.
      - high
-     - The reorder buffer is 68 slots of 30 words with a 68-bit free-slot map in
-       place of the ring and its allocation table.
+     - The reorder buffer is 68 slots of 30 words, and a short slot in its last
+       8 words (row 21), with a free-slot map in place of the ring and its
+       allocation table.
      - Packet writer and tracker unit tests, testbench run ``fec_errors``.
    * - 18
      - With the ring gone no allocation table is needed, and after row 14 the
@@ -245,14 +245,27 @@ test or run that covers it.
        than slots and pending places come free. The copies beyond them are
        dropped and logged as missing, although the far end accepted them. If
        their ACKs also arrive as overruns, those numbers are released only when
-       later traffic forces them.
+       later traffic forces them. The same happens when a window of HELD copies
+       is forced out by a long run of shorter overrun copies.
      - medium
-     - None. The 68 fixed slots of 30 words are kept and the specification
-       states the limit. Keeping such copies needs word-granular allocation and
+     - None. The fixed slots of 30 words, and the short slot of row 21, are kept
+       and the specification states the limit. Keeping such copies needs word-granular allocation and
        room for 128 live numbers, which would bring back the arrival-order
        buffer of rows 11 and 17.
      - Testbench run ``outage`` (its last phase), in which these numbers are
        optional in the expected records.
+   * - 21
+     - After a lost block of ACKs at a full window, every new copy is an overrun
+       that forces one release. The force was raised only at a copy's last word,
+       so the forced packet's slot came back about 14 cycles after the overrun
+       copy's header, while copies of 3 or 4 words arrived every 3.5 cycles. All 68
+       slots were held and the copy was dropped (``verdicts``, sequence 226).
+     - high
+     - An overrun copy raises the forced release from its header. The buffer's
+       last 8 words form a short slot for packets of up to 7 payload words,
+       offered only when every full slot is taken.
+     - Testbench run ``verdicts`` (a lost block of ACKs at a full window) and the
+       tracker unit test (overrun copies behind held copies one word longer).
 
 Checked budgets
 ===============

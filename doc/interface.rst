@@ -581,6 +581,10 @@ Tracker
        a copy in the window.
    * - A copy write and a release read of the sequence table in one cycle.
      - The write goes first, and the release waits one cycle.
+   * - Only the short slot is free when a header of more than 7 payload words
+       arrives.
+     - The packet is skipped and counted in ``DROPPED``. The short slot is
+       swapped for a full slot once one is free.
    * - Slots are freed (a cut packet, a replaced, NAKed or dropped copy, the last
        word of a release) and one is taken in the same cycle.
      - All are applied. The slot of a release enters the free map in the cycle

@@ -179,8 +179,11 @@ Overrun and the pending queue
 -----------------------------
 
 A copy or verdict at ``d`` in 64 to 127 forces the release of every number up to ``s - 64``, so the
-tracker raises its force count to ``d - 63``. The copy or verdict itself waits in the pending
-queue. The queue has two places, and each acts as a 65th entry for one number.
+tracker raises its force count to ``d - 63``. For a copy this happens twice, two cycles after the
+packet writer has taken a slot for its header and again when the copy is complete. A good header
+proves that the far end sent the number, so a packet cut after its header has still raised the
+count, and the forced release starts a packet's length earlier. The copy or verdict itself waits
+in the pending queue. The queue has two places, and each acts as a 65th entry for one number.
 
 * A copy takes an empty place, or the place whose image is written to its entry in the same
   cycle. A verdict takes an empty place. The new image has the state that the tables above give
@@ -252,13 +255,16 @@ the outcomes are given in *Dendera-TAP interface*, section Requests that meet.
 Limits
 ------
 
-The reorder buffer has 68 fixed slots of 30 words, which hold the window and four more copies.
-Suppose that a whole window of long copies is delivered at once, for example when the oldest
-number's retransmission is ACKed last, and that the far end then sends short new packets at once.
-The engine drains the window at one beat a cycle, about 31 cycles a packet, and frees one entry and
-one slot for each packet. The new copies arrive as overruns faster than that, and those beyond the
-free slots and the pending queue are dropped and counted in ``DROPPED``. The ``outage`` run shows
-this with 64 delivered copies of 29 words followed by 29 empty packets sent at once. The limit is
+The reorder buffer has 68 fixed slots of 30 words and one short slot of 8 words, which hold the
+window and five more copies. Suppose that a whole window of long copies is delivered at once, for
+example when the oldest number's retransmission is ACKed last, and that the far end then sends
+short new packets at once. The engine drains the window at one beat a cycle, about 31 cycles a
+packet, and frees one entry and one slot for each packet. The new copies arrive as overruns faster
+than that, and those beyond the free slots and the pending queue are dropped and counted in
+``DROPPED``. The ``outage`` run shows this with 64 delivered copies of 29 words followed by 29 empty
+packets sent at once. The same happens when a window of HELD copies is forced out by a longer run
+of overrun copies that are shorter than the copies they force, and it happens sooner while the
+record port also carries long reverse records. The limit is
 kept, because holding such copies needs word-granular allocation and room for 128 live numbers,
 which would bring back the arrival-order buffer whose faults are rows 11 and 17 of *Dendera-TAP
 design review*.
@@ -315,8 +321,9 @@ What the models leave out:
 The tracker's RTL differs from the cycle model in these points, none of which changes a record:
 
 * The pending queue has two places instead of one, so an overrun copy is dropped only when both
-  hold other numbers. The 68 slots then hold 64 entries, the packet writer's copy and three copies
-  shared by the pending queue and released packets.
+  hold other numbers. The 69 slots hold 64 entries, the packet writer's copy and four copies
+  shared by the pending queue and released packets, the short slot among them.
+* An overrun copy raises the force count from its header as well as when it is complete.
 * The number at ``rp`` is never committed from a pending image. While an image holds that number,
   commits wait until the image has been written to its entry, which yields only to copies in the
   window and so waits at most the length of one codeword. The model runs with the image commit

@@ -343,7 +343,9 @@ Packet writer and reorder buffer
 
 The packet writer takes the slot that the tracker offers at each good data
 header and writes the header at word 30s of slot s, then the payload words
-after it. If no slot is offered, the packet is skipped and counted as dropped.
+after it. The short slot (see Memories) is taken only for a packet of up to 7
+payload words. If no slot is offered, or only the short slot for a longer packet,
+the packet is skipped and counted as dropped.
 The FEC status of a copy is the worst status of the blocks that carried it. At
 the last word the writer hands the copy (sequence, attempt, length, slot and
 status) to the tracker, in the cycle in which that word's write is presented to
@@ -377,7 +379,7 @@ pending queue         2 places              number and entry image (state, attem
 forced count          7 bits                numbers from ``rp`` on to release whatever
                                             their state
 missing run           9 bits                count of the missing record being summed
-free map              68 bits               one bit a slot, the offered slot kept out
+free map              69 bits               one bit a slot, the offered slot kept out
 ====================  ====================  ==============================================
 
 Copies and verdicts pass one input register and are applied in the following
@@ -421,6 +423,9 @@ Timeout at ``TIMEOUT`` = 1 (256 cycles)     no record in 200 cycles, the record
                                             within 300
 Three-word overrun copies back to back,     24 of 24 kept
 a full window of HELD numbers
+Overrun copies back to back, every second   12 of 12 kept, in both
+held copy one word longer (copies of 3
+words behind 3 and 4, of 4 behind 4 and 5)
 ==========================================  ==========================================
 
 The engine therefore keeps up with the forward records at full lane rate (see
@@ -530,25 +535,29 @@ fall in consecutive banks. A packet write has priority over a release read on
 the same bank, because the decoder cannot be stalled.
 
 The buffer is divided into 68 slots of 30 words, slot s starting at word 30s,
-because a packet is at most 30 words. This is the largest number of slots that
-fits (68 x 30 = 2,040 words, 8 words unused). The slots needed at the worst
+because a packet is at most 30 words. This is the largest number of full slots
+that fits (68 x 30 = 2,040 words). The last 8 words (2,040 to 2,047) form a short
+slot 68 for packets of up to 7 payload words. The tracker offers the lowest free
+slot, so the short slot is offered only when every full slot is taken, and it is
+put back as soon as a full slot is free again. The slots needed at the worst
 moment are:
 
 * 64 for one held copy of each sequence number in the window,
 * 1 for the copy that the packet writer is filling, which takes its slot at the
   header, before the tracker sees it,
-* 3 shared by the copies in the pending queue and by released copies whose last
-  word has not yet been read from its bank.
+* 4, the short slot among them, shared by the copies in the pending queue and by
+  released copies whose last word has not yet been read from its bank.
 
-That is all 68. A commit moves a slot from the window to the release side and
-never needs a slot of its own. While the window is full of HELD numbers whose
-ACKs were lost, every new copy is an overrun that forces one release, and the
-released slot comes back about seven cycles plus the packet's length after the
-copy arrives. Overrun copies of three words or more that arrive back to back
-are therefore all kept. The cases in which a copy can still find no slot are
-given under Retransmission and release.
+A commit moves a slot from the window to the release side and never needs a
+slot of its own. While the window is full of HELD numbers whose ACKs were lost,
+every new copy is an overrun that forces one release. The force is raised from
+the copy's header, so the released slot comes back about seven cycles plus the
+forced packet's length after the header is written. Overrun copies of three words
+or more that arrive back to back are therefore all kept, also when every second
+forced packet is one word longer than the arriving copies. The cases in which a
+copy can still find no slot are given under Retransmission and release.
 
-A 68-bit free-slot map in flops replaces an arrival-order ring, so that a packet
+A 69-bit free-slot map in flops replaces an arrival-order ring, so that a packet
 cut short, dropped or replaced frees its slot at once and never blocks the slots
 behind it.
 
@@ -1165,28 +1174,15 @@ Testbench results
 
 The results below are from the sign-off bench check (``signoff run
 signoff/dendera_tap.toml --only lock,design,bench``) on the RTL and vectors as
-they stand, with ``FWD_RS_SYMBOLS`` at 4. Ten of the eleven runs pass.
+they stand, with ``FWD_RS_SYMBOLS`` at 4. All eleven runs pass.
 
-=====================================  =======  ==========================================
-Run                                    Result   Figures, or the first error
-=====================================  =======  ==========================================
-``workload``                           pass     ``bench_fwd_mbps`` 3,999.4,
-                                                ``bench_rev_mbps`` 999.7, no block
-                                                dropped, steady from 1,132 to 19,747 ns
-``capacity``                           pass     ``bench_fwd_peak_mbps`` 7,996.3, all that
-                                                the lanes offer
-``verdicts``                           fail     at 13,872.7 ns a missing record for
-                                                sequence 226, which the model expects
-                                                delivered
-``skew``, ``fec_errors``,              pass
-``backpressure``, ``resets``,
-``regs``, ``alignment``,
-``reset_parity``, ``outage``
-=====================================  =======  ==========================================
-
-The failure of ``verdicts`` lies in its phase with a lost block of ACKs at a full
-window. One overrun copy finds no free slot while the record port flows, which
-the rule under Overrun and the pending queue does not allow.
+==================  ===================================================================
+Run                 Figures
+==================  ===================================================================
+``workload``        ``bench_fwd_mbps`` 3,999.4, ``bench_rev_mbps`` 999.7, no block
+                    dropped, steady from 1,132 to 19,747 ns
+``capacity``        ``bench_fwd_peak_mbps`` 7,996.3, all that the lanes offer
+==================  ===================================================================
 
 Protocol models
 ---------------
@@ -1277,8 +1273,16 @@ Floorplan and placement checks           all 8 passed
 =======================================  =====================================
 
 Routing, the static drop, DRC, LVS and sign-off timing with extracted
-parasitics have not been run yet. The sign-off coverage and mutant checks have
-given no result yet.
+parasitics have not been run yet.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic and runs the eleven bench runs on each. Its run on the RTL as it
+stands, *Mutants of the RTL*, caught 27 of 30 (bar 85%) and 18 of 20 (bar 70%).
+That record lists the five survivors and why no run sees them at the ports. The
+sign-off coverage check has not been run yet.
 
 Sign-off
 --------

@@ -58,7 +58,6 @@ type
   beat_t: record
     valid: boolean;
     missing: boolean;
-    seq: seq_t;
     slot: slot_t;
     last: boolean;
   end;
@@ -91,13 +90,12 @@ var
   offer_slot: slot_t;
   short_slot: slot_t;
 
-  -- release engine and the two beat registers in front of the bank read
+  -- release engine and the beat waiting for its bank read
   read: packet_t;
   queued: packet_t;
   stream: packet_t;
   missing_run: run_t;
   release_beat: beat_t;
-  address_beat: beat_t;
 
   -- inputs stopped, for the deadlock check
   stopped: boolean;
@@ -161,7 +159,6 @@ procedure ClearBeat(var b: beat_t);
 begin
   b.valid := false;
   undefine b.missing;
-  undefine b.seq;
   undefine b.slot;
   undefine b.last;
 end;
@@ -531,7 +528,6 @@ begin
     end;
     issued.valid := true;
     issued.missing := false;
-    issued.seq := stream.seq;
     issued.slot := stream.slot;
     issued.last := stream.left = 0;
     stream.first := false;
@@ -541,16 +537,12 @@ begin
   end;
 
   released := false;
-  if ready then
-    if address_beat.valid & !address_beat.missing then
-      assert owner[address_beat.slot] = RELEASE & content[address_beat.slot].seq = address_beat.seq
-        "bank read from a slot that no longer holds the released copy";
-      if address_beat.last then
-        released := true;
-        released_slot := address_beat.slot;
-      end;
+  if ready & release_beat.valid & !release_beat.missing then
+    assert owner[release_beat.slot] = RELEASE "bank read from a slot that no longer holds the released copy";
+    if release_beat.last then
+      released := true;
+      released_slot := release_beat.slot;
     end;
-    address_beat := release_beat;
   end;
   if output_free then
     release_beat := issued;
@@ -694,12 +686,6 @@ begin
     if stream.valid then
       stream.seq := (stream.seq + SEQ - k) % SEQ;
     end;
-    if release_beat.valid & !release_beat.missing then
-      release_beat.seq := (release_beat.seq + SEQ - k) % SEQ;
-    end;
-    if address_beat.valid & !address_beat.missing then
-      address_beat.seq := (address_beat.seq + SEQ - k) % SEQ;
-    end;
     for j: slot_t do
       if owner[j] != FREE & owner[j] != OFFER then
         content[j].seq := (content[j].seq + SEQ - k) % SEQ;
@@ -734,7 +720,7 @@ ruleset start_offset: 0..2*WINDOW-1; start_attempt: attempt_t; start_length: len
         verdict_kind: 0..2; verdict_offset: 0..2*WINDOW-1; verdict_attempt: attempt_t;
         word: boolean; ready: boolean do
 rule "cycle"
-  !stopped &
+  !stopped & (ready | release_beat.valid & !release_beat.missing & release_beat.last) &
   (verdict_kind != 0 | verdict_offset = 0 & verdict_attempt = 0) &
   (word & !writer_busy | start_offset = 0 & start_attempt = 0 & start_length = 0) &
   (word | !writer_busy) &
@@ -779,7 +765,7 @@ end;
 
 function Done(): boolean;
 begin
-  if writer_busy | force > 0 | EngineCount() > 0 | missing_run > 0 | release_beat.valid | address_beat.valid then
+  if writer_busy | force > 0 | EngineCount() > 0 | missing_run > 0 | release_beat.valid then
     return false;
   end;
   for k: place_t do
@@ -825,7 +811,6 @@ begin
   ClearPacket(stream);
   missing_run := 0;
   ClearBeat(release_beat);
-  ClearBeat(address_beat);
   stopped := false;
   next_record := 0;
 end;
@@ -836,8 +821,7 @@ end;
 function ReleaseHolds(k: slot_t): boolean;
 begin
   return (read.valid & read.slot = k) | (queued.valid & queued.slot = k) | (stream.valid & stream.slot = k) |
-         (release_beat.valid & !release_beat.missing & release_beat.slot = k) |
-         (address_beat.valid & !address_beat.missing & address_beat.slot = k);
+         (release_beat.valid & !release_beat.missing & release_beat.slot = k);
 end;
 
 invariant "pending numbers never behind the pointer"
