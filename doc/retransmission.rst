@@ -280,30 +280,64 @@ logged twice or out of order.
 Model checking
 --------------
 
-The rules were model-checked with Rumur before the tracker's RTL was written, in two models under
-``formal/``. Both are scaled to a window of 2, sequence numbers modulo 8 (overrun 2 to 3, stale 4
-to 7) and 2 attempts, which keeps the ratios of the design and is the smallest size at which two
-numbers share an entry and copies, verdicts and releases collide. ``make model`` runs them with
-``formal/run.sh``, which fails on any error and on a model that does not finish in 5 minutes.
-Their state counts and run times are given under Verification and sign-off.
+The rules and the tracker's pipeline are model-checked with Rumur in two models under ``formal/``.
+Both are scaled to a window of 2, sequence numbers modulo 8 (overrun 2 to 3, stale 4 to 7) and a
+pending queue of two places. This keeps the ratios of the design and is the smallest size at which
+two numbers share an entry, both places of the queue can be taken, and copies, verdicts, drains and
+releases collide. ``make model`` runs both with ``formal/run.sh`` at 4 threads. The script fails
+on any error and on a model that does not finish in 5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - ``messages.m``
+     - window 2, 2 attempts, far end one verdict ahead
+     - @MSTATES@
+     - @MTIME@ s
+     - no error
+   * - ``tracker_pipeline.m``
+     - window 2, 1 attempt, 4 full slots and the short slot
+     - @PSTATES@
+     - @PTIME@ s
+     - no error
 
 ``formal/messages.m`` models the far-end sender, the line, the receiver's verdicts and the
-tracker's rules as atomic steps. The tap may lose any copy or verdict, the far end may act on one
-verdict before the tap reads it (a turnaround under 22 ns), the record port may stall, and the tap
-may be reset. A checker follows every packet by its true number and checks that each number is
-released once, in order, as the copy the far end accepted or as inferred or missing only after
-the far end has settled it, that no copy is taken for another number's, that an accepted copy is
-never discarded, and that once the far end stops sending nothing is left behind. On a link
-without stalls, resets or the loss of a whole window of copies, an accepted copy that reaches the
-tap is never dropped.
+tracker's rules as atomic steps. The tap may lose any copy or verdict, or see only the header of a
+copy, which raises the force count as a cut packet does. The far end may act on one verdict before
+the tap reads it (a turnaround under 22 ns), the record port may stall, and the tap may be reset. A
+checker follows every packet by its true number and checks that each number is released once, in
+order, as the copy the far end accepted or as inferred or missing only after the far end has
+settled it, that no copy is taken for another number's, that an accepted copy is never discarded,
+and that once the far end stops sending nothing is left behind. On a link without stalls, resets or
+the loss of a whole window of copies, an accepted copy that reaches the tap is never dropped.
 
-``formal/tracker_pipeline.m`` models the tracker cycle by cycle: the packet writer's slot, the entry
-flops, the single-port sequence table with its read data one cycle later, the free map, one
-pending register, and the release engine with its credits and missing run. Inputs are free (any
-copy or verdict in the window and overrun ranges, cut packets, any credit return). It checks that
-every slot has exactly one holder, that the free map agrees, that a released slot holds the
-released copy and its table entry describes it, and that the tracker reaches an idle state once the
-inputs stop.
+``formal/tracker_pipeline.m`` models the tracker as built, cycle by cycle, from the cycle in which
+a copy or verdict leaves the input register. It contains the following:
+
+* the packet writer, which takes the offered slot at a header, and the short slot, which is
+  offered only while every full slot is taken and is swapped back as soon as one is free,
+* the entry flops and the single-port sequence table with its write register,
+* the two places of the pending queue and the drain of one image a cycle, which yields to every
+  copy in the window,
+* the force count, raised from a copy's header and again at the copy, and seen by the release
+  engine one cycle later,
+* the release engine with its read stage, one-entry queue and stream register, which commits only
+  when no image holds ``rp`` and not in the cycle after a write to the entry at ``rp``,
+* the beat that waits for its bank read, and the released slot freed at that read.
+
+Inputs are free: any copy in the window and overrun ranges, cut packets, verdicts within the cuts
+below, and a record port that holds the last beat of a packet for any number of cycles. The model
+checks that every slot has exactly one holder (free map, offer, packet writer, entry, pending image
+or release engine), that the short slot holds only a packet that fits it, that an image is written
+only into an EMPTY entry, that a slot still holds the released copy when each of its words is read,
+that the sequence table describes the held copy, that records leave in sequence order, and that
+the tracker reaches an idle state once the inputs stop. A variant that frees the released slot when
+its last word is issued, not read, fails within 2 s at the bank read.
 
 What the models leave out:
 
@@ -311,28 +345,21 @@ What the models leave out:
   unless the record port is stalled, so it does not measure the rates in Limits. It allows at most
   one lost message between quiet points and far-end progress of at most 6 numbers past the oldest
   unreleased one.
-* ``tracker_pipeline.m`` leaves out reset, reload and the timeout (checked in ``messages.m``),
-  stale copies and verdicts, and copy lengths beyond one payload word. The words of one copy
-  arrive in consecutive cycles, a verdict shares a cycle with a writer word only when that word
-  completes a copy of the same number, there is one credit, and the missing run is capped at one.
-  Without these cuts the model did not finish in 5 minutes. It has 5 slots, the window plus three
-  (writer, pending register, release), and never found a copy without a free slot.
-
-The tracker's RTL differs from the cycle model in these points, none of which changes a record:
-
-* The pending queue has two places instead of one, so an overrun copy is dropped only when both
-  hold other numbers. The 69 slots hold 64 entries, the packet writer's copy and four copies
-  shared by the pending queue and released packets, the short slot among them.
-* An overrun copy raises the force count from its header as well as when it is complete.
-* The number at ``rp`` is never committed from a pending image. While an image holds that number,
-  commits wait until the image has been written to its entry, which yields only to copies in the
-  window and so waits at most the length of one codeword. The model runs with the image commit
-  (``PENDING_COMMIT`` 1).
-* A commit waits one cycle more after a copy, verdict or pending image has written the entry at
-  ``rp``, and after ``rp`` is loaded, because the engine decides from a view of that entry read a
-  cycle earlier.
-* The engine holds up to two committed packets, and a released slot is freed when the packet's
-  last word is read from its bank, not when its address is issued.
+* ``tracker_pipeline.m`` leaves out reset, reload and the timeout, stale verdicts and
+  retransmissions (checked in ``messages.m``), and copy lengths beyond one payload word, so the
+  short slot fits only a packet without payload. A verdict names at most the first overrun number,
+  a NAK only a number in the window, and a verdict shares a cycle with a writer word only when that
+  word completes a copy of the same number. The pending queue and the released packets share two
+  full slots, one fewer than in the design, the missing run is capped at one, and the record
+  output's credits are folded into the stall of the beat. With the third shared slot the run did
+  not finish in 5 minutes (2.4 million states in 330 s, no error up to then).
+* In ``tracker_pipeline.m`` the packet writer takes its slot in the cycle in which the tracker sees
+  the header, two cycles later than in the RTL, and slots freed by a cut, a drop, a replacement or
+  a NAK return to the free map in the cycle of the free, one or two cycles earlier than in the RTL.
+  The model therefore checks the ownership of slots but does not measure the slot budget of
+  Limits. The engine decides from the entry at ``rp`` itself and waits a cycle after every write to
+  it. The registered view of that entry is checked by the assertion ``rp_view`` in every
+  simulation of the RTL.
 
 Counterexamples and decisions
 -----------------------------
@@ -367,8 +394,8 @@ Each failing case that the models found is a test.
      - An overrun copy waits in the pending register while copies keep the sequence table port
        busy. A later overrun forces the release up to the register's number, which is passed as
        missing, and the register is left behind the pointer.
-     - The pointer never passes a pending number. The model releases it straight from the
-       register, and the RTL writes the image to its entry first.
+     - The pointer never passes a pending number. While an image holds the number at ``rp``,
+       commits wait until the image has been written to its entry.
      - Tracker unit test (forced release at the pending number).
 
 The model also showed that the following cases are unreachable on a link that keeps to the

@@ -3,15 +3,19 @@
 const
   WINDOW: 2;
   SEQ: 8;
-  ATTEMPTS: 2;
+
+  -- One attempt keeps the run within 5 minutes. Replacement by a newer
+  -- attempt is checked in the messages model.
+  ATTEMPTS: 1;
   PLACES: 2;
   LENGTHS: 2;
   RUN_MAX: 1;
 
-  -- Full slots: window, packet writer and three shared by the pending queue
-  -- and released packets. One more slot is the short one, which fits only a
+  -- Full slots: window, packet writer and two shared by the pending queue
+  -- and released packets, one fewer than the design's ratio, to keep the run
+  -- within 5 minutes. One more slot is the short one, which fits only a
   -- packet without payload.
-  SLOTS: WINDOW + 5;
+  SLOTS: WINDOW + 4;
 
 type
   seq_t: 0..SEQ-1;
@@ -697,7 +701,9 @@ begin
 end;
 
 -- A verdict in a cycle with a writer word is only explored when the word
--- completes a copy of the same number, to keep the run short.
+-- completes a copy of the same number, to keep the run short. For the same
+-- reason a verdict names at most the first overrun number, and a NAK only a
+-- number in the window.
 function Completes(word: boolean; start_length: length_t): boolean;
 begin
   if !word then
@@ -714,14 +720,16 @@ begin
   return offer_valid & (offer_slot != short_slot | start_length = 0);
 end;
 
--- Inputs
+-- Inputs: verdict_kind 0 none, 1 ACK, 2 NAK. The record port stalls only
+-- while the last beat of a packet waits for its bank read.
 
 ruleset start_offset: 0..2*WINDOW-1; start_attempt: attempt_t; start_length: length_t;
-        verdict_kind: 0..2; verdict_offset: 0..2*WINDOW-1; verdict_attempt: attempt_t;
+        verdict_kind: 0..2; verdict_offset: 0..WINDOW; verdict_attempt: attempt_t;
         word: boolean; ready: boolean do
 rule "cycle"
   !stopped & (ready | release_beat.valid & !release_beat.missing & release_beat.last) &
   (verdict_kind != 0 | verdict_offset = 0 & verdict_attempt = 0) &
+  (verdict_kind != 2 | verdict_offset < WINDOW) &
   (word & !writer_busy | start_offset = 0 & start_attempt = 0 & start_length = 0) &
   (word | !writer_busy) &
   (!word | writer_busy | Fits(start_length)) &

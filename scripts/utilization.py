@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed utilization and the cells that layout added
+"""Placed utilization and the cells that layout added, with the starting utilization judged at the floorplan
 
 Shown to fail with --inject tests/cases/checks/utilization_wide_core.tcl, which widens the core by a fifth before
 the count, so that the starting share falls well under its target.
@@ -53,6 +53,30 @@ def synthesized_names(netlist):
     return {name.lstrip("\\") for cell, name in names if cell not in ("module", "input", "output", "wire")}
 
 
+def dump(database, inject_path):
+    """Core size and every instance of a database, or None when openroad fails."""
+    print(f"utilization: reading {database}")
+    with tempfile.TemporaryDirectory() as folder:
+        facts = os.path.join(folder, "facts.tsv")
+        script = os.path.join(folder, "dump.tcl")
+        inject = f"source {{{os.path.abspath(inject_path)}}}" if inject_path else ""
+        with open(script, "w") as handle:
+            handle.write(DUMP % {"database": database, "facts": facts, "inject": inject})
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
+        except OSError as error:
+            print(f"utilization: {error}")
+            return None
+        if result.returncode or not os.path.isfile(facts):
+            print(f"utilization: openroad failed: {(result.stdout + result.stderr).strip()[-300:]}")
+            return None
+        for line in result.stdout.splitlines():
+            if line.startswith("inject:"):
+                print(f"utilization: {line}")
+        with open(facts) as handle:
+            return [line.rstrip("\n").split("\t") for line in handle]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Utilization of a placed design and the cells added by layout.")
     parser.add_argument("database", help="a placed, routed or final .odb")
@@ -75,29 +99,18 @@ def main():
         print("FAIL utilization")
         return 1
 
-    # Read the database
-    print(f"utilization: reading {database}")
-    with tempfile.TemporaryDirectory() as folder:
-        facts = os.path.join(folder, "facts.tsv")
-        script = os.path.join(folder, "dump.tcl")
-        inject = f"source {{{os.path.abspath(args.inject)}}}" if args.inject else ""
-        with open(script, "w") as handle:
-            handle.write(DUMP % {"database": database, "facts": facts, "inject": inject})
-        try:
-            result = subprocess.run(["openroad", "-no_init", "-exit", script], capture_output=True, text=True)
-        except OSError as error:
-            print(f"utilization: {error}")
-            print("FAIL utilization")
-            return 1
-        if result.returncode or not os.path.isfile(facts):
-            print(f"utilization: openroad failed: {(result.stdout + result.stderr).strip()[-300:]}")
-            print("FAIL utilization")
-            return 1
-        for line in result.stdout.splitlines():
-            if line.startswith("inject:"):
-                print(f"utilization: {line}")
-        with open(facts) as handle:
-            rows = [line.rstrip("\n").split("\t") for line in handle]
+    # Read the database, and the floorplan that set the starting utilization
+    rows = dump(database, args.inject)
+    floorplan = os.path.join(os.path.dirname(database), "2_1_floorplan.odb")
+    if rows is None or not os.path.isfile(floorplan):
+        if rows is not None:
+            print(f"utilization: missing {floorplan}")
+        print("FAIL utilization")
+        return 1
+    start_rows = dump(floorplan, args.inject)
+    if start_rows is None:
+        print("FAIL utilization")
+        return 1
     width, height = (float(value) for value in rows[0][1:])
     core = width * height
 
@@ -127,15 +140,16 @@ def main():
             print(f"{group:<16}{counts[group]:>8}{areas[group]:>11.1f}{100 * areas[group] / core:>8.1f}%")
     added = sum(counts[kind] for kind, _ in ADDED if kind not in ("tap", "fill"))
     placed = sum(area for group, area in areas.items() if group != "fill")
-    starting = 100 * (areas["synthesized"] + areas["macro"]) / core
+    start_width, start_height = (float(value) for value in start_rows[0][1:])
+    starting = 100 * sum(float(row[4]) for row in start_rows[1:]) / (start_width * start_height)
     print(f"core {width:.2f} x {height:.2f} um = {core:.0f} um2")
     print(f"cells added by layout: {added} logic and clock cells, {counts['tap']} taps, {counts['fill']} fill")
     print(f"placed utilization {100 * placed / core:.1f}% (cells, taps and macros); "
-          f"synthesized cells and macros {starting:.1f}% against the starting target of {target:g}%")
+          f"cells and macros at the floorplan {starting:.1f}% against the starting target of {target:g}%")
 
     # Judge the starting share
     verdict = "PASS" if abs(starting - target) <= TOLERANCE else "FAIL"
-    print(f"{verdict} utilization: synthesized cells and macros {starting:.1f}% of the core, "
+    print(f"{verdict} utilization: cells and macros at the floorplan {starting:.1f}% of the core, "
           f"target {target:g}% within {TOLERANCE:g} point")
     return 0 if verdict == "PASS" else 1
 
