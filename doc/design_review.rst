@@ -123,9 +123,9 @@ fault.
      - medium
      - The budget is corrected, the layout cells are listed apart from the
        synthesized count, and the outline is recomputed.
-     - The first synthesis of the whole block (73,714 cells), with the units
-       synthesized alone, and the floorplan check on the placed design, which
-       passed (run *Clock tree and repair, full RTL*).
+     - Synthesis of the whole block (75,288 cells), with the units synthesized
+       alone, and the floorplan check on the placed design, which passed (run
+       *Placement of the RTL with the rebuilt tracker*).
    * - 11
      - One lost header leaves a hole in the reorder ring, which is allocated in
        arrival order, so a full window needs more than the 64 allocation

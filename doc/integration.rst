@@ -13,8 +13,8 @@ Placement and pins
 ==================
 
 The block is a rectangle with a 3:2 outline and its long edges west and east.
-The core is 146.88 x 220.32 um at 54% utilization, inside a margin of 2.16 um on
-every side, so the block is 151.20 x 224.64 um. The LEF abstract gives the
+The core is 147.74 x 222.48 um at 54% utilization, inside a margin of 2.16 um on
+every side, so the block is 152.06 x 226.80 um. The LEF abstract gives the
 outline of each release. Place every instance with its west edge facing its
 deserializers, in orientation R0 or MX, because the lane data is timed to the
 lane clock at the block's pin and the wires from the deserializers must stay
@@ -36,7 +36,7 @@ South  35    ``test_clk``, ``test_mode``, ``scan_en``,       the chip's scan con
 =====  ====  ==============================================  ==================================
 
 The west and east pins are on M4 and the north and south pins on M5. The 84 east
-pins sit in a gap of about 52 um at mid-height between the reorder buffer
+pins sit in a gap of about 54 um at mid-height between the reorder buffer
 banks, so the record DMA's wires should approach the middle of the east edge.
 
 

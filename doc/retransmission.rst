@@ -297,13 +297,13 @@ on any error and on a model that does not finish in 5 minutes.
      - result
    * - ``messages.m``
      - window 2, 2 attempts, far end one verdict ahead
-     - @MSTATES@
-     - @MTIME@ s
+     - 45,859,888
+     - 147 s
      - no error
    * - ``tracker_pipeline.m``
-     - window 2, 1 attempt, 4 full slots and the short slot
-     - @PSTATES@
-     - @PTIME@ s
+     - window 2, 1 attempt, 5 full slots and the short slot
+     - 2,421,226
+     - 162 s
      - no error
 
 ``formal/messages.m`` models the far-end sender, the line, the receiver's verdicts and the
@@ -353,6 +353,11 @@ What the models leave out:
   full slots, one fewer than in the design, the missing run is capped at one, and the record
   output's credits are folded into the stall of the beat. With the third shared slot the run did
   not finish in 5 minutes (2.4 million states in 330 s, no error up to then).
+* Under these cuts an overrun never raises the force count in a cycle in which a copy for the
+  window holds off the drain, so an image never stands at ``rp`` when a commit is possible. The
+  model therefore does not exercise the wait for the drain of an image at ``rp``, and a variant
+  without that wait passes too. The case is covered by the tracker unit test of the last row of the
+  table below.
 * In ``tracker_pipeline.m`` the packet writer takes its slot in the cycle in which the tracker sees
   the header, two cycles later than in the RTL, and slots freed by a cut, a drop, a replacement or
   a NAK return to the free map in the cycle of the free, one or two cycles earlier than in the RTL.

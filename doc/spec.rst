@@ -531,8 +531,7 @@ Reorder buffer
 The eight banks hold 2,048 words of 64 bits, 16 KB, which is about 4.1 us of
 forward traffic at 4 GB/s and covers the retransmission round trip. A word
 address a selects bank a[2:0] and row a[10:3], so consecutive words of a packet
-fall in consecutive banks. A packet write has priority over a release read on
-the same bank, because the decoder cannot be stalled.
+fall in consecutive banks.
 
 The buffer is divided into 68 slots of 30 words, slot s starting at word 30s,
 because a packet is at most 30 words. This is the largest number of full slots
@@ -776,22 +775,23 @@ Floorplan
 The core size follows from the cell and macro areas at 54% utilization, with
 the outline at 3:2 and its long edges west and east. It is taken from the
 synthesized netlist of the whole block, measured after the scan flops have been
-swapped in, in the run recorded as *Clock tree and repair, full RTL*.
+swapped in, in the run recorded as *Placement of the RTL with the rebuilt
+tracker*.
 
 ==================================  ====================  =====================
 Quantity                            Plan                  Synthesized netlist
 ==================================  ====================  =====================
-Standard cell area                  6,700 um2             about 10,850 um2
+Standard cell area                  6,700 um2             about 11,020 um2
 Macros (table above)                6,660 um2             6,660 um2
-Core, width x height                128.4 x 192.6 um      146.88 x 220.32 um
-Utilization of the core             54%                   54.1%
-Die, with a 2.16 um margin                                151.20 x 224.64 um
+Core, width x height                128.4 x 192.6 um      147.74 x 222.48 um
+Utilization of the core             54%                   53.8%
+Die, with a 2.16 um margin                                152.06 x 226.80 um
 ==================================  ====================  =====================
 
 The width is the square root of the core area over 1.5, rounded to a multiple of
 eight placement sites (0.432 um), and the height is 1.5 times the width, rounded
-to a multiple of eight rows (2.16 um). The cell area is what remains of 54.1%
-of the core after the macros.
+to a multiple of eight rows (2.16 um). The rounding leaves the core at 53.8%.
+The cell area is what remains of that share of the core after the macros.
 
 The core is divided into bands that follow the data flow from west to east.
 
@@ -799,7 +799,7 @@ The core is divided into bands that follow the data flow from west to east.
   (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides of
   each elastic buffer and its synchronizers, so that the Gray buses stay short.
   Deskew sits east of the forward receivers.
-* The centre, about 73 um wide, holds the forward decoder in the north and
+* The centre, about 74 um wide, holds the forward decoder in the north and
   middle, with its delay memory at 60% of the core height, and the reverse
   decoder, its delay memory (at 20% of the height) and the frame parser in the
   south. Both delay memories face east, toward their correction stages.
@@ -807,7 +807,7 @@ The core is divided into bands that follow the data flow from west to east.
   (16.72 um each) that face each other across a channel of 15 um. The east
   column (R0, pins west) stands flush with the east edge, and the west column
   is its mirror image (MY, pins east). Each column is split two and two around a
-  gap at mid-height. Four banks are 168 um high, which leaves a gap of 52.32 um.
+  gap at mid-height. Four banks are 168 um high, which leaves a gap of 54.48 um.
   The gap in the east column holds the output stage, the record port and
   ``cclk``. The gap in the west column holds the sequence table, with the
   tracker beside it. The bank mux, the write data and the address fan-out lie in
@@ -823,10 +823,10 @@ Edge   Pins  Ports                                           Span               
 =====  ====  ==============================================  =====================  =======
 West   102   three lanes, each a clock, 32 data bits and a   each lane in its       1.9 um
              reset, ``fwd0`` north, ``fwd1`` middle,         third of the edge,
-             ``rev`` south                                   65.4 um
-East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 50.3 um       0.6 um
-North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 71.4 um   0.93 um
-South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 71.4 um   2.0 um
+             ``rev`` south                                   66.2 um
+East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 52.5 um       0.6 um
+North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 72.3 um   0.94 um
+South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 72.3 um   2.1 um
              16 scan inputs, 16 scan outputs
 =====  ====  ==============================================  =====================  =======
 
@@ -1017,8 +1017,8 @@ N = 4 and 9 GB/s at N = 8. Every value exceeds the 4 GB/s of the lanes. The bloc
 is built with N = 4, the value that comes nearest the planned 50,000 cells. The
 choice saves little, because RiBM alone is 8,700 cells whatever N.
 
-The whole block comes to 73,714 cells at synthesis (*Clock tree and repair,
-full RTL*), far above the planned 50,000. The units that were synthesized alone
+The whole block comes to 75,288 cells at synthesis (*Placement of the RTL with
+the rebuilt tracker*), far above the planned 50,000. The units that were synthesized alone
 (Yosys and ABC onto ASAP7 RVT cells, the decoders without their delay memories)
 show where the excess lies.
 
@@ -1028,20 +1028,20 @@ Unit                                        Planned             Synthesized alon
 Forward decoder, N = 4                      12,000              20,000
 Forward decoder, N = 8                      18,000              22,700
 Reverse decoder                             12,000              17,200
-Retransmission tracker                      2,000               12,000
+Retransmission tracker                      2,000               12,900
 Record output                               800                 3,200
 Reverse record buffer                       1,000 with the      1,200
                                             frame parser
 Frame parser                                                    700
 Packet writer                               1,000               1,100
 Reorder buffer                              1,500               1,000
-Lane receivers, deskew, reverse framer,     14,400              about 17,300, the
+Lane receivers, deskew, reverse framer,     14,400              about 18,000, the
 descramblers, register file and wrappers                        rest of the netlist
 ==========================================  ==================  ====================
 
 The two RS decoders take about 37,000 cells against 24,000 planned. Besides
 RiBM, each keeps an error table for every delay slot and runs N tower-field
-inverters and multipliers in its search. The tracker takes about 12,000 cells
+inverters and multipliers in its search. The tracker takes about 12,900 cells
 against 2,000, because it keeps the state, attempt and slot of all 64 entries in
 flops, with three 64-way reads and a pending queue, so that a copy can arrive in
 every cycle and a verdict needs no table access. The record output adds 2,400
@@ -1050,9 +1050,9 @@ to meet the plan, and none was padded. The core grows to match (see Floorplan).
 
 Layout adds cells that the synthesized count does not contain. The plan allowed
 2,000 to 5,000 hold cells at the 992 macro inputs, about 1,700 hold buffers for
-mode ``shift`` and a few hundred clock buffers. Repair after the clock tree
-inserted 8,753 hold buffers, 5,398 of them at scan inputs (*Clock tree and
-repair, full RTL*).
+mode ``shift`` and a few hundred clock buffers. With the scan chains reordered
+along the clock tree, repair after the tree inserted 3,681 hold buffers, 809 of
+them at scan inputs (*Scan order along the tree*).
 
 
 Verification and sign-off
@@ -1189,34 +1189,9 @@ Protocol models
 
 ``make model`` runs ``formal/run.sh``, which turns each model into a verifier
 with Rumur, compiles it and fails on any error or on a run longer than 5
-minutes. What each model checks and leaves out is given under Model checking.
-The table gives the recorded run of each model. The two rows with the far end
-never ahead or a whole window ahead set ``LAG`` to 0 and 2, and they are not
-part of ``make model``, to keep it within its time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - States
-     - Time
-     - Result
-   * - ``messages.m``, far end one verdict ahead
-     - 44,655,954
-     - 119 s, 4 threads
-     - no error
-   * - ``messages.m``, far end never ahead
-     - 21,517,026
-     - 99 s, 2 threads
-     - no error
-   * - ``messages.m``, far end a whole window ahead
-     - 75,689,762
-     - 381 s, 2 threads
-     - no error
-   * - ``tracker_pipeline.m``
-     - 1,866,972
-     - 181 s, 4 threads
-     - no error
+minutes. What each model checks and leaves out, and the state count and time of
+its last run, are given under Model checking. Both models last ran without an
+error.
 
 Unit tests
 ----------
@@ -1255,22 +1230,37 @@ worst release latency of 4 cycles over 2,048 back-to-back releases.
 Layout
 ------
 
-The flow has reached the clock tree with setup and hold repair on the netlist of
-the whole block. The figures below are from that run, *Clock tree and repair,
-full RTL*.
+The flow has been taken from a clean checkout through placement, and on to the
+clock tree with setup and hold repair. Each figure below names its run.
 
-=======================================  =====================================
-Figure                                   Result
-=======================================  =====================================
-cclk setup, worst and total slack        +9.4 ps, 0 ps (slow corner)
-cclk hold, worst and total slack         -6.4 ps, -110 ps, 56 endpoints
-                                         (fast corner)
-test_clk hold, worst and total slack     -9.5 ps, -301 ps (fast corner)
-cclk insertion delay to registers        349 to 427 ps, median 387 ps
-                                         (limit 350 ps)
-Lane clocks and pclk insertion delay     180 to 224 ps
-Floorplan and placement checks           all 8 passed
-=======================================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Figure
+     - Result
+     - Run
+   * - cclk setup at placement with ideal clocks (slow corner)
+     - +13.4 ps worst, no failing endpoint
+     - *Placement of the RTL with the rebuilt tracker*
+   * - cclk hold before the tree (fast corner)
+     - -13.9 ps worst, 96 endpoints
+     - same
+   * - Floorplan and placement checks
+     - 8 of 8 passed, 2 SLVT cells
+     - same
+   * - cclk insertion delay to registers
+     - 165 to 256 ps slow, 103 to 159 ps fast (limit 350 ps)
+     - *cclk insertion delay*
+   * - cclk skew (slow corner)
+     - 60 ps (limit 80 ps)
+     - same
+   * - Lane clocks and pclk insertion delay (slow corner)
+     - 120 to 166 ps
+     - same
+   * - cclk setup after the tree and repair (slow corner)
+     - +4.8 ps worst
+     - *Scan order along the tree*
 
 Routing, the static drop, DRC, LVS and sign-off timing with extracted
 parasitics have not been run yet.
@@ -1281,8 +1271,11 @@ Mutants and coverage
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic and runs the eleven bench runs on each. Its run on the RTL as it
 stands, *Mutants of the RTL*, caught 27 of 30 (bar 85%) and 18 of 20 (bar 70%).
-That record lists the five survivors and why no run sees them at the ports. The
-sign-off coverage check has not been run yet.
+That record lists the five survivors and why no run sees them at the ports.
+
+The sign-off coverage check over the eleven runs, on the RTL as it stands and
+without any exclusion, covers 1,648 of 1,669 lines (98.7%, bar 90%) and 693 of
+713 branches (97.2%, bar 90%).
 
 Sign-off
 --------
