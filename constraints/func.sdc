@@ -88,7 +88,7 @@ foreach {bits clock} {{0 11} cclk {12 12} fck0 {13 13} fck1 {14 14} rck {15 15} 
 foreach {port clock} {cclk_rst_n cclk fck0_rst_n fck0 fck1_rst_n fck1 rck_rst_n rck pclk_rst_n pclk} {
     set bound [get_property [get_clocks $clock] period]
     set_max_delay -ignore_clock_latency $bound -from [get_ports $port]
-    set_false_path -hold -from [get_ports $port]
+    set_false_path -hold -from [get_ports $port] -to [get_clocks $clock]
 }
 
 # Crossings

@@ -112,8 +112,9 @@ fault.
      - medium
      - 1% for the block from its M7 pins and 1% for the chip. The block's limit
        is 1%.
-     - Sign-off static drop check with the chip's landing points as sources, not
-       run yet.
+     - Sign-off static drop check with the chip's landing points as sources. Its
+       first run on the routed block fails (VDD 2.56%, VSS 2.44% against 1%,
+       run *First routed block*).
    * - 10
      - The cell budget left out about 5,000 to 8,000 cells of hold buffers at the
        992 macro inputs and in mode ``shift``, and the clock buffers. RiBM (about

@@ -36,7 +36,7 @@ South  35    ``test_clk``, ``test_mode``, ``scan_en``,       the chip's scan con
 =====  ====  ==============================================  ==================================
 
 The west and east pins are on M4 and the north and south pins on M5. The 84 east
-pins sit in a gap of about 54 um at mid-height between the reorder buffer
+pins sit in a gap of about 53 um at mid-height between the reorder buffer
 banks, so the record DMA's wires should approach the middle of the east edge.
 
 

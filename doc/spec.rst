@@ -807,8 +807,9 @@ The core is divided into bands that follow the data flow from west to east.
   (16.72 um each) that face each other across a channel of 15 um. The east
   column (R0, pins west) stands flush with the east edge, and the west column
   is its mirror image (MY, pins east). Each column is split two and two around a
-  gap at mid-height. Four banks are 168 um high, which leaves a gap of 54.48 um.
-  The gap in the east column holds the output stage, the record port and
+  gap at mid-height. The banks of a pair stand 0.54 um apart, so that the router
+  has room beside each bank's lowest output pin, and the four banks leave a gap
+  of 53.40 um. The gap in the east column holds the output stage, the record port and
   ``cclk``. The gap in the west column holds the sequence table, with the
   tracker beside it. The bank mux, the write data and the address fan-out lie in
   the channel.
@@ -824,7 +825,7 @@ Edge   Pins  Ports                                           Span               
 West   102   three lanes, each a clock, 32 data bits and a   each lane in its       1.9 um
              reset, ``fwd0`` north, ``fwd1`` middle,         third of the edge,
              ``rev`` south                                   66.2 um
-East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 52.5 um       0.6 um
+East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 51.4 um       0.6 um
 North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 72.3 um   0.94 um
 South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 72.3 um   2.1 um
              16 scan inputs, 16 scan outputs
@@ -1230,8 +1231,9 @@ worst release latency of 4 cycles over 2,048 back-to-back releases.
 Layout
 ------
 
-The flow has been taken from a clean checkout through placement, and on to the
-clock tree with setup and hold repair. Each figure below names its run.
+The block has been taken from a clean checkout through the whole flow to GDS,
+and the full sign-off has been run on it once. Each figure below names its run.
+The timing figures rest on the typical-only macro views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1243,27 +1245,44 @@ clock tree with setup and hold repair. Each figure below names its run.
    * - cclk setup at placement with ideal clocks (slow corner)
      - +13.4 ps worst, no failing endpoint
      - *Placement of the RTL with the rebuilt tracker*
-   * - cclk hold before the tree (fast corner)
-     - -13.9 ps worst, 96 endpoints
-     - same
-   * - Floorplan and placement checks
-     - 8 of 8 passed, 2 SLVT cells
-     - same
-   * - cclk insertion delay to registers
-     - 165 to 256 ps slow, 103 to 159 ps fast (limit 350 ps)
-     - *cclk insertion delay*
-   * - cclk skew (slow corner)
-     - 60 ps (limit 80 ps)
-     - same
-   * - Lane clocks and pclk insertion delay (slow corner)
-     - 120 to 166 ps
-     - same
    * - cclk setup after the tree and repair (slow corner)
      - +4.8 ps worst
      - *Scan order along the tree*
+   * - Global routing overflow, detailed routing violations
+     - none, 4 metal spacing markers where two banks of a column abut
+     - *First routed block*
+   * - cclk insertion delay to registers, routed (slow corner)
+     - 249 to 346 ps (limit 350 ps)
+     - same
+   * - cclk skew, routed (slow, fast)
+     - 55 ps, 42 ps (limit 80 ps)
+     - same
+   * - Lane clocks and pclk insertion delay, routed (slow corner)
+     - 137 to 210 ps
+     - same
+   * - Gray buses, scan flush of all 16 chains, floorplan and scan checks
+     - passed
+     - same
+   * - Utilization placed, SLVT share
+     - 56.1%, 2.8%
+     - same
+   * - Sign-off setup, both modes and corners
+     - passed
+     - same
+   * - Sign-off hold in mode ``shift``
+     - removal at ``u_cclk_rst_sync`` -52 ps (SS), ``reg_rdata`` output hold up to -12 ps and three scan inputs up to -5 ps (FF)
+     - same
+   * - Slew
+     - 327 ps on eleven pins of one net (limit 320 ps)
+     - same
+   * - Static drop
+     - VDD 2.56%, VSS 2.44% (limit 1%)
+     - same
 
-Routing, the static drop, DRC, LVS and sign-off timing with extracted
-parasitics have not been run yet.
+The fixes that follow from the misses (the banks of a pair stacked apart, slew
+and load repaired with a margin, the scan port buffers kept, and shift mode's
+budgets in the flow's constraints) have not been run through the flow yet, and
+the static drop has no fix yet. The block is not signed off.
 
 Mutants and coverage
 --------------------

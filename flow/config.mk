@@ -63,6 +63,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold keeps 10 ps in hand, since a block's hold reads 4 to 6 ps worse in flat timing at the chip.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
+# Repair slew and load with a fifth in hand: after repair on global routes, routed wires left 11 pins up to 7 ps
+# over the 320 ps limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -45,7 +45,13 @@ lassign [dict get $sizes [dict get $banks 0]] bank_width bank_height
 set channel 15.0
 set east [expr {$right - $bank_width}]
 set west [expr {$east - $channel - $bank_width}]
-set rows [list [expr {$top - $bank_height}] [expr {$top - 2 * $bank_height}] [expr {$bottom + $bank_height}] $bottom]
+
+# Stack the banks of a pair two rows apart
+# The lowest output pin lies 48 nm above a bank's edge, and abutted banks left the router four M4 spacing markers
+# there, between that pin's wire and the bank below.
+set stack_gap 0.54
+set rows [list [expr {$top - $bank_height}] [expr {$top - 2 * $bank_height - $stack_gap}] \
+    [expr {$bottom + $bank_height + $stack_gap}] $bottom]
 set gap [expr {[lindex $rows 1] - [lindex $rows 2] - $bank_height}]
 if {$gap < 10.0} {
     error "macros: the core is [format %.1f [expr {$top - $bottom}]] um high, which leaves a gap of [format %.1f $gap] um between the bank pairs"

@@ -2,28 +2,48 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_input_port_net {net} {
+    return [expr {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"}]
+}
+
 # Read each chain back from its scan output, through any buffer that placement put on a link
+# The buffers that the flow put at the scan ports stay where they are.
 set chain_domains {0 cclk 1 cclk 2 cclk 3 cclk 4 cclk 5 cclk 6 cclk 7 cclk 8 cclk 9 cclk 10 cclk 11 cclk
     12 fck0 13 fck1 14 rck 15 pclk}
 set pools {}
 set link_buffers {}
+set input_buffers {}
+set output_buffers {}
 dict for {index domain} $chain_domains {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        dict set output_buffers $index $driver
+        set net [[$driver findITerm A] getNet]
+    }
     set members {}
-    while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+    while {![is_input_port_net $net]} {
+        set driver [net_driver $net]
         if {$driver eq ""} {
             error "scan: chain $index has an undriven link at [$net getName]"
         }
         switch -glob -- [[$driver getMaster] getName] {
             BUF* {
-                lappend link_buffers $driver
                 set net [[$driver findITerm A] getNet]
+                if {[is_input_port_net $net]} {
+                    dict set input_buffers $index $driver
+                } else {
+                    lappend link_buffers $driver
+                }
             }
             SDF* {
                 lappend members $driver
@@ -145,16 +165,26 @@ dict for {index order} $chains {
     }
     dict set chains $index $order
 
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    if {[dict exists $input_buffers $index]} {
+        set net [[[dict get $input_buffers $index] findITerm Y] getNet]
+    } else {
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    }
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $net
         set net [[$inst findITerm QN] getNet]
     }
-    set port [$block findBTerm "scan_out\[$index\]"]
-    $port disconnect
-    $port connect $net
+    if {[dict exists $output_buffers $index]} {
+        set buffer_input [[dict get $output_buffers $index] findITerm A]
+        $buffer_input disconnect
+        $buffer_input connect $net
+    } else {
+        set port [$block findBTerm "scan_out\[$index\]"]
+        $port disconnect
+        $port connect $net
+    }
 }
 
 # Remove link buffers that drive nothing now
@@ -196,4 +226,5 @@ dict for {index order} $chains {
     }
 }
 close $report
-puts "scan: chains reordered by clock leaf, $crossings links between leaves, $removed link buffers removed"
+puts "scan: chains reordered by clock leaf, $crossings links between leaves, $removed link buffers removed,\
+    [dict size $input_buffers] input and [dict size $output_buffers] output port buffers kept"

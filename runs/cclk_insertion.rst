@@ -27,8 +27,8 @@ before. The structure is otherwise unchanged: one tree from the mux on the east
 edge, clock wires estimated on M5.
 
 Figures are from ``scripts/clock_tree.py`` on the clock tree database, with
-parasitics estimated from placement. The first row is the first owner's
-measure of the same database, which counts the mean of early and late arrival.
+parasitics estimated from placement. The first row is the measure of
+:doc:`full_tree`, which counts the mean of early and late arrival.
 
 .. list-table::
    :header-rows: 1

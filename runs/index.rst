@@ -3,7 +3,9 @@ Flow runs
 =============
 
 Each row is one run of the flow on the design as it stood. Setup is at the slow
-corner and hold at the fast one, in ps. Area is cells and macros in um2.
+corner and hold at the fast one, in ps, from the flow's own timing at the stage
+reached, or from sign-off for a routed block. Area is cells and macros in um2,
+and cells are the standard cells at synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,7 @@ corner and hold at the fast one, in ps. Area is cells and macros in um2.
      - Overflow
      - DRC
      - Area
+     - Cells
    * - :doc:`clock_tree`
      - clock tree (tracker stand-in)
      - n.r.
@@ -24,6 +27,7 @@ corner and hold at the fast one, in ps. Area is cells and macros in um2.
      - n.r.
      - n.r.
      - 16,300
+     - 64,900
    * - :doc:`first_placement`
      - placement
      - -52.3
@@ -32,6 +36,7 @@ corner and hold at the fast one, in ps. Area is cells and macros in um2.
      - n.r.
      - n.r.
      - 18,100
+     - 77,268
    * - :doc:`full_tree`
      - clock tree and repair
      - +9.4
@@ -40,5 +45,27 @@ corner and hold at the fast one, in ps. Area is cells and macros in um2.
      - n.r.
      - n.r.
      - 18,705
+     - 73,714
+   * - :doc:`scan_order` (bands)
+     - clock tree and repair, stopped
+     - -53.4 (``scan_out[10]``)
+     - -5,425
+     - n.m.
+     - n.r.
+     - n.r.
+     - n.m.
+     - 74,878
+   * - :doc:`first_route`
+     - GDS and full sign-off
+     - +1.3
+     - 0
+     - +0.8 func, -51.8 shift
+     - 0
+     - 4 router markers
+     - 18,307
+     - 75,288
 
-(n.r.: not reached in that run.)
+(n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
+the slack is sign-off's, with extracted parasitics: setup in both modes, and
+hold with removal, whose worst miss is in shift mode at the reset synchronizer
+of cclk.

@@ -3,7 +3,7 @@ include = "signoff/dendera_tap.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's results folder; a run in another work folder passes -D results=...
+# Flow results (another work folder is named with -D results=PATH)
 [vars]
 results = "build/flow/results/asap7/dendera_tap/base"
 
@@ -122,9 +122,8 @@ reason = "the reset synchronizers are bypassed in test mode and every reset pin 
 scheme = "synchroniser"
 from = ["u_fwd0_eb.write_gray", "u_fwd1_eb.write_gray", "u_rev_eb.write_gray",
         "u_fwd0_eb.read_gray", "u_fwd1_eb.read_gray", "u_rev_eb.read_gray",
-        "u_fwd0_eb.write_pointer[3]", "u_fwd1_eb.write_pointer[3]", "u_rev_eb.write_pointer[3]",
-        "u_fwd0_eb.read_pointer[3]", "u_fwd1_eb.read_pointer[3]", "u_rev_eb.read_pointer[3]"]
-reason = "Gray-coded elastic buffer pointers, one bit changes at a time; synthesis merges each Gray top bit with the binary pointer's"
+        "u_*_eb.write_*[3]", "u_*_eb.read_*[3]"]
+reason = "Gray-coded elastic buffer pointers, one bit changes at a time. Synthesis merges a Gray top bit with the binary pointer's and keeps either name."
 
 [[crossing]]
 scheme = "synchroniser"
