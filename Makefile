@@ -73,15 +73,17 @@ place-image:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early build/place/dendera_tap.odb
 
-# The project's own target scripts
+# The project's own target scripts, on the placed database in CI and on the final one at sign-off
+STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
+
 flow-check:
-	$(PYTHON_EXE) scripts/flow_check.py $(FLOW_RESULTS)
+	$(PYTHON_EXE) scripts/flow_check.py $(STAGE_DB) --floorplan $(dir $(STAGE_DB))2_1_floorplan.odb
 
 slvt:
-	$(PYTHON_EXE) scripts/slvt_share.py $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON_EXE) scripts/slvt_share.py $(STAGE_DB)
 
 utilization:
-	$(PYTHON) scripts/utilization.py $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) scripts/utilization.py $(STAGE_DB)
 
 xprop:
 	$(PYTHON) scripts/xprop_reset.py
@@ -111,7 +113,7 @@ ci: model-check unit test place early flow-check slvt utilization xprop latency
 
 # Sign-off runs the command and then every own target script, and fails if either misses
 signoff: final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) -k targets || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) -k targets STAGE_DB=$(FLOW_RESULTS)/6_final.odb || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/place build/signoff

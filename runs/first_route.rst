@@ -86,7 +86,8 @@ Setup passed in both modes at both corners, the worst by +1.3 ps at SS from
 ``u_tracker.copy_attempt[0]`` to ``u_tracker.entry_state[1][68]``. Functional
 hold passed, the worst by +0.8 ps at FF. Lock, design, bench, coverage, size,
 structure, equiv, placement, grid, macros, lvs, parasitics, corners, power,
-clocks, sdc, constrained and exceptions passed. What failed:
+clocks, sdc, constrained, exceptions, gatesim and drc (74 windows) passed.
+What failed:
 
 * Shift mode, hold side. The flow's SDC takes the functional port budgets and
   the functional false paths from the reset pins, so repair never saw shift
@@ -114,5 +115,13 @@ clocks, sdc, constrained and exceptions passed. What failed:
   VDD drops 2.56% and VSS 2.44% against the block's 1%. The worst points are
   the 0.8 mW regfile and table macros in the centre band, whose M4 rails reach
   the grid only through the M5 straps that cross them, 5.4 um apart.
+
+* Routing. The router's checker found the 4 M4 spacing markers above, and no
+  open or short.
+* RTL match. 1,188 of 9,838 registers differ from the RTL in next state, and
+  1,606 RTL registers have no partner in the netlist, among them tracker
+  entries. The final netlist is proved equal to the synthesized one, so the
+  difference lies between the RTL and synthesis or in how names pair up. It has
+  not been diagnosed yet.
 
 The sign-off rows that stay open are in ``signoff/pending``.

@@ -69,3 +69,10 @@ and cells are the standard cells at synthesis.
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
 hold with removal, whose worst miss is in shift mode at the reset synchronizer
 of cclk.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1c1d1de, on which the bench, mutant and coverage
+checks passed and the first routed block was built. A later RTL change names
+the report line, review finding or failing test that asks for it.
