@@ -14,11 +14,11 @@ times.
 
 ![Placed block](runs/placement.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review findings and the test or run
-that covers each are in [doc/design_review.rst](doc/design_review.rst), and the
-notes for chip integration are in [doc/integration.rst](doc/integration.rst).
-Runs of the flow and what each decided are in [runs/](runs/index.rst).
+The [Dendera-TAP specification](doc/spec.rst) describes the block, the
+[interface](doc/interface.rst) gives every port and register, the
+[design review](doc/design_review.rst) gives each finding with the test or run
+that covers it, and the [integration notes](doc/integration.rst) serve the chip.
+The [flow runs](runs/index.rst) say what each run decided.
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ The block is not signed off. The first full sign-off run on the routed GDS
   while short overrun copies arrive, which are then logged as missing; lanes
   near the cclk word rate overflow the 8-entry elastic buffers, so the capacity
   run drives the lanes at 1 GHz.
-- Five mutants survive; [runs/mutants.rst](runs/mutants.rst) gives the reason for
+- Five mutants survive; the [mutant record](runs/mutants.rst) gives the reason for
   each, from reading the RTL, not from a proof. The tracker pipeline model does
   not exercise the commit that waits on a pending number (its unit test does).
 
