@@ -31,7 +31,7 @@ views are typical-only, so every figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both modes | not signed off; the first full run fails the checks listed under What is open | [first routed block](runs/first_route.rst) | open |
+| sign-off | SIGNOFF PASS in both modes | not signed off; the first full run (stopped before mutants, goals, levels, faults and record, which left no verdict line) fails the checks listed under What is open | [first routed block](runs/first_route.rst) | open |
 | setup, functional | 0.8889 ns at SS, 5% OCV, 27 ps uncertainty | cclk WNS +1.3 ps, every clock met | sign-off slack, [first routed block](runs/first_route.rst) | met |
 | hold, functional | SS and FF, 10 ps uncertainty | +0.8 ps at FF | sign-off slack | met |
 | setup and hold, shift | both corners | removal -52 ps at SS, hold -12 ps at FF | sign-off slack | open |
