@@ -3,27 +3,38 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Stop on a memory that would become flops
+yosys proc
+opt_clean
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# Map register arrays to flops, one word each
+# The memory pass in synth would first merge the words of a shifting array into wider ones, and its flops would then
+# carry names that the RTL does not have.
+memory_map
+
 # Map coarse logic, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
-
-# Stop on a memory that would become flops
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # Map fine logic
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 
-# Name registers after the wires they drive
-renames -wire
 opt -purge
 
 # Insert clock gates
 # Enables that hold fewer than eight registers keep their muxes, so that the tree has fewer gated branches to balance.
 # The test enable is tied low here and joined to scan_en when the flops are swapped for scan flops.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+
+# Name registers after the wires they drive
+# Inside this Tcl interpreter, rename is Tcl's own command, so the Yosys pass is called by name.
+splitnets
+yosys rename -wire t:*DFF*
 
 # Map registers
 # DFFHQx4 has no scan twin, and scan flops are swapped in later, so neither may be chosen here.
