@@ -10,7 +10,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush targets signoff clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -106,9 +106,12 @@ clock-tree:
 scan-flush:
 	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.odb
 
-targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check
+power-sources:
+	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --check
 
-ci: model-check unit test place early flow-check slvt utilization xprop latency
+targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
+
+ci: model-check unit test place early power-sources flow-check slvt utilization xprop latency
 	@echo "make ci: every step passed"
 
 # Sign-off runs the command and then every own target script, and fails if either misses
