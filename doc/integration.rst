@@ -85,8 +85,9 @@ Power
 =====
 
 The block's grid has rails on M1 and M2 and straps up to M7, and its power pins
-(``VDD``, ``VSS``) are the M7 straps. The chip's grid must land on every M7
-strap. The static drop limit of 2% per rail is shared between the levels, because
+(``VDD``, ``VSS``) are the M7 straps, a pair every 2.7 um. The chip's grid must
+land on every M7 strap, with its M8 straps of each rail no more than 21.6 um
+apart, as in the block's own analysis. The static drop limit of 2% per rail is shared between the levels, because
 their drops add. The block is designed for 1% from its M7 pins down, and the
 chip's grid must keep its own drop to the block's M7 pins within the other 1%. For the chip's
 analysis the macros of one block draw about 16 mW (8 banks at 1.5 mW and five

@@ -868,12 +868,15 @@ path, which is one or two buffers.
 Power
 =====
 
-The grid uses the M1 and M2 rails of every row, with straps on M5 and M6 every
-5.4 um and on M7 every 10.8 um. The M7 straps are the block's power pins and
-feed the chip's grid. The chip's static drop limit of 2% is shared between the
+The grid uses the M1 and M2 rails of every row, with a VDD and a VSS strap every
+2.7 um on each of M5, M6 and M7. Over the macros, extra M5 straps every 0.54 um
+meet the macros' M4 rails, because a macro draws its whole current through the
+vias on its own rails. The M7 straps are the block's power pins and feed the
+chip's grid. The chip's static drop limit of 2% is shared between the
 levels, because their drops add. The block takes 1% from its M7 pins down and the
 chip's grid the other 1% down to them. The block's drop is judged with the
-chip's landing points on M7 as the sources.
+chip's landing points on M7 as the sources, one on every M7 strap at each of the
+chip's M8 straps, which cross the block every 21.6 um for each rail.
 
 ==============================  =====  ==========  ========================================
 Source                          Count  Power each  Total
