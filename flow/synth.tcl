@@ -15,9 +15,15 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py --max-bits $::env(SYN
 # carry names that the RTL does not have.
 memory_map
 
+# Keep every register until it is mapped
+# Without this, equal registers in different units are merged into one and the RTL's register match finds no
+# partner for the others. The attribute comes off again before mapping.
+setattr -set keep 1 {t:$*dff*} {t:$ff}
+
 # Map coarse logic, flat
+# No register is moved into a table's read port (-nordff), since the moved register would hold the table's output.
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :fine -nordff {*}$synth_args
 
 # Map fine logic
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
@@ -35,6 +41,10 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 # Inside this Tcl interpreter, rename is Tcl's own command, so the Yosys pass is called by name.
 splitnets
 yosys rename -wire t:*DFF*
+
+# Drop the registers that nothing reads
+setattr -unset keep {t:$_*DFF*}
+opt_clean
 
 # Map registers
 # DFFHQx4 has no scan twin, and scan flops are swapped in later, so neither may be chosen here.
