@@ -3,7 +3,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
-THREADS ?= 6
+# Detailed routing repeats exactly only at a fixed thread count; the recorded runs route with 12
+THREADS ?= 12
 SIGNOFF_CONFIG := signoff/dendera_tap.toml
 
 FLOW_WORK := $(CURDIR)/build/flow
