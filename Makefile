@@ -11,7 +11,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -64,6 +64,18 @@ route:
 
 final:
 	$(ORFS) finish
+
+# Engineering change on the routed block (flow/eco.tcl), into the flow variant eco, then the final report and GDS
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-signoff:
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) --out build/signoff/eco
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_NAME=3_place

@@ -64,6 +64,15 @@ and cells are the standard cells at synthesis.
      - 4 router markers
      - 18,307
      - 75,288
+   * - :doc:`full_pass` (clean build C)
+     - GDS and full sign-off
+     - -26.1
+     - -348
+     - -4.6
+     - 0
+     - 0 router markers
+     - 18,391
+     - 76,447
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

@@ -12,7 +12,7 @@ logger's record DMA. The block is one flat level, `dendera_tap`, in ASAP7 at
 1.125 GHz (SS, 0.63 V, 100 C), with 13 SRAM macros. The chip places it four
 times.
 
-![Placed block](runs/placement.png)
+![Routed block](runs/final.png)
 
 The [Dendera-TAP specification](doc/spec.rst) describes the block, the
 [interface](doc/interface.rst) gives every port and register, the
@@ -23,68 +23,60 @@ The [flow runs](runs/index.rst) say what each run decided.
 ## Targets and results
 
 Figures are from the runs named beside them, on the RTL of commit 1c1d1de with
-`FWD_RS_SYMBOLS` = 4. The routed block and its sign-off run come from the flow
-as it stood before commit 32e8bfc, which staged the fixes named under What is
-open. Timing is at SS (0.63 V, 100 C) for setup
-and FF for hold, with 5% OCV and the specification's uncertainty. The macro
-views are typical-only, so every figure that rests on them is an estimate.
+`FWD_RS_SYMBOLS` = 4. The routed block is *clean build C* of the
+[full pass](runs/full_pass.rst), built from an empty build folder with the flow
+as committed. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with
+5% OCV and the specification's uncertainty. The block is one flat level, so its
+flat timing in sign-off is the sign-off timing. The macro views are
+typical-only, so every figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS in both modes | not signed off; the first full run (stopped before mutants, goals, levels, faults and record, which left no verdict line) fails the checks listed under What is open | [first routed block](runs/first_route.rst) | open |
-| setup, functional | 0.8889 ns at SS, 5% OCV, 27 ps uncertainty | cclk WNS +1.3 ps, every clock met | sign-off slack, [first routed block](runs/first_route.rst) | met |
-| hold, functional | SS and FF, 10 ps uncertainty | +0.8 ps at FF | sign-off slack | met |
-| setup and hold, shift | both corners | removal -52 ps at SS, hold -12 ps at FF | sign-off slack | open |
-| cclk insertion delay | 350 ps or less | 249 to 346 ps (SS), 155 to 222 ps (FF) | `scripts/clock_tree.py`, routed | met, 4 ps in hand |
-| lane clock insertion | 350 ps or less | 154 to 210 ps (SS) | `scripts/clock_tree.py`, routed | met |
-| skew within a domain | 80 ps or less | cclk 55 ps, lane clocks 10 to 12 ps, pclk 20 ps (SS) | `scripts/clock_tree.py`, routed | met |
-| Gray pointer buses | 800 ps a bit, 300 ps bit to bit | at most 335 ps a bit, 32 ps bit to bit | `scripts/gray_bus.py`, routed | met |
-| outline | 3:2, long edges west and east, 54% at start | 147.74 x 222.48 um core, 53.8% at the floorplan | [placement](runs/placement.rst) | met |
-| routing layers | M1 to M7 | signals on M2 to M7, straps to M7; four M4 spacing markers between abutted banks | sign-off routing | open |
-| SLVT share | 35% or less | 2.8% | `scripts/slvt_share.py`, routed | met |
-| static IR drop | 1% for the block (of the chip's 2%) | 2.56% VDD, 2.44% VSS (estimate: typical macro views) | sign-off ir | open |
-| DRC and LVS | no marker beyond a stock block's | pass (the DRC deck ran on 74 of the die's 368 windows, as the command draws them) | sign-off drc, lvs | met |
-| release latency | 5 cclk cycles or less | 4 cycles over 2,201 releases without conflicts | `make latency` (workload case) | met |
-| forward throughput | 3,960 MB/s or more | 3,999.4 MB/s | bench run workload | met |
-| reverse throughput | 990 MB/s or more | 999.7 MB/s | bench run workload | met |
-| forward capacity | 4,500 MB/s or more | 7,996.3 MB/s (lanes at 1 GHz) | bench run capacity | met |
-| cells | about 50,000 (estimate) | 75,288 at synthesis, 79,333 routed | [placement](runs/placement.rst) | 51% over the estimate |
-| bench, gate simulation | every run passes | 11 of 11 runs on RTL, synthesized and final netlists | sign-off bench, gatesim | met |
-| mutants | 85% of 30, 70% of 20 | 90% and 90% | [mutants](runs/mutants.rst) | met |
-| coverage | 90% of lines and branches | 98.7% and 97.2% | sign-off coverage | met |
+| setup, functional, SS (5% OCV) | at least 0 | -26.1 ps, 40 endpoints (`u_fwd_decoder.mem_read_slot[1]` to `fix_mask[60]`) | sign-off, clean build C | open |
+| setup, functional, TT and FF | at least 0 | +174.5 ps, +242.6 ps | sign-off, clean build C | closed |
+| hold, functional, FF | at least 0 | -4.6 ps, 1 endpoint (`scan_in[14]` to `u_rev_rx.pin_data[28]` SI) | sign-off, clean build C | open |
+| hold, functional, SS and TT | at least 0 | +4.4 ps, +1.1 ps | sign-off, clean build C | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,850 ps, hold +5.4 ps (FF), removal +22.7 ps (FF) | sign-off, clean build C | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps | 247 to 345 ps SS, 152 to 219 ps FF | `make clock-tree`, clean build C | closed |
+| lane clocks insertion delay | at most 350 ps | fck0 193, fck1 221, rck 202 ps SS (latest sink) | `make clock-tree`, clean build C | closed |
+| skew within each domain | at most 80 ps | cclk 57 ps SS, lanes 11 to 28 ps, pclk 23 ps | `make clock-tree`, clean build C | closed |
+| Gray pointer buses, per bit | at most 800 ps | 154 to 334 ps launch clock to D, SS | `make gray-bus`, clean build C | closed |
+| Gray pointer buses, bit to bit | at most 300 ps | 44 ps worst (`u_fwd1_eb.u_read_pointer_sync`, SS) | `make gray-bus`, clean build C | closed |
+| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, clean build C | closed |
+| starting utilization | 54% | 53.9% at the floorplan, 56.2% placed | `make utilization`, clean build C | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, clean build C | closed |
+| SLVT share | at most 35% of cells | 2.8% | `make slvt`, clean build C | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.68%, VSS 0.72% (estimates: macro power from the specification) | sign-off, clean build C | closed |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases (RTL); netlist run cannot find its probes | `make latency`, `make latency-netlist` | RTL closed, netlist open |
+| clock slew, slew, capacitance | sign-off limits | clock slew 42.9 ps TT (60), slew 299 ps SS (320) | sign-off, clean build C | closed |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations | sign-off, clean build C | closed |
+| scan | 16 chains, each in one domain | 16 chains, 11,421 flops, flushed | `make scan-flush`, clean build C | closed |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist` | closed |
+| power (workload, TT) | none given | 86.8 mW (estimate: macro power from Liberty and the specification) | sign-off, clean build C | measured |
+| cells | about 50,000 | 76,447 at synthesis | sign-off size, clean build C | open (see below) |
 
 ## What is open
 
-The block is not signed off. The first full sign-off run on the routed GDS
-(signoff/pending lists every miss with its figure) leaves these open:
+The block is **not signed off**. The full sign-off of clean build C, run by
+`make signoff` from a clean checkout, ended `SIGNOFF FAIL` on `slack` and on
+`record` (no recorded figures in that checkout), with `rtl` open. With the
+timing misses listed in `signoff/pending`, a second full run of the same
+database with `--record` ended `SIGNOFF OPEN` (open: rtl, slack) and wrote
+`runs/signoff.csv`. Each row of `signoff/pending` is a work item:
 
-- Shift mode: removal at the cclk reset synchronizer (-52 ps at SS), output hold
-  on `reg_rdata` (-12 ps at FF) and three scan inputs (-5 ps at FF). The flow's
-  constraints never timed shift mode's hold side on `test_clk`; they do now, not
-  yet run to GDS.
-- Slew on one 47-load net (327 ps against 320 ps) and 12 scan ports without a
-  buffer; slew margins and buffer-keeping chain reordering are in the flow, not
-  yet run.
-- Static IR drop of 2.56% and 2.44% against the block's 1%, at the 0.8 mW
-  macros in the centre, whose M4 rails meet M5 straps only every 5.4 um. Not
-  fixed.
-- Four M4 spacing markers where two banks of a column abut; the banks are now
-  stacked 0.54 um apart, not yet run.
-- The RTL match check: 1,606 RTL registers have no partner in the final netlist,
-  because synthesis left flops unnamed; not diagnosed further.
-- The cell count is 51% over the specification's estimate of about 50,000. The
-  two RS decoders take about 37,000 cells and the tracker about 12,900, with its
-  per-number state in flops; no function was cut or padded.
-- The locked limits set `cells` to 100,000 rather than the planned 50,000; the
-  item stands in signoff/pending.
-- Known limits of the design, each in the specification: the 68 fixed 30-word
-  slots (and the short 69th) cannot hold a full window of long delivered copies
-  while short overrun copies arrive, which are then logged as missing; lanes
-  near the cclk word rate overflow the 8-entry elastic buffers, so the capacity
-  run drives the lanes at 1 GHz.
-- Five mutants survive; the [mutant record](runs/mutants.rst) gives the reason for
-  each, from reading the RTL, not from a proof. The tracker pipeline model does
-  not exercise the commit that waits on a pending number (its unit test does).
+- Setup at SS, -26.1 ps on 40 endpoints of the forward decoder's error
+  correction: one read-slot register drives 165 loads through three buffers
+  (250 ps of the path). An ECO stage (`make eco`, `flow/eco.tcl`) repaired
+  setup to +12.7 ps and hold to +7.2 ps in its own timing on the routed
+  database, but its detailed route has not finished: the first run was killed
+  for memory, the second stopped on DRT-1231 (a pin without an access point).
+  No ECO result exists or is signed off (see the [full pass](runs/full_pass.rst)).
+- Hold at FF, -4.6 ps on one scan input.
+- RTL match: 2 of 11,474 registers differ, behind 3 constant registers that
+  synthesis removed.
+- The netlist run of the release latency script finds no net for its probes.
+- The cell count, 76,447 against the specification's plan of about 50,000,
+  and the locked size limit, which allows 150,000.
 
 ## RTL freeze
 
@@ -111,5 +103,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`) |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own target scripts |
+| `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (does not complete yet) |
+| `make eco-signoff` | `signoff run` on the `eco` variant |
+| `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
 `build/` holds every result and is never committed.
