@@ -40,6 +40,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export TAP_UTILIZATION = 54
 export TAP_ASPECT = 1.5
 export TAP_CORE_MARGIN = 2.16
+# The outline fixed at RTL freeze: the core that 54% gave at clean build C (148.176 x 222.48 um, a die of
+# 152.496 x 226.8 um). The starting utilization is still checked against TAP_UTILIZATION.
+export TAP_CORE_WIDTH = 148.176
+export TAP_CORE_HEIGHT = 222.48
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -24,11 +24,17 @@ if {[info exists ::env(TAP_CELL_AREA)] && $::env(TAP_CELL_AREA) ne ""} {
     set cell_area $::env(TAP_CELL_AREA)
 }
 
-# Size the core at the starting utilization, long edges west and east
+# The outline is fixed at RTL freeze (TAP_CORE_WIDTH x TAP_CORE_HEIGHT), so that later RTL changes do not move it;
+# without those settings the core is sized at the starting utilization, long edges west and east.
 # The width snaps to eight sites and the height to eight rows.
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(TAP_UTILIZATION)}]
-set width [expr {round(sqrt($core_area / $::env(TAP_ASPECT)) / 0.432) * 0.432}]
-set height [expr {round($width * $::env(TAP_ASPECT) / 2.16) * 2.16}]
+if {[info exists ::env(TAP_CORE_WIDTH)] && $::env(TAP_CORE_WIDTH) ne ""} {
+    set width $::env(TAP_CORE_WIDTH)
+    set height $::env(TAP_CORE_HEIGHT)
+} else {
+    set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(TAP_UTILIZATION)}]
+    set width [expr {round(sqrt($core_area / $::env(TAP_ASPECT)) / 0.432) * 0.432}]
+    set height [expr {round($width * $::env(TAP_ASPECT) / 2.16) * 2.16}]
+}
 set margin $::env(TAP_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

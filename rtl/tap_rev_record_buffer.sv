@@ -59,11 +59,13 @@ module tap_rev_record_buffer (
     logic [1:0]  read_status;
     logic        read_issue;
     logic        read_inflight;
-    logic [15:0] read_tag;
-    logic [15:0] inflight_tag;
+    // The tag's bit 15 (reverse record) is always 1 and bit 0 always 0: they are driven as constants where the
+    // tag leaves the queue, and only bits 14 to 1 are held in registers
+    logic [14:1] read_tag;
+    logic [14:1] inflight_tag;
 
     logic [31:0] queue_data [2];
-    logic [15:0] queue_tag [2];
+    logic [14:1] queue_tag [2];
     logic        queue_head;
     logic        queue_tail;
     logic [1:0]  queue_count;
@@ -174,7 +176,7 @@ module tap_rev_record_buffer (
     // a frame streams at one word a cycle
     assign read_issue = frame_active && !word_write
         && ({1'b0, queue_count} + {2'd0, read_inflight} - {2'd0, queue_pop} < 3'd2);
-    assign read_tag = {1'b1, read_seq, read_first, (read_left == 6'd1), read_status, read_attempt, 1'b0};
+    assign read_tag = {read_seq, read_first, (read_left == 6'd1), read_status, read_attempt};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -216,7 +218,7 @@ module tap_rev_record_buffer (
     assign queue_pop = rv_valid && rv_ready;
     assign rv_valid = (queue_count != 2'd0);
     assign rv_data = queue_data[queue_head];
-    assign rv_tag = queue_tag[queue_head];
+    assign rv_tag = {1'b1, queue_tag[queue_head], 1'b0};
 
     always_ff @(posedge clk) begin
         if (read_inflight) begin

@@ -101,6 +101,8 @@ module tap_rs_decoder_core #(
   logic [7:0]                 error_position [SLOTS][8];
   logic [7:0]                 error_value [SLOTS][8];
   logic [7:0]                 read_enable;
+  logic [7:0]                 read_position [8];
+  logic [7:0]                 read_value [8];
 
   logic                  reading;
   logic [SLOT_BITS-1:0]  out_slot;
@@ -323,15 +325,27 @@ module tap_rs_decoder_core #(
   assign mem_read_slot = out_slot;
   assign mem_read_word = read_word;
 
+  // The read side keeps its own copy of the error table of the block being read. It is loaded from the next
+  // slot whenever a read may begin, so the per-word compare reads local registers and the slot select feeds
+  // only this load, not the mask. A slot's table is final once the slot is ready, and a read starts only then.
+  always_ff @(posedge clk) begin
+    if (!reading || last_read) begin
+      read_enable <= error_enable[next_slot];
+      for (int j = 0; j < 8; j++) begin
+        read_position[j] <= error_position[next_slot][j];
+        read_value[j] <= error_value[next_slot][j];
+      end
+    end
+  end
+
   // build the correction mask of the word being read
   always_comb begin
     read_mask = '0;
-    read_enable = error_enable[out_slot];
     for (int j = 0; j < 8; j++) begin
-      if (read_enable[j] && error_position[out_slot][j][7:LANE_BITS] == read_word) begin
+      if (read_enable[j] && read_position[j][7:LANE_BITS] == read_word) begin
         for (int l = 0; l < WORD_SYMBOLS; l++)
-          if (error_position[out_slot][j][LANE_BITS-1:0] == LANE_BITS'(l))
-            read_mask[8*l +: 8] = read_mask[8*l +: 8] | error_value[out_slot][j];
+          if (read_position[j][LANE_BITS-1:0] == LANE_BITS'(l))
+            read_mask[8*l +: 8] = read_mask[8*l +: 8] | read_value[j];
       end
     end
   end

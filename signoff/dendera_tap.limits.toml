@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that
+# A ceiling on synthesis, not the planned size. The requirements plan about 50,000 cells; the first synthesis
+# with FWD_RS_SYMBOLS = 4 gave 75,288, and the specification carries that corrected figure.
 cells = 100000
 
 # The chip's 2% static drop is shared, 1% for this block from its M7 pins
@@ -105,3 +106,9 @@ min = 990
 [[goal]]
 figure = "bench_fwd_peak_mbps"
 min = 4500
+
+# Outline fixed at RTL freeze: 3:2, long edges west and east, 54% starting utilization
+# (152.5 x 226.8 um with its 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 34600
