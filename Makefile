@@ -11,7 +11,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -66,16 +66,23 @@ final:
 	$(ORFS) finish
 
 # Engineering change on the routed block (flow/eco.tcl), into the flow variant eco, then the final report and GDS
+# The stage runs alone at the pinned thread count: its detailed route holds the whole block in memory.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-signoff:
 	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) --out build/signoff/eco
+
+# Endpoint slack at global route against the routed block, for the flow's setup margin at global route
+route-correlation:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=5_1_grt.odb SLACK_SDC=5_1_grt.sdc SLACK_PARASITICS=global_route SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/base/5_1_grt.slack RUN_LOG_NAME_STEM=5_1_grt_slack
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=6_final.odb SLACK_SDC=6_final.sdc SLACK_PARASITICS=$(FLOW_RESULTS)/6_final.spef SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/base/6_final.slack RUN_LOG_NAME_STEM=6_final_slack
+	$(PYTHON) scripts/route_correlation.py $(FLOW_WORK)/reports/asap7/dendera_tap/base/5_1_grt.slack $(FLOW_WORK)/reports/asap7/dendera_tap/base/6_final.slack
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_NAME=3_place
@@ -88,6 +95,7 @@ early:
 
 # The project's own target scripts, on the placed database in CI and on the final one at sign-off
 STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
+FINAL_RESULTS ?= $(FLOW_RESULTS)
 
 flow-check:
 	$(PYTHON_EXE) scripts/flow_check.py $(STAGE_DB) --floorplan $(dir $(STAGE_DB))2_1_floorplan.odb
@@ -111,13 +119,13 @@ latency-netlist:
 	$(PYTHON) scripts/release_latency.py --netlist $(FLOW_RESULTS)/1_2_yosys.v
 
 gray-bus:
-	$(PYTHON) scripts/gray_bus.py $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+	$(PYTHON) scripts/gray_bus.py $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef
 
 clock-tree:
-	$(PYTHON) scripts/clock_tree.py $(FLOW_RESULTS)/6_final.odb --spef $(FLOW_RESULTS)/6_final.spef
+	$(PYTHON) scripts/clock_tree.py $(FINAL_RESULTS)/6_final.odb --spef $(FINAL_RESULTS)/6_final.spef
 
 scan-flush:
-	$(PYTHON) scripts/scan_flush.py $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py $(FINAL_RESULTS)/6_final.odb
 
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --check
@@ -127,9 +135,11 @@ targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-
 ci: model-check unit test place early power-sources flow-check slvt utilization xprop latency
 	@echo "make ci: every step passed"
 
-# Sign-off runs the command and then every own target script, and fails if either misses
+# Sign-off takes the ECO stage's result, runs the command on it and then every own target script, and fails if
+# either misses
 signoff: final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) -k targets STAGE_DB=$(FLOW_RESULTS)/6_final.odb || status=1; exit $$status
+	$(MAKE) eco
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS); status=$$?; $(MAKE) -k targets STAGE_DB=$(ECO_RESULTS)/6_final.odb FINAL_RESULTS=$(ECO_RESULTS) || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/place build/signoff

@@ -11,14 +11,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_odb $::env(ECO_SOURCE)
 set source_stem [file rootname $source_odb]
 read_db $source_odb
-read_sdc $source_stem.sdc
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-    source $::env(PLATFORM_DIR)/derate.tcl
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
-# Extracted parasitics, read for each corner: read once, the fast corner's hold comes out a few ps off
+# Extracted parasitics at both corners, then the constraints as sign-off reads them
+# Port budgets count from the mean clock arrival, so the SDC is read once the wires are annotated, and the SPEF
+# again after it, since a load set later is timed wrongly until then.
+foreach corner {slow fast} {
+    read_spef -corner $corner $source_stem.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TAP_FLOW_SDC)
 foreach corner {slow fast} {
     read_spef -corner $corner $source_stem.spef
 }
@@ -29,7 +31,17 @@ proc eco_report {label} {
     puts "eco: $label"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+    report_tns -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+    # Hold at every scan input, whose port paths have no minimum delay outside
+    foreach port [lsort -dictionary [get_full_name [get_ports scan_in*]]] {
+        set paths [find_timing_paths -path_delay min -corner fast -from [get_ports $port]]
+        if {[llength $paths]} {
+            puts [format "eco: hold at FF from %-12s %7.1f ps to %s" $port [get_property [lindex $paths 0] slack] \
+                [get_full_name [get_property [lindex $paths 0] endpoint]]]
+        }
+    }
 }
 eco_report "before"
 
@@ -88,12 +100,57 @@ foreach name [dict keys $before] {
         puts "eco: removed $name"
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# Nets of the cells that abut a new or moved cell lose their wires too
+# An incremental route stopped once on DRT-1231 at an untouched flop's scan input beside a new hold buffer.
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {$micron / 2}]
+set moved_boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend moved_boxes [$inst getBBox]
     }
 }
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+}
+set neighbours 0
+foreach box $moved_boxes {
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    dict for {row insts} $rows {
+        if {$row > $y1 || $row < $y0 - 2 * $micron} continue
+        foreach inst $insts {
+            set other [$inst getBBox]
+            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                    dict set touched [$net getName] $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbours more nets on cells beside the changed ones"
+
+proc strip_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+strip_wires [dict values $touched]
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
@@ -106,11 +163,68 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$route_args
+
+# Route, and strip the net of any pin left without an access point before routing again
+# DRT-1231 names one pin per attempt. After three attempts every signal wire goes, keeping the guides.
+proc pin_net {block name} {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+set routed 0
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {$changed == 0 && [dict size $touched] == 0} {
+        puts "eco: nothing changed, the routed wires stand"
+        set routed 1
+        break
+    }
+    if {![catch {detailed_route {*}$route_args} message]} {
+        set routed 1
+        break
+    }
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {[file exists $::env(LOG_DIR)/6_eco.log]} {
+        set log [open $::env(LOG_DIR)/6_eco.log]
+        set pins [concat $pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
+        close $log
+    }
+    set stripped 0
+    foreach {whole pin} $pins {
+        set net [pin_net $block $pin]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            strip_wires [list $net]
+            incr stripped
+        }
+    }
+    if {$stripped == 0 || $attempt == 3} {
+        puts "eco: stripping every signal wire, the guides stay"
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                strip_wires [list $net]
+            }
+        }
+    } else {
+        puts "eco: stripped $stripped nets at pins without access points"
+    }
+}
+if {!$routed} {
+    error "eco: detailed route did not complete"
+}
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+eco_report "after"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
