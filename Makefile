@@ -11,11 +11,12 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
+.PHONY: help test ci unit bench-faults cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "make unit        unit tests of the decoders, front end and back end"
+	@echo "make bench-faults  the top-level bench's record checks on bad inputs"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
 	@echo "make place       the flow through global and detailed placement"
@@ -32,6 +33,9 @@ unit:
 	$(PYTHON) tests/unit/rs_decoder/run.py
 	$(PYTHON) tests/unit/front_end/run.py
 	$(PYTHON) tests/unit/back_end/run.py
+
+bench-faults:
+	$(PYTHON) tests/bench/run.py
 
 cases:
 	$(PYTHON) -m model.make_cases

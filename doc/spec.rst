@@ -1083,6 +1083,17 @@ the model's range at the end, and that beats inside a forward record come at
 most five cycles apart while ``rec_ready`` is high, which stands in for the
 release latency at the ports.
 
+Every beat's tag is also held to the fixed bits of the record format. A reverse
+beat has ``inferred`` at 0 and a status of clean or corrected, and every beat
+of a record carries the direction, sequence, status, attempt and ``inferred`` of
+its first beat. A record that the expected order of its direction does not hold
+is compared with the other direction's next expected records with its direction
+bit inverted, so a wrong direction bit is reported as such. ``make
+bench-faults`` runs ``workload`` once as it is and once for each of five bad
+inputs, in which ``+inject_tag=HEX`` flips tag bits of one record as the bench
+takes it (``+inject_from=BEAT`` from a later beat, ``+inject_direction=0`` in a
+forward record), and each must fail with its own error.
+
 Each run lasts 10 to 24 us. Every clock runs at its specified period unless the
 table says otherwise, ``rec_ready`` is high unless it says otherwise, and every
 domain leaves reset at about 100 ns.

@@ -190,6 +190,14 @@ module dendera_tap_tb;
     bit           show_records = 0;
     int           printed_errors = 25;
 
+    // Tag bits flipped in one record at the port (+inject_tag=HEX, +inject_from=BEAT, +inject_direction=0 for a
+    // forward record), to see the tag checks fail
+    logic [15:0]  inject_tag = '0;
+    bit           inject_direction = 1;
+    int           inject_from = 0;
+    int           inject_beat = 0;
+    int           inject_state = 0;
+
     // Register port state
     reg_request_t reg_queue [$];
     bit           reg_busy = 0;
@@ -434,6 +442,59 @@ module dendera_tap_tb;
         return "no difference";
     endfunction
 
+    // Check the tag bits that the record format fixes, beat by beat
+    task automatic check_tag_format(input logic [79:0] beat, input logic [79:0] first_beat, input bit continuing);
+        logic [15:0] tag;
+        tag = beat[79:64];
+        if (tag[15]) begin
+            if (tag[0]) begin
+                fail($sformatf("reverse beat with inferred set: %s", beat_text(beat)));
+            end
+            if (tag[4]) begin
+                fail($sformatf("reverse beat with status %0d, only clean or corrected: %s", tag[4:3], beat_text(beat)));
+            end
+        end
+
+        // Check that every beat of a record carries the record's direction, sequence, status, attempt and inferred
+        if (continuing && ({tag[15:7], tag[4:0]} != {first_beat[79:71], first_beat[68:64]})) begin
+            fail($sformatf("beat tag %04h differs from its record's first tag %04h outside first and last",
+                           tag, first_beat[79:64]));
+        end
+    endtask
+
+    // Find a reverse frame that arrived with direction bit 0 among the next reverse items
+    function automatic int reverse_as_forward(input logic [79:0] record [$]);
+        logic [79:0] flipped [$];
+        flipped = record;
+        foreach (flipped[i]) begin
+            if (flipped[i][63:32] != '0) begin
+                return -1;
+            end
+            flipped[i][79] = 1'b1;
+        end
+        for (int i = rev_item_index; i < rev_item_count && i < rev_item_index + 8; i++) begin
+            if (record_equals(flipped, rev_items[i], 1)) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Find a forward record that arrived with direction bit 1 among the next forward items
+    function automatic int forward_as_reverse(input logic [79:0] record [$]);
+        logic [79:0] flipped [$];
+        flipped = record;
+        foreach (flipped[i]) begin
+            flipped[i][79] = 1'b0;
+        end
+        for (int i = fwd_item_index; i < fwd_item_count && i < fwd_item_index + 8; i++) begin
+            if (fwd_items[i][63:60] != ITEM_MISSING && record_equals(flipped, fwd_items[i], 0)) begin
+                return i;
+            end
+        end
+        return -1;
+    endfunction
+
     // Move to the next item of a sequence number after a mismatch, so that one fault gives one error
     task automatic resync_forward(input logic [7:0] sequence_number, input bit data_record);
         for (int i = fwd_item_index; i < fwd_item_count && i < fwd_item_index + 300; i++) begin
@@ -453,6 +514,7 @@ module dendera_tap_tb;
         int covered;
         int delivered_first;
         int delivered_count;
+        int found;
 
         tag = fwd_record[0][79:64];
         data = fwd_record[0][63:0];
@@ -462,6 +524,19 @@ module dendera_tap_tb;
 
         if (tag[4:3] == 2'd2) begin
             fail($sformatf("forward record with FEC status uncorrectable: %s", tag_text(tag)));
+        end
+
+        // Check the direction bit against the reverse arrival order when the release order does not expect this record
+        if (tag[4:3] != 2'd3
+            && !(fwd_item_index < fwd_item_count && record_equals(fwd_record, fwd_items[fwd_item_index], 0))) begin
+            found = reverse_as_forward(fwd_record);
+            if (found >= 0) begin
+                fail($sformatf("reverse frame (item %0d) presented with direction bit 0: %s", found,
+                               beat_text(fwd_record[0])));
+                rev_item_index = found + 1;
+                rev_records_seen = rev_records_seen + 1;
+                return;
+            end
         end
 
         if (tag[4:3] == 2'd3) begin
@@ -544,6 +619,7 @@ module dendera_tap_tb;
     task automatic match_reverse();
         logic [15:0] tag;
         logic [63:0] item;
+        int found;
 
         tag = rev_record[0][79:64];
         rev_records_seen = rev_records_seen + 1;
@@ -551,6 +627,18 @@ module dendera_tap_tb;
 
         if (tag[4:3] == 2'd2) begin
             fail($sformatf("reverse record with FEC status uncorrectable: %s", tag_text(tag)));
+        end
+
+        // Check the direction bit against the release order when the arrival order does not expect this record
+        if (!(rev_item_index < rev_item_count && record_equals(rev_record, rev_items[rev_item_index], 1))) begin
+            found = forward_as_reverse(rev_record);
+            if (found >= 0) begin
+                fail($sformatf("forward record (item %0d) presented with direction bit 1: %s", found,
+                               beat_text(rev_record[0])));
+                fwd_item_index = found + 1;
+                fwd_records_seen = fwd_records_seen + 1;
+                return;
+            end
         end
         foreach (rev_record[i]) begin
             if (rev_record[i][63:32] != '0) begin
@@ -596,6 +684,13 @@ module dendera_tap_tb;
 
         tag = beat[79:64];
         reverse = tag[15];
+
+        // Check the fixed tag bits of every beat, the first beat's fields on the rest of its record
+        if (reverse) begin
+            check_tag_format(beat, rev_record.size() > 0 ? rev_record[0] : beat, rev_record.size() > 0 && !tag[6]);
+        end else begin
+            check_tag_format(beat, fwd_record.size() > 0 ? fwd_record[0] : beat, fwd_record.size() > 0 && !tag[6]);
+        end
 
         // Check that directions change only at record boundaries
         if (open_direction >= 0 && open_direction != int'(reverse)) begin
@@ -682,9 +777,28 @@ module dendera_tap_tb;
         end
     endtask
 
+    // Flip the requested tag bits of one record of direction +inject_direction from its beat +inject_from on
+    task automatic inject_tag_bits(inout logic [79:0] beat);
+        if (inject_tag == '0 || beat[79] != inject_direction || inject_state == 2) begin
+            return;
+        end
+        inject_beat = beat[70] ? 0 : inject_beat + 1;
+        if (inject_state == 0 && inject_beat >= inject_from) begin
+            inject_state = 1;
+        end
+        if (inject_state == 1) begin
+            note($sformatf("flip tag bits %04h of beat %0d, %s", inject_tag, inject_beat, beat_text(beat)));
+            beat[79:64] = beat[79:64] ^ inject_tag;
+            if (beat[69]) begin
+                inject_state = 2;
+            end
+        end
+    endtask
+
     // Drive rec_ready and sample the record port once a cycle
     initial begin
         logic [79:0] beat;
+        logic [79:0] taken;
         bit in_reset;
 
         rec_ready = 1'b1;
@@ -725,7 +839,9 @@ module dendera_tap_tb;
             end
 
             if (rec_valid && rec_ready && !in_reset) begin
-                take_beat(beat);
+                taken = beat;
+                inject_tag_bits(taken);
+                take_beat(taken);
             end
 
             previous_valid = rec_valid;
@@ -1186,6 +1302,12 @@ module dendera_tap_tb;
         end
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
+        end
+        if ($value$plusargs("inject_tag=%h", inject_tag)) begin
+            void'($value$plusargs("inject_from=%d", inject_from));
+            void'($value$plusargs("inject_direction=%d", inject_direction));
+            note($sformatf("bad input: tag bits %04h flipped in one %s record from its beat %0d on", inject_tag,
+                           inject_direction ? "reverse" : "forward", inject_from));
         end
         load_case(test_name);
         if (loaded) begin
