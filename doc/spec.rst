@@ -1145,8 +1145,11 @@ domain leaves reset at about 100 ns.
    * - ``regs``
      - counters cleared while they count, ``TIMEOUT`` written three times back
        to back, ``STATUS`` read while ``fck1`` is in reset, reverse records off
-       for 1.5 us, ``SCRATCH`` written and read back to back
-     - register port outcomes of *Dendera-TAP interface*
+       for 1.5 us, ``SCRATCH`` written and read back to back, ``LANE_CFG``
+       written while ``fck0`` is stopped 24 words into a block
+     - register port outcomes of *Dendera-TAP interface*, the written
+       ``LANE_CFG`` in force within 10 ``fck0`` cycles of the clock's return, so
+       that the first missed marker (about 12 cycles later) loses the lock
    * - ``alignment``
      - ``fwd1`` slips one bit, the reverse lane carries five blocks of garbage,
        ``fwd0`` carries two blocks of garbage without losing lock, ``rec_ready``

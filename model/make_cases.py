@@ -596,7 +596,8 @@ def case_regs():
     s = base_scenario("regs", 171, 10)
     s.notes = ("counters cleared while they count (one CLEAR, then two back to back), TIMEOUT written three times "
                "back to back, STATUS read while fck1 is in reset, reverse records switched off for 1.5 us, "
-               "SCRATCH written and read back to back")
+               "SCRATCH written and read back to back, LANE_CFG written while fck0 is stopped (STATUS shows the "
+               "lock lost at the first missed marker after the clock returns)")
     s.packet_length = mixed_lengths(172, 100000)
     s.may_start = lambda time, n: time < 8 * US
     s.reverse_frame = reverse_fill(173, 0, 20)
@@ -614,6 +615,23 @@ def case_regs():
     read_check(s, 8500 * NS + 1, 0x14, 0xFFFFFFFF, 0xC0FFEE11)
     s.registers[0x14] = 0xC0FFEE11
     off = (7000 * NS, 8500 * NS)
+
+    # Stop fck0 24 words into a block and write LANE_CFG while it stands
+    # The lane must take the value within 10 of its cycles once the clock returns, so the marker that it expects
+    # about 12 cycles after the return already loses the lock at one miss, where the old value would keep it.
+    probe = farend.Line(s)
+    period = s.lane_periods[0]
+    marker = probe.marker_time(0, 30)
+    stop = marker + 25 * period - period // 2
+    restart = stop + 200 * period
+    s.events.append((stop, 6, 1, 0, 0))
+    s.events.append((restart, 7, 1, 0, 0))
+    s.lane_faults.append(farend.LaneFault("stop", 0, 0, start=stop, stop=restart))
+    write_register(s, stop + 100 * NS, 0x0C, 0x12)
+    read_check(s, stop + 200 * NS, 0x10, 0x41, 0x01)
+    read_check(s, restart + 70 * NS, 0x10, 0x1, 0x0)
+    write_register(s, restart + 600 * NS, 0x0C, 0x42)
+    read_check(s, restart + 700 * NS, 0x10, 0x1, 0x1)
 
     def adjust(built, forward, reverse, counters):
         kept = []
