@@ -1306,12 +1306,13 @@ Mutants and coverage
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic and runs the eleven bench runs on each. Its run on the RTL as it
-stands, *Mutants of the RTL*, caught 27 of 30 (bar 85%) and 18 of 20 (bar 70%).
-That record lists the five survivors and why no run sees them at the ports.
+stands, *Mutants of the RTL*, caught 28 of 30 (bar 85%) and 18 of 20 (bar 70%).
+That record lists the four survivors and why no input within this
+specification reaches them.
 
 The sign-off coverage check over the eleven runs, on the RTL as it stands and
-without any exclusion, covers 1,648 of 1,669 lines (98.7%, bar 90%) and 693 of
-713 branches (97.2%, bar 90%).
+without any exclusion, covers 1,653 of 1,674 lines (98.7%, bar 90%) and 695 of
+715 branches (97.2%, bar 90%).
 
 Sign-off
 --------
