@@ -1083,6 +1083,17 @@ the model's range at the end, and that beats inside a forward record come at
 most five cycles apart while ``rec_ready`` is high, which stands in for the
 release latency at the ports.
 
+Every beat's tag is also held to the fixed bits of the record format. A reverse
+beat has ``inferred`` at 0 and a status of clean or corrected, and every beat
+of a record carries the direction, sequence, status, attempt and ``inferred`` of
+its first beat. A record that the expected order of its direction does not hold
+is compared with the other direction's next expected records with its direction
+bit inverted, so a wrong direction bit is reported as such. ``make
+bench-faults`` runs ``workload`` once as it is and once for each of five bad
+inputs, in which ``+inject_tag=HEX`` flips tag bits of one record as the bench
+takes it (``+inject_from=BEAT`` from a later beat, ``+inject_direction=0`` in a
+forward record), and each must fail with its own error.
+
 Each run lasts 10 to 24 us. Every clock runs at its specified period unless the
 table says otherwise, ``rec_ready`` is high unless it says otherwise, and every
 domain leaves reset at about 100 ns.
@@ -1134,8 +1145,11 @@ domain leaves reset at about 100 ns.
    * - ``regs``
      - counters cleared while they count, ``TIMEOUT`` written three times back
        to back, ``STATUS`` read while ``fck1`` is in reset, reverse records off
-       for 1.5 us, ``SCRATCH`` written and read back to back
-     - register port outcomes of *Dendera-TAP interface*
+       for 1.5 us, ``SCRATCH`` written and read back to back, ``LANE_CFG``
+       written while ``fck0`` is stopped 24 words into a block
+     - register port outcomes of *Dendera-TAP interface*, the written
+       ``LANE_CFG`` in force within 10 ``fck0`` cycles of the clock's return, so
+       that the first missed marker (about 12 cycles later) loses the lock
    * - ``alignment``
      - ``fwd1`` slips one bit, the reverse lane carries five blocks of garbage,
        ``fwd0`` carries two blocks of garbage without losing lock, ``rec_ready``
@@ -1292,12 +1306,13 @@ Mutants and coverage
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic and runs the eleven bench runs on each. Its run on the RTL as it
-stands, *Mutants of the RTL*, caught 27 of 30 (bar 85%) and 18 of 20 (bar 70%).
-That record lists the five survivors and why no run sees them at the ports.
+stands, *Mutants of the RTL*, caught 28 of 30 (bar 85%) and 18 of 20 (bar 70%).
+That record lists the four survivors and why no input within this
+specification reaches them.
 
 The sign-off coverage check over the eleven runs, on the RTL as it stands and
-without any exclusion, covers 1,648 of 1,669 lines (98.7%, bar 90%) and 693 of
-713 branches (97.2%, bar 90%).
+without any exclusion, covers 1,653 of 1,674 lines (98.7%, bar 90%) and 695 of
+715 branches (97.2%, bar 90%).
 
 Sign-off
 --------
