@@ -5,6 +5,8 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 # Detailed routing repeats exactly only at a fixed thread count; the recorded runs route with 12
 THREADS ?= 12
+# Cores for the sign-off command's own runs
+JOBS ?= 3
 SIGNOFF_CONFIG := signoff/dendera_tap.toml
 
 FLOW_WORK := $(CURDIR)/build/flow
@@ -26,7 +28,7 @@ help:
 
 # Function
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage
 
 unit:
 	$(PYTHON) tests/unit/rs_decoder/run.py
@@ -84,7 +86,7 @@ place-image:
 	$(PYTHON_EXE) scripts/flow_image.py $(FLOW_RESULTS)/3_place.odb build/flow/place.png
 
 early:
-	signoff run $(SIGNOFF_CONFIG) --early build/place/dendera_tap.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/place/dendera_tap.odb
 
 # The project's own target scripts, on the placed database in CI and on the final one at sign-off
 STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -124,8 +126,8 @@ power-sources:
 
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
 
-ci: model-check unit test place early power-sources flow-check slvt utilization xprop latency
-	@echo "make ci: every step passed"
+ci:
+	bash .ci/run
 
 # Sign-off runs the command and then every own target script, and fails if either misses
 signoff: final
