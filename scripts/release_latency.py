@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Release latency in simulation
 
-Shown to fail on tests/cases/checks/latency_idle, where the lanes stay silent and no release is measured, and with
---limit 3 on the workload case, where every free release takes 4 cycles.
+The bench reads the release address register and the write register in front of the banks, which the RTL and the
+synthesized netlist both keep, and the record port. Shown to fail on tests/cases/checks/latency_idle, where the lanes
+stay silent and no release is measured, with --limit 3 on the workload case, where every free release takes 4 cycles,
+and with --inject tests/cases/checks/latency_late_port.sv on the RTL or the netlist, which puts the record port two
+cycles later.
 """
 import argparse
 import collections
@@ -19,14 +22,17 @@ BENCH = os.path.join(ROOT, "tests", "unit", "latency", "tb_release_latency.sv")
 LIMIT = 5
 CLASSES = ["free", "bank conflict", "port stalled", "behind reverse", "queued"]
 
-# Netlist names of the probes, tried in order
-PROBES = {
-    "load_valid": ["u_reorder_buffer.rl_valid", "rl_valid", "u_tracker.rl_valid"],
-    "load_ready": ["u_reorder_buffer.rl_ready", "rl_ready", "u_tracker.rl_ready"],
-    "held_valid": ["u_reorder_buffer.release_valid"],
-    "held_conflict": ["u_reorder_buffer.conflict"],
-}
-TAG_PROBE = ["u_reorder_buffer.rl_tag", "rl_tag", "u_tracker.rl_tag"]
+# Registers that the bench reads, with their widths
+PROBES = [
+    ("held_valid", "u_reorder_buffer.release_valid", 1),
+    ("held_missing", "u_reorder_buffer.release_missing", 1),
+    ("held_bank", "u_reorder_buffer.release_addr", 3),
+    ("held_tag", "u_reorder_buffer.release_tag", 16),
+    ("write_valid", "u_packet_writer.wr_valid", 1),
+    ("write_bank", "u_packet_writer.wr_addr", 3),
+]
+MASKED = "held_tag"
+INNER_TOP = "dendera_tap_inner"
 
 
 def fail(message):
@@ -47,23 +53,65 @@ def sources(netlist, extra):
     return files + extra
 
 
-def write_probes(netlist, folder):
-    """Find the probe nets in a flat netlist and write them as bench wires."""
+def rtl_probes(design):
+    lines = []
+    for probe, register, width in PROBES:
+        select = f"[{width - 1}:0]" if width > 1 else ""
+        size = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"    wire {size}{probe} = {design}.{register}{select};")
+    lines.append("    wire [15:0] tag_mask = 16'hffff;")
+    lines.append(f"    wire rtl_handshake = {design}.u_reorder_buffer.rl_valid && {design}.u_reorder_buffer.rl_ready;")
+    lines.append(f"    wire rtl_conflict = {design}.u_reorder_buffer.conflict;")
+    return lines
+
+
+def netlist_probes(netlist, design):
+    """Find the register cells of the probes in a flat netlist and read their outputs."""
     with open(netlist) as handle:
         text = handle.read()
-    declared = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.MULTILINE))
-    names = {name.lstrip("\\") for name in declared}
+    cells = {}
+    for cell, name in re.findall(r"^\s*(\w+)\s+\\(\S+)\s*\(", text, re.MULTILINE):
+        register = name.split("$")[0]
+        if "$" in name and ("DFF" in cell or cell.startswith("SDF")):
+            cells[register] = (cell, name)
     lines = []
-    for probe, candidates in list(PROBES.items()) + [("load_tag", TAG_PROBE)]:
-        found = next((name for name in candidates if name in names), None)
-        if not found:
-            raise LookupError(f"no net for {probe} in the netlist (tried {', '.join(candidates)})")
-        width = "[15:0] " if probe == "load_tag" else ""
-        reference = f"dut.\\{found} " if "." in found else f"dut.{found}"
-        lines.append(f"    wire {width}{probe} = {reference};")
-        print(f"latency: {probe} probes {found}")
-    with open(os.path.join(folder, "release_probes.svh"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    mask = []
+    for probe, register, width in PROBES:
+        bits = []
+        for bit in reversed(range(width)):
+            key = f"{register}[{bit}]" if width > 1 else register
+            if key not in cells:
+                if probe != MASKED:
+                    raise LookupError(f"no register cell for {key} in the netlist")
+                print(f"latency: note: {key} has no register in the netlist and is left out of the tag match")
+                bits.append("1'b0")
+                mask.append("0")
+                continue
+            cell, name = cells[key]
+            pins = re.search(rf"\\{re.escape(name)}\s*\((.*?)\);", text, re.DOTALL).group(1)
+            output = "QN" if ".QN(" in pins else "Q"
+            invert = "~" if output == "QN" else ""
+            bits.append(f"{invert}{design}.\\{name} .{output}")
+            if probe == MASKED:
+                mask.append("1")
+        print(f"latency: {probe} reads {register} ({sum(1 for bit in bits if bit != "1'b0")} of {width} bits)")
+        size = f"[{width - 1}:0] " if width > 1 else ""
+        lines.append(f"    wire {size}{probe} = {{{', '.join(bits)}}};")
+    lines.append(f"    wire [15:0] tag_mask = 16'b{''.join(mask)};")
+    return lines
+
+
+def inner_top(source, folder):
+    """Copy the design's top under another name, for a wrapper to take its place."""
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(r"^(\s*module\s+)dendera_tap\b", rf"\g<1>{INNER_TOP}", text, flags=re.MULTILINE)
+    if count != 1:
+        raise LookupError(f"{source} defines dendera_tap {count} times")
+    path = os.path.join(folder, f"{INNER_TOP}.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
 
 
 def main():
@@ -72,6 +120,7 @@ def main():
     parser.add_argument("--netlist", help="a flat netlist of dendera_tap in place of the RTL")
     parser.add_argument("--cells", nargs="*", default=[], help="cell models for the netlist (default: from Liberty)")
     parser.add_argument("--extra", nargs="*", default=[], help="further sources, such as a unit's stand-in")
+    parser.add_argument("--inject", help="a top that wraps the design, which is renamed " + INNER_TOP)
     parser.add_argument("--limit", type=int, default=LIMIT)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "latency"))
     args = parser.parse_args()
@@ -95,23 +144,36 @@ def main():
                                                  folder))
         except (OSError, LookupError, RuntimeError) as error:
             return fail(f"cell models: {error}")
-    missing += [name for name in files + [BENCH] if not os.path.isfile(name)]
+    inject = os.path.join(ROOT, args.inject) if args.inject else None
+    missing += [name for name in files + [BENCH] + ([inject] if inject else []) if not os.path.isfile(name)]
     if missing:
         return fail(f"missing {', '.join(missing)}")
     for name in args.extra:
         print(f"latency: note: {name} is added to the design's sources")
 
-    # Build the bench
+    # Put the wrapper in place of the design's top
     kind = "netlist" if args.netlist else "rtl"
-    folder = os.path.join(args.build, kind)
+    folder = os.path.join(args.build, kind + ("_inject" if inject else ""))
     os.makedirs(folder, exist_ok=True)
-    defines = []
-    if args.netlist:
+    design = "dut"
+    if inject:
+        top = args.netlist or next(name for name in files if os.path.basename(name) == "dendera_tap.sv")
         try:
-            write_probes(args.netlist, folder)
+            files[files.index(top)] = inner_top(top, folder)
         except LookupError as error:
             return fail(str(error))
-        defines = ["+define+NETLIST_PROBES", f"-I{folder}"]
+        files.append(inject)
+        design = "dut.u_design"
+        print(f"latency: inject {os.path.relpath(inject, ROOT)}, the design runs as {INNER_TOP}")
+
+    # Write the probes
+    try:
+        lines = netlist_probes(args.netlist, design) if args.netlist else rtl_probes(design)
+    except LookupError as error:
+        return fail(str(error))
+    with open(os.path.join(folder, "release_probes.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    defines = [f"-I{folder}"] + ([] if args.netlist else ["+define+RTL_HANDSHAKE"])
     print(f"latency: building the bench on the {kind} ({len(files)} files)")
     command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-ZERODLY", "--top-module", "tb_release_latency", f"-I{os.path.join(ROOT, 'tb')}",

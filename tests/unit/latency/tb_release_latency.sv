@@ -42,16 +42,10 @@ module tb_release_latency;
     tap_tb_lane u_fwd1_lane (.clk(fck1), .data(fwd1_data));
     tap_tb_lane u_rev_lane (.clk(rck), .data(rev_data));
 
-    // Probes on the release path
-`ifdef NETLIST_PROBES
+    // Registers on the release path
+    // The release address register and the write register in front of the banks are read, never the handshake
+    // between them, because a netlist keeps registers and not the nets that decide a load.
     `include "release_probes.svh"
-`else
-    wire        load_valid = dut.u_reorder_buffer.rl_valid;
-    wire        load_ready = dut.u_reorder_buffer.rl_ready;
-    wire [15:0] load_tag = dut.u_reorder_buffer.rl_tag;
-    wire        held_valid = dut.u_reorder_buffer.release_valid;
-    wire        held_conflict = dut.u_reorder_buffer.conflict;
-`endif
 
     logic [63:0]  params [PARAM_COUNT];
     logic [127:0] events [MAX_EVENTS];
@@ -243,17 +237,27 @@ module tb_release_latency;
     bit         flight_queued [$];
     longint     cycle;
     bit         beat_held;
+    bit         held_conflict;
+    bit         last_conflict;
     int         measured;
+`ifdef RTL_HANDSHAKE
+    bit         last_handshake;
+`endif
 
     initial begin
         cycle = 0;
         beat_held = 0;
+        last_conflict = 0;
         measured = 0;
+`ifdef RTL_HANDSHAKE
+        last_handshake = 0;
+`endif
     end
 
-    // Sample between edges: a load seen here takes effect at the next rising edge
+    // Sample between edges: the register contents seen here were loaded at the last rising edge
     always @(negedge cclk) begin
         cycle = cycle + 1;
+        held_conflict = held_valid && !held_missing && write_valid && write_bank == held_bank;
         if (!cclk_rst_n) begin
             flight_cycle.delete();
             flight_tag.delete();
@@ -264,8 +268,24 @@ module tb_release_latency;
             beat_held = 0;
         end else begin
 
+            // Start a release at the edge that loaded the address register
+            // A register that was not held by a write in the last cycle took its valid from the tracker at this
+            // edge, so a valid entry now is a new load, dated to the end of the last cycle.
+            if (held_valid && !last_conflict) begin
+                if (flight_cycle.size() >= MAX_FLIGHT) begin
+                    $display("LATENCY ERROR more than %0d releases in flight", MAX_FLIGHT);
+                end else begin
+                    flight_cycle.push_back(cycle - 1);
+                    flight_tag.push_back(held_tag);
+                    flight_conflict.push_back(0);
+                    flight_stall.push_back(0);
+                    flight_reverse.push_back(0);
+                    flight_queued.push_back(0);
+                end
+            end
+
             // Mark the release held in the address register when a write owns its bank
-            if (held_valid && held_conflict && flight_cycle.size() > 0) begin
+            if (held_conflict && flight_cycle.size() > 0) begin
                 flight_conflict[flight_cycle.size() - 1] = 1;
             end
 
@@ -288,7 +308,7 @@ module tb_release_latency;
                     $display("LATENCY beat %0d tag %04h cycles %0d conflict %0d stall %0d reverse %0d queued %0d",
                              measured, flight_tag[0], cycle - flight_cycle[0] - 1, flight_conflict[0],
                              flight_stall[0], flight_reverse[0], flight_queued[0]);
-                    if (flight_tag[0] != rec_tag) begin
+                    if ((flight_tag[0] & tag_mask) != (rec_tag & tag_mask)) begin
                         $display("LATENCY ERROR beat tag %04h, release tag %04h", rec_tag, flight_tag[0]);
                     end
 
@@ -308,21 +328,21 @@ module tb_release_latency;
                 end
             end
             beat_held = rec_valid && !rec_ready;
-
-            // Start a release at the next edge
-            if (load_valid && load_ready) begin
-                if (flight_cycle.size() >= MAX_FLIGHT) begin
-                    $display("LATENCY ERROR more than %0d releases in flight", MAX_FLIGHT);
-                end else begin
-                    flight_cycle.push_back(cycle);
-                    flight_tag.push_back(load_tag);
-                    flight_conflict.push_back(0);
-                    flight_stall.push_back(0);
-                    flight_reverse.push_back(0);
-                    flight_queued.push_back(0);
-                end
-            end
         end
+
+`ifdef RTL_HANDSHAKE
+        // Compare the registers' view with the handshake and conflict of the RTL
+        if (cclk_rst_n && (held_valid && !last_conflict) != last_handshake) begin
+            $display("LATENCY ERROR cycle %0d: the address register shows load %0d, the handshake %0d", cycle,
+                     held_valid && !last_conflict, last_handshake);
+        end
+        if (cclk_rst_n && held_conflict != rtl_conflict) begin
+            $display("LATENCY ERROR cycle %0d: the registers show conflict %0d, the RTL %0d", cycle, held_conflict,
+                     rtl_conflict);
+        end
+        last_handshake = rtl_handshake;
+`endif
+        last_conflict = held_conflict;
     end
 
     // Stop at the case's end time
