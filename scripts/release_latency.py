@@ -94,7 +94,8 @@ def netlist_probes(netlist, design):
             bits.append(f"{invert}{design}.\\{name} .{output}")
             if probe == MASKED:
                 mask.append("1")
-        print(f"latency: {probe} reads {register} ({sum(1 for bit in bits if bit != "1'b0")} of {width} bits)")
+        kept = sum(1 for bit in bits if bit != "1'b0")
+        print(f"latency: {probe} reads {register} ({kept} of {width} bits)")
         size = f"[{width - 1}:0] " if width > 1 else ""
         lines.append(f"    wire {size}{probe} = {{{', '.join(bits)}}};")
     lines.append(f"    wire [15:0] tag_mask = 16'b{''.join(mask)};")
@@ -174,6 +175,11 @@ def main():
     with open(os.path.join(folder, "release_probes.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     defines = [f"-I{folder}"] + ([] if args.netlist else ["+define+RTL_HANDSHAKE"])
+
+    # Compile the netlist's model file by file, with its settle code unoptimized
+    # Grouped into one file per job, the netlist's evaluation code needs over 6 GB in the compiler.
+    if args.netlist:
+        defines += ["--output-groups", "0", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"]
     print(f"latency: building the bench on the {kind} ({len(files)} files)")
     command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-ZERODLY", "--top-module", "tb_release_latency", f"-I{os.path.join(ROOT, 'tb')}",
