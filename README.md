@@ -47,7 +47,7 @@ typical-only, so every figure that rests on them is an estimate.
 | routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, clean build C | closed |
 | SLVT share | at most 35% of cells | 2.8% | `make slvt`, clean build C | closed |
 | static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.68%, VSS 0.72% (estimates: macro power from the specification) | sign-off, clean build C | closed |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases (RTL); netlist run cannot find its probes | `make latency`, `make latency-netlist` | RTL closed, netlist open |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist of `make synth` | `make latency`, `make latency-netlist` | closed |
 | clock slew, slew, capacitance | sign-off limits | clock slew 42.9 ps TT (60), slew 299 ps SS (320) | sign-off, clean build C | closed |
 | DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations | sign-off, clean build C | closed |
 | scan | 16 chains, each in one domain | 16 chains, 11,421 flops, flushed | `make scan-flush`, clean build C | closed |
@@ -74,7 +74,6 @@ database with `--record` ended `SIGNOFF OPEN` (open: rtl, slack) and wrote
 - Hold at FF, -4.6 ps on one scan input.
 - RTL match: 2 of 11,474 registers differ, behind 3 constant registers that
   synthesis removed.
-- The netlist run of the release latency script finds no net for its probes.
 - The cell count, 76,447 against the specification's plan of about 50,000,
   and the locked size limit, which allows 150,000.
 
@@ -101,7 +100,7 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make cases` | regenerates the bench's vectors in `tests/cases` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
-| `make ci` | everything that CI runs (`.ci/run`) |
+| `make ci` | everything that CI runs (`.ci/run`), in three lanes side by side |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own target scripts |
 | `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (does not complete yet) |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
