@@ -106,4 +106,22 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
+## Continuous integration
+
+`.ci/run` runs eleven steps in three lanes side by side, at most 15 threads
+together. The flow lane runs `make place` on 6 threads and then the checks of
+the placed database (`early` on 5 cores, `power-sources`, `flow-check`, `slvt`,
+`utilization`). The sign-off lane runs `make test` on 6 cores. The function lane
+runs `model-check`, `unit`, `xprop` and `latency`. Every step runs even after a
+failure, and its log is kept in `build/ci` and printed in step order. The run
+ends with the count of passed and failed steps and fails if any step failed.
+
+CI aims at 20 minutes and does not meet it yet. The flow lane sets the length.
+In a fresh clone with an empty `HOME`, the run took 37.4 minutes with every
+step passed, while the machine's one-minute load average stood between 4 and
+24 on 15 cores: placement 2,021 s (synthesis 676 s, global placement 610 s),
+early sign-off 223 s, `make test` 601 s and `make unit` 404 s. The netlist run
+of the release latency (`make latency-netlist`) stays outside CI, because
+building the netlist's model takes about 15 minutes.
+
 `build/` holds every result and is never committed.
