@@ -47,7 +47,7 @@ typical-only, so every figure that rests on them is an estimate.
 | routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, clean build C | closed |
 | SLVT share | at most 35% of cells | 2.8% | `make slvt`, clean build C | closed |
 | static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.68%, VSS 0.72% (estimates: macro power from the specification) | sign-off, clean build C | closed |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases (RTL); netlist run cannot find its probes | `make latency`, `make latency-netlist` | RTL closed, netlist open |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist of `make synth` | `make latency`, `make latency-netlist` | closed |
 | clock slew, slew, capacitance | sign-off limits | clock slew 42.9 ps TT (60), slew 299 ps SS (320) | sign-off, clean build C | closed |
 | DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations | sign-off, clean build C | closed |
 | scan | 16 chains, each in one domain | 16 chains, 11,421 flops, flushed | `make scan-flush`, clean build C | closed |
@@ -74,7 +74,6 @@ database with `--record` ended `SIGNOFF OPEN` (open: rtl, slack) and wrote
 - Hold at FF, -4.6 ps on one scan input.
 - RTL match: 2 of 11,474 registers differ, behind 3 constant registers that
   synthesis removed.
-- The netlist run of the release latency script finds no net for its probes.
 - The cell count, 76,447 against the specification's plan of about 50,000,
   and the locked size limit, which allows 150,000.
 
@@ -101,10 +100,28 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make cases` | regenerates the bench's vectors in `tests/cases` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
-| `make ci` | everything that CI runs (`.ci/run`) |
+| `make ci` | everything that CI runs (`.ci/run`), in three lanes side by side |
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own target scripts |
 | `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (does not complete yet) |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
+
+## Continuous integration
+
+`.ci/run` runs eleven steps in three lanes side by side, at most 15 threads
+together. The flow lane runs `make place` on 6 threads and then the checks of
+the placed database (`early` on 5 cores, `power-sources`, `flow-check`, `slvt`,
+`utilization`). The sign-off lane runs `make test` on 6 cores. The function lane
+runs `model-check`, `unit`, `xprop` and `latency`. Every step runs even after a
+failure, and its log is kept in `build/ci` and printed in step order. The run
+ends with the count of passed and failed steps and fails if any step failed.
+
+CI aims at 20 minutes and does not meet it yet. The flow lane sets the length.
+In a fresh clone with an empty `HOME`, the run took 37.4 minutes with every
+step passed, while the machine's one-minute load average stood between 4 and
+24 on 15 cores: placement 2,021 s (synthesis 676 s, global placement 610 s),
+early sign-off 223 s, `make test` 601 s and `make unit` 404 s. The netlist run
+of the release latency (`make latency-netlist`) stays outside CI, because
+building the netlist's model takes about 15 minutes.
 
 `build/` holds every result and is never committed.
