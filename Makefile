@@ -11,7 +11,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
+.PHONY: help test ci unit cases model model-check synth floorplan place cts route final eco eco-signoff place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -22,6 +22,8 @@ help:
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make flow-check  floorplan and scan targets on the placed database"
 	@echo "make ci          everything that CI runs"
+	@echo "make views       hand-off views of the routed block in build/views (VIEWS_RESULTS=folder for another result)"
+	@echo "make views-check read the views back and compare the timing models with flat timing"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -123,6 +125,16 @@ power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --check
 
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
+
+# Hand-off views: GDS, abstract, netlist, parasitics, standalone constraints and timing models of each mode and corner
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_DIR ?= build/views
+
+views:
+	$(PYTHON_EXE) scripts/build_views.py $(VIEWS_RESULTS) --out $(VIEWS_DIR)
+
+views-check:
+	$(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR)
 
 ci: model-check unit test place early power-sources flow-check slvt utilization xprop latency
 	@echo "make ci: every step passed"
