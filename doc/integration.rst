@@ -67,18 +67,117 @@ returns. The configuration is restored by the block itself after any reset, so
 the chip's software needs to write it again only after a pclk reset.
 
 
-Timing models and abstract
-==========================
+Hand-off views
+==============
 
-The hand-off contains the routed GDS, the LEF abstract, the gate netlist, the
-SPEF, the constraints of each mode (``func`` and ``shift``) and Liberty timing
-models at SS (0.63 V, 100 C) and FF. The models give the timing of every port
-against its clock pin. The SRAM
-macros have typical views only, so the macro part of every figure in the models
-is an estimate.
+You build the views of a routed result with ``make views``. It reads
+``6_final.odb``, ``6_final.spef``, ``6_final.gds`` and ``6_final.v`` of the
+flow's final result, or of the folder that you name, for example
+``make views VIEWS_RESULTS=build/flow/results/asap7/dendera_tap/eco`` for the
+ECO result, and writes every view into ``build/views``. ``manifest.json`` there
+lists each file with its checksum, the commit that built it and the database it
+came from. The SRAM macros have typical views only, so the macro part of every
+figure in the models is an estimate.
 
-The abstract gives the outline, the pins and the power pins. The block routes
-on M1 to M7, so the chip can route over it only above M7.
+=============================  ===============================================
+File                           Content
+=============================  ===============================================
+``dendera_tap.gds``            routed layout with fill, as the flow wrote it
+``dendera_tap.lef``            abstract: outline, pins, supply pins, blockages
+``dendera_tap.v``              gate netlist without physical-only cells
+``dendera_tap_ss.spef``,       routed parasitics; the kit has one extraction
+``dendera_tap_ff.spef``        rule set, so both files hold the same values
+``dendera_tap_MODE_ss.sdc``,   constraints of ``func`` and ``shift`` at each
+``dendera_tap_MODE_ff.sdc``    corner, plain SDC commands only
+``dendera_tap_MODE_ss.lib``,   timing models of each mode at SS (0.63 V,
+``dendera_tap_MODE_ff.lib``    100 C) and FF (0.77 V, 0 C)
+=============================  ===============================================
+
+The abstract starts from OpenROAD's ``write_abstract_lef``. That command blocks
+M1 to M7 over the whole outline, the pins and the supply straps included, and
+also blocks the implant layers. The views keep its pins and block M1 to M7
+everywhere except on each pin and 72 nm around it, the kit's spacing for wide
+metal, and drop the implant blockages. Signal pins are on M4 (west and east)
+and M5 (north and south), and ``VDD`` and ``VSS`` are the M7 straps, so you can
+reach a pin from outside the edge and land vias from M8 on every strap. Route
+over the block on M8 and above only.
+
+Each SDC is written from the routed database in a session of one corner with
+the mode's own constraints loaded, so it needs no script of the project. The
+record port, the register port and the scan ports are budgeted against the
+clock's arrival at the block's registers: each ``-max`` delay counts from the
+late arrival and each ``-min`` delay from the early arrival, with 5% OCV, at the
+register nearest the clock's mean arrival at that corner, and those arrivals are
+already added into the numbers. The lane inputs count from the lane clock at the
+pin. The SDC keeps the BUFx4 driver on every input and 10 fF on every output, as
+the block was signed off.
+
+Each model is written in a session of its one corner from the standalone SDC
+with every port ideal. ``write_timing_model`` counts a port's driving cell into
+every arc from that port, so your own driver would otherwise be counted twice.
+The clock pins carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``, and ``VDD`` and ``VSS`` are power and ground pins. Note
+that ``write_timing_model`` leaves ``set_timing_derate`` out, so the arcs are
+nominal, and that each output has one clock-to-output arc, the late one.
+
+
+Reading the views back
+======================
+
+``make views-check`` reads the abstract into OpenROAD with the kit's technology
+LEF and checks its outline, pins, supply pins and blockages. It then times each
+mode at each corner twice in OpenSTA with the standalone SDC: the netlist with
+its SPEF, and the model in a wrapper. It compares the slack at every port and
+fails when setup, hold or the late clock-to-output of a model differs from
+flat timing by more than 3 ps. Both sides are timed with ideal ports and
+without derates, as the models are written. The reset inputs are bounded by
+``set_max_delay -ignore_clock_latency``, which no model arc can carry, so they
+are not compared, nor are the unread ``reg_addr[1:0]``. The check is seen to
+fail with ``--inject tests/cases/checks/views_model_missing_arc.tcl``.
+
+The first views were built at commit ef790b8 from the global-route database of
+the current design, with parasitics estimated from the global routes, because
+no routed database was available then, so their layout and parasitics are not
+the hand-off ones. Their read-back gave these differences (model slack minus
+flat slack, worst port):
+
+=============================  ==========  ==========  ======================
+Check                          SS          FF          Worst port
+=============================  ==========  ==========  ======================
+setup, hold (func)             0.0 ps      0.0 ps      any
+setup, hold (shift)            0.8 ps      0.8 ps      ``pclk_rst_n``
+clock-to-output, late,         2.4 ps      2.0 ps      ``rec_tag[3]``
+record and register ports
+clock-to-output, late,         20.4 ps     22.1 ps     ``scan_out[15]``
+scan outputs
+clock-to-output, early         34.6 ps     20.2 ps     ``reg_ack``
+(not in the model)
+setup with 5% OCV              39.3 ps     22.0 ps     ``reg_addr[5]``
+hold with 5% OCV               24.7 ps     15.0 ps     ``scan_in[6]``, ``[0]``
+setup, hold with BUFx4         -12.2 ps,   -4.3 ps,    ``scan_in[15]``
+drivers                        +12.4 ps    +4.8 ps
+=============================  ==========  ==========  ======================
+
+The check fails on that database for the scan outputs. Their output buffers sit
+far from the south pins, and the model's clock-to-output is 3 to 22 ps earlier
+than the flat path for up to eleven of them. The models are therefore optimistic in
+three ways that you must cover at the chip. They carry no OCV, so apply 5% OCV
+to the block's ports yourself or keep margins of the sizes above. They give the
+late clock-to-output only, so time hold into the flops that the block's outputs
+feed with the netlist and SPEF. Their arcs do not follow the slew of your
+driver, which moved input setup and hold by up to 12 ps where the block's input
+wires are long. The clock insertion delay in the models (rising edge, ideal
+clock pin, no OCV) was:
+
+=========  =====================  =====================
+Clock      SS, min to max         FF, min to max
+=========  =====================  =====================
+``cclk``   247 to 317 ps          160 to 206 ps
+``fck0``   156 to 176 ps          93 to 107 ps
+``fck1``   173 to 209 ps          105 to 122 ps
+``rck``    164 to 185 ps          100 to 112 ps
+``pclk``   178 to 208 ps          110 to 130 ps
+=========  =====================  =====================
 
 
 Power

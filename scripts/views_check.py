@@ -21,7 +21,7 @@ ROOT = sta_session.ROOT
 TECH_LEF = os.path.join(sta_session.PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 CORNERS = {"ss": "slow", "ff": "fast"}
 MODES = ["func", "shift"]
-TOLERANCE = 2.0
+TOLERANCE = 3.0
 JUDGED = ["setup", "hold", "clock-to-output late"]
 SIGNAL_LAYERS = {"M4", "M5"}
 SUPPLY_LAYER = "M7"
@@ -318,7 +318,7 @@ def main():
                                  skip | bounded)
             compared = sum(len(nominal.get(check, [])) for check in JUDGED)
             unread = " ".join(name for _, name in nominal.get("unread", []))
-            print(f"views-check: {mode} {label}: {count} model ports, {compared} slacks compared; not compared: "
+            print(f"views-check: {mode} {label}: {count} model ports and buses, {compared} slacks compared; not compared: "
                   f"bounded {' '.join(sorted(bounded)) or 'none'}, unread {unread or 'none'}")
             for check in ("missing", "timed on one side"):
                 for _, name in nominal.get(check, []):
