@@ -105,6 +105,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS, then `signoff run` and the project's own target scripts |
 | `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (does not complete yet) |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
+| `make views` | hand-off views of the final result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
+| `make views-check` | reads the views back and compares the timing models with flat timing of the block (see the [integration notes](doc/integration.rst)) |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
 `build/` holds every result and is never committed.
