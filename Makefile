@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets signoff clean
+.PHONY: help test ci unit bench-faults cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -25,6 +25,8 @@ help:
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make flow-check  floorplan and scan targets on the placed database"
 	@echo "make ci          everything that CI runs"
+	@echo "make views       hand-off views of the routed block in build/views (VIEWS_RESULTS=folder for another result)"
+	@echo "make views-check read the views back and compare the timing models with flat timing"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -138,6 +140,17 @@ power-sources:
 
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
 
+# Hand-off views: GDS, abstract, netlist, parasitics, standalone constraints and timing models of each mode and corner,
+# from the ECO stage's result
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_DIR ?= build/views
+
+views:
+	$(PYTHON_EXE) scripts/build_views.py $(VIEWS_RESULTS) --out $(VIEWS_DIR)
+
+views-check:
+	$(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR)
+
 ci:
 	bash .ci/run
 
@@ -145,7 +158,7 @@ ci:
 # either misses
 signoff: final
 	$(MAKE) eco
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS); status=$$?; $(MAKE) -k targets STAGE_DB=$(ECO_RESULTS)/6_final.odb FINAL_RESULTS=$(ECO_RESULTS) || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS); status=$$?; $(MAKE) -k targets STAGE_DB=$(ECO_RESULTS)/6_final.odb FINAL_RESULTS=$(ECO_RESULTS) || status=1; $(MAKE) views views-check || status=1; exit $$status
 
 clean:
 	rm -rf build/flow build/place build/signoff
