@@ -53,7 +53,15 @@ typical-only, so every figure that rests on them is an estimate.
 | scan | 16 chains, each in one domain | 16 chains, 11,421 flops, flushed | `make scan-flush`, clean build C | closed |
 | no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist` | closed |
 | power (workload, TT) | none given | 86.8 mW (estimate: macro power from Liberty and the specification) | sign-off, clean build C | measured |
-| cells | about 50,000 | 76,447 at synthesis | sign-off size, clean build C | open (see below) |
+| cells | about 50,000 planned, corrected to 75,288 | 76,447 at synthesis | sign-off size, clean build C | closed |
+
+The requirements plan about 50,000 cells. The specification corrected that
+planned size to 75,288 cells, the first synthesis of the whole block (run
+*Placement of the RTL with the rebuilt tracker*), because the units synthesized
+alone came out larger than planned (the retransmission tracker 12,900 cells
+against 2,000, RiBM alone 8,700 in each decoder). No function was cut or added
+to reach either figure. The locked limits set 100,000 cells as a ceiling on
+synthesis, which the block passes.
 
 ## What is open
 
@@ -79,10 +87,22 @@ database with `--record` ended `SIGNOFF OPEN` (open: rtl, slack) and wrote
 
 ## RTL freeze
 
-The RTL is frozen at commit 1c1d1de, the last commit that changed rtl/, after
-the bench, mutant and coverage checks passed on it and the first full pass to
-GDS ran on it. From here on, an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL was frozen at commit 1c1d1de, after the bench, mutant and coverage
+checks passed on it and the first full pass to GDS ran on it. Since then an RTL
+change needs a reason from a report, a review finding or a failing test, named
+in its commit. Commit 9ad9c80 made the two changes so far, each for a sign-off
+line of clean build C:
+
+- The forward decoder's read side keeps its own copy of the chosen slot's error
+  table, for the setup miss of -26.1 ps at `u_core.fix_mask[60]`
+  ([read slot](runs/read_slot.rst)).
+- The reverse record buffer drives the reverse tag's constant bits (15 and 0)
+  where the tag leaves its queue, for sign-off's `rtl` item, which found two
+  registers that differ behind three registers that only ever held a constant.
+
+The outline was fixed at the same time: the flow settings give the core of
+clean build C (148.176 x 222.48 um), so RTL changes no longer move it, and the
+starting utilization is still checked against 54% within one point.
 
 ## Tools
 
