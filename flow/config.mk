@@ -73,5 +73,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 
 # Fillers go while cells may be added; they come back after routing
 remove_fillers
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 
 # Electrical repair with a small margin in hand: the misses are a few ps, and a large margin would touch

@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 # deterministic, so it gives the routes that the last repair saw.
 if {$::env(SLACK_PARASITICS) eq "global_route"} {
     source $::env(FASTROUTE_TCL)
+    source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     estimate_parasitics -global_routing
 } else {

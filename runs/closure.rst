@@ -49,3 +49,74 @@ the latest path runs through two of them (76 ps) ahead of its clock gate::
 builder's ``-delay_buffer_derate 0.5`` on run E's placement still inserted the
 same 32 delay buffers, since that setting scales only the balancing between
 macros and registers, and was stopped.
+
+Run F: make signoff from a clean checkout (stopped in detailed routing)
+======================================================================
+
+Run F is ``make signoff THREADS=12`` in a fresh clone of commit c1d7583 with an
+empty build folder, alone on the machine from detailed routing on. It gave the
+same global route as run E (the flow repeats exactly at a fixed thread count):
+repair from -37.5 ps to +10.4 ps of setup, 98 hold buffers, and no overflow.
+
+Detailed routing was slow. Its first pass took 41 minutes and ended with
+26,784 violations, and the second pass needed about 6 minutes for each tenth.
+The router's own table shows where the violations lie::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    266      0    280      0     21      0     10      0
+    EOL                  0   1201      0    415      0    147      0     14      0      0      0      0
+    Metal Spacing      180    606      0   2913      0    241      0    131      0      9      0      2
+    Recheck             22   4337      0   2680      0    581      0     93      0     11      0      4
+    Short                0   2280     83    888     28    237     17    214      4     29      0      7
+    eolKeepOut           0   6825      0   1250      0    677      0     81      0      0      0      0
+
+About 22,000 of the 26,784 are on M2 and M3, which also carry 357 of the
+515 mm of wire after the first pass. Global route had filled M2 to 33% and M3 to
+44% of their capacity and left M6 and M7 under 7%, because the platform's flat
+adjustment of 0.25 makes the lowest layers the cheapest.
+
+Fix, judged at global route
+---------------------------
+
+``flow/pre_global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) sets the adjustment to
+0.6 on M2, 0.5 on M3 and 0.15 on M4 to M7 just before global routing, so that
+placement still sees the platform's figure. The trial routed run F's clock tree
+database (4_cts.odb) globally with each setting, in an openroad session of its
+own, and timed it on the global routes with the flow's constraints, before any
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Platform (0.25)
+     - M2 0.6, M3 0.5, M4 to M7 0.15
+   * - M2 demand (usage)
+     - 233,853 (33.2%)
+     - 155,236 (45.0% of the reduced capacity)
+   * - M3 demand (usage)
+     - 404,001 (43.9%)
+     - 318,515 (51.9%)
+   * - M4 and M5 demand
+     - 82,693 and 118,621
+     - 154,363 and 194,512
+   * - Overflow
+     - 0
+     - 0
+   * - Worst setup, SS, before repair
+     - -38.1 ps
+     - -33.7 ps
+   * - Setup TNS
+     - -368.5 ps
+     - -296.6 ps
+   * - Worst hold, FF, before repair
+     - -2.8 ps
+     - -4.2 ps
+
+The change moves a third of M2's demand and a fifth of M3's to M4 and M5 with no
+overflow, and shortens the worst paths. It has not yet been taken through
+detailed routing.
+
+Run F was still in the second pass of detailed routing when the working
+session had to end, so it gave no routed database, and the ECO stage, the
+sign-off and the target scripts did not run on it.
