@@ -65,25 +65,42 @@ synthesis, which the block passes.
 
 ## What is open
 
-The block is **not signed off**. The full sign-off of clean build C, run by
-`make signoff` from a clean checkout, ended `SIGNOFF FAIL` on `slack` and on
-`record` (no recorded figures in that checkout), with `rtl` open. With the
-timing misses listed in `signoff/pending`, a second full run of the same
-database with `--record` ended `SIGNOFF OPEN` (open: rtl, slack) and wrote
-`runs/signoff.csv`. Each row of `signoff/pending` is a work item:
+The block is **not signed off**. The only routed block is clean build C, on the
+RTL of commit 1c1d1de, and the table above gives its figures. Its full
+sign-off ended `SIGNOFF OPEN` with `rtl` and `slack` open, and
+`runs/signoff.csv` holds its recorded figures. The design on main has changed
+since then, for the misses of that run, and has been taken through global
+route but not yet through detailed routing ([closure runs](runs/closure.rst)):
 
-- Setup at SS, -26.1 ps on 40 endpoints of the forward decoder's error
-  correction: one read-slot register drives 165 loads through three buffers
-  (250 ps of the path). An ECO stage (`make eco`, `flow/eco.tcl`) repaired
-  setup to +12.7 ps and hold to +7.2 ps in its own timing on the routed
-  database, but its detailed route has not finished: the first run was killed
-  for memory, the second stopped on DRT-1231 (a pin without an access point).
-  No ECO result exists or is signed off (see the [full pass](runs/full_pass.rst)).
-- Hold at FF, -4.6 ps on one scan input.
-- RTL match: 2 of 11,474 registers differ, behind 3 constant registers that
-  synthesis removed.
-- The cell count, 76,447 against the specification's plan of about 50,000,
-  and the locked size limit, which allows 150,000.
+- Setup at SS, -26.1 ps at `u_core.fix_mask[60]` in clean build C. The RTL
+  change of commit 9ad9c80 gave those paths +235.1 ps at placement, against
+  +55.4 ps before ([read slot](runs/read_slot.rst)). On the new RTL, global
+  route starts its repair from -37.5 ps at `u_tracker.copy_freed` and ends at
+  its 10 ps margin. Whether routed wires keep it is not yet known.
+- Setup lost between global route and routing. The measure of the worst 100
+  endpoints (`make route-correlation`) is written but has no routed run of the
+  current design to read yet, so the setup margin at global route stays at the
+  10 ps of clean build C.
+- Hold at FF, -4.6 ps from `scan_in[14]` in clean build C. The ECO stage now
+  repairs hold on extracted parasitics at both corners and reports the hold
+  slack from every `scan_in` bit, before and after.
+- The ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` and has
+  not completed on any routed database yet. It now strips the wires of the
+  cells beside each change and retries routing at any pin left without an
+  access point (DRT-1231), and strips every signal wire after three attempts.
+- Detailed routing of the current design was slow in run F (26,784 violations
+  after the first pass, 22,000 of them on M2 and M3). Global route now keeps
+  signal wires off M2 and M3, judged at global route only.
+- The cclk insertion delay was 345 ps at SS in clean build C, against 350 ps.
+  The latest sinks are the bulk of the tree, padded by the tree builder's
+  delay buffers at the clock gates; nothing has been taken back yet.
+- Hand-off views (`make views`, `make views-check`) are built and read back
+  only on a global-route database. There the models' clock-to-output on the
+  scan outputs was up to 22.1 ps earlier than flat timing, so
+  `make views-check` fails (row `views_check` in `signoff/pending`).
+- `signoff/pending` holds only that row now. The `rtl` and `slack` rows and the
+  cell-count row were taken out for the changes above, so the next full
+  sign-off shows what stays open.
 
 ## RTL freeze
 
@@ -121,10 +138,12 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), in three lanes side by side |
-| `make signoff` | the flow to GDS, then `signoff run` and the project's own target scripts |
-| `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (does not complete yet) |
+| `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
+| `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (run it alone: its detailed route holds the whole block in memory; not yet completed on a routed block) |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
-| `make views` | hand-off views of the final result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
+| `make route-correlation` | setup slack of the worst endpoints at global route against the routed block, for the setup margin at global route |
+| `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
+| `make views` | hand-off views of the ECO result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
 | `make views-check` | reads the views back and compares the timing models with flat timing of the block (see the [integration notes](doc/integration.rst)) |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
