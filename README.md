@@ -161,7 +161,10 @@ CI aims at 20 minutes and does not meet it yet. The flow lane sets the length.
 In a fresh clone with an empty `HOME`, the run took 37.4 minutes with every
 step passed, while the machine's one-minute load average stood between 4 and
 24 on 15 cores: placement 2,021 s (synthesis 676 s, global placement 610 s),
-early sign-off 223 s, `make test` 601 s and `make unit` 404 s. The netlist run
+early sign-off 223 s, `make test` 601 s and `make unit` 404 s. A second run, of commit ac965b0 in a fresh clone beside a
+12-thread detailed route (load 11 to 15), passed all eleven steps in 1,961 s:
+placement and the checks after it set the length, `make test` took 449 s and
+`make unit` 285 s. The netlist run
 of the release latency (`make latency-netlist`) stays outside CI, because
 building the netlist's model takes about 15 minutes.
 
