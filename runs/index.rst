@@ -73,6 +73,33 @@ and cells are the standard cells at synthesis.
      - 0 router markers
      - 18,391
      - 76,447
+   * - :doc:`closure` run D (old RTL, fixed outline)
+     - detailed routing, stopped in its second pass
+     - +10.1 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 18,481 after the first pass
+     - n.m.
+     - 76,460
+   * - :doc:`closure` run E (read-side table copy)
+     - global route
+     - +10.4 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
+   * - :doc:`closure` run F (``make signoff``, c1d7583)
+     - detailed routing, stopped in its second pass
+     - +10.4 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 26,784 after the first pass
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
@@ -85,3 +112,5 @@ RTL freeze
 The RTL is frozen at commit 1c1d1de, on which the bench, mutant and coverage
 checks passed and the first routed block was built. A later RTL change names
 the report line, review finding or failing test that asks for it.
+Commit 9ad9c80 changed the RTL for two sign-off lines of clean build C, as
+:doc:`read_slot` records for the forward decoder.
