@@ -45,7 +45,32 @@ the latest path runs through two of them (76 ps) ahead of its clock gate::
      4   14.2   22.8   35.7  287.4 ^ clkbuf_leaf_19_cclk_root/Y (BUFx12_ASAP7_75t_SL)
      1    1.5   26.7   33.0  320.4 ^ _138585_/GCLK (ICGx1_ASAP7_75t_R)
 
-(global-route parasitics, flow constraints, slow corner). A trial of the tree
+(global-route parasitics, flow constraints, slow corner).
+
+Every domain of run E's tree, from ``scripts/clock_tree.py`` on 4_cts.odb with
+parasitics estimated from placement (rising-edge arrival from the clock port):
+
+======  ======  =========  ======  ========  ======  ======
+Corner  Clock   Registers  Macros  Earliest  Latest  Skew
+======  ======  =========  ======  ========  ======  ======
+SS      cclk    9,936      15      166       246     47
+SS      fck0    507        0       116       166     28
+SS      fck1    507        0       134       166     8
+SS      rck     507        0       134       166     8
+SS      pclk    246        0       134       178     18
+FF      cclk    9,936      15      104       154     33
+FF      fck0    507        0       70        95      14
+FF      fck1    507        0       81        97      2
+FF      rck     507        0       81        96      2
+FF      pclk    246        0       79        108     16
+======  ======  =========  ======  ========  ======  ======
+
+Clean build C's tree was estimated at 165 to 256 ps for cclk at SS and measured
+at 247 to 345 ps once routed, so routing added about 90 ps to every sink. That
+gap, not a far sink, is what leaves 5 ps in hand. The clock wires are estimated
+on M5 (``set_wire_rc -clock -layer M5``), and where the router lays them on M2
+and M3 their resistance is higher. Nothing of this was taken back in these
+runs. A trial of the tree
 builder's ``-delay_buffer_derate 0.5`` on run E's placement still inserted the
 same 32 delay buffers, since that setting scales only the balancing between
 macros and registers, and was stopped.
@@ -117,6 +142,7 @@ The change moves a third of M2's demand and a fifth of M3's to M4 and M5 with no
 overflow, and shortens the worst paths. It has not yet been taken through
 detailed routing.
 
-Run F was still in the second pass of detailed routing when the working
-session had to end, so it gave no routed database, and the ECO stage, the
-sign-off and the target scripts did not run on it.
+Run F was stopped in the second pass of detailed routing, at 30% of it with
+20,521 violations, to route the same clock tree again with the new adjustment
+(run G). It gave no routed database, and the ECO stage, the sign-off and the
+target scripts did not run on it.
