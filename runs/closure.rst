@@ -68,8 +68,8 @@ FF      pclk    246        0       79        108     16
 Clean build C's tree was estimated at 165 to 256 ps for cclk at SS and measured
 at 247 to 345 ps once routed, so routing added about 90 ps to every sink. That
 gap, not a far sink, is what leaves 5 ps in hand. The clock wires are estimated
-on M5 (``set_wire_rc -clock -layer M5``), and where the router lays them on M2
-and M3 their resistance is higher. Nothing of this was taken back in these
+on M5 (``set_wire_rc -clock -layer M5``). Which layers the routed clock nets
+use, and so where the 90 ps come from, has not been measured yet. Nothing of this was taken back in these
 runs. A trial of the tree
 builder's ``-delay_buffer_derate 0.5`` on run E's placement still inserted the
 same 32 delay buffers, since that setting scales only the balancing between
