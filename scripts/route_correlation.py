@@ -21,7 +21,7 @@ def read_slacks(path):
 
 def summary(label, names, global_route, routed):
     losses = sorted(global_route[name] - routed[name] for name in names)
-    print(f"{label}: {len(names)} endpoints, routed slack minus global-route slack")
+    print(f"{label}: {len(names)} endpoints, loss = global-route slack minus routed slack")
     print(f"  loss mean {statistics.mean(losses):.1f} ps, median {statistics.median(losses):.1f} ps, "
           f"90th percentile {losses[int(0.9 * (len(losses) - 1))]:.1f} ps, largest {losses[-1]:.1f} ps, "
           f"smallest {losses[0]:.1f} ps")
