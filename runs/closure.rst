@@ -146,3 +146,46 @@ Run F was stopped in the second pass of detailed routing, at 30% of it with
 20,521 violations, to route the same clock tree again with the new adjustment
 (run G). It gave no routed database, and the ECO stage, the sign-off and the
 target scripts did not run on it.
+
+Run G: run F's clock tree routed with the new adjustment (stopped)
+==================================================================
+
+Run G took run F's clock tree database through global and detailed routing on
+12 threads, alone, with commit 983c8ef's ``PRE_GLOBAL_ROUTE_TCL``. Global
+route's repair started from -35.3 ps at ``_138512_/ENA`` (53 endpoints) and
+ended at +10.4 ps, with 118 hold buffers and no overflow.
+
+The first detailed-route pass again took 41 minutes, and ended with fewer
+violations, about 15,400 of them on M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    256      0    529      0     44      0     11      0
+    EOL                  0      0    690      0    155      0    176      0     17      0      1      0      0
+    Metal Spacing      179      0    395      0   1785      0    371      0    245      0     23      0     19
+    Recheck             11      0   3955      0   2533      0    741      0    167      0     28      0      5
+    Short                0      1    998     26    355     31    425     59    496     10     92      4     10
+    eolKeepOut           0      0   5004      0    508      0    896      0    165      0     12      0      0
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the first pass
+     - Run F (platform 0.25)
+     - Run G (M2 0.6, M3 0.5, above 0.15)
+   * - Violations
+     - 26,784
+     - 21,429
+   * - Wire on M2 and M3
+     - 357 mm of 515 mm
+     - 278 mm of 517 mm
+   * - Wire on M4 to M7
+     - 158 mm
+     - 239 mm
+   * - Time of the first pass
+     - 41 minutes
+     - 41 minutes
+
+The adjustment took a fifth of the violations away but not the time of the
+first pass. Most of what is left is end-of-line keep-out and rechecks on M2,
+next to the cells' pins, which the adjustment does not reach. Run G was stopped
+at the start of its second pass, so it gave no routed database either.

@@ -100,6 +100,15 @@ and cells are the standard cells at synthesis.
      - 26,784 after the first pass
      - n.m.
      - 76,856
+   * - :doc:`closure` run G (run F's tree, new layer adjustment)
+     - detailed routing, stopped after its first pass
+     - +10.4 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 21,429 after the first pass
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
