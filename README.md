@@ -90,7 +90,9 @@ route but not yet through detailed routing ([closure runs](runs/closure.rst)):
   access point (DRT-1231), and strips every signal wire after three attempts.
 - Detailed routing of the current design was slow in run F (26,784 violations
   after the first pass, 22,000 of them on M2 and M3). Global route now keeps
-  signal wires off M2 and M3, judged at global route only.
+  signal wires off M2 and M3. On the same clock tree (run G) the first pass
+  then left 21,429 violations, in the same 41 minutes, and no run of the
+  current design has finished detailed routing yet.
 - The cclk insertion delay was 345 ps at SS in clean build C, against 350 ps.
   The latest sinks are the bulk of the tree, padded by the tree builder's
   delay buffers at the clock gates; nothing has been taken back yet.
