@@ -13,12 +13,14 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check signoff clean
+.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "make unit        unit tests of the decoders, front end and back end"
 	@echo "make bench-faults  the top-level bench's record checks on bad inputs"
+	@echo "make interface-check  ports, registers and counters of doc/interface.rst against the RTL"
+	@echo "make interface-check-fault  the interface check on a port row with a wrong width, which must fail"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
 	@echo "make place       the flow through global and detailed placement"
@@ -43,6 +45,20 @@ bench-faults:
 
 cases:
 	$(PYTHON) -m model.make_cases
+
+interface-check:
+	$(PYTHON) scripts/interface_check.py doc/interface.rst
+
+# Passes only when the check reports the altered rec_tag row
+interface-check-fault:
+	@mkdir -p build/interface_check
+	@status=0; $(PYTHON) scripts/interface_check.py doc/interface.rst --inject rec_tag:width=15 >build/interface_check/fault.log 2>&1 || status=$$?; \
+	cat build/interface_check/fault.log; \
+	if [ $$status -eq 1 ] && grep -q "^MISMATCH port rec_tag: document width 15" build/interface_check/fault.log; then \
+		echo "PASS the interface check fails on the wrong width of rec_tag"; \
+	else \
+		echo "FAIL the interface check did not report the wrong width of rec_tag (exit $$status)"; exit 1; \
+	fi
 
 model:
 	bash formal/run.sh

@@ -145,6 +145,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make route-correlation` | setup slack of the worst endpoints at global route against the routed block, for the setup margin at global route |
 | `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
+| `make interface-check` | compares the port table, register map and counters of the [interface](doc/interface.rst) with the RTL (ports of the elaborated top, the register file's address decode, reset values read in simulation) |
+| `make interface-check-fault` | runs the interface check with the width of `rec_tag` altered, and passes only when the check reports it |
 | `make views` | hand-off views of the ECO result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
 | `make views-check` | reads the views back and compares the timing models with flat timing of the block (see the [integration notes](doc/integration.rst)) |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
