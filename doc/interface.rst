@@ -272,17 +272,22 @@ addresses and 32-bit data.
 * You raise ``reg_req`` and hold it, with ``reg_we``, ``reg_addr`` and
   ``reg_wdata``, until ``reg_ack``.
 * The block answers with a one-cycle ``reg_ack``, never in the first cycle of a
-  request, and for a read with ``reg_rdata`` in the same cycle.
+  request, and for a read with ``reg_rdata`` in the same cycle. A write is
+  answered with ``reg_rdata`` at 0.
 * The transfer ends in the cycle in which ``reg_req`` and ``reg_ack`` are both
   1. In the next cycle you lower ``reg_req`` or present the next request, so an
   access takes at least two cycles.
-* ``reg_ack`` is withheld only while pclk is in reset. A request that is held
-  through a pclk reset is served after the reset as a new request.
+* ``reg_ack`` is withheld while pclk is in reset. A request that is held
+  through a pclk reset is served after the reset as a new request. A counter
+  read also waits while cclk is stopped without being in reset, and is
+  answered once cclk runs again.
 
 Address bits 1:0 are ignored. A read of an address that is not in the map
 returns 0, and a write to it, or to a read-only register, completes without
-effect. A counter read is answered within 12 pclk cycles while cclk runs, and
-every other access in the second cycle of its request.
+effect. A counter read is answered within 12 pclk cycles while cclk runs, or
+within 16 when it starts in the first cycle after a pclk reset, because the
+links to cclk must come up again first. Every other access is answered in the
+second cycle of its request.
 
 Register map
 ------------
@@ -391,8 +396,8 @@ starts only once every earlier setting and clear has reached cclk, so a read
 that follows a ``CLEAR`` write sees the cleared counter. The value is the
 counter's value in one cclk cycle between the request and the answer. While
 cclk is seen in reset, a counter read is answered at once with 0. Note that pclk
-sees the core's reset through a synchronizer, so a read answered within about
-three pclk cycles after cclk leaves reset can still return 0.
+sees the core's reset through a synchronizer, so a read answered within four
+pclk cycles after ``cclk_rst_n`` rises can still return 0.
 
 =======  =========================  ==============================================  ===
 Address  Name                       Counts                                          Bit
@@ -457,7 +462,8 @@ Registers
    * - Case
      - Outcome
    * - ``CLEAR`` and an event for the same counter in the same cclk cycle.
-     - The counter is cleared and then counts the event.
+     - The counter is cleared and then counts the event. A saturated counter
+       restarts from the event's count in the same way.
    * - A counter read and events in the same cclk cycle.
      - The read returns the value before that cycle's events.
    * - A write to ``CTRL``, ``TIMEOUT`` or ``LANE_CFG`` while the transfer of an
@@ -479,27 +485,40 @@ Registers
    * - A write to ``LANE_CFG`` while a lane is in reset or its clock is stopped.
      - The write completes in pclk, and the value is sent to that lane when it
        leaves reset or its clock returns.
+   * - A lane or cclk enters reset while a setting is on its way to it.
+     - The transfer is abandoned, and the value in pclk is sent again once the
+       link is up.
    * - A pclk reset during an access.
      - No ``reg_ack`` is given during the reset. A request that is still held is
        served after the reset as a new request, so a write takes effect and a
-       read returns the value after the reset. A pending ``CLEAR`` is lost.
+       read returns the value after the reset. A counter read that was waiting
+       is abandoned, and a pending ``CLEAR`` is lost.
+   * - A pclk reset while ``CTRL``, ``TIMEOUT`` or ``LANE_CFG`` differs from its
+       reset value.
+     - The register returns to its reset value, and cclk and every lane receive
+       the reset values once their links are up again. The counters keep their
+       counts.
    * - An access in the first pclk cycle after pclk leaves reset.
      - It is served normally.
    * - A counter read just after cclk leaves reset.
-     - It returns 0 for about three pclk cycles, and then the count since the
-       reset ended.
+     - It can return 0 up to four pclk cycles after ``cclk_rst_n`` rises, and
+       then returns the count since the reset ended.
    * - A configuration register read or written just after its destination leaves
        reset.
      - It is served normally. The destination uses its reset value until its link
        is up and the value has arrived.
    * - ``TIMEOUT`` changes while a sequence number waits.
      - The wait is compared with the new value from the cycle after it arrives
-       in cclk. Writing 0 stops the timeout at once.
+       in cclk, so a value at or below the time already waited expires at once.
+       Writing 0 stops the timeout at once.
    * - ``LANE_CFG`` changes while a lane is locked.
      - The new thresholds apply from the next marker.
    * - A record enable in ``CTRL`` is cleared in the middle of a record.
      - The record in progress is sent whole, and the next record of that
        direction is discarded.
+   * - A record enable in ``CTRL`` is set in the middle of a discarded record.
+     - The rest of that record is discarded, and the next record of that
+       direction is sent.
 
 Release path
 ------------
