@@ -260,7 +260,8 @@ uncorrectable block is dropped.
 Forward records leave in sequence order, from the release pointer on. Reverse
 records leave in the order their frames arrived. The two directions interleave
 only at record boundaries. When both have a record ready at a boundary, the
-direction that did not send the previous record goes first.
+direction that did not send the previous record goes first. A discarded record
+counts as sent, and after a cclk reset the reverse direction goes first.
 
 
 Register port
@@ -411,11 +412,14 @@ Address  Name                       Counts                                      
 0x38     ``REV_UNCORRECTABLE``      reverse blocks that could not be corrected      6
 0x3C     ``HEADER_ERRORS``          cycles with a bad forward or reverse header     7
                                     met while synchronized
-0x40     ``STALE``                  cycles with a stale copy or verdict             8
+0x40     ``STALE``                  cycles with a stale copy or verdict, with a     8
+                                    verdict or a copy of attempt 1 to 3 while
+                                    the release pointer is unset, or with a
+                                    verdict during a flush
 0x44     ``DROPPED``                cycles in which a copy is dropped (no slot,     9
-                                    packet cut, pending queue full, flush) or
-                                    an overrun verdict finds the pending queue
-                                    full
+                                    packet cut, pending queue full, during a
+                                    flush) or an overrun verdict finds the
+                                    pending queue full
 0x48     ``MISSING``                sequence numbers released as missing            10
 0x4C     ``INFERRED``               held copies released without an ACK             11
 0x50     ``RETRANSMISSIONS``        copies with an attempt above 0 that reach the   12
@@ -531,7 +535,8 @@ Release path
      - Outcome
    * - A packet write and a release read on one reorder buffer bank in one cycle.
      - The write goes first and the read waits one cycle. On one address the read
-       returns the new word.
+       returns the new word. A missing record reads no bank, so a write never
+       holds it.
    * - Several writes in a row on the bank of a waiting read.
      - The read waits until its bank has a cycle without a write, and the release
        latency grows by the same number of cycles.
@@ -543,7 +548,9 @@ Release path
      - It is dropped whole at its header and counted in ``REV_FRAMES_DROPPED``.
        Later frames that fit are taken.
    * - Both directions have a record ready at a record boundary.
-     - The direction that did not send the previous record goes first.
+     - The direction that did not send the previous record goes first, counting
+       a discarded record as sent. At the first such boundary after a cclk reset
+       the reverse record goes first.
    * - ``rec_ready`` is low during a release.
      - The beat holds at the port and the skid register takes the next one. The
        output FIFO fills, the credits run out and the release stops between two
@@ -577,13 +584,17 @@ Tracker
        and counted in ``STALE``, and the retransmission is held.
    * - A copy or verdict arrives for the number at the release pointer in the
        cycle in which the release engine would release it.
-     - The engine waits one cycle and decides again. An ACK that meets a forced
+     - The engine does not release the number in the cycle in which the copy or
+       verdict is applied, nor in the next, because its view of the entry is a
+       cycle old. It then decides from the new state. An ACK that meets a forced
        release of the same number therefore gives a normal record, not an
        inferred one.
    * - A copy or verdict arrives for a number that the engine has already
        released.
      - The pointer has moved past it, so it is stale, dropped and counted in
-       ``STALE``. The record is not changed.
+       ``STALE``. The record is not changed. The fourth stale copy of attempt 0
+       in a row also starts a reload, given in *Dendera-TAP specification*,
+       section Reset and reload.
    * - A stale copy and a stale verdict arrive in one cycle.
      - ``STALE`` counts the cycle once.
    * - An overrun copy finds both places of the pending queue holding other
@@ -600,8 +611,11 @@ Tracker
        one cycle.
      - The copy is written first. The image is written in the next cycle without
        a copy in the window.
-   * - A copy write and a release read of the sequence table in one cycle.
-     - The write goes first, and the release waits one cycle.
+   * - A copy or a pending image is written to the sequence table in the cycle
+       in which a packet release would read it.
+     - The write goes first. The packet release waits for a cycle without a
+       table write. The release of a missing number reads no table, so a write
+       never holds it.
    * - Only the short slot is free when a header of more than 7 payload words
        arrives.
      - The packet is skipped and counted in ``DROPPED``. The short slot is
@@ -609,9 +623,11 @@ Tracker
    * - Slots are freed (a cut packet, a replaced, NAKed or dropped copy, the last
        word of a release) and one is taken in the same cycle.
      - All are applied. The slot of a release enters the free map in the cycle
-       in which its last word is read from its bank, and can be offered in the
-       next cycle. Any other freed slot passes a register first and can be
-       offered from the third cycle after the free.
+       in which its last word is read from its bank. It can be offered to the
+       packet writer from the second cycle after that read, or from the next
+       cycle when no other slot was free. Any other freed slot passes a register
+       first and can be offered from the third cycle after the free, a slot freed
+       by a copy from the second when no other slot was free.
    * - The release timeout expires in the cycle in which a copy or verdict for
        the number at the pointer arrives.
      - The copy or verdict restarts the timer, and the number is not forced out.
