@@ -427,7 +427,8 @@ Address  Name                       Counts                                      
 0x54     ``BLOCK_DROPS``            blocks dropped by a lane write side, deskew,    13
                                     the reverse framer or a decoder
 0x58     ``REV_FRAMES_DROPPED``     reverse frames that did not fit                 14
-0x5C     ``LOCK_LOSSES``            losses of lock on any lane                      15
+0x5C     ``LOCK_LOSSES``            losses of lock on any lane, not counting a      15
+                                    lane reset
 =======  =========================  ==============================================  ===
 
 Configuration delivery
