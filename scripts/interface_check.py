@@ -287,8 +287,11 @@ def rtl_registers():
         registers[register] = {"word": literal(found[1]), "read": True, "written": set(), "bits": bits}
 
     # Write decode and the bits each write takes
-    for strobe, word in re.findall(r"assign\s+(write_\w+)\s*=\s*access\s*&&\s*reg_we\s*&&\s*word\s*==\s*(6'd\d+);",
-                                   text):
+    strobes = re.findall(r"assign\s+(write_\w+)\s*=\s*access\s*&&\s*reg_we\s*&&\s*word\s*==\s*(6'd\d+);", text)
+    unread = set(re.findall(r"assign\s+(write_\w+)\s*=", text)) - {strobe for strobe, _ in strobes}
+    if unread:
+        raise Unreadable(f"write decode not understood: {', '.join(sorted(unread))}")
+    for strobe, word in strobes:
         taken = re.findall(rf"{strobe}\b[^;]*?(\w+)\s*<=\s*reg_wdata(?:\[(\d+):(\d+)\])?;", text)
         taken += re.findall(rf"(\w+)\s*<=[^;]*\(\s*{strobe}\s*\?\s*reg_wdata(?:\[(\d+):(\d+)\])?\s*:", text)
         if len(taken) != 1:
@@ -332,6 +335,8 @@ def rtl_counters():
         if not source:
             raise Unreadable(f"counter {clear} counts {increment}, which has no source")
         position[source] = int(clear)
+    if sorted(position.values()) != list(range(16)):
+        raise Unreadable(f"counter bank positions {sorted(position.values())} are not 0 to 15")
     counter = re.sub(r"//[^\n]*", "", (RTL / "tap_counter.sv").read_text())
     width = re.search(r"output\s+logic\s+\[(\d+):0\]\s+value", counter)
     ceiling = re.search(r"sum\[\d+\]\)\s*begin\s*value\s*<=\s*([^;]+);", counter)
@@ -550,6 +555,9 @@ def main():
                          + (f"0x{4 * word:02X}" if word is not None else "no address"))
             if int(row[3]) != index:
                 mismatch(f"counter {name}: document CLEAR bit {row[3]}, RTL clear[{index}]")
+        unnamed = set(position) - set(COUNTER_EVENTS.values())
+        if unnamed:
+            raise Unreadable(f"counter events without a document name: {', '.join(sorted(unnamed))}")
         for name, event in COUNTER_EVENTS.items():
             if event in position and name not in named:
                 mismatch(f"RTL counter {position[event]} ({event}) is missing from the document")
