@@ -168,6 +168,8 @@ def read_document(path, injections):
             raise Unreadable(f"no section '{head}' in {path}")
 
     # Alter rows named on the command line
+    applied = set()
+
     def apply(rows, columns):
         for row in rows:
             key = row[0].strip("`")
@@ -175,6 +177,7 @@ def read_document(path, injections):
                 if target == key and column in columns:
                     print(f"inject {key} {column}: '{row[columns[column]]}' becomes '{value}'")
                     row[columns[column]] = value
+                    applied.add((target, column, value))
         return rows
 
     # Put the name first in every row
@@ -187,6 +190,8 @@ def read_document(path, injections):
     if heading is None:
         raise Unreadable("no STATUS bits table")
     status = simple_table(lines, heading - 1)
+    for injection in set(injections) - applied:
+        raise Unreadable(f"--inject {injection[0]}:{injection[1]} matches no row and column")
     return ports, registers, status, counters
 
 
@@ -415,7 +420,7 @@ def main():
             found = re.fullmatch(r"([\w ]+):(\w+)=(.*)", text)
             if not found:
                 raise Unreadable(f"--inject '{text}' is not ROW:COLUMN=VALUE")
-            injections.append(found.groups())
+            injections.append(tuple(found.groups()))
         for tool in ("yosys", "iverilog", "vvp"):
             if not shutil.which(tool):
                 raise Unreadable(f"missing tool {tool}")
