@@ -396,9 +396,10 @@ A counter read fetches one counter from cclk through the snapshot link. It
 starts only once every earlier setting and clear has reached cclk, so a read
 that follows a ``CLEAR`` write sees the cleared counter. The value is the
 counter's value in one cclk cycle between the request and the answer. While
-cclk is seen in reset, a counter read is answered at once with 0. Note that pclk
-sees the core's reset through a synchronizer, so a read answered within four
-pclk cycles after ``cclk_rst_n`` rises can still return 0.
+cclk is seen in reset, a counter read is answered with 0 in the third cycle of
+its request. Note that pclk sees the core's reset through a synchronizer, so a
+read answered within four pclk cycles after ``cclk_rst_n`` rises can still
+return 0.
 
 =======  =========================  ==============================================  ===
 Address  Name                       Counts                                          Bit
@@ -484,7 +485,7 @@ Registers
    * - A ``CLEAR`` write while cclk is in reset.
      - The clear is applied when cclk leaves reset.
    * - A counter read while cclk is in reset.
-     - The read is answered at once with 0.
+     - The read is answered with 0 in the third cycle of its request.
    * - A write to ``CTRL`` or ``TIMEOUT`` while cclk is in reset.
      - The write completes in pclk, and the value is sent when cclk leaves reset.
    * - A write to ``LANE_CFG`` while a lane is in reset or its clock is stopped.
