@@ -493,7 +493,8 @@ Registers
        leaves reset or its clock returns.
    * - A lane or cclk enters reset while a setting is on its way to it.
      - The transfer is abandoned, and the value in pclk is sent again once the
-       link is up.
+       link is up. ``CLEAR`` bits that were on their way are not sent again,
+       because the cclk reset has cleared the counters.
    * - A pclk reset during an access.
      - No ``reg_ack`` is given during the reset. A request that is still held is
        served after the reset as a new request, so a write takes effect and a
