@@ -377,10 +377,9 @@ STATUS bits    Meaning
 A configuration link goes down a few pclk cycles after either of its domains
 enters reset, and is up again once its reset handshake has completed. Every link
 is down while pclk is in reset, so ``STATUS`` reads 0x0000_01E0 at first and
-bits 5 to 8 clear as the links come up. After a
-pclk reset, the link to a lane whose clock has stopped stays down until the
-clock returns. Bits 0 to 4 pass a two-flop synchronizer into pclk, so a change
-appears a few cycles late.
+bits 5 to 8 clear as the links come up. After a pclk reset, the link to a lane
+whose clock has stopped stays down until the clock returns. Bits 0 to 4 pass a
+two-flop synchronizer into pclk, so a change appears a few cycles late.
 
 Counters
 --------
