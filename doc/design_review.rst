@@ -61,7 +61,8 @@ fault.
      - high
      - Both ends of every handshake are reset by either domain's reset, the
        configuration is sent again when a domain leaves reset, ``reg_ack`` is
-       withheld only during a pclk reset, and reads of a domain in reset return
+       withheld during a pclk reset (and a counter read waits while cclk is
+       stopped without being in reset), and reads of a domain in reset return
        reset values.
      - Testbench runs ``resets`` (each domain's reset alone in mid-traffic after
        an even number of ``TIMEOUT`` writes and an odd number of ``LANE_CFG``
