@@ -32,6 +32,10 @@ LINT_TOPS = ["tap_lane_rx", "tap_elastic_buffer", "tap_deskew", "tap_descrambler
 LINT_FILES = sorted(set(REGS + LANES + ["tap_descrambler.sv", "tap_rev_framer.sv"]))
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
+OUTCOME = re.compile(r"^(PASS|FAIL) (interface: .*?)(?: \(\d+ errors?\))?$", re.MULTILINE)
+
+# Benches whose interface outcome checks must each fail under +flip, which turns every expected outcome around
+FLIPPED = {"regs", "deskew"}
 
 
 def run(command, log, timeout):
@@ -137,6 +141,20 @@ def main():
         else:
             print(f"bench {name}: FAILED to reject bad input")
             failed += 1
+
+        # Turn the interface outcomes around, and expect every one of their checks to fail
+        if name in FLIPPED:
+            code, output = run(command + ["+flip"], BUILD / name / "flip.log", 600)
+            outcomes = OUTCOME.findall(output)
+            missed = [check for verdict, check in outcomes if verdict == "PASS"]
+            if outcomes and not missed and summary(output) is not None:
+                print(f"bench {name}: +flip fails all {len(outcomes)} interface checks")
+                passed += 1
+            else:
+                print(f"bench {name}: FAILED, +flip left {len(missed)} of {len(outcomes)} interface checks passing")
+                for check in missed:
+                    print(f"  still passing: {check}")
+                failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
