@@ -49,6 +49,8 @@ module tb_deskew;
     bit          aligned_at_end;
     int          passed = 0;
     int          failed = 0;
+    bit          flip;
+    int          lock_losses [0:1];
 
     always #0.44445 cclk = !cclk;
     always #1.0 fck[0] = !fck[0];
@@ -152,6 +154,13 @@ module tb_deskew;
         end
     end
 
+    // Count lock losses as the core sees them
+    always @(posedge cclk) begin
+        for (int lane = 0; lane < 2; lane++) begin
+            if (cclk_rst_n && er_lock_loss[lane]) lock_losses[lane]++;
+        end
+    end
+
     // Build both lanes' lines, one lane delayed by the skew in words
     task automatic build(input int skew, input int late_lane);
         for (int lane = 0; lane < 2; lane++) begin
@@ -237,7 +246,8 @@ module tb_deskew;
 
     initial begin
         bad = $test$plusargs("bad");
-        $display("forward lanes and deskew%s", bad ? ", bad input" : "");
+        flip = $test$plusargs("flip");
+        $display("forward lanes and deskew%s%s", bad ? ", bad input" : "", flip ? ", interface outcomes turned around" : "");
         run(0, 1, 1, 30);
         run(0, 0, 31, 0);
         for (int late_lane = 0; late_lane < 2; late_lane++) begin
@@ -259,6 +269,66 @@ module tb_deskew;
         sending = 1'b0;
         repeat (60) @(posedge cclk);
         check("lane 1 reset alone in mid-traffic, deskew flushes and realigns", BLOCKS - 9, 1);
+
+        // Lose lock once on each lane, lock again, then reset lane 1 alone while it is locked
+        begin
+            int  waited;
+            int  want;
+            int  reset_losses [0:1];
+            bit  relocked;
+            bit  locked_before;
+            bit  counted;
+            build(0, 1);
+            line_offset[0] = 11;
+            line_offset[1] = 4;
+            reset_all();
+            lock_losses[0] = 0;
+            lock_losses[1] = 0;
+            sending = 1'b1;
+            repeat (line_words[0] + 6 * 33) @(posedge fck[0]);
+            repeat (60) @(posedge cclk);
+            $display("  %0d and %0d lock losses counted after the lines ended", lock_losses[0], lock_losses[1]);
+            counted = lock_losses[0] == 1 && lock_losses[1] == 1 && locked === 2'b00;
+
+            build(0, 1);
+            sending = 1'b0;
+            @(posedge fck[0]);
+            position[0] = 0;
+            position[1] = 0;
+            sending = 1'b1;
+            waited = 0;
+            while (locked !== 2'b11 && waited < 400) begin
+                @(posedge fck[0]);
+                waited++;
+            end
+            repeat (33) @(posedge fck[0]);
+            locked_before = locked[1];
+            lock_losses[0] = 0;
+            lock_losses[1] = 0;
+            reset_lane(1, 3);
+            waited = 0;
+            while (!locked[1] && waited < 400) begin
+                @(posedge fck[1]);
+                waited++;
+            end
+            relocked = locked[1];
+            repeat (33) @(posedge fck[0]);
+            repeat (10) @(posedge cclk);
+            reset_losses[0] = lock_losses[0];
+            reset_losses[1] = lock_losses[1];
+            sending = 1'b0;
+            want = flip ? 1 : 0;
+            $display("  lane 1 reset while locked, locked again after %0d words: %0d and %0d lock losses counted",
+                     waited, reset_losses[0], reset_losses[1]);
+            if (counted && locked_before && relocked && reset_losses[0] == 0 && reset_losses[1] == want) begin
+                passed++;
+                $display("PASS interface: LOCK_LOSSES does not count a lane reset");
+            end else begin
+                failed++;
+                $display("FAIL interface: LOCK_LOSSES does not count a lane reset (real losses counted %b, locked before %b, after %b)",
+                         counted, locked_before, relocked);
+            end
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
