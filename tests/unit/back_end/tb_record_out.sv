@@ -22,6 +22,9 @@ module tb_record_out;
     int          break_mode = 0;
     int          errors = 0;
     int          cycle = 0;
+    bit          manual = 1'b0;
+    bit          judge = 1'b1;
+    logic [79:0] port_beats [$];
 
     tap_record_out dut (
         .clk(clk),
@@ -69,7 +72,8 @@ module tb_record_out;
 
     // Forward source, spending one credit a beat like the release engine
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (manual) begin
+        end else if (!rst_n) begin
             credits <= 6;
             rb_valid <= 1'b0;
         end else begin
@@ -107,7 +111,8 @@ module tb_record_out;
 
     // Reverse source, valid/ready, holding its beat until taken
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (manual) begin
+        end else if (!rst_n) begin
             rv_valid <= 1'b0;
         end else begin
             logic next;
@@ -146,6 +151,7 @@ module tb_record_out;
     logic        open_valid = 1'b0;
     logic        open_reverse = 1'b0;
     logic        held_valid = 1'b0;
+    logic        reset_edge = 1'b0;
     logic [79:0] held_beat;
     int          records_out = 0;
     logic        last_reverse = 1'b0;
@@ -161,11 +167,16 @@ module tb_record_out;
             held_valid <= rec_valid && !rec_ready;
             held_beat <= {rec_tag, rec_data};
         end
-        if (!rst_n && rec_valid) begin
+        // Judge rec_valid from the second edge of a reset, because the first edge is the one that clears it
+        reset_edge <= !rst_n;
+        if (!rst_n && reset_edge && rec_valid) begin
             $display("ERROR cycle %0d: rec_valid during reset", cycle);
             errors++;
         end
-        if (rst_n && rec_valid && rec_ready) begin
+        if (manual && rst_n && rec_valid && rec_ready) begin
+            port_beats.push_back({rec_tag, rec_data});
+        end
+        if (!manual && judge && rst_n && rec_valid && rec_ready) begin
             logic [63:0] data;
             logic [15:0] tag;
             if (open_valid && (rec_tag[15] != open_reverse)) begin
@@ -218,6 +229,91 @@ module tb_record_out;
             $display("ERROR: traffic did not drain, %0d forward and %0d reverse beats left",
                 fwd_expect.size(), rev_expect.size());
             errors++;
+        end
+    endtask
+
+    // Push a forward record beat by beat, with idle cycles between beats
+    task automatic push_forward(input int record, input int beats, input int gap);
+        for (int beat = 0; beat < beats; beat++) begin
+            rb_valid = 1'b1;
+            rb_data = {32'(record), 32'(beat)};
+            rb_tag = make_tag(1'b0, record, beat, beats);
+            tick();
+            rb_valid = 1'b0;
+            repeat (gap) tick();
+        end
+    endtask
+
+    // Present a reverse record, each beat held until taken, with idle cycles between beats
+    task automatic present_reverse(input int record, input int beats, input int gap);
+        bit taken;
+        for (int beat = 0; beat < beats; beat++) begin
+            rv_valid = 1'b1;
+            rv_data = {8'(record), 8'hee, 16'(beat)};
+            rv_tag = make_tag(1'b1, record, beat, beats);
+            do begin
+                #0.05;
+                taken = rv_ready;
+                tick();
+            end while (!taken);
+            rv_valid = 1'b0;
+            repeat (gap) tick();
+        end
+    endtask
+
+    // Start the two sources a chosen number of cycles apart; a negative lead presents the reverse record first
+    task automatic race(input int forward_record, input int forward_beats, input int reverse_record,
+                        input int reverse_beats, input int forward_lead);
+        fork
+            begin
+                repeat (forward_lead < 0 ? -forward_lead : 0) tick();
+                push_forward(forward_record, forward_beats, 0);
+            end
+            begin
+                repeat (forward_lead > 0 ? forward_lead : 0) tick();
+                present_reverse(reverse_record, reverse_beats, 0);
+            end
+        join
+    endtask
+
+    // Reset in a cycle chosen by the caller and leave the port idle
+    task automatic core_reset();
+        rst_n = 1'b0;
+        rb_valid = 1'b0;
+        rv_valid = 1'b0;
+        repeat (3) tick();
+        rst_n = 1'b1;
+        tick();
+        port_beats.delete();
+    endtask
+
+    // Name the records that left the port, in order, as F or R with the record number
+    function automatic string port_order();
+        string order;
+        order = "";
+        foreach (port_beats[index]) begin
+            if (port_beats[index][64 + 6]) begin
+                order = {order, $sformatf("%s%0d ", port_beats[index][64 + 15] ? "R" : "F", port_beats[index][64 + 14 -: 8])};
+            end
+        end
+        return order;
+    endfunction
+
+    // Check a whole record at a place in the port order
+    function automatic bit record_whole(input bit reverse, input int record, input int beats);
+        int found;
+        found = 0;
+        foreach (port_beats[index]) begin
+            if (port_beats[index][64 + 15] == reverse && int'(port_beats[index][64 + 14 -: 8]) == record) found++;
+        end
+        return found == beats;
+    endfunction
+
+    task automatic outcome(input string name, input int errors_before);
+        if (errors == errors_before) begin
+            $display("case interface: %s: pass", name);
+        end else begin
+            $display("case interface: %s: FAIL (%0d errors)", name, errors - errors_before);
         end
     endtask
 
@@ -288,6 +384,149 @@ module tb_record_out;
         rev_record_en = 1'b1;
 
         $display("case: %0d records passed the port", records_out);
+
+        // Interface outcomes of the record output
+        manual = 1'b1;
+        rec_ready = 1'b1;
+        fwd_record_en = 1'b1;
+        rev_record_en = 1'b1;
+
+        // Reset at rest and in mid-traffic, then race a forward and a reverse record
+        // A forward beat can leave from the cycle after its push, so a lead of one cycle or less meets the reverse
+        // record at the first boundary.
+        begin
+            int    errors_before;
+            string order;
+            string lead_two;
+            errors_before = errors;
+            for (int trial = 0; trial < 16; trial++) begin
+                int lead;
+                lead = trial % 4 - 1;
+                if (trial >= 8) begin
+                    judge = 1'b0;
+                    credits = 6;
+                    fwd_beat = 0;
+                    rev_beat = 0;
+                    fwd_limit = fwd_records + 1000;
+                    rev_limit = rev_records + 1000;
+                    manual = 1'b0;
+                    repeat (50 + trial * 7) tick();
+                    manual = 1'b1;
+                end
+                core_reset();
+                race(1, 3, 2, 3, lead);
+                repeat (20) tick();
+                order = port_order();
+                if (lead <= 1) begin
+                    if (order != (break_mode == 3 ? "F1 R2 " : "R2 F1 ")) begin
+                        $display("ERROR: reset %s, forward lead %0d: records left as %s", trial >= 8 ? "in mid-traffic" : "at rest", lead, order);
+                        errors++;
+                    end
+                end else begin
+                    lead_two = order;
+                end
+                if (!record_whole(1'b0, 1, 3) || !record_whole(1'b1, 2, 3)) begin
+                    $display("ERROR: reset, forward lead %0d: a record is not whole", lead);
+                    errors++;
+                end
+            end
+            $display("case interface: 16 resets, reverse first for a forward lead up to 1 cycle, order %s for a lead of 2", lead_two);
+            fwd_limit = fwd_records;
+            rev_limit = rev_records;
+            outcome("after a cclk reset the reverse record goes first", errors_before);
+        end
+
+        // Send a reverse record, discard a forward one, then race both directions
+        begin
+            int    errors_before;
+            string order;
+            errors_before = errors;
+            for (int lead = 0; lead <= 1; lead++) begin
+                core_reset();
+                present_reverse(1, 2, 0);
+                repeat (5) tick();
+                fwd_record_en = 1'b0;
+                push_forward(2, 4, 0);
+                repeat (10) tick();
+                fwd_record_en = 1'b1;
+                repeat (3) tick();
+                race(3, 2, 4, 2, lead);
+                repeat (20) tick();
+                order = port_order();
+                $display("case interface: discarded forward record, forward lead %0d: records left as %s", lead, order);
+                if (order != (break_mode == 3 ? "R1 F3 R4 " : "R1 R4 F3 ")) begin
+                    $display("ERROR: a discarded forward record did not count as sent");
+                    errors++;
+                end
+            end
+            for (int lead = 1; lead <= 2; lead++) begin
+                core_reset();
+                push_forward(1, 2, 0);
+                repeat (10) tick();
+                rev_record_en = 1'b0;
+                present_reverse(2, 4, 0);
+                repeat (10) tick();
+                rev_record_en = 1'b1;
+                repeat (3) tick();
+                race(3, 2, 4, 2, lead);
+                repeat (20) tick();
+                order = port_order();
+                $display("case interface: discarded reverse record, forward lead %0d: records left as %s", lead, order);
+                if (order != (break_mode == 3 ? "F1 R4 F3 " : "F1 F3 R4 ")) begin
+                    $display("ERROR: a discarded reverse record did not count as sent");
+                    errors++;
+                end
+            end
+            outcome("a discarded record counts as sent", errors_before);
+        end
+
+        // Set the record enable at every beat of a discarded record
+        begin
+            int    errors_before;
+            int    sent;
+            errors_before = errors;
+            for (int point = 0; point < 6; point++) begin
+                core_reset();
+                fwd_record_en = 1'b0;
+                fork
+                    push_forward(1, 6, 3);
+                    begin
+                        repeat (point * 4 + 3) tick();
+                        fwd_record_en = 1'b1;
+                    end
+                join
+                push_forward(2, 3, 0);
+                repeat (20) tick();
+                sent = 0;
+                foreach (port_beats[index]) sent += int'(port_beats[index][64 + 14 -: 8] == 8'd1);
+                if ((break_mode == 3 ? sent == 0 : sent != 0) || !record_whole(1'b0, 2, 3) || port_beats.size() != 3 + sent) begin
+                    $display("ERROR: forward enable set after beat %0d of a discarded record: %0d of its beats sent, order %s",
+                             point, sent, port_order());
+                    errors++;
+                end
+
+                core_reset();
+                rev_record_en = 1'b0;
+                fork
+                    present_reverse(1, 6, 3);
+                    begin
+                        repeat (point * 4 + 3) tick();
+                        rev_record_en = 1'b1;
+                    end
+                join
+                present_reverse(2, 3, 0);
+                repeat (20) tick();
+                sent = 0;
+                foreach (port_beats[index]) sent += int'(port_beats[index][64 + 14 -: 8] == 8'd1);
+                if ((break_mode == 3 ? sent == 0 : sent != 0) || !record_whole(1'b1, 2, 3) || port_beats.size() != 3 + sent) begin
+                    $display("ERROR: reverse enable set after beat %0d of a discarded record: %0d of its beats sent, order %s",
+                             point, sent, port_order());
+                    errors++;
+                end
+            end
+            $display("case interface: enable set at each of 6 beats of a discarded record, both directions");
+            outcome("a record enable set in the middle of a discarded record sends the next record", errors_before);
+        end
         if (errors == 0) begin
             $display("TEST PASS");
         end else begin
