@@ -409,6 +409,23 @@ module tb_retx_tracker;
         $display("case %s: %0d records", name, records_seen);
     endtask
 
+    // Wait for the first beat of a record of one number, and return the cycles waited
+    task automatic await_record(input int seq, input int limit, output int waited);
+        waited = 0;
+        while (!(rec_valid && rec_ready && rec_tag[6] && int'(rec_tag[14:7]) == seq) && waited < limit) begin
+            tick();
+            waited++;
+        end
+    endtask
+
+    task automatic outcome(input string name, input int errors_before);
+        if (errors == errors_before) begin
+            $display("case interface: %s: pass", name);
+        end else begin
+            $display("case interface: %s: FAIL (%0d errors)", name, errors - errors_before);
+        end
+    endtask
+
     task automatic restart();
         rst_n = 1'b0;
         settle(3);
@@ -863,6 +880,78 @@ module tb_retx_tracker;
             end
         end
         check_done("throughput, 1 word");
+
+        // Case: TIMEOUT lowered to or below the time a held number has waited, and raised above it
+        begin
+            int errors_before;
+            int waited;
+            int at_once;
+            int slowest;
+            errors_before = errors;
+            at_once = break_mode == 3 ? 0 : 1;
+            slowest = 0;
+            for (int trial = 0; trial < 4; trial++) begin
+                int initial_value;
+                int lowered;
+                int delay;
+                initial_value = 32;
+                lowered = trial < 2 ? 2 : 1;
+                delay = trial == 0 ? 516 : 600 + trial * 37;
+                restart();
+                timeout = 16'(initial_value);
+                send_copy(10 + trial, 0, 2, 0);
+                expect_packet(10 + trial, 0, 2, 0, 1);
+                settle(delay);
+                if (records_seen != 0) begin
+                    $display("ERROR: number %0d released before TIMEOUT changed", 10 + trial);
+                    errors++;
+                end
+                timeout = 16'(lowered);
+                await_record(10 + trial, 2000, waited);
+                $display("case interface: TIMEOUT %0d to %0d after %0d cycles, released %0d cycles later", initial_value,
+                    lowered, delay, waited);
+                if ((waited <= 12) != at_once) begin
+                    $display("ERROR: TIMEOUT %0d at or below the %0d cycles waited did not expire at once", lowered, delay);
+                    errors++;
+                end
+                if (waited > slowest) slowest = waited;
+                check_done($sformatf("TIMEOUT lowered to %0d", lowered));
+                check_counts($sformatf("TIMEOUT lowered to %0d", lowered), 0, 0, 0, 1, 0);
+            end
+
+            // Raise it above the wait: no release at once, and one by the new limit
+            restart();
+            timeout = 16'd1;
+            send_copy(20, 0, 2, 0);
+            expect_packet(20, 0, 2, 0, 1);
+            settle(100);
+            timeout = 16'd3;
+            await_record(20, 1200, waited);
+            $display("case interface: TIMEOUT 1 to 3 after 100 cycles, released %0d cycles later", waited);
+            if ((waited <= 12) == at_once || waited + 100 > 3 * 256 + 12) begin
+                $display("ERROR: TIMEOUT raised above the wait released the number %0d cycles after the change", waited);
+                errors++;
+            end
+            check_done("TIMEOUT raised");
+
+            // Write 0 before the limit: the number waits for its ACK
+            restart();
+            timeout = 16'd4;
+            send_copy(30, 0, 2, 0);
+            settle(500);
+            timeout = 16'd0;
+            settle(3000);
+            if ((records_seen == 0) != at_once) begin
+                $display("ERROR: TIMEOUT 0 did not stop the timeout, %0d records", records_seen);
+                errors++;
+            end
+            send_verdict(1'b1, 30, 0);
+            if (records_seen == 0) expect_packet(30, 0, 2, 0, 0);
+            check_done("TIMEOUT 0");
+            timeout = 16'd32;
+            $display("case interface: lowered TIMEOUT released the number within %0d cycles", slowest);
+            outcome("a TIMEOUT at or below the time waited expires at once, 0 stops it", errors_before);
+        end
 
         if (errors == 0) begin
             $display("TEST PASS");
