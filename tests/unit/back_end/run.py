@@ -7,6 +7,7 @@ random start where it has one, and once for each bad input (+break=N), where it
 must fail.
 """
 import argparse
+import re
 import subprocess
 import sys
 import time
@@ -23,8 +24,11 @@ MACROS = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_256x32.sv",
 MEMORIES = WRAPPERS + MACROS
 
 # Bad-input runs of each bench (+break=N); break 2 trips an assertion in the RTL (reorder buffer: release
-# latency, record output: output FIFO overrun when the source ignores its credits, tracker: a slot freed twice)
-BREAKS = {"reorder_buffer": [1, 2], "record_out": [1, 2], "retx_tracker": [1, 2]}
+# latency, record output: output FIFO overrun when the source ignores its credits, tracker: a slot freed twice);
+# break 3 turns every interface outcome around, and each of the bench's interface cases must then fail
+BREAKS = {"reorder_buffer": [1, 2], "record_out": [1, 2, 3], "retx_tracker": [1, 2, 3]}
+FLIP_BREAK = 3
+OUTCOME = re.compile(r"^case interface: (.*): (pass|FAIL)", re.MULTILINE)
 
 # Random-start runs: every flop and memory starts at all ones or at random, and the first reset comes a few
 # cycles late, so that an assertion that judges the state before reset fails the run
@@ -115,7 +119,18 @@ def main():
 
         for mode in BREAKS.get(name, [1]):
             log = BUILD / name / f"break{mode}.log"
-            last, assertion, _ = run(binary, [f"+break={mode}"], log)
+            last, assertion, text = run(binary, [f"+break={mode}"], log)
+            if mode == FLIP_BREAK:
+                outcomes = OUTCOME.findall(text)
+                missed = [case for case, verdict in outcomes if verdict == "pass"]
+                if outcomes and not missed and last.startswith("TEST FAIL"):
+                    print(f"[{name}] bad input {mode} fails all {len(outcomes)} interface cases: pass", flush=True)
+                    passed += 1
+                else:
+                    print(f"[{name}] FAIL: bad input {mode} left {len(missed)} of {len(outcomes)} interface cases "
+                          f"passing, see {log}", flush=True)
+                    failed += 1
+                continue
             if last.startswith("TEST FAIL") or assertion:
                 kind = "assertion" if assertion else "bench check"
                 print(f"[{name}] bad input {mode} seen to fail ({kind}): pass", flush=True)
