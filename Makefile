@@ -35,10 +35,13 @@ help:
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage
 
+# Run every suite, so that a miss in one does not hide the others
 unit:
-	$(PYTHON) tests/unit/rs_decoder/run.py
-	$(PYTHON) tests/unit/front_end/run.py
-	$(PYTHON) tests/unit/back_end/run.py
+	status=0; \
+	$(PYTHON) tests/unit/rs_decoder/run.py || status=1; \
+	$(PYTHON) tests/unit/front_end/run.py || status=1; \
+	$(PYTHON) tests/unit/back_end/run.py || status=1; \
+	exit $$status
 
 bench-faults:
 	$(PYTHON) tests/bench/run.py
