@@ -1238,12 +1238,66 @@ The latency runs from the last input word of a block to its first output word.
 
 The front-end tests cover the lane receiver, the elastic buffer (with the read
 side reset while the write clock is stopped), deskew, the reverse framer, the
-descrambler and the register file, and their last run passed all 128 checks.
+descrambler and the register file. Their last run passed 144 of 145 checks.
 The back-end tests cover the packet writer, the reorder buffer, the tracker with
 the three counterexamples of the protocol models, the reverse path and the record
-output. Their last run passed all 15 items, among them the tracker from random
+output. Their last run passed all 17 items, among them the tracker from random
 starts and every bad input seen to fail. The reorder buffer's test measures a
 worst release latency of 4 cycles over 2,048 back-to-back releases.
+
+The register file, deskew, record output and tracker tests also check the
+outcomes that *Dendera-TAP interface* gives at the register port, for
+``LOCK_LOSSES`` and at the record port. Each outcome is its own named check. A
+run with ``+flip`` (register file and deskew) or ``+break=3`` (record output and
+tracker) turns every expected outcome around, and ``make unit`` fails unless
+each of these checks then fails. You can run the register file's phase sweeps
+deeper with ``+sweep=N``, which repeats them N times at new phases. The last run
+gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Outcome
+     - Last run
+   * - ``STATUS`` after a reset of every domain, pclk last
+     - 0x0000_01E0 in the first access, 0 after 10 pclk cycles
+   * - ``STATUS`` bits 5 to 8 as cclk, fck0, fck1 and rck leave reset in turn
+     - each bit clears alone, 6 to 8 pclk cycles after its domain
+   * - A write is answered with ``reg_rdata`` at 0
+     - 11 of 11 addresses, each in the second cycle
+   * - Counter read while cclk runs
+     - worst 6 of 12 cycles over 240 reads at 8 phases of cclk
+   * - Counter read in the cycle after a ``CLEAR`` or ``TIMEOUT`` write
+     - worst 8 of 12 cycles over 48 reads
+   * - Counter read in the first cycle after a pclk reset
+     - worst 15 of 16 cycles over 96 reads at 8 phases
+   * - Counter read while cclk is in reset
+     - 0 in the third cycle, 32 of 32 reads
+   * - Counter read across the end of a cclk reset
+     - 0 returned at the latest in the fourth pclk cycle after the rise, over
+       192 reads
+   * - Counter read in the first pclk cycle after ``cclk_rst_n`` rises
+     - worst 13 cycles over 256 reads, 4 reads above 12 (miss)
+   * - Counter read while cclk is stopped outside reset
+     - held in 8 of 8 reads, answered within 3 cycles once cclk runs
+   * - Saturated counter cleared in the cycle of an event
+     - restarts at the event's count (1 and 3)
+   * - Settings cut by a cclk or lane reset
+     - sent again after 24 cclk and 36 lane resets, 4 and 11 of them in flight
+   * - ``CLEAR`` bits cut by a cclk reset
+     - not sent again, 12 resets, 12 of them in flight
+   * - ``LOCK_LOSSES`` and a lane reset while locked
+     - 0 counted, against 1 for a real loss on each lane
+   * - Order of the first records after a cclk reset
+     - reverse first in 16 resets at rest and in mid-traffic
+   * - A discarded record counts as sent
+     - in both directions
+   * - Record enable set in the middle of a discarded record
+     - rest discarded and next record sent, at each of 6 beats, both directions
+   * - ``TIMEOUT`` lowered to or below the time waited
+     - released 9 cycles later in 4 of 4 cases. Raised from 1 to 3, it releases
+       the number 779 cycles after its copy, and 0 holds the number.
 
 Layout
 ------
