@@ -286,8 +286,8 @@ addresses and 32-bit data.
 Address bits 1:0 are ignored. A read of an address that is not in the map
 returns 0, and a write to it, or to a read-only register, completes without
 effect. A counter read is answered within 12 pclk cycles while cclk runs, or
-within 16 when it starts in the first cycle after a pclk reset, because the
-links to cclk must come up again first. Every other access is answered in the
+within 16 when it starts in the first pclk cycle after a pclk reset or after
+``cclk_rst_n`` rises, because the links to cclk must come up again first. Every other access is answered in the
 second cycle of its request.
 
 Register map

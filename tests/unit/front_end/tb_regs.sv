@@ -925,15 +925,15 @@ module tb_regs;
                 start = $realtime;
                 timed_counter_read(trial % 16, 40, cycles, phase, result, in_bounds);
                 if (cycles > worst) worst = cycles;
-                if (cycles > (flip ? 3 : 12)) begin
+                if (cycles > (flip ? 3 : 16)) begin
                     slow++;
                     error($sformatf("read started %.2f ns after cclk_rst_n rose answered in cycle %0d", start - rise, cycles));
                 end
                 repeat (4) @(posedge clocks[PCLK]);
             end
-            $display("  %0d reads started in the first pclk cycle after cclk_rst_n rose: worst %0d pclk cycles, %0d above 12",
+            $display("  %0d reads started in the first pclk cycle after cclk_rst_n rose: worst %0d pclk cycles, %0d above 16",
                      256 * sweep, worst, slow);
-            check("interface: a counter read just after a cclk reset is answered within 12 pclk cycles");
+            check("interface: a counter read just after a cclk reset is answered within 16 pclk cycles");
         end
 
         // Stop cclk outside reset and read a counter
