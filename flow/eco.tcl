@@ -35,7 +35,8 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
     # Hold at every scan input, whose port paths have no minimum delay outside
-    foreach port [lsort -dictionary [get_full_name [get_ports scan_in*]]] {
+    set ports [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
+    foreach port $ports {
         set paths [find_timing_paths -path_delay min -corner fast -from [get_ports $port]]
         if {[llength $paths]} {
             puts [format "eco: hold at FF from %-12s %7.1f ps to %s" $port [get_property [lindex $paths 0] slack] \
