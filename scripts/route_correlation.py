@@ -13,7 +13,9 @@ def read_slacks(path):
             fields = line.split()
             if len(fields) != 2:
                 raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
-            slacks[fields[0]] = float(fields[1])
+            # Keep the worst path group of an endpoint that several clocks reach
+            slack = float(fields[1])
+            slacks[fields[0]] = min(slack, slacks.get(fields[0], slack))
     if not slacks:
         raise ValueError(f"{path}: no endpoints")
     return slacks
