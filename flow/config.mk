@@ -66,6 +66,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Repair
 # Hold keeps 10 ps in hand, since a block's hold reads 4 to 6 ps worse in flat timing at the chip.
 export HOLD_SLACK_MARGIN = 10
+# Setup margin at global route, from the routed correlation of closure run H: the worst routed endpoint kept
+# +5.5 ps of the +10.4 ps that global route's repair left, and the worst 100 routed endpoints lost 5.6 ps (median).
 export SETUP_SLACK_MARGIN = 10
 # Repair slew and load with a fifth in hand: after repair on global routes, routed wires left 11 pins up to 7 ps
 # over the 320 ps limit.

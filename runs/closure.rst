@@ -189,3 +189,114 @@ The adjustment took a fifth of the violations away but not the time of the
 first pass. Most of what is left is end-of-line keep-out and rechecks on M2,
 next to the cells' pins, which the adjustment does not reach. Run G was stopped
 at the start of its second pass, so it gave no routed database either.
+
+Run H: make signoff from a clean checkout
+=========================================
+
+Run H is ``make signoff THREADS=12`` in a fresh clone of commit 225e9bf with an
+empty build folder, alone on the machine apart from light checks. Up to the
+clock tree it repeated run F exactly, and its global route repeated run G's
+(118 hold buffers, no overflow).
+
+Detailed routing finished, the first time for the current design. It took
+9,254 s (peak 32 GB) and converged in seven passes::
+
+    pass   0      1      2      3      4      5      6
+    left   21,429 2,900  2,098  57     2      2      0
+
+The first two passes, over the whole block, took 41 and 54 minutes; the later
+ones took minutes. Clean build C, on the RTL before the read-side change, had
+needed 3,156 s.
+
+The routed block, timed by the ECO stage on its extracted parasitics at both
+corners with the flow's constraints, had setup +5.5 ps at SS
+(``u_tracker.entry_state[53][0]``), hold +0.2 ps at FF (``scan_in[13]`` to
+``u_fwd1_rx.match_found[21]`` SI) and 13 slew misses, the worst 362 ps against
+320 ps at the select inverters of the clock muxes, on the ``test_mode`` net.
+
+The ECO stage then stopped in its first report::
+
+    [ERROR STA-2204] get_property _90aa31ff49560000_p_Port ... is not an object.
+    Error: eco.tcl, 46 STA-2204
+
+``get_full_name`` was given the whole list of ``scan_in`` ports as one object.
+Commit 02f22e5 names the ports one at a time, and ``make signoff`` was started
+again in the same folder, so that it took the routed database as it stood and
+went on with the ECO stage.
+
+Setup margin at global route
+----------------------------
+
+``make route-correlation`` compared the setup slack of every endpoint at global
+route (5_1_grt.odb, routed again globally with the flow's adjustments) with the
+routed block (6_final.odb with its SPEF), at SS with the flow's constraints.
+Its first reading was wrong: 3,091 endpoints are reached by more than one clock,
+and the script kept the last path group it read for each. It now keeps the
+worst one. The figures, in ps (loss is global-route slack minus routed slack):
+
+=========================  ======  ======  ===============  =======  ========
+Endpoints                  Mean    Median  90th percentile  Largest  Smallest
+=========================  ======  ======  ===============  =======  ========
+Worst 100 routed           +3.5    +5.6    +26.7            +45.0    -22.4
+Worst 100 at global route  -24.2   -25.4   -9.3             +20.1    -59.2
+Worst 1,000 routed         -12.1   -13.6   +8.5             +45.0    -59.2
+=========================  ======  ======  ===============  =======  ========
+
+The worst routed endpoint kept +5.5 ps, against +10.4 ps at the end of global
+route's repair, and the worst endpoints at global route gained 24 ps on
+average once routed. The endpoints that lost most had started with more than
+the margin in hand. The setup margin at global route therefore stays at 10 ps:
+with it the routed block met setup at the flow's view by 5.5 ps, and the ECO
+stage repairs what extraction shows. Both sides were timed without the
+clock-tree setting of the port budgets (``::clock_tree_built``), so the port
+endpoints compare ideal budgets; the worst 100 routed endpoints are all
+register to register.
+
+The cclk tree once routed
+-------------------------
+
+``scripts/clock_tree.py`` on the routed block (before the ECO stage), rising
+edge from the clock port, in ps:
+
+======  ======  =========  ======  ========  ======  ======
+Corner  Clock   Registers  Macros  Earliest  Latest  Skew
+======  ======  =========  ======  ========  ======  ======
+SS      cclk    9,936      15      246       368     80
+SS      fck0    507        0       152       203     26
+SS      fck1    507        0       155       191     8
+SS      rck     507        0       169       209     12
+SS      pclk    246        0       194       265     38
+FF      cclk    9,936      15      151       233     58
+FF      fck0    507        0       89        115     12
+FF      fck1    507        0       90        113     7
+FF      rck     507        0       98        120     6
+FF      pclk    246        0       113       167     36
+======  ======  =========  ======  ========  ======  ======
+
+cclk misses the 350 ps limit by 18 ps at SS. The latest sinks are the clock
+pins of reorder-buffer banks 1 and 5 (368.5 and 368.1 ps), then banks 3 and 7
+(356 and 357 ps) and the tracker's ``queued_slot`` registers (357.6 ps); 1,810
+sinks arrive after 340 ps. The whole tree is late, not one branch: run E's
+estimate on the same tree was 166 to 246 ps. ``scripts/clock_wires.py`` on the
+routed DEF shows where the delay comes from. Of the 9,986 um of cclk clock
+wire, 17.8% lies on M2 and 27.4% on M3, whose resistance per um is 2.4 and 1.9
+times that of M5, on which the tree step estimates its wires:
+
+=====  =======  =====
+Layer  um       Share
+=====  =======  =====
+M2     1,774    17.8%
+M3     2,733    27.4%
+M4     2,457    24.6%
+M5     2,579    25.8%
+M6     331      3.3%
+M7     113      1.1%
+=====  =======  =====
+
+The flow sets the signal layers (M2 to M7) but no clock layers, so global route
+treats the clock nets as signals. The fix planned for the next run is a clock
+layer range from M4 up in the global-route hook, so that the routed tree
+matches the estimate that it was built to. A trial at global route on run H's
+tree read the same arrivals with and without the setting (733.6 ps, which is
+not a propagated figure), so that trial measured nothing and the fix has not
+been judged yet.

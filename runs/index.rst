@@ -109,6 +109,15 @@ and cells are the standard cells at synthesis.
      - 21,429 after the first pass
      - n.m.
      - 76,856
+   * - :doc:`closure` run H (make signoff, clean checkout of 225e9bf)
+     - detailed routing, then the ECO stage
+     - +5.5 (routed, flow's view)
+     - 0
+     - +0.2 (routed, flow's view)
+     - 0
+     - 0 routing violations
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

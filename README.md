@@ -37,8 +37,8 @@ typical-only, so every figure that rests on them is an estimate.
 | hold, functional, FF | at least 0 | -4.6 ps, 1 endpoint (`scan_in[14]` to `u_rev_rx.pin_data[28]` SI) | sign-off, clean build C | open |
 | hold, functional, SS and TT | at least 0 | +4.4 ps, +1.1 ps | sign-off, clean build C | closed |
 | setup and hold, shift, SS/TT/FF | at least 0 | setup +4,850 ps, hold +5.4 ps (FF), removal +22.7 ps (FF) | sign-off, clean build C | closed |
-| cclk insertion delay, pin to flop or macro | at most 350 ps | 247 to 345 ps SS, 152 to 219 ps FF | `make clock-tree`, clean build C | closed |
-| lane clocks insertion delay | at most 350 ps | fck0 193, fck1 221, rck 202 ps SS (latest sink) | `make clock-tree`, clean build C | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps | 246 to 368 ps SS, 151 to 233 ps FF (clean build C: 247 to 345 ps SS) | `make clock-tree`, closure run H before its ECO stage | open |
+| lane clocks insertion delay | at most 350 ps | fck0 203, fck1 191, rck 209 ps SS (latest sink) | `make clock-tree`, closure run H before its ECO stage | closed |
 | skew within each domain | at most 80 ps | cclk 57 ps SS, lanes 11 to 28 ps, pclk 23 ps | `make clock-tree`, clean build C | closed |
 | Gray pointer buses, per bit | at most 800 ps | 154 to 334 ps launch clock to D, SS | `make gray-bus`, clean build C | closed |
 | Gray pointer buses, bit to bit | at most 300 ps | 44 ps worst (`u_fwd1_eb.u_read_pointer_sync`, SS) | `make gray-bus`, clean build C | closed |
@@ -65,44 +65,43 @@ synthesis, which the block passes.
 
 ## What is open
 
-The block is **not signed off**. The only routed block is clean build C, on the
-RTL of commit 1c1d1de, and the table above gives its figures. Its full
-sign-off ended `SIGNOFF OPEN` with `rtl` and `slack` open, and
-`runs/signoff.csv` holds its recorded figures. The design on main has changed
-since then, for the misses of that run, and has been taken through global
-route but not yet through detailed routing ([closure runs](runs/closure.rst)):
+The block is **not signed off**. The sign-off figures in the table are from
+clean build C, on the RTL of commit 1c1d1de, whose full sign-off ended
+`SIGNOFF OPEN` with `rtl` and `slack` open; `runs/signoff.csv` holds its
+recorded figures. The design on main has changed since then for the misses of
+that run. Closure run H ([closure runs](runs/closure.rst)), a clean
+`make signoff` of commit 225e9bf, is the first routed block of the current
+design:
 
-- Setup at SS, -26.1 ps at `u_core.fix_mask[60]` in clean build C. The RTL
-  change of commit 9ad9c80 gave those paths +235.1 ps at placement, against
-  +55.4 ps before ([read slot](runs/read_slot.rst)). On the new RTL, global
-  route starts its repair from -37.5 ps at `u_tracker.copy_freed` and ends at
-  its 10 ps margin. Whether routed wires keep it is not yet known.
-- Setup lost between global route and routing. The measure of the worst 100
-  endpoints (`make route-correlation`) is written but has no routed run of the
-  current design to read yet, so the setup margin at global route stays at the
-  10 ps of clean build C.
-- Hold at FF, -4.6 ps from `scan_in[14]` in clean build C. The ECO stage now
-  repairs hold on extracted parasitics at both corners and reports the hold
-  slack from every `scan_in` bit, before and after.
-- The ECO stage (`make eco`, `flow/eco.tcl`) is part of `make signoff` and has
-  not completed on any routed database yet. It now strips the wires of the
-  cells beside each change and retries routing at any pin left without an
-  access point (DRT-1231), and strips every signal wire after three attempts.
-- Detailed routing of the current design was slow in run F (26,784 violations
-  after the first pass, 22,000 of them on M2 and M3). Global route now keeps
-  signal wires off M2 and M3. On the same clock tree (run G) the first pass
-  then left 21,429 violations, in the same 41 minutes, and no run of the
-  current design has finished detailed routing yet.
-- The cclk insertion delay was 345 ps at SS in clean build C, against 350 ps.
-  The latest sinks are the bulk of the tree, padded by the tree builder's
-  delay buffers at the clock gates; nothing has been taken back yet.
+- Detailed routing converged to no violation in seven passes and 9,254 s.
+- On its extracted parasitics, with the flow's constraints, setup was +5.5 ps
+  at SS and hold +0.2 ps at FF before the ECO stage. The setup miss of clean
+  build C at `u_core.fix_mask[60]` is gone: those paths had +235.1 ps at
+  placement after the RTL change ([read slot](runs/read_slot.rst)).
+- Setup margin at global route. `make route-correlation` on run H measured
+  the loss of the worst 100 routed endpoints (median 5.6 ps, 90th percentile
+  26.7 ps); the worst routed endpoint kept +5.5 ps of global route's +10.4 ps,
+  so the margin stays at 10 ps, now with that measurement as its reason.
+- cclk insertion delay is **over its limit** in run H: 368 ps at SS against
+  350 ps, at the clock pins of reorder-buffer banks 1 and 5, with 1,810 sinks
+  after 340 ps. The whole routed tree is about 110 ps later than the tree step's
+  estimate, and 45% of its wire lies on M2 and M3, since the flow gives global
+  route no clock layers. A clock layer range from M4 up is the next fix; it has
+  not been judged yet.
+- The ECO stage stopped in run H on a Tcl error in its first report (fixed in
+  commit 02f22e5) and was started again on the same routed database. Before
+  repair it found 13 slew misses (362 ps at worst, against 320 ps, on the
+  `test_mode` net) and 119 hold endpoints under its 10 ps margin, and added 6
+  slew buffers and 117 hold buffers; its incremental route of 2,696 nets was
+  still running when this was written, so no sign-off of run H is recorded.
 - Hand-off views (`make views`, `make views-check`) are built and read back
   only on a global-route database. There the models' clock-to-output on the
   scan outputs was up to 22.1 ps earlier than flat timing, so
   `make views-check` fails (row `views_check` in `signoff/pending`).
-- `signoff/pending` holds only that row now. The `rtl` and `slack` rows and the
-  cell-count row were taken out for the changes above, so the next full
-  sign-off shows what stays open.
+- Release 1.0 has not been made: it needs a sign-off with nothing open.
+- Outcomes of the interface document that were untested are now unit checks
+  (`make unit`), and `make interface-check` compares the document's ports,
+  registers and counters with the RTL (outside CI).
 
 ## RTL freeze
 
@@ -122,6 +121,21 @@ line of clean build C:
 The outline was fixed at the same time: the flow settings give the core of
 clean build C (148.176 x 222.48 um), so RTL changes no longer move it, and the
 starting utilization is still checked against 54% within one point.
+
+## Release
+
+Release 1.0 is the state that chip integration takes: the RTL, constraints,
+flow and sign-off configuration of one commit, and the hand-off views built
+from its routed block. No release has been made yet, because a release run
+(`signoff run signoff/dendera_tap.toml --release`) passes only with nothing
+open, and the cclk insertion delay and the views' read-back are open.
+
+To rebuild a release from a clean checkout with an empty `build/`, run
+`make signoff` (flow, ECO stage, sign-off, target scripts and views), then
+`make views` if the views are wanted on their own, then
+`signoff run signoff/dendera_tap.toml --release`. On 12 threads the flow
+takes about 4.5 hours, of which detailed routing is 2.6 hours (closure run H);
+run it alone on the machine, since detailed routing holds 32 GB.
 
 ## Tools
 
