@@ -134,8 +134,9 @@ To rebuild a release from a clean checkout with an empty `build/`, run
 `make signoff` (flow, ECO stage, sign-off, target scripts and views), then
 `make views` if the views are wanted on their own, then
 `signoff run signoff/dendera_tap.toml --release`. On 12 threads the flow
-takes about 4.5 hours, of which detailed routing is 2.6 hours (closure run H);
-run it alone on the machine, since detailed routing holds 32 GB.
+took 3.6 hours to the routed block in closure run H, 2.6 of them in detailed
+routing, before the ECO stage; run it alone on the machine, since detailed
+routing holds 32 GB.
 
 ## Tools
 
