@@ -224,6 +224,80 @@ Commit 02f22e5 names the ports one at a time, and ``make signoff`` was started
 again in the same folder, so that it took the routed database as it stood and
 went on with the ECO stage.
 
+The ECO stage's second start
+----------------------------
+
+Before repair the stage reported setup +5.5 ps, hold +0.2 ps and the 13 slew
+misses. It added 6 buffers on 5 slew nets, swapped one cell's Vt for setup and
+inserted 117 hold buffers for the 119 endpoints under its 10 ps hold margin at
+either corner, 124 changed cells in all. It then stripped the wires of 249 nets
+on changed cells and of 2,447 more on the cells beside them, 2,696 nets. The
+incremental detailed route's first pass took 37 minutes over the whole block,
+as long as the full route's first pass, and left 6,835 violations::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing      473    748      0    338      0     61      0     20
+    Recheck              3    917      0    608      0    135      0     19
+    Short                0    493     35    773     10    335      7    151
+    eolKeepOut           0    522      0    345      0    291      0     51
+
+It could not have finished, with sign-off, targets and views after it, in the
+time that the run had left, so it was stopped at the start of its second pass, and
+sign-off, the target scripts and the views were run on the routed block without
+it. Two causes are visible. The neighbours' nets, stripped against a DRT-1231
+stop seen once before, are nine tenths of what was routed again, and the hold
+buffers lie at scan inputs all over the block, so every region has work. The
+hold margin of 10 ps added 117 buffers where sign-off found one endpoint under
+0 ps, by 0.8 ps. The next attempt strips only the nets of changed cells, leaves
+the neighbours to the retry on DRT-1231, and repairs hold with a margin taken
+from sign-off's hold against the flow's on this block (+0.2 ps in the flow and
+-0.8 ps in sign-off at FF, on the same endpoint).
+
+Sign-off of the routed block
+----------------------------
+
+``signoff run signoff/dendera_tap.toml -j 12 -D results=.../base`` on run H's
+routed block, before the ECO stage (1,700 s). The clone had no lock folder
+beside it, so ``lock`` was not applicable there; ``signoff lock`` passes in the
+repository. The run ended::
+
+    SIGNOFF FAIL dendera_tap (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``rtl`` passes now, with the reverse tag's constant bits driven where the tag is
+built, and so do routing (0 violations, 0 opens of 81,097 nets), DRC, LVS,
+clocks, crossings, the static drop (VDD 0.677%, VSS 0.718%) and power
+(87.72 mW, workload at TT). The misses:
+
+* ``fail hold/func/FF: -0.000764 ns (at least 0), scan_in[13] to u_fwd1_rx.match_found[21]$_DFF_P_/SI``,
+  one endpoint of 24,497.
+* ``fail slew/func/SS: 13 pins over; worst u_fck0_mux.u_select_inv/A 0.3622 ns (at most 0.32)``,
+  the ``test_mode`` net, in both modes.
+* ``record``: the figures moved from clean build C (setup slack now +5.5 ps,
+  recorded -26.1 ps; 49,279 timed endpoints against 48,187).
+
+Both timing misses are what the ECO stage repairs. Worst paths (slack in ps):
+
+======  ======  ========  ==================================================================
+Mode    Corner  Check     Worst path
+======  ======  ========  ==================================================================
+func    SS      setup     +5.5, ``u_tracker.copy_active`` to ``u_tracker.entry_state[53][0]``
+func    TT      setup     +137.8, ``rec_ready`` to ``rec_data[13]``
+func    FF      setup     +201.3, ``rec_ready`` to ``rec_data[13]``
+func    SS      hold      +5.9, ``scan_in[13]`` to ``u_fwd1_rx.match_found[21]`` SI
+func    TT      hold      +4.1, same path
+func    FF      hold      -0.8, same path
+shift   SS      setup     +4,818.5, ``cclk_rst_n`` to ``u_regs.core_config[24]``
+shift   FF      hold      +1.1, ``u_rev_eb.u_write_pointer_sync.q[2]`` to ``u_fwd_decoder.u_core.u_chien.base_3[3]`` SI
+shift   FF      removal   +10.2, ``pclk_rst_n`` to ``u_pclk_rst_sync.stage2``
+======  ======  ========  ==================================================================
+
+The project's target scripts on the same block (``make -k targets``) passed,
+except the clock trees (cclk 368 ps, above). The views built from it
+(``make views VIEWS_RESULTS=.../base``) read back with the scan outputs'
+clock-to-output up to 10.6 ps (SS) and 12.0 ps (FF) later in the models than in
+flat timing (``scan_out[15]``), against 3 ps, so ``make views-check`` still
+fails; on the global-route database it had been 20.4 and 22.1 ps.
+
 Setup margin at global route
 ----------------------------
 

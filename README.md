@@ -22,38 +22,40 @@ The [flow runs](runs/index.rst) say what each run decided.
 
 ## Targets and results
 
-Figures are from the runs named beside them, on the RTL of commit 1c1d1de with
-`FWD_RS_SYMBOLS` = 4. The routed block is *clean build C* of the
-[full pass](runs/full_pass.rst), built from an empty build folder with the flow
-as committed. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with
-5% OCV and the specification's uncertainty. The block is one flat level, so its
-flat timing in sign-off is the sign-off timing. The macro views are
-typical-only, so every figure that rests on them is an estimate.
+Figures are from the runs named beside them. Most come from *closure run H*
+([closure runs](runs/closure.rst)), a clean `make signoff` of commit 225e9bf on
+the current RTL, run through sign-off on its routed block before the ECO stage,
+which was stopped (see below). Rows still naming clean build C come from the
+[full pass](runs/full_pass.rst) on the RTL of commit 1c1d1de. Timing is at SS
+(0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's
+uncertainty. The block is one flat level, so its flat timing in sign-off is the
+sign-off timing. The macro views are typical-only, so every figure that rests
+on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | -26.1 ps, 40 endpoints (`u_fwd_decoder.mem_read_slot[1]` to `fix_mask[60]`) | sign-off, clean build C | open |
-| setup, functional, TT and FF | at least 0 | +174.5 ps, +242.6 ps | sign-off, clean build C | closed |
-| hold, functional, FF | at least 0 | -4.6 ps, 1 endpoint (`scan_in[14]` to `u_rev_rx.pin_data[28]` SI) | sign-off, clean build C | open |
-| hold, functional, SS and TT | at least 0 | +4.4 ps, +1.1 ps | sign-off, clean build C | closed |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,850 ps, hold +5.4 ps (FF), removal +22.7 ps (FF) | sign-off, clean build C | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +5.5 ps (`u_tracker.copy_active` to `u_tracker.entry_state[53][0]`); clean build C: -26.1 ps at `fix_mask[60]` | sign-off, closure run H before its ECO stage | closed |
+| setup, functional, TT and FF | at least 0 | +137.8 ps, +201.3 ps | sign-off, closure run H before its ECO stage | closed |
+| hold, functional, FF | at least 0 | -0.8 ps, 1 endpoint (`scan_in[13]` to `u_fwd1_rx.match_found[21]` SI) | sign-off, closure run H before its ECO stage | open |
+| hold, functional, SS and TT | at least 0 | +5.9 ps, +4.1 ps | sign-off, closure run H before its ECO stage | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,818 ps, hold +1.1 ps (FF), removal +10.2 ps (FF) | sign-off, closure run H before its ECO stage | closed |
 | cclk insertion delay, pin to flop or macro | at most 350 ps | 246 to 368 ps SS, 151 to 233 ps FF (clean build C: 247 to 345 ps SS) | `make clock-tree`, closure run H before its ECO stage | open |
 | lane clocks insertion delay | at most 350 ps | fck0 203, fck1 191, rck 209 ps SS (latest sink) | `make clock-tree`, closure run H before its ECO stage | closed |
-| skew within each domain | at most 80 ps | cclk 57 ps SS, lanes 11 to 28 ps, pclk 23 ps | `make clock-tree`, clean build C | closed |
+| skew within each domain | at most 80 ps | cclk 80 ps SS, lanes 8 to 26 ps, pclk 38 ps | `make clock-tree`, closure run H before its ECO stage | closed, at the limit |
 | Gray pointer buses, per bit | at most 800 ps | 154 to 334 ps launch clock to D, SS | `make gray-bus`, clean build C | closed |
 | Gray pointer buses, bit to bit | at most 300 ps | 44 ps worst (`u_fwd1_eb.u_read_pointer_sync`, SS) | `make gray-bus`, clean build C | closed |
 | outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, clean build C | closed |
 | starting utilization | 54% | 53.9% at the floorplan, 56.2% placed | `make utilization`, clean build C | closed |
 | routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, clean build C | closed |
 | SLVT share | at most 35% of cells | 2.8% | `make slvt`, clean build C | closed |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.68%, VSS 0.72% (estimates: macro power from the specification) | sign-off, clean build C | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.718% (estimates: macro power from the specification) | sign-off, closure run H before its ECO stage | closed |
 | release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist of `make synth` | `make latency`, `make latency-netlist` | closed |
-| clock slew, slew, capacitance | sign-off limits | clock slew 42.9 ps TT (60), slew 299 ps SS (320) | sign-off, clean build C | closed |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations | sign-off, clean build C | closed |
-| scan | 16 chains, each in one domain | 16 chains, 11,421 flops, flushed | `make scan-flush`, clean build C | closed |
+| clock slew, slew, capacitance | sign-off limits | clock slew 50.0 ps TT (60); slew 362 ps SS (320) at 13 pins of the `test_mode` net | sign-off, closure run H before its ECO stage | open |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, closure run H before its ECO stage | closed |
+| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, closure run H before its ECO stage | closed |
 | no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist` | closed |
-| power (workload, TT) | none given | 86.8 mW (estimate: macro power from Liberty and the specification) | sign-off, clean build C | measured |
-| cells | about 50,000 planned, corrected to 75,288 | 76,447 at synthesis | sign-off size, clean build C | closed |
+| power (workload, TT) | none given | 87.72 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run H before its ECO stage | measured |
+| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run H | closed |
 
 The requirements plan about 50,000 cells. The specification corrected that
 planned size to 75,288 cells, the first synthesis of the whole block (run
@@ -65,13 +67,18 @@ synthesis, which the block passes.
 
 ## What is open
 
-The block is **not signed off**. The sign-off figures in the table are from
-clean build C, on the RTL of commit 1c1d1de, whose full sign-off ended
-`SIGNOFF OPEN` with `rtl` and `slack` open; `runs/signoff.csv` holds its
-recorded figures. The design on main has changed since then for the misses of
-that run. Closure run H ([closure runs](runs/closure.rst)), a clean
-`make signoff` of commit 225e9bf, is the first routed block of the current
-design:
+The block is **not signed off**. Closure run H ([closure runs](runs/closure.rst)),
+a clean `make signoff` of commit 225e9bf, gave the first routed block of the
+current design. Its sign-off, run on the routed block before the ECO stage,
+ended:
+
+    SIGNOFF FAIL dendera_tap (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+`rtl` now passes, and setup passes at every corner. The two timing misses
+(hold -0.8 ps at one scan input, slew on the `test_mode` net) are what the ECO
+stage repairs, and `record` fails because the figures moved from clean build C
+(`runs/signoff.csv` still holds clean build C's). `lock` was not applicable in
+that clone, which had no lock folder beside it; `signoff lock` passes here.
 
 - Detailed routing converged to no violation in seven passes and 9,254 s.
 - On its extracted parasitics, with the flow's constraints, setup was +5.5 ps
@@ -89,15 +96,18 @@ design:
   route no clock layers. A clock layer range from M4 up is the next fix; it has
   not been judged yet.
 - The ECO stage stopped in run H on a Tcl error in its first report (fixed in
-  commit 02f22e5) and was started again on the same routed database. Before
-  repair it found 13 slew misses (362 ps at worst, against 320 ps, on the
-  `test_mode` net) and 119 hold endpoints under its 10 ps margin, and added 6
-  slew buffers and 117 hold buffers; its incremental route of 2,696 nets was
-  still running when this was written, so no sign-off of run H is recorded.
-- Hand-off views (`make views`, `make views-check`) are built and read back
-  only on a global-route database. There the models' clock-to-output on the
-  scan outputs was up to 22.1 ps earlier than flat timing, so
-  `make views-check` fails (row `views_check` in `signoff/pending`).
+  commit 02f22e5) and was started again on the same routed database. It added
+  6 slew buffers and 117 hold buffers, stripped 2,696 nets (2,447 of them only
+  because their cells stood beside a changed one), and its incremental route's
+  first pass took 37 minutes and left 6,835 violations. It was stopped there,
+  and sign-off was run on the routed block without it, so the ECO stage has
+  still not completed on a routed block. The next attempt strips only the changed cells'
+  nets and takes its hold margin from sign-off's hold on this block.
+- Hand-off views built from run H's routed block read back with the scan
+  outputs' clock-to-output up to 10.6 ps (SS) and 12.0 ps (FF) off flat timing
+  (`scan_out[15]`), against a 3 ps tolerance, so `make views-check` fails (row
+  `views_check` in `signoff/pending`); on the global-route database it had
+  been 20.4 and 22.1 ps.
 - Release 1.0 has not been made: it needs a sign-off with nothing open.
 - Outcomes of the interface document that were untested are now unit checks
   (`make unit`), and `make interface-check` compares the document's ports,
