@@ -145,6 +145,82 @@ def supply_pins(model):
         handle.write(text)
 
 
+def output_arcs(model):
+    """Each output's capacitance and its clock-to-output and combinational arcs with their load axis."""
+    with open(model) as handle:
+        text = handle.read()
+    arcs = []
+    for pin in re.finditer(r'^    pin\("([^"]+)"\) \{\n\s*direction : output;\n\s*capacitance : ([\d.]+);\n(.*?)^    \}',
+                           text, re.M | re.S):
+        for group in re.finditer(r'related_pin : "([^"]+)";\n(?:\s*timing_sense : \w+;\n)?\s*timing_type : (\w+);'
+                                 r'\n\s*cell_rise\(\w+\) \{\n\s*index_1\("([^"]+)"\);', pin.group(3)):
+            related, kind, axis = group.groups()
+            if kind not in ("rising_edge", "combinational"):
+                raise RuntimeError(f"{os.path.basename(model)}: {pin.group(1)} has a {kind} arc")
+            arcs.append({"port": pin.group(1), "capacitance": float(pin.group(2)), "related": related, "kind": kind,
+                         "axis": [float(value) for value in axis.split(",")]})
+    return arcs
+
+
+def output_loads(arc):
+    """The external loads of an arc's table: none, then the driving cell's own axis."""
+    return [0.0] + arc["axis"][1:]
+
+
+def interpolate(points, x):
+    (x1, y1), (x2, y2) = next(((a, b) for a, b in zip(points, points[1:]) if x <= b[0]), points[-2:])
+    return y1 + (y2 - y1) * (x - x1) / (x2 - x1)
+
+
+def retime_outputs(model, arcs, timed, signed_load):
+    """Replace each output arc's tables by the flat block's arrival and slew at the port.
+
+    write_timing_model times the port without its external load and adds the load through the driving cell's table
+    alone, so the wire between the output buffer and the pin is timed as if the load sat at the buffer. Where that
+    wire is long, the arc came out early and its slew sharp. The new index is the pin's capacitance plus each load.
+    """
+    with open(model) as handle:
+        text = handle.read()
+    moved = []
+    for arc in arcs:
+        steps = timed[(arc["port"], arc["related"])]
+        index = [arc["capacitance"] + load for load in output_loads(arc)]
+        tables = {}
+        for edge in ("rise", "fall"):
+            arrivals = [step[edge][0] for step in steps]
+            if any(later < earlier - 0.01 for earlier, later in zip(arrivals, arrivals[1:])):
+                raise RuntimeError(f"{os.path.basename(model)}: {arc['port']} {edge} arrival falls with load: "
+                                   f"{', '.join(f'{value:.2f}' for value in arrivals)}")
+            tables[f"cell_{edge}"] = arrivals
+            tables[f"{edge}_transition"] = [step[edge][1] for step in steps]
+        pin = re.search(r'^    pin\("' + re.escape(arc["port"]) + r'"\) \{\n.*?^    \}', text, re.M | re.S)
+        block = re.compile(r'^      timing\(\) \{\n\s*related_pin : "' + re.escape(arc["related"]) + r'";\n.*?^      \}',
+                           re.M | re.S).search(text, pin.start(), pin.end()) if pin else None
+        if not block:
+            raise RuntimeError(f"{os.path.basename(model)}: no arc {arc['related']} to {arc['port']}")
+        old = re.search(r'cell_rise\(\w+\) \{\n\s*index_1\("([^"]+)"\);\n\s*values\("([^"]+)"\);', block.group(0))
+        old_points = list(zip((float(value) for value in old.group(1).split(",")),
+                              (float(value) for value in old.group(2).split(","))))
+        load = arc["capacitance"] + signed_load[arc["port"]]
+        moved.append((interpolate(list(zip(index, tables["cell_rise"])), load) - interpolate(old_points, load),
+                      arc["port"]))
+
+        def table(match):
+            values = ",".join(f"{value:.5f}" for value in tables[match.group(2)])
+            axis = ",  ".join(f"{value:.5f}" for value in index)
+            return f'{match.group(1)}index_1("{axis}");{match.group(3)}values("{values}");'
+        group = re.sub(r'((cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{\n\s*)index_1\("[^"]+"\);'
+                       r'(\n\s*)values\("[^"]+"\);', table, block.group(0))
+        if group.count("index_1") != 4 or group == block.group(0):
+            raise RuntimeError(f"{os.path.basename(model)}: {arc['port']} lacks its four tables")
+        text = text[:block.start()] + group + text[block.end():]
+    with open(model, "w") as handle:
+        handle.write(text)
+    worst = max(moved, key=lambda item: abs(item[0]))
+    print(f"views: {os.path.basename(model)}: {len(arcs)} output arcs re-timed at {len(output_loads(arcs[0]))} loads, "
+          f"the rise at the signed-off load moves by up to {worst[0]:+.1f} ps ({worst[1]})")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off views of a routed result folder.")
     parser.add_argument("results", help="folder with 6_final.odb, .spef, .gds and .v")
@@ -237,6 +313,51 @@ def main():
                 files.append({"name": name, "kind": "timing model", "mode": mode, "corner": label})
         for job in jobs:
             job.result()
+
+    # Time every output arc in the flat block at each load of its table
+    runs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for corner, (label, _) in CORNERS.items():
+            liberty = " ".join(sta_session.liberty_files(corner))
+            for mode in MODES:
+                model = os.path.join(out, f"dendera_tap_{mode}_{label}.lib")
+                model_sdc = os.path.join(work, f"dendera_tap_{mode}_{label}.model.sdc")
+                with open(model_sdc) as handle:
+                    constraints = handle.read()
+                if re.search(r"^create_clock .*-waveform", constraints, re.M):
+                    raise RuntimeError(f"{os.path.basename(model_sdc)}: a clock waveform other than a rise at 0")
+                signed_load = {port: float(load) for load, port in re.findall(
+                    r"^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]", constraints, re.M)}
+                arcs = output_arcs(model)
+                counts = {len(output_loads(arc)) for arc in arcs}
+                if len(counts) != 1:
+                    raise RuntimeError(f"{os.path.basename(model)}: output tables of {sorted(counts)} loads")
+                futures = []
+                for step in range(counts.pop()):
+                    loads = os.path.join(work, f"outputs_{mode}_{label}_{step}.tsv")
+                    with open(loads, "w") as handle:
+                        for arc in arcs:
+                            handle.write(f"{arc['port']}\t{arc['related']}\t{arc['kind']}\t{output_loads(arc)[step]:.5f}\n")
+                    arrivals = os.path.join(work, f"arrivals_{mode}_{label}_{step}.tsv")
+                    futures.append((arrivals, pool.submit(
+                        session, "views_outputs.tcl", f"outputs_{mode}_{label}_{step}.log", VIEWS_LIBERTY=liberty,
+                        VIEWS_MODEL_SDC=model_sdc, VIEWS_LOADS=loads, VIEWS_ARRIVALS=arrivals)))
+                runs.append((model, arcs, signed_load, futures))
+        for model, arcs, signed_load, futures in runs:
+            timed = {}
+            for arrivals, future in futures:
+                future.result()
+                found = {}
+                with open(arrivals) as handle:
+                    for line in handle:
+                        port, related, edge, arrival, slew = line.rstrip("\n").split("\t")
+                        found.setdefault((port, related), {})[edge] = (float(arrival), float(slew))
+                for arc in arcs:
+                    step = found.get((arc["port"], arc["related"]), {})
+                    if set(step) != {"rise", "fall"}:
+                        raise RuntimeError(f"{os.path.basename(arrivals)}: no rise and fall at {arc['port']}")
+                    timed.setdefault((arc["port"], arc["related"]), []).append(step)
+            retime_outputs(model, arcs, timed, signed_load)
     for entry in files:
         if entry["kind"] == "timing model":
             supply_pins(os.path.join(out, entry["name"]))
