@@ -31,13 +31,24 @@ foreach {port related kind} $arcs {
     set pin [get_ports $port]
     foreach edge {rise fall} {
         if {$kind eq "combinational"} {
-            set path [find_timing_paths -path_delay max -unconstrained -from [get_ports $related] -${edge}_to $pin]
+            set paths [find_timing_paths -path_delay max -unconstrained -from [get_ports $related] -${edge}_to $pin]
         } else {
-            set path [find_timing_paths -path_delay max -unconstrained -rise_from [dict get $clocks $related] \
-                          -${edge}_to $pin]
+            set paths [find_timing_paths -path_delay max -unconstrained -rise_from [dict get $clocks $related] \
+                           -${edge}_to $pin -endpoint_path_count 20 -group_path_count 20]
         }
-        if {[llength $path] != 1} {
-            error "outputs: $port $edge from $related has [llength $path] paths"
+
+        # Keep the latest path from a register for a clock arc
+        # An input timed on the same clock also reaches the port, and its path is no clock-to-output arc.
+        set path {}
+        foreach candidate $paths {
+            set start [get_full_name [get_property $candidate startpoint]]
+            if {$kind eq "combinational" || ![llength [get_ports -quiet $start]]} {
+                set path $candidate
+                break
+            }
+        }
+        if {$path eq ""} {
+            error "outputs: $port $edge from $related has no path in [llength $paths]"
         }
         set arrival [expr {[$path data_arrival_time] * 1e12}]
         if {$kind eq "combinational"} {
