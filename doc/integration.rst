@@ -130,6 +130,17 @@ The clock pins carry the insertion delay as ``min_clock_tree_path`` and
 that ``write_timing_model`` leaves ``set_timing_derate`` out, so the arcs are
 nominal, and that each output has one clock-to-output arc, the late one.
 
+``write_timing_model`` times each output with no load on its pin and adds your
+load through the table of the cell that drives the pin, as if the load sat at
+that cell. The wire from the output buffer to the pin is not in that table. On
+long output wires, as on the scan outputs of closure run H, the arcs came out up
+to 12 ps early, and the slew at ``scan_out[15]`` was 24 ps in the model against
+78 ps at the pin at SS. The views therefore time every output arc again in the
+flat block with its SPEF, once for each of the seven loads of the arc's table,
+and write the arrival and the slew at the pin. The first load is none and the
+others are the driving cell's own load axis, so each table starts at the pin's
+own capacitance.
+
 
 Reading the views back
 ======================
