@@ -156,6 +156,12 @@ without derates, as the models are written. The reset inputs are bounded by
 are not compared, nor are the unread ``reg_addr[1:0]``. The check is seen to
 fail with ``--inject tests/cases/checks/views_model_missing_arc.tcl``.
 
+On the views of closure run H before its ECO stage, with the output arcs timed
+again in the flat block, the check passes. The late clock-to-output of every
+model is within 0.2 ps of flat timing (``scan_out[14]`` at SS), where the
+arcs of ``write_timing_model`` alone were up to 12.0 ps early at
+``scan_out[15]`` at FF.
+
 The first views were built at commit ef790b8 from the global-route database of
 the current design, with parasitics estimated from the global routes, because
 no routed database was available then, so their layout and parasitics are not
