@@ -93,12 +93,13 @@ final:
 	$(ORFS) finish
 
 # Engineering change on the routed block (flow/eco.tcl), into the flow variant eco, then the final report and GDS
-# The stage runs alone at the pinned thread count: its detailed route holds the whole block in memory.
+# The stage runs alone at the pinned thread count: where it adds cells, its detailed route holds the whole block in
+# memory.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

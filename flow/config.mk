@@ -78,3 +78,12 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Engineering change on the routed block
+# Swaps aim at 5% under the slew limit and at the hold margin above. Cells are added only for a pin over the limit
+# or an endpoint under 3 ps of hold: on closure run H's routed block, sign-off read the worst hold endpoint 1.0 ps
+# below the flow's view of it (-0.8 against +0.2 ps).
+export ECO_MAX_SLEW = 320
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
+export ECO_HOLD_FLOOR = 3

@@ -1,9 +1,9 @@
-# Engineering change on the routed block: electrical and timing repair on extracted parasitics, then an
-# incremental route of the nets that the repair touched.
+# Engineering change on the routed block
+# Slew and hold are first repaired by flavour swaps, which keep every wire. Only what swaps cannot mend gets new or
+# resized cells and an incremental route of the nets whose pins changed or moved.
 #
 # Reads ECO_SOURCE (a routed .odb, with its .sdc and the .spef beside it), writes 6_1_fill.odb and .sdc in
-# RESULTS_DIR, from which the flow's final report and GDS steps run unchanged. Only new and resized cells move:
-# every other cell stays LOCKED through legalisation, and only nets with a changed or moved pin lose their wires.
+# RESULTS_DIR, from which the flow's final report and GDS steps run unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,189 +46,171 @@ proc eco_report {label} {
 }
 eco_report "before"
 
-# The cells as they stand, so that changes can be found afterwards
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# Swap flavours for slew, then for hold
+# Faster drivers go first, since they take hold from the paths through them. Hold swaps aim at the flow's hold
+# margin and keep setup and slew in bounds.
+source $::env(FLOW_DIR)/eco_swap.tcl
+set slew_target [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_left [swap_for_slew $slew_target $::env(ECO_MAX_SLEW) $::env(HOLD_SLACK_MARGIN)]
+set hold_short [swap_for_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) 20 $slew_target]
+set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
+eco_report "after flavour swaps"
 
-# Fillers go while cells may be added; they come back after routing
-remove_fillers
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -start_incremental
-
-# Electrical repair with a small margin in hand: the misses are a few ps, and a large margin would touch
-# hundreds of nets that already pass
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# Legalise the new and resized cells only
+# Add cells only for what the swaps left
+# New cells are placed for any pin still over the slew limit, any endpoint under the hold floor, or any setup
+# violation.
+set hold_left [dict filter $hold_short script {name slack} {expr {$slack < $::env(ECO_HOLD_FLOOR)}}]
+set setup_left [expr {[sta::worst_slack_cmd max] < 0}]
+puts "eco: [dict size $slew_left] pins over $::env(ECO_MAX_SLEW) ps, [dict size $hold_left] endpoints under\
+    $::env(ECO_HOLD_FLOOR) ps of hold, setup [expr {$setup_left ? "violated" : "met"}]"
 set changed 0
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        incr changed
-    }
-}
-puts "eco: $changed new or resized cells"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed or moved lose their wires, so that detailed routing lays them again
 set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+if {[dict size $slew_left] || [dict size $hold_left] || $setup_left} {
+    # The cells as they stand, so that changes can be found afterwards
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    # Fillers go while cells may be added; they come back after routing
+    remove_fillers
+    source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+    global_route -start_incremental
+
+    # Electrical repair with a small margin in hand: the misses are a few ps, and a large margin would touch
+    # hundreds of nets that already pass
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_FLOOR)
+
+    # Legalise the new and resized cells only
+    set changed 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
         }
     }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
-        puts "eco: removed $name"
+    puts "eco: $changed new or resized cells"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
+    check_placement -verbose
 
-# Nets of the cells that abut a new or moved cell lose their wires too
-# An incremental route stopped once on DRT-1231 at an untouched flop's scan input beside a new hold buffer.
-set micron [$block getDbUnitsPerMicron]
-set reach [expr {$micron / 2}]
-set moved_boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        lappend moved_boxes [$inst getBBox]
+    # Nets whose pins changed or moved lose their wires, so that detailed routing lays them again
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-}
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
+    foreach name [dict keys $before] {
+        if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
+            puts "eco: removed $name"
+        }
     }
-}
-set neighbours 0
-foreach box $moved_boxes {
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    dict for {row insts} $rows {
-        if {$row > $y1 || $row < $y0 - 2 * $micron} continue
-        foreach inst $insts {
-            set other [$inst getBBox]
-            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                    dict set touched [$net getName] $net
-                    incr neighbours
+
+    proc strip_wires {nets} {
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    strip_wires [dict values $touched]
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    # The flow's own detailed-route settings
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+
+    # Route, and strip the net of any pin left without an access point before routing again
+    # DRT-1231 names one pin per attempt. After three attempts every signal wire goes, keeping the guides.
+    proc pin_net {block name} {
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            return NULL
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    set routed 0
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {$changed == 0 && [dict size $touched] == 0} {
+            puts "eco: repair changed nothing, the routed wires stand"
+            set routed 1
+            break
+        }
+        if {![catch {detailed_route {*}$route_args} message]} {
+            set routed 1
+            break
+        }
+        puts "eco: detailed route attempt $attempt stopped: $message"
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+        if {[file exists $::env(LOG_DIR)/6_eco.log]} {
+            set log [open $::env(LOG_DIR)/6_eco.log]
+            set pins [concat $pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
+            close $log
+        }
+        set stripped 0
+        foreach {whole pin} $pins {
+            set net [pin_net $block $pin]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                strip_wires [list $net]
+                incr stripped
+            }
+        }
+        if {$stripped == 0 || $attempt == 3} {
+            puts "eco: stripping every signal wire, the guides stay"
+            foreach net [$block getNets] {
+                if {![$net isSpecial]} {
+                    strip_wires [list $net]
                 }
             }
+        } else {
+            puts "eco: stripped $stripped nets at pins without access points"
         }
     }
+    if {!$routed} {
+        error "eco: detailed route did not complete"
+    }
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+    filler_placement $::env(FILL_CELLS)
+} else {
+    puts "eco: no cell added or moved, the routed wires stand"
 }
-puts "eco: $neighbours more nets on cells beside the changed ones"
-
-proc strip_wires {nets} {
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-strip_wires [dict values $touched]
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# The flow's own detailed-route settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-
-# Route, and strip the net of any pin left without an access point before routing again
-# DRT-1231 names one pin per attempt. After three attempts every signal wire goes, keeping the guides.
-proc pin_net {block name} {
-    set slash [string last / $name]
-    set inst_name [string range $name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-}
-set routed 0
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {$changed == 0 && [dict size $touched] == 0} {
-        puts "eco: nothing changed, the routed wires stand"
-        set routed 1
-        break
-    }
-    if {![catch {detailed_route {*}$route_args} message]} {
-        set routed 1
-        break
-    }
-    puts "eco: detailed route attempt $attempt stopped: $message"
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {[file exists $::env(LOG_DIR)/6_eco.log]} {
-        set log [open $::env(LOG_DIR)/6_eco.log]
-        set pins [concat $pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]]
-        close $log
-    }
-    set stripped 0
-    foreach {whole pin} $pins {
-        set net [pin_net $block $pin]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            strip_wires [list $net]
-            incr stripped
-        }
-    }
-    if {$stripped == 0 || $attempt == 3} {
-        puts "eco: stripping every signal wire, the guides stay"
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                strip_wires [list $net]
-            }
-        }
-    } else {
-        puts "eco: stripped $stripped nets at pins without access points"
-    }
-}
-if {!$routed} {
-    error "eco: detailed route did not complete"
-}
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 eco_report "after"
 
-filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
