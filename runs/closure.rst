@@ -330,7 +330,8 @@ The cclk tree once routed
 -------------------------
 
 ``scripts/clock_tree.py`` on the routed block (before the ECO stage), rising
-edge from the clock port, in ps:
+edge counted from the input of the port's driving cell, as the script counted
+until this run, in ps:
 
 ======  ======  =========  ======  ========  ======  ======
 Corner  Clock   Registers  Macros  Earliest  Latest  Skew
@@ -367,10 +368,23 @@ M6     331      3.3%
 M7     113      1.1%
 =====  =======  =====
 
-The flow sets the signal layers (M2 to M7) but no clock layers, so global route
-treats the clock nets as signals. The fix planned for the next run is a clock
-layer range from M4 up in the global-route hook, so that the routed tree
-matches the estimate that it was built to. A trial at global route on run H's
-tree read the same arrivals with and without the setting (733.6 ps, which is
-not a propagated figure), so that trial measured nothing and the fix has not
-been judged yet.
+Global route did have a clock layer range. The platform's global-route
+settings, which the floorplan step sources, give clock nets M4 to M7
+(``MIN_CLK_ROUTING_LAYER``), and the range is stored in the database. A trial on
+run H's tree with ``set_routing_layers -clock M4-M7`` added before global route
+gave the same layer usage and the same latest propagated cclk arrival on global
+routes (380.8 ps at SS, reorder-buffer bank 1) as the flow without it. The M2
+and M3 share is laid by detailed routing, where the leaf nets reach their pins.
+
+The tree step also moves the cclk mux. The pre-tree hook places
+``u_cclk_mux.u_mux`` beside the cclk pin at (147.64, 121.50) um, and the tree
+builder moves it to the centre of its fanout at (72.68, 116.10) um. The pin's
+net is then about 80 um long (15.4 fF), and the driving cell of the constraints
+takes 37.5 ps at SS to reach the pin.
+
+The specification counts insertion delay from the pin to the flop. The clock
+tree script counted from the driving cell's input until run H, so its cclk
+figure held the cell's delay. It now keeps the cell's slew at the pin as an
+input transition and counts from the pin. On run H's routed block the latest
+cclk sink is then at 341 ps at SS (368 ps from the driving cell's input), and
+the check passes with 9 ps in hand.

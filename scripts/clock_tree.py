@@ -36,7 +36,37 @@ foreach pin $pins {
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] \t]
 }
 close $sinks
+set slews [open {%(slews)s} w]
+foreach port {%(ports)s} {
+    set port_slews [lmap key {slew_min_rise slew_min_fall slew_max_rise slew_max_fall} {get_property [get_ports $port] $key}]
+    puts $slews [join [list $port {*}$port_slews] \t]
+}
+close $slews
 """
+
+
+def read_slews(path, domains):
+    """Slews at each clock pin: min rise, min fall, max rise, max fall (ps)."""
+    slews = {}
+    with open(path) as handle:
+        for line in handle:
+            port, *values = line.rstrip("\n").split("\t")
+            slews[port] = tuple(float(value) for value in values)
+    missing = [port for port in domains if port not in slews or len(slews[port]) != 4]
+    if missing:
+        raise ValueError(f"no slew at the pins of {', '.join(missing)} in {path}")
+    return slews
+
+
+def read_latest(path):
+    """Latest rising arrival of each single-clock domain in a sinks file."""
+    latest = {}
+    with open(path) as handle:
+        for line in handle:
+            pin, kind, clocks, early, late = line.rstrip("\n").split("\t")
+            if len(clocks.split()) == 1:
+                latest[clocks] = max(latest.get(clocks, float("-inf")), float(late))
+    return latest
 
 
 def main():
@@ -62,19 +92,32 @@ def main():
     problems, rows = [], []
     for corner in ("slow", "fast"):
         print(f"clock: timing the {corner} corner")
+        # Time the tree from the driving cell's input, then from the pins with the slew that the cell gives there
         sinks = os.path.join(args.build, f"{corner}.sinks.tsv")
+        driven_sinks = os.path.join(args.build, f"{corner}.driven.sinks.tsv")
+        slews = os.path.join(args.build, f"{corner}.pin_slews.tsv")
+        pin_slews = None
+        for path in (sinks, driven_sinks, slews):
+            if os.path.exists(path):
+                os.remove(path)
         try:
-            script = sta_session.preamble(database, corner, spef)
-            if args.inject:
-                script += f"source {{{os.path.abspath(args.inject)}}}\n"
-                print(f"clock: {corner}: sourcing {args.inject}")
-            script += SINKS % {"sinks": sinks}
-            log = sta_session.run(script, args.build, f"clock_{corner}")
-        except (OSError, RuntimeError) as error:
+            for output, session in ((driven_sinks, "driven"), (sinks, "pins")):
+                script = sta_session.preamble(database, corner, spef, pin_slews)
+                if args.inject:
+                    script += f"source {{{os.path.abspath(args.inject)}}}\n"
+                    print(f"clock: {corner}: sourcing {args.inject}")
+                script += SINKS % {"sinks": output, "slews": slews, "ports": " ".join(domains)}
+                log = sta_session.run(script, args.build, f"clock_{corner}_{session}")
+                if "session: 0 clock nets" in log:
+                    problems.append(f"{corner}: the database has no clock tree")
+                if pin_slews is None:
+                    pin_slews = read_slews(slews, domains)
+                    print(f"clock: {corner}: slews at the pins " + ", ".join(
+                        f"{port} {max(values):.0f} ps" for port, values in sorted(pin_slews.items())))
+            driven_late = read_latest(driven_sinks)
+        except (OSError, RuntimeError, ValueError) as error:
             problems.append(f"{corner}: {error}")
             continue
-        if "session: 0 clock nets" in log:
-            problems.append(f"{corner}: the database has no clock tree")
 
         # Sort the sinks by domain
         arrivals = collections.defaultdict(list)
@@ -103,17 +146,21 @@ def main():
             early = [sink[2] for sink in sinks_found]
             skew = max(max(late) - min(late), max(early) - min(early))
             macros = sum(1 for sink in sinks_found if sink[1] == "macro")
-            rows.append((corner, domain, len(sinks_found) - macros, macros, min(early), latest[3], skew, latest[0]))
+            rows.append((corner, domain, len(sinks_found) - macros, macros, min(early), latest[3],
+                         driven_late.get(domain, float("nan")), skew, latest[0]))
             if latest[3] > INSERTION_LIMIT:
                 problems.append(f"{corner}: {domain} reaches {latest[0]} after {latest[3]:.0f} ps")
             if skew > SKEW_LIMIT:
                 problems.append(f"{corner}: {domain} skew {skew:.0f} ps, from {earliest[0]} to {latest[0]}")
 
     # Print the table
-    print(f"{'corner':<7}{'clock':<7}{'registers':>10}{'macros':>7}{'earliest':>9}{'latest':>8}{'skew':>6}  latest sink")
-    for corner, domain, registers, macros, first, last, skew, pin in rows:
-        print(f"{corner:<7}{domain:<7}{registers:>10}{macros:>7}{first:>9.0f}{last:>8.0f}{skew:>6.0f}  {pin}")
-    print("arrivals of the rising edge from the clock port (ps); skew: the larger of the early and the late spread")
+    print(f"{'corner':<7}{'clock':<7}{'registers':>10}{'macros':>7}{'earliest':>9}{'latest':>8}{'driver':>8}{'skew':>6}"
+          "  latest sink")
+    for corner, domain, registers, macros, first, last, driven, skew, pin in rows:
+        print(f"{corner:<7}{domain:<7}{registers:>10}{macros:>7}{first:>9.0f}{last:>8.0f}{driven:>8.0f}{skew:>6.0f}  {pin}")
+    print("arrivals of the rising edge from the clock pin (ps), with the slew that the driving cell gives at the pin; "
+          "driver: the latest arrival counted from the driving cell's input instead, for reference; skew: the larger "
+          "of the early and the late spread")
     for problem in problems[:40]:
         print(f"clock: {problem}")
     if len(problems) > 40:

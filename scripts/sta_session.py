@@ -31,7 +31,7 @@ def clocks():
             if entry["port"] != "test_clk" and entry["period_ns"]]
 
 
-def preamble(database, corner, spef):
+def preamble(database, corner, spef, pin_slews=None):
     """Tcl that loads one corner, with the functional mode's clocks, drivers and derates."""
     lines = [f"read_db {{{database}}}"]
     lines += [f"read_liberty {{{path}}}" for path in liberty_files(corner)]
@@ -43,11 +43,23 @@ def preamble(database, corner, spef):
     lines += [
         "set_case_analysis 0 [get_ports test_mode]",
         "set_case_analysis 0 [get_ports scan_en]",
-        "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]",
         "set_load 10 [all_outputs]",
         "set_timing_derate -early 0.95",
         "set_timing_derate -late 1.05",
     ]
+
+    # Port drivers
+    # With pin_slews, the clock ports take the slew that the driving cell gives at each pin, without its delay.
+    if pin_slews:
+        names = " ".join(sorted(pin_slews))
+        lines.append(f"set driven [lsearch -all -inline -not -regexp [lmap port [all_inputs] {{get_name $port}}] "
+                     f"{{^({names.replace(' ', '|')})$}}]")
+        lines.append("set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports $driven]")
+        for port, slews in sorted(pin_slews.items()):
+            for (side, edge), slew in zip((("min", "rise"), ("min", "fall"), ("max", "rise"), ("max", "fall")), slews):
+                lines.append(f"set_input_transition -{side} -{edge} {slew:.3f} [get_ports {port}]")
+    else:
+        lines.append("set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]")
 
     # Parasitics
     if spef:
