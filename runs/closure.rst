@@ -388,3 +388,52 @@ figure held the cell's delay. It now keeps the cell's slew at the pin as an
 input transition and counts from the pin. On run H's routed block the latest
 cclk sink is then at 341 ps at SS (368 ps from the driving cell's input), and
 the check passes with 9 ps in hand.
+
+The ECO stage by flavour swaps
+------------------------------
+
+The R, L and SL flavours of an ASAP7 cell share one layout and one set of pin
+shapes, so a cell can change flavour on a routed block without a new wire. The
+ECO stage now repairs by swaps first (``flow/eco_swap.tcl``):
+
+* For slew, it speeds up the driver of each net over 304 ps (5% under the
+  320 ps limit), one flavour at a time, as long as hold at the driver stays at
+  its slack before or above the 10 ps margin.
+* For hold, it walks each path under the 10 ps margin at FF back from its
+  endpoint and slows one cell at a time by one flavour, where that cell's worst
+  setup slack keeps the 10 ps setup margin with 20 ps to spare. A swap that gains
+  no hold, or takes setup below the margin or slew over 304 ps, is undone.
+
+New cells, and the incremental route after them, come only for a pin still over
+320 ps, an endpoint still under 3 ps of hold, or a setup miss. Sign-off read
+run H's worst hold endpoint 1.0 ps below the flow's view of it (-0.8 against
++0.2 ps), which sets that floor.
+
+``make eco THREADS=4`` on run H's routed block (36 minutes with the final report
+and GDS) gave, on the flow's constraints with extracted parasitics at both
+corners:
+
+=========================  ===================  ===================
+Figure                     Before               After the swaps
+=========================  ===================  ===================
+Setup, SS                  +5.5 ps              +5.5 ps
+Hold, FF                   +0.2 ps              +3.7 ps
+Hold endpoints under 10 ps 273                  3 (9.8, 9.0, 3.7 ps)
+Slew over 320 ps           13 pins (362 ps)     none (312.9 ps worst)
+Swaps                      none                 6 for slew, 144 for hold
+=========================  ===================  ===================
+
+The slew swaps took the ``test_mode`` input buffer from BUFx3 R to SL
+(362.2 to 312.9 ps at ``u_fck0_mux.u_select_inv/A``) and four AO22x1 drivers
+from R to L. The hold swaps were 116 scan flops, 24 buffers, three inverters and
+one NAND, each from L to R. The endpoint left at 3.7 ps is ``scan_in[13]`` to
+``u_fwd1_rx.match_found[21]`` SI, whose only cell, the input buffer, is now R.
+No cell was added or moved, and no net lost its wires.
+
+Sign-off's timing checks on that result (``signoff run ... --only
+slack,electrical,constrained,clocks --record -j 2``) passed every item but the
+pending rows of the misses that the swaps removed: setup +5.5 ps at SS, hold
++2.7 ps at FF (sign-off again 1.0 ps under the flow's +3.7 ps), and no slew
+over the limit. That run renewed the slack figures of ``runs/signoff.csv``
+(setup and hold slack, timed endpoints); the other recorded figures are still
+clean build C's, each within its 2% of run H's.
