@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check signoff clean
+.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -29,6 +29,7 @@ help:
 	@echo "make ci          everything that CI runs"
 	@echo "make views       hand-off views of the routed block in build/views (VIEWS_RESULTS=folder for another result)"
 	@echo "make views-check read the views back and compare the timing models with flat timing"
+	@echo "make views-check-fault  the read-back on output delays that add the reference arrival, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -169,6 +170,18 @@ views:
 
 views-check:
 	$(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR)
+
+# Passes only when the read-back reports the record outputs moved by the wrong sign
+views-check-fault:
+	@mkdir -p build/checks/views_fault
+	@status=0; $(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR) --inject tests/cases/checks/views_output_sign.tcl \
+		--build build/checks/views_fault >build/checks/views_fault/check.log 2>&1 || status=$$?; \
+	cat build/checks/views_fault/check.log; \
+	if [ $$status -eq 1 ] && grep -qE "^views-check: func ss: rec_\S+ clock-to-output late -[0-9]{3}" build/checks/views_fault/check.log; then \
+		echo "PASS the read-back fails on output delays that add the reference arrival"; \
+	else \
+		echo "FAIL the read-back missed output delays that add the reference arrival"; exit 1; \
+	fi
 
 ci:
 	bash .ci/run

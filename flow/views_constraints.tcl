@@ -78,4 +78,4 @@ dict for {key arrival} $resolved {
 }
 puts $out [join $lines \n]
 close $out
-puts "constraints: [dict size $resolved] reference arrivals resolved into $::env(VIEWS_SDC), [llength $drivers] driver commands"
+puts "constraints: [dict size $resolved] reference arrivals resolved into $::env(VIEWS_SDC), port drivers of [llength $drivers] set_driving_cell commands after them"

@@ -2,7 +2,8 @@
 """Hand-off views read back
 
 Shown to fail with --inject tests/cases/checks/views_model_missing_arc.tcl, which disables the timing model's arcs
-into rec_valid in each model session, so that the port is timed in the flat block only.
+into rec_valid in each model session, so that the port is timed in the flat block only, and with --inject
+tests/cases/checks/views_output_sign.tcl, which adds the reference arrival to the output delays (make views-check-fault).
 """
 import argparse
 import hashlib
@@ -62,9 +63,34 @@ proc dump_ports {path} {
 dump_ports {%(dump)s.ocv}
 unset_timing_derate
 dump_ports {%(dump)s}
-source {%(drivers)s}
+%(drive)s
 dump_ports {%(dump)s.drivers}
 """
+
+# The mode's own constraints on the routed block, as the views read them, with the port drivers held back
+# OpenSTA keeps a driving cell once it is set, so the drivers are recorded while the constraints are read and applied
+# for the last table only.
+PROJECT = r"""
+read_db {%(database)s}
+suppress_message STA 1212
+%(liberty)sread_spef {%(spef)s}
+rename set_driving_cell apply_driving_cell
+set drivers {}
+proc set_driving_cell {args} {
+    lappend ::drivers $args
+}
+set ::clock_tree_built 1
+source {%(sdc)s}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "reference [lindex [split $key ,] 0] [get_full_name $pin]"
+}
+"""
+
+REPLAY = """rename set_driving_cell {}
+rename apply_driving_cell set_driving_cell
+foreach command $drivers {
+    set_driving_cell {*}$command
+}"""
 
 
 def run_tool(command, script, folder, name):
@@ -88,6 +114,10 @@ def sta(script, folder, name):
     return run_tool(["sta", "-no_splash", "-threads", "1", "-exit"], script, folder, name)
 
 
+def openroad(script, folder, name):
+    return run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"], script, folder, name)
+
+
 def digest(path):
     hasher = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -100,7 +130,7 @@ def check_abstract(views, manifest, folder, problems):
     """The abstract against the kit's technology LEF: outline, pins, supply pins and blockages."""
     dump = os.path.join(folder, "abstract.tsv")
     script = ABSTRACT % {"tech": TECH_LEF, "lef": os.path.join(views, "dendera_tap.lef"), "dump": dump}
-    run_tool(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"], script, folder, "abstract")
+    openroad(script, folder, "abstract")
     pins, supplies, blocked, size = {}, {}, {layer: kdb.Region() for layer in BLOCKED_LAYERS}, None
     shapes = {layer: kdb.Region() for layer in BLOCKED_LAYERS}
     with open(dump) as handle:
@@ -253,6 +283,9 @@ def main():
         path = os.path.join(views, entry["name"])
         if not os.path.isfile(path) or digest(path) != entry["sha256"]:
             problems.append(f"manifest: {entry['name']} is missing or differs from its checksum")
+    database = os.path.join(manifest["results"], "6_final.odb")
+    if not os.path.isfile(database) or digest(database) != manifest["sources"]["6_final.odb"]:
+        problems.append(f"manifest: the routed database {database} is missing or differs from its checksum")
     kinds = {entry["kind"] for entry in manifest["files"]}
     for kind in ("layout", "abstract", "netlist", "parasitics", "constraints", "timing model"):
         if kind not in kinds:
@@ -284,30 +317,39 @@ def main():
             model = os.path.join(views, f"dendera_tap_{mode}_{label}.lib")
             print(f"views-check: {mode} mode at {manifest['corners'][label]}", flush=True)
             try:
-                # Flat: netlist, parasitics and the standalone constraints
+                # Flat: the routed block with the mode's own constraints
                 flat_dump = os.path.join(args.build, f"flat_{mode}_{label}.tsv")
-                script = liberty + (f"read_verilog {{{os.path.join(views, 'dendera_tap.v')}}}\n"
-                                    "link_design dendera_tap\n"
-                                    f"read_spef {{{spef}}}\n"
-                                    f"read_sdc {{{sdc}}}\n") + PORTS % {"dump": flat_dump, "drivers": drivers}
-                sta(script, args.build, f"flat_{mode}_{label}")
+                script = PROJECT % {"database": database, "liberty": liberty, "spef": spef,
+                                    "sdc": os.path.join(ROOT, "constraints", f"{mode}.sdc")}
+                log = openroad(script + PORTS % {"dump": flat_dump, "drive": REPLAY}, args.build, f"flat_{mode}_{label}")
+                chosen = dict(re.findall(r"^reference (\S+) (\S+)$", log, re.M))
 
-                # Model: one instance in a context, the same constraints
+                # Model: one instance in a context, the standalone constraints
                 context = os.path.join(args.build, f"context_{mode}_{label}.v")
                 count = wrapper(model, context)
                 model_dump = os.path.join(args.build, f"model_{mode}_{label}.tsv")
                 script = liberty + (f"read_liberty {{{model}}}\n"
                                     f"read_verilog {{{context}}}\n"
                                     "link_design dendera_tap_context\n"
-                                    f"read_sdc {{{sdc}}}\n")
+                                    f"read_sdc {{{sdc}}}\n"
+                                    f"set views_sdc {{{delivered}}}\n")
                 if args.inject:
                     script += f"source {{{os.path.abspath(args.inject)}}}\n"
                     print(f"views-check: sourcing {args.inject}")
-                sta(script + PORTS % {"dump": model_dump, "drivers": drivers}, args.build, f"model_{mode}_{label}")
+                sta(script + PORTS % {"dump": model_dump, "drive": f"source {{{drivers}}}"}, args.build,
+                    f"model_{mode}_{label}")
                 flat, modelled = read_slacks(flat_dump), read_slacks(model_dump)
             except (OSError, RuntimeError, KeyError, ValueError) as error:
                 problems.append(f"{mode} {label}: {error}")
                 continue
+
+            # Compare the reference registers
+            written = dict(re.findall(r"^# reference (\S+) -m(?:in|ax) \S+ at (\S+)$", "\n".join(lines), re.M))
+            print(f"views-check: {mode} {label}: reference registers "
+                  f"{', '.join(f'{clock} {pin}' for clock, pin in sorted(chosen.items())) or 'none'}")
+            if written != chosen:
+                problems.append(f"{mode} {label}: the standalone SDC counts from {written or 'no register'}, "
+                                f"the mode's own constraints from {chosen or 'no register'}")
 
             # Compare every port that has a budget
             # Reset ports are bounded by set_max_delay -ignore_clock_latency, which no model arc can carry.
