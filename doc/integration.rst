@@ -114,13 +114,27 @@ over the block on M8 and above only.
 
 Each SDC is written from the routed database in a session of one corner with
 the mode's own constraints loaded, so it needs no script of the project. The
-record port, the register port and the scan ports are budgeted against the
-clock's arrival at the block's registers: each ``-max`` delay counts from the
-late arrival and each ``-min`` delay from the early arrival, with 5% OCV, at the
-register nearest the clock's mean arrival at that corner, and those arrivals are
-already added into the numbers. The lane inputs count from the lane clock at the
-pin. The SDC keeps the BUFx4 driver on every input and 10 fF on every output, as
-the block was signed off.
+lane inputs count from the lane clock at the pin. The record port, the register
+port and the scan ports count from the clock's arrival at one register inside
+the block, the one nearest the clock's mean arrival at that corner. Each
+``-max`` delay counts from that register's late arrival and each ``-min`` delay
+from its early arrival, measured from the block's clock pin with an ideal clock
+there and without derates, as the models are written. The SDC gives every delay
+against the clock at the pin, so that arrival is added to each input delay and
+taken off each output delay. Its header lists the register and both arrivals
+for each clock. The SDC keeps the BUFx4 driver on every input and 10 fF on every
+output, as the block was signed off.
+
+With 5% OCV and the BUFx4 driver on the clock pin, the mode's own constraints
+move the register's arrival with the derates and the driver, which a delay at
+the pin cannot follow, so the standalone SDC is exact with ideal ports and no
+derates only. In the functional mode at SS on closure run H's routed block, the
+``cclk`` register is reached 281.9 ps early and 325.3 ps late that way,
+against 266.7 and 279.2 ps in the SDC. Timed flat with the SDC's derates and
+drivers, ``rec_ready`` then has 46.1 ps more setup slack and 15.2 ps less hold
+slack than with the mode's own constraints, and ``rec_valid`` 46.1 ps less
+setup slack and 15.2 ps more hold slack. Keep those margins on the record and register ports when you
+time the block with its SDC and OCV.
 
 Each model is written in a session of its one corner from the standalone SDC
 with every port ideal. ``write_timing_model`` counts a port's driving cell into
@@ -147,20 +161,40 @@ Reading the views back
 
 ``make views-check`` reads the abstract into OpenROAD with the kit's technology
 LEF and checks its outline, pins, supply pins and blockages. It then times each
-mode at each corner twice in OpenSTA with the standalone SDC: the netlist with
-its SPEF, and the model in a wrapper. It compares the slack at every port and
-fails when setup, hold or the late clock-to-output of a model differs from
-flat timing by more than 3 ps. Both sides are timed with ideal ports and
-without derates, as the models are written. The reset inputs are bounded by
+mode at each corner twice. The flat side is the routed database that the
+manifest names, with its SPEF and the mode's own constraints in OpenROAD, so
+its budgets count from the register inside the block as at sign-off. The model
+side is the model in a wrapper with the standalone SDC in OpenSTA. A reference
+arrival resolved wrongly into the standalone SDC therefore shows as a
+difference. The check compares the slack at every port and fails when setup,
+hold or the late clock-to-output of a model differs from flat timing by more
+than 3 ps, or when the SDC's header names another register than the mode's
+constraints choose. Both sides are timed with ideal ports and without derates,
+as the models are written. The reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency``, which no model arc can carry, so they
-are not compared, nor are the unread ``reg_addr[1:0]``. The check is seen to
-fail with ``--inject tests/cases/checks/views_model_missing_arc.tcl``.
+are not compared, nor are the unread ``reg_addr[1:0]`` and the supply ports.
+The check is seen to fail with
+``--inject tests/cases/checks/views_model_missing_arc.tcl``.
+``make views-check-fault`` runs it with
+``--inject tests/cases/checks/views_output_sign.tcl``, which adds the reference
+arrival to the output delays, and passes only when the check fails on the
+record outputs.
 
 On the views of closure run H before its ECO stage, with the output arcs timed
-again in the flat block, the check passes. The late clock-to-output of every
-model is within 0.2 ps of flat timing (``scan_out[14]`` at SS), where the
-arcs of ``write_timing_model`` alone were up to 12.0 ps early at
-``scan_out[15]`` at FF.
+again in the flat block and the reference arrivals taken off the output delays,
+the check passes. Every setup, hold and late clock-to-output of the models is
+within 0.2 ps of the mode's own constraints on the flat block (``scan_out[14]``
+at SS), where the arcs of ``write_timing_model`` alone were up to 12.0 ps early
+at ``scan_out[15]`` at FF.
+
+The views of run H that were built before, whose arrivals were read with
+drivers and derates and added to the output delays, fail the check on every
+budget that counts from a register. Their late clock-to-output is 604.1 ps off at SS
+(``rec_valid``) and 383.1 ps at FF (``rec_tag[6]``), and the scan inputs' setup
+46.1 ps at SS. Read back against their own SDC on both sides, as the check did
+before, the same views showed only the scan outputs' 10.6 ps (SS) and 12.0 ps
+(FF). ``make views-check-fault`` on the new views moves the record outputs by
+558.4 ps at SS, and the check fails.
 
 The first views were built at commit ef790b8 from the global-route database of
 the current design, with parasitics estimated from the global routes, because
