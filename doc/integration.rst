@@ -47,12 +47,13 @@ Clocks and resets
 
 ``cclk`` (1.125 GHz) comes from the chip PLL and is shared with the record DMA
 and the other taps. Inside the block its insertion delay from the pin to the
-flops is at most 350 ps. In clean build C (``make clock-tree`` on the routed
-block) it was 247 to 345 ps at SS and 152 to 219 ps at FF. In closure run H, the
-routed block of the current RTL before its ECO stage, it was 246 to 368 ps at SS
-and 151 to 233 ps at FF, over the limit by 18 ps at the clock pins of two
-reorder-buffer banks. That figure is open, and the block is not signed off
-with it. The record port is timed against
+flops is at most 350 ps. In closure run I, the released block (``make
+clock-tree``, counted from the pin with the slew that the constraints' driving
+cell gives there), it is 221 to 341 ps at SS and 142 to 223 ps at FF, and skew
+inside the domain is 80 ps at SS. Counted from the input of that driving cell
+it is 368 and 233 ps. The tree builder places the cclk mux at the centre of its
+fanout, so the pin's net is about 80 um long and loads your driver with about
+15.4 fF. The record port is timed against
 the mean arrival of ``cclk`` at the block's flops, so the chip must deliver
 ``cclk`` to the record DMA's flops with the same insertion delay, measured from
 the point where it branches to the block's pin. The routed block's insertion
@@ -61,10 +62,9 @@ delay is given in its timing model.
 The lane clocks ``fck0``, ``fck1`` (500 MHz) and ``rck`` (250 MHz) come from the
 link's clock recovery, and the lane data must reach the pins within the windows
 given in *Dendera-TAP interface*, section Ports, measured at the pins. Inside the
-block the lane clock trees reach their latest registers after 203 ps
-(``fck0``), 191 ps (``fck1``) and 209 ps (``rck``) at SS, and 115, 113 and
-120 ps at FF, in closure run H before its ECO stage (193, 221 and 202 ps at SS
-in clean build C). ``pclk`` (200 MHz) drives the
+block the lane clock trees reach their latest registers after 197 ps
+(``fck0``), 185 ps (``fck1``) and 197 ps (``rck``) at SS, and 112, 111 and
+115 ps at FF, counted from the pin in closure run I. ``pclk`` (200 MHz) drives the
 register port, timed against its mean arrival in the same way as ``cclk``. All
 functional clocks are asynchronous to each other, and you must not relate them
 in the chip's constraints.

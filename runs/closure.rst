@@ -437,3 +437,86 @@ pending rows of the misses that the swaps removed: setup +5.5 ps at SS, hold
 over the limit. That run renewed the slack figures of ``runs/signoff.csv``
 (setup and hold slack, timed endpoints); the other recorded figures are still
 clean build C's, each within its 2% of run H's.
+
+Run I: make signoff from a clean checkout, signed off
+=====================================================
+
+Run I is ``make signoff THREADS=12`` in a fresh clone of commit b3162b7 with an
+empty build folder, started at 07:00 and alone on the machine during detailed
+routing apart from light checks. While it routed, the clone was brought forward
+three times, to commit 0d4647e before its ECO stage began. Those commits
+changed the ECO stage, the clock tree check, the views scripts and records, and
+no input of the stages up to the routed block (``git diff --stat b3162b7
+0d4647e`` lists ``Makefile`` and ``flow/config.mk`` only for the ECO and views
+targets and the ECO settings). The stages ran from the new Makefile targets,
+since ``make signoff`` starts each of them as a make of its own.
+
+The flow repeated run H to the routed block: detailed routing left 21,429,
+2,900, 2,098, 57, 2, 2 and 0 violations in its seven passes (6,838 s, peak
+33 GB), and the routed DEF and netlist are byte for byte run H's. The ECO stage
+took 11 minutes with its final report and GDS and made the same 150 swaps as its
+trial on run H (6 for slew, 144 for hold); its DEF and netlist equal the
+trial's. Sign-off of the ECO result (``signoff run`` inside ``make signoff``,
+1,429 s) ended::
+
+    SIGNOFF PASS dendera_tap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone with no lock folder beside it;
+``signoff lock`` passes in the repository. Worst paths, slack in ps:
+
+======  ======  ==========  =========================================================================
+Mode    Corner  Check       Worst path
+======  ======  ==========  =========================================================================
+func    SS      setup       +5.5, ``u_tracker.copy_active`` to ``u_tracker.entry_state[53][0]``
+func    TT      setup       +138.3, ``rec_ready`` to ``rec_data[13]``
+func    FF      setup       +201.3, ``rec_ready`` to ``rec_data[13]``
+func    SS      hold        +17.6, ``scan_in[13]`` to ``u_fwd1_rx.match_found[21]`` SI
+func    TT      hold        +10.3, same path
+func    FF      hold        +2.7, same path
+func    FF      output hold +48.3, ``u_rev_record_buffer.queue_tag[1][1]`` to ``scan_out[9]``
+shift   SS      setup       +4,819.0, ``cclk_rst_n`` to ``u_regs.core_config[24]``
+shift   FF      hold        +9.8, ``u_rev_eb.u_write_pointer_sync.q[2]`` to ``u_fwd_decoder.u_core.u_chien.base_3[3]`` SI
+shift   FF      removal     +10.2, ``pclk_rst_n`` to ``u_pclk_rst_sync.stage2``
+======  ======  ==========  =========================================================================
+
+The worst slew is 312.9 ps at SS against 320 ps, at ``u_fck0_mux.u_select_inv/A``
+on the ``test_mode`` net, and the worst clock slew 50.0 ps at TT against 60 ps.
+The static drop is 0.677% on VDD and 0.718% on VSS, and power with the workload
+at TT is 87.72 mW (leakage 1.82 mW). The record check passed on the figures
+renewed from the ECO trial on run H.
+
+Every target script then passed in the same ``make signoff``: unknown outputs
+after reset on RTL and netlist, release latency on RTL and netlist (4 cycles at
+most over 2,201 free releases), utilization (54.3% at the floorplan), the Gray
+pointer buses (182 to 330 ps a bit, 50 ps skew at SS), the clock trees, the scan
+flush (16 chains, 11,693 flops), the SLVT share (2.8%), the flow check and the
+feed points. The clock trees, counted from the pin, in ps:
+
+======  ======  =========  ======  ========  ======  ===============  ======
+Corner  Clock   Registers  Macros  Earliest  Latest  From the driver  Skew
+======  ======  =========  ======  ========  ======  ===============  ======
+SS      cclk    9,936      15      221       341     368              80
+SS      fck0    507        0       147       197     203              26
+SS      fck1    507        0       150       185     191              8
+SS      rck     507        0       159       197     208              12
+SS      pclk    246        0       177       247     265              38
+FF      cclk    9,936      15      142       223     233              58
+FF      fck0    507        0       86        112     115              12
+FF      fck1    507        0       88        111     113              7
+FF      rck     507        0       94        115     120              6
+FF      pclk    246        0       107       160     167              36
+======  ======  =========  ======  ========  ======  ===============  ======
+
+The views built from the ECO result read back within 0.2 ps on every judged
+slack (``make views-check``, flat side on the mode's own constraints), and
+``make signoff`` ended with exit 0 after 4 hours 21 minutes.
+
+Two sign-off runs of their own followed on the same result. ``--record -j 5``
+wrote run I's figures to ``runs/signoff.csv`` (cell area 11,911.5 um2, power
+87.716 mW, 76,843 cells, 514,538 um of wire) and ended ``SIGNOFF PASS``, and
+``--release -j 6`` ended::
+
+    SIGNOFF PASS dendera_tap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The layout picture ``runs/final.png`` was drawn from run H's routed block, whose
+DEF run I repeated byte for byte; the ECO stage changed cell flavours only.

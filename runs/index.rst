@@ -118,6 +118,15 @@ and cells are the standard cells at synthesis.
      - 0 routing violations
      - n.m.
      - 76,856
+   * - :doc:`closure` run I (make signoff, clean checkout of b3162b7)
+     - GDS, ECO stage by flavour swaps, full sign-off (SIGNOFF PASS)
+     - +5.5 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - pass
+     - 18,571
+     - 76,843
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

@@ -5,7 +5,7 @@ dendera_tap,bench_fwd_peak_mbps,7996.3
 dendera_tap,bench_rev_mbps,999.7
 dendera_tap,bench_steady_from_ns,1132
 dendera_tap,bench_steady_to_ns,19747
-dendera_tap,cell_area_um2,11730.7
+dendera_tap,cell_area_um2,11911.5
 dendera_tap,core_area_um2,32966.2
 dendera_tap,die_area_um2,34586.1
 dendera_tap,excepted_endpoints,589
@@ -13,8 +13,8 @@ dendera_tap,exceptions,9
 dendera_tap,hold_slack_ns,0.00271
 dendera_tap,max_delays_ns,12.6889
 dendera_tap,period_ns,0.8889
-dendera_tap,power_mw,86.7911
+dendera_tap,power_mw,87.716
 dendera_tap,setup_slack_ns,0.005537
-dendera_tap,synth_cells,76447
+dendera_tap,synth_cells,76843
 dendera_tap,timed_endpoints,49279
-dendera_tap,wire_length_um,515978
+dendera_tap,wire_length_um,514538

@@ -22,40 +22,41 @@ The [flow runs](runs/index.rst) say what each run decided.
 
 ## Targets and results
 
-Figures are from the runs named beside them. Most come from *closure run H*
-([closure runs](runs/closure.rst)), a clean `make signoff` of commit 225e9bf on
-the current RTL, run through sign-off on its routed block before the ECO stage,
-which was stopped (see below). Rows still naming clean build C come from the
-[full pass](runs/full_pass.rst) on the RTL of commit 1c1d1de. Timing is at SS
-(0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the specification's
-uncertainty. The block is one flat level, so its flat timing in sign-off is the
-sign-off timing. The macro views are typical-only, so every figure that rests
-on them is an estimate.
+Release 1.0 is commit v1.0 (tagged), and the block is **signed off**:
+`signoff run signoff/dendera_tap.toml --release` on the ECO result of *closure
+run I* ([closure runs](runs/closure.rst)), a clean `make signoff` of the flow,
+ended `SIGNOFF PASS dendera_tap: 28 passed`, and every target script passed in
+the same `make signoff`. Figures are from run I unless a row says otherwise.
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
+specification's uncertainty. The block is one flat level, so its flat timing in
+sign-off is the sign-off timing. The macro views are typical-only, so every
+figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | +5.5 ps (`u_tracker.copy_active` to `u_tracker.entry_state[53][0]`); clean build C: -26.1 ps at `fix_mask[60]` | sign-off, closure run H before its ECO stage | closed |
-| setup, functional, TT and FF | at least 0 | +137.8 ps, +201.3 ps | sign-off, closure run H before its ECO stage | closed |
-| hold, functional, FF | at least 0 | -0.8 ps, 1 endpoint (`scan_in[13]` to `u_fwd1_rx.match_found[21]` SI) | sign-off, closure run H before its ECO stage | open |
-| hold, functional, SS and TT | at least 0 | +5.9 ps, +4.1 ps | sign-off, closure run H before its ECO stage | closed |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,818 ps, hold +1.1 ps (FF), removal +10.2 ps (FF) | sign-off, closure run H before its ECO stage | closed |
-| cclk insertion delay, pin to flop or macro | at most 350 ps | 246 to 368 ps SS, 151 to 233 ps FF (clean build C: 247 to 345 ps SS) | `make clock-tree`, closure run H before its ECO stage | open |
-| lane clocks insertion delay | at most 350 ps | fck0 203, fck1 191, rck 209 ps SS (latest sink) | `make clock-tree`, closure run H before its ECO stage | closed |
-| skew within each domain | at most 80 ps | cclk 80 ps SS, lanes 8 to 26 ps, pclk 38 ps | `make clock-tree`, closure run H before its ECO stage | closed, at the limit |
-| Gray pointer buses, per bit | at most 800 ps | 154 to 334 ps launch clock to D, SS | `make gray-bus`, clean build C | closed |
-| Gray pointer buses, bit to bit | at most 300 ps | 44 ps worst (`u_fwd1_eb.u_read_pointer_sync`, SS) | `make gray-bus`, clean build C | closed |
-| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, clean build C | closed |
-| starting utilization | 54% | 53.9% at the floorplan, 56.2% placed | `make utilization`, clean build C | closed |
-| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, clean build C | closed |
-| SLVT share | at most 35% of cells | 2.8% | `make slvt`, clean build C | closed |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.718% (estimates: macro power from the specification) | sign-off, closure run H before its ECO stage | closed |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist of `make synth` | `make latency`, `make latency-netlist` | closed |
-| clock slew, slew, capacitance | sign-off limits | clock slew 50.0 ps TT (60); slew 362 ps SS (320) at 13 pins of the `test_mode` net | sign-off, closure run H before its ECO stage | open |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, closure run H before its ECO stage | closed |
-| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, closure run H before its ECO stage | closed |
-| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist` | closed |
-| power (workload, TT) | none given | 87.72 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run H before its ECO stage | measured |
-| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run H | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +5.5 ps (`u_tracker.copy_active` to `u_tracker.entry_state[53][0]`); clean build C: -26.1 ps | sign-off, closure run I | closed |
+| setup, functional, TT and FF | at least 0 | +138.3 ps, +201.3 ps | sign-off, closure run I | closed |
+| hold, functional, FF | at least 0 | +2.7 ps (`scan_in[13]` to `u_fwd1_rx.match_found[21]` SI) | sign-off, closure run I | closed |
+| hold, functional, SS and TT | at least 0 | +17.6 ps, +10.3 ps | sign-off, closure run I | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,819 ps, hold +9.8 ps (FF), removal +10.2 ps (FF) | sign-off, closure run I | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps | 221 to 341 ps SS, 142 to 223 ps FF (368 and 233 ps counted from the input of the pin's driving cell) | `make clock-tree`, closure run I | closed |
+| lane clocks insertion delay | at most 350 ps | fck0 197, fck1 185, rck 197 ps SS; pclk 247 ps | `make clock-tree`, closure run I | closed |
+| skew within each domain | at most 80 ps | cclk 80 ps SS, lanes 8 to 26 ps, pclk 38 ps | `make clock-tree`, closure run I | closed, at the limit |
+| Gray pointer buses, per bit | at most 800 ps | 182 to 330 ps launch clock to D, SS | `make gray-bus`, closure run I | closed |
+| Gray pointer buses, bit to bit | at most 300 ps | 50 ps worst (`u_fwd0_eb.u_write_pointer_sync`, SS) | `make gray-bus`, closure run I | closed |
+| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, closure run I | closed |
+| starting utilization | 54% | 54.3% at the floorplan, 56.8% routed | `make utilization`, sign-off, closure run I | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, closure run I | closed |
+| SLVT share | at most 35% of cells | 2.8% | `make slvt`, closure run I | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.718% (estimates: macro power from the specification) | sign-off, closure run I | closed |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, closure run I | closed |
+| clock slew, slew, capacitance | sign-off limits | clock slew 50.0 ps TT (60); slew 312.9 ps SS (320) on the `test_mode` net; capacitance 13.0 fF (23.0) | sign-off, closure run I | closed |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, closure run I | closed |
+| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, closure run I | closed |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, closure run I | closed |
+| power (workload, TT) | none given | 87.72 mW, leakage 1.82 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run I | measured |
+| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run I | closed |
+| hand-off views read back | within 3 ps of flat timing | within 0.2 ps on every judged slack | `make views-check`, closure run I | closed |
 
 The requirements plan about 50,000 cells. The specification corrected that
 planned size to 75,288 cells, the first synthesis of the whole block (run
@@ -67,51 +68,33 @@ synthesis, which the block passes.
 
 ## What is open
 
-The block is **not signed off**. Closure run H ([closure runs](runs/closure.rst)),
-a clean `make signoff` of commit 225e9bf, gave the first routed block of the
-current design. Its sign-off, run on the routed block before the ECO stage,
-ended:
+Nothing is open in `signoff/pending`. Run I, a clean `make signoff THREADS=12`
+begun at commit b3162b7 and brought forward to commit 0d4647e before its ECO
+stage (no input of the stages up to the routed block changed between them),
+took 4.4 hours. Its routed block is byte for byte that of run H, and its
+sign-off and release runs ended `SIGNOFF PASS`.
 
-    SIGNOFF FAIL dendera_tap (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-`rtl` now passes, and setup passes at every corner. The two timing misses
-(hold -0.8 ps at one scan input, slew on the `test_mode` net) are what the ECO
-stage repairs, and `record` fails because the figures moved from clean build C
-(`runs/signoff.csv` still holds clean build C's). `lock` was not applicable in
-that clone, which had no lock folder beside it; `signoff lock` passes here.
-
-- Detailed routing converged to no violation in seven passes and 9,254 s.
-- On its extracted parasitics, with the flow's constraints, setup was +5.5 ps
-  at SS and hold +0.2 ps at FF before the ECO stage. The setup miss of clean
-  build C at `u_core.fix_mask[60]` is gone: those paths had +235.1 ps at
-  placement after the RTL change ([read slot](runs/read_slot.rst)).
-- Setup margin at global route. `make route-correlation` on run H measured
-  the loss of the worst 100 routed endpoints (median 5.6 ps, 90th percentile
-  26.7 ps); the worst routed endpoint kept +5.5 ps of global route's +10.4 ps,
-  so the margin stays at 10 ps, now with that measurement as its reason.
-- cclk insertion delay is **over its limit** in run H: 368 ps at SS against
-  350 ps, at the clock pins of reorder-buffer banks 1 and 5, with 1,810 sinks
-  after 340 ps. The whole routed tree is about 110 ps later than the tree step's
-  estimate, and 45% of its wire lies on M2 and M3, since the flow gives global
-  route no clock layers. A clock layer range from M4 up is the next fix; it has
-  not been judged yet.
-- The ECO stage stopped in run H on a Tcl error in its first report (fixed in
-  commit 02f22e5) and was started again on the same routed database. It added
-  6 slew buffers and 117 hold buffers, stripped 2,696 nets (2,447 of them only
-  because their cells stood beside a changed one), and its incremental route's
-  first pass took 37 minutes and left 6,835 violations. It was stopped there,
-  and sign-off was run on the routed block without it, so the ECO stage has
-  still not completed on a routed block. The next attempt strips only the changed cells'
-  nets and takes its hold margin from sign-off's hold on this block.
-- Hand-off views built from run H's routed block read back with the scan
-  outputs' clock-to-output up to 10.6 ps (SS) and 12.0 ps (FF) off flat timing
-  (`scan_out[15]`), against a 3 ps tolerance, so `make views-check` fails (row
-  `views_check` in `signoff/pending`); on the global-route database it had
-  been 20.4 and 22.1 ps.
-- Release 1.0 has not been made: it needs a sign-off with nothing open.
-- Outcomes of the interface document that were untested are now unit checks
-  (`make unit`), and `make interface-check` compares the document's ports,
-  registers and counters with the RTL (outside CI).
+- The ECO stage repairs by flavour swaps, which keep every wire: 6 swaps took
+  the `test_mode` net from 362 to 313 ps of slew, and 144 swaps took the worst
+  hold from +0.2 to +3.7 ps in the flow's view (+2.7 ps in sign-off). It adds
+  cells, and routes again, only for a pin over 320 ps or an endpoint under 3 ps
+  of hold, and run I needed neither. The 3 ps floor is three times the 1.0 ps by
+  which sign-off read hold below the flow on this block.
+- Hold margin. Three endpoints stay under the flow's 10 ps hold margin, the
+  worst `scan_in[13]` at +2.7 ps in sign-off, whose only cell is the input
+  buffer. Flat timing at the chip read hold inside a block 4 to 6 ps worse than
+  alone on this kit, so the chip should time that scan input flat or give it a
+  minimum input delay.
+- cclk insertion is 341 ps at SS from the pin, with 9 ps in hand, and cclk skew
+  is 80 ps, at its limit. The tree builder moves the cclk mux from beside the
+  pin to the centre of its fanout, so the pin's net is about 80 um long (15.4 fF).
+- The standalone SDC is resolved for ideal ports without derates, as the models
+  are written. Under 5% OCV and the port drivers it differs from the project's
+  constraints by up to 46 ps at the inputs (see the integration notes).
+- In shift mode, OpenSTA passes no clock through a clock gate whose SE is held
+  at 1, so the shift models have no arc for chains that end behind such gates
+  (`scan_out[1, 2, 5 to 10, 14, 15]`). Sign-off times those flops itself.
+- CI aims at 20 minutes; run I's commit passed all eleven steps in 1,813 s.
 
 ## RTL freeze
 
@@ -135,18 +118,21 @@ starting utilization is still checked against 54% within one point.
 ## Release
 
 Release 1.0 is the state that chip integration takes: the RTL, constraints,
-flow and sign-off configuration of one commit, and the hand-off views built
-from its routed block. No release has been made yet, because a release run
-(`signoff run signoff/dendera_tap.toml --release`) passes only with nothing
-open, and the cclk insertion delay and the views' read-back are open.
+flow and sign-off configuration of the tagged commit v1.0, and the hand-off
+views built from its ECO result. The release run,
+`signoff run signoff/dendera_tap.toml --release` on run I's ECO result, ended
+`SIGNOFF PASS dendera_tap: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` (`lock` has nothing to compare in a clone without the
+lock folder; `signoff lock` passes in the repository). `runs/signoff.csv` holds
+run I's figures, written by a `--record` run of its own on the same result.
 
-To rebuild a release from a clean checkout with an empty `build/`, run
-`make signoff` (flow, ECO stage, sign-off, target scripts and views), then
-`make views` if the views are wanted on their own, then
-`signoff run signoff/dendera_tap.toml --release`. On 12 threads the flow
-took 3.6 hours to the routed block in closure run H, 2.6 of them in detailed
-routing, before the ECO stage; run it alone on the machine, since detailed
-routing holds 32 GB.
+To rebuild the release from a clean checkout with an empty `build/`, run
+`make signoff THREADS=12` (flow, ECO stage, sign-off, target scripts, views and
+their read-back; 4.4 hours in run I, 1.9 of them in detailed routing), then
+`signoff run signoff/dendera_tap.toml -D results=build/flow/results/asap7/dendera_tap/eco --release`.
+Run it alone on the machine, since detailed routing holds 33 GB. Routing repeats
+exactly only at 12 threads. The views land in `build/views` with a manifest
+naming the commit and database they came from.
 
 ## Tools
 
@@ -166,14 +152,15 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), in three lanes side by side |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
-| `make eco` | timing and electrical repair on the routed database, incremental route, final report and GDS in the flow variant `eco` (run it alone: its detailed route holds the whole block in memory; not yet completed on a routed block) |
+| `make eco` | slew and hold repair on the routed database by flavour swaps, and new cells with an incremental route only for what the swaps leave, then the final report and GDS in the flow variant `eco` |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make route-correlation` | setup slack of the worst endpoints at global route against the routed block, for the setup margin at global route |
 | `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
 | `make interface-check` | compares the port table, register map and counters of the [interface](doc/interface.rst) with the RTL (ports of the elaborated top, the register file's address decode, reset values read in simulation) |
 | `make interface-check-fault` | runs the interface check with the width of `rec_tag` altered, and passes only when the check reports it |
 | `make views` | hand-off views of the ECO result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
-| `make views-check` | reads the views back and compares the timing models with flat timing of the block (see the [integration notes](doc/integration.rst)) |
+| `make views-check` | reads the views back and compares the timing models and standalone SDC with flat timing of the block under its own constraints (see the [integration notes](doc/integration.rst)) |
+| `make views-check-fault` | runs the read-back on an SDC with the old output-budget sign, and passes only when the check fails on it |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
 ## Continuous integration
