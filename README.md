@@ -22,7 +22,8 @@ The [flow runs](runs/index.rst) say what each run decided.
 
 ## Targets and results
 
-Release 1.0 is commit v1.0 (tagged), and the block is **signed off**:
+Release 1.0 is commit 27bbd890d9ea5dc5a6baf217a4b08a5c0611f989 (27bbd89), and the block is
+**signed off**:
 `signoff run signoff/dendera_tap.toml --release` on the ECO result of *closure
 run I* ([closure runs](runs/closure.rst)), a clean `make signoff` of the flow,
 ended `SIGNOFF PASS dendera_tap: 28 passed`, and every target script passed in
@@ -54,9 +55,20 @@ figure that rests on them is an estimate.
 | DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, closure run I | closed |
 | scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, closure run I | closed |
 | no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, closure run I | closed |
+| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, closure run I | closed |
+| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, closure run I | closed |
+| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, closure run I | closed |
 | power (workload, TT) | none given | 87.72 mW, leakage 1.82 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run I | measured |
 | cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run I | closed |
 | hand-off views read back | within 3 ps of flat timing | within 0.2 ps on every judged slack | `make views-check`, closure run I | closed |
+
+The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
+The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
+rate, 9 GB/s, and a block that needs correction at 4 bytes a core cycle, 4.5 GB/s
+(specification, section Sizing and cell budget). The `capacity` run offers 8 GB/s
+on the two forward lanes at 1 GHz, twice the lane rate, and the block carried
+7,996.3 MB/s of it. The sustained figures are the `workload` run's, at the
+specified lane rates.
 
 The requirements plan about 50,000 cells. The specification corrected that
 planned size to 75,288 cells, the first synthesis of the whole block (run
@@ -117,18 +129,25 @@ starting utilization is still checked against 54% within one point.
 
 ## Release
 
+The repository carries no tags, so each release is named by its commit.
+
+| release | commit | what it is |
+|---|---|---|
+| 1.0 | 27bbd890d9ea5dc5a6baf217a4b08a5c0611f989 | the signed-off block of closure run I: RTL, constraints, flow and sign-off configuration, and the hand-off views of its ECO result |
+
 Release 1.0 is the state that chip integration takes: the RTL, constraints,
-flow and sign-off configuration of the tagged commit v1.0, and the hand-off
-views built from its ECO result. The release run,
+flow and sign-off configuration of commit 27bbd89, and the hand-off views
+built from its ECO result. The release run,
 `signoff run signoff/dendera_tap.toml --release` on run I's ECO result, ended
 `SIGNOFF PASS dendera_tap: 28 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults` (`lock` has nothing to compare in a clone without the
 lock folder; `signoff lock` passes in the repository). `runs/signoff.csv` holds
 run I's figures, written by a `--record` run of its own on the same result.
 
-To rebuild the release from a clean checkout with an empty `build/`, run
-`make signoff THREADS=12` (flow, ECO stage, sign-off, target scripts, views and
-their read-back; 4.4 hours in run I, 1.9 of them in detailed routing), then
+To rebuild release 1.0, check out commit 27bbd89 in a clean clone with an empty
+`build/` and run `make signoff THREADS=12` (flow, ECO stage, sign-off, target
+scripts, views and their read-back; 4.4 hours in run I, 1.9 of them in detailed
+routing), then
 `signoff run signoff/dendera_tap.toml -D results=build/flow/results/asap7/dendera_tap/eco --release`.
 Run it alone on the machine, since detailed routing holds 33 GB. Routing repeats
 exactly only at 12 threads. The views land in `build/views` with a manifest
