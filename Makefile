@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault signoff clean
+.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -30,6 +30,8 @@ help:
 	@echo "make views       hand-off views of the routed block in build/views (VIEWS_RESULTS=folder for another result)"
 	@echo "make views-check read the views back and compare the timing models with flat timing"
 	@echo "make views-check-fault  the read-back on output delays that add the reference arrival, which must fail"
+	@echo "make views-check-missing-arc  the read-back on a copy of the views without one model arc, which must fail"
+	@echo "make views-check-sdc-fault  the read-back on block constraints with one reference pin resolved, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -176,12 +178,38 @@ views-check:
 views-check-fault:
 	@mkdir -p build/checks/views_fault
 	@status=0; $(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR) --inject tests/cases/checks/views_output_sign.tcl \
-		--build build/checks/views_fault >build/checks/views_fault/check.log 2>&1 || status=$$?; \
+		--only func_ss --build build/checks/views_fault >build/checks/views_fault/check.log 2>&1 || status=$$?; \
 	cat build/checks/views_fault/check.log; \
 	if [ $$status -eq 1 ] && grep -qE "^views-check: func ss: rec_\S+ clock-to-output late -[0-9]{3}" build/checks/views_fault/check.log; then \
 		echo "PASS the read-back fails on output delays that add the reference arrival"; \
 	else \
 		echo "FAIL the read-back missed output delays that add the reference arrival"; exit 1; \
+	fi
+
+# Passes only when the read-back names the port whose arc was removed from a copy of the views
+views-check-missing-arc:
+	@mkdir -p build/checks/views_missing_arc
+	@status=0; $(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR) --drop-arc 'shift_ss:scan_out[1]:test_clk' \
+		--only shift_ss --build build/checks/views_missing_arc >build/checks/views_missing_arc/check.log 2>&1 || status=$$?; \
+	cat build/checks/views_missing_arc/check.log; \
+	if [ $$status -eq 1 ] && grep -qF "views-check: shift ss: scan_out[1] has a timed path in flat timing and no arc in the model" \
+		build/checks/views_missing_arc/check.log; then \
+		echo "PASS the read-back fails on the shift SS model without the scan_out[1] arc"; \
+	else \
+		echo "FAIL the read-back missed the shift SS model without the scan_out[1] arc"; exit 1; \
+	fi
+
+# Passes only when the read-back reports rec_valid after its reference pin is resolved in the block's constraints
+views-check-sdc-fault:
+	@mkdir -p build/checks/views_sdc_fault
+	@status=0; $(PYTHON_EXE) scripts/views_check.py $(VIEWS_DIR) --inject-sdc tests/cases/checks/views_sdc_resolved_pin.tcl \
+		--only func_ss --build build/checks/views_sdc_fault >build/checks/views_sdc_fault/check.log 2>&1 || status=$$?; \
+	cat build/checks/views_sdc_fault/check.log; \
+	if [ $$status -eq 1 ] && grep -qE "^views-check: func ss: rec_valid late slack [-+][0-9.]+ ps with the block's constraints" \
+		build/checks/views_sdc_fault/check.log; then \
+		echo "PASS the read-back fails on block constraints with rec_valid's reference pin resolved"; \
+	else \
+		echo "FAIL the read-back missed block constraints with rec_valid's reference pin resolved"; exit 1; \
 	fi
 
 ci:

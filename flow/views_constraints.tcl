@@ -18,6 +18,12 @@ source $::env(PROJECT_HOME)/constraints/$mode.sdc
 # Write them out as plain commands
 write_sdc -no_timestamp -digits 4 $::env(VIEWS_RAW_SDC)
 
+# Free the clock gates and write the block's constraints with their reference pins
+source $::env(PROJECT_HOME)/flow/views_gates.tcl
+set gates_freed [views_release_gates]
+set block [file rootname $::env(VIEWS_RAW_SDC)].block.sdc
+write_sdc -no_timestamp -digits 4 $block
+
 # Read each reference pin's arrival as the models are written
 # A port budget counts from the clock at a register pin inside the block, and that pin is gone in a timing model.
 # OpenSTA takes the late arrival there for each -max delay and the early arrival for each -min delay. It adds the
@@ -59,18 +65,20 @@ foreach command $drivers {
 }
 set driven [file rootname $::env(VIEWS_RAW_SDC)].drivers.sdc
 write_sdc -no_timestamp -digits 4 $driven
+set driver_lines {}
 set in [open $driven]
 while {[gets $in line] >= 0} {
     if {[string match "set_driving_cell *" $line]} {
-        lappend lines $line
+        lappend driver_lines $line
     }
 }
 close $in
 
-# Write the standalone constraints
-set out [open $::env(VIEWS_SDC) w]
-puts $out "# Dendera-TAP $mode mode at $::env(VIEWS_CORNER_NAME)"
+# Write the models' context with ideal ports
+set out [open $::env(VIEWS_CONTEXT_SDC) w]
+puts $out "# Dendera-TAP $mode mode at $::env(VIEWS_CORNER_NAME), context of the timing model"
 puts $out "# Written by flow/views_constraints.tcl from $::env(VIEWS_SOURCE) at commit $::env(VIEWS_COMMIT)"
+puts $out "# Reference arrivals resolved at the pins, ideal ports, no drivers; exact without derates only"
 dict for {key arrival} $resolved {
     lassign $key clock pin side
     puts $out "# reference $clock $side [format %.4f $arrival] at $pin"
@@ -78,4 +86,26 @@ dict for {key arrival} $resolved {
 }
 puts $out [join $lines \n]
 close $out
-puts "constraints: [dict size $resolved] reference arrivals resolved into $::env(VIEWS_SDC), port drivers of [llength $drivers] set_driving_cell commands after them"
+puts "constraints: [dict size $resolved] reference arrivals resolved into $::env(VIEWS_CONTEXT_SDC)"
+
+# Write the block's constraints with the drivers
+set out [open $::env(VIEWS_SDC) w]
+puts $out "# Dendera-TAP $mode mode at $::env(VIEWS_CORNER_NAME), constraints of the flat block (netlist and SPEF)"
+puts $out "# Written by flow/views_constraints.tcl from $::env(VIEWS_SOURCE) at commit $::env(VIEWS_COMMIT)"
+puts $out "# Port delays count from the reference pins inside the block, as in the mode's own constraints"
+if {$gates_freed} {
+    puts $out "# scan_en is held at 1 on the loads of its buffer tree, not on the port, so that the clock gates' SE pins"
+    puts $out "# carry no constant and OpenSTA times the registers behind them; the chip holds scan_en at 1"
+}
+set in [open $block]
+while {[gets $in line] >= 0} {
+    if {![string match "#*" $line]} {
+        puts $out $line
+    }
+}
+close $in
+foreach line $driver_lines {
+    puts $out $line
+}
+close $out
+puts "constraints: $::env(VIEWS_SDC) with the reference pins and [llength $driver_lines] port drivers"

@@ -3,6 +3,7 @@ source $::env(PROJECT_HOME)/flow/views_load.tcl
 
 # Read the standalone constraints with ideal ports and no derates
 read_sdc $::env(VIEWS_MODEL_SDC)
+
 unset_timing_derate
 
 # Load each output with this step's capacitance
@@ -16,6 +17,10 @@ while {[gets $in line] >= 0} {
     lappend arcs $port $related $kind
 }
 close $in
+
+# Free the clock gates
+source $::env(PROJECT_HOME)/flow/views_gates.tcl
+views_release_gates
 
 # Find the clock of each clock pin
 set clocks {}

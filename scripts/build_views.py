@@ -113,7 +113,7 @@ def rework_abstract(raw, final):
 
 
 def model_constraints(sdc, model_sdc):
-    """The standalone constraints with ideal ports.
+    """The models' context, which has ideal ports.
 
     write_timing_model counts a port's driving cell into every arc from that port, so the chip's own driver would be
     counted a second time. Without it the arcs start at the pin, and the chip's driver loads the pin's capacitance.
@@ -121,9 +121,9 @@ def model_constraints(sdc, model_sdc):
     with open(sdc) as handle:
         lines = handle.read().splitlines()
     kept = [line for line in lines if not line.startswith("set_driving_cell")]
-    with open(model_sdc, "w") as handle:
-        handle.write("\n".join(kept) + "\n")
-    print(f"views: {os.path.basename(model_sdc)}: {len(lines) - len(kept)} port drivers left out")
+    if len(kept) != len(lines):
+        raise RuntimeError(f"{os.path.basename(sdc)}: {len(lines) - len(kept)} port drivers in the models' context")
+    shutil.copyfile(sdc, model_sdc)
 
 
 def supply_pins(model):
@@ -225,7 +225,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the hand-off views of a routed result folder.")
     parser.add_argument("results", help="folder with 6_final.odb, .spef, .gds and .v")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "views"))
-    parser.add_argument("--jobs", type=int, default=2, help="openroad sessions at a time, one thread each")
+    parser.add_argument("--jobs", type=int, default=3, help="openroad sessions at a time, one thread each")
     args = parser.parse_args()
 
     # Check the inputs
@@ -274,28 +274,33 @@ def main():
                     session, "views_constraints.tcl", f"constraints_{mode}_{label}.log", VIEWS_MODE=mode,
                     VIEWS_CORNER_NAME=name, VIEWS_LIBERTY=liberty,
                     VIEWS_RAW_SDC=os.path.join(work, f"dendera_tap_{mode}_{label}.raw.sdc"),
-                    VIEWS_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.sdc")))
+                    VIEWS_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.sdc"),
+                    VIEWS_CONTEXT_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.context.sdc")))
         logs = [job.result() for job in jobs]
 
     width, height = rework_abstract(os.path.join(work, "dendera_tap.raw.lef"), os.path.join(out, "dendera_tap.lef"))
     files.append({"name": "dendera_tap.lef", "kind": "abstract"})
     for log in logs[1:]:
         for line in log.splitlines():
-            if line.startswith("constraints:") and "resolved" in line:
+            if line.startswith(("constraints:", "gates:")) and not line.startswith("constraints: u_"):
                 print(f"views: {line}")
 
     # Check that the constraints stand alone
+    # The block's constraints keep their reference pins; the models' context has them resolved.
     for corner, (label, _) in CORNERS.items():
         for mode in MODES:
-            name = f"dendera_tap_{mode}_{label}.sdc"
-            with open(os.path.join(out, name)) as handle:
-                text = "\n".join(line for line in handle.read().splitlines() if not line.startswith("#"))
-            left = [helper for helper in HELPERS if helper in text]
-            if left:
-                print(f"views: {name} still holds {', '.join(left)}")
-                print("FAIL views")
-                return 1
-            files.append({"name": name, "kind": "constraints", "mode": mode, "corner": label})
+            for name, kind, helpers in (
+                    (f"dendera_tap_{mode}_{label}.sdc", "constraints", [helper for helper in HELPERS
+                                                                         if helper != "-reference_pin"]),
+                    (f"dendera_tap_{mode}_{label}.context.sdc", "model context", HELPERS)):
+                with open(os.path.join(out, name)) as handle:
+                    text = "\n".join(line for line in handle.read().splitlines() if not line.startswith("#"))
+                left = [helper for helper in helpers if helper in text]
+                if left:
+                    print(f"views: {name} still holds {', '.join(left)}")
+                    print("FAIL views")
+                    return 1
+                files.append({"name": name, "kind": kind, "mode": mode, "corner": label})
 
     # Write a timing model for each mode and corner
     jobs = []
@@ -304,7 +309,7 @@ def main():
             liberty = " ".join(sta_session.liberty_files(corner))
             for mode in MODES:
                 model_sdc = os.path.join(work, f"dendera_tap_{mode}_{label}.model.sdc")
-                model_constraints(os.path.join(out, f"dendera_tap_{mode}_{label}.sdc"), model_sdc)
+                model_constraints(os.path.join(out, f"dendera_tap_{mode}_{label}.context.sdc"), model_sdc)
                 name = f"dendera_tap_{mode}_{label}.lib"
                 jobs.append(pool.submit(session, "views_model.tcl", f"model_{mode}_{label}.log",
                                         VIEWS_LIBERTY=liberty, VIEWS_MODEL_SDC=model_sdc,
