@@ -145,6 +145,30 @@ def supply_pins(model):
         handle.write(text)
 
 
+def static_pins(model, context):
+    """Take the arcs off each port that the mode holds by case analysis.
+
+    In shift mode the views hold scan_en on the scan flops' select rather than on the port, so write_timing_model
+    gives the port the clock gates' enable checks. The chip holds scan_en at 1 while it shifts, as it holds test_mode,
+    so neither port carries an arc.
+    """
+    with open(context) as handle:
+        ports = re.findall(r"^set_case_analysis \S+ \[get_ports \{(\S+)\}\]", handle.read(), re.M)
+    with open(model) as handle:
+        text = handle.read()
+    removed = 0
+    for port in ports:
+        pin = re.search(r'^    pin\("' + re.escape(port) + r'"\) \{\n\s*direction : input;\n\s*capacitance : [\d.]+;\n'
+                        r'((?:      timing\(\) \{\n.*?^      \}\n)*)    \}\n', text, re.M | re.S)
+        if not pin:
+            raise RuntimeError(f"{os.path.basename(model)}: no input pin {port}")
+        removed += pin.group(1).count("timing() {")
+        text = text[:pin.start(1)] + text[pin.end(1):]
+    with open(model, "w") as handle:
+        handle.write(text)
+    print(f"views: {os.path.basename(model)}: {removed} arcs taken off the ports held constant, {' '.join(ports)}")
+
+
 def output_arcs(model):
     """Each output's capacitance and its clock-to-output and combinational arcs with their load axis."""
     with open(model) as handle:
@@ -366,6 +390,8 @@ def main():
     for entry in files:
         if entry["kind"] == "timing model":
             supply_pins(os.path.join(out, entry["name"]))
+            static_pins(os.path.join(out, entry["name"]),
+                        os.path.join(out, f"dendera_tap_{entry['mode']}_{entry['corner']}.context.sdc"))
 
     # Write the manifest
     for entry in files:

@@ -405,8 +405,15 @@ def time_case(views, manifest, database, mode, label, args):
                       "sdc": block_sdc, "context": context_sdc, "folder": os.path.abspath(folder), "inject": inject, "dump_proc": DUMP,
                       "dump": block_dump}
     sta(script, folder, f"block_{case}")
+
+    # Resolved: the same with the models' context and the drivers, for the record
+    resolved_dump = os.path.join(folder, f"resolved_{case}.tsv")
+    script = BLOCK % {"liberty": liberty, "netlist": os.path.join(views, "dendera_tap.v"), "spef": spef,
+                      "sdc": context_sdc, "context": context_sdc, "folder": os.path.abspath(folder), "inject": "",
+                      "dump_proc": DUMP + f"source {{{drivers}}}\n", "dump": resolved_dump}
+    sta(script, folder, f"resolved_{case}")
     return {"chosen": chosen, "gates": gates, "count": count, "context_lines": context_lines,
-            "flat": flat_dump, "model": model_dump, "block": block_dump}
+            "flat": flat_dump, "model": model_dump, "block": block_dump, "resolved": resolved_dump}
 
 
 def main():
@@ -519,9 +526,9 @@ def main():
         uncompared = sorted(timed_ports & (clocks | bounded))
         compared_ports = timed_ports - clocks - bounded
         print(f"views-check: {mode} {label}: {result['count']} model ports and buses, {len(timed_ports)} ports timed "
-              f"flat, each with an arc in the model ({len(timed_ports) - sum(1 for name in timed_ports if not arcs.get(name))} "
-              f"have one); arcs checked but values not compared: {' '.join(uncompared) or 'none'}; no timed path "
-              f"flat: {' '.join(untimed) or 'none'}")
+              f"flat, {sum(1 for name in timed_ports if not arcs.get(name))} of them without an arc in the model; "
+              f"arcs checked but values not compared: {' '.join(uncompared) or 'none'}; no timed path flat: "
+              f"{' '.join(untimed) or 'none'}")
         untimed_with_arcs = [name for name in untimed if arcs.get(name)]
         if untimed_with_arcs:
             print(f"views-check: {mode} {label}: model arcs at ports without a flat path: {' '.join(untimed_with_arcs)}")
@@ -553,6 +560,12 @@ def main():
 
         # Compare the block's constraints with the mode's own under sign-off conditions, at every port
         worst, sdc_compared = (0.0, "none"), 0
+        resolved = read_slacks(result["resolved"])
+        context_worst = max(((number(resolved[name][index]) - number(entry[index]), f"{name} {side}")
+                             for name, entry in signed.items() if name in resolved
+                             for index, side in ((1, "late"), (2, "early"))
+                             if number(entry[index]) is not None and number(resolved[name][index]) is not None),
+                            key=lambda item: abs(item[0]), default=(0.0, "none"))
         for name, (direction, late, early, _, _) in sorted(signed.items()):
             if name not in block:
                 if number(late) is not None or number(early) is not None:
@@ -568,13 +581,13 @@ def main():
                     continue
                 sdc_compared += 1
                 difference = block_value - flat_value
-                if abs(difference) > abs(worst[0]):
+                if abs(difference) >= abs(worst[0]):
                     worst = (difference, f"{name} {side}")
                 if abs(difference) > SDC_TOLERANCE:
                     problems.append(f"{mode} {label}: {name} {side} slack {difference:+.1f} ps with the block's "
                                     "constraints against the mode's own")
         summary.append((mode, label, result["count"], len(timed_ports), compared, model_arc_count, sdc_compared,
-                        worst))
+                        worst, context_worst))
         if not sdc_compared:
             problems.append(f"{mode} {label}: no slack compared with the block's constraints")
 
@@ -586,12 +599,13 @@ def main():
           "ideal: ports without drivers and no derates, as the models are written; 5% OCV: the constraints' derates; "
           "drivers: the constraints' port drivers added to ideal. The model holds one clock-to-output arc and no OCV.")
     print(f"{'mode':<6}{'corner':<7}{'timed':>6}{'arcs':>6}{'slacks':>8}  block's constraints against the mode's own")
-    for mode, label, count, timed_count, compared, arc_count, sdc_compared, worst in summary:
+    for mode, label, count, timed_count, compared, arc_count, sdc_compared, worst, context_worst in summary:
         print(f"{mode:<6}{label:<7}{timed_count:>6}{arc_count:>6}{compared:>8}  {sdc_compared} slacks, worst "
-              f"{worst[0]:+.2f} ps at {worst[1]}")
+              f"{worst[0]:+.2f} ps at {worst[1]}; the models' context {context_worst[0]:+.1f} ps at {context_worst[1]}")
     print(f"timed: ports with a timed path in flat timing; arcs: timing groups in the model; slacks: model slacks "
           f"compared. The block's constraints are judged within {SDC_TOLERANCE} ps with 5% OCV, macro derates, BUFx4 "
-          "drivers, 10 fF loads and SPEF.")
+          "drivers, 10 fF loads and SPEF; the models' context, resolved at the pins, is shown in the same conditions "
+          "and not judged.")
     for problem in problems[:40]:
         print(f"views-check: {problem}")
     if len(problems) > 40:
