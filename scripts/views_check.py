@@ -126,7 +126,7 @@ set block_sdc {%(sdc)s}
 set context_sdc {%(context)s}
 set check_folder {%(folder)s}
 %(inject)sread_sdc $block_sdc
-%(dump_proc)s
+%(after)s%(dump_proc)s
 dump_ports {%(dump)s}
 """
 
@@ -402,15 +402,17 @@ def time_case(views, manifest, database, mode, label, args):
         inject = f"source {{{os.path.abspath(args.inject_sdc)}}}\n"
         print(f"views-check: {case}: sourcing {args.inject_sdc} ahead of the block's constraints")
     script = BLOCK % {"liberty": liberty, "netlist": os.path.join(views, "dendera_tap.v"), "spef": spef,
-                      "sdc": block_sdc, "context": context_sdc, "folder": os.path.abspath(folder), "inject": inject, "dump_proc": DUMP,
+                      "sdc": block_sdc, "context": context_sdc, "folder": os.path.abspath(folder), "inject": inject, "after": "",
+                      "dump_proc": DUMP,
                       "dump": block_dump}
     sta(script, folder, f"block_{case}")
 
-    # Resolved: the same with the models' context and the drivers, for the record
+    # Resolved: the same with the models' context, its clock gates freed and the drivers, for the record
     resolved_dump = os.path.join(folder, f"resolved_{case}.tsv")
     script = BLOCK % {"liberty": liberty, "netlist": os.path.join(views, "dendera_tap.v"), "spef": spef,
                       "sdc": context_sdc, "context": context_sdc, "folder": os.path.abspath(folder), "inject": "",
-                      "dump_proc": DUMP + f"source {{{drivers}}}\n", "dump": resolved_dump}
+                      "after": f"source {{{GATES}}}\nviews_release_gates\nsource {{{drivers}}}\n", "dump_proc": DUMP,
+                      "dump": resolved_dump}
     sta(script, folder, f"resolved_{case}")
     return {"chosen": chosen, "gates": gates, "count": count, "context_lines": context_lines,
             "flat": flat_dump, "model": model_dump, "block": block_dump, "resolved": resolved_dump}
@@ -562,11 +564,13 @@ def main():
         worst, sdc_compared = (0.0, "none"), 0
         resolved = read_slacks(result["resolved"])
         context_worst = max(((number(resolved[name][index]) - number(entry[index]), f"{name} {side}")
-                             for name, entry in signed.items() if name in resolved
+                             for name, entry in signed.items() if name in resolved and entry[4] not in ("0", "1")
                              for index, side in ((1, "late"), (2, "early"))
                              if number(entry[index]) is not None and number(resolved[name][index]) is not None),
                             key=lambda item: abs(item[0]), default=(0.0, "none"))
-        for name, (direction, late, early, _, _) in sorted(signed.items()):
+        for name, (direction, late, early, _, value) in sorted(signed.items()):
+            if value in ("0", "1"):
+                continue
             if name not in block:
                 if number(late) is not None or number(early) is not None:
                     problems.append(f"{mode} {label}: {name} is timed flat and not in the netlist")
