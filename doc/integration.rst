@@ -89,18 +89,37 @@ lists each file with its checksum, the commit that built it and the database it
 came from. The SRAM macros have typical views only, so the macro part of every
 figure in the models is an estimate.
 
+=========================================  =======================================
+File                                       Content
+=========================================  =======================================
+``dendera_tap.gds``                        routed layout with fill, as the flow
+                                           wrote it
+``dendera_tap.lef``                        abstract: outline, pins, supply pins,
+                                           blockages
+``dendera_tap.v``                          gate netlist without physical-only cells
+``dendera_tap_ss.spef``,                   routed parasitics; the kit has one
+``dendera_tap_ff.spef``                    extraction rule set, so both files hold
+                                           the same values
+``dendera_tap_MODE_CORNER.sdc``            the block's constraints of ``func`` and
+                                           ``shift`` at ``ss`` and ``ff``, with
+                                           their reference pins
+``dendera_tap_MODE_CORNER.context.sdc``    the models' context: the same budgets
+                                           resolved at the pins, ideal ports
+``dendera_tap_MODE_CORNER.lib``            timing models of each mode at SS
+                                           (0.63 V, 100 C) and FF (0.77 V, 0 C)
+=========================================  =======================================
+
+Each file serves one use.
+
 =============================  ===============================================
-File                           Content
+Use                            Files
 =============================  ===============================================
-``dendera_tap.gds``            routed layout with fill, as the flow wrote it
-``dendera_tap.lef``            abstract: outline, pins, supply pins, blockages
-``dendera_tap.v``              gate netlist without physical-only cells
-``dendera_tap_ss.spef``,       routed parasitics; the kit has one extraction
-``dendera_tap_ff.spef``        rule set, so both files hold the same values
-``dendera_tap_MODE_ss.sdc``,   constraints of ``func`` and ``shift`` at each
-``dendera_tap_MODE_ff.sdc``    corner, plain SDC commands only
-``dendera_tap_MODE_ss.lib``,   timing models of each mode at SS (0.63 V,
-``dendera_tap_MODE_ff.lib``    100 C) and FF (0.77 V, 0 C)
+flat timing of the block       ``dendera_tap.v``, the corner's SPEF and
+                               ``dendera_tap_MODE_CORNER.sdc``
+timing the block as a model    ``dendera_tap_MODE_CORNER.lib``, written in the
+                               context of ``dendera_tap_MODE_CORNER.context.sdc``
+the chip's port budgets        ``dendera_tap_MODE_CORNER.context.sdc``, each
+                               budget against the clock at the block's pin
 =============================  ===============================================
 
 The abstract starts from OpenROAD's ``write_abstract_lef``. That command blocks
@@ -112,48 +131,124 @@ and M5 (north and south), and ``VDD`` and ``VSS`` are the M7 straps, so you can
 reach a pin from outside the edge and land vias from M8 on every strap. Route
 over the block on M8 and above only.
 
-Each SDC is written from the routed database in a session of one corner with
-the mode's own constraints loaded, so it needs no script of the project. The
-lane inputs count from the lane clock at the pin. The record port, the register
-port and the scan ports count from the clock's arrival at one register inside
-the block, the one nearest the clock's mean arrival at that corner. Each
-``-max`` delay counts from that register's late arrival and each ``-min`` delay
-from its early arrival, measured from the block's clock pin with an ideal clock
-there and without derates, as the models are written. The SDC gives every delay
-against the clock at the pin, so that arrival is added to each input delay and
-taken off each output delay. Its header lists the register and both arrivals
-for each clock. The SDC keeps the BUFx4 driver on every input and 10 fF on every
-output, as the block was signed off.
+Constraints
+-----------
 
-With 5% OCV and the BUFx4 driver on the clock pin, the mode's own constraints
-move the register's arrival with the derates and the driver, which a delay at
-the pin cannot follow, so the standalone SDC is exact with ideal ports and no
-derates only. In the functional mode at SS on closure run H's routed block, the
-``cclk`` register is reached 281.9 ps early and 325.3 ps late that way,
-against 266.7 and 279.2 ps in the SDC. Timed flat with the SDC's derates and
-drivers, ``rec_ready`` then has 46.1 ps more setup slack and 15.2 ps less hold
-slack than with the mode's own constraints, and ``rec_valid`` 46.1 ps less
-setup slack and 15.2 ps more hold slack. Keep those margins on the record and register ports when you
-time the block with its SDC and OCV.
+Both SDC files of a mode and corner are written from the routed database in a
+session of that one corner with the mode's own constraints loaded, so neither
+needs a script of the project. The lane inputs count from the lane clock at the
+pin. The record port, the register port and the scan ports count from the
+clock's arrival at one register inside the block, the one nearest the clock's
+mean arrival at that corner. The register is chosen at each corner, so the
+files of the two corners differ.
 
-Each model is written in a session of its one corner from the standalone SDC
+``dendera_tap_MODE_CORNER.sdc`` keeps those delays as OpenSTA's
+``write_sdc`` gives them, with ``-reference_pin`` at the register's clock pin,
+together with the 5% OCV, the macros' 10% derates, the BUFx4 driver on every
+input and 10 fF on every output, as the block was signed off. Time the block
+flat with it, the netlist and the SPEF. Each reference arrival is then taken
+under your derates and drivers, as in the mode's own constraints.
+
+``dendera_tap_MODE_CORNER.context.sdc`` has each reference arrival resolved
+into a number at the pin. Each ``-max`` delay counts from the register's late
+arrival and each ``-min`` delay from its early arrival, measured from the
+block's clock pin with an ideal clock there and without derates, as the models
+are written. That arrival is added to each input delay and taken off each
+output delay, and the header lists the register and both arrivals for each
+clock. The file has no port drivers. It is exact only with ideal ports and no
+derates. With 5% OCV and the BUFx4 driver on the clock pin, the mode's own
+constraints move the register's arrival with the derates and the driver, which
+a delay at the pin cannot follow. On the ECO result of closure run I that moves
+port slacks by up to 49.4 ps (see Reading the views back), so keep such margins
+on the record, register and reset ports when you apply OCV to the resolved
+budgets.
+
+Clock gates in shift mode
+-------------------------
+
+The block has 201 clock gates (``ICGx1_ASAP7_75t_R``), each with its SE pin on
+the ``scan_en`` tree and its ENA pin on the functional enable. OpenSTA disables
+a gate's unconditional ``CLK`` to ``GCLK`` arc, the only one with a rising
+edge, as soon as SE or ENA is held at 1, and keeps only the falling arc of the
+``(ENA) + (!ENA * SE)`` condition. Shift mode holds ``scan_en`` at 1, so in
+that mode every gate passes only the falling edge of ``test_clk``, and the
+rising-edge flops behind it launch and capture nothing. On the ECO result of
+closure run I, the gate ``_138552_`` in front of the flop behind
+``scan_out[1]`` has no rising arrival at ``GCLK`` in shift mode (falling at
+5,330 ps at SS), and its unconditional arc is enabled again in functional mode,
+where SE is 0. A gate whose ENA is held at 1 behaves the same way. No gate has
+a constant on ENA in either mode, and every gate has SE at 1 in shift mode and
+at 0 in functional mode.
+
+Without a remedy, the shift models had no arc for ``scan_in[1, 2, 6 to 11]``
+and ``scan_out[1, 2, 5 to 10, 14, 15]``, whose chains start or end behind such
+gates, and flat timing in OpenSTA did not time them either. Every views session
+of shift mode therefore moves the constant of ``scan_en`` from the port onto the
+loads of its buffer tree, except the gates' SE pins, each with the value that
+constant propagation gave it before. On run I those are the SE pins of the
+11,693 scan flops, all at 1. The session then checks that every other pin of
+the block keeps its constant value, and that no gate pin is held at 1, and it
+stops otherwise. The block's shift SDC carries the constant at the scan flops'
+select in the same way, and says so in its header, so that OpenSTA times the
+chains behind the gates when you time the block flat. The chip holds
+``scan_en`` at 1 while it shifts, and the models' shift context holds the port
+at 1. The shift models carry no arc for ``scan_en``, as for ``test_mode``. The
+free SE pins would give ``scan_en`` the gates' enable checks against
+``test_clk``, which belong to the change into capture and not to shifting, so
+the views take those arcs off.
+
+Timing models
+-------------
+
+Each model is written in a session of its one corner from the models' context,
 with every port ideal. ``write_timing_model`` counts a port's driving cell into
 every arc from that port, so your own driver would otherwise be counted twice.
 The clock pins carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``, and ``VDD`` and ``VSS`` are power and ground pins. Note
-that ``write_timing_model`` leaves ``set_timing_derate`` out, so the arcs are
-nominal, and that each output has one clock-to-output arc, the late one.
+``max_clock_tree_path``, and ``VDD`` and ``VSS`` are power and ground pins.
 
 ``write_timing_model`` times each output with no load on its pin and adds your
 load through the table of the cell that drives the pin, as if the load sat at
-that cell. The wire from the output buffer to the pin is not in that table. On
-long output wires, as on the scan outputs of closure run H, the arcs came out up
-to 12 ps early, and the slew at ``scan_out[15]`` was 24 ps in the model against
-78 ps at the pin at SS. The views therefore time every output arc again in the
-flat block with its SPEF, once for each of the seven loads of the arc's table,
-and write the arrival and the slew at the pin. The first load is none and the
-others are the driving cell's own load axis, so each table starts at the pin's
-own capacitance.
+that cell. The wire from the output buffer to the pin is not in that table, so
+on the long scan output wires the arcs came out up to 12 ps early. The views
+therefore time every output arc again in the flat block with its SPEF, once for
+each of the seven loads of the arc's table, and write the arrival and the slew
+at the pin. The first load is none and the others are the driving cell's own
+load axis, so each table starts at the pin's own capacitance. On run I this
+moved ``scan_out[15]`` by 10.3 ps at SS and 11.8 ps at FF.
+
+A model leaves out the following, which you must cover at the chip.
+
+=============================  ===============================================
+Left out                       What to do at the chip
+=============================  ===============================================
+derates                        ``write_timing_model`` drops
+                               ``set_timing_derate``, so every arc is nominal.
+                               Apply 5% OCV to the block's ports yourself.
+early clock-to-output          each output has the late arc only. Time hold
+                               into the flops that the block's outputs feed
+                               with the netlist and SPEF.
+your driver's slew             the arcs start at ideal pins and do not follow
+                               the slew of your driver
+reset bounds                   the functional mode bounds each reset by
+                               ``set_max_delay -ignore_clock_latency``, which
+                               the model gives as a setup arc on the domain's
+                               clock without the clock latency
+``scan_en``, ``test_mode``     no arcs; hold both at the mode's value
+=============================  ===============================================
+
+The clock insertion delay in the models of run I (rising edge, ideal clock pin,
+no OCV) is:
+
+=============  =====================  =====================
+Clock          SS, min to max         FF, min to max
+=============  =====================  =====================
+``cclk``       229 to 320 ps          148 to 211 ps
+``fck0``       149 to 182 ps          89 to 105 ps
+``fck1``       152 to 171 ps          91 to 103 ps
+``rck``        159 to 179 ps          96 to 107 ps
+``pclk``       174 to 222 ps          109 to 149 ps
+``test_clk``   238 to 394 ps          155 to 265 ps
+=============  =====================  =====================
 
 
 Reading the views back
@@ -161,84 +256,98 @@ Reading the views back
 
 ``make views-check`` reads the abstract into OpenROAD with the kit's technology
 LEF and checks its outline, pins, supply pins and blockages. It then times each
-mode at each corner twice. The flat side is the routed database that the
-manifest names, with its SPEF and the mode's own constraints in OpenROAD, so
-its budgets count from the register inside the block as at sign-off. The model
-side is the model in a wrapper with the standalone SDC in OpenSTA. A reference
-arrival resolved wrongly into the standalone SDC therefore shows as a
-difference. The check compares the slack at every port and fails when setup,
-hold or the late clock-to-output of a model differs from flat timing by more
-than 3 ps, or when the SDC's header names another register than the mode's
-constraints choose. Both sides are timed with ideal ports and without derates,
-as the models are written. The reset inputs are bounded by
-``set_max_delay -ignore_clock_latency``, which no model arc can carry, so they
-are not compared, nor are the unread ``reg_addr[1:0]`` and the supply ports.
-The check is seen to fail with
-``--inject tests/cases/checks/views_model_missing_arc.tcl``.
-``make views-check-fault`` runs it with
-``--inject tests/cases/checks/views_output_sign.tcl``, which adds the reference
-arrival to the output delays, and passes only when the check fails on the
-record outputs.
+mode at each corner in sessions of one corner, three at a time.
 
-On the views of closure run H before its ECO stage, with the output arcs timed
-again in the flat block and the reference arrivals taken off the output delays,
-the check passes. Every setup, hold and late clock-to-output of the models is
-within 0.2 ps of the mode's own constraints on the flat block (``scan_out[14]``
-at SS), where the arcs of ``write_timing_model`` alone were up to 12.0 ps early
-at ``scan_out[15]`` at FF.
+=============  =============================================================
+Side           Session
+=============  =============================================================
+flat           the routed database that the manifest names, its SPEF and the
+               mode's own constraints in OpenROAD, with the clock gates freed
+               as in the views sessions
+model          the model in a wrapper with its context SDC in OpenSTA
+block          the hand-off netlist, SPEF and block SDC in OpenSTA
+=============  =============================================================
 
-The views of run H that were built before, whose arrivals were read with
-drivers and derates and added to the output delays, fail the check on every
-budget that counts from a register. Their late clock-to-output is 604.1 ps off at SS
-(``rec_valid``) and 383.1 ps at FF (``rec_tag[6]``), and the scan inputs' setup
-46.1 ps at SS. Read back against their own SDC on both sides, as the check did
-before, the same views showed only the scan outputs' 10.6 ps (SS) and 12.0 ps
-(FF). ``make views-check-fault`` on the new views moves the record outputs by
-558.4 ps at SS, and the check fails.
+The check fails in any of these cases.
 
-The first views were built at commit ef790b8 from the global-route database of
-the current design, with parasitics estimated from the global routes, because
-no routed database was available then, so their layout and parasitics are not
-the hand-off ones. Their read-back gave these differences (model slack minus
-flat slack, worst port):
+- A port that has a timed path in flat timing has no arc in the model. A port
+  has a timed path when it carries no constant and has a finite setup, hold or
+  clock-to-output slack. No port is excused. The clock ports and the reset
+  ports that the functional mode bounds by ``set_max_delay`` need their arcs,
+  although their values are not compared, since a clock port's slack is that of
+  every path that it clocks and a bound ignores clock latency.
+- The setup, hold or late clock-to-output slack of any other timed port differs
+  between the model and flat timing by more than 3 ps, or is timed on one side
+  only. Both sides are timed with ideal ports and without derates, as the
+  models are written.
+- The context SDC names another reference register than the mode's own
+  constraints choose.
+- The slack at any port of the block timed with its SDC differs from flat
+  timing with the mode's own constraints by more than 0.5 ps, both with 5% OCV,
+  the macro derates, the BUFx4 drivers, 10 fF loads and the SPEF.
 
-=============================  ==========  ==========  ======================
-Check                          SS          FF          Worst port
-=============================  ==========  ==========  ======================
-setup, hold (func)             0.0 ps      0.0 ps      any
-setup, hold (shift)            0.8 ps      0.8 ps      ``pclk_rst_n``
-clock-to-output, late,         2.4 ps      2.0 ps      ``rec_tag[3]``
-record and register ports
-clock-to-output, late,         20.4 ps     22.1 ps     ``scan_out[15]``
-scan outputs
-clock-to-output, early         34.6 ps     20.2 ps     ``reg_ack``
-(not in the model)
-setup with 5% OCV              39.3 ps     22.0 ps     ``reg_addr[5]``
-hold with 5% OCV               24.7 ps     15.0 ps     ``scan_in[6]``, ``[0]``
-setup, hold with BUFx4         -12.2 ps,   -4.3 ps,    ``scan_in[15]``
-drivers                        +12.4 ps    +4.8 ps
-=============================  ==========  ==========  ======================
+The check is seen to fail three ways. ``make views-check-fault`` runs it at
+func SS with ``--inject tests/cases/checks/views_output_sign.tcl``, which adds
+the reference arrival to the output delays of the context, and passes only when
+the check fails on the record outputs. ``make views-check-missing-arc`` removes
+the ``test_clk`` arc of ``scan_out[1]`` from the shift SS model in a copy of
+the views and passes only when the check names that port.
+``make views-check-sdc-fault`` runs it at func SS with
+``--inject-sdc tests/cases/checks/views_sdc_resolved_pin.tcl``, which replaces
+the ``-reference_pin`` of the late output delay of ``rec_valid`` in the block
+SDC by its resolved number, and passes only when the check names that port.
 
-The check fails on that database for the scan outputs. Their output buffers sit
-far from the south pins, and the model's clock-to-output is 3 to 22 ps earlier
-than the flat path for up to eleven of them. The models are therefore optimistic in
-three ways that you must cover at the chip. They carry no OCV, so apply 5% OCV
-to the block's ports yourself or keep margins of the sizes above. They give the
-late clock-to-output only, so time hold into the flops that the block's outputs
-feed with the netlist and SPEF. Their arcs do not follow the slew of your
-driver, which moved input setup and hold by up to 12 ps where the block's input
-wires are long. The clock insertion delay in the models (rising edge, ideal
-clock pin, no OCV) was:
+On the views of closure run I, ECO result, built at commit 6fe605a, the check
+passes. Every port that flat timing times has its arcs in both modes, and the
+shift models now time the chains behind the clock gates. The figures below are
+model slack minus flat slack at the worst port with ideal ports and no
+derates, and the block SDC's slack minus the mode's own under sign-off
+conditions.
 
-=========  =====================  =====================
-Clock      SS, min to max         FF, min to max
-=========  =====================  =====================
-``cclk``   247 to 317 ps          160 to 206 ps
-``fck0``   156 to 176 ps          93 to 107 ps
-``fck1``   173 to 209 ps          105 to 122 ps
-``rck``    164 to 185 ps          100 to 112 ps
-``pclk``   178 to 208 ps          110 to 130 ps
-=========  =====================  =====================
+=========================  ==========  ==========  ==========  ==========
+Figure                     func SS     shift SS    func FF     shift FF
+=========================  ==========  ==========  ==========  ==========
+ports timed flat           293         289         293         289
+arcs in the model          451         449         451         449
+model slacks compared      436         446         436         446
+setup, hold                0.0 ps      0.0 ps      0.0 ps      0.0 ps
+clock-to-output, late      0.2 ps      0.2 ps      0.1 ps      0.1 ps
+                           ``[14]``    ``[14]``    ``[15]``    ``[15]``
+block SDC slacks compared  585         582         585         582
+block SDC, worst           0.0 ps      0.0 ps      0.0 ps      0.0 ps
+context SDC, not judged    46.1 ps     49.4 ps     20.4 ps     23.3 ps
+=========================  ==========  ==========  ==========  ==========
+
+The late clock-to-output figures are at ``scan_out[14]`` and ``scan_out[15]``.
+The block SDC matches the mode's own constraints within 0.001 ps at every port.
+The models' context, timed flat under the same conditions, is 46.1 ps off at
+``rec_data[53]`` (func SS), 49.4 ps at ``cclk_rst_n`` (shift SS), 20.4 ps at
+``rec_valid`` (func FF) and 23.3 ps at ``rec_ready`` (shift FF), which is why
+you time the block flat with the block SDC. In functional mode the clock ports
+and the five resets carry arcs whose values are not compared, and in shift mode
+``test_clk``. No port has a timed path without a model arc. ``scan_en``,
+``test_mode``, the unread ``reg_addr[1:0]`` and the clocks that a mode leaves
+unused have no timed path and no arc.
+
+What the models leave out shows in the same run. Against the early
+clock-to-output, which the model does not carry, the model's hold slack is up
+to 68.4 ps optimistic at ``reg_ack`` (func SS). With the mode's 5% OCV applied
+on both sides, the models are up to 44.0 ps optimistic in setup at ``reg_req`` (func SS) and 72.5 ps at ``cclk_rst_n`` (shift SS), and
+with the BUFx4 drivers up to 39.5 ps at ``scan_in[15]`` (shift SS). Keep those
+margins when you time the block as a model.
+
+All three bad inputs fail the check. With the reference arrival added to the
+output delays, ``rec_data[13]`` is 561.2 ps off at func SS. Without the arc of
+``scan_out[1]``, the check names that port as timed flat and without an arc.
+With the reference pin of ``rec_valid`` resolved, its late slack moves by
+46.1 ps and its early slack by 280.0 ps under sign-off conditions.
+
+Before this, the read-back compared only the slacks that both sides had and
+left out the clock, case-analysis and reset ports. The shift models of run I's
+release 1.0 lacked the 26 arcs of those 18 scan ports, and the check passed. On closure run H before its
+ECO stage, timing the output arcs again in the flat block had brought the late
+clock-to-output from 12.0 ps to within 0.2 ps. Views built with the reference
+arrival added to the output delays were off by up to 604.1 ps.
 
 
 Power

@@ -4,7 +4,8 @@
 Shown to fail with --inject tests/cases/checks/views_output_sign.tcl, which adds the reference arrival to the output
 delays (make views-check-fault), with --drop-arc shift_ss:scan_out[1]:test_clk, which removes that arc from a copy of
 the views (make views-check-missing-arc), and with --inject-sdc tests/cases/checks/views_sdc_resolved_pin.tcl, which
-resolves one reference pin of the block's constraints into a number (make views-check-sdc-fault).
+resolves one reference pin of the block's constraints into a number (make views-check-sdc-fault). With --inject
+tests/cases/checks/views_model_missing_arc.tcl, which disables the model's arcs into rec_valid, it fails too.
 """
 import argparse
 import concurrent.futures
