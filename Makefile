@@ -163,7 +163,7 @@ power-sources:
 
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
 
-# Hand-off views: GDS, abstract, netlist, parasitics, standalone constraints and timing models of each mode and corner,
+# Hand-off views: GDS, abstract, netlist, parasitics, block constraints, model contexts and timing models of each mode and corner,
 # from the ECO stage's result
 VIEWS_RESULTS ?= $(ECO_RESULTS)
 VIEWS_DIR ?= build/views

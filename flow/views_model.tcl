@@ -1,7 +1,7 @@
 # Timing model of one mode
 source $::env(PROJECT_HOME)/flow/views_load.tcl
 
-# Read the standalone constraints with ideal ports
+# Read the models' context with ideal ports
 # write_timing_model counts a port's driving cell into every arc, so the chip would see that cell twice.
 read_sdc $::env(VIEWS_MODEL_SDC)
 

@@ -1,7 +1,7 @@
 # Output arcs of one mode at one load
 source $::env(PROJECT_HOME)/flow/views_load.tcl
 
-# Read the standalone constraints with ideal ports and no derates
+# Read the models' context with ideal ports and no derates
 read_sdc $::env(VIEWS_MODEL_SDC)
 
 unset_timing_derate
