@@ -113,7 +113,7 @@ def rework_abstract(raw, final):
 
 
 def model_constraints(sdc, model_sdc):
-    """The standalone constraints with ideal ports.
+    """The models' context, which has ideal ports.
 
     write_timing_model counts a port's driving cell into every arc from that port, so the chip's own driver would be
     counted a second time. Without it the arcs start at the pin, and the chip's driver loads the pin's capacitance.
@@ -121,9 +121,9 @@ def model_constraints(sdc, model_sdc):
     with open(sdc) as handle:
         lines = handle.read().splitlines()
     kept = [line for line in lines if not line.startswith("set_driving_cell")]
-    with open(model_sdc, "w") as handle:
-        handle.write("\n".join(kept) + "\n")
-    print(f"views: {os.path.basename(model_sdc)}: {len(lines) - len(kept)} port drivers left out")
+    if len(kept) != len(lines):
+        raise RuntimeError(f"{os.path.basename(sdc)}: {len(lines) - len(kept)} port drivers in the models' context")
+    shutil.copyfile(sdc, model_sdc)
 
 
 def supply_pins(model):
@@ -143,6 +143,30 @@ def supply_pins(model):
             raise RuntimeError(f"{os.path.basename(model)}: found {count} plain {name} pins")
     with open(model, "w") as handle:
         handle.write(text)
+
+
+def static_pins(model, context):
+    """Take the arcs off each port that the mode holds by case analysis.
+
+    In shift mode the views hold scan_en on the scan flops' select rather than on the port, so write_timing_model
+    gives the port the clock gates' enable checks. The chip holds scan_en at 1 while it shifts, as it holds test_mode,
+    so neither port carries an arc.
+    """
+    with open(context) as handle:
+        ports = re.findall(r"^set_case_analysis \S+ \[get_ports \{(\S+)\}\]", handle.read(), re.M)
+    with open(model) as handle:
+        text = handle.read()
+    removed = 0
+    for port in ports:
+        pin = re.search(r'^    pin\("' + re.escape(port) + r'"\) \{\n\s*direction : input;\n\s*capacitance : [\d.]+;\n'
+                        r'((?:      timing\(\) \{\n.*?^      \}\n)*)    \}\n', text, re.M | re.S)
+        if not pin:
+            raise RuntimeError(f"{os.path.basename(model)}: no input pin {port}")
+        removed += pin.group(1).count("timing() {")
+        text = text[:pin.start(1)] + text[pin.end(1):]
+    with open(model, "w") as handle:
+        handle.write(text)
+    print(f"views: {os.path.basename(model)}: {removed} arcs taken off the ports held constant, {' '.join(ports)}")
 
 
 def output_arcs(model):
@@ -225,7 +249,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the hand-off views of a routed result folder.")
     parser.add_argument("results", help="folder with 6_final.odb, .spef, .gds and .v")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "views"))
-    parser.add_argument("--jobs", type=int, default=2, help="openroad sessions at a time, one thread each")
+    parser.add_argument("--jobs", type=int, default=3, help="openroad sessions at a time, one thread each")
     args = parser.parse_args()
 
     # Check the inputs
@@ -274,28 +298,33 @@ def main():
                     session, "views_constraints.tcl", f"constraints_{mode}_{label}.log", VIEWS_MODE=mode,
                     VIEWS_CORNER_NAME=name, VIEWS_LIBERTY=liberty,
                     VIEWS_RAW_SDC=os.path.join(work, f"dendera_tap_{mode}_{label}.raw.sdc"),
-                    VIEWS_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.sdc")))
+                    VIEWS_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.sdc"),
+                    VIEWS_CONTEXT_SDC=os.path.join(out, f"dendera_tap_{mode}_{label}.context.sdc")))
         logs = [job.result() for job in jobs]
 
     width, height = rework_abstract(os.path.join(work, "dendera_tap.raw.lef"), os.path.join(out, "dendera_tap.lef"))
     files.append({"name": "dendera_tap.lef", "kind": "abstract"})
     for log in logs[1:]:
         for line in log.splitlines():
-            if line.startswith("constraints:") and "resolved" in line:
+            if line.startswith(("constraints:", "gates:")) and not line.startswith("constraints: u_"):
                 print(f"views: {line}")
 
     # Check that the constraints stand alone
+    # The block's constraints keep their reference pins; the models' context has them resolved.
     for corner, (label, _) in CORNERS.items():
         for mode in MODES:
-            name = f"dendera_tap_{mode}_{label}.sdc"
-            with open(os.path.join(out, name)) as handle:
-                text = "\n".join(line for line in handle.read().splitlines() if not line.startswith("#"))
-            left = [helper for helper in HELPERS if helper in text]
-            if left:
-                print(f"views: {name} still holds {', '.join(left)}")
-                print("FAIL views")
-                return 1
-            files.append({"name": name, "kind": "constraints", "mode": mode, "corner": label})
+            for name, kind, helpers in (
+                    (f"dendera_tap_{mode}_{label}.sdc", "constraints", [helper for helper in HELPERS
+                                                                         if helper != "-reference_pin"]),
+                    (f"dendera_tap_{mode}_{label}.context.sdc", "model context", HELPERS)):
+                with open(os.path.join(out, name)) as handle:
+                    text = "\n".join(line for line in handle.read().splitlines() if not line.startswith("#"))
+                left = [helper for helper in helpers if helper in text]
+                if left:
+                    print(f"views: {name} still holds {', '.join(left)}")
+                    print("FAIL views")
+                    return 1
+                files.append({"name": name, "kind": kind, "mode": mode, "corner": label})
 
     # Write a timing model for each mode and corner
     jobs = []
@@ -304,7 +333,7 @@ def main():
             liberty = " ".join(sta_session.liberty_files(corner))
             for mode in MODES:
                 model_sdc = os.path.join(work, f"dendera_tap_{mode}_{label}.model.sdc")
-                model_constraints(os.path.join(out, f"dendera_tap_{mode}_{label}.sdc"), model_sdc)
+                model_constraints(os.path.join(out, f"dendera_tap_{mode}_{label}.context.sdc"), model_sdc)
                 name = f"dendera_tap_{mode}_{label}.lib"
                 jobs.append(pool.submit(session, "views_model.tcl", f"model_{mode}_{label}.log",
                                         VIEWS_LIBERTY=liberty, VIEWS_MODEL_SDC=model_sdc,
@@ -361,6 +390,8 @@ def main():
     for entry in files:
         if entry["kind"] == "timing model":
             supply_pins(os.path.join(out, entry["name"]))
+            static_pins(os.path.join(out, entry["name"]),
+                        os.path.join(out, f"dendera_tap_{entry['mode']}_{entry['corner']}.context.sdc"))
 
     # Write the manifest
     for entry in files:
