@@ -60,7 +60,7 @@ figure that rests on them is an estimate.
 | forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, closure run I | closed |
 | power (workload, TT) | none given | 87.72 mW, leakage 1.82 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run I | measured |
 | cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run I | closed |
-| hand-off views read back | within 3 ps of flat timing | within 0.2 ps on every judged slack | `make views-check`, closure run I | closed |
+| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.001 ps of the mode's own constraints under sign-off conditions | `make views-check`, views of release 1.0.1 on closure run I | closed |
 
 The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
 The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
@@ -100,12 +100,15 @@ sign-off and release runs ended `SIGNOFF PASS`.
 - cclk insertion is 341 ps at SS from the pin, with 9 ps in hand, and cclk skew
   is 80 ps, at its limit. The tree builder moves the cclk mux from beside the
   pin to the centre of its fanout, so the pin's net is about 80 um long (15.4 fF).
-- The standalone SDC is resolved for ideal ports without derates, as the models
-  are written. Under 5% OCV and the port drivers it differs from the project's
-  constraints by up to 46 ps at the inputs (see the integration notes).
-- In shift mode, OpenSTA passes no clock through a clock gate whose SE is held
-  at 1, so the shift models have no arc for chains that end behind such gates
-  (`scan_out[1, 2, 5 to 10, 14, 15]`). Sign-off times those flops itself.
+- The models' context SDC has its budgets resolved at the pins for ideal ports
+  without derates, as the models are written. Under 5% OCV and the port drivers
+  it is up to 49.4 ps off the mode's own constraints, so time the block flat
+  with the block SDC, which keeps the reference pins (see the integration notes).
+- OpenSTA passes no rising edge through a clock gate whose SE or ENA is held at
+  1. The views therefore move `scan_en`'s constant in shift mode from the port
+  to the scan flops' select, so the shift models and the block SDC time the
+  chains behind the gates. The models still leave out derates, the early
+  clock-to-output and the driver's slew.
 - CI aims at 20 minutes; run I's commit passed all eleven steps in 1,813 s.
 
 ## RTL freeze
@@ -177,9 +180,11 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
 | `make interface-check` | compares the port table, register map and counters of the [interface](doc/interface.rst) with the RTL (ports of the elaborated top, the register file's address decode, reset values read in simulation) |
 | `make interface-check-fault` | runs the interface check with the width of `rec_tag` altered, and passes only when the check reports it |
-| `make views` | hand-off views of the ECO result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, standalone SDC and timing models of each mode at SS and FF, with a manifest |
-| `make views-check` | reads the views back and compares the timing models and standalone SDC with flat timing of the block under its own constraints (see the [integration notes](doc/integration.rst)) |
-| `make views-check-fault` | runs the read-back on an SDC with the old output-budget sign, and passes only when the check fails on it |
+| `make views` | hand-off views of the ECO result (or `VIEWS_RESULTS=folder`) in `build/views`: GDS, LEF abstract, netlist, SPEF, block SDC with reference pins, the models' context SDC and timing models of each mode at SS and FF, with a manifest |
+| `make views-check` | reads the views back: every port timed flat needs its model arcs, the models are compared with flat timing of the block under its own constraints, and the block SDC with the mode's own constraints under sign-off conditions (see the [integration notes](doc/integration.rst)) |
+| `make views-check-fault` | runs the read-back at func SS on a context SDC with the old output-budget sign, and passes only when the check fails on it |
+| `make views-check-missing-arc` | runs the read-back on a copy of the views without the arc of `scan_out[1]` in the shift SS model, and passes only when the check names that port |
+| `make views-check-sdc-fault` | runs the read-back at func SS on a block SDC with one reference pin resolved into a number, and passes only when the check names that port |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
 
 ## Continuous integration
