@@ -23,6 +23,8 @@ help:
 	@echo "make interface-check-fault  the interface check on a port row with a wrong width, which must fail"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
+	@echo "make synth       synthesis (Yosys runs on one thread)"
+	@echo "make floorplan   synthesis and the floorplan"
 	@echo "make place       the flow through global and detailed placement"
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make flow-check  floorplan and scan targets on the placed database"

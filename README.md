@@ -94,7 +94,9 @@ sign-off and release runs ended `SIGNOFF PASS`.
 - In shift mode, OpenSTA passes no clock through a clock gate whose SE is held
   at 1, so the shift models have no arc for chains that end behind such gates
   (`scan_out[1, 2, 5 to 10, 14, 15]`). Sign-off times those flops itself.
-- CI aims at 20 minutes; run I's commit passed all eleven steps in 1,813 s.
+- CI aims at 20 minutes and does not meet it yet: a cold run of commit 19f1e31
+  passed all thirteen steps in 1,796 s beside other jobs (see Continuous
+  integration).
 
 ## RTL freeze
 
@@ -144,13 +146,13 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 | command | what it does |
 |---|---|
-| `make test` | sign-off's lock, design, bench and mutant checks |
+| `make test` | sign-off's lock, design, bench, mutant and coverage checks (`JOBS=` cores, 3 by default) |
 | `make unit` | unit tests of the decoders (every `FWD_RS_SYMBOLS` from 4 to 8), the front end and the back end |
 | `make model` | model-checks the retransmission messages and the tracker pipeline (outside CI) |
 | `make cases` | regenerates the bench's vectors in `tests/cases` from the reference model in `model/` |
 | `make place` | synthesis, floorplan, power grid, scan replacement and placement |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
-| `make ci` | everything that CI runs (`.ci/run`), in three lanes side by side |
+| `make ci` | everything that CI runs (`.ci/run`), with synthesis beside the function checks |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
 | `make eco` | slew and hold repair on the routed database by flavour swaps, and new cells with an incremental route only for what the swaps leave, then the final report and GDS in the flow variant `eco` |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
@@ -165,23 +167,42 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 ## Continuous integration
 
-`.ci/run` runs eleven steps in three lanes side by side, at most 15 threads
-together. The flow lane runs `make place` on 6 threads and then the checks of
-the placed database (`early` on 5 cores, `power-sources`, `flow-check`, `slvt`,
-`utilization`). The sign-off lane runs `make test` on 6 cores. The function lane
-runs `model-check`, `unit`, `xprop` and `latency`. Every step runs even after a
-failure, and its log is kept in `build/ci` and printed in step order. The run
-ends with the count of passed and failed steps and fails if any step failed.
+`.ci/run` runs thirteen steps, at most 15 threads together. Synthesis
+(`make synth`) runs on one thread while three function lanes run beside it:
+`make test` on 8 cores, `unit`, and `model-check`, `xprop` and `latency`. Once
+the function lanes are done, `make floorplan` and `make place` run at 12
+threads, the thread count of `make signoff`, so CI places exactly as the release
+flow does, and `power-sources` checks the floorplan beside placement. The
+placed database then goes to `early` on 12 cores, beside `flow-check`, `slvt`
+and `utilization`. A flow step whose input step failed is not run and counts as
+failed, because the next make would otherwise build the failed stage again.
+Every other step runs even after a failure. Each log is kept in `build/ci` and
+printed in step order, and the run ends with the count of passed and failed
+steps and fails if any step failed. To run it as CI does, from a clean
+checkout with an empty `build/`:
 
-CI aims at 20 minutes and does not meet it yet. The flow lane sets the length.
-In a fresh clone with an empty `HOME`, the run took 37.4 minutes with every
-step passed, while the machine's one-minute load average stood between 4 and
-24 on 15 cores: placement 2,021 s (synthesis 676 s, global placement 610 s),
-early sign-off 223 s, `make test` 601 s and `make unit` 404 s. A second run, of commit ac965b0 in a fresh clone beside a
-12-thread detailed route (load 11 to 15), passed all eleven steps in 1,961 s:
-placement and the checks after it set the length, `make test` took 449 s and
-`make unit` 285 s. The netlist run
-of the release latency (`make latency-netlist`) stays outside CI, because
-building the netlist's model takes about 15 minutes.
+```
+env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
+```
+
+CI aims at 20 minutes and does not meet it yet. The flow sets the length,
+since its steps run one after another and mostly on one thread. In a fresh
+clone of commit 19f1e31 with an empty `HOME`, every step passed in 1,796 s
+beside other jobs on the machine (one-minute load average 6.8 at the start,
+up to 16.5 during synthesis, 7.3 at the end, on 15 cores):
+
+| step | time (s) | note |
+|---|---|---|
+| `synth` | 579 | Yosys on one thread, 531 s in the main script (ABC 241 s, `opt_expr` 96 s) |
+| `floorplan` | 157 | four OpenROAD steps, mostly on one thread |
+| `place` | 926 | timing-driven global placement 540 s (231% CPU at 12 threads), global placement before pin placement 191 s |
+| `early` | 134 | two constraint audits of about 100 s each, one thread each |
+| `test` | 397 | beside synthesis |
+| `unit` | 368 | beside synthesis |
+
+The placed database was the same as that of run I (the sha1 that the flow
+logs for `3_5_place_dp.odb` begins 4bda3c75). The netlist run of the release
+latency (`make latency-netlist`) stays outside CI, because building the
+netlist's model takes about 15 minutes.
 
 `build/` holds every result and is never committed.
