@@ -94,8 +94,8 @@ sign-off and release runs ended `SIGNOFF PASS`.
 - In shift mode, OpenSTA passes no clock through a clock gate whose SE is held
   at 1, so the shift models have no arc for chains that end behind such gates
   (`scan_out[1, 2, 5 to 10, 14, 15]`). Sign-off times those flops itself.
-- CI aims at 20 minutes and does not meet it yet: a cold run of commit 19f1e31
-  passed all thirteen steps in 1,796 s beside other jobs (see Continuous
+- CI aims at 20 minutes and does not meet it yet: a cold run of commit 791f58b
+  passed all thirteen steps in 1,954 s beside other jobs (see Continuous
   integration).
 
 ## RTL freeze
@@ -186,19 +186,34 @@ env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
 CI aims at 20 minutes and does not meet it yet. The flow sets the length,
-since its steps run one after another and mostly on one thread. In a fresh
-clone of commit 19f1e31 with an empty `HOME`, every step passed in 1,796 s
-beside other jobs on the machine (one-minute load average 6.8 at the start,
-up to 16.5 during synthesis, 7.3 at the end, on 15 cores):
+since its steps run one after another and mostly on one thread. Two cold runs
+were made in fresh clones with an empty `HOME`, one after the other, beside
+other jobs on the machine: commit 791f58b with these lanes, and commit 27bbd89
+with the earlier ones (placement on 6 threads from the start, `early` on 5
+cores, `make test` on 6). Every step passed in both.
 
-| step | time (s) | note |
+| step | 791f58b (s) | 27bbd89 (s) |
 |---|---|---|
-| `synth` | 579 | Yosys on one thread, 531 s in the main script (ABC 241 s, `opt_expr` 96 s) |
-| `floorplan` | 157 | four OpenROAD steps, mostly on one thread |
-| `place` | 926 | timing-driven global placement 540 s (231% CPU at 12 threads), global placement before pin placement 191 s |
-| `early` | 134 | two constraint audits of about 100 s each, one thread each |
-| `test` | 397 | beside synthesis |
-| `unit` | 368 | beside synthesis |
+| synthesis | 628 | about 563 |
+| floorplan | 150 | about 151 |
+| placement after the floorplan | 999 | about 862 |
+| of it, timing-driven global placement | 563 | 483 |
+| `early` | 177 | 181 |
+| `test` (beside synthesis) | 478 | 453 |
+| `unit` (beside synthesis) | 447 | 371 |
+| whole run | 1,954 | 1,779 |
+
+The one-minute load average, the runs' own lanes included, rose to 18 during
+the synthesis of the first run and stood at 2 to 8 during its placement, and
+at 1 to 12 through the second run, on 15 cores. The other jobs' load fell
+during the first run. An earlier run of the new lanes (commit 19f1e31, load 7 to 16) took
+1,796 s. The new lanes are therefore not shown to be faster. Synthesis (Yosys
+on one thread, ABC 221 s) and global placement set the length, and both slow
+down when the machine is busy. In those runs, global placement gained nothing
+from 12 threads against 6 on a quieter machine, although it did in closure
+run I when it ran alone (397 s at 12 threads). The figures with 27bbd89 are
+sums of the flow's step logs, since that commit runs synthesis, floorplan and
+placement as one step.
 
 The placed database was the same as that of run I (the sha1 that the flow
 logs for `3_5_place_dp.odb` begins 4bda3c75). The netlist run of the release
