@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -25,6 +25,7 @@ help:
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
 	@echo "make synth       synthesis (Yosys runs on one thread)"
 	@echo "make floorplan   synthesis and the floorplan"
+	@echo "make global-place the flow through global placement"
 	@echo "make place       the flow through global and detailed placement"
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make flow-check  floorplan and scan targets on the placed database"
@@ -83,6 +84,9 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
+global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
 place:
 	$(ORFS) place
 	mkdir -p build/place
@@ -123,8 +127,9 @@ place-report:
 place-image:
 	$(PYTHON_EXE) scripts/flow_image.py $(FLOW_RESULTS)/3_place.odb build/flow/place.png
 
+EARLY_DB ?= build/place/dendera_tap.odb
 early:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/place/dendera_tap.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(EARLY_DB)
 
 # The project's own target scripts, on the placed database in CI and on the final one at sign-off
 STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb

@@ -189,18 +189,20 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 ## Continuous integration
 
-`.ci/run` runs thirteen steps, at most 15 threads together. Synthesis
+`.ci/run` runs fourteen steps, at most 15 threads together. Synthesis
 (`make synth`) runs on one thread while three function lanes run beside it:
 `make test` on 8 cores, `unit`, and `model-check`, `xprop` and `latency`. Once
-the function lanes are done, `make floorplan` and `make place` run at 12
+the function lanes are done, `make floorplan` and `make global-place` run at 12
 threads, the thread count of `make signoff`, so CI places exactly as the release
-flow does, and `power-sources` checks the floorplan beside placement. The
-placed database then goes to `early` on 12 cores, beside `flow-check`, `slvt`
-and `utilization`. A flow step whose input step failed is not run and counts as
-failed, because the next make would otherwise build the failed stage again.
-Every other step runs even after a failure. Each log is kept in `build/ci` and
-printed in step order, and the run ends with the count of passed and failed
-steps and fails if any step failed. To run it as CI does, from a clean
+flow does, and `power-sources` checks the floorplan beside them. Sign-off's
+early checks (`early`, 8 cores) then read the global placement while detailed
+placement (`make place`, 6 threads) finishes beside them, and `flow-check`,
+`slvt` and `utilization` check the legal placement. A flow step whose input
+step failed is not run and counts as failed, because the next make would
+otherwise build the failed stage again. Every other step runs even after a
+failure. Each log is kept in `build/ci` and printed in step order, and the run
+ends with the count of passed and failed steps and fails if any step failed.
+To run it as CI does, from a clean
 checkout with an empty `build/`:
 
 ```
