@@ -109,7 +109,7 @@ sign-off and release runs ended `SIGNOFF PASS`.
   to the scan flops' select, so the shift models and the block SDC time the
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
-- CI aims at 20 minutes (see Continuous integration for the last cold run).
+- CI aims at 20 minutes; the last cold run took 1,402 s (see Continuous integration).
 
 ## RTL freeze
 
@@ -209,35 +209,29 @@ checkout with an empty `build/`:
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes and does not meet it yet. The flow sets the length,
-since its steps run one after another and mostly on one thread. Two cold runs
-were made in fresh clones with an empty `HOME`, one after the other, beside
-other jobs on the machine: commit 791f58b with these lanes, and commit 27bbd89
-with the earlier ones (placement on 6 threads from the start, `early` on 5
-cores, `make test` on 6). Every step passed in both.
+CI aims at 20 minutes and does not meet it yet. A cold run of commit 7c0b477
+in a fresh clone with an empty `HOME` passed all fourteen steps in 1,402 s
+(23.4 minutes), beside one 4-thread flow run on the machine (one-minute load
+average 4 to 8 on 15 cores). Release 1.0's commit took 1,813 s in the same
+way, with placement on 6 threads and the early sign-off after detailed
+placement.
 
-| step | 791f58b (s) | 27bbd89 (s) |
-|---|---|---|
-| synthesis | 628 | about 563 |
-| floorplan | 150 | about 151 |
-| placement after the floorplan | 999 | about 862 |
-| of it, timing-driven global placement | 563 | 483 |
-| `early` | 177 | 181 |
-| `test` (beside synthesis) | 478 | 453 |
-| `unit` (beside synthesis) | 447 | 371 |
-| whole run | 1,954 | 1,779 |
+| step | 7c0b477 (s) |
+|---|---|
+| `synth` (Yosys on one thread) | 496 |
+| `floorplan` | 126 |
+| `global-place` | 624 |
+| `early`, beside `place` | 135 |
+| `place` (resizing and detailed placement) | 139 |
+| `flow-check`, `slvt`, `utilization` | 17 |
+| `test`, beside synthesis | 384 |
+| `unit`, beside synthesis | 335 |
+| whole run | 1,402 |
 
-The one-minute load average, the runs' own lanes included, rose to 18 during
-the synthesis of the first run and stood at 2 to 8 during its placement, and
-at 1 to 12 through the second run, on 15 cores. The other jobs' load fell
-during the first run. An earlier run of the new lanes (commit 19f1e31, load 7 to 16) took
-1,796 s. The new lanes are therefore not shown to be faster. Synthesis (Yosys
-on one thread, ABC 221 s) and global placement set the length, and both slow
-down when the machine is busy. In those runs, global placement gained nothing
-from 12 threads against 6 on a quieter machine, although it did in closure
-run I when it ran alone (397 s at 12 threads). The figures with 27bbd89 are
-sums of the flow's step logs, since that commit runs synthesis, floorplan and
-placement as one step.
+Synthesis, the floorplan and global placement run one after another and set
+the length. Synthesis runs on one thread, and global placement used 2 to 2.5 of
+its 12 threads. Reaching 20 minutes would need faster settings of the flow
+itself, which release 1.0 fixes.
 
 The placed database was the same as that of run I (the sha1 that the flow
 logs for `3_5_place_dp.odb` begins 4bda3c75). The netlist run of the release
