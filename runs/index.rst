@@ -133,6 +133,12 @@ the slack is sign-off's, with extracted parasitics: setup in both modes, and
 hold with removal, whose worst miss is in shift mode at the reset synchronizer
 of cclk.
 
+Releases
+========
+
+:doc:`releases` records each release after 1.0: what it was built from, the
+read-back of its views and its release run.
+
 RTL freeze
 ==========
 

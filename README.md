@@ -137,6 +137,7 @@ The repository carries no tags, so each release is named by its commit.
 | release | commit | what it is |
 |---|---|---|
 | 1.0 | 27bbd890d9ea5dc5a6baf217a4b08a5c0611f989 | the signed-off block of closure run I: RTL, constraints, flow and sign-off configuration, and the hand-off views of its ECO result |
+| 1.0.1 | 149a1f801eb2aae4f99adcea943df86ab944bf01 | release 1.0's block with new hand-off views and records; the views were built and read back, and the release run made, at this commit, and its record follows it |
 
 Release 1.0 is the state that chip integration takes: the RTL, constraints,
 flow and sign-off configuration of commit 27bbd89, and the hand-off views
@@ -155,6 +156,36 @@ routing), then
 Run it alone on the machine, since detailed routing holds 33 GB. Routing repeats
 exactly only at 12 threads. The views land in `build/views` with a manifest
 naming the commit and database they came from.
+
+### Release 1.0.1
+
+Release 1.0.1 changes the hand-off views and the records only. Its layout,
+RTL, constraints, flow up to the ECO result and testbench are release 1.0's.
+
+- The shift models carry an arc at every port that flat timing times, the 26
+  arcs of the chains behind clock gates included, and `make views-check` fails
+  on any timed port without an arc (`make views-check-missing-arc`).
+- Each mode and corner is handed off as a block SDC with its reference pins,
+  with which you time the flat block, and as the models' context, resolved at
+  the pins. The read-back times the flat block with the block SDC under
+  sign-off conditions against the mode's own constraints and fails beyond
+  0.5 ps (`make views-check-sdc-fault`); on release 1.0's block the two agree
+  within 0.001 ps at every port.
+- The README names each release by its commit, and its targets table gives
+  the throughput figures. CI reads the early sign-off from the global
+  placement and took 1,402 s in a cold run.
+
+Release 1.0.1 is commit 149a1f8. It was built from release 1.0's ECO result
+(closure run I), and its record,
+with the verdict lines and the read-back figures, is in
+[releases](runs/releases.rst). To rebuild it, check out commit 149a1f8 in a clean
+clone with an empty `build/`, run `make signoff THREADS=12`, which repeats
+release 1.0's routed block at 12 threads and builds and reads back the views,
+then `make views-check-fault views-check-missing-arc views-check-sdc-fault`
+and `signoff run signoff/dendera_tap.toml -D results=build/flow/results/asap7/dendera_tap/eco --release`.
+What stays open is listed in that record: the models' omissions (derates,
+early clock-to-output, driver slew), CI above 20 minutes, and release 1.0's
+clock and hold margins.
 
 ## Tools
 
