@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault signoff clean
+.PHONY: help test ci unit bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault clock-power clock-power-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -30,6 +30,8 @@ help:
 	@echo "make views       hand-off views of the routed block in build/views (VIEWS_RESULTS=folder for another result)"
 	@echo "make views-check read the views back and compare the timing models with flat timing"
 	@echo "make views-check-fault  the read-back on output delays that add the reference arrival, which must fail"
+	@echo "make clock-power clock network power and structure of the routed block (CLOCK_RESULTS, CLOCK_SIGNOFF)"
+	@echo "make clock-power-fault  the clock power on half-rate clock pins, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -182,6 +184,26 @@ views-check-fault:
 		echo "PASS the read-back fails on output delays that add the reference arrival"; \
 	else \
 		echo "FAIL the read-back missed output delays that add the reference arrival"; exit 1; \
+	fi
+
+# Clock network power under the workload, from sign-off's power inputs, and the trees' structure
+CLOCK_RESULTS ?= $(ECO_RESULTS)
+CLOCK_SIGNOFF ?= build/signoff/dendera_tap
+
+clock-power:
+	$(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF)
+
+# Passes only when the sum no longer meets sign-off's total
+clock-power-fault:
+	@mkdir -p build/checks/clock_power_fault
+	@status=0; $(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF) \
+		--inject tests/cases/checks/clock_power_half_clock.tcl --build build/checks/clock_power_fault \
+		>build/checks/clock_power_fault/check.log 2>&1 || status=$$?; \
+	cat build/checks/clock_power_fault/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^clock power: this session adds up to" build/checks/clock_power_fault/check.log; then \
+		echo "PASS the clock power fails on half-rate clock pins"; \
+	else \
+		echo "FAIL the clock power missed half-rate clock pins (exit $$status)"; exit 1; \
 	fi
 
 ci:
