@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -35,6 +35,8 @@ help:
 	@echo "make views-check-fault  the read-back on output delays that add the reference arrival, which must fail"
 	@echo "make views-check-missing-arc  the read-back on a copy of the views without one model arc, which must fail"
 	@echo "make views-check-sdc-fault  the read-back on block constraints with one reference pin resolved, which must fail"
+	@echo "make clock-power clock network power and structure of the routed block (CLOCK_RESULTS, CLOCK_SIGNOFF)"
+	@echo "make clock-power-fault  the clock power on half-rate clock pins, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -217,6 +219,26 @@ views-check-sdc-fault:
 		echo "PASS the read-back fails on block constraints with rec_valid's reference pin resolved"; \
 	else \
 		echo "FAIL the read-back missed block constraints with rec_valid's reference pin resolved"; exit 1; \
+	fi
+
+# Clock network power under the workload, from sign-off's power inputs, and the trees' structure
+CLOCK_RESULTS ?= $(ECO_RESULTS)
+CLOCK_SIGNOFF ?= build/signoff/dendera_tap
+
+clock-power:
+	$(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF)
+
+# Passes only when the sum no longer meets sign-off's total
+clock-power-fault:
+	@mkdir -p build/checks/clock_power_fault
+	@status=0; $(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF) \
+		--inject tests/cases/checks/clock_power_half_clock.tcl --build build/checks/clock_power_fault \
+		>build/checks/clock_power_fault/check.log 2>&1 || status=$$?; \
+	cat build/checks/clock_power_fault/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^clock power: this session adds up to" build/checks/clock_power_fault/check.log; then \
+		echo "PASS the clock power fails on half-rate clock pins"; \
+	else \
+		echo "FAIL the clock power missed half-rate clock pins (exit $$status)"; exit 1; \
 	fi
 
 ci:
