@@ -810,9 +810,9 @@ over the north half of the centre band.
 cclk tree
 ~~~~~~~~~
 
-======  ============================  ===================  =====  ==========  ==========  =====
+======  ============================  ===================  =====  ==========  ==========  =======
 Level   Cells and placement           Cell                 Count  Drives      SS (ps)     FF (ps)
-======  ============================  ===================  =====  ==========  ==========  =====
+======  ============================  ===================  =====  ==========  ==========  =======
 mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um  33          20
         the pin at (148, 121.5),
         fixed
@@ -830,7 +830,7 @@ branch  sink group centres, one       BUFx12f              about  8 leaf      29
         per 200 sinks                                      50     drivers
 leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24    28          16
         24 sinks or a macro pin       BUFx12f (ungated)    530    sinks
-======  ============================  ===================  =====  ==========  ==========  =====
+======  ============================  ===================  =====  ==========  ==========  =======
 
 The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
 of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
