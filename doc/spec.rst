@@ -810,27 +810,27 @@ over the north half of the centre band.
 cclk tree
 ~~~~~~~~~
 
-======  ============================  ===================  =====  ==========  ==========  =======
-Level   Cells and placement           Cell                 Count  Drives      SS (ps)     FF (ps)
-======  ============================  ===================  =====  ==========  ==========  =======
-mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um  33          20
+======  ============================  ===================  =====  ============  ==========  =======
+Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
+======  ============================  ===================  =====  ============  ==========  =======
+mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
         the pin at (148, 121.5),
         fixed
-root    beside the mux, fixed         BUFx24 SLVT          1      trunk       37          22
+root    beside the mux, fixed         BUFx24 SLVT          1      trunk         37          22
                                                                   75 um M6
-centre  two at the core centre        BUFx24 SLVT          2      two taps    42          24
+centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
         (76.2, 113.4), north and                                  95 um each
         south half
-tap     region pair centres           BUFx16f SLVT         4      two region  31          18
+tap     region pair centres           BUFx16f SLVT         4      two region    31          18
         (38.1 and 114.4, 56.7 and                                 taps, 28 um
         170.1)
-region  region centres                BUFx16f SLVT         8      branches,   32          18
+region  region centres                BUFx16f SLVT         8      branches,     32          18
                                                                   up to 45 um
-branch  sink group centres, one       BUFx12f              about  8 leaf      29          16
+branch  sink group centres, one       BUFx12f              about  8 leaf        29          16
         per 200 sinks                                      50     drivers
-leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24    28          16
+leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
         24 sinks or a macro pin       BUFx12f (ungated)    530    sinks
-======  ============================  ===================  =====  ==========  ==========  =======
+======  ============================  ===================  =====  ============  ==========  =======
 
 The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
 of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
