@@ -768,147 +768,6 @@ Every clock root passes a clock mux that selects ``test_clk`` while
 the scan controls reset. The 16 scan chains are stitched in layout, each within
 one domain (12 on cclk and one each on fck0, fck1, rck and pclk).
 
-Clock distribution
-------------------
-
-Each functional clock enters beside its own pin through its clock mux and is
-distributed by a tree that the flow builds by script. The cclk tree is a
-balanced H-tree of fixed depth from the east pin to eight region taps, below
-which branch buffers stand at the centres of the sink groups and leaf drivers
-reach the registers. Clock gates are leaf drivers, so a gated and an ungated
-register sit at the same depth and no delay buffer balances them. The lane and
-register clocks use the same leaf level under a short branch tree of their own.
-
-Sinks
-~~~~~
-
-The cclk sinks of the released block (release 1.0) are 9,936 registers and 15
-macro clock pins. The core is divided into eight regions of 76.2 x 56.7 um,
-two columns by four rows, and the sinks fall into them as follows:
-
-======  =====================  ============================================  =========  =====
-Region  Centre (um)            Sink groups                                   Registers  Gated
-======  =====================  ============================================  =========  =====
-W1      (38.1, 28.4)           reverse decoder, its delay memory             1,624      66%
-W2      (38.1, 85.1)           reverse decoder, reverse framer, rev elastic  1,576      78%
-                               buffer core side, frame parser
-W3      (38.1, 141.8)          forward decoder, deskew, fwd0 and fwd1        1,757      70%
-                               elastic buffers core side, delay memory
-W4      (38.1, 198.5)          deskew, forward decoder                       1,592      82%
-E1      (114.4, 28.4)          banks 2, 3, 6, 7, reverse record buffer       277        83%
-E2      (114.4, 85.1)          tracker, record output, packet writer,        1,891      67%
-                               sequence table
-E3      (114.4, 141.8)         tracker, banks 1, 5                           906        18%
-E4      (114.4, 198.5)         registers, banks 0, 4                         328        0%
-======  =====================  ============================================  =========  =====
-
-173 clock gates hold 65% of the cclk registers, 8 to 137 each (median 32), and
-46 of them have registers in more than one region. The lane clocks have 507
-registers each in the west band and 8 gates each, and pclk has 246 registers
-over the north half of the centre band.
-
-cclk tree
-~~~~~~~~~
-
-======  ============================  ===================  =====  ============  ==========  =======
-Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
-======  ============================  ===================  =====  ============  ==========  =======
-mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
-        the pin at (148, 121.5),
-        fixed
-root    beside the mux, fixed         BUFx24 SLVT          1      trunk         37          22
-                                                                  75 um M6
-centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
-        (76.2, 113.4), north and                                  95 um each
-        south half
-tap     region pair centres           BUFx16f SLVT         4      two region    31          18
-        (38.1 and 114.4, 56.7 and                                 taps, 28 um
-        170.1)
-region  region centres                BUFx16f SLVT         8      branches,     32          18
-                                                                  up to 45 um
-branch  sink group centres, one       BUFx12f              about  8 leaf        29          16
-        per 200 sinks                                      50     drivers
-leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
-        24 sinks or a macro pin       BUFx12f (ungated)    530    sinks
-======  ============================  ===================  =====  ============  ==========  =======
-
-The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
-of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
-(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 ps at SS and 134 ps at FF from
-the pin. The routed tree of release 1.0 was 90 ps later than the tree step's
-estimate of the same tree, most of it on leaf wires laid on M2 and M3, so the
-budget is set against the routed figure. It allows 40 ps for routing above the
-sum, which gives 272 ps at SS against the target of 300 ps and the limit of
-350 ps, and 160 ps at FF.
-
-Skew is budgeted at 40 ps at SS against the target of 60 ps: 10 ps between the
-H-tree's eight taps (the same cells and wire lengths, loads within 20%), 10 ps
-between branches of one region (loads and wires to the branches), 10 ps between
-leaf drivers (20 to 25 fF loads, the two leaf cells within 3 ps of each other
-between 10 and 25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
-
-Clock gates
-~~~~~~~~~~~
-
-Every clock gate of the netlist is cloned by location: its registers are
-clustered with the ungated ones of the same branch, and each cluster of up to
-24 registers gets its own gate (ICGx8DC) with the original's ``ENA`` and
-``SE``. The leaf pair is chosen because ICGx8DC and BUFx12f have the same delay
-within 3 ps from 10 to 25 fF at both corners, so gated and ungated clusters
-need no balancing. The enable net then fans out to every clone of its gate, and
-it is repaired as a data net. The gate checks its enable at the leaf's clock
-arrival, one level later than before, which lengthens the enable's window.
-
-Each macro clock pin gets a leaf driver (BUFx12f) of its own beside the pin,
-fed from the branch of its sink group, so that the macros are clocked at the
-registers' depth.
-
-Threshold flavour
-~~~~~~~~~~~~~~~~~
-
-The mux, the H-tree and the region taps (16 cells) are SLVT, where each level
-costs 5 ps less than LVT. The branch and leaf cells start as LVT, 6 ps slower
-than SLVT at a leaf, and are changed to SLVT only where the routed insertion
-needs it.
-
-Layers and rules
-~~~~~~~~~~~~~~~~
-
-The trunk, the centre and tap wires and the region wires (15 nets) run on M5 to
-M7 with a non-default rule of double width and double spacing, and they are
-routed before the signal nets. The branch nets run on M4 and M5 with double
-spacing. Leaf nets use the default rule and reach their pins on M2 and M3
-within their 15 um clusters.
-
-Lane and register clocks
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``fck0``, ``fck1`` and ``rck`` have their muxes beside their west pins, a root
-buffer beside each mux, three branch buffers at the centres of their 507
-registers, and leaf drivers as in cclk. ``pclk`` has its mux beside its north
-pin and four branch buffers along its registers. Each is budgeted at 150 ps at
-SS from the pin with 30 ps of skew.
-
-Shift mode
-~~~~~~~~~~
-
-``test_clk`` enters at the south edge (28, 0) and reaches the test input of
-every clock mux through a buffered tree of its own (BUFx8 LVT every 60 um):
-about 250 um to the cclk mux at the east pin, 160 um to fck0's, 230 um to
-pclk's. In shift mode every domain is clocked through its own tree below the
-mux, so the skew inside each domain is that of the functional tree. The scan
-chains stay within one domain and the scan ports have 4 ns each way, so the
-difference in ``test_clk`` arrival between the muxes does not enter a check.
-
-Ports
-~~~~~
-
-The record port and the register port count from their clock's mean arrival
-at the block's registers, so they move with the new insertion delay. The flow
-constrains every port input with a minimum delay 10 ps below sign-off's, so
-that hold repair leaves each input at least 10 ps above a hold miss at FF once
-routed.
-
 
 Floorplan
 =========
@@ -982,11 +841,13 @@ between neighbouring pins.
 Clocking
 ========
 
-``cclk`` enters at the middle of the east edge. A trunk runs west from the pin on
-M5 and M6, and the branches reach the register flops and the clock pins of all
-13 macros, which hang on the register tree. The lane clocks enter on the west
-edge beside their data and drive short local trees, and ``pclk`` drives the
-register file in the north.
+Each functional clock enters beside its own pin through its clock mux and is
+distributed by a tree that the flow builds by script. The cclk tree is a
+balanced H-tree of fixed depth from the east pin to eight region taps, below
+which branch buffers stand at the centres of the sink groups and leaf drivers
+reach the registers. Clock gates are leaf drivers, so a gated and an ungated
+register sit at the same depth and no delay buffer balances them. The lane and
+register clocks use the same leaf level under a short branch tree of their own.
 
 =================================  =======  ==========
 Target                             Planned  Limit
@@ -1004,6 +865,136 @@ way for every elastic buffer) at both corners. The lane trees are kept under
 opens 80 ps after the clock on a forward lane, so with 150 ps of insertion and
 10 ps of hold uncertainty the capture flop needs about 80 ps more on its data
 path, which is one or two buffers.
+
+Sinks
+-----
+
+The cclk sinks of the released block (release 1.0) are 9,936 registers and 15
+macro clock pins. The core is divided into eight regions of 76.2 x 56.7 um,
+two columns by four rows, and the sinks fall into them as follows:
+
+======  =====================  ============================================  =========  =====
+Region  Centre (um)            Sink groups                                   Registers  Gated
+======  =====================  ============================================  =========  =====
+W1      (38.1, 28.4)           reverse decoder, its delay memory             1,624      66%
+W2      (38.1, 85.1)           reverse decoder, reverse framer, rev elastic  1,576      78%
+                               buffer core side, frame parser
+W3      (38.1, 141.8)          forward decoder, deskew, fwd0 and fwd1        1,757      70%
+                               elastic buffers core side, delay memory
+W4      (38.1, 198.5)          deskew, forward decoder                       1,592      82%
+E1      (114.4, 28.4)          banks 2, 3, 6, 7, reverse record buffer       277        83%
+E2      (114.4, 85.1)          tracker, record output, packet writer,        1,891      67%
+                               sequence table
+E3      (114.4, 141.8)         tracker, banks 1, 5                           906        18%
+E4      (114.4, 198.5)         registers, banks 0, 4                         328        0%
+======  =====================  ============================================  =========  =====
+
+173 clock gates hold 65% of the cclk registers, 8 to 137 each (median 32), and
+46 of them have registers in more than one region. The lane clocks have 507
+registers each in the west band and 8 gates each, and pclk has 246 registers
+over the north half of the centre band.
+
+cclk tree
+---------
+
+======  ============================  ===================  =====  ============  ==========  =======
+Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
+======  ============================  ===================  =====  ============  ==========  =======
+mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
+        the pin at (148, 121.5),
+        fixed
+root    beside the mux, fixed         BUFx24 SLVT          1      trunk         37          22
+                                                                  75 um M6
+centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
+        (76.2, 113.4), north and                                  95 um each
+        south half
+tap     region pair centres           BUFx16f SLVT         4      two region    31          18
+        (38.1 and 114.4, 56.7 and                                 taps, 28 um
+        170.1)
+region  region centres                BUFx16f SLVT         8      branches,     32          18
+                                                                  up to 45 um
+branch  sink group centres, one       BUFx12f              about  8 leaf        29          16
+        per 200 sinks                                      50     drivers
+leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
+        24 sinks or a macro pin       BUFx12f (ungated)    530    sinks
+======  ============================  ===================  =====  ============  ==========  =======
+
+The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
+of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
+(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 ps at SS and 134 ps at FF from
+the pin. The routed tree of release 1.0 was 90 ps later than the tree step's
+estimate of the same tree, most of it on leaf wires laid on M2 and M3, so the
+budget is set against the routed figure. It allows 40 ps for routing above the
+sum, which gives 272 ps at SS against the target of 300 ps and the limit of
+350 ps, and 160 ps at FF.
+
+Skew is budgeted at 40 ps at SS against the target of 60 ps: 10 ps between the
+H-tree's eight taps (the same cells and wire lengths, loads within 20%), 10 ps
+between branches of one region (loads and wires to the branches), 10 ps between
+leaf drivers (20 to 25 fF loads, the two leaf cells within 3 ps of each other
+between 10 and 25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
+
+Clock gates
+-----------
+
+Every clock gate of the netlist is cloned by location: its registers are
+clustered with the ungated ones of the same branch, and each cluster of up to
+24 registers gets its own gate (ICGx8DC) with the original's ``ENA`` and
+``SE``. The leaf pair is chosen because ICGx8DC and BUFx12f have the same delay
+within 3 ps from 10 to 25 fF at both corners, so gated and ungated clusters
+need no balancing. The enable net then fans out to every clone of its gate, and
+it is repaired as a data net. The gate checks its enable at the leaf's clock
+arrival, one level later than before, which lengthens the enable's window.
+
+Each macro clock pin gets a leaf driver (BUFx12f) of its own beside the pin,
+fed from the branch of its sink group, so that the macros are clocked at the
+registers' depth.
+
+Threshold flavour
+-----------------
+
+The mux, the H-tree and the region taps (16 cells) are SLVT, where each level
+costs 5 ps less than LVT. The branch and leaf cells start as LVT, 6 ps slower
+than SLVT at a leaf, and are changed to SLVT only where the routed insertion
+needs it.
+
+Layers and rules
+----------------
+
+The trunk, the centre and tap wires and the region wires (15 nets) run on M5 to
+M7 with a non-default rule of double width and double spacing, and they are
+routed before the signal nets. The branch nets run on M4 and M5 with double
+spacing. Leaf nets use the default rule and reach their pins on M2 and M3
+within their 15 um clusters.
+
+Lane and register clocks
+------------------------
+
+``fck0``, ``fck1`` and ``rck`` have their muxes beside their west pins, a root
+buffer beside each mux, three branch buffers at the centres of their 507
+registers, and leaf drivers as in cclk. ``pclk`` has its mux beside its north
+pin and four branch buffers along its registers. Each is budgeted at 150 ps at
+SS from the pin with 30 ps of skew.
+
+Shift mode
+----------
+
+``test_clk`` enters at the south edge (28, 0) and reaches the test input of
+every clock mux through a buffered tree of its own (BUFx8 LVT every 60 um):
+about 250 um to the cclk mux at the east pin, 160 um to fck0's, 230 um to
+pclk's. In shift mode every domain is clocked through its own tree below the
+mux, so the skew inside each domain is that of the functional tree. The scan
+chains stay within one domain and the scan ports have 4 ns each way, so the
+difference in ``test_clk`` arrival between the muxes does not enter a check.
+
+Ports
+-----
+
+The record port and the register port count from their clock's mean arrival
+at the block's registers, so they move with the new insertion delay. The flow
+constrains every port input with a minimum delay 10 ps below sign-off's, so
+that hold repair leaves each input at least 10 ps above a hold miss at FF once
+routed.
 
 
 Power
