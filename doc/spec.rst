@@ -897,9 +897,9 @@ over the north half of the centre band.
 cclk tree
 ---------
 
-======  ============================  ===================  =====  ============  ==========  =======
+======  ============================  ===================  =====  ============  ==========  ========
 Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
-======  ============================  ===================  =====  ============  ==========  =======
+======  ============================  ===================  =====  ============  ==========  ========
 mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
         the pin at (148, 121.5),
         fixed
@@ -908,52 +908,78 @@ root    beside the mux, fixed         BUFx24 SLVT          1      trunk         
 centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
         (76.2, 113.4), north and                                  95 um each
         south half
-tap     region pair centres           BUFx16f SLVT         4      two region    31          18
-        (38.1 and 114.4, 56.7 and                                 taps, 28 um
-        170.1)
-region  region centres                BUFx16f SLVT         8      branches,     32          18
-                                                                  up to 45 um
-branch  sink group centres, one       BUFx12f              about  8 leaf        29          16
-        per 200 sinks                                      50     drivers
+tap     50 um west and east of the    BUFx16f SLVT         4      two region    31          18
+        centre, at a quarter and                                  taps, 28 um
+        three quarters of height
+region  region centres, the east      BUFx16f SLVT         8      8 branches,   32          18
+        ones in the channel between                               up to 45 um
+        the bank columns
+branch  sink group centres            sized for its load   64     leaves up to  29 to 35    16 to 20
+                                                                  30 fF
 leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
-        24 sinks or a macro pin       BUFx12f (ungated)    530    sinks
-======  ============================  ===================  =====  ============  ==========  =======
+        24 sinks of one gate, or a    BUFx12f (ungated)    740    sinks
+        macro pin
+======  ============================  ===================  =====  ============  ==========  ========
 
 The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
 of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
-(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 ps at SS and 134 ps at FF from
-the pin. The routed tree of release 1.0 was 90 ps later than the tree step's
-estimate of the same tree, most of it on leaf wires laid on M2 and M3, so the
-budget is set against the routed figure. It allows 40 ps for routing above the
-sum, which gives 272 ps at SS against the target of 300 ps and the limit of
-350 ps, and 160 ps at FF.
+(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 to 238 ps at SS and 134 to
+138 ps at FF from the pin at the planned loads. A reading at the real loads,
+with LVT branches and leaves, gave 245 to 298 ps at SS before routing (design
+review, row 25), so the branch and leaf cells are sized for their loads and
+changed to SLVT where a figure shows that it pays. The routed tree of release
+1.0 was 90 ps later than the tree step's estimate of the same tree, most of it
+on leaf wires laid on M2 and M3, so the budget is set against the routed figure
+of the first trial of this tree, not against the estimate. The plan allows
+60 ps for routing above the cells, which gives 298 ps at SS against the target
+of 300 ps and the limit of 350 ps, and 175 ps at FF.
+
+The east bank columns cover x 101.5 to 118.2 um and 133.6 to 150.3 um, so the
+east taps and region buffers stand in the 15 um channel between them (x about
+126 um), and the H-tree's arms are kept equal: the west taps stand 50 um west
+of the centre (x about 26 um) and the east ones 50 um east of it. Every region
+buffer drives 8 branches, whatever its region holds, so that the region level
+has one load. A branch drives leaves whose clock pins and wire add up to at most
+30 fF, which is about 5 gate leaves (5.9 fF each) or 12 buffer leaves (2.3 fF),
+and its cell is chosen from BUFx4f to BUFx16f for a delay within 3 ps of the
+level's target at SS. A leaf with fewer than 8 sinks, or a macro pin, gets a
+BUFx4f or ICGx2 so that its delay stays within 5 ps of a full leaf. Every net
+of the tree is held to the 60 ps clock slew limit of sign-off at both corners.
 
 Skew is budgeted at 40 ps at SS against the target of 60 ps: 10 ps between the
-H-tree's eight taps (the same cells and wire lengths, loads within 20%), 10 ps
-between branches of one region (loads and wires to the branches), 10 ps between
-leaf drivers (20 to 25 fF loads, the two leaf cells within 3 ps of each other
-between 10 and 25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
+H-tree's eight region buffers (the same cells, wire lengths and loads), 10 ps
+between branches (sized for their loads), 10 ps between leaf drivers (sized for
+their loads, the two full leaf cells within 3 ps of each other between 10 and
+25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
 
 Clock gates
 -----------
 
-Every clock gate of the netlist is cloned by location: its registers are
-clustered with the ungated ones of the same branch, and each cluster of up to
-24 registers gets its own gate (ICGx8DC) with the original's ``ENA`` and
-``SE``. The leaf pair is chosen because ICGx8DC and BUFx12f have the same delay
-within 3 ps from 10 to 25 fF at both corners, so gated and ungated clusters
-need no balancing. The enable net then fans out to every clone of its gate, and
-it is repaired as a data net. The gate checks its enable at the leaf's clock
-arrival, one level later than before, which lengthens the enable's window.
+Every clock gate of the netlist is cloned by location. A cluster holds either
+the registers of one gate or ungated registers only, never both, and each
+cluster of up to 24 registers of a gate gets its own copy of that gate
+(ICGx8DC) with the original's ``ENA`` and ``SE``. The tree script checks before
+and after cloning that every register keeps the enable that it had. The leaf
+pair is chosen because ICGx8DC and BUFx12f have the same delay within 3 ps from
+10 to 25 fF at both corners, so gated and ungated clusters need no balancing.
 
-Each macro clock pin gets a leaf driver (BUFx12f) of its own beside the pin,
-fed from the branch of its sink group, so that the macros are clocked at the
-registers' depth.
+The enable net fans out to every copy of its gate and is repaired as a data
+net. A gate checks its enable at the arrival of its own clock pin, one leaf
+delay (about 30 ps) before its registers, and with a setup of about 87 ps at
+SS (LVT) the enable logic has about 660 ps of the 889 ps cycle. In release 1.0
+a gate stood two or three levels ahead of its registers, so the window does not
+shrink. Of the 173 gates, 46 have registers in more than one region, and their
+copies lie in each of those regions. The enable paths are timed at SS after
+the tree is built.
+
+Each macro clock pin gets a leaf driver of its own beside the pin, fed from the
+branch of its sink group, so that the macros are clocked at the registers'
+depth.
 
 Threshold flavour
 -----------------
 
-The mux, the H-tree and the region taps (16 cells) are SLVT, where each level
+The mux, the H-tree and the region buffers (16 cells) are SLVT, where each level
 costs 5 ps less than LVT. The branch and leaf cells start as LVT, 6 ps slower
 than SLVT at a leaf, and are changed to SLVT only where the routed insertion
 needs it.
@@ -962,39 +988,43 @@ Layers and rules
 ----------------
 
 The trunk, the centre and tap wires and the region wires (15 nets) run on M5 to
-M7 with a non-default rule of double width and double spacing, and they are
-routed before the signal nets. The branch nets run on M4 and M5 with double
-spacing. Leaf nets use the default rule and reach their pins on M2 and M3
-within their 15 um clusters.
+M7 with a non-default rule of double width and double spacing. The branch nets
+run on M4 and M5 with double spacing. Leaf nets use the default rule and reach
+their pins on M2 and M3 within their 15 um clusters. Which of these the router
+keeps is measured on the trial's routed clock nets before the rules are fixed.
 
 Lane and register clocks
 ------------------------
 
-``fck0``, ``fck1`` and ``rck`` have their muxes beside their west pins, a root
-buffer beside each mux, three branch buffers at the centres of their 507
-registers, and leaf drivers as in cclk. ``pclk`` has its mux beside its north
-pin and four branch buffers along its registers. Each is budgeted at 150 ps at
-SS from the pin with 30 ps of skew.
+The lane clocks and ``pclk`` keep the trees of the tree builder, without its
+dummy loads. In release 1.0 they reached their latest registers after 185 to
+197 ps (lanes) and 247 ps (``pclk``) at SS from the pin, with 8 to 38 ps of
+skew, inside their limits, and the lane input hold is repaired by the flow at
+both corners. Their muxes stay AO22x2 RVT, as placed.
 
 Shift mode
 ----------
 
 ``test_clk`` enters at the south edge (28, 0) and reaches the test input of
-every clock mux through a buffered tree of its own (BUFx8 LVT every 60 um):
-about 250 um to the cclk mux at the east pin, 160 um to fck0's, 230 um to
-pclk's. In shift mode every domain is clocked through its own tree below the
-mux, so the skew inside each domain is that of the functional tree. The scan
-chains stay within one domain and the scan ports have 4 ns each way, so the
-difference in ``test_clk`` arrival between the muxes does not enter a check.
+every clock mux through the tree builder's buffers: about 250 um to the cclk
+mux at the east pin, 180 um to fck0's and 230 um to pclk's. Every flop except
+the ten reset synchronizer stages is a scan flop, and shift mode holds
+``scan_en`` at 1, so every scan flop takes its scan input and no functional
+path between domains is captured. In ``test_mode`` the reset synchronizers pass
+their reset pins through. The scan chains stay within one domain, so the
+difference in ``test_clk`` arrival between the muxes enters only the scan
+ports, which have 4 ns each way.
 
 Ports
 -----
 
-The record port and the register port count from their clock's mean arrival
-at the block's registers, so they move with the new insertion delay. The flow
-constrains every port input with a minimum delay 10 ps below sign-off's, so
-that hold repair leaves each input at least 10 ps above a hold miss at FF once
-routed.
+The record port, the register port and the scan ports count from their clock's
+mean arrival at the block's registers (``at_mean_arrival``), so they move with
+the new insertion delay. In functional mode each scan port has 40% of its
+chain clock's period as its maximum delay and 0 as its minimum, and in shift
+mode 4 ns and 0 against ``test_clk``. The flow constrains every port input with
+a minimum delay 10 ps below sign-off's, so that hold repair leaves each input
+at least 10 ps above a hold miss at FF once routed.
 
 
 Power

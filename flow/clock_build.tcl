@@ -1,0 +1,317 @@
+# Core clock tree
+
+# Share the layout's figures with the procedures below
+# The flow sources this hook inside a procedure.
+global block micron core row_height site_width core_width core_height macro_boxes
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {2 * $micron}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+set leaf_size 24
+set leaf_span [expr {30 * $micron}]
+set branch_size 8
+set leaf_buffer BUFx12f_ASAP7_75t_L
+set leaf_gate ICGx8DC_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set region_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+set centre_buffer BUFx24_ASAP7_75t_SL
+set root_buffer BUFx24_ASAP7_75t_SL
+
+# Split points into groups of at most size, each at most span across
+# Each item is {x y payload}. The longer side is cut at the median.
+proc bisect {items size span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && $width + $height <= $span} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                [bisect [lrange $sorted $half end] $size $span]]
+}
+
+proc centroid {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+    }
+    set count [llength $items]
+    return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+}
+
+# Move a point off the macros and their halo, to the nearest free point
+proc covered {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc free_spot {x y} {
+    global micron
+    for {set step 0} {$step <= 80} {incr step} {
+        set offset [expr {$step * $micron}]
+        foreach {dx dy} [list 0 0 -$offset 0 $offset 0 0 -$offset 0 $offset] {
+            if {![covered [expr {$x + $dx}] [expr {$y + $dy}]]} {
+                return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+            }
+        }
+    }
+    error "clock: no free point within 80 um of ($x, $y)"
+}
+
+# Place a cell at a point, on a row and a site
+proc place {inst x y} {
+    global core row_height site_width
+    lassign [free_spot $x $y] x y
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Create a clock driver and its output net
+proc driver {master name} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    if {[string match ICG* $master]} {
+        [$inst findITerm GCLK] connect $net
+    } else {
+        [$inst findITerm Y] connect $net
+    }
+    return $inst
+}
+
+proc input_pin {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Keep every macro clock pin on the core clock's tree
+set ::macro_clock_pins {}
+
+# Move the core clock's mux beside its pin and fix it there
+set mux [$block findInst u_cclk_mux.u_mux]
+replace_cell u_cclk_mux.u_mux AO22x2_ASAP7_75t_SL
+set pin_box [[lindex [[$block findBTerm cclk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+place $mux [expr {[$core xMax] - 3 * $micron}] $pin_y
+$mux setPlacementStatus FIRM
+set root_net [[$mux findITerm Y] getNet]
+
+# Collect the sinks behind the mux and behind each clock gate
+set gates {}
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        lappend gates $inst
+        continue
+    }
+    if {![regexp {^(SDF|DFF)} $master] && ![[$inst getMaster] isBlock]} {
+        error "clock: unexpected load $master of [$root_net getName]"
+    }
+    lassign [location $iterm] x y
+    lappend sinks [list $x $y $iterm]
+}
+puts "clock: [llength $sinks] sinks on [$root_net getName], [llength $gates] clock gates"
+
+# Cluster the ungated sinks, each macro clock pin alone
+set clusters {}
+set registers {}
+foreach sink $sinks {
+    if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+        lappend clusters [list none [list $sink]]
+    } else {
+        lappend registers $sink
+    }
+}
+foreach group [bisect $registers $leaf_size $leaf_span] {
+    lappend clusters [list none $group]
+}
+
+# Cluster each gate's registers
+foreach gate $gates {
+    set items {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [location $iterm] x y
+        lappend items [list $x $y $iterm]
+    }
+    foreach group [bisect $items $leaf_size $leaf_span] {
+        lappend clusters [list $gate $group]
+    }
+}
+
+# Give each cluster a leaf driver at its centre
+# A gated cluster gets a copy of its gate with the same enable and test enable, so that gated and ungated
+# registers sit at the same depth.
+set leaves {}
+set index 0
+foreach cluster $clusters {
+    lassign $cluster gate group
+    if {$gate eq "none"} {
+        set inst [driver $leaf_buffer clkleaf_$index]
+    } else {
+        set inst [driver $leaf_gate clkgate_$index]
+        foreach pin {ENA SE} {
+            [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+    }
+    set net [[expr {$gate eq "none" ? [$inst findITerm Y] : [$inst findITerm GCLK]}] getNet]
+    foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [centroid $group] x y
+    place $inst $x $y
+    lappend leaves [list $x $y $inst]
+    incr index
+}
+
+# Remove the original gates
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+}
+puts "clock: [llength $leaves] leaf drivers, [llength $gates] gates cloned"
+
+# Divide the core into eight regions and their taps
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+proc region_of {x y} {
+    global core core_width core_height
+    set column [expr {min(1, int(2.0 * ($x - [$core xMin]) / $core_width))}]
+    set row [expr {min(3, int(4.0 * ($y - [$core yMin]) / $core_height))}]
+    return [list $column $row]
+}
+proc region_centre {column row} {
+    global core core_width core_height
+    return [list [expr {round([$core xMin] + ($column + 0.5) * $core_width / 2)}] \
+                 [expr {round([$core yMin] + ($row + 0.5) * $core_height / 4)}]]
+}
+
+# Group the leaf drivers of each region under branch buffers
+set by_region [dict create]
+foreach leaf $leaves {
+    dict lappend by_region [region_of {*}[lrange $leaf 0 1]] $leaf
+}
+set regions {}
+set index 0
+foreach column {0 1} {
+    foreach row {0 1 2 3} {
+        set region [driver $region_buffer clkregion_${column}_$row]
+        place $region {*}[region_centre $column $row]
+        set region_net [[$region findITerm Y] getNet]
+        set count 0
+        if {[dict exists $by_region [list $column $row]]} {
+            foreach group [bisect [dict get $by_region [list $column $row]] $branch_size [expr {60 * $micron}]] {
+                set branch [driver $branch_buffer clkbranch_$index]
+                [$branch findITerm A] connect $region_net
+                set net [[$branch findITerm Y] getNet]
+                foreach item $group {
+                    [input_pin [lindex $item 2]] connect $net
+                }
+                place $branch {*}[centroid $group]
+                incr index
+                incr count
+            }
+        }
+        lappend regions [list $column $row $region]
+        puts "clock: region $column $row, $count branches"
+    }
+}
+
+# Build the H-tree from the mux to the region taps
+set root [driver $root_buffer clkroot]
+[$root findITerm A] connect $root_net
+lassign [location [$mux findITerm Y]] x y
+place $root [expr {$x - 2 * $micron}] $y
+set centre_x [expr {[$core xMin] + $core_width / 2}]
+set centre_y [expr {[$core yMin] + $core_height / 2}]
+foreach half {0 1} {
+    set centre [driver $centre_buffer clkcentre_$half]
+    [$centre findITerm A] connect [[$root findITerm Y] getNet]
+    place $centre $centre_x [expr {$centre_y + ($half ? $row_height : -$row_height)}]
+    foreach column {0 1} {
+        set tap [driver $tap_buffer clktap_${column}_$half]
+        [$tap findITerm A] connect [[$centre findITerm Y] getNet]
+        place $tap [lindex [region_centre $column 0] 0] [expr {round([$core yMin] + (0.25 + 0.5 * $half) * $core_height)}]
+        foreach entry $regions {
+            lassign $entry region_column row region
+            if {$region_column == $column && $row / 2 == $half} {
+                [$region findITerm A] connect [[$tap findITerm Y] getNet]
+            }
+        }
+    }
+}
+detailed_placement
+foreach name {clkroot clkcentre_0 clkcentre_1 clktap_0_0 clktap_1_0 clktap_0_1 clktap_1_1} {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+foreach entry $regions {
+    [lindex $entry 2] setPlacementStatus FIRM
+}
+
+# Report the upper tree
+foreach inst [$block getInsts] {
+    if {![regexp {^clk(root|centre|tap|region)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set fanout [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+    puts [format "clock: %-16s %-22s (%.1f, %.1f) fanout %d" [$inst getName] [[$inst getMaster] getName] \
+              [expr {double($x) / $micron}] [expr {double($y) / $micron}] $fanout]
+}
+
+# Leave the other clocks to the tree builder
+set nets {}
+foreach name {u_fck0_mux u_fck1_mux u_rck_mux u_pclk_mux} {
+    set net [[[$block findInst $name.u_mux] findITerm Y] getNet]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        }
+    }
+}
+lappend nets test_clk
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -dont_use_dummy_load -clk_nets {$nets}"
+puts "clock: tree builder on [llength $nets] nets"
+
+# Estimate clock wires on M5, where the trunks run, not at the platform's average
+set_wire_rc -clock -layer M5
