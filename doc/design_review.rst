@@ -6,7 +6,9 @@ The plan of Dendera-TAP was reviewed before any design work by reviewers who had
 no part in it and had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the revised plan found five
-more faults (rows 11 to 15). Every fault in this table held and is fixed, and
+more faults (rows 11 to 15). The clock distribution of release 1.1 was
+reviewed in the same way (rows 22 to 32). Those faults are fixed in the plan,
+and a run that has not been made yet is marked as planned. Every fault in this table held and is fixed, and
 no requirement was eased. The last column names the test or run that covers each
 fault.
 
@@ -268,6 +270,116 @@ test or run that covers it.
        offered only when every full slot is taken.
      - Testbench run ``verdicts`` (a lost block of ACKs at a full window) and the
        tracker unit test (overrun copies behind held copies one word longer).
+   * - 22
+     - The plan's east taps and region buffers stood on SRAM banks: the west
+       bank column covers x 101.46 to 118.18 um and the banks y 2.16 to 86.70
+       and 140.10 to 224.64, so (114.4, 56.7), (114.4, 170.1) and the four east
+       region centres lie inside banks. Moved to a free spot, the east tap wires
+       are 98.9 or 81.9 um against 94.8 um in the west, and the H-tree is no
+       longer balanced.
+     - high
+     - The east taps and region buffers stand in the 15 um channel between the
+       bank columns, and the tap arms are 50 um both ways from the centre.
+     - Clock tree trial T2 (tree step and global route, planned); the tree script reports
+       every upper cell's place.
+   * - 23
+     - The region buffers drove 2 to 10 branches at one branch per 200 sinks, so
+       their loads were 15 to 100 fF, the region level alone 27 to 54 ps at SS
+       (17 to 24 ps of skew), and the slew in the west regions and E2 58 to 81
+       ps against 60 ps.
+     - high
+     - Every region buffer drives 8 branches, and each net of the tree is held
+       to the 60 ps clock slew limit.
+     - Clock tree trial T2 and sign-off's clock slew on the release 1.1 block
+       (planned).
+   * - 24
+     - The branch level counted buffer input capacitance for leaves that are
+       mostly gates (ICGx8DC 5.94 fF against BUFx12f 2.34 fF), and 530 leaves
+       over 50 branches is 10.6 a branch, not 8. An LVT branch with 8 gate
+       leaves takes 47 ps with a 63 ps slew at SS, and 10.6 leaves 51 to 57 ps
+       with 70 to 76 ps.
+     - high
+     - A branch drives at most 30 fF of leaf pins and wire (about 5 gate leaves
+       or 12 buffer leaves), and its cell is sized for its load.
+     - Clock tree trial T2 (planned).
+   * - 25
+     - At the real loads the sum from the pin is 245 to 298 ps at SS before
+       routing, against the plan's 232 ps, and 338 ps with its 40 ps allowance.
+       A clone of an 8-register gate (7.4 fF) or a macro leaf (about 1 fF) is 10
+       to 15 ps faster than a full leaf, which gives 68 ps of skew between a
+       gated W4 leaf and a macro leaf.
+     - high
+     - Branches and small leaves are sized for their loads (BUFx4f or ICGx2 for
+       a leaf under 8 sinks), SLVT is used where a figure shows that it pays,
+       and the routing allowance is set from the first trial's routed tree.
+     - Clock tree trial T1 (estimate 130 to 206 ps at SS, skew 48 ps) and T2 at
+       global route.
+   * - 26
+     - The pclk tree had no root buffer: the mux would drive four branches over
+       74 x 111 um, 26 to 44 fF, with 84 to 135 ps and a slew of 138 to 227 ps
+       at SS. The plan named no mux or root cell for the lane and register
+       trees.
+     - high
+     - The lane and register clocks keep the tree builder's trees of release 1.0
+       (185 to 247 ps, 8 to 38 ps of skew), without its dummy loads.
+     - Clock tree trial T1 (lanes and pclk 112 to 165 ps at SS, estimate);
+       ``make clock-tree`` on the release 1.1 block (planned).
+   * - 27
+     - The lane trees summed to 141.5 ps at SS from Liberty before routing,
+       about 181 ps with the allowance, against a 150 ps budget, and the lane
+       inputs' hold binds at SS, so each data bit needs 97 to 131 ps of delay,
+       four to six cells.
+     - medium
+     - The lane trees stay as in release 1.0, whose lane input hold the flow
+       repairs at both corners and sign-off passes.
+     - Sign-off hold on the release 1.1 block (planned).
+   * - 28
+     - A cloned gate checks its enable a leaf delay before its registers, with
+       an 87 ps setup at SS (LVT), which leaves about 661 ps for the enable
+       logic, and the enable now fans out to every copy, 46 gates over more than
+       one region.
+     - medium
+     - The plan gives the enable window (about 660 ps, no shorter than release
+       1.0's gates two or three levels ahead of their registers), keeps the
+       copies of a gate in its registers' regions, and times the enable paths
+       after the tree.
+     - Clock tree trial T1 (setup repaired to +10.5 ps after the tree, flow
+       view); sign-off setup on the release 1.1 block (planned).
+   * - 29
+     - The sink table put the bank clock pins by the banks' corners, not by
+       their pins 41.66 um up each bank, and left out the two 64x28 descriptor
+       tables, and its registers added up to 9,951, not 9,936.
+     - low
+     - The tree script counts the sinks by their pins on the placed database and
+       prints them by region.
+     - Clock tree trial T1 (3,455 sinks on the root, 173 gates, 738 leaves).
+   * - 30
+     - The test clock's path to fck0's mux is at least 179.5 um, not 160 um.
+       Unless every flop that captures a crossing is a scan flop under scan
+       enable, a Gray bit into its cclk synchronizer would have about 69 ps of
+       data path against about 150 ps of test clock difference.
+     - medium
+     - The plan states that every flop but the ten reset synchronizer stages is
+       a scan flop and that shift holds scan_en at 1, so no path between domains
+       is captured in shift mode, and gives the corrected lengths.
+     - Sign-off's shift mode on the release 1.1 block (planned); ``make scan-flush``.
+   * - 31
+     - The plan gave the scan ports 4 ns each way without a minimum delay or a
+       reference point, so its rule of a minimum 10 ps below sign-off's could
+       not be applied.
+     - low
+     - The plan gives every scan port's maximum and minimum delay and its
+       reference (the mean arrival of the chain's clock in functional mode, of
+       ``test_clk`` in shift mode).
+     - Sign-off hold at the scan inputs on the release 1.1 block (at least +10
+       ps at FF).
+   * - 32
+     - Gate cloning read as if ungated registers could share a cluster with
+       gated ones, which would gate them.
+     - low
+     - A cluster holds the registers of one gate or ungated registers only, and
+       the tree script checks every register's enable before and after.
+     - Sign-off equivalence on the release 1.1 block (planned); clock tree trial T1.
 
 Checked budgets
 ===============
