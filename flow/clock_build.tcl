@@ -2,7 +2,7 @@
 
 # Share the layout's figures with the procedures below
 # The flow sources this hook inside a procedure.
-global block micron core row_height site_width core_width core_height macro_boxes
+global block micron core row_height site_width core_width core_height macro_boxes channel_x
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 
 set leaf_size 24
 set leaf_span [expr {30 * $micron}]
-set branch_size 8
+set branches_per_region 16
 set leaf_buffer BUFx12f_ASAP7_75t_L
 set leaf_gate ICGx8DC_ASAP7_75t_L
 set branch_buffer BUFx12f_ASAP7_75t_L
@@ -45,6 +45,34 @@ proc bisect {items size span} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
                 [bisect [lrange $sorted $half end] $size $span]]
+}
+
+# Split points into count groups of equal weight, the weight being the fourth field of each item
+proc split_weighted {items count} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set total 0.0
+    foreach item $sorted {
+        set total [expr {$total + [lindex $item 3]}]
+    }
+    set half [expr {$count / 2}]
+    set goal [expr {$total * $half / $count}]
+    set sum 0.0
+    set cut 0
+    foreach item $sorted {
+        set sum [expr {$sum + [lindex $item 3]}]
+        incr cut
+        if {$sum >= $goal} break
+    }
+    set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+    return [concat [split_weighted [lrange $sorted 0 [expr {$cut - 1}]] $half] \
+                [split_weighted [lrange $sorted $cut end] [expr {$count - $half}]]]
 }
 
 proc centroid {items} {
@@ -222,10 +250,27 @@ proc region_of {x y} {
     return [list $column $row]
 }
 proc region_centre {column row} {
-    global core core_width core_height
-    return [list [expr {round([$core xMin] + ($column + 0.5) * $core_width / 2)}] \
-                 [expr {round([$core yMin] + ($row + 0.5) * $core_height / 4)}]]
+    global core core_width core_height channel_x
+    set x [expr {$column ? $channel_x : round([$core xMin] + 0.25 * $core_width)}]
+    return [list $x [expr {round([$core yMin] + ($row + 0.5) * $core_height / 4)}]]
 }
+
+# Find the channel between the bank columns
+# The east regions are mostly reorder banks, so their buffers stand in the channel and the H-tree's arms reach it.
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set box [$inst getBBox]
+    dict set columns [$box xMin] [$box xMax]
+}
+if {[dict size $columns] != 2} {
+    error "clock: the reorder banks stand in [dict size $columns] columns, not two"
+}
+lassign [lsort -integer [dict keys $columns]] west_left east_left
+set channel_x [expr {([dict get $columns $west_left] + $east_left) / 2}]
+set widest [expr {$east_left - [dict get $columns $west_left]}]
+puts [format "clock: channel at x %.1f um, %.1f um wide" [expr {$channel_x / double($micron)}] \
+          [expr {$widest / double($micron)}]]
 
 # Group the leaf drivers of each region under branch buffers
 set by_region [dict create]
@@ -241,7 +286,10 @@ foreach column {0 1} {
         set region_net [[$region findITerm Y] getNet]
         set count 0
         if {[dict exists $by_region [list $column $row]]} {
-            foreach group [bisect [dict get $by_region [list $column $row]] $branch_size [expr {60 * $micron}]] {
+            set weighted [lmap leaf [dict get $by_region [list $column $row]] {
+                list {*}$leaf [expr {[string match ICG* [[[lindex $leaf 2] getMaster] getName]] ? 5.9 : 2.3}]
+            }]
+            foreach group [split_weighted $weighted $branches_per_region] {
                 set branch [driver $branch_buffer clkbranch_$index]
                 [$branch findITerm A] connect $region_net
                 set net [[$branch findITerm Y] getNet]
@@ -272,7 +320,9 @@ foreach half {0 1} {
     foreach column {0 1} {
         set tap [driver $tap_buffer clktap_${column}_$half]
         [$tap findITerm A] connect [[$centre findITerm Y] getNet]
-        place $tap [lindex [region_centre $column 0] 0] [expr {round([$core yMin] + (0.25 + 0.5 * $half) * $core_height)}]
+        set arm [expr {$channel_x - $centre_x}]
+        place $tap [expr {$column ? $channel_x : $centre_x - $arm}] \
+            [expr {round([$core yMin] + (0.25 + 0.5 * $half) * $core_height)}]
         foreach entry $regions {
             lassign $entry region_column row region
             if {$region_column == $column && $row / 2 == $half} {
@@ -288,6 +338,60 @@ foreach name {clkroot clkcentre_0 clkcentre_1 clktap_0_0 clktap_1_0 clktap_0_1 c
 foreach entry $regions {
     [lindex $entry 2] setPlacementStatus FIRM
 }
+
+# Size the leaves, branches and region buffers for one delay at each level
+# Each cell takes the size whose delay from input to output, with its own load, lies nearest the level's median,
+# so that small clusters, macro pins and light branches are not early. Two passes let the loads above settle.
+estimate_parasitics -placement
+set_propagated_clock [get_clocks cclk]
+proc stage_delay {inst} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set input [get_pins [$inst getName]/[expr {$gate ? "CLK" : "A"}]]
+    set output [get_pins [$inst getName]/[expr {$gate ? "GCLK" : "Y"}]]
+    return [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set sizes [dict create \
+    leaf {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    gate {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
+    branch {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    region {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
+set levels [dict create leaf {} branch {} region {}]
+foreach inst [$block getInsts] {
+    switch -regexp -- [$inst getName] {
+        {^clk(leaf|gate)_} { dict lappend levels leaf $inst }
+        {^clkbranch_} { dict lappend levels branch $inst }
+        {^clkregion_} { dict lappend levels region $inst }
+    }
+}
+foreach pass {1 2} {
+    foreach level {leaf branch region} {
+        set insts [dict get $levels $level]
+        set target [median [lmap inst $insts {stage_delay $inst}]]
+        set spread {}
+        foreach inst $insts {
+            set family [expr {$level eq "leaf" && [string match ICG* [[$inst getMaster] getName]] ? "gate" : $level}]
+            set best ""
+            set best_error 1e9
+            foreach master [dict get $sizes $family] {
+                replace_cell [$inst getName] $master
+                set error [expr {abs([stage_delay $inst] - $target)}]
+                if {$error < $best_error} {
+                    set best $master
+                    set best_error $error
+                }
+            }
+            replace_cell [$inst getName] $best
+            lappend spread [stage_delay $inst]
+        }
+        puts [format "clock: pass %d, %s level: target %.1f ps, %d cells from %.1f to %.1f ps" $pass $level $target \
+                  [llength $insts] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+    }
+}
+detailed_placement
 
 # Report the upper tree
 foreach inst [$block getInsts] {
