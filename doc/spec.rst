@@ -841,13 +841,14 @@ between neighbouring pins.
 Clocking
 ========
 
-Each functional clock enters beside its own pin through its clock mux and is
-distributed by a tree that the flow builds by script. The cclk tree is a
-balanced H-tree of fixed depth from the east pin to eight region taps, below
-which branch buffers stand at the centres of the sink groups and leaf drivers
-reach the registers. Clock gates are leaf drivers, so a gated and an ungated
-register sit at the same depth and no delay buffer balances them. The lane and
-register clocks use the same leaf level under a short branch tree of their own.
+``cclk`` enters beside its pin through its clock mux and is distributed by a
+tree that the flow builds by script: a balanced H-tree of fixed depth from the
+east pin to eight region buffers, branch buffers at the centres of the sink
+groups, and leaf drivers that reach the registers. Clock gates are leaf
+drivers, so a gated and an ungated register sit at the same depth and no delay
+buffer balances them. The lane and register clocks keep the tree builder's
+trees. This structure is the plan of release 1.1. Releases 1.0 and 1.0.1 carry
+the tree builder's cclk tree, which *Closure runs*, run I, describes.
 
 =================================  =======  ==========
 Target                             Planned  Limit
