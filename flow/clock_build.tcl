@@ -26,6 +26,7 @@ set leaf_buffer BUFx12f_ASAP7_75t_L
 set leaf_gate ICGx8DC_ASAP7_75t_L
 set branch_buffer BUFx12f_ASAP7_75t_L
 set region_buffer BUFx16f_ASAP7_75t_SL
+set local_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
 set centre_buffer BUFx24_ASAP7_75t_SL
 set root_buffer BUFx24_ASAP7_75t_SL
@@ -289,16 +290,24 @@ foreach column {0 1} {
             set weighted [lmap leaf [dict get $by_region [list $column $row]] {
                 list {*}$leaf [expr {[string match ICG* [[[lindex $leaf 2] getMaster] getName]] ? 5.9 : 2.3}]
             }]
-            foreach group [split_weighted $weighted $branches_per_region] {
-                set branch [driver $branch_buffer clkbranch_$index]
-                [$branch findITerm A] connect $region_net
-                set net [[$branch findITerm Y] getNet]
-                foreach item $group {
-                    [input_pin [lindex $item 2]] connect $net
+            set quarter 0
+            foreach part [split_weighted $weighted 4] {
+                set local [driver $local_buffer clklocal_${column}_${row}_$quarter]
+                [$local findITerm A] connect $region_net
+                set local_net [[$local findITerm Y] getNet]
+                place $local {*}[centroid $part]
+                incr quarter
+                foreach group [split_weighted $part [expr {$branches_per_region / 4}]] {
+                    set branch [driver $branch_buffer clkbranch_$index]
+                    [$branch findITerm A] connect $local_net
+                    set net [[$branch findITerm Y] getNet]
+                    foreach item $group {
+                        [input_pin [lindex $item 2]] connect $net
+                    }
+                    place $branch {*}[centroid $group]
+                    incr index
+                    incr count
                 }
-                place $branch {*}[centroid $group]
-                incr index
-                incr count
             }
         }
         lappend regions [list $column $row $region]
@@ -357,18 +366,20 @@ proc median {values} {
 set sizes [dict create \
     leaf {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     gate {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
-    branch {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    branch {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    local {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     region {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
-set levels [dict create leaf {} branch {} region {}]
+set levels [dict create leaf {} branch {} local {} region {}]
 foreach inst [$block getInsts] {
     switch -regexp -- [$inst getName] {
         {^clk(leaf|gate)_} { dict lappend levels leaf $inst }
         {^clkbranch_} { dict lappend levels branch $inst }
+        {^clklocal_} { dict lappend levels local $inst }
         {^clkregion_} { dict lappend levels region $inst }
     }
 }
 foreach pass {1 2} {
-    foreach level {leaf branch region} {
+    foreach level {leaf branch local region} {
         set insts [dict get $levels $level]
         set target [median [lmap inst $insts {stage_delay $inst}]]
         set spread {}

@@ -1,0 +1,86 @@
+==================
+cclk tree trials
+==================
+
+The trials build the planned cclk tree (specification, section Clocking) with
+``flow/clock_build.tcl`` as the tree step's pre-tree hook, in flow variants
+that ``make signoff`` does not take. Each starts from the placed database of
+closure run I (``3_place.odb``, release 1.0's placement) and runs the tree step
+and global route on 4 threads. The tree builder still builds the lane,
+register and test clock trees, without dummy loads. The figures come from
+``scripts/clock_tree.py``, rising edge from the clock pin, with parasitics
+estimated from placement after the tree step and from the global routes after
+global route (``estimate_parasitics -global_routing``).
+
+Trial T1: the first script
+==========================
+
+The first script, before the review's faults were fixed, put each region
+buffer at its region's centre and gave it one branch for every eight leaves,
+so the east region holding the tracker (E2) had 31 branches and the south-east
+one 4. It cloned the 173 clock gates into 738 leaf drivers with ICGx8DC and
+BUFx12f cells, all LVT, and kept every macro clock pin on a leaf of its own.
+
+=====================  ====================  ====================  ==================
+Figure                 T1, tree step         T1, global route      run I, routed
+=====================  ====================  ====================  ==================
+cclk, SS               130 to 206 ps         213 to 335 ps         221 to 341 ps
+cclk skew, SS          48 ps                 89 ps                 80 ps
+cclk, FF               84 to 125 ps          146 to 234 ps         142 to 223 ps
+lanes and pclk, SS     112 to 165 ps         146 to 237 ps         185 to 247 ps
+hold buffers           3,300                 116 more              4,067 and 118
+=====================  ====================  ====================  ==================
+
+The latest cclk sink at global route is ``u_rev_record_buffer.queue_tag[0][1]``
+behind a gate in the tracker's region. Its clock path shows where T1 lost
+(SS, ps)::
+
+    Fanout   Cap   Slew  Delay   Time   Description
+         2  29.6   20.2   46.2  103.4 ^ clkcentre_0/Y (BUFx24_ASAP7_75t_SL)
+         2  16.5   23.6   57.9  161.2 ^ clktap_1_0/Y (BUFx16f_ASAP7_75t_SL)
+        31 121.5  104.5   48.5  209.7 ^ clkregion_1_1/Y (BUFx16f_ASAP7_75t_SL)
+         8  41.2   55.1   87.3  296.9 ^ clkbranch_70/Y (BUFx12f_ASAP7_75t_L)
+        14  11.0   22.8   34.1  331.0 ^ clkgate_348/GCLK (ICGx8DC_ASAP7_75t_L)
+
+The region buffer with 31 branches drove 121.5 fF with a slew of 104.5 ps, and
+the branch behind it took 87.3 ps. The earliest sinks hung on a region buffer
+with 8 branches and 38 fF. That is the fault of rows 23 and 24 of the design
+review: the region level had no single load, and nothing sized the branches.
+Global route added 80 to 130 ps to the estimate, against about 90 ps between
+run I's tree step and its routed block.
+
+Trial T2: equal regions and sizing
+==================================
+
+T2 takes the fixes of the review into the script. The east taps and region
+buffers stand in the 15 um channel between the bank columns (x 126.1 um), the
+west taps 50 um west of the centre, so both arms are equal. Every region buffer
+drives 16 branches that split its leaves by clock pin capacitance (5.9 fF for a
+gate, 2.3 fF for a buffer). A sizing pass then gives each leaf, branch and
+region buffer the size whose delay lies nearest its level's median, with
+estimated parasitics, in two passes.
+
+=====================  ====================  ====================
+Figure                 T2, tree step         T2, global route
+=====================  ====================  ====================
+cclk, SS               144 to 202 ps         T2_GRT_SS
+cclk skew, SS          27 ps                 T2_GRT_SKEW
+cclk, FF               92 to 123 ps          T2_GRT_FF
+hold buffers           3,943                 T2_GRT_HOLD
+=====================  ====================  ====================
+
+The sizing pass reported these spreads of each level's own delay (second pass,
+tree step)::
+
+    clock: pass 2, leaf level: target 25.2 ps, 738 cells from 20.9 to 36.6 ps
+    clock: pass 2, branch level: target 37.3 ps, 128 cells from 29.6 to 42.4 ps
+    clock: pass 2, region level: target 28.5 ps, 8 cells from 27.8 to 29.1 ps
+
+T2_FINDINGS
+
+Not yet run
+===========
+
+Neither trial was routed in detail, so the routed figures, the clock wire by
+layer and the clock power of the new tree are not measured yet. The non-default
+rules and the layer ranges of the plan are not applied in either trial.
