@@ -32,8 +32,9 @@ hold buffers           3,300                 116 more              4,067 and 118
 =====================  ====================  ====================  ==================
 
 The latest cclk sink at global route is ``u_rev_record_buffer.queue_tag[0][1]``
-behind a gate in the tracker's region. Its clock path shows where T1 lost
-(SS, ps)::
+behind a gate in the tracker's region. Its clock path, timed with the flow's
+constraints at global route without the 5% derates of the clock tree check,
+shows where T1 lost (SS, ps)::
 
     Fanout   Cap   Slew  Delay   Time   Description
          2  29.6   20.2   46.2  103.4 ^ clkcentre_0/Y (BUFx24_ASAP7_75t_SL)
@@ -63,10 +64,10 @@ estimated parasitics, in two passes.
 =====================  ====================  ====================
 Figure                 T2, tree step         T2, global route
 =====================  ====================  ====================
-cclk, SS               144 to 202 ps         T2_GRT_SS
-cclk skew, SS          27 ps                 T2_GRT_SKEW
-cclk, FF               92 to 123 ps          T2_GRT_FF
-hold buffers           3,943                 T2_GRT_HOLD
+cclk, SS               144 to 202 ps         225 to 340 ps
+cclk skew, SS          27 ps                 79 ps
+cclk, FF               92 to 123 ps          156 to 253 ps
+hold buffers           3,943                 126 more
 =====================  ====================  ====================
 
 The sizing pass reported these spreads of each level's own delay (second pass,
@@ -76,7 +77,30 @@ tree step)::
     clock: pass 2, branch level: target 37.3 ps, 128 cells from 29.6 to 42.4 ps
     clock: pass 2, region level: target 28.5 ps, 8 cells from 27.8 to 29.1 ps
 
-T2_FINDINGS
+The tree step's estimate improved (skew 27 ps against 48 ps), but at global
+route T2 was no better than T1: 340 ps at SS with 79 ps of skew. Its latest
+sink is ``u_regs.u_counters.count[427]`` in the north-east region. Its clock
+path, timed with the flow's constraints at global route as the capture side of
+its worst path, without the 5% derates of the clock tree check, shows why::
+
+    Fanout   Cap   Slew  Delay   Time   Description
+        16  66.2   46.3   28.1 1048.2 ^ clkregion_1_3/Y (BUFx16f_ASAP7_75t_SL)
+         2   2.4   19.9  100.9 1149.1 ^ clkbranch_118/Y (BUFx24_ASAP7_75t_L)
+        14   8.8   31.5   29.1 1178.3 ^ clkleaf_221/Y (BUFx4f_ASAP7_75t_L)
+
+(capture edge, one period later, SS). The sizing pass gave that branch a BUFx24,
+whose delay is nearly flat at 35 ps from 5 to 20 fF and so matched the level's
+target with only two leaves. At global route the stage took 100.9 ps: most of
+it is the wire from the region buffer, which drives 16 branches over its whole
+region, 66 fF of net with the branch at its far end. The earliest sinks hang on
+branches close to their region buffer. Global route added 80 to 140 ps to the
+tree step's estimate in both trials, so a figure judged at the tree step says
+little about the routed tree.
+
+Two faults follow for the next trial. No clock net may span a region: each
+region buffer drives four local buffers at the centres of its quarters, each
+with four branches. And the sizing pass must not choose a cell whose delay is
+flat in load, such as BUFx24, for a branch. T3 makes both changes.
 
 Not yet run
 ===========

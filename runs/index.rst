@@ -127,6 +127,24 @@ and cells are the standard cells at synthesis.
      - pass
      - 18,571
      - 76,843
+   * - :doc:`clock_trials` T1 (planned cclk tree, first script)
+     - global route (from run I's placement)
+     - +10.2 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,843
+   * - :doc:`clock_trials` T2 (equal regions, sized levels)
+     - global route (from run I's placement)
+     - +10.1 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,843
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
