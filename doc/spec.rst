@@ -841,11 +841,14 @@ between neighbouring pins.
 Clocking
 ========
 
-``cclk`` enters at the middle of the east edge. A trunk runs west from the pin on
-M5 and M6, and the branches reach the register flops and the clock pins of all
-13 macros, which hang on the register tree. The lane clocks enter on the west
-edge beside their data and drive short local trees, and ``pclk`` drives the
-register file in the north.
+``cclk`` enters beside its pin through its clock mux and is distributed by a
+tree that the flow builds by script: a balanced H-tree of fixed depth from the
+east pin to eight region buffers, branch buffers at the centres of the sink
+groups, and leaf drivers that reach the registers. Clock gates are leaf
+drivers, so a gated and an ungated register sit at the same depth and no delay
+buffer balances them. The lane and register clocks keep the tree builder's
+trees. This structure is the plan of release 1.1. Releases 1.0 and 1.0.1 carry
+the tree builder's cclk tree, which *Closure runs*, run I, describes.
 
 =================================  =======  ==========
 Target                             Planned  Limit
@@ -863,6 +866,166 @@ way for every elastic buffer) at both corners. The lane trees are kept under
 opens 80 ps after the clock on a forward lane, so with 150 ps of insertion and
 10 ps of hold uncertainty the capture flop needs about 80 ps more on its data
 path, which is one or two buffers.
+
+Sinks
+-----
+
+The cclk sinks of the released block (release 1.0) are 9,936 registers and 15
+macro clock pins. The core is divided into eight regions of 76.2 x 56.7 um,
+two columns by four rows, and the sinks fall into them as follows:
+
+======  =====================  ============================================  =========  =====
+Region  Centre (um)            Sink groups                                   Registers  Gated
+======  =====================  ============================================  =========  =====
+W1      (38.1, 28.4)           reverse decoder, its delay memory             1,624      66%
+W2      (38.1, 85.1)           reverse decoder, reverse framer, rev elastic  1,576      78%
+                               buffer core side, frame parser
+W3      (38.1, 141.8)          forward decoder, deskew, fwd0 and fwd1        1,757      70%
+                               elastic buffers core side, delay memory
+W4      (38.1, 198.5)          deskew, forward decoder                       1,592      82%
+E1      (114.4, 28.4)          banks 2, 3, 6, 7, reverse record buffer       277        83%
+E2      (114.4, 85.1)          tracker, record output, packet writer,        1,891      67%
+                               sequence table
+E3      (114.4, 141.8)         tracker, banks 1, 5                           906        18%
+E4      (114.4, 198.5)         registers, banks 0, 4                         328        0%
+======  =====================  ============================================  =========  =====
+
+173 clock gates hold 65% of the cclk registers, 8 to 137 each (median 32), and
+46 of them have registers in more than one region. The lane clocks have 507
+registers each in the west band and 8 gates each, and pclk has 246 registers
+over the north half of the centre band.
+
+cclk tree
+---------
+
+======  ============================  ===================  =====  ============  ==========  ========
+Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
+======  ============================  ===================  =====  ============  ==========  ========
+mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
+        the pin at (148, 121.5),
+        fixed
+root    beside the mux, fixed         BUFx24 SLVT          1      trunk         37          22
+                                                                  75 um M6
+centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
+        (76.2, 113.4), north and                                  95 um each
+        south half
+tap     50 um west and east of the    BUFx16f SLVT         4      two region    31          18
+        centre, at a quarter and                                  taps, 28 um
+        three quarters of height
+region  region centres, the east      BUFx16f SLVT         8      8 branches,   32          18
+        ones in the channel between                               up to 45 um
+        the bank columns
+branch  sink group centres            sized for its load   64     leaves up to  29 to 35    16 to 20
+                                                                  30 fF
+leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
+        24 sinks of one gate, or a    BUFx12f (ungated)    740    sinks
+        macro pin
+======  ============================  ===================  =====  ============  ==========  ========
+
+The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
+of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
+(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 to 238 ps at SS and 134 to
+138 ps at FF from the pin at the planned loads. A reading at the real loads,
+with LVT branches and leaves, gave 245 to 298 ps at SS before routing (design
+review, row 25), so the branch and leaf cells are sized for their loads and
+changed to SLVT where a figure shows that it pays. The routed tree of release
+1.0 was 90 ps later than the tree step's estimate of the same tree, most of it
+on leaf wires laid on M2 and M3, so the budget is set against the routed figure
+of the first trial of this tree, not against the estimate. The plan allows
+60 ps for routing above the cells, which gives 298 ps at SS against the target
+of 300 ps and the limit of 350 ps, and 175 ps at FF.
+
+The east bank columns cover x 101.5 to 118.2 um and 133.6 to 150.3 um, so the
+east taps and region buffers stand in the 15 um channel between them (x about
+126 um), and the H-tree's arms are kept equal: the west taps stand 50 um west
+of the centre (x about 26 um) and the east ones 50 um east of it. Every region
+buffer drives 8 branches, whatever its region holds, so that the region level
+has one load. A branch drives leaves whose clock pins and wire add up to at most
+30 fF, which is about 5 gate leaves (5.9 fF each) or 12 buffer leaves (2.3 fF),
+and its cell is chosen from BUFx4f to BUFx16f for a delay within 3 ps of the
+level's target at SS. A leaf with fewer than 8 sinks, or a macro pin, gets a
+BUFx4f or ICGx2 so that its delay stays within 5 ps of a full leaf. Every net
+of the tree is held to the 60 ps clock slew limit of sign-off at both corners.
+
+Skew is budgeted at 40 ps at SS against the target of 60 ps: 10 ps between the
+H-tree's eight region buffers (the same cells, wire lengths and loads), 10 ps
+between branches (sized for their loads), 10 ps between leaf drivers (sized for
+their loads, the two full leaf cells within 3 ps of each other between 10 and
+25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
+
+Clock gates
+-----------
+
+Every clock gate of the netlist is cloned by location. A cluster holds either
+the registers of one gate or ungated registers only, never both, and each
+cluster of up to 24 registers of a gate gets its own copy of that gate
+(ICGx8DC) with the original's ``ENA`` and ``SE``. The tree script checks before
+and after cloning that every register keeps the enable that it had. The leaf
+pair is chosen because ICGx8DC and BUFx12f have the same delay within 3 ps from
+10 to 25 fF at both corners, so gated and ungated clusters need no balancing.
+
+The enable net fans out to every copy of its gate and is repaired as a data
+net. A gate checks its enable at the arrival of its own clock pin, one leaf
+delay (about 30 ps) before its registers, and with a setup of about 87 ps at
+SS (LVT) the enable logic has about 660 ps of the 889 ps cycle. In release 1.0
+a gate stood two or three levels ahead of its registers, so the window does not
+shrink. Of the 173 gates, 46 have registers in more than one region, and their
+copies lie in each of those regions. The enable paths are timed at SS after
+the tree is built.
+
+Each macro clock pin gets a leaf driver of its own beside the pin, fed from the
+branch of its sink group, so that the macros are clocked at the registers'
+depth.
+
+Threshold flavour
+-----------------
+
+The mux, the H-tree and the region buffers (16 cells) are SLVT, where each level
+costs 5 ps less than LVT. The branch and leaf cells start as LVT, 6 ps slower
+than SLVT at a leaf, and are changed to SLVT only where the routed insertion
+needs it.
+
+Layers and rules
+----------------
+
+The trunk, the centre and tap wires and the region wires (15 nets) run on M5 to
+M7 with a non-default rule of double width and double spacing. The branch nets
+run on M4 and M5 with double spacing. Leaf nets use the default rule and reach
+their pins on M2 and M3 within their 15 um clusters. Which of these the router
+keeps is measured on the trial's routed clock nets before the rules are fixed.
+
+Lane and register clocks
+------------------------
+
+The lane clocks and ``pclk`` keep the trees of the tree builder, without its
+dummy loads. In release 1.0 they reached their latest registers after 185 to
+197 ps (lanes) and 247 ps (``pclk``) at SS from the pin, with 8 to 38 ps of
+skew, inside their limits, and the lane input hold is repaired by the flow at
+both corners. Their muxes stay AO22x2 RVT, as placed.
+
+Shift mode
+----------
+
+``test_clk`` enters at the south edge (28, 0) and reaches the test input of
+every clock mux through the tree builder's buffers: about 250 um to the cclk
+mux at the east pin, 180 um to fck0's and 230 um to pclk's. Every flop except
+the ten reset synchronizer stages is a scan flop, and shift mode holds
+``scan_en`` at 1, so every scan flop takes its scan input and no functional
+path between domains is captured. In ``test_mode`` the reset synchronizers pass
+their reset pins through. The scan chains stay within one domain, so the
+difference in ``test_clk`` arrival between the muxes enters only the scan
+ports, which have 4 ns each way.
+
+Ports
+-----
+
+The record port, the register port and the scan ports count from their clock's
+mean arrival at the block's registers (``at_mean_arrival``), so they move with
+the new insertion delay. In functional mode each scan port has 40% of its
+chain clock's period as its maximum delay and 0 as its minimum, and in shift
+mode 4 ns and 0 against ``test_clk``. The flow constrains every port input with
+a minimum delay 10 ps below sign-off's, so that hold repair leaves each input
+at least 10 ps above a hold miss at FF once routed.
 
 
 Power
