@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-trial signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -35,6 +35,7 @@ help:
 	@echo "make views-check-fault  the read-back on output delays that add the reference arrival, which must fail"
 	@echo "make views-check-missing-arc  the read-back on a copy of the views without one model arc, which must fail"
 	@echo "make views-check-sdc-fault  the read-back on block constraints with one reference pin resolved, which must fail"
+	@echo "make clock-trial the planned cclk tree from the placed database through global route (TRIAL=variant)"
 	@echo "make clock-power clock network power and structure of the routed block (CLOCK_RESULTS, CLOCK_SIGNOFF)"
 	@echo "make clock-power-fault  the clock power on half-rate clock pins, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
@@ -220,6 +221,17 @@ views-check-sdc-fault:
 	else \
 		echo "FAIL the read-back missed block constraints with rec_valid's reference pin resolved"; exit 1; \
 	fi
+
+# Trial of the planned cclk tree (flow/clock_build.tcl) from the base variant's placement, through global route,
+# in a flow variant of its own that make signoff does not take
+TRIAL ?= tree
+TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(TRIAL)
+clock-trial:
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.sdc 2_1_floorplan.odb 2_floorplan.odb 3_place.odb 3_place.sdc) $(TRIAL_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(TRIAL) PRE_CTS_TCL=$(CURDIR)/flow/clock_build.tcl do-4_1_cts do-4_cts do-5_1_grt
+	$(PYTHON) scripts/clock_tree.py $(TRIAL_RESULTS)/4_1_cts.odb --build build/checks/$(TRIAL)_cts
+	$(PYTHON) scripts/clock_tree.py $(TRIAL_RESULTS)/5_1_grt.odb --inject flow/global_route_parasitics.tcl --build build/checks/$(TRIAL)_grt
 
 # Clock network power under the workload, from sign-off's power inputs, and the trees' structure
 CLOCK_RESULTS ?= $(ECO_RESULTS)

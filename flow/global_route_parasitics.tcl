@@ -1,0 +1,2 @@
+# Parasitics from the global routes
+estimate_parasitics -global_routing
