@@ -7,8 +7,9 @@ The trials build the planned cclk tree (specification, section Clocking) with
 that ``make signoff`` does not take. Each starts from the placed database of
 closure run I (``3_place.odb``, release 1.0's placement) and runs the tree step
 and global route on 4 threads. The tree builder still builds the lane,
-register and test clock trees, without dummy loads. The figures come from
-``scripts/clock_tree.py``, rising edge from the clock pin, with parasitics
+register and test clock trees, without dummy loads. ``make clock-trial TRIAL=name`` runs one from the base variant's placement,
+and ``flow/clock_build.tcl`` as it stood at each trial's commit gives its tree.
+The figures come from ``scripts/clock_tree.py``, rising edge from the clock pin, with parasitics
 estimated from placement after the tree step and from the global routes after
 global route (``estimate_parasitics -global_routing``).
 

@@ -187,6 +187,18 @@ What stays open is listed in that record: the models' omissions (derates,
 early clock-to-output, driver slew), CI above 20 minutes, and release 1.0's
 clock and hold margins.
 
+### Release 1.1, in progress
+
+Release 1.1 reworks the cclk tree for margin on every clock target and for
+lower power. Its plan is in the specification's Clocking section, the faults
+that its review showed are rows 22 to 32 of the design review, release 1.0's
+clock power is measured in [clock power](runs/clock_power.rst) (`make
+clock-power`: the clock network takes 63.6 of the 87.7 mW, 45.4 mW of it at
+the macro clock pins), and the trials of the new tree are in [cclk tree
+trials](runs/clock_trials.rst) (`make clock-trial`). None of it is in `make
+signoff` yet, which still builds release 1.0's tree. At global route the
+trials have not yet beaten release 1.0: 340 ps and 79 ps of skew at SS.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
