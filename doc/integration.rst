@@ -297,7 +297,7 @@ the views and passes only when the check names that port.
 the ``-reference_pin`` of the late output delay of ``rec_valid`` in the block
 SDC by its resolved number, and passes only when the check names that port.
 
-On the views of closure run I, ECO result, built at commit 6fe605a, the check
+On the views of closure run I, ECO result, built at commit 6fe605a and again for release 1.0.1 at commit 149a1f8 with the same figures, the check
 passes. Every port that flat timing times has its arcs in both modes, and the
 shift models now time the chains behind the clock gates. The figures below are
 model slack minus flat slack at the worst port with ideal ports and no
