@@ -26,6 +26,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low to select D at every scan flop and the enable at every clock gate.
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold margin at the port inputs
+# Sign-off reads these constraints with no margin. The flow sets port_hold_margin (ps) before reading them, so that
+# hold repair leaves every port input that much above a hold miss.
+if {![info exists ::port_hold_margin]} {
+    set ::port_hold_margin 0
+}
+set port_min [expr {0 - $::port_hold_margin}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -45,26 +53,26 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64 
 # cclk: record port
 set cclk_at [at_mean_arrival cclk]
 set_input_delay {*}$cclk_at -max 400 [get_ports rec_ready]
-set_input_delay {*}$cclk_at -min 0 [get_ports rec_ready]
+set_input_delay {*}$cclk_at -min $port_min [get_ports rec_ready]
 set_output_delay {*}$cclk_at -max 400 [get_ports {rec_valid rec_data[*] rec_tag[*]}]
 set_output_delay {*}$cclk_at -min 0 [get_ports {rec_valid rec_data[*] rec_tag[*]}]
 
 # fck0: lane 0, timed to the clock at the pin
 set_input_delay -clock fck0 -max 900 [get_ports {fwd0_data[*]}]
-set_input_delay -clock fck0 -min 80 [get_ports {fwd0_data[*]}]
+set_input_delay -clock fck0 -min [expr {80 + $port_min}] [get_ports {fwd0_data[*]}]
 
 # fck1: lane 1, timed to the clock at the pin
 set_input_delay -clock fck1 -max 900 [get_ports {fwd1_data[*]}]
-set_input_delay -clock fck1 -min 80 [get_ports {fwd1_data[*]}]
+set_input_delay -clock fck1 -min [expr {80 + $port_min}] [get_ports {fwd1_data[*]}]
 
 # rck: reverse lane, timed to the clock at the pin
 set_input_delay -clock rck -max 1800 [get_ports {rev_data[*]}]
-set_input_delay -clock rck -min 100 [get_ports {rev_data[*]}]
+set_input_delay -clock rck -min [expr {100 + $port_min}] [get_ports {rev_data[*]}]
 
 # pclk: register port
 set pclk_at [at_mean_arrival pclk]
 set_input_delay {*}$pclk_at -max 2500 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$pclk_at -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$pclk_at -min $port_min [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$pclk_at -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$pclk_at -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
@@ -76,7 +84,7 @@ foreach {bits clock} {{0 11} cclk {12 12} fck0 {13 13} fck1 {14 14} rck {15 15} 
     set chain_budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
     for {set bit [lindex $bits 0]} {$bit <= [lindex $bits 1]} {incr bit} {
         set_input_delay {*}$chain_at -max $chain_budget [get_ports "scan_in\[$bit\]"]
-        set_input_delay {*}$chain_at -min 0 [get_ports "scan_in\[$bit\]"]
+        set_input_delay {*}$chain_at -min $port_min [get_ports "scan_in\[$bit\]"]
         set_output_delay {*}$chain_at -max $chain_budget [get_ports "scan_out\[$bit\]"]
         set_output_delay {*}$chain_at -min 0 [get_ports "scan_out\[$bit\]"]
     }

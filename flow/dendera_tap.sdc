@@ -1,4 +1,6 @@
 # Dendera-TAP flow constraints
+# Port inputs keep TAP_PORT_HOLD_MARGIN (ps) above a hold miss, besides the flow's own hold margin
+set ::port_hold_margin [expr {[info exists ::env(TAP_PORT_HOLD_MARGIN)] ? $::env(TAP_PORT_HOLD_MARGIN) : 0}]
 source $::env(PROJECT_HOME)/constraints/func.sdc
 
 # Shift mode beside the functional one
@@ -22,7 +24,7 @@ set_clock_groups -physically_exclusive -group [get_clocks {cclk fck0 fck1 rck pc
 set test_at [at_mean_arrival test_clk]
 set shift_inputs [get_ports {fwd0_data[*] fwd1_data[*] rev_data[*] rec_ready reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
 set shift_outputs [get_ports {rec_valid rec_data[*] rec_tag[*] reg_ack reg_rdata[*] scan_out[*]}]
-set_input_delay {*}$test_at -min 0 -add_delay $shift_inputs
+set_input_delay {*}$test_at -min [expr {0 - $::port_hold_margin}] -add_delay $shift_inputs
 set_output_delay {*}$test_at -min 0 -add_delay $shift_outputs
 
 # Time removal at the reset synchronizers on test_clk
