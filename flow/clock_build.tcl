@@ -22,9 +22,9 @@ foreach inst [$block getInsts] {
 set leaf_size 24
 set leaf_span [expr {30 * $micron}]
 set branches_per_region 16
-set leaf_buffer BUFx12f_ASAP7_75t_L
-set leaf_gate ICGx8DC_ASAP7_75t_L
-set branch_buffer BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+set leaf_gate ICGx8DC_ASAP7_75t_SL
+set branch_buffer BUFx12f_ASAP7_75t_SL
 set region_buffer BUFx16f_ASAP7_75t_SL
 set local_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx16f_ASAP7_75t_SL
@@ -364,9 +364,9 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 set sizes [dict create \
-    leaf {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    gate {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L} \
-    branch {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    leaf {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    gate {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL} \
+    branch {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     local {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     region {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 set levels [dict create leaf {} branch {} local {} region {}]
@@ -412,6 +412,20 @@ foreach inst [$block getInsts] {
     puts [format "clock: %-16s %-22s (%.1f, %.1f) fanout %d" [$inst getName] [[$inst getMaster] getName] \
               [expr {double($x) / $micron}] [expr {double($y) / $micron}] $fanout]
 }
+
+# Route the upper tree at double width and spacing
+# Its nets run 25 to 95 um, where the wire's resistance sets the stage delay.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets [list [$root_net getName]]
+foreach inst [$block getInsts] {
+    if {[regexp {^clk(root|centre|tap|region|local)} [$inst getName]]} {
+        lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+    }
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock: [llength $trunk_nets] upper nets at double width and spacing"
 
 # Leave the other clocks to the tree builder
 set nets {}
