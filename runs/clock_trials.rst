@@ -4,9 +4,11 @@ cclk tree trials
 
 The trials build the planned cclk tree (specification, section Clocking) with
 ``flow/clock_build.tcl`` as the tree step's pre-tree hook, in flow variants
-that ``make signoff`` does not take. Each starts from the placed database of
-closure run I (``3_place.odb``, release 1.0's placement) and runs the tree step
-and global route on 4 threads. The tree builder still builds the lane,
+that ``make signoff`` does not take. T1 and T2 start from the placed database of
+closure run I (``3_place.odb``, release 1.0's placement). T3 and T4 start from
+the same stages rebuilt by ``make place THREADS=12`` at commit b2c8df1, whose
+inputs up to placement are release 1.0's, on a new machine. Each runs the tree
+step and global route on 4 threads. The tree builder still builds the lane,
 register and test clock trees, without dummy loads. ``make clock-trial TRIAL=name`` runs one from the base variant's placement,
 and ``flow/clock_build.tcl`` as it stood at each trial's commit gives its tree.
 The figures come from ``scripts/clock_tree.py``, rising edge from the clock pin, with parasitics
@@ -103,9 +105,91 @@ region buffer drives four local buffers at the centres of its quarters, each
 with four branches. And the sizing pass must not choose a cell whose delay is
 flat in load, such as BUFx24, for a branch. T3 makes both changes.
 
-Not yet run
-===========
+Trial T3: a local level in each region
+======================================
 
-Neither trial was routed in detail, so the routed figures, the clock wire by
-layer and the clock power of the new tree are not measured yet. The non-default
-rules and the layer ranges of the plan are not applied in either trial.
+T3 (commit 8613681) gives each region buffer four local buffers at the centres
+of its quarters, each with four branches, so that no clock net spans a region,
+and takes BUFx24 out of the branch sizes.
+
+=====================  ====================  ====================
+Figure                 T3, tree step         T3, global route
+=====================  ====================  ====================
+cclk, SS               147 to 208 ps         236 to 316 ps
+cclk skew, SS          31 ps                 36 ps
+cclk, FF               93 to 128 ps          164 to 221 ps
+lanes and pclk, SS     112 to 165 ps         146 to 231 ps
+hold buffers           3,419                 100 more
+=====================  ====================  ====================
+
+The local level held the skew at global route (36 ps, against 79 ps in T2),
+but the tree still lost about 100 ps between the two estimates. Reading the
+latest sink's clock path in both shows why: the tree step's figures carry the
+wires' load but no wire delay (0.0 ps at every stage of the two paths read),
+and the wire delay at global route lies mostly in the H-tree's arms (SS, ps)::
+
+                          tree step          global route
+    Stage                 wire   cell        wire   slew   cell
+    mux, root             0.0    53.6        0.6    23.4   53.0
+    root to centre        0.0    22.9        14.6   48.0   31.5
+    centre to tap         0.0    18.3        28.6   90.3   31.2
+    tap to region         0.0    19.4        5.5    27.5   26.3
+    region to local       0.0    20.0        7.8    35.5   25.9
+    local to branch       0.0    35.3        4.2    24.4   37.5
+    branch to gate        0.0    24.6        6.0    53.2   41.2
+    gate to register      0.0                1.6    49.2
+    arrival               195.2              319.0
+
+The centre buffer drives both taps of its half, 50 um east and west of the
+centre and 55 um south of it: about 155 um of wire, which arrives with 90 ps of
+slew and slows the tap behind it by 13 ps as well. The branch and gate cells
+that the sizing pass chose for the median delay (BUFx16f LVT, ICGx2 LVT) are
+the slowest stages.
+
+Trial T4: SLVT leaves and a wide upper tree
+===========================================
+
+T4 (commit 709e96c) puts the 48 nets from the mux to the local buffers on a
+non-default rule of double width and double spacing on M4 to M7, and makes the
+branch and leaf cells SLVT. It also sets the flow's port hold margin
+(``TAP_PORT_HOLD_MARGIN=10``, 10 ps above the hold margin at every port input).
+
+=====================  ====================
+Figure                 T4, global route
+=====================  ====================
+cclk, SS               210 to 281 ps (late arrivals 246 to 281 ps)
+cclk skew, SS          35 ps
+cclk, FF               145 to 191 ps
+cclk skew, FF          23 ps
+lanes, SS              146 to 220 ps, skew 30 to 38 ps
+pclk, SS               160 to 236 ps, skew 49 ps
+hold buffers           3,243 and 50 more
+setup, hold            +10.5 and +10.0 ps (flow's view, margins 10 ps)
+overflow               0
+=====================  ====================
+
+The same latest path at global route (``cp_length[2]``, now 277.5 ps) shows
+the gain: root to centre 10.8 ps of wire against 14.6 ps, centre to tap 16.3
+ps against 28.6 ps with 57 ps of slew against 90 ps, and 32.3 ps in the SLVT
+gate against 41.2 ps. The latest sink is now the sequence table's macro clock
+pin at 284 ps, behind a BUFx4f branch cell with a 36 ps stage.
+
+Global route's guides put the non-leaf clock nets on M4 and above, as the
+platform's clock layer range asks, and the register and gate nets on M2 and M3
+(guide length in um, each gcell of a via counted once)::
+
+    Level    Nets    M2      M3      M4      M5      M6      M7
+    region      8      23      23     338     340     129      23
+    local      32      91      91     732     670     120       0
+    branch    128     489     488   2,467   1,827      58       4
+    gate      446   8,630   9,395   2,501     144      44      42
+    leaf      292   4,800   4,069     820      50      35       7
+
+Against the same T4 netlist, sign-off's equivalence, structure and crossing
+checks passed (``signoff run --only equiv,structure,crossings`` on the global
+route database), so the cloned clock gates keep every register's clock and
+enable.
+
+T4 met the insertion and skew targets at global route with 19 ps to spare on
+insertion. Its routed figures are measured by a full run from a clean checkout
+with the script in the flow, recorded in :doc:`closure`.

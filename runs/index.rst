@@ -145,6 +145,24 @@ and cells are the standard cells at synthesis.
      - n.r.
      - n.m.
      - 76,843
+   * - :doc:`clock_trials` T3 (local level in each region)
+     - global route (rebuilt placement)
+     - +10.4 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
+   * - :doc:`clock_trials` T4 (SLVT leaves, wide upper tree, port hold margin)
+     - global route (rebuilt placement)
+     - +10.5 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
