@@ -191,5 +191,29 @@ route database), so the cloned clock gates keep every register's clock and
 enable.
 
 T4 met the insertion and skew targets at global route with 19 ps to spare on
-insertion. Its routed figures are measured by a full run from a clean checkout
-with the script in the flow, recorded in :doc:`closure`.
+insertion.
+
+Run J: T4 in the flow, stopped in detailed routing
+==================================================
+
+Run J is ``make signoff THREADS=12`` in a fresh clone of commit 8cb27b0, which
+takes T4's script, the port hold margin and the ECO's guard for clock cells
+into the flow. Up to global route it repeated T4 exactly (3,243 and 50 hold
+buffers, +10.5 and +10.0 ps, the same clock figures). Detailed routing then
+did not converge::
+
+    pass        0       1      2     3     4   ...   14    15
+    left   21,939   3,272  2,475   348   253   ...  123   123
+
+All 123 faults left after pass 14 were of the kind ``Rect Only`` on M4 and M5
+(pass 15's report), each a few nm across at a bend or a via of a double-width
+net: ``clkcentre_0_net`` and ``clkcentre_1_net`` 9 each, the region and local
+nets the rest. The kit's M4 to M7 carry a rectangle-only rule and a width
+table (0.024, 0.12, 0.216 um on M4), so a wire of twice the default width
+leaves shapes that no pass can make rectangles. The run was stopped in pass 16
+and its routed block was not written.
+
+The next trials keep the double spacing and drop the double width: T5 with the
+platform's clock layers (M4 to M7), T6 with the clock trees' upper nets on M6
+and M7 only (``set_routing_layers -clock M6-M7`` before global route), whose
+resistance is 12 ohm/um against 19 to 20 ohm/um on M4 and M5.

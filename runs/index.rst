@@ -163,6 +163,15 @@ and cells are the standard cells at synthesis.
      - n.r.
      - n.m.
      - 76,856
+   * - :doc:`clock_trials` run J (make signoff with T4, clean checkout of 8cb27b0)
+     - detailed routing, stopped in pass 16 (123 rectangle-only faults on double-width clock nets)
+     - +10.5 (global route, flow's view)
+     - 0
+     - +10.0 (global route, flow's view)
+     - 0
+     - 123 after pass 15
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
