@@ -413,9 +413,10 @@ foreach inst [$block getInsts] {
               [expr {double($x) / $micron}] [expr {double($y) / $micron}] $fanout]
 }
 
-# Route the upper tree at double width and spacing
-# Its nets run 25 to 95 um, where the wire's resistance sets the stage delay.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the upper tree at double spacing
+# Its nets run 25 to 155 um, so their capacitance to the neighbours counts. A wider wire would break the kit's
+# rectangle-only rule on M4 and M5, where detailed routing left 123 such faults on double-width clock nets.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets [list [$root_net getName]]
 foreach inst [$block getInsts] {
     if {[regexp {^clk(root|centre|tap|region|local)} [$inst getName]]} {
@@ -425,7 +426,7 @@ foreach inst [$block getInsts] {
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
-puts "clock: [llength $trunk_nets] upper nets at double width and spacing"
+puts "clock: [llength $trunk_nets] upper nets at double spacing"
 
 # Leave the other clocks to the tree builder
 set nets {}

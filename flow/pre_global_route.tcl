@@ -6,3 +6,8 @@
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Trial setting: the clock trees' upper nets on the upper layers only
+if {[info exists ::env(TAP_CLOCK_MIN_LAYER)]} {
+    set_routing_layers -clock $::env(TAP_CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
