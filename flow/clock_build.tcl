@@ -323,10 +323,13 @@ place $root [expr {$x - 2 * $micron}] $y
 set centre_x [expr {[$core xMin] + $core_width / 2}]
 set centre_y [expr {[$core yMin] + $core_height / 2}]
 foreach half {0 1} {
-    set centre [driver $centre_buffer clkcentre_$half]
-    [$centre findITerm A] connect [[$root findITerm Y] getNet]
-    place $centre $centre_x [expr {$centre_y + ($half ? $row_height : -$row_height)}]
     foreach column {0 1} {
+        # Give each tap a centre buffer of its own
+        # One centre buffer for both taps of a half drove 155 um of wire and reached them with 90 ps of slew.
+        set centre [driver $centre_buffer clkcentre_${column}_$half]
+        [$centre findITerm A] connect [[$root findITerm Y] getNet]
+        place $centre [expr {$centre_x + ($column ? 2 : -2) * $micron}] \
+            [expr {$centre_y + ($half ? $row_height : -$row_height)}]
         set tap [driver $tap_buffer clktap_${column}_$half]
         [$tap findITerm A] connect [[$centre findITerm Y] getNet]
         set arm [expr {$channel_x - $centre_x}]
@@ -341,8 +344,10 @@ foreach half {0 1} {
     }
 }
 detailed_placement
-foreach name {clkroot clkcentre_0 clkcentre_1 clktap_0_0 clktap_1_0 clktap_0_1 clktap_1_1} {
-    [$block findInst $name] setPlacementStatus FIRM
+foreach inst [$block getInsts] {
+    if {[regexp {^clk(root|centre|tap)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
 }
 foreach entry $regions {
     [lindex $entry 2] setPlacementStatus FIRM
@@ -414,7 +419,7 @@ foreach inst [$block getInsts] {
 }
 
 # Route the upper tree at double spacing
-# Its nets run 25 to 155 um, so their capacitance to the neighbours counts. A wider wire would break the kit's
+# Its nets run 25 to 105 um, so their capacitance to the neighbours counts. A wider wire would break the kit's
 # rectangle-only rule on M4 and M5, where detailed routing left 123 such faults on double-width clock nets.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_nets [list [$root_net getName]]
