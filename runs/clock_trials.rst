@@ -217,3 +217,71 @@ The next trials keep the double spacing and drop the double width: T5 with the
 platform's clock layers (M4 to M7), T6 with the clock trees' upper nets on M6
 and M7 only (``set_routing_layers -clock M6-M7`` before global route), whose
 resistance is 12 ohm/um against 19 to 20 ohm/um on M4 and M5.
+
+Trials T5 and T6: double spacing only
+=====================================
+
+T5 keeps T4's tree with the non-default rule at double spacing only, on the
+platform's clock layers. It gives back what the width had gained at global
+route, so the width, not the spacing, made T4's trunk fast:
+
+=====================  ====================  ====================
+Figure                 T5, global route      T4, global route
+=====================  ====================  ====================
+cclk, SS               236 to 312 ps         210 to 281 ps
+cclk skew, SS          36 ps                 35 ps
+cclk, FF               171 to 223 ps         145 to 191 ps
+cclk skew, FF          24 ps                 23 ps
+hold buffers           3,243 and 139 more    3,243 and 50 more
+setup, hold            +10.1 and +10.0 ps    +10.5 and +10.0 ps
+overflow               0                     0
+=====================  ====================  ====================
+
+On T5's latest path (the sequence table's clock pin, 315.8 ps) the wire from
+the root to the centre buffer takes 17.8 ps, the shared centre net to its
+taps 29.4 ps with 93 ps of slew at the tap, and the region net to a local
+buffer 16.0 ps. The BUFx4f branch cell (36.3 ps) and the BUFx12f leaf behind
+its 54 ps slew (29.0 ps) are the slowest cells.
+
+T6 adds ``set_routing_layers -clock M6-M7`` before global route. Global route
+did not converge: after 25 congestion iterations its report still held 12
+congested gcells, among them one where ``clklocal_1_3_0_net`` alone used 200
+of 15 tracks. T6 was stopped in its first global route, so moving the whole
+upper tree to M6 and M7 is not pursued.
+
+Trials T7 and T8: a centre buffer for each tap
+==============================================
+
+T7 (commit 8d616f1) gives each of the four taps a centre buffer of its own at
+the core centre, so that each arm from the centre to a tap is a net with one
+load, and the root drives four centre buffers. T8 tried T7 with the smallest
+branch and leaf cells (BUFx4f, ICGx2) left out of the sizes.
+
+=====================  ====================  ====================
+Figure                 T7, global route      T8, global route
+=====================  ====================  ====================
+cclk, SS               223 to 302 ps         230 to 305 ps
+cclk late arrivals     263 to 302 ps         not read
+cclk skew, SS          39 ps                 34 ps
+cclk, FF               160 to 214 ps         168 to 222 ps
+cclk skew, FF          28 ps                 25 ps
+hold buffers           3,185 and 79 more     3,174 and 175 more
+setup, hold            +10.7 and +10.0 ps    +10.1 and +10.0 ps
+overflow               0                     0
+=====================  ====================  ====================
+
+T7's arm from the centre to a tap took 19.9 ps of wire with 64 ps of slew at
+the tap, against 29.4 ps and 93 ps in T5, and the late arrivals moved 10 ps
+earlier at every percentile (median 284 against 296 ps, 99th percentile 295
+against 308 ps). Its latest sink still sits behind a BUFx4f branch cell
+(39.3 ps, 64 ps of slew).
+
+T8 gained nothing: the same branch now took 32.4 ps in BUFx16f, but its latest
+path lost 7 ps on the root net, whose wire to the centre buffers took 25.4 ps
+with 79 ps of slew, against 18.0 ps and 59 ps in T7 with the same cells in the
+same places. Global route chooses the upper nets' layers anew in each run, so
+the arrivals at the top of the tree move by several ps between runs that
+differ only below it. T8's change is not kept.
+
+T7 is routed in the same variant (``do-5_2_route`` on, 12 threads), to measure
+the routed tree against global route's estimate.

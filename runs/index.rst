@@ -172,6 +172,42 @@ and cells are the standard cells at synthesis.
      - 123 after pass 15
      - n.m.
      - 76,856
+   * - :doc:`clock_trials` T5 (upper tree at double spacing only)
+     - global route (rebuilt placement)
+     - +10.1 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
+   * - :doc:`clock_trials` T6 (T5, clock nets on M6 and M7)
+     - global route, stopped (12 congested gcells after 25 iterations)
+     - n.r.
+     - n.r.
+     - n.r.
+     - not converged
+     - n.r.
+     - n.m.
+     - 76,856
+   * - :doc:`clock_trials` T7 (a centre buffer for each tap)
+     - global route (rebuilt placement)
+     - +10.7 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
+   * - :doc:`clock_trials` T8 (T7 without the smallest leaf and branch cells)
+     - global route (rebuilt placement)
+     - +10.1 (flow's view)
+     - 0
+     - +10.0 (flow's view)
+     - 0
+     - n.r.
+     - n.m.
+     - 76,856
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
