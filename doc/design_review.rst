@@ -280,18 +280,20 @@ test or run that covers it.
      - high
      - The east taps and region buffers stand in the 15 um channel between the
        bank columns, and the tap arms are 50 um both ways from the centre.
-     - Clock tree trial T2 (tree step and global route, planned); the tree script reports
-       every upper cell's place.
+     - Clock tree trials T2 to T8 (tree step and global route); the tree script
+       reports every upper cell's place.
    * - 23
      - The region buffers drove 2 to 10 branches at one branch per 200 sinks, so
        their loads were 15 to 100 fF, the region level alone 27 to 54 ps at SS
        (17 to 24 ps of skew), and the slew in the west regions and E2 58 to 81
        ps against 60 ps.
      - high
-     - Every region buffer drives 8 branches, and each net of the tree is held
-       to the 60 ps clock slew limit.
-     - Clock tree trial T2 and sign-off's clock slew on the release 1.1 block
-       (planned).
+     - Every region buffer drives four local buffers at the centres of its
+       quarters, each with four branches, so every region has one load and no
+       net spans a region. Each net of the tree is held to the 60 ps clock slew
+       limit.
+     - Clock tree trials T3 to T8 (34 to 39 ps of skew at global route, SS) and
+       sign-off's clock slew on the release 1.1 block (planned).
    * - 24
      - The branch level counted buffer input capacitance for leaves that are
        mostly gates (ICGx8DC 5.94 fF against BUFx12f 2.34 fF), and 530 leaves
@@ -299,9 +301,11 @@ test or run that covers it.
        leaves takes 47 ps with a 63 ps slew at SS, and 10.6 leaves 51 to 57 ps
        with 70 to 76 ps.
      - high
-     - A branch drives at most 30 fF of leaf pins and wire (about 5 gate leaves
-       or 12 buffer leaves), and its cell is sized for its load.
-     - Clock tree trial T2 (planned).
+     - The leaves of a region are split among its 16 branches by clock pin
+       capacitance (5.9 fF for a gate, 2.3 fF for a buffer), and every branch
+       cell is sized for its load.
+     - Clock tree trials T2 to T8 (branch level 30 to 39 ps at global route in
+       T7).
    * - 25
      - At the real loads the sum from the pin is 245 to 298 ps at SS before
        routing, against the plan's 232 ps, and 338 ps with its 40 ps allowance.
@@ -377,9 +381,11 @@ test or run that covers it.
      - Gate cloning read as if ungated registers could share a cluster with
        gated ones, which would gate them.
      - low
-     - A cluster holds the registers of one gate or ungated registers only, and
-       the tree script checks every register's enable before and after.
-     - Sign-off equivalence on the release 1.1 block (planned); clock tree trial T1.
+     - A cluster holds the registers of one gate or ungated registers only,
+       since the tree script clusters each gate's registers apart from the
+       rest.
+     - Sign-off equivalence on trial T4's netlist at global route (passed) and
+       on the release 1.1 block (planned).
 
 Checked budgets
 ===============

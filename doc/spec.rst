@@ -842,13 +842,15 @@ Clocking
 ========
 
 ``cclk`` enters beside its pin through its clock mux and is distributed by a
-tree that the flow builds by script: a balanced H-tree of fixed depth from the
-east pin to eight region buffers, branch buffers at the centres of the sink
-groups, and leaf drivers that reach the registers. Clock gates are leaf
-drivers, so a gated and an ungated register sit at the same depth and no delay
-buffer balances them. The lane and register clocks keep the tree builder's
-trees. This structure is the plan of release 1.1. Releases 1.0 and 1.0.1 carry
-the tree builder's cclk tree, which *Closure runs*, run I, describes.
+tree that the flow builds by script (``flow/clock_build.tcl``): a balanced
+H-tree of fixed depth from the east pin to eight region buffers, four local
+buffers in each region, branch buffers at the centres of the sink groups, and
+leaf drivers that reach the registers. Clock gates are leaf drivers, so a gated
+and an ungated register sit at the same depth and no delay buffer balances
+them. The lane and register clocks keep the tree builder's trees. This
+structure is the plan of release 1.1, and ``make clock-trial`` builds it from
+the placed block. ``make signoff`` still builds the tree builder's cclk tree of
+releases 1.0 and 1.0.1, which *Closure runs*, run I, describes.
 
 =================================  =======  ==========
 Target                             Planned  Limit
@@ -901,73 +903,73 @@ cclk tree
 ======  ============================  ===================  =====  ============  ==========  ========
 Level   Cells and placement           Cell                 Count  Drives        SS (ps)     FF (ps)
 ======  ============================  ===================  =====  ============  ==========  ========
-mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    33          20
+mux     ``u_cclk_mux.u_mux`` beside   AO22x2 SLVT          1      root, 3 um    27          16
         the pin at (148, 121.5),
         fixed
-root    beside the mux, fixed         BUFx24 SLVT          1      trunk         37          22
-                                                                  75 um M6
-centre  two at the core centre        BUFx24 SLVT          2      two taps      42          24
-        (76.2, 113.4), north and                                  95 um each
-        south half
-tap     50 um west and east of the    BUFx16f SLVT         4      two region    31          18
-        centre, at a quarter and                                  taps, 28 um
-        three quarters of height
-region  region centres, the east      BUFx16f SLVT         8      8 branches,   32          18
-        ones in the channel between                               up to 45 um
+root    beside the mux, fixed         BUFx24 SLVT          1      four centre   27 + 18     17 + 19
+                                                                  buffers,
+                                                                  70 um
+centre  four at the core centre       BUFx24 SLVT          4      one tap,      33 + 20     22 + 20
+        (76.2, 113.4), one for each                               about 105 um
+        tap
+tap     50 um west and east of the    BUFx16f SLVT         4      two region    29 + 5      18 + 5
+        centre, at a quarter and                                  buffers,
+        three quarters of height                                  28 um
+region  region centres, the east      BUFx16f SLVT         8      four local    24 + 15     15 + 16
+        ones in the channel between                               buffers
         the bank columns
-branch  sink group centres            sized for its load   64     leaves up to  29 to 35    16 to 20
-                                                                  30 fF
-leaf    cluster centres, one per      ICGx8DC (gated),     about  up to 24      28          16
-        24 sinks of one gate, or a    BUFx12f (ungated)    740    sinks
+local   centres of the region's       sized, SLVT          32     four          27 + 3      17 + 3
+        quarters, by clock pin load                               branches
+branch  centres of the branch's       sized, SLVT          128    leaves up to  39 + 6      22 + 7
+        leaves                                                    30 fF
+leaf    cluster centres, one per      sized ICG or BUF,    738    up to 24      25 + 4      15 + 4
+        24 sinks of one gate, or a    SLVT                        sinks
         macro pin
 ======  ============================  ===================  =====  ============  ==========  ========
 
-The delays are the cells' Liberty delays at the loads given, with 20 to 30 ps
-of input slew, and the wire's Elmore delay at the platform's M5 and M6 values
-(19 and 12 ohm/um, 0.17 fF/um). Their sum is 232 to 238 ps at SS and 134 to
-138 ps at FF from the pin at the planned loads. A reading at the real loads,
-with LVT branches and leaves, gave 245 to 298 ps at SS before routing (design
-review, row 25), so the branch and leaf cells are sized for their loads and
-changed to SLVT where a figure shows that it pays. The routed tree of release
-1.0 was 90 ps later than the tree step's estimate of the same tree, most of it
-on leaf wires laid on M2 and M3, so the budget is set against the routed figure
-of the first trial of this tree, not against the estimate. The plan allows
-60 ps for routing above the cells, which gives 298 ps at SS against the target
-of 300 ps and the limit of 350 ps, and 175 ps at FF.
+The delays are those of the latest sink's path in trial T7 at global route,
+cell plus wire where both are given, read with the wire parasitics of the
+global routes (*cclk tree trials*). Every region buffer drives four local
+buffers at the centres of its quarters, so that no clock net spans a region,
+and each local buffer drives four branches, 16 a region and 128 in all. The
+region's leaves are split among them by clock pin capacitance (5.9 fF for a
+gate, 2.3 fF for a buffer). A sizing pass then gives each leaf, branch, local
+and region cell the size whose delay with its own load lies nearest its
+level's median, in two passes so that the loads above settle. BUFx24, whose
+delay hardly moves with load, is left out of the branch sizes, because with a
+light load it matched the median and then took 100 ps once its wire was
+routed.
+
+The tree step's estimate carries the wire's load but no wire delay, and read
+about 100 ps early against global route in every trial. The tree is therefore
+judged at global route and on the routed block, never at the tree step. In
+trial T7 cclk reached its registers 263 to 302 ps after the pin at SS (late
+arrivals), with 39 ps of skew, and 28 ps of skew at FF. Global route chooses
+the upper nets' layers anew in each run, and the same upper tree read up to
+7 ps apart between trials.
 
 The east bank columns cover x 101.5 to 118.2 um and 133.6 to 150.3 um, so the
 east taps and region buffers stand in the 15 um channel between them (x about
 126 um), and the H-tree's arms are kept equal: the west taps stand 50 um west
-of the centre (x about 26 um) and the east ones 50 um east of it. Every region
-buffer drives 8 branches, whatever its region holds, so that the region level
-has one load. A branch drives leaves whose clock pins and wire add up to at most
-30 fF, which is about 5 gate leaves (5.9 fF each) or 12 buffer leaves (2.3 fF),
-and its cell is chosen from BUFx4f to BUFx16f for a delay within 3 ps of the
-level's target at SS. A leaf with fewer than 8 sinks, or a macro pin, gets a
-BUFx4f or ICGx2 so that its delay stays within 5 ps of a full leaf. Every net
-of the tree is held to the 60 ps clock slew limit of sign-off at both corners.
-
-Skew is budgeted at 40 ps at SS against the target of 60 ps: 10 ps between the
-H-tree's eight region buffers (the same cells, wire lengths and loads), 10 ps
-between branches (sized for their loads), 10 ps between leaf drivers (sized for
-their loads, the two full leaf cells within 3 ps of each other between 10 and
-25 fF), and 10 ps inside a leaf cluster (at most 15 um across).
+of the centre (x about 26 um) and the east ones 50 um east of it. Every net of
+the tree is held to the 60 ps clock slew limit of sign-off at both corners.
 
 Clock gates
 -----------
 
 Every clock gate of the netlist is cloned by location. A cluster holds either
 the registers of one gate or ungated registers only, never both, and each
-cluster of up to 24 registers of a gate gets its own copy of that gate
-(ICGx8DC) with the original's ``ENA`` and ``SE``. The tree script checks before
-and after cloning that every register keeps the enable that it had. The leaf
-pair is chosen because ICGx8DC and BUFx12f have the same delay within 3 ps from
-10 to 25 fF at both corners, so gated and ungated clusters need no balancing.
+cluster of up to 24 registers of a gate gets its own copy of that gate with the
+original's ``ENA`` and ``SE``. The copies start as ICGx8DC and the ungated
+leaves as BUFx12f, which have the same delay within 3 ps from 10 to 25 fF at
+both corners, and the sizing pass then fits each to its load (ICGx2 to ICGx8DC,
+BUFx4f to BUFx16f). Sign-off's equivalence check proves each register's clock
+and enable in the final netlist against the synthesized one.
 
 The enable net fans out to every copy of its gate and is repaired as a data
 net. A gate checks its enable at the arrival of its own clock pin, one leaf
 delay (about 30 ps) before its registers, and with a setup of about 87 ps at
-SS (LVT) the enable logic has about 660 ps of the 889 ps cycle. In release 1.0
+SS (LVT, less for SLVT) the enable logic has about 660 ps of the 889 ps cycle. In release 1.0
 a gate stood two or three levels ahead of its registers, so the window does not
 shrink. Of the 173 gates, 46 have registers in more than one region, and their
 copies lie in each of those regions. The enable paths are timed at SS after
@@ -980,19 +982,22 @@ depth.
 Threshold flavour
 -----------------
 
-The mux, the H-tree and the region buffers (16 cells) are SLVT, where each level
-costs 5 ps less than LVT. The branch and leaf cells start as LVT, 6 ps slower
-than SLVT at a leaf, and are changed to SLVT only where the routed insertion
-needs it.
+Every cell of the cclk tree is SLVT. At a leaf the SLVT gate took 32 ps against
+41 ps for the LVT one at global route, and the 915 cells are 1.2% of the
+block's cells.
 
 Layers and rules
 ----------------
 
-The trunk, the centre and tap wires and the region wires (15 nets) run on M5 to
-M7 with a non-default rule of double width and double spacing. The branch nets
-run on M4 and M5 with double spacing. Leaf nets use the default rule and reach
-their pins on M2 and M3 within their 15 um clusters. Which of these the router
-keeps is measured on the trial's routed clock nets before the rules are fixed.
+The nets from the mux to the local buffers run at double spacing under a
+non-default rule on M4 to M7. Double width made the trunk about 30 ps faster
+at global route, but left 123 faults of the kit's rectangle-only rule at bends
+and vias on M4 and M5, which detailed routing could not clear, so the width
+stays at the default. Global route keeps every non-leaf clock net on M4 to M7
+(the platform's clock layer range). Restricting them to M6 and M7 left global
+route congested, with one local net using 200 of 15 tracks at a gcell. Nets
+that reach registers are routed as signal nets, mostly on M2 and M3, within
+their clusters of at most 30 um.
 
 Lane and register clocks
 ------------------------
