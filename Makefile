@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-trial signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -38,6 +38,7 @@ help:
 	@echo "make clock-trial the planned cclk tree from the placed database through global route (TRIAL=variant)"
 	@echo "make clock-power clock network power and structure of the routed block (CLOCK_RESULTS, CLOCK_SIGNOFF)"
 	@echo "make clock-power-fault  the clock power on half-rate clock pins, which must fail"
+	@echo "make clock-image picture of the routed clock nets by layer in build/clock_nets.png (CLOCK_RESULTS)"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -239,6 +240,9 @@ CLOCK_SIGNOFF ?= build/signoff/dendera_tap
 
 clock-power:
 	$(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF)
+
+clock-image:
+	$(PYTHON_EXE) scripts/clock_image.py $(CLOCK_RESULTS)/6_final.odb $(CLOCK_RESULTS)/6_final.def build/clock_nets.png
 
 # Passes only when the sum no longer meets sign-off's total
 clock-power-fault:

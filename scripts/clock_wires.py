@@ -8,13 +8,11 @@ import sys
 TOKEN = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|(\S+)")
 
 
-def routed_lengths(path, pattern):
-    """Sum the routed wire of every clock net whose name matches, per layer, in um"""
-    lengths = collections.defaultdict(lambda: collections.defaultdict(float))
+def routed_segments(path, pattern):
+    """Every routed segment of each clock net whose name matches: layer and end points in um"""
+    segments = collections.defaultdict(list)
     units = None
     in_nets = False
-    net = None
-    is_clock = False
     statement = []
     with open(path) as file:
         for line in file:
@@ -53,10 +51,19 @@ def routed_lengths(path, pattern):
                     x = last[0] if x == "*" else float(x)
                     y = last[1] if y == "*" else float(y)
                     if last is not None and layer is not None:
-                        lengths[net][layer] += (abs(x - last[0]) + abs(y - last[1])) / units
+                        segments[net].append((layer, last[0] / units, last[1] / units, x / units, y / units))
                     last = (x, y)
     if units is None:
         raise ValueError("no UNITS DISTANCE MICRONS line")
+    return segments
+
+
+def routed_lengths(path, pattern):
+    """Sum the routed wire of every clock net whose name matches, per layer, in um"""
+    lengths = collections.defaultdict(lambda: collections.defaultdict(float))
+    for net, pieces in routed_segments(path, pattern).items():
+        for layer, x0, y0, x1, y1 in pieces:
+            lengths[net][layer] += abs(x1 - x0) + abs(y1 - y0)
     return lengths
 
 

@@ -13,6 +13,7 @@ DUMP = r"""
 read_db {%s}
 set block [ord::get_db_block]
 set out [open {%s} w]
+puts $out "units [$block getDbUnitsPerMicron]"
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -50,6 +51,45 @@ UNITS = {
 }
 
 
+def read_boxes(odb):
+    """Database units per micron, and the die, instance and pin boxes of a database as rows of kind and corners."""
+    with tempfile.TemporaryDirectory() as folder:
+        boxes = os.path.join(folder, "boxes.txt")
+        script = os.path.join(folder, "dump.tcl")
+        with open(script, "w") as handle:
+            handle.write(DUMP % (os.path.abspath(odb), boxes))
+        subprocess.run(["openroad", "-no_init", "-exit", script], check=True, stdout=subprocess.DEVNULL)
+        with open(boxes) as handle:
+            rows = [line.split() for line in handle]
+    return int(rows[0][1]), rows[1:]
+
+
+def save_picture(layout, layers, order, colours, framed, png, width):
+    """Draw the layers of a layout in order, filled, and save it as a PNG of the given width; return its height."""
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    for key in order:
+        if key not in layers:
+            continue
+        node = lay.LayerPropertiesNode()
+        info = layout.get_info(layers[key])
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = colours[key]
+        node.frame_color = 0x000000 if key in framed else colours[key]
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+    view.set_config("cell-box-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    box = layout.top_cell().bbox()
+    height = int(width * box.height() / box.width())
+    view.save_image(png, width, height)
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a placed or routed database as a PNG.")
     parser.add_argument("odb")
@@ -58,15 +98,8 @@ def main():
     args = parser.parse_args()
 
     # Dump boxes from the database
-    with tempfile.TemporaryDirectory() as folder:
-        boxes = os.path.join(folder, "boxes.txt")
-        script = os.path.join(folder, "dump.tcl")
-        with open(script, "w") as handle:
-            handle.write(DUMP % (os.path.abspath(args.odb), boxes))
-        print(f"image: reading {args.odb}")
-        subprocess.run(["openroad", "-no_init", "-exit", script], check=True, stdout=subprocess.DEVNULL)
-        with open(boxes) as handle:
-            rows = [line.split() for line in handle]
+    print(f"image: reading {args.odb}")
+    _, rows = read_boxes(args.odb)
 
     # Build a layout of plain boxes, one layer a kind
     layout = db.Layout()
@@ -81,30 +114,10 @@ def main():
         top.shapes(layers[key]).insert(db.Box(x0, y0, x1, y1))
 
     # Draw the register layers over the rest
-    view = lay.LayoutView()
-    view.show_layout(layout, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
     colours = {"die": 0xFFFFFF, "cell": 0xC8C8C8, "other": 0x606060, "macro": 0x5A6E8C, "pin": 0x000000}
     colours.update(UNITS)
     order = ["die", "cell", "macro"] + [key for key in layers if key in UNITS or key == "other"] + ["pin"]
-    for key in order:
-        if key not in layers:
-            continue
-        node = lay.LayerPropertiesNode()
-        info = layout.get_info(layers[key])
-        node.source = f"{info.layer}/{info.datatype}@1"
-        node.fill_color = colours[key]
-        node.frame_color = 0x000000 if key in ("die", "macro", "pin") else colours[key]
-        node.dither_pattern = 0
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-    view.set_config("cell-box-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    box = layout.top_cell().bbox()
-    height = int(args.width * box.height() / box.width())
-    view.save_image(args.png, args.width, height)
+    height = save_picture(layout, layers, order, colours, ("die", "macro", "pin"), args.png, args.width)
     print(f"image: wrote {args.png} ({args.width} x {height})")
     return 0
 
