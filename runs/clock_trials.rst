@@ -283,5 +283,83 @@ same places. Global route chooses the upper nets' layers anew in each run, so
 the arrivals at the top of the tree move by several ps between runs that
 differ only below it. T8's change is not kept.
 
-T7 is routed in the same variant (``do-5_2_route`` on, 12 threads), to measure
-the routed tree against global route's estimate.
+Run K: T7 routed, ECO stage and sign-off
+========================================
+
+Run K routes T7's variant (``do-5_2_route`` through ``do-finish`` and
+``do-gds``, 12 threads), runs the ECO stage on it (``make eco
+FLOW_RESULTS=`` the variant, ``TAP_PORT_HOLD_MARGIN=10``) and signs off the
+ECO result (``signoff run -D results=`` the ECO folder, ``-j 6``). It is a
+variant run, not a clean ``make signoff``: the tree step and global route ran
+at 6 threads. Detailed routing converged in seven passes and 52 minutes (peak
+32.7 GB)::
+
+    pass        0      1      2    3    4    5    6
+    left   21,121  2,833  2,052   41    1    1    0
+
+The ECO stage made 4 swaps for slew and 84 for hold, added no cell and left no
+endpoint under 3 ps of hold in the flow's view. Sign-off ended::
+
+    SIGNOFF PASS dendera_tap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing against release 1.0's figures (all within 2%).
+The clock trees from the routed block (``scripts/clock_tree.py`` on the
+variant's ``6_final.odb`` with its SPEF, before the ECO stage, which moved no
+clock cell), in ps:
+
+======  ======  ========  ======  ===============  ======
+Corner  Clock   Earliest  Latest  From the driver  Skew
+======  ======  ========  ======  ===============  ======
+SS      cclk    203       283     285              43
+SS      fck0    144       196     201              28
+SS      fck1    133       187     193              31
+SS      rck     144       202     214              35
+SS      pclk    156       232     252              50
+FF      cclk    144       199     200              29
+FF      fck0    84        111     114              15
+FF      fck1    79        107     110              16
+FF      rck     85        116     120              18
+FF      pclk    97        140     148              28
+======  ======  ========  ======  ===============  ======
+
+The routed tree is 19 ps earlier than global route's estimate of the same tree
+(302 ps), at both corners. Against release 1.0 (closure run I), in sign-off
+or the scripts named:
+
+============================================  ==================  ==================
+Figure                                        release 1.0, run I  run K
+============================================  ==================  ==================
+cclk insertion from the pin, SS               341 ps              283 ps
+cclk insertion from the driver's input, SS    368 ps              285 ps
+cclk skew, SS and FF                          80 and 58 ps        43 and 29 ps
+worst port input hold, FF (functional)        +2.7 ps             +13.8 ps (``scan_in[13]``)
+worst port input hold, FF (shift)             not read            +11.8 ps (``pclk_rst_n``)
+setup, SS                                     +5.5 ps             +1.6 ps
+hold, all modes and corners                   +2.7 ps             +6.3 ps (shift, SS)
+power, workload at TT                         87.72 mW            87.14 mW
+clock network power (``make clock-power``)    63.6 mW             63.0 mW
+cclk tree cells                               2,284               917
+cclk wire                                     25,332 um           21,263 um
+cell area                                     11,911.5 um2        11,793.1 um2
+wire                                          514,538 um          512,012 um
+============================================  ==================  ==================
+
+The port input hold was read in sign-off's own FF sessions of run K (its
+``sta.tcl`` for each mode, with one ``find_timing_paths -from`` for each input
+port added): 153 ports in functional mode and 158 in shift mode. Setup lost
+3.9 ps against release 1.0 and stays positive. The clock network's power
+(``make clock-power`` on run K's ECO result and sign-off folder) falls by 0.6
+mW: the tree's buffers take 4.0 mW for cclk and the clock gates 1.3 mW, while
+45.4 mW stays at the macro clock pins. cclk's routed wire lies 22% on M2, 40%
+on M3, 22% on M4, 13% on M5 and 3% on M6 and M7; 15,641 um of it are the
+leaf nets, 83% of those on M2 and M3.
+
+.. image:: clock_nets_t7.png
+   :width: 400
+
+The picture is ``make clock-image`` on run K's routed variant: every clock
+net, coloured by layer (M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7
+black), over the macros.
+
+Not done in run K: the views, their read-back and the release run, which
+belong to the clean ``make signoff`` of release 1.1.

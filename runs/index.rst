@@ -208,6 +208,15 @@ and cells are the standard cells at synthesis.
      - n.r.
      - n.m.
      - 76,856
+   * - :doc:`clock_trials` run K (T7 routed, ECO stage, sign-off)
+     - GDS, ECO stage, full sign-off of a variant (SIGNOFF PASS)
+     - +1.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - pass
+     - 18,453
+     - 76,843
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

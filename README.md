@@ -196,8 +196,25 @@ clock power is measured in [clock power](runs/clock_power.rst) (`make
 clock-power`: the clock network takes 63.6 of the 87.7 mW, 45.4 mW of it at
 the macro clock pins), and the trials of the new tree are in [cclk tree
 trials](runs/clock_trials.rst) (`make clock-trial`). None of it is in `make
-signoff` yet, which still builds release 1.0's tree. At global route the
-trials have not yet beaten release 1.0: 340 ps and 79 ps of skew at SS.
+signoff` yet, which still builds release 1.0's tree.
+
+The scripted tree meets the release's clock figures in a routed variant run.
+Run K routed trial T7, ran the ECO stage on it and signed it off
+(`SIGNOFF PASS dendera_tap: 29 passed`, the record check within 2% of release
+1.0): cclk reaches its registers 203 to 283 ps after the pin at SS (285 ps from
+the driving cell's input), with 43 ps of skew at SS and 29 ps at FF. The worst
+port input hold at FF is +13.8 ps (`scan_in[13]`), the total power 87.14 mW
+against 87.72 mW, and the clock network 63.0 mW against 63.6 mW. Setup fell
+from +5.5 to +1.6 ps and stays positive.
+
+- T4's double-width trunk reached 281 ps at global route, but left 123
+  rectangle-only faults that detailed routing could not clear (run J, stopped).
+- Moving the upper tree to M6 and M7 (T6) left global route congested.
+
+Run K is not the release: its tree step and global route ran at 6 threads in
+a flow variant, and the flow still builds release 1.0's tree. Release 1.1
+needs the flow to take `clock_build.tcl` and the port hold margin, one clean
+`make signoff`, its views and read-back, and the release run.
 
 ## Tools
 
