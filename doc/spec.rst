@@ -847,10 +847,11 @@ H-tree of fixed depth from the east pin to eight region buffers, four local
 buffers in each region, branch buffers at the centres of the sink groups, and
 leaf drivers that reach the registers. Clock gates are leaf drivers, so a gated
 and an ungated register sit at the same depth and no delay buffer balances
-them. The lane and register clocks keep the tree builder's trees. This
-structure is the plan of release 1.1, and ``make clock-trial`` builds it from
-the placed block. ``make signoff`` still builds the tree builder's cclk tree of
-releases 1.0 and 1.0.1, which *Closure runs*, run I, describes.
+them. The lane and register clocks keep the tree builder's trees. This is
+release 1.1's structure: ``make signoff`` builds it, and ``make clock-trial``
+builds it from a placed block in a flow variant of its own. Releases 1.0 and
+1.0.1 used the tree builder's cclk tree, which *Closure runs*, run I,
+describes.
 
 =================================  =======  ==========
 Target                             Planned  Limit

@@ -148,9 +148,6 @@ proc location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Keep every macro clock pin on the core clock's tree
-set ::macro_clock_pins {}
-
 # Move the core clock's mux beside its pin and fix it there
 set mux [$block findInst u_cclk_mux.u_mux]
 replace_cell u_cclk_mux.u_mux AO22x2_ASAP7_75t_SL

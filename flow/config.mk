@@ -56,16 +56,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # Clock tree
-# The stock tree of BUFx24 put cclk's registers 260 to 510 ps from the pin. BUFx12 with levels balanced across the
-# clock gates gave 370 to 460 ps, and the SLVT flavour takes a few ps off each level.
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The cclk tree is built by script (clock_build.tcl), which leaves the lane, register and test clocks to the tree
+# builder with these arguments and its own net list.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_build.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # Repair
-# Hold keeps 10 ps in hand, since a block's hold reads 4 to 6 ps worse in flat timing at the chip.
+# Hold keeps 10 ps in hand, since a block's hold reads 4 to 6 ps worse in flat timing at the chip. Port inputs keep
+# 10 ps more, since release 1.0's repair left scan_in[13] at +2.7 ps at FF in sign-off.
 export HOLD_SLACK_MARGIN = 10
+export TAP_PORT_HOLD_MARGIN = 10
 # Setup margin at global route, from the routed correlation of closure run H: the worst routed endpoint kept
 # +5.5 ps of the +10.4 ps that global route's repair left, and the worst 100 routed endpoints lost 5.6 ps (median).
 export SETUP_SLACK_MARGIN = 10

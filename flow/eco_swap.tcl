@@ -126,7 +126,7 @@ proc swap_for_hold {hold_margin setup_margin setup_room slew_target} {
                 dict set tried $cell_name 1
                 set master [get_property $cell ref_name]
                 set slower [flavour_master $master 1]
-                if {$slower eq "" || [regexp {^(ICG|BUFx12|BUFx16|BUFx24)} $master]} continue
+                if {$slower eq "" || [regexp {^(ICG|BUFx12|BUFx16|BUFx24)} $master] || [string match clk* $cell_name]} continue
                 if {[get_property $pin slack_max] < $setup_margin + $setup_room} continue
                 swap_cell $cell $slower
                 set after [lindex [hold_path $endpoint] 0]

@@ -195,8 +195,9 @@ that its review showed are rows 22 to 32 of the design review, release 1.0's
 clock power is measured in [clock power](runs/clock_power.rst) (`make
 clock-power`: the clock network takes 63.6 of the 87.7 mW, 45.4 mW of it at
 the macro clock pins), and the trials of the new tree are in [cclk tree
-trials](runs/clock_trials.rst) (`make clock-trial`). None of it is in `make
-signoff` yet, which still builds release 1.0's tree.
+trials](runs/clock_trials.rst) (`make clock-trial`). `make signoff` builds
+the scripted tree (trial T7) and holds port inputs 10 ps above the hold margin
+from the commit that follows run K; its clean sign-off run is not recorded yet.
 
 The scripted tree meets the release's clock figures in a routed variant run.
 Run K routed trial T7, ran the ECO stage on it and signed it off
@@ -212,9 +213,9 @@ from +5.5 to +1.6 ps and stays positive.
 - Moving the upper tree to M6 and M7 (T6) left global route congested.
 
 Run K is not the release: its tree step and global route ran at 6 threads in
-a flow variant, and the flow still builds release 1.0's tree. Release 1.1
-needs the flow to take `clock_build.tcl` and the port hold margin, one clean
-`make signoff`, its views and read-back, and the release run.
+a flow variant. Release 1.1 needs one clean `make signoff` of the flow that
+now takes `clock_build.tcl` and the port hold margin, its views and read-back,
+and the release run.
 
 ## Tools
 
