@@ -13,7 +13,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -39,6 +39,8 @@ help:
 	@echo "make clock-power clock network power and structure of the routed block (CLOCK_RESULTS, CLOCK_SIGNOFF)"
 	@echo "make clock-power-fault  the clock power on half-rate clock pins, which must fail"
 	@echo "make clock-image picture of the routed clock nets by layer in build/clock_nets.png (CLOCK_RESULTS)"
+	@echo "make port-hold   hold slack at every input port at FF, from a sign-off run of the ECO result (PORT_HOLD_SIGNOFF)"
+	@echo "make port-hold-fault  the port hold on 20 ps more hold uncertainty, which must fail"
 	@echo "make signoff     the whole flow to GDS, then the full sign-off and the project's own target scripts"
 
 # Function
@@ -172,7 +174,7 @@ scan-flush:
 power-sources:
 	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --check
 
-targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources
+targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources port-hold
 
 # Hand-off views: GDS, abstract, netlist, parasitics, block constraints, model contexts and timing models of each mode and corner,
 # from the ECO stage's result
@@ -255,6 +257,25 @@ clock-power-fault:
 		echo "PASS the clock power fails on half-rate clock pins"; \
 	else \
 		echo "FAIL the clock power missed half-rate clock pins (exit $$status)"; exit 1; \
+	fi
+
+# Hold slack at every input port at FF, in both modes, from the parasitics and cell views of a sign-off run of the
+# ECO result; fails under 10 ps
+PORT_HOLD_SIGNOFF ?= build/signoff/dendera_tap
+port-hold:
+	$(PYTHON) scripts/port_hold.py $(ECO_RESULTS)/6_final.odb --signoff $(PORT_HOLD_SIGNOFF)
+
+# Passes only when 20 ps more hold uncertainty puts a port input under the margin
+port-hold-fault:
+	@mkdir -p build/checks/port_hold_fault
+	@status=0; $(PYTHON) scripts/port_hold.py $(ECO_RESULTS)/6_final.odb --signoff $(PORT_HOLD_SIGNOFF) --modes func \
+		--inject tests/cases/checks/port_hold_uncertainty.tcl --build build/checks/port_hold_fault \
+		>build/checks/port_hold_fault/check.log 2>&1 || status=$$?; \
+	cat build/checks/port_hold_fault/check.log; \
+	if [ $$status -eq 1 ] && grep -q "ports under the margin" build/checks/port_hold_fault/check.log; then \
+		echo "PASS the port hold fails on 20 ps more hold uncertainty"; \
+	else \
+		echo "FAIL the port hold missed 20 ps more hold uncertainty (exit $$status)"; exit 1; \
 	fi
 
 ci:

@@ -247,6 +247,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make views-check-missing-arc` | runs the read-back on a copy of the views without the arc of `scan_out[1]` in the shift SS model, and passes only when the check names that port |
 | `make views-check-sdc-fault` | runs the read-back at func SS on a block SDC with one reference pin resolved into a number, and passes only when the check names that port |
 | `make power-sources` | checks the static drop feed points in the sign-off configuration against the floorplan's M7 straps |
+| `make port-hold` | hold slack at every input port at FF in the functional and shift modes, from the ECO result with the parasitics and cell views of its sign-off run (`PORT_HOLD_SIGNOFF=folder`); fails under 10 ps. One of the target scripts of `make signoff` |
+| `make port-hold-fault` | runs the port hold with 20 ps more hold uncertainty on every clock, and passes only when the check fails on it |
 
 ## Continuous integration
 
