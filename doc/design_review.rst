@@ -293,7 +293,8 @@ test or run that covers it.
        net spans a region. Each net of the tree is held to the 60 ps clock slew
        limit.
      - Clock tree trials T3 to T8 (34 to 39 ps of skew at global route, SS) and
-       sign-off's clock slew on the release 1.1 block (planned).
+       sign-off's clock slew on the release 1.1 block, run L (56.7 ps at TT
+       against 60 ps; 43 ps of cclk skew at SS routed).
    * - 24
      - The branch level counted buffer input capacitance for leaves that are
        mostly gates (ICGx8DC 5.94 fF against BUFx12f 2.34 fF), and 530 leaves
@@ -327,7 +328,8 @@ test or run that covers it.
      - The lane and register clocks keep the tree builder's trees of release 1.0
        (185 to 247 ps, 8 to 38 ps of skew), without its dummy loads.
      - Clock tree trial T1 (lanes and pclk 112 to 165 ps at SS, estimate);
-       ``make clock-tree`` on the release 1.1 block (planned).
+       ``make clock-tree`` on the release 1.1 block, run L (lanes 187 to 202
+       ps and pclk 232 ps at SS from the pin, 28 to 50 ps of skew).
    * - 27
      - The lane trees summed to 141.5 ps at SS from Liberty before routing,
        about 181 ps with the allowance, against a 150 ps budget, and the lane
@@ -336,7 +338,9 @@ test or run that covers it.
      - medium
      - The lane trees stay as in release 1.0, whose lane input hold the flow
        repairs at both corners and sign-off passes.
-     - Sign-off hold on the release 1.1 block (planned).
+     - Sign-off hold on the release 1.1 block, run L (functional hold +9.9 ps
+       at FF, +27.8 ps at SS; ``make port-hold``: every lane input at least
+       +10 ps at FF).
    * - 28
      - A cloned gate checks its enable a leaf delay before its registers, with
        an 87 ps setup at SS (LVT), which leaves about 661 ps for the enable
@@ -348,7 +352,7 @@ test or run that covers it.
        copies of a gate in its registers' regions, and times the enable paths
        after the tree.
      - Clock tree trial T1 (setup repaired to +10.5 ps after the tree, flow
-       view); sign-off setup on the release 1.1 block (planned).
+       view); sign-off setup on the release 1.1 block, run L (+1.6 ps at SS).
    * - 29
      - The sink table put the bank clock pins by the banks' corners, not by
        their pins 41.66 um up each bank, and left out the two 64x28 descriptor
@@ -366,7 +370,8 @@ test or run that covers it.
      - The plan states that every flop but the ten reset synchronizer stages is
        a scan flop and that shift holds scan_en at 1, so no path between domains
        is captured in shift mode, and gives the corrected lengths.
-     - Sign-off's shift mode on the release 1.1 block (planned); ``make scan-flush``.
+     - Sign-off's shift mode on the release 1.1 block, run L (setup +4,798 ps,
+       hold +27.8 ps at SS and +9.9 ps at FF); ``make scan-flush``.
    * - 31
      - The plan gave the scan ports 4 ns each way without a minimum delay or a
        reference point, so its rule of a minimum 10 ps below sign-off's could
@@ -375,8 +380,9 @@ test or run that covers it.
      - The plan gives every scan port's maximum and minimum delay and its
        reference (the mean arrival of the chain's clock in functional mode, of
        ``test_clk`` in shift mode).
-     - Sign-off hold at the scan inputs on the release 1.1 block (at least +10
-       ps at FF).
+     - ``make port-hold`` on the release 1.1 block, run L, from sign-off's FF
+       parasitics: every scan input at least +13.8 ps at FF in functional mode
+       (``scan_in[13]``) and +18.0 ps in shift mode.
    * - 32
      - Gate cloning read as if ungated registers could share a cluster with
        gated ones, which would gate them.
@@ -385,7 +391,7 @@ test or run that covers it.
        since the tree script clusters each gate's registers apart from the
        rest.
      - Sign-off equivalence on trial T4's netlist at global route (passed) and
-       on the release 1.1 block (planned).
+       on the release 1.1 block, run L (passed).
 
 Checked budgets
 ===============

@@ -47,13 +47,16 @@ Clocks and resets
 
 ``cclk`` (1.125 GHz) comes from the chip PLL and is shared with the record DMA
 and the other taps. Inside the block its insertion delay from the pin to the
-flops is at most 350 ps. In closure run I, the released block (``make
-clock-tree``, counted from the pin with the slew that the constraints' driving
-cell gives there), it is 221 to 341 ps at SS and 142 to 223 ps at FF, and skew
-inside the domain is 80 ps at SS. Counted from the input of that driving cell
-it is 368 and 233 ps. The tree builder places the cclk mux at the centre of its
-fanout, so the pin's net is about 80 um long and loads your driver with about
-15.4 fF. The record port is timed against
+flops is at most 350 ps. In release 1.1 (run L, ``make clock-tree``, counted
+from the pin with the slew that the constraints' driving cell gives there), it
+is 203 to 283 ps at SS and 144 to 199 ps at FF, and skew inside the domain is
+43 ps at SS and 29 ps at FF. Counted from the input of that driving cell it is
+285 and 200 ps. Release 1.0 gave 221 to 341 ps at SS and 142 to 223 ps at FF
+(368 and 233 ps from the driving cell's input), so a chip built around release
+1.0 must move its record DMA's ``cclk`` taps about 80 ps earlier at SS and
+20 ps earlier at FF. The cclk mux stands fixed beside the east pin, so the
+pin's net is a few microns long and loads your driver with about 1.0 fF (the
+pin's load at SS in sign-off's setup report of run L). The record port is timed against
 the mean arrival of ``cclk`` at the block's flops, so the chip must deliver
 ``cclk`` to the record DMA's flops with the same insertion delay, measured from
 the point where it branches to the block's pin. The routed block's insertion
@@ -62,11 +65,12 @@ delay is given in its timing model.
 The lane clocks ``fck0``, ``fck1`` (500 MHz) and ``rck`` (250 MHz) come from the
 link's clock recovery, and the lane data must reach the pins within the windows
 given in *Dendera-TAP interface*, section Ports, measured at the pins. Inside the
-block the lane clock trees reach their latest registers after 197 ps
-(``fck0``), 185 ps (``fck1``) and 197 ps (``rck``) at SS, and 112, 111 and
-115 ps at FF, counted from the pin in closure run I. ``pclk`` (200 MHz) drives the
-register port, timed against its mean arrival in the same way as ``cclk``. All
-functional clocks are asynchronous to each other, and you must not relate them
+block the lane clock trees reach their latest registers after 196 ps
+(``fck0``), 187 ps (``fck1``) and 202 ps (``rck``) at SS, and 111, 107 and
+116 ps at FF, counted from the pin in run L (release 1.1). ``pclk`` (200 MHz)
+drives the register port, timed against its mean arrival in the same way as
+``cclk``; its latest register is 232 ps from the pin at SS and 140 ps at FF.
+All functional clocks are asynchronous to each other, and you must not relate them
 in the chip's constraints.
 
 Every domain has its own active-low reset, which you can assert and release at
@@ -236,19 +240,22 @@ reset bounds                   the functional mode bounds each reset by
 ``scan_en``, ``test_mode``     no arcs; hold both at the mode's value
 =============================  ===============================================
 
-The clock insertion delay in the models of run I (rising edge, ideal clock pin,
-no OCV) is:
+The clock insertion delay in the models of release 1.1, run L (rising edge,
+ideal clock pin, no OCV) is:
 
 =============  =====================  =====================
 Clock          SS, min to max         FF, min to max
 =============  =====================  =====================
-``cclk``       229 to 320 ps          148 to 211 ps
-``fck0``       149 to 182 ps          89 to 105 ps
-``fck1``       152 to 171 ps          91 to 103 ps
-``rck``        159 to 179 ps          96 to 107 ps
-``pclk``       174 to 222 ps          109 to 149 ps
-``test_clk``   238 to 394 ps          155 to 265 ps
+``cclk``       212 to 268 ps          151 to 189 ps
+``fck0``       147 to 181 ps          87 to 104 ps
+``fck1``       134 to 172 ps          81 to 100 ps
+``rck``        142 to 183 ps          87 to 108 ps
+``pclk``       151 to 208 ps          99 to 130 ps
+``test_clk``   246 to 370 ps          162 to 263 ps
 =============  =====================  =====================
+
+Release 1.0's models (run I) gave ``cclk`` 229 to 320 ps at SS and 148 to
+211 ps at FF, and ``test_clk`` 238 to 394 ps and 155 to 265 ps.
 
 
 Reading the views back

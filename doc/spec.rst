@@ -949,6 +949,11 @@ arrivals), with 39 ps of skew, and 28 ps of skew at FF. Global route chooses
 the upper nets' layers anew in each run, and the same upper tree read up to
 7 ps apart between trials.
 
+Routed, in release 1.1 (run L, ``make clock-tree`` on the ECO result), cclk
+reaches its registers and macros 203 to 283 ps after the pin at SS, with 43 ps
+of skew, and 144 to 199 ps at FF, with 29 ps of skew: 19 ps earlier than
+global route's estimate at the latest sink.
+
 The east bank columns cover x 101.5 to 118.2 um and 133.6 to 150.3 um, so the
 east taps and region buffers stand in the 15 um channel between them (x about
 126 um), and the H-tree's arms are kept equal: the west taps stand 50 um west
@@ -1032,6 +1037,9 @@ chain clock's period as its maximum delay and 0 as its minimum, and in shift
 mode 4 ns and 0 against ``test_clk``. The flow constrains every port input with
 a minimum delay 10 ps below sign-off's, so that hold repair leaves each input
 at least 10 ps above a hold miss at FF once routed.
+In release 1.1 (run L, ``make port-hold`` on sign-off's FF parasitics) the
+worst input is ``scan_in[13]`` at +13.8 ps in functional mode and
+``pclk_rst_n`` at +11.8 ps (removal) in shift mode.
 
 
 Power

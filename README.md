@@ -22,45 +22,50 @@ The [flow runs](runs/index.rst) say what each run decided.
 
 ## Targets and results
 
-Release 1.0 is commit 27bbd890d9ea5dc5a6baf217a4b08a5c0611f989 (27bbd89), and the block is
-**signed off**:
-`signoff run signoff/dendera_tap.toml --release` on the ECO result of *closure
-run I* ([closure runs](runs/closure.rst)), a clean `make signoff` of the flow,
-ended `SIGNOFF PASS dendera_tap: 28 passed`, and every target script passed in
-the same `make signoff`. Figures are from run I unless a row says otherwise.
-Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
-specification's uncertainty. The block is one flat level, so its flat timing in
-sign-off is the sign-off timing. The macro views are typical-only, so every
-figure that rests on them is an estimate.
+Release 1.1 is commit 87e788392c3f2d128302714ab0a095bdf33f7650 (87e7883), and
+the block is **signed off**: run L, a clean `make signoff THREADS=12` of commit
+6775350 in a fresh clone with an empty `build/`, ended
+`SIGNOFF PASS dendera_tap: 29 passed` with every target script, the views and
+their read-back passing, and
+`signoff run signoff/dendera_tap.toml --release` on its ECO result at commit
+87e7883 ended `SIGNOFF PASS` (see [releases](runs/releases.rst)). The commits
+between 6775350 and 87e7883 change no input of the flow. Figures are from run L
+unless a row says otherwise; release 1.0's (closure run I) are in the Release
+section. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV
+and the specification's uncertainty. The block is one flat level, so its flat
+timing in sign-off is the sign-off timing. The macro views are typical-only, so
+every figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | +5.5 ps (`u_tracker.copy_active` to `u_tracker.entry_state[53][0]`); clean build C: -26.1 ps | sign-off, closure run I | closed |
-| setup, functional, TT and FF | at least 0 | +138.3 ps, +201.3 ps | sign-off, closure run I | closed |
-| hold, functional, FF | at least 0 | +2.7 ps (`scan_in[13]` to `u_fwd1_rx.match_found[21]` SI) | sign-off, closure run I | closed |
-| hold, functional, SS and TT | at least 0 | +17.6 ps, +10.3 ps | sign-off, closure run I | closed |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,819 ps, hold +9.8 ps (FF), removal +10.2 ps (FF) | sign-off, closure run I | closed |
-| cclk insertion delay, pin to flop or macro | at most 350 ps | 221 to 341 ps SS, 142 to 223 ps FF (368 and 233 ps counted from the input of the pin's driving cell) | `make clock-tree`, closure run I | closed |
-| lane clocks insertion delay | at most 350 ps | fck0 197, fck1 185, rck 197 ps SS; pclk 247 ps | `make clock-tree`, closure run I | closed |
-| skew within each domain | at most 80 ps | cclk 80 ps SS, lanes 8 to 26 ps, pclk 38 ps | `make clock-tree`, closure run I | closed, at the limit |
-| Gray pointer buses, per bit | at most 800 ps | 182 to 330 ps launch clock to D, SS | `make gray-bus`, closure run I | closed |
-| Gray pointer buses, bit to bit | at most 300 ps | 50 ps worst (`u_fwd0_eb.u_write_pointer_sync`, SS) | `make gray-bus`, closure run I | closed |
-| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, closure run I | closed |
-| starting utilization | 54% | 54.3% at the floorplan, 56.8% routed | `make utilization`, sign-off, closure run I | closed |
-| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, closure run I | closed |
-| SLVT share | at most 35% of cells | 2.8% | `make slvt`, closure run I | closed |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.718% (estimates: macro power from the specification) | sign-off, closure run I | closed |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, closure run I | closed |
-| clock slew, slew, capacitance | sign-off limits | clock slew 50.0 ps TT (60); slew 312.9 ps SS (320) on the `test_mode` net; capacitance 13.0 fF (23.0) | sign-off, closure run I | closed |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, closure run I | closed |
-| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, closure run I | closed |
-| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, closure run I | closed |
-| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, closure run I | closed |
-| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, closure run I | closed |
-| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, closure run I | closed |
-| power (workload, TT) | none given | 87.72 mW, leakage 1.82 mW (estimate: macro power from Liberty and the specification) | sign-off, closure run I | measured |
-| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, closure run I | closed |
-| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.001 ps of the mode's own constraints under sign-off conditions | `make views-check`, views of release 1.0.1 on closure run I | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +1.6 ps (`u_tracker.copy_attempt[0]` to `u_tracker.entry_attempt[42][0]`); release 1.0: +5.5 ps | sign-off, run L | closed |
+| setup, functional, TT and FF | at least 0 | +129.7 ps, +183.0 ps | sign-off, run L | closed |
+| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_record_buffer.inflight_tag[11]` to `queue_tag[1][10]`) | sign-off, run L | closed |
+| hold at every port input, FF | at least +10 ps (release 1.1) | +13.8 ps functional (`scan_in[13]`), +11.8 ps shift (`pclk_rst_n`, removal); release 1.0: +2.7 ps | `make port-hold`, run L | closed |
+| hold, functional, SS and TT | at least 0 | +27.8 ps, +17.3 ps | sign-off, run L | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,798 ps, hold +9.9 ps (FF), removal +6.3 ps (SS) | sign-off, run L | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 203 to 283 ps SS, 144 to 199 ps FF (285 and 200 ps counted from the input of the pin's driving cell) | `make clock-tree`, run L | closed |
+| lane clocks insertion delay | at most 350 ps | fck0 196, fck1 187, rck 202 ps SS; pclk 232 ps | `make clock-tree`, run L | closed |
+| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 43 ps SS and 29 ps FF, lanes 15 to 35 ps, pclk 50 ps SS | `make clock-tree`, run L | closed |
+| Gray pointer buses, per bit | at most 800 ps | 165 to 263 ps launch clock to D, SS | `make gray-bus`, run L | closed |
+| Gray pointer buses, bit to bit | at most 300 ps | 49 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run L | closed |
+| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, run L | closed |
+| starting utilization | 54% | 54.3% at the floorplan, 56.4% routed | `make utilization`, sign-off, run L | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run L | closed |
+| SLVT share | at most 35% of cells | 1.5% | `make slvt`, run L | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.719% (estimates: macro power from the specification) | sign-off, run L | closed |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run L | closed |
+| clock slew, slew, capacitance | sign-off limits | clock slew 56.7 ps TT (60); slew 297.9 ps SS (320) at `u_tracker.queued_length[0]` SE; capacitance 16.4 fF FF (23.0) | sign-off, run L | closed |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, run L | closed |
+| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, run L | closed |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run L | closed |
+| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run L | closed |
+| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run L | closed |
+| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run L | closed |
+| power (workload, TT) | none given (release 1.1: lower than release 1.0) | 87.14 mW, leakage 1.79 mW (estimate: macro power from Liberty and the specification); release 1.0: 87.72 mW | sign-off, run L | closed |
+| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | 63.0 mW of 87.1 mW, 45.4 mW of it at the macro clock pins; release 1.0: 63.6 mW | `make clock-power`, run L | closed |
+| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, run L | closed |
+| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.005 ps of the mode's own constraints under sign-off conditions | `make views-check`, run L | closed |
 
 The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
 The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
@@ -80,36 +85,42 @@ synthesis, which the block passes.
 
 ## What is open
 
-Nothing is open in `signoff/pending`. Run I, a clean `make signoff THREADS=12`
-begun at commit b3162b7 and brought forward to commit 0d4647e before its ECO
-stage (no input of the stages up to the routed block changed between them),
-took 4.4 hours. Its routed block is byte for byte that of run H, and its
-sign-off and release runs ended `SIGNOFF PASS`.
+Nothing is open in `signoff/pending`. Run L, the clean `make signoff
+THREADS=12` of release 1.1, took 136 minutes (49 of them in detailed routing,
+peak 32.5 GB). Its routed block is byte for byte that of variant run K, and
+its sign-off and release runs ended `SIGNOFF PASS`.
 
-- The ECO stage repairs by flavour swaps, which keep every wire: 6 swaps took
-  the `test_mode` net from 362 to 313 ps of slew, and 144 swaps took the worst
-  hold from +0.2 to +3.7 ps in the flow's view (+2.7 ps in sign-off). It adds
-  cells, and routes again, only for a pin over 320 ps or an endpoint under 3 ps
-  of hold, and run I needed neither. The 3 ps floor is three times the 1.0 ps by
-  which sign-off read hold below the flow on this block.
-- Hold margin. Three endpoints stay under the flow's 10 ps hold margin, the
-  worst `scan_in[13]` at +2.7 ps in sign-off, whose only cell is the input
-  buffer. Flat timing at the chip read hold inside a block 4 to 6 ps worse than
-  alone on this kit, so the chip should time that scan input flat or give it a
-  minimum input delay.
-- cclk insertion is 341 ps at SS from the pin, with 9 ps in hand, and cclk skew
-  is 80 ps, at its limit. The tree builder moves the cclk mux from beside the
-  pin to the centre of its fanout, so the pin's net is about 80 um long (15.4 fF).
+- Setup has less in hand than in release 1.0: +1.6 ps at SS against +5.5 ps.
+  The worst path launches from a register behind a cloned clock gate, clocked
+  274 ps after the pin, and captures at a leaf clocked 217 ps after it, so the
+  57 ps between a gated and an ungated leaf of different regions counts
+  against it. The ECO stage repairs slew and hold only.
+- Hold margin inside the block. The ECO stage left nine endpoints under its
+  10 ps hold margin in the flow's view, all fed from port inputs, which the
+  flow holds to 10 ps more; in sign-off every port input keeps at least
+  +11.8 ps at FF. Inside the block sign-off reads +9.9 ps at FF
+  (`u_rev_record_buffer.queue_tag[1][10]`), and the shift mode's removal at
+  `u_pclk_rst_sync.stage1` is +6.3 ps at SS. Flat timing at the chip read hold
+  inside a block 4 to 6 ps worse than alone on this kit, so these endpoints
+  should be timed flat at the chip.
+- The clock network's power fell by 0.6 mW only: 45.4 of its 63.0 mW are the
+  macro clock pins' internal power, which the tree cannot change, and
+  release 1.0's figure for `power.macro_mw` counts the macros' clock pin power
+  once more inside the macros' total (see [clock power](runs/clock_power.rst)).
+- `make port-hold` reads sign-off's FF parasitics and its copies of the
+  sequential cell views with the project's own timing session; it was added to
+  the target scripts after run L's `make signoff` and was run on run L's
+  result on its own (PASS).
 - The models' context SDC has its budgets resolved at the pins for ideal ports
   without derates, as the models are written. Under 5% OCV and the port drivers
-  it is up to 49.4 ps off the mode's own constraints, so time the block flat
+  it is up to 42.7 ps off the mode's own constraints, so time the block flat
   with the block SDC, which keeps the reference pins (see the integration notes).
 - OpenSTA passes no rising edge through a clock gate whose SE or ENA is held at
   1. The views therefore move `scan_en`'s constant in shift mode from the port
   to the scan flops' select, so the shift models and the block SDC time the
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
-- CI aims at 20 minutes; the last cold run took 1,402 s (see Continuous integration).
+- CI aims at 20 minutes; the last cold run took 1,067 s (see Continuous integration).
 
 ## RTL freeze
 
@@ -138,8 +149,10 @@ The repository carries no tags, so each release is named by its commit.
 |---|---|---|
 | 1.0 | 27bbd890d9ea5dc5a6baf217a4b08a5c0611f989 | the signed-off block of closure run I: RTL, constraints, flow and sign-off configuration, and the hand-off views of its ECO result |
 | 1.0.1 | 149a1f801eb2aae4f99adcea943df86ab944bf01 | release 1.0's block with new hand-off views and records; the views were built and read back, and the release run made, at this commit, and its record follows it |
+| 1.1 | 87e788392c3f2d128302714ab0a095bdf33f7650 | a scripted cclk tree with margin on every clock target, port inputs 10 ps clear of hold, lower clock and total power; RTL, outline and macro placement of release 1.0; signed off in run L |
 
-Release 1.0 is the state that chip integration takes: the RTL, constraints,
+Release 1.1 is the state that chip integration takes; see Release 1.1 below.
+Release 1.0 was: the RTL, constraints,
 flow and sign-off configuration of commit 27bbd89, and the hand-off views
 built from its ECO result. The release run,
 `signoff run signoff/dendera_tap.toml --release` on run I's ECO result, ended
@@ -187,35 +200,58 @@ What stays open is listed in that record: the models' omissions (derates,
 early clock-to-output, driver slew), CI above 20 minutes, and release 1.0's
 clock and hold margins.
 
-### Release 1.1, in progress
+### Release 1.1
 
-Release 1.1 reworks the cclk tree for margin on every clock target and for
-lower power. Its plan is in the specification's Clocking section, the faults
-that its review showed are rows 22 to 32 of the design review, release 1.0's
-clock power is measured in [clock power](runs/clock_power.rst) (`make
-clock-power`: the clock network takes 63.6 of the 87.7 mW, 45.4 mW of it at
-the macro clock pins), and the trials of the new tree are in [cclk tree
-trials](runs/clock_trials.rst) (`make clock-trial`). `make signoff` builds
-the scripted tree (trial T7) and holds port inputs 10 ps above the hold margin
-from the commit that follows run K; its clean sign-off run is not recorded yet.
+Release 1.1 rebuilds the cclk tree by script (`flow/clock_build.tcl`, the
+specification's Clocking section): the cclk mux and a root buffer fixed beside
+the east pin, an H-tree to a centre buffer for each of four taps, eight region
+buffers, four local buffers in each region, branch buffers at the sink
+groups' centres and leaf drivers, with every clock gate cloned to a leaf of at
+most 24 registers so that no delay buffer balances gated against free
+branches, all of it SLVT and the upper nets at double spacing. The flow
+constrains every port input 10 ps tighter than sign-off for hold
+(`TAP_PORT_HOLD_MARGIN`), and `make port-hold` reads each input's hold at FF
+from sign-off's parasitics. The RTL, the outline and the macro placement are
+release 1.0's. The release's trials (T1 to T8, runs J and K) are in
+[cclk tree trials](runs/clock_trials.rst), and release 1.0's clock power in
+[clock power](runs/clock_power.rst).
 
-The scripted tree meets the release's clock figures in a routed variant run.
-Run K routed trial T7, ran the ECO stage on it and signed it off
-(`SIGNOFF PASS dendera_tap: 29 passed`, the record check within 2% of release
-1.0): cclk reaches its registers 203 to 283 ps after the pin at SS (285 ps from
-the driving cell's input), with 43 ps of skew at SS and 29 ps at FF. The worst
-port input hold at FF is +13.8 ps (`scan_in[13]`), the total power 87.14 mW
-against 87.72 mW, and the clock network 63.0 mW against 63.6 mW. Setup fell
-from +5.5 to +1.6 ps and stays positive.
+| figure | release 1.1 target | release 1.0 (27bbd89, run I) | release 1.1 (87e7883, run L) |
+|---|---|---|---|
+| cclk insertion from the pin, SS | at most 300 ps | 341 ps | 283 ps |
+| cclk insertion from the driving cell's input, SS | at most 350 ps | 368 ps | 285 ps |
+| skew, every domain, SS | at most 60 ps | cclk 80 ps, pclk 38 ps | cclk 43 ps, pclk 50 ps, lanes 28 to 35 ps |
+| skew, every domain, FF | at most 60 ps | cclk 58 ps | cclk 29 ps, pclk 28 ps, lanes 15 to 18 ps |
+| clock network power, workload at TT | measured, lower | 63.6 mW | 63.0 mW |
+| total power, workload at TT | lower | 87.72 mW | 87.14 mW |
+| worst hold at a port input, FF | at least +10 ps | +2.7 ps (`scan_in[13]`) | +13.8 ps functional (`scan_in[13]`), +11.8 ps shift (`pclk_rst_n`) |
+| sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS | SIGNOFF PASS (run L, 29 passed; release run PASS) |
+| setup, SS | at least 0 | +5.5 ps | +1.6 ps |
+| hold, every mode and corner | at least 0 | +2.7 ps | +6.3 ps (shift removal, SS) |
+| clock slew, TT | at most 60 ps | 50.0 ps | 56.7 ps |
+| SLVT share | at most 35% | 2.8% | 1.5% |
+| utilization, routed | 54% at the floorplan | 56.8% | 56.4% |
+| static IR drop, worst rail | at most 1% | 0.718% | 0.719% |
+| cclk tree cells | none | 2,284 | 917 |
+| cclk wire | none | 25,332 um | 21,263 um |
 
-- T4's double-width trunk reached 281 ps at global route, but left 123
-  rectangle-only faults that detailed routing could not clear (run J, stopped).
-- Moving the upper tree to M6 and M7 (T6) left global route congested.
+Release 1.0's clock figures are `make clock-tree` and `make clock-power` on
+run I's ECO result; release 1.1's the same scripts and `make port-hold` on run
+L's. Every target of the release table is met. Setup has 3.9 ps less in hand,
+and clock slew 6.7 ps more, both inside their limits; see What is open.
 
-Run K is not the release: its tree step and global route ran at 6 threads in
-a flow variant. Release 1.1 needs one clean `make signoff` of the flow that
-now takes `clock_build.tcl` and the port hold margin, its views and read-back,
-and the release run.
+Release 1.1 is commit 87e7883. Run L, the clean `make signoff THREADS=12`, was
+made at commit 6775350, which switched the flow to the scripted tree; the
+commits after it add `make port-hold` to the target scripts and renew
+`runs/signoff.csv`, and change no input of the flow. `--record` and
+`--release` ran on run L's ECO result at commit 87e7883, as did `make
+port-hold` and the views' fault checks; the record is in
+[releases](runs/releases.rst). To rebuild release 1.1, check out commit 87e7883
+in a clean clone with an empty `build/`, run `make signoff THREADS=12` alone on
+the machine (about 2.3 hours, detailed routing 33 GB), then
+`signoff run signoff/dendera_tap.toml -D results=build/flow/results/asap7/dendera_tap/eco --release`.
+The integration notes give the new insertion delays that the neighbours must
+match: cclk arrives about 80 ps earlier at SS than in release 1.0.
 
 ## Tools
 
