@@ -363,3 +363,7 @@ black), over the macros.
 
 Not done in run K: the views, their read-back and the release run, which
 belong to the clean ``make signoff`` of release 1.1.
+
+Run L, the clean ``make signoff`` of release 1.1 with T7 in the flow, repeated
+run K's routed block byte for byte and made the views, their read-back and the
+release run; its record is in :doc:`releases`.

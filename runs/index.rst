@@ -217,6 +217,15 @@ and cells are the standard cells at synthesis.
      - pass
      - 18,453
      - 76,843
+   * - :doc:`releases` run L (release 1.1, clean ``make signoff`` of 6775350)
+     - GDS, ECO stage, full sign-off, targets, views (SIGNOFF PASS; release run PASS)
+     - +1.6 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - pass
+     - 18,453
+     - 76,843
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
