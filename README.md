@@ -120,7 +120,7 @@ its sign-off and release runs ended `SIGNOFF PASS`.
   to the scan flops' select, so the shift models and the block SDC time the
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
-- CI aims at 20 minutes; the last cold run took 1,067 s (see Continuous integration).
+- CI meets its 20 minutes only when it has the machine to itself: 753 s alone, 1,402 s beside a flow run (see Continuous integration).
 
 ## RTL freeze
 
@@ -308,32 +308,33 @@ checkout with an empty `build/`:
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes and does not meet it yet. A cold run of commit 7c0b477
-in a fresh clone with an empty `HOME` passed all fourteen steps in 1,402 s
-(23.4 minutes), beside one 4-thread flow run on the machine (one-minute load
-average 4 to 8 on 15 cores). Release 1.0's commit took 1,813 s in the same
-way, with placement on 6 threads and the early sign-off after detailed
-placement.
+CI aims at 20 minutes. A cold run of commit cb597d6 (release 1.1's records)
+in a fresh clone with an empty `HOME`, alone on the machine, passed all
+fourteen steps in 753 s (12.6 minutes). A cold run of commit 7c0b477 took
+1,402 s (23.4 minutes) beside one 4-thread flow run (one-minute load average 4
+to 8 on 15 cores), so the 20 minutes hold only on a machine that CI has to
+itself. Release 1.0's commit took 1,813 s in the same way as 7c0b477, with
+placement on 6 threads and the early sign-off after detailed placement.
 
-| step | 7c0b477 (s) |
-|---|---|
-| `synth` (Yosys on one thread) | 496 |
-| `floorplan` | 126 |
-| `global-place` | 624 |
-| `early`, beside `place` | 135 |
-| `place` (resizing and detailed placement) | 139 |
-| `flow-check`, `slvt`, `utilization` | 17 |
-| `test`, beside synthesis | 384 |
-| `unit`, beside synthesis | 335 |
-| whole run | 1,402 |
+| step | cb597d6, alone (s) | 7c0b477, beside a flow run (s) |
+|---|---|---|
+| `synth` (Yosys on one thread) | 279 | 496 |
+| `floorplan` | 69 | 126 |
+| `global-place` | 309 | 624 |
+| `early`, beside `place` | 73 | 135 |
+| `place` (resizing and detailed placement) | 84 | 139 |
+| `flow-check`, `slvt`, `utilization` | 14 | 17 |
+| `test`, beside synthesis | 245 | 384 |
+| `unit`, beside synthesis | 158 | 335 |
+| whole run | 753 | 1,402 |
 
 Synthesis, the floorplan and global placement run one after another and set
 the length. Synthesis runs on one thread, and global placement used 2 to 2.5 of
-its 12 threads. Reaching 20 minutes would need faster settings of the flow
-itself, which release 1.0 fixes.
+its 12 threads. Beside other runs, reaching 20 minutes would need faster
+settings of the flow itself, which the releases fix.
 
-The placed database was the same as that of run I (the sha1 that the flow
-logs for `3_5_place_dp.odb` begins 4bda3c75). The netlist run of the release
+In both runs the placed database was the same as that of runs I and L (the
+sha1 that the flow logs for `3_5_place_dp.odb` begins 4bda3c75). The netlist run of the release
 latency (`make latency-netlist`) stays outside CI, because building the
 netlist's model takes about 15 minutes.
 
