@@ -152,14 +152,17 @@ The repository carries no tags, so each release is named by its commit.
 | 1.1 | 87e788392c3f2d128302714ab0a095bdf33f7650 | a scripted cclk tree with margin on every clock target, port inputs 10 ps clear of hold, lower clock and total power; RTL, outline and macro placement of release 1.0; signed off in run L |
 
 Release 1.1 is the state that chip integration takes; see Release 1.1 below.
-Release 1.0 was: the RTL, constraints,
-flow and sign-off configuration of commit 27bbd89, and the hand-off views
-built from its ECO result. The release run,
+
+### Release 1.0
+
+Release 1.0 is the RTL, constraints, flow and sign-off configuration of commit
+27bbd89, and the hand-off views built from its ECO result. The release run,
 `signoff run signoff/dendera_tap.toml --release` on run I's ECO result, ended
 `SIGNOFF PASS dendera_tap: 28 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults` (`lock` has nothing to compare in a clone without the
 lock folder; `signoff lock` passes in the repository). `runs/signoff.csv` holds
-run I's figures, written by a `--record` run of its own on the same result.
+run I's figures at commit 27bbd89, written by a `--record` run of its own on
+the same result; release 1.1 renewed them.
 
 To rebuild release 1.0, check out commit 27bbd89 in a clean clone with an empty
 `build/` and run `make signoff THREADS=12` (flow, ECO stage, sign-off, target
