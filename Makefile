@@ -7,11 +7,15 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS ?= 12
 # Cores for the sign-off command's own runs
 JOBS ?= 3
-SIGNOFF_CONFIG := signoff/dendera_tap.toml
+# The block (VARIANT=base) or the derivative with the forward decoder at 8 symbols a cycle (VARIANT=n8), each with its
+# own sign-off configuration, flow results and placed copy
+VARIANT ?= base
+NAME := dendera_tap$(if $(filter n8,$(VARIANT)),_n8)
+SIGNOFF_CONFIG := signoff/$(NAME).toml
 
 FLOW_WORK := $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/base
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
 
 .PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
@@ -96,7 +100,7 @@ global-place:
 place:
 	$(ORFS) place
 	mkdir -p build/place
-	cp $(FLOW_RESULTS)/3_place.odb build/place/dendera_tap.odb
+	cp $(FLOW_RESULTS)/3_place.odb build/place/$(NAME).odb
 
 cts:
 	$(ORFS) cts
@@ -133,7 +137,7 @@ place-report:
 place-image:
 	$(PYTHON_EXE) scripts/flow_image.py $(FLOW_RESULTS)/3_place.odb build/flow/place.png
 
-EARLY_DB ?= build/place/dendera_tap.odb
+EARLY_DB ?= build/place/$(NAME).odb
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(EARLY_DB)
 
@@ -172,7 +176,7 @@ scan-flush:
 	$(PYTHON) scripts/scan_flush.py $(FINAL_RESULTS)/6_final.odb
 
 power-sources:
-	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --check
+	$(PYTHON) scripts/power_sources.py $(FLOW_RESULTS)/2_floorplan.odb --config $(SIGNOFF_CONFIG) --check
 
 targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-tree scan-flush slvt flow-check power-sources port-hold
 

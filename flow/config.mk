@@ -89,3 +89,12 @@ export ECO_MAX_SLEW = 320
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 export ECO_HOLD_FLOOR = 3
+
+# Derivative: the same RTL with the forward decoder at 8 symbols a cycle (FWD_RS_SYMBOLS = 8), as flow variant n8
+# in its own results folder. Its outline is the core that 54% gave at its first synthesis (80,614 cells, 11,775 um2
+# with scan flops, and 6,660 um2 of macros): 150.768 x 226.8 um, a die of 155.088 x 231.12 um.
+ifeq ($(FLOW_VARIANT),n8)
+export VERILOG_DEFINES = -D TAP_FWD_RS_SYMBOLS=8
+export TAP_CORE_WIDTH = 150.768
+export TAP_CORE_HEIGHT = 226.8
+endif

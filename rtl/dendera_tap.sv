@@ -1,6 +1,12 @@
 // Dendera-TAP camera-link tap
 module dendera_tap #(
+    // Forward decoder symbols a cycle: 4 in the block, 8 in the derivative, whose design file defines
+    // TAP_FWD_RS_SYMBOLS
+`ifdef TAP_FWD_RS_SYMBOLS
+    parameter int FWD_RS_SYMBOLS = `TAP_FWD_RS_SYMBOLS
+`else
     parameter int FWD_RS_SYMBOLS = 4
+`endif
 ) (
     // West: lane receivers
     input  logic        fck0,
