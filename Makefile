@@ -17,12 +17,14 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
+.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
 	@echo "make unit        unit tests of the decoders, front end and back end"
 	@echo "make bench-faults  the top-level bench's record checks on bad inputs"
+	@echo "make capacity-carry  forward MB/s carried in the capacity_corrected run at 4 and 8 symbols a cycle; 8 must carry 7,920"
+	@echo "make capacity-carry-fault  the carry check applied to the run at 4 symbols a cycle, which must fail"
 	@echo "make interface-check  ports, registers and counters of doc/interface.rst against the RTL"
 	@echo "make interface-check-fault  the interface check on a port row with a wrong width, which must fail"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
@@ -61,6 +63,21 @@ unit:
 
 bench-faults:
 	$(PYTHON) tests/bench/run.py
+
+# Forward blocks carried in the capacity_corrected run, at 4 and at 8 symbols a cycle
+capacity-carry:
+	$(PYTHON) scripts/capacity_carry.py
+
+# Passes only when the check, applied to the run at 4 symbols a cycle, fails it on its carried rate
+capacity-carry-fault:
+	@mkdir -p build/capacity_carry
+	@status=0; $(PYTHON) scripts/capacity_carry.py --symbols 4 --judge 4 >build/capacity_carry/fault.log 2>&1 || status=$$?; \
+	cat build/capacity_carry/fault.log; \
+	if [ $$status -eq 1 ] && grep -qE "^FAIL capacity carry: FWD_RS_SYMBOLS 4 carries [0-9.]+ MB/s, under 7920," build/capacity_carry/fault.log; then \
+		echo "PASS the capacity carry check fails on the run at 4 symbols a cycle"; \
+	else \
+		echo "FAIL the capacity carry check did not fail the run at 4 symbols a cycle (exit $$status)"; exit 1; \
+	fi
 
 cases:
 	$(PYTHON) -m model.make_cases

@@ -44,6 +44,17 @@ def sprinkle_errors(seed, first, last, every, bits, width):
     return errors
 
 
+def correctable_errors(seed, first, last, share, width=64):
+    """Flip one or two line bits in about a share of the blocks, each block drawn on its own."""
+    rng = random.Random(seed)
+    words = 32 if width == 64 else 64
+    errors = {}
+    for block in range(first, last):
+        if rng.random() < share:
+            errors[block] = [(rng.randrange(1, words - 2), rng.randrange(width)) for _ in range(rng.randint(1, 2))]
+    return errors
+
+
 def burst_errors(words, width, seed, count=14):
     """Flip enough line bits to make one block uncorrectable."""
     rng = random.Random(seed)
@@ -83,6 +94,11 @@ def widen(counters, names, high=0xFFFFFFFF, low=0):
         counters[name] = (low, high)
 
 
+def clear_bits(names):
+    """Return the CLEAR value that clears the named counters."""
+    return sum(1 << ((address - 0x20) // 4) for address, name in tap.COUNTERS if name in names)
+
+
 def case_capacity():
     s = base_scenario("capacity", 21, 10)
     s.notes = ("forward lanes at 1 GHz (8 GB/s), twice the lane rate and within one word a core cycle per lane; "
@@ -112,6 +128,52 @@ def case_capacity():
 
     s.adjust = adjust
     s.loose = True
+    return s
+
+
+def case_capacity_corrected():
+    s = base_scenario("capacity_corrected", 41, 10)
+    s.notes = ("forward lanes at 1 GHz (8 GB/s) as in capacity, with one or two line bit errors in about 7 of 8 "
+               "forward blocks from 1.2 us to 9.7 us; no block may be dropped, which needs FWD_RS_SYMBOLS 8 "
+               "(9 GB/s for blocks with errors)")
+    s.rs_symbols = 8
+    # Keep each lane below one word a core cycle, as in capacity, so that the elastic buffers pass every block.
+    s.lane_periods = [1000, 1000, 4000]
+    s.first_edges = [1000, 1230, 2210]
+    s.packet_length = mixed_lengths(42, 100000, 20, 29)
+    s.may_start = lambda time, n: time < 7 * US
+    s.reverse_frame = reverse_fill(43, 0, 20)
+    s.receiver_delay = 300 * NS
+
+    # Clear FWD_BLOCKS and BLOCK_DROPS at 1 us, so that their end reads count the blocks taken and dropped since.
+    # The bench measures throughput only in workload and capacity, and this window stands in for it here.
+    window = 1000 * NS
+    write_register(s, window, 0x18, clear_bits(["FWD_BLOCKS", "BLOCK_DROPS"]))
+
+    # Keep the blocks at both ends of the window clean. A corrected block leaves the decoder later than a clean one,
+    # so a window that opens among corrected blocks and closes among clean ones counts extra blocks. The errors
+    # also end 300 ns before the end time, because the model counts FWD_CORRECTED up to it and the bench reads later.
+    probe = farend.Line(s)
+    first = min(b for b in range(probe.forward_blocks) if probe.forward_start(b) >= window + 200 * NS)
+    last = max(b for b in range(probe.forward_blocks) if probe.forward_end(b) + 300 * NS <= s.end_time)
+    s.forward_errors = correctable_errors(44, first, last + 1, 7 / 8)
+
+    def adjust(built, forward, reverse, counters):
+        # the record port runs near its 9 GB/s, so reverse frames that do not fit may be dropped
+        for item in reverse:
+            item.kind = 3
+        widen(counters, ["REV_FRAMES_DROPPED"])
+        return forward, reverse, counters
+
+    def verify(built, outcomes):
+        for outcome in outcomes:
+            assert outcome.counters.high["FWD_UNCORRECTABLE"] == 0, "an injected error is not correctable"
+        flips = [len(f) for f in s.forward_errors.values()]
+        print("case capacity_corrected: line errors in %d of blocks %d to %d (%.1f%%), %d with one bit, %d with two"
+              % (len(flips), first, last, 100.0 * len(flips) / (last - first + 1), flips.count(1), flips.count(2)))
+
+    s.adjust = adjust
+    s.verify = verify
     return s
 
 
@@ -666,8 +728,8 @@ def case_alignment():
     return s
 
 
-CASES = [case_workload, case_capacity, case_skew, case_fec_errors, case_verdicts, case_backpressure,
-         case_resets, case_regs, case_alignment, case_reset_parity, case_outage]
+CASES = [case_workload, case_capacity, case_capacity_corrected, case_skew, case_fec_errors, case_verdicts,
+         case_backpressure, case_resets, case_regs, case_alignment, case_reset_parity, case_outage]
 
 
 # file output
