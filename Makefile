@@ -17,10 +17,11 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(VARIANT)
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
 
-.PHONY: help test ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
+.PHONY: help test test-n8 ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
+	@echo "make test-n8     sign-off's lock, design and bench checks of the derivative at 8 symbols a cycle"
 	@echo "make unit        unit tests of the decoders, front end and back end"
 	@echo "make bench-faults  the top-level bench's record checks on bad inputs"
 	@echo "make capacity-carry  forward MB/s carried in the capacity_corrected run at 4 and 8 symbols a cycle; 8 must carry 7,920"
@@ -29,7 +30,7 @@ help:
 	@echo "make interface-check-fault  the interface check on a port row with a wrong width, which must fail"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
 	@echo "make model       model-check the retransmission protocol and the tracker pipeline (outside CI)"
-	@echo "make synth       synthesis (Yosys runs on one thread)"
+	@echo "make synth       synthesis (Yosys runs on one thread); VARIANT=n8 runs any flow step on the derivative"
 	@echo "make floorplan   synthesis and the floorplan"
 	@echo "make global-place the flow through global placement"
 	@echo "make place       the flow through global and detailed placement"
@@ -52,6 +53,10 @@ help:
 # Function
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage
+
+# The derivative's lock, design and bench checks
+test-n8:
+	signoff run signoff/dendera_tap_n8.toml -j $(JOBS) --only lock,design,bench
 
 # Run every suite, so that a miss in one does not hide the others
 unit:
