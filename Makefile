@@ -15,7 +15,8 @@ SIGNOFF_CONFIG := signoff/$(NAME).toml
 
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(VARIANT)
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
+FLOW_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
+ORFS := $(FLOW_MAKE)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
 
 .PHONY: help test test-n8 ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
@@ -136,22 +137,24 @@ final:
 # Engineering change on the routed block (flow/eco.tcl), into the flow variant eco, then the final report and GDS
 # The stage runs alone at the pinned thread count: where it adds cells, its detailed route holds the whole block in
 # memory.
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/eco
+# The derivative's ECO stage has its own variant, n8_eco, so that it never overwrites the block's.
+ECO_VARIANT := $(if $(filter n8,$(VARIANT)),n8_eco,eco)
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 eco-signoff:
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) --out build/signoff/eco
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_RESULTS) --out build/signoff/$(ECO_VARIANT)
 
 # Endpoint slack at global route against the routed block, for the flow's setup margin at global route
 route-correlation:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=5_1_grt.odb SLACK_SDC=5_1_grt.sdc SLACK_PARASITICS=global_route SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/base/5_1_grt.slack RUN_LOG_NAME_STEM=5_1_grt_slack
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=6_final.odb SLACK_SDC=6_final.sdc SLACK_PARASITICS=$(FLOW_RESULTS)/6_final.spef SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/base/6_final.slack RUN_LOG_NAME_STEM=6_final_slack
-	$(PYTHON) scripts/route_correlation.py $(FLOW_WORK)/reports/asap7/dendera_tap/base/5_1_grt.slack $(FLOW_WORK)/reports/asap7/dendera_tap/base/6_final.slack
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=5_1_grt.odb SLACK_SDC=5_1_grt.sdc SLACK_PARASITICS=global_route SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/$(VARIANT)/5_1_grt.slack RUN_LOG_NAME_STEM=5_1_grt_slack
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl SLACK_ODB=6_final.odb SLACK_SDC=6_final.sdc SLACK_PARASITICS=$(FLOW_RESULTS)/6_final.spef SLACK_FILE=$(FLOW_WORK)/reports/asap7/dendera_tap/$(VARIANT)/6_final.slack RUN_LOG_NAME_STEM=6_final_slack
+	$(PYTHON) scripts/route_correlation.py $(FLOW_WORK)/reports/asap7/dendera_tap/$(VARIANT)/5_1_grt.slack $(FLOW_WORK)/reports/asap7/dendera_tap/$(VARIANT)/6_final.slack
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_NAME=3_place
@@ -205,7 +208,7 @@ targets: xprop xprop-netlist latency latency-netlist utilization gray-bus clock-
 # Hand-off views: GDS, abstract, netlist, parasitics, block constraints, model contexts and timing models of each mode and corner,
 # from the ECO stage's result
 VIEWS_RESULTS ?= $(ECO_RESULTS)
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= build/views$(if $(filter n8,$(VARIANT)),_n8)
 
 views:
 	$(PYTHON_EXE) scripts/build_views.py $(VIEWS_RESULTS) --out $(VIEWS_DIR)
@@ -264,7 +267,7 @@ clock-trial:
 
 # Clock network power under the workload, from sign-off's power inputs, and the trees' structure
 CLOCK_RESULTS ?= $(ECO_RESULTS)
-CLOCK_SIGNOFF ?= build/signoff/dendera_tap
+CLOCK_SIGNOFF ?= build/signoff/$(NAME)
 
 clock-power:
 	$(PYTHON) scripts/clock_power.py $(CLOCK_RESULTS) $(CLOCK_SIGNOFF)
@@ -287,7 +290,7 @@ clock-power-fault:
 
 # Hold slack at every input port at FF, in both modes, from the parasitics and cell views of a sign-off run of the
 # ECO result; fails under 10 ps
-PORT_HOLD_SIGNOFF ?= build/signoff/dendera_tap
+PORT_HOLD_SIGNOFF ?= build/signoff/$(NAME)
 port-hold:
 	$(PYTHON) scripts/port_hold.py $(ECO_RESULTS)/6_final.odb --signoff $(PORT_HOLD_SIGNOFF)
 

@@ -7,7 +7,10 @@ no part in it and had only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported only faults that they
 could show with a failing case. A second reading of the revised plan found five
 more faults (rows 11 to 15). The clock distribution of release 1.1 was
-reviewed in the same way (rows 22 to 32). Those faults are fixed in the plan,
+reviewed in the same way (rows 22 to 32), and so was the plan of the derivative
+at 8 symbols a cycle (rows 33 to 38), while its first placement ran. No finding
+changed an input of that placement.
+Those faults are fixed in the plan,
 and a run that has not been made yet is marked as planned. Every fault in this table held and is fixed, and
 no requirement was eased. The last column names the test or run that covers each
 fault.
@@ -393,6 +396,79 @@ test or run that covers it.
      - Sign-off equivalence on trial T4's netlist at global route (passed) and
        on the release 1.1 block, run L (passed).
 
+   * - 33
+     - At 8 GB/s the record port, not the decoder, limits the derivative. The
+       forward records need 0.78 beats a cycle and the reverse lane 0.20 of the
+       port's one beat, and 1.11 at a word every core cycle. In
+       ``capacity_corrected`` at N = 8, 43 of 401 reverse frames are dropped
+       (none at N = 4, which drops forward blocks instead), and the plan said
+       only that the forward path takes a word every cycle.
+     - medium
+     - The specification's section Derivative at 8 symbols a cycle gives the
+       port budget at 8 and 9 GB/s, says that reverse frames are dropped and
+       counted and that ``rec_ready`` can then be withheld for about 2% of the
+       cycles. Logging every frame would need a wider port, which the
+       requirements do not give.
+     - Testbench run ``capacity_corrected`` on the derivative (43 of 401 read
+       in ``REV_FRAMES_DROPPED``). The run accepts any count; a bound and a
+       run with ``rec_ready`` random at 8 GB/s are planned for the derivative's
+       release.
+   * - 34
+     - The derivative's goal ``bench_fwd_peak_mbps`` comes from a figure that the
+       testbench prints only in the run ``capacity``, which the derivative
+       replaces with ``capacity_corrected``. Sign-off never gets the figure, and
+       the run was not in the Testbench table.
+     - medium
+     - ``capacity_corrected`` is in the Testbench table. ``make
+       capacity-carry`` stands in for the figure, and the goal stays in the
+       pending list with that figure while the testbench is locked.
+     - ``make capacity-carry`` (7,995.0 MB/s at N = 8, 5,252.2 MB/s at N = 4)
+       and ``make capacity-carry-fault``; the derivative's sign-off bench and
+       goals (goal open).
+   * - 35
+     - The derivative's ECO stage and hand-off views would have been written
+       into the block's ECO folder and ``build/views``, replacing release 1.1's
+       database and views, and the plan did not say what the chip sees (an
+       outline 2.59 x 4.32 um larger, every pin moved).
+     - medium
+     - The ECO stage, its sign-off output, the views and the clock and port
+       hold inputs follow the variant (``n8_eco``, ``build/views_n8``). The
+       specification gives the derivative's outline and pin spans, and the
+       integration notes take its views with its release.
+     - ``make -n eco VARIANT=n8`` names only ``n8_eco``; the block's commands
+       are unchanged. The derivative's ``make signoff`` and views are planned.
+   * - 36
+     - The drop estimate reasoned from the added logic in the centre band, but
+       the block's worst points are the two 64 x 28 tables. The derivative
+       moves the sequence table 2.16 um north, away from its VSS landing row,
+       and an estimate on the placed derivative gives 0.78% against the
+       block's 0.72%.
+     - medium
+     - The specification bases the estimate on the tables and the landing
+       rows, gives 0.78% as an estimate and leaves the figure to sign-off.
+     - The derivative's sign-off static drop (planned).
+   * - 37
+     - The stage budget left out the planned 60 ps of skew and used a plain
+       flop's setup, where the flow's registers are scan flops (23.7 ps at SS).
+       The logic budget was overstated by about 66 ps.
+     - low
+     - The budget counts the skew and the scan flop's setup, about 628 ps of
+       logic at RVT, 13 XOR2 levels.
+     - Placed timing of the derivative (*Derivative placement*): the whole
+       block +21.0 ps and the forward decoder +121.8 ps at SS with ideal
+       clocks; in the review's timing of that placement the root count arrives
+       at 647 ps.
+   * - 38
+     - Several figures were wrong or disagreed with the rest of the
+       specification: the synthesis area included the macros, the growth is
+       4.9% and not 4.7%, the clock regions were compared with a stale size,
+       the H-tree's growth along the height is 1.6 um and not 2.2 um, a
+       search-register bit feeds 30 or 36 inputs and not 32, and the carried
+       rate at N = 4 read as the dropped one.
+     - low
+     - Corrected in the section.
+     - The flow's synthesis reports of both variants.
+
 Checked budgets
 ===============
 
@@ -402,3 +478,12 @@ six-level syndrome and Chien XOR trees, lane input hold (one or two buffers),
 the delay memory depths (60 of 128 words forward, 70 of 128 reverse), the deskew
 depth of 20, the release latency of four cycles, and the pins on each edge (102
 west, 84 east, 77 north, 35 south).
+
+For the derivative, the review checked these and found that they close: 53.9%
+at the floorplan and an aspect of 1.504, the pins on each edge at 2.0, 0.66,
+0.98 and 2.2 um (the east gap's pins about 13 M4 tracks apart), the bank-pair
+gap of 57.7 um, no XOR tree deeper at N = 8 (syndrome 35 inputs a bit, Chien
+21 and 19, evaluator 46), the delay memory at 8 GB/s with every block
+corrected (no drop in 200 blocks, 26 cycles of headroom, 24 with a cycle of
+arrival jitter), the clock tree in the larger core (about 1 ps more upper
+wire), and the cclk chains at 854 to 855 flops.

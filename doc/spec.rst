@@ -1236,6 +1236,225 @@ along the clock tree, repair after the tree inserted 3,681 hold buffers, 809 of
 them at scan inputs (*Scan order along the tree*).
 
 
+Derivative at 8 symbols a cycle
+===============================
+
+The derivative is the block with the forward decoder at ``FWD_RS_SYMBOLS`` = 8.
+It takes a block that needs correction at 8 bytes a core cycle (9 GB/s), so
+the forward path takes one 64-bit word every core cycle whether or not a block
+has errors. Everything else is the block's: the RTL (the design file
+``designs/dendera_tap_n8.json`` defines ``TAP_FWD_RS_SYMBOLS`` = 8, which sets
+the parameter), the clocks, modes, ports, register map, constraints and flow
+scripts. It is built as flow variant ``n8`` (``make place VARIANT=n8``) into
+its own results folder, with its ECO stage in the variant ``n8_eco`` and its
+views in ``build/views_n8``, and signed off with
+``signoff/dendera_tap_n8.toml``. For the chip its outline is 2.59 x 4.32 um
+larger than the block's and every pin moves with its edge (see Outline and
+floorplan). Its views and integration notes come with its release.
+
+Cell count
+----------
+
+The flow's synthesis of the whole derivative gives 80,614 cells, against
+76,856 for the block in the same count (the flow's ``synth_stat.txt``), so N = 8
+adds 3,758 cells where the estimate under Sizing and cell budget was about
+2,700. All of them are in the forward decoder. Every other unit has the same
+registers in both netlists, and the decoder has 2,592 against 2,269.
+
+=================================  ===========  ===========  ==========
+Cells at the first synthesis       N = 4        N = 8        Difference
+=================================  ===========  ===========  ==========
+Whole block (flow netlist)         76,856       80,614       +3,758
+Registers and clock gates          11,904       12,227       +323
+Forward decoder registers          2,269        2,592        +323
+Area, cells and macros             16,891 um2   17,401 um2   +510 um2
+Forward decoder alone (estimate)   23,702       27,330       +3,628
+=================================  ===========  ===========  ==========
+
+The decoder alone was synthesized with the flow's ABC script onto RVT cells
+and without wires, so its count is an estimate. It puts the growth where the
+RTL does: the Chien search and the Forney stages run N lanes, each with its
+own evaluator, inverter and multiplier, while the syndrome unit folds a whole
+64-bit word a cycle at any N and RiBM does not depend on N. The growth of about
+4.9% is above the 3.5% that the estimate gave, because each added lane carries
+its pipeline registers as well as its logic.
+
+Outline and floorplan
+---------------------
+
+The outline is sized as the block's was, from the first synthesis with the
+scan flops swapped in, at 54% and 3:2 with the long edges west and east. It is
+fixed in ``flow/config.mk`` for the variant.
+
+==================================  ====================  ====================
+Quantity                            Block                 Derivative
+==================================  ====================  ====================
+Standard cell area at floorplan     11,240 um2            11,775 um2
+Macros                              6,660 um2             6,660 um2
+Core, width x height                148.176 x 222.48 um   150.768 x 226.80 um
+Utilization at the floorplan        54.3%                 53.9%
+Die, with a 2.16 um margin          152.496 x 226.80 um   155.088 x 231.12 um
+==================================  ====================  ====================
+
+The floorplan scripts find every macro and pin by query and place them from the
+core's edges, so the derivative keeps the block's bands and only their sizes
+change. The core is 2.59 um wider and 4.32 um taller. The bank columns stay
+flush with the east edge and move 2.59 um east with it, and the north bank
+pairs, the sequence table and the forward delay memory (at 60% of the height)
+move 2.2 to 4.3 um north. The south pairs, the reverse record buffer and its
+descriptor table stay on the south edge. The gap between the bank pairs grows
+from 53.4 to 57.7 um.
+
+The larger decoder stays in the centre band, north and middle, around its
+delay memory. The core grows by 1,228 um2, and about 910 um2 of that is in the
+centre band, which takes all of the added width and about half of the added
+height. The added cells (535 um2) need 990 um2 of core at 54%, so the decoder's
+neighbours (deskew in the west band, the reverse decoder in the south) keep
+their places and the band's density stays close to the block's.
+
+=====  ====  ==================================  ==================  =======
+Edge   Pins  Ports                               Span                Pitch
+=====  ====  ==================================  ==================  =======
+West   102   three lanes, as in the block        each lane's third,  2.0 um
+                                                 67.6 um
+East   84    ``cclk``, ``cclk_rst_n``, record    the gap, 55.7 um    0.66 um
+             port
+North  77    ``pclk``, ``pclk_rst_n``, register  centre band,        0.98 um
+             port                                75.3 um
+South  35    test and scan ports                 centre band,        2.2 um
+                                                 75.3 um
+=====  ====  ==================================  ==================  =======
+
+The power grid is the block's: M1 and M2 rails, M5 to M7 straps every 2.7 um and
+the macro grids on M5. The chip's M8 straps land every 21.6 um as before, which
+gives the derivative 605 VDD and 560 VSS feed points on 55 and 56 M7 straps
+(generated into its configuration by ``scripts/power_sources.py``). The block
+drops 0.72% on VSS (run L). Its worst points are not logic but the two
+64 x 28 tables, the descriptor table and the sequence table, which draw their
+current through their own rails. The derivative moves the sequence table
+2.16 um north, further from the nearest VSS landing row (y = 108.0 um). An
+estimate on the placed derivative, with sign-off's feed points and the block's
+macro and cell power, gives 0.78% on VSS, with the sequence table worst, and
+0.68% on VDD. That leaves 0.22% to the 1% limit, less than the spread that the
+block's clean builds have shown on this grid, so the derivative's sign-off
+must measure it. The landing rows follow the chip's M8 pitch from the die's
+south edge, and the die's height (231.12 um) is not a multiple of 10.8 um, so
+the rows fall differently on the north edge than in the block.
+
+The cclk tree script divides the core into the same eight regions, two columns
+by four rows, 75.4 x 56.7 um each against the block's 74.1 x 55.6 um. The
+H-tree grows by about 1.3 um across and 1.6 um along the height, about 5 um of
+upper wire and 1 ps, so the tree's insertion and skew targets under Clocking
+stand unchanged. The 323 added registers make about 14 more leaves in W3 and W4. The scan flops go
+into the same 16 chains, one clock domain each, which grow by the decoder's
+323 registers.
+
+Decoder timing at N = 8
+-----------------------
+
+The widths of the stages set their depth. The syndrome term and the Forney
+evaluator are the deepest constant-multiplier trees at 6 levels of XOR2, and
+the Chien lanes take 5, at either N. No XOR tree gets deeper from 4 to 8. Three
+stages grow with N:
+
+* The root count adds the N lanes' root flags to the running count, a chain of
+  N one-bit additions in the RTL (``tap_rs_chien``), about 5 gate levels at
+  N = 4 and 9 at N = 8.
+* The error table's write gathers each entry from N lanes, an OR of 2 levels at
+  N = 4 and 3 at N = 8.
+* Each bit of the search registers feeds N lanes, 30 XOR inputs (locator) or
+  36 (evaluator) at N = 8, which costs one buffer level.
+
+One stage's budget is the 888.9 ps period less 5% OCV on the data path
+(44.4 ps), the 27 ps setup uncertainty, the flow's 10 ps setup margin, the
+planned 60 ps of skew (see Clocking), the scan flop's setup (23.7 ps at SS) and
+the clock-to-output (95.3 ps at RVT). That leaves about 628 ps of logic at RVT,
+13 XOR2 levels at 47.9 ps each (SS). The derate also applies to the part of
+the clock paths that launch and capture do not share, which the skew target
+bounds.
+
+=============================  =========  =========  ==================
+Stage, decoder alone (SS)      N = 4      N = 8      Slack at N = 8
+=============================  =========  =========  ==================
+Syndrome term                  593 ps     559 ps     +274 ps
+Chien lane                     481 ps     511 ps     +322 ps
+Root count                     392 ps     621 ps     +213 ps
+Inverse, second stage          615 ps     619 ps     +213 ps
+RiBM iteration                 597 ps     606 ps     +226 ps
+=============================  =========  =========  ==================
+
+The arrivals come from the decoder synthesized alone with RVT cells only,
+timed at SS with the 5% derate and 27 ps of uncertainty, with ideal clocks and
+no wires, and are estimates. The slack is before the flow's margin and the
+skew. The root count is the only stage that grows by more than a buffer level
+(229 ps), and its slack at N = 8 is still about +137 ps after the margin, the
+skew and the scan flop's setup. The 659 ps under Decoder (section Timing and
+latency budgets) is the same path in an earlier synthesis of the decoder alone,
+repaired without wires. In the review's timing of the derivative's placement
+it arrives at 647 ps with +191 ps (ideal clocks). With LVT and RVT cells, as the flow maps them, the worst stage at N = 8
+arrives at 482 ps. Wires are what remains. The root count and the lane trees
+spread further at N = 8 and take their share of that margin first. The placed
+derivative's timing is in the run records, *Derivative placement*.
+
+Delay memory at 8 GB/s
+----------------------
+
+The forward delay memory keeps four slots of 32 words (see FEC delay memories).
+A block with errors leaves its first word 29 + 256/N cycles after its last input
+word, and its slot is freed 28 cycles after that, so it stays 57 + 256/N
+cycles plus the time its words take to arrive. At 8 GB/s both forward lanes
+run at 1 GHz, and a block arrives every 33 ns (37.125 core cycles), 0.862
+words a cycle, with one lane word in 33 a marker.
+
+==============  ===  ==================  ===================  ==============  =============
+Offered         N    First word in to    Peak occupancy       Headroom        Drops
+                     first word out
+==============  ===  ==================  ===================  ==============  =============
+4 GB/s          4    163 cycles          3 slots, 69 words    one slot        none
+4 GB/s          8    131 cycles          3 slots, 56 words    one slot        none
+8 GB/s          8    96 cycles           4 slots, 81 words    25 cycles       none
+8 GB/s          4    128 to 229 cycles   4 slots, 126 words   none            42%
+==============  ===  ==================  ===================  ==============  =============
+
+Every block carries 8 symbol errors in these figures, which come from a
+simulation of the forward decoder alone with the memory's model, 200 blocks at
+8 GB/s and 100 at 4 GB/s. At N = 8 and 8 GB/s the memory never overflows, but
+all four slots are taken for part of every block interval. The block that takes
+the last slot arrives 25 cycles after the oldest slot is freed, so a change
+that lengthens the correction path by more than 25 cycles (for example register
+stages added for timing) would start to drop blocks at this rate. At N = 4 the
+search takes 64 cycles a block against one every 37.125 cycles. The decoder
+carries 17.6 million of the 30.3 million blocks a second (4.5 GB/s of codeword
+bytes) and drops the other 12.7 million.
+
+The bench's ``capacity_corrected`` run (see Testbench) offers that load with
+errors in 229 of its 350 forward blocks. At N = 8 it drops no block, and at
+N = 4 it drops 94 of 274 in its window.
+
+Record port at 8 GB/s
+---------------------
+
+At 8 GB/s the record port, not the decoder, limits the derivative. The port
+carries one beat a cycle for both directions (see Record stream). The forward
+records need 29 payload beats every 37.125 cycles, 0.78 beats a cycle, and the
+reverse lane at its 1 GB/s adds 0.20, so the port is 98% busy. The two
+directions take turns at record boundaries, the reverse record buffer fills,
+and a reverse frame that does not fit it is dropped whole and counted in
+``REV_FRAMES_DROPPED``. In ``capacity_corrected`` at N = 8 the bench reads
+43 of 401 reverse frames dropped, against none at N = 4, where the decoder
+drops 94 forward blocks instead. At this rate the logger can withhold
+``rec_ready`` for about 2% of the cycles, against about a third at the
+specified lane rates. At a word every core cycle (9 GB/s) the forward records
+alone need 0.91 beats a cycle, so reverse traffic at 1 GB/s cannot be logged in
+full. Logging every reverse frame at 8 GB/s would take a wider record port,
+which the requirements do not give.
+
+The derivative's sign-off has no figure for its goal ``bench_fwd_peak_mbps``
+yet, since the testbench prints it only in the run ``capacity``.
+``make capacity-carry`` stands in: it builds the bench at 4 and 8 as sign-off
+does, runs ``capacity_corrected`` and counts ``FWD_BLOCKS`` from the run's
+``CLEAR`` write to its end, 7,995.0 MB/s at N = 8.
+
 Verification and sign-off
 =========================
 
@@ -1291,6 +1510,14 @@ domain leaves reset at about 100 ns.
      - forward lanes at 1 GHz (8 GB/s offered), packets of 20 to 29 words
      - blocks that the decoder cannot take are dropped whole and counted,
        records stay in sequence order with the gaps covered, peak throughput
+   * - ``capacity_corrected``
+       (derivative only)
+     - as ``capacity``, with one or two line bit errors (3 to 6 symbol errors)
+       in 229 of the 256 forward blocks from 1.2 to 9.7 us and clean blocks
+       among them, and a ``CLEAR`` of ``FWD_BLOCKS`` and ``BLOCK_DROPS`` at 1 us
+     - no forward block dropped, every forward record and correction counter
+       exact, reverse frames that the record port cannot take dropped and
+       counted
    * - ``skew``
      - 16 words of skew with ``fwd1`` late (bit offsets 0 and 31), then with
        ``fwd0`` late, ``rec_ready`` random (208 in 256 cycles) from 1 us
@@ -1364,6 +1591,13 @@ Figure                     Minimum   Meaning
 
 The ``workload`` run also fails if any block is dropped in its window.
 
+The derivative at 8 symbols a cycle runs the same list with
+``capacity_corrected`` in place of ``capacity``. That run prints no
+throughput figure, so ``make capacity-carry`` measures it from the run's end
+reads, ``FWD_BLOCKS`` over the time from the ``CLEAR`` write to the read, at
+264 lane bytes a block. It fails unless the build at 8 passes the run and
+carries at least 7,920 MB/s.
+
 Testbench results
 -----------------
 
@@ -1378,6 +1612,22 @@ Run                 Figures
                     dropped, steady from 1,132 to 19,747 ns
 ``capacity``        ``bench_fwd_peak_mbps`` 7,996.3, all that the lanes offer
 ==================  ===================================================================
+
+For the derivative, the same check on ``signoff/dendera_tap_n8.toml`` passes
+all eleven runs. ``make capacity-carry`` measures ``capacity_corrected``
+at both values of ``FWD_RS_SYMBOLS``.
+
+======================  ==========  =================  ==============  ========================
+``FWD_RS_SYMBOLS``      Bench run   Carried            Blocks dropped  Reverse frames dropped
+======================  ==========  =================  ==============  ========================
+8 (derivative)          passes      7,995.0 MB/s       0               43 of 401
+4 (block)               fails       5,252.2 MB/s       94              0 of 401
+======================  ==========  =================  ==============  ========================
+
+At 4 the run fails on the missing records and on ``BLOCK_DROPS``,
+``FWD_BLOCKS`` and ``FWD_CORRECTED``, as it must. The carried rate at 4 lies
+above the 4.5 GB/s under Sizing and cell budget because 16% of the blocks in
+its window are clean.
 
 Protocol models
 ---------------
@@ -1479,9 +1729,11 @@ gave these results.
 Layout
 ------
 
-The block has been taken from a clean checkout through the whole flow to GDS,
-and the full sign-off has been run on it once. Each figure below names its run.
-The timing figures rest on the typical-only macro views and are estimates.
+Release 1.1 is the block that run L built: a clean ``make signoff THREADS=12``
+of the flow from an empty build folder, to GDS and through the ECO stage, which
+ended with SIGNOFF PASS (29 checks) and every target script passed. The run
+records, *Releases*, section Release 1.1, give the whole run. The timing
+figures rest on the typical-only macro views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1491,46 +1743,47 @@ The timing figures rest on the typical-only macro views and are estimates.
      - Result
      - Run
    * - cclk setup at placement with ideal clocks (slow corner)
-     - +13.4 ps worst, no failing endpoint
-     - *Placement of the RTL with the rebuilt tracker*
-   * - cclk setup after the tree and repair (slow corner)
-     - +4.8 ps worst
-     - *Scan order along the tree*
-   * - Global routing overflow, detailed routing violations
-     - none, 4 metal spacing markers where two banks of a column abut
-     - *First routed block*
-   * - cclk insertion delay to registers, routed (slow corner)
-     - 249 to 346 ps (limit 350 ps)
-     - same
+     - +27.0 ps worst, no failing endpoint (``make place-report``)
+     - run L's placement
+   * - Sign-off setup, both modes (SS, TT, FF)
+     - +1.6 ps, +129.7 ps, +183.0 ps worst
+     - run L
+   * - Sign-off hold, mode ``func`` (FF, SS, TT), and removal in mode ``shift`` (SS)
+     - +9.9 ps, +27.8 ps, +17.3 ps; +6.3 ps
+     - run L
+   * - Hold at the input ports (FF), ``make port-hold``
+     - +13.8 ps in mode ``func`` (``scan_in[13]``), +11.8 ps in mode ``shift`` (``pclk_rst_n``)
+     - run L
+   * - Global routing overflow, detailed routing violations, DRC and LVS
+     - none, 0, passed
+     - run L
+   * - cclk insertion delay from the pin, routed (slow, fast)
+     - 203 to 283 ps, 144 to 199 ps (target 300 ps)
+     - run L
    * - cclk skew, routed (slow, fast)
-     - 55 ps, 42 ps (limit 80 ps)
-     - same
+     - 43 ps, 29 ps (target 60 ps)
+     - run L
    * - Lane clocks and pclk insertion delay, routed (slow corner)
-     - 137 to 210 ps
-     - same
-   * - Gray buses, scan flush of all 16 chains, floorplan and scan checks
-     - passed
-     - same
-   * - Utilization placed, SLVT share
-     - 56.1%, 2.8%
-     - same
-   * - Sign-off setup, both modes and corners
-     - passed
-     - same
-   * - Sign-off hold in mode ``shift``
-     - removal at ``u_cclk_rst_sync`` -52 ps (SS), ``reg_rdata`` output hold up to -12 ps and three scan inputs up to -5 ps (FF)
-     - same
-   * - Slew
-     - 327 ps on eleven pins of one net (limit 320 ps)
-     - same
+     - fck0 196 ps, fck1 187 ps, rck 202 ps, pclk 232 ps
+     - run L
+   * - Gray buses, launch clock to D (slow corner)
+     - 165 to 263 ps (limit 800 ps)
+     - run L
+   * - Utilization routed, SLVT share
+     - 56.4%, 1.5%
+     - run L
+   * - Clock slew, slew, capacitance
+     - 56.7 ps (TT), 297.9 ps (SS), 16.4 fF (FF), all within sign-off's limits
+     - run L
    * - Static drop
-     - VDD 2.56%, VSS 2.44% (limit 1%)
-     - same
+     - VDD 0.68%, VSS 0.72% (limit 1%)
+     - run L
 
-The fixes that follow from the misses (the banks of a pair stacked apart, slew
-and load repaired with a margin, the scan port buffers kept, and shift mode's
-budgets in the flow's constraints) have not been run through the flow yet, and
-the static drop has no fix yet. The block is not signed off.
+The first routed block (*First routed block*) missed shift-mode hold, slew and
+the static drop. The banks of a pair stacked apart, slew and load repaired with
+a margin, the scan port buffers kept, shift mode's budgets in the flow's
+constraints and the denser grid fixed those misses, and the closure runs and
+release 1.1 rest on them.
 
 Mutants and coverage
 --------------------

@@ -226,6 +226,15 @@ and cells are the standard cells at synthesis.
      - pass
      - 18,453
      - 76,843
+   * - :doc:`n8_placement` (derivative, ``FWD_RS_SYMBOLS`` = 8)
+     - placement
+     - +21.0
+     - 0
+     - -13.6 (ideal clocks)
+     - n.r.
+     - n.r.
+     - 18,430
+     - 80,614
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
@@ -246,3 +255,6 @@ checks passed and the first routed block was built. A later RTL change names
 the report line, review finding or failing test that asks for it.
 Commit 9ad9c80 changed the RTL for two sign-off lines of clean build C, as
 :doc:`read_slot` records for the forward decoder.
+Commit e546c17 lets a design file set ``FWD_RS_SYMBOLS`` by the define
+``TAP_FWD_RS_SYMBOLS`` for the derivative. The block's synthesized netlist is
+the same with and without that change, apart from the source line attributes.

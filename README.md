@@ -85,7 +85,8 @@ synthesis, which the block passes.
 
 ## What is open
 
-Nothing is open in `signoff/pending`. Run L, the clean `make signoff
+Nothing of the block is open in `signoff/pending`, which holds only the
+derivative's goal `bench_fwd_peak_mbps` (see Derivative at 8 symbols a cycle). Run L, the clean `make signoff
 THREADS=12` of release 1.1, took 136 minutes (49 of them in detailed routing,
 peak 32.5 GB). Its routed block is byte for byte that of variant run K, and
 its sign-off and release runs ended `SIGNOFF PASS`.
@@ -121,6 +122,43 @@ its sign-off and release runs ended `SIGNOFF PASS`.
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
 - CI meets its 20 minutes only when it has the machine to itself: 753 s alone, 1,402 s beside a flow run (see Continuous integration).
+
+## Derivative at 8 symbols a cycle
+
+The derivative is the same RTL with the forward decoder at `FWD_RS_SYMBOLS` = 8,
+in its own outline, to ship beside release 1.1. It takes a forward block that
+needs correction at 9 GB/s, so the forward path takes one word every core
+cycle (specification, section Derivative at 8 symbols a cycle). Its design
+file `designs/dendera_tap_n8.json` defines `TAP_FWD_RS_SYMBOLS` = 8, its
+sign-off configuration is `signoff/dendera_tap_n8.toml` on the locked
+`signoff/dendera_tap_n8.limits.toml`, and every flow step builds it with
+`VARIANT=n8` (for example `make place VARIANT=n8`) into
+`build/flow/results/asap7/dendera_tap/n8`. Its bench is the block's, with the
+run `capacity_corrected` in place of `capacity`.
+
+Figures are from commit e546c17 (see [derivative placement](runs/n8_placement.rst)):
+
+| figure | block (release 1.1) | derivative |
+|---|---|---|
+| cells at synthesis | 76,856 | 80,614 |
+| core, width x height | 148.176 x 222.48 um | 150.768 x 226.80 um |
+| utilization at the floorplan | 54.3% | 53.9% |
+| cclk setup at placement, SS, ideal clocks | +27.0 ps | +21.0 ps |
+| worst placed path in the forward decoder, SS | +84.1 ps | +121.8 ps |
+| forward MB/s carried at 8 GB/s offered with errors in 229 of 350 blocks (`make capacity-carry`) | 5,252.2, 94 blocks dropped | 7,995.0, none dropped |
+
+The floorplan and scan checks (`make flow-check VARIANT=n8`),
+utilization, SLVT share, feed points, sign-off's early checks on the placed
+database and `signoff run signoff/dendera_tap_n8.toml --only lock,design,bench`
+passed. Open:
+
+- The derivative is placed only. Its clock tree, routing, ECO and sign-off, and
+  its outline in its limits, come in a later release.
+- Sign-off has no figure for the derivative's goal `bench_fwd_peak_mbps`. The
+  locked testbench prints it only in the run named `capacity`, whose blocks
+  are clean, so the run with corrected blocks gives none. The goal stands in
+  `signoff/pending` with the figure of `make capacity-carry`, which builds the
+  bench as sign-off does and counts `FWD_BLOCKS` over the run's window.
 
 ## RTL freeze
 
@@ -270,7 +308,10 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make unit` | unit tests of the decoders (every `FWD_RS_SYMBOLS` from 4 to 8), the front end and the back end |
 | `make model` | model-checks the retransmission messages and the tracker pipeline (outside CI) |
 | `make cases` | regenerates the bench's vectors in `tests/cases` from the reference model in `model/` |
-| `make place` | synthesis, floorplan, power grid, scan replacement and placement |
+| `make place` | synthesis, floorplan, power grid, scan replacement and placement; with `VARIANT=n8` any flow step, `early` and `power-sources` take the derivative |
+| `make test-n8` | sign-off's lock, design and bench checks of the derivative |
+| `make capacity-carry` | builds the bench at 4 and at 8 symbols a cycle as sign-off does, runs `capacity_corrected` on each and prints the forward MB/s carried and the blocks dropped; fails unless the build at 8 passes the run and carries at least 7,920 MB/s |
+| `make capacity-carry-fault` | holds the run at 4 to the same bar, and passes only when the check fails on it |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), with synthesis beside the function checks |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
