@@ -261,7 +261,7 @@ TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(TRIAL)
 clock-trial:
 	mkdir -p $(TRIAL_RESULTS)
 	cp $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.sdc 2_1_floorplan.odb 2_floorplan.odb 3_place.odb 3_place.sdc) $(TRIAL_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(TRIAL) PRE_CTS_TCL=$(CURDIR)/flow/clock_build.tcl do-4_1_cts do-4_cts do-5_1_grt
+	$(FLOW_MAKE) FLOW_VARIANT=$(TRIAL) PRE_CTS_TCL=$(CURDIR)/flow/clock_build.tcl do-4_1_cts do-4_cts do-5_1_grt
 	$(PYTHON) scripts/clock_tree.py $(TRIAL_RESULTS)/4_1_cts.odb --build build/checks/$(TRIAL)_cts
 	$(PYTHON) scripts/clock_tree.py $(TRIAL_RESULTS)/5_1_grt.odb --inject flow/global_route_parasitics.tcl --build build/checks/$(TRIAL)_grt
 

@@ -1220,6 +1220,11 @@ Lane receivers, deskew, reverse framer,     14,400              about 18,000, th
 descramblers, register file and wrappers                        rest of the netlist
 ==========================================  ==================  ====================
 
+The derivative at N = 8 (see Derivative at 8 symbols a cycle) takes 80,614
+cells at its first synthesis of the whole block, against 76,856 for the block in
+the same count. That figure is the derivative's planned size, as 75,288 is the
+block's.
+
 The two RS decoders take about 37,000 cells against 24,000 planned. Besides
 RiBM, each keeps an error table for every delay slot and runs N tower-field
 inverters and multipliers in its search. The tracker takes about 12,900 cells

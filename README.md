@@ -121,7 +121,7 @@ its sign-off and release runs ended `SIGNOFF PASS`.
   to the scan flops' select, so the shift models and the block SDC time the
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
-- CI meets its 20 minutes only when it has the machine to itself: 753 s alone, 1,402 s beside a flow run (see Continuous integration).
+- CI misses its 20 minutes with the derivative's lane: 1,323 s alone on the machine, set by the derivative's synthesis and global placement beside the block's (see Continuous integration). The block's steps alone took 753 s.
 
 ## Derivative at 8 symbols a cycle
 
@@ -332,45 +332,54 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 ## Continuous integration
 
-`.ci/run` runs fourteen steps, at most 15 threads together. Synthesis
-(`make synth`) runs on one thread while three function lanes run beside it:
-`make test` on 8 cores, `unit`, and `model-check`, `xprop` and `latency`. Once
-the function lanes are done, `make floorplan` and `make global-place` run at 12
-threads, the thread count of `make signoff`, so CI places exactly as the release
-flow does, and `power-sources` checks the floorplan beside them. Sign-off's
-early checks (`early`, 8 cores) then read the global placement while detailed
-placement (`make place`, 6 threads) finishes beside them, and `flow-check`,
-`slvt` and `utilization` check the legal placement. A flow step whose input
-step failed is not run and counts as failed, because the next make would
-otherwise build the failed stage again. Every other step runs even after a
-failure. Each log is kept in `build/ci` and printed in step order, and the run
-ends with the count of passed and failed steps and fails if any step failed.
-To run it as CI does, from a clean
+`.ci/run` runs twenty steps for the block and the derivative, at most 15
+threads together except where the two global placements overlap. The two
+syntheses (`make synth` and `make synth VARIANT=n8`) run on one thread each
+while three function lanes run beside them: `make test` on 8 cores, `unit`
+followed by `make test-n8` (the derivative's lock, design and bench), and
+`model-check`, `xprop` and `latency`. Both floorplans then run side by side,
+and each variant continues in a lane of its own. The block's lane runs
+`power-sources` and `make global-place` at 12 threads, the thread count of
+`make signoff`, so CI places exactly as the release flow does, then sign-off's
+early checks (`early`, 4 cores) on the global placement beside detailed
+placement (`make place`, 6 threads), and `flow-check`, `slvt` and
+`utilization` on the legal placement. The derivative's lane runs its feed
+point check, its global placement at 12 threads and sign-off's early checks on
+it (`early-n8`). A flow step whose input step failed is not run and counts as
+failed, because the next make would otherwise build the failed stage again.
+Every other step runs even after a failure. Each log is kept in `build/ci` and
+printed in step order, and the run ends with the count of passed and failed
+steps and fails if any step failed. To run it as CI does, from a clean
 checkout with an empty `build/`:
 
 ```
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes. A cold run of commit cb597d6 (release 1.1's records)
-in a fresh clone with an empty `HOME`, alone on the machine, passed all
-fourteen steps in 753 s (12.6 minutes). A cold run of commit 7c0b477 took
-1,402 s (23.4 minutes) beside one 4-thread flow run (one-minute load average 4
-to 8 on 15 cores), so the 20 minutes hold only on a machine that CI has to
-itself. Release 1.0's commit took 1,813 s in the same way as 7c0b477, with
-placement on 6 threads and the early sign-off after detailed placement.
+CI aims at 20 minutes. A cold run of commit c9b8ba4, the first with the
+derivative's lane, in a fresh clone with an empty `HOME` and alone on the
+machine, passed all twenty steps in 1,323 s (22.1 minutes). The derivative's
+lane sets the length: its synthesis (375 s), floorplan (97 s) and global
+placement (679 s, beside the block's, which took 495 s against 309 s alone)
+come to 1,151 s before its early checks. The two global placements at 12
+threads each share 15 cores, so neither gains from running beside the other.
+The block alone, at commit cb597d6, passed its fourteen steps in 753 s, and
+beside a flow run (commit 7c0b477) in 1,402 s.
 
-| step | cb597d6, alone (s) | 7c0b477, beside a flow run (s) |
-|---|---|---|
-| `synth` (Yosys on one thread) | 279 | 496 |
-| `floorplan` | 69 | 126 |
-| `global-place` | 309 | 624 |
-| `early`, beside `place` | 73 | 135 |
-| `place` (resizing and detailed placement) | 84 | 139 |
-| `flow-check`, `slvt`, `utilization` | 14 | 17 |
-| `test`, beside synthesis | 245 | 384 |
-| `unit`, beside synthesis | 158 | 335 |
-| whole run | 753 | 1,402 |
+| step | c9b8ba4, both variants, alone (s) | cb597d6, block only, alone (s) | 7c0b477, block only, beside a flow run (s) |
+|---|---|---|---|
+| `synth` (Yosys on one thread) | 358 | 279 | 496 |
+| `synth VARIANT=n8` | 375 | | |
+| `floorplan`, `floorplan VARIANT=n8` | 94, 97 | 69 | 126 |
+| `global-place` | 495 | 309 | 624 |
+| `global-place VARIANT=n8` | 679 | | |
+| `early`, beside `place` | 152 (4 cores) | 73 (8 cores) | 135 |
+| `early VARIANT=n8` | 149 (4 cores) | | |
+| `place` (resizing and detailed placement) | 141 | 84 | 139 |
+| `flow-check`, `slvt`, `utilization` | 25 | 14 | 17 |
+| `test`, beside synthesis | 288 | 245 | 384 |
+| `unit` and `test-n8`, beside synthesis | 203 + 35 | 158 | 335 |
+| whole run | 1,323 | 753 | 1,402 |
 
 Synthesis, the floorplan and global placement run one after another and set
 the length. Synthesis runs on one thread, and global placement used 2 to 2.5 of
