@@ -235,6 +235,15 @@ and cells are the standard cells at synthesis.
      - n.r.
      - 18,430
      - 80,614
+   * - :doc:`n8_placement`, clock tree trial ``n8_tree``
+     - global route with repair
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - n.r.
+     - n.m.
+     - 80,614
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

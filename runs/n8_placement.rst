@@ -107,9 +107,70 @@ paths are the RiBM result registers in both builds. As in the block, the hold
 misses come before the clock tree, at the macro inputs with ideal clocks, and
 are left to the repair after the tree.
 
+Clock tree trial at global route
+================================
+
+``make clock-trial VARIANT=n8 TRIAL=n8_tree THREADS=12`` took this placement
+through the tree step (``flow/clock_build.tcl``, unchanged) and global route
+with repair, in the flow variant ``n8_tree``, in 29 minutes. It judges the
+tree in the new outline and is not the derivative's flow result. The figures
+are from ``scripts/clock_tree.py`` on the global routes, beside trial T7 of
+:doc:`clock_trials`, the same tree on the block's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T7, global route
+     - Derivative, global route
+   * - cclk, SS
+     - 223 to 302 ps
+     - 234 to 321 ps
+   * - cclk late arrivals, median and 99th percentile, SS
+     - 284 and 295 ps
+     - 300 and 317 ps
+   * - cclk skew, SS
+     - 39 ps
+     - 44 ps
+   * - cclk, FF
+     - 160 to 214 ps
+     - 169 to 235 ps
+   * - cclk skew, FF
+     - 28 ps
+     - 36 ps
+   * - lane clocks, SS
+     - not read
+     - latest 206 to 214 ps, skew 34 to 38 ps
+   * - pclk, SS
+     - not read
+     - latest 197 ps, skew 50 ps
+   * - hold buffers
+     - 3,185 and 79 more
+     - 2,991 and 281 more
+   * - setup, hold
+     - +10.7 and +10.0 ps
+     - +10.2 and +10.0 ps
+   * - overflow
+     - 0
+     - 0
+
+Every sink arrives 15 to 20 ps later than in T7, and the shift comes from the
+root net. The root buffer stands beside the cclk pin, which the pin placer put
+at y = 106.4 um in the derivative's east gap (121.5 um in the block's), and its
+net to the four centre buffers is 2 um longer. Global route kept that net on M5
+and below, where T7's reached M6, and the centre buffers' inputs arrive at
+82.3 ps with 86 ps of slew, against 72.4 ps and 59 ps in T7. From the centre
+buffers down, each level takes the same time as in T7 within 2 ps. Run L's
+routed tree came out 19 ps earlier than T7 at global route (283 against
+302 ps), so the derivative's routed tree may land near the 300 ps target, but
+that is not measured. Holding the tree's upper nets (root, centre and tap
+nets) to M5 to M7 in global route should fix the layer choice, which was not
+tried. That change
+belongs to the derivative's routing, in a setting of its flow variant, since
+the block's routed result must stay that of run L.
+
 Not run
 =======
 
-The derivative was not taken through the clock tree, routing or sign-off. The
-clock tree in the new outline, the static drop with its larger decoder and
-its routed timing remain to be measured.
+The derivative was not taken through detailed routing, the ECO stage or
+sign-off. Its routed clock tree, static drop and timing remain to be measured.

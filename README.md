@@ -145,6 +145,7 @@ Figures are from commit e546c17 (see [derivative placement](runs/n8_placement.rs
 | utilization at the floorplan | 54.3% | 53.9% |
 | cclk setup at placement, SS, ideal clocks | +27.0 ps | +21.0 ps |
 | worst placed path in the forward decoder, SS | +84.1 ps | +121.8 ps |
+| cclk insertion from the pin at global route, SS (tree trial) | 223 to 302 ps (T7) | 234 to 321 ps |
 | forward MB/s carried at 8 GB/s offered with errors in 229 of 350 blocks (`make capacity-carry`) | 5,252.2, 94 blocks dropped | 7,995.0, none dropped |
 
 The floorplan and scan checks (`make flow-check VARIANT=n8`),
@@ -152,8 +153,16 @@ utilization, SLVT share, feed points, sign-off's early checks on the placed
 database and `signoff run signoff/dendera_tap_n8.toml --only lock,design,bench`
 passed. Open:
 
-- The derivative is placed only. Its clock tree, routing, ECO and sign-off, and
-  its outline in its limits, come in a later release.
+- The derivative is placed only. Its routing, ECO and sign-off, and its
+  outline in its limits, come in a later release.
+- A trial of the cclk tree on the derivative's placement, through global route
+  (`make clock-trial VARIANT=n8 TRIAL=n8_tree`), met setup and hold with the
+  flow's margins and had no overflow, but its latest cclk sink arrives at
+  321 ps from the pin at SS, against 302 ps for the same tree on the block's
+  placement (trial T7) and release 1.1's target of 300 ps. Global route left
+  the root net on M5 and below, where T7's reached M6, and every sink is 15 to
+  20 ps later. Holding the tree's upper nets to M5 to M7 in the derivative's
+  variant is the proposed fix, not yet tried.
 - Sign-off has no figure for the derivative's goal `bench_fwd_peak_mbps`. The
   locked testbench prints it only in the run named `capacity`, whose blocks
   are clean, so the run with corrected blocks gives none. The goal stands in
@@ -332,11 +341,12 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 ## Continuous integration
 
-`.ci/run` runs twenty steps for the block and the derivative, at most 15
+`.ci/run` runs twenty-one steps for the block and the derivative, at most 15
 threads together except where the two global placements overlap. The two
 syntheses (`make synth` and `make synth VARIANT=n8`) run on one thread each
 while three function lanes run beside them: `make test` on 8 cores, `unit`
-followed by `make test-n8` (the derivative's lock, design and bench), and
+followed by `make test-n8` (the derivative's lock, design and bench) and
+`make capacity-carry`, and
 `model-check`, `xprop` and `latency`. Both floorplans then run side by side,
 and each variant continues in a lane of its own. The block's lane runs
 `power-sources` and `make global-place` at 12 threads, the thread count of
