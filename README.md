@@ -121,7 +121,7 @@ its sign-off and release runs ended `SIGNOFF PASS`.
   to the scan flops' select, so the shift models and the block SDC time the
   chains behind the gates. The models still leave out derates, the early
   clock-to-output and the driver's slew.
-- CI misses its 20 minutes with the derivative's lane: 1,323 s alone on the machine, set by the derivative's synthesis and global placement beside the block's (see Continuous integration). The block's steps alone took 753 s.
+- CI misses its 20 minutes with the derivative's lane: 1,267 s alone on the machine (commit dbad793), set by the derivative's synthesis and global placement beside the block's (see Continuous integration). The block's steps alone took 753 s.
 
 ## Derivative at 8 symbols a cycle
 
@@ -140,7 +140,7 @@ Figures are from commit e546c17 (see [derivative placement](runs/n8_placement.rs
 
 | figure | block (release 1.1) | derivative |
 |---|---|---|
-| cells at synthesis | 76,856 | 80,614 |
+| cells at synthesis (the flow's `synth_stat.txt`) | 76,856 | 80,614 |
 | core, width x height | 148.176 x 222.48 um | 150.768 x 226.80 um |
 | utilization at the floorplan | 54.3% | 53.9% |
 | cclk setup at placement, SS, ideal clocks | +27.0 ps | +21.0 ps |
@@ -366,30 +366,31 @@ checkout with an empty `build/`:
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes. A cold run of commit c9b8ba4, the first with the
-derivative's lane, in a fresh clone with an empty `HOME` and alone on the
-machine, passed all twenty steps in 1,323 s (22.1 minutes). The derivative's
-lane sets the length: its synthesis (375 s), floorplan (97 s) and global
-placement (679 s, beside the block's, which took 495 s against 309 s alone)
-come to 1,151 s before its early checks. The two global placements at 12
-threads each share 15 cores, so neither gains from running beside the other.
-The block alone, at commit cb597d6, passed its fourteen steps in 753 s, and
-beside a flow run (commit 7c0b477) in 1,402 s.
+CI aims at 20 minutes, and with the derivative's lane it misses them. A cold
+run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
+machine, passed all twenty-one steps in 1,267 s (21.1 minutes). The
+derivative's lane sets the length: its synthesis (439 s), floorplan (103 s),
+global placement (629 s, beside the block's, which took 489 s against 309 s
+alone) and early checks (96 s) add up to the whole run. The two global
+placements at 12 threads each share 15 cores, so neither gains from running
+beside the other. Commit c9b8ba4, whose block steps waited for the derivative's
+global placement, took 1,323 s. The block alone, at commit cb597d6, passed its
+fourteen steps in 753 s, and beside a flow run (commit 7c0b477) in 1,402 s.
 
-| step | c9b8ba4, both variants, alone (s) | cb597d6, block only, alone (s) | 7c0b477, block only, beside a flow run (s) |
+| step | dbad793, both variants, alone (s) | cb597d6, block only, alone (s) | 7c0b477, block only, beside a flow run (s) |
 |---|---|---|---|
-| `synth` (Yosys on one thread) | 358 | 279 | 496 |
-| `synth VARIANT=n8` | 375 | | |
-| `floorplan`, `floorplan VARIANT=n8` | 94, 97 | 69 | 126 |
-| `global-place` | 495 | 309 | 624 |
-| `global-place VARIANT=n8` | 679 | | |
-| `early`, beside `place` | 152 (4 cores) | 73 (8 cores) | 135 |
-| `early VARIANT=n8` | 149 (4 cores) | | |
-| `place` (resizing and detailed placement) | 141 | 84 | 139 |
-| `flow-check`, `slvt`, `utilization` | 25 | 14 | 17 |
-| `test`, beside synthesis | 288 | 245 | 384 |
-| `unit` and `test-n8`, beside synthesis | 203 + 35 | 158 | 335 |
-| whole run | 1,323 | 753 | 1,402 |
+| `synth` (Yosys on one thread) | 401 | 279 | 496 |
+| `synth VARIANT=n8` | 439 | | |
+| `floorplan`, `floorplan VARIANT=n8` | 102, 103 | 69 | 126 |
+| `global-place` | 489 | 309 | 624 |
+| `global-place VARIANT=n8` | 629 | | |
+| `early`, beside `place` | 125 (4 cores) | 73 (8 cores) | 135 |
+| `early VARIANT=n8` | 96 (8 cores) | | |
+| `place` (resizing and detailed placement) | 120 | 84 | 139 |
+| `flow-check`, `slvt`, `utilization` | 20 | 14 | 17 |
+| `test`, beside synthesis | 342 | 245 | 384 |
+| `unit`, then `test-n8` and `capacity-carry`, beside synthesis | 252 + 37 + 60 | 158 | 335 |
+| whole run | 1,267 | 753 | 1,402 |
 
 Synthesis, the floorplan and global placement run one after another and set
 the length. Synthesis runs on one thread, and global placement used 2 to 2.5 of
