@@ -136,7 +136,9 @@ sign-off configuration is `signoff/dendera_tap_n8.toml` on the locked
 `build/flow/results/asap7/dendera_tap/n8`. Its bench is the block's, with the
 run `capacity_corrected` in place of `capacity`.
 
-Figures are from commit e546c17 (see [derivative placement](runs/n8_placement.rst)):
+The flow figures come from the inputs of commit e546c17, which later commits
+leave unchanged, and the tree trial ran on the same placement (see
+[derivative placement](runs/n8_placement.rst)):
 
 | figure | block (release 1.1) | derivative |
 |---|---|---|
@@ -163,6 +165,10 @@ passed. Open:
   the root net on M5 and below, where T7's reached M6, and every sink is 15 to
   20 ps later. Holding the tree's upper nets to M5 to M7 in the derivative's
   variant is the proposed fix, not yet tried.
+- At 8 GB/s the record port is 98% busy, and the derivative drops reverse
+  frames that do not fit (43 of 401 in `capacity_corrected`, none at 4, where
+  forward blocks are dropped instead). The run accepts any count; a bound and
+  a run with `rec_ready` random at 8 GB/s are planned (design review, row 33).
 - Sign-off has no figure for the derivative's goal `bench_fwd_peak_mbps`. The
   locked testbench prints it only in the run named `capacity`, whose blocks
   are clean, so the run with corrected blocks gives none. The goal stands in
