@@ -4,6 +4,7 @@ module tap_rs_decoder_core #(
   parameter  int WORD_SYMBOLS  = 8,
   parameter  int CHIEN_SYMBOLS = 8,
   parameter  int SLOT_BITS     = 2,
+  parameter  int CLEAN_WAIT    = 0,
   localparam int WORD_BITS     = 8 * WORD_SYMBOLS,
   localparam int LANE_BITS     = WORD_SYMBOLS / 4 + 1,
   localparam int INDEX_BITS    = 8 - LANE_BITS
@@ -93,6 +94,7 @@ module tap_rs_decoder_core #(
   logic [3:0]            search_symbols;
   logic [SLOT_BITS-1:0]  search_slot;
 
+  logic [SLOTS-1:0]           clean_ready;
   logic [SLOTS-1:0]           slot_ready;
   logic [SLOTS-1:0][1:0]      slot_status;
   logic [SLOTS-1:0][3:0]      slot_symbols;
@@ -255,6 +257,44 @@ module tap_rs_decoder_core #(
     .result_tag      (search_slot)
   );
 
+  // A clean block is ready the cycle after its syndromes, or CLEAN_WAIT cycles later when that is set, so that
+  // it leaves at the latency of a block that needs correction and has the solver and the search to itself.
+  if (CLEAN_WAIT == 0) begin : g_clean_at_once
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign clean_ready[s] = syndrome_done && syndrome_zero && syndrome_slot == SLOT_BITS'(s);
+    end
+  end else begin : g_clean_wait
+    localparam int WAIT_BITS = $clog2(CLEAN_WAIT);
+    logic [SLOTS-1:0]     waiting;
+    logic [WAIT_BITS-1:0] wait_count [SLOTS];
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign clean_ready[s] = waiting[s] && wait_count[s] == '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= '0;
+      end else begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (syndrome_done && syndrome_zero && syndrome_slot == SLOT_BITS'(s))
+            waiting[s] <= 1'b1;
+          else if (clean_ready[s])
+            waiting[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (syndrome_done && syndrome_zero && syndrome_slot == SLOT_BITS'(s))
+          wait_count[s] <= WAIT_BITS'(CLEAN_WAIT - 1);
+        else if (waiting[s])
+          wait_count[s] <= wait_count[s] - 1'b1;
+      end
+    end
+  end
+
   // keep the verdict and error table of every slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -263,7 +303,7 @@ module tap_rs_decoder_core #(
       for (int s = 0; s < SLOTS; s++) begin
         if (open_block && write_slot == SLOT_BITS'(s))
           slot_ready[s] <= 1'b0;
-        if (syndrome_done && syndrome_zero && syndrome_slot == SLOT_BITS'(s))
+        if (clean_ready[s])
           slot_ready[s] <= 1'b1;
         if (search_done && search_slot == SLOT_BITS'(s))
           slot_ready[s] <= 1'b1;

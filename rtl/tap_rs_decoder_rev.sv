@@ -24,21 +24,25 @@ module tap_rs_decoder_rev (
 );
 
   logic        mem_write;
-  logic [0:0]  mem_write_slot;
+  logic [1:0]  mem_write_slot;
   logic [5:0]  mem_write_word;
   logic [31:0] mem_write_data;
   logic        mem_read;
-  logic [0:0]  mem_read_slot;
+  logic [1:0]  mem_read_slot;
   logic [5:0]  mem_read_word;
   logic [31:0] mem_read_data;
   logic [63:0] entry_data;
   logic        fetched;
   logic [31:0] upper_word;
 
+  // A clean block waits out the solver and the search of a corrected one (86 cycles), so every block leaves
+  // at one latency, at least the forward decoder's longest at any FWD_RS_SYMBOLS from 4 to 8, and a verdict
+  // never overtakes the forward copy that it answers.
   tap_rs_decoder_core #(
     .WORD_SYMBOLS  (4),
     .CHIEN_SYMBOLS (4),
-    .SLOT_BITS     (1)
+    .SLOT_BITS     (2),
+    .CLEAN_WAIT    (86)
   ) u_core (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -67,8 +71,8 @@ module tap_rs_decoder_rev (
     .sym_corrected     (sym_corrected)
   );
 
-  // two words an entry, written through the bit mask
-  tap_regfile_64x64 u_delay (
+  // two words an entry, four codeword slots, written through the bit mask
+  tap_regfile_128x64 u_delay (
     .clk   (clk),
     .we    (mem_write),
     .waddr ({mem_write_slot, mem_write_word[5:1]}),

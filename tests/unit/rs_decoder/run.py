@@ -226,7 +226,7 @@ def generate(config, seed):
     vectors.idle(600, ERRORS_LANE_RATE)
 
     # random gaps inside and between blocks
-    # Reverse words come at most one in two cycles here, since two slots do not cover full rate.
+    # Reverse words come at most one in two cycles here.
     choices = (2, 2, 3, 4, 6) if config.reverse else (0, 0, 0, 1, 2, 5)
     for _ in range(50):
         block = add_errors(rng, codeword_block(rng), rng.sample(range(0, 256), rng.randrange(13)))
@@ -309,6 +309,12 @@ def main():
             rate = re.search(rf"^section {ERRORS_FULL_RATE}: \d+ blocks, (\d+) dropped, ([\d.]+) cycles a block", output, re.M)
             if rate is None or int(rate.group(1)) or float(rate.group(2)) > 32.0:
                 problems.append("does not sustain one errored block in 32 cycles")
+        if output and config.reverse:
+            clean = re.search(rf"^section {SINGLE_CLEAN}: 1 block, 0 dropped, latency (\d+) cycles", output, re.M)
+            errored = re.search(rf"^section {SINGLE_ERRORED}: \d+ blocks, 0 dropped, [\d.]+ cycles a block, "
+                                rf"latency (\d+) to (\d+) cycles", output, re.M)
+            if clean is None or errored is None or not clean.group(1) == errored.group(1) == errored.group(2):
+                problems.append("a clean block does not leave at the latency of a corrected one")
         if output:
             rate = re.search(rf"^section {ERRORS_LANE_RATE}: \d+ blocks, (\d+) dropped", output, re.M)
             if rate is None or int(rate.group(1)):
