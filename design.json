@@ -88,7 +88,8 @@
       "+test=regs",
       "+test=alignment",
       "+test=reset_parity",
-      "+test=outage"
+      "+test=outage",
+      "+test=verdict_order"
     ]
   },
   "spec": "doc/spec.rst",

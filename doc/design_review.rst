@@ -43,11 +43,14 @@ fault.
        packet logged missing, or a late ACK makes a second record.
      - high
      - A newer attempt replaces the held copy without waiting for its NAK. Late
-       verdicts behind the pointer are stale. A clean reverse codeword is passed
-       on at zero syndromes. The specification states the shortest far-end
-       turnaround tolerated.
-     - Testbench run ``verdicts`` (shortest far-end turnaround, a retransmission
-       before its NAK, window-limited streaming).
+       verdicts behind the pointer are stale. Every reverse codeword leaves its
+       decoder at the latency of a corrected one, so a verdict never overtakes
+       its own copy. The specification states the shortest far-end turnaround
+       tolerated, 140 ns, from the longest verdict path and the shortest copy
+       path.
+     - Testbench runs ``verdicts`` (shortest far-end turnaround, a retransmission
+       before its NAK, window-limited streaming) and ``verdict_order`` (a copy
+       and its ACK at every position in their blocks, either FEC status).
    * - 3
      - After a lost ACK(P) the table is full (P to P+63), so the packet P+64 that
        proves the loss is dropped and later logged missing. A lost NAK drops the
@@ -239,7 +242,7 @@ test or run that covers it.
      - high
      - A lane whose buffer runs high drops only blocks with an odd count, so both
        forward lanes drop the same blocks. A full buffer still drops any block.
-       At 1.25 GHz a lane still overfills its buffer inside every block, which
+       At 1.25 GHz a lane still overfills its buffer inside most blocks, which
        the specification states as a limit of the crossing.
      - Lane receiver unit test (an odd block dropped and an even one kept on a
        busy buffer). The ``capacity`` run drives the lanes at 1 GHz, below that

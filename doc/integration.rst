@@ -75,10 +75,11 @@ in the chip's constraints.
 
 Every domain has its own active-low reset, which you can assert and release at
 any time and in any order. Assertion acts at once and release is synchronized
-inside the block. A lane clock must keep running while its reset is asserted,
-and a lane whose clock stops is held in reset inside the block until the clock
-returns. The configuration is restored by the block itself after any reset, so
-the chip's software needs to write it again only after a pclk reset.
+inside the block. A lane clock must keep running while its reset is asserted.
+A lane clock that stops resets nothing. The lane keeps its lock and resumes
+when the clock returns, and only a reset asserted while the clock is stopped
+waits for it. The configuration is restored by the block itself after any
+reset, so the chip's software needs to write it again only after a pclk reset.
 
 
 Hand-off views

@@ -259,9 +259,11 @@ uncorrectable block is dropped.
 
 Forward records leave in sequence order, from the release pointer on. Reverse
 records leave in the order their frames arrived. The two directions interleave
-only at record boundaries. When both have a record ready at a boundary, the
-direction that did not send the previous record goes first. A discarded record
-counts as sent, and after a cclk reset the reverse direction goes first.
+only at record boundaries. A reverse record is ready once its first word is in
+the output queue of the reverse record buffer. When both have a record ready at
+a boundary, the direction that did not send the previous record goes first. A
+discarded record counts as sent, and after a cclk reset the reverse direction
+goes first.
 
 
 Register port
@@ -288,7 +290,8 @@ returns 0, and a write to it, or to a read-only register, completes without
 effect. A counter read is answered within 12 pclk cycles while cclk runs, or
 within 16 when it starts in the first pclk cycle after a pclk reset or after
 ``cclk_rst_n`` rises, because the links to cclk must come up again first. Every other access is answered in the
-second cycle of its request.
+second cycle of its request, or in the third when it starts in the first pclk cycle after
+``pclk_rst_n`` rises.
 
 Register map
 ------------
@@ -504,8 +507,10 @@ Registers
      - The register returns to its reset value, and cclk and every lane receive
        the reset values once their links are up again. The counters keep their
        counts.
-   * - An access in the first pclk cycle after pclk leaves reset.
-     - It is served normally.
+   * - An access that starts in the first pclk cycle after ``pclk_rst_n``
+       rises.
+     - It is answered in the third cycle of its request, or within 16 cycles
+       for a counter read. Later accesses are served normally.
    * - A counter read just after cclk leaves reset.
      - It can return 0 up to four pclk cycles after ``cclk_rst_n`` rises, and
        then returns the count since the reset ended.
@@ -552,7 +557,9 @@ Release path
    * - Both directions have a record ready at a record boundary.
      - The direction that did not send the previous record goes first, counting
        a discarded record as sent. At the first such boundary after a cclk reset
-       the reverse record goes first.
+       the reverse record goes first. Because reads of the reverse record buffer
+       wait for its writes, a one-beat forward record can be followed by another
+       forward record while reverse frames wait in the buffer.
    * - ``rec_ready`` is low during a release.
      - The beat holds at the port and the skid register takes the next one. The
        output FIFO fills, the credits run out and the release stops between two

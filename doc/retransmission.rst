@@ -30,23 +30,32 @@ still never logs one packet under another packet's number, but it can log a numb
    * - verdicts
      - one verdict for every copy, in the order of the copies
    * - far-end turnaround
-     - at least 30 ns from the end of the reverse block that carries a verdict passing the tap to
+     - at least 140 ns from the end of the reverse block that carries a verdict passing the tap to
        the far end's reply passing the tap
    * - release timeout
      - ``TIMEOUT`` must be longer than the far end's longest time from a copy to its retransmission or final verdict
 
 The far end can act on a verdict only once it has received and decoded the whole reverse block
-that carries it, so the turnaround is counted from the end of that block. Its bound follows from
-the tap's own latencies. A verdict reaches the tracker about 74 ns after the end of its reverse
-block passes the tap, and a copy about 52 ns after the end of its forward block. A reply that
-passes the tap less than 22 ns after the verdict's block can therefore reach the tracker first.
-The remaining 8 ns are margin for the spread of both latencies and the tracker's cycle. With a
+that carries it, so the turnaround is counted from the end of that block. It ends when the forward
+block that carries the reply's header has passed the tap, because a reply can span blocks and the
+overrun force is raised at its header. Its bound follows from
+the tap's own latencies (see Decode latency). A verdict reaches the tracker at most 154 ns after
+the end of its reverse block passes the tap, in the block's last payload word, whether the block
+needs correction or not. A copy in the first payload word of a clean forward block reaches it
+20 ns after the end of its block, which is the shortest copy path. A reply that passes the tap
+less than 134 ns after the verdict's block can therefore reach the tracker first. The remaining
+6 ns are margin for the spread of both latencies and the tracker's cycle. With a
 shorter turnaround the rules below stay correct, but the released packet can carry ``inferred``
 instead of being a plain packet record, and a burst of such replies can fill the pending
 queue (see Overrun and the pending queue).
 
-A copy always reaches the tracker before its own verdict, because the receiver answers only after
-the whole copy has passed the tap and the verdict path is the longer one.
+A copy reaches the tracker before its own verdict, because the receiver answers only after the
+whole copy has passed the tap and every reverse block leaves its decoder at the latency of one
+that needs correction, which is never shorter than the forward decoder's. The exception is a copy whose
+forward lane clocks stop just after its block, which then waits in the lane receivers until the
+clocks return (see Reset handshake). If its ACK arrives first, the number is released as a missing
+record. A reverse lane clock that stops just after the block that carries an ACK holds the ACK in
+the same way, and the number can then be released with ``inferred``.
 
 Distance and entry states
 -------------------------
@@ -148,8 +157,8 @@ A verdict ``(s, a)`` in the window is applied to its entry as follows.
      - slot freed, then ACKED_MISSING or NAKED
      - ignored, ``STALE``
    * - NAKED
-     - ignored
-     - ignored
+     - ignored, ``STALE``
+     - ignored, ``STALE``
      - ACKED_MISSING or NAKED
      - ignored, ``STALE``
    * - DELIVERED, ACKED_MISSING
@@ -309,7 +318,7 @@ on any error and on a model that does not finish in 5 minutes.
 ``formal/messages.m`` models the far-end sender, the line, the receiver's verdicts and the
 tracker's rules as atomic steps. The tap may lose any copy or verdict, or see only the header of a
 copy, which raises the force count as a cut packet does. The far end may act on one verdict before
-the tap reads it (a turnaround under 22 ns), the record port may stall, and the tap may be reset. A
+the tap reads it (a turnaround under 134 ns), the record port may stall, and the tap may be reset. A
 checker follows every packet by its true number and checks that each number is released once, in
 order, as the copy the far end accepted or as inferred or missing only after the far end has
 settled it, that no copy is taken for another number's, that an accepted copy is never discarded,

@@ -132,6 +132,9 @@ Bits    Reverse header field
 31:28   type (0 idle, 1 ACK, 2 NAK, 3 data frame)
 ======  =====================================================
 
+A reverse header is good when its CRC matches, its type is 0 to 3, its length
+is at most 58, or 0 for an ACK or NAK, and its reserved bits are 0.
+
 A verdict (ACK or NAK) is a header of length 0 that names one forward copy by
 its sequence number and attempt. Frames of type 0 are idle and are not logged,
 and every frame of type 1 to 3 is logged. A verdict is passed to the retransmission tracker only when its
@@ -236,15 +239,16 @@ writes even blocks as usual. Both forward lanes come from one source and run
 ahead together, so they drop the same blocks and deskew still finds pairs. A
 threshold of 6 drops no block while the read side keeps up. If the buffer fills
 in the middle of a block, the rest of that block is dropped, whatever its count.
-Every dropped block is counted once. Nothing is written, and no
-drop is counted, while the buffer's write side is down. The buffer also carries
+Every dropped block is counted once by each unit that drops it, so a forward
+block that both lanes drop counts twice. Nothing is written, and no drop is
+counted, while the buffer's write side is down. The buffer also carries
 the lane's block drops and lock losses into cclk as toggles for the counters.
 
 The crossing limits the lane rate. The 8 entries, less the synchronizer lag,
 leave room for only a few words of growth inside a block, so a lane must write
 fewer words than cclk reads (1.125 G words a second). A lane that runs slightly
 ahead of cclk loses its odd blocks. A lane far ahead, at 1.25 G words a second
-for example, overfills the buffer inside every block, and no block passes. The
+for example, overfills the buffer inside most blocks, and few blocks pass. The
 specified lanes run at less than half the core's word rate, and the forward
 path's capacity is measured with both forward lanes at 1 GHz (8 GB/s), below
 the limit of the crossing.
@@ -263,7 +267,9 @@ depth. Between blocks these rules apply:
 * Of two head markers with different counts, the older one (by distance modulo
   256) is discarded.
 * A head marker whose partner has not arrived when its FIFO is full is
-  discarded, so a partner 17 or more words late is never paired.
+  discarded. A partner up to 18 words late is therefore always paired, one 19
+  or 20 words late only at some lane phases, and one 21 or more words late
+  never.
 * A marker that reaches the head while a block is being emitted cuts that block
   short.
 
@@ -306,9 +312,15 @@ restarts its slot. The constant-multiplier XOR trees in the syndrome and Chien
 units are registered after at most six XOR levels.
 
 The reverse decoder is the same core at 4 symbols a cycle over 64-word blocks.
-A reverse codeword whose syndromes are all zero is passed on as soon as they are
-known, unless an older block is still being decoded, which keeps verdict latency
-short.
+Every reverse codeword leaves at the latency of one that needs correction. A
+codeword whose syndromes are all zero waits 86 cycles after they are known, as
+long as RiBM and the Chien search take, before its slot is read. Its first word
+then leaves 93 cycles after its last word came in, as a corrected one's does.
+The forward decoder's corrected blocks leave 93, 81, 72, 66 and 61 cycles after
+their last word at N = 4 to 8, and its clean blocks after 7, so the reverse
+decoder never passes a block on sooner after its end than the forward decoder
+does. This keeps a verdict behind the copy that it answers (see Link
+assumptions).
 
 Parsing
 -------
@@ -456,8 +468,9 @@ needs no ready, because the release engine holds one credit for each entry,
 spends one for each beat, missing records included, and gets it back one cycle
 after the beat leaves the FIFO. Reverse beats come from the reverse record
 buffer with valid and ready. At a record boundary, when both directions have a
-record waiting, the direction that did not send the previous record goes first,
-and a record is always sent whole.
+record ready, the direction that did not send the previous record goes first,
+and a record is always sent whole. A reverse frame is ready once its first word
+is in the two-entry queue of the reverse record buffer.
 
 The port is a two-entry skid buffer, made of the port register that drives
 ``rec_data`` and one skid register. A beat moves into it whenever the skid
@@ -509,17 +522,17 @@ The block contains 13 SRAM macros, each behind a wrapper of the project's own.
      - 1R1W, cclk
      - 281
    * - Reverse FEC delay
-     - ``fakeregfile_64x64``
+     - ``fakeregfile_128x64``
      - 1
-     - 8.36 x 28.0
+     - 8.36 x 33.6
      - 1R1W, cclk
-     - 234
+     - 281
    * - Total
      -
      - 13
      -
      -
-     - 6,660
+     - 6,707
 
 The kit provides only typical views of these macros. Every figure in this
 specification that rests on them (read times, hold requirements, macro power)
@@ -588,13 +601,17 @@ FEC delay memories
 
 Each delay memory is divided into codeword slots. The forward memory (128
 entries of one 64-bit word) holds four slots of 32 words, and the reverse memory
-(64 entries of two 32-bit words) two slots of 64 words. A codeword takes a slot
+(128 entries of two 32-bit words) four slots of 64 words. A codeword takes a slot
 at its first word and frees it when its last word has been read back, and a
 block that finds every slot taken is dropped whole and counted. At the lane rate
 a forward block arrives every 74.25 cycles and a reverse block every 292.5
 cycles, so a codeword can stay about 297 cycles in the forward memory and 585
 cycles in the reverse memory before a block is dropped. These are the latency
-budgets of the two decoders.
+budgets of the two decoders. The reverse memory's four slots also carry the
+reverse path's capacity of one 32-bit word a core cycle (4 bytes a cycle,
+4.5 GB/s), clean or corrected. At that rate a block arrives every 64 cycles and
+holds its slot for about 64 + 93 + 60 = 217 cycles, under the 256 that four
+slots give.
 
 With the decode latencies that the decoder unit test measures (see
 Verification and sign-off), a forward codeword at N = 4 stays about
@@ -742,14 +759,17 @@ are separate from the pointers and toggles, so the exit never depends on how
 many transfers went before the reset.
 
 A lane clock that stops resets nothing. The read side reads the words already
-written, waits, and resumes when the clock returns. If the read side is reset
-while the lane clock is stopped, its handshake cannot complete and it stays in
-reset until the clock returns. In the same way a configuration link to a stopped
-lane stays down after a pclk reset, while the register port keeps working. The
-lane's ``STATUS`` bit reads 1 meanwhile, and the lane receives the value in
-``LANE_CFG`` once its clock returns. No clock detector is needed. How soon a
-re-sent value arrives is given in *Dendera-TAP interface*, section Configuration
-delivery.
+written, waits, and resumes when the clock returns. Note that the lane receiver
+writes a block into its elastic buffer only three lane clock edges after the
+block's last word is sampled at the pins, or four at bit offset 0. If the clock
+stops sooner, the end of the block waits in the receiver until the clock
+returns. If the read side is reset while the lane clock is stopped, its
+handshake cannot complete and it stays in reset until the clock returns. In the
+same way a configuration link to a stopped lane stays down after a pclk reset,
+while the register port keeps working. The lane's ``STATUS`` bit reads 1
+meanwhile, and the lane receives the value in ``LANE_CFG`` once its clock
+returns. No clock detector is needed. How soon a re-sent value arrives is given
+in *Dendera-TAP interface*, section Configuration delivery.
 
 Modes
 -----
@@ -1153,9 +1173,30 @@ Decode latency
 --------------
 
 The time from the end of a block on the line to the tracker sets the shortest
-far-end turnaround, and its estimates are given under Link assumptions. They are
-not limits. The testbench's expected results hold for any latency from 20 to
-160 ns forward and from 10 to 200 ns reverse.
+far-end turnaround (see Link assumptions). The table gives it at the rated
+clocks, from the lane edge that samples the block's last word to the tracker's
+input register, as a probe on the tracker's inputs read it in testbench run
+``verdict_order``. These figures are not limits.
+
+============================================  ===============  ===============
+Path                                          First payload    Last payload
+                                              word             word
+============================================  ===============  ===============
+copy, clean forward block                     20 ns            46 ns
+copy, clean, behind a corrected one, N = 4    57 ns            83 ns
+copy, clean, behind a corrected one, N = 8    29 ns            54 ns
+copy, corrected forward block, N = 4          97 ns            122 ns
+copy, corrected forward block, N = 8          68 ns            94 ns
+verdict, clean or corrected reverse block     102 ns           154 ns
+============================================  ===============  ===============
+
+A reverse block leaves the decoder at one latency whatever its FEC status. At
+the rated ``rck`` a reverse block has left about 157 cycles after its end, and
+the next one ends 292.5 cycles later, so no verdict waits behind an older block.
+In ``verdict_order`` a verdict reached the tracker at least 51.6 ns after its
+own copy at N = 4 and 80.0 ns at N = 8. The testbench's expected results hold
+for any latency from 20 to 160 ns forward and from 10 to 200 ns reverse, as long
+as no verdict overtakes its own copy.
 
 Ports
 -----

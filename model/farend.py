@@ -6,7 +6,7 @@ import random
 from . import line
 
 # shortest far-end turnaround, from a verdict's reverse block passing the tap to the reply passing it, ps
-SHORTEST_TURNAROUND = 30_000
+SHORTEST_TURNAROUND = 140_000
 
 WINDOW = 64
 

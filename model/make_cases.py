@@ -64,6 +64,67 @@ def burst_errors(words, width, seed, count=14):
     return flips
 
 
+BLOCK_BITS = 2048
+
+
+def symbols_in_error(flips, width):
+    """Return {block: code bytes in error} that line bit flips leave after the descrambler."""
+    bits = set()
+    for block, positions in flips.items():
+        for word, bit in positions:
+            start = BLOCK_BITS * block + width * word + bit
+            bits ^= {start, start + 39, start + 58}
+    hit = {}
+    for position in bits:
+        block, offset = divmod(position, BLOCK_BITS)
+        # byte 0 is the fill byte outside the code
+        if offset >= 8:
+            hit.setdefault(block, set()).add(offset // 8)
+    return hit
+
+
+def symbol_errors(seed, targets, width, spill=False):
+    """Return line bit flips that give each block of targets exactly its number of symbol errors.
+
+    One line bit becomes three bits after the descrambler, so a block gets a single symbol error only from a flip
+    at the end of the block before it. With spill set, such flips may put one error into the next block when that
+    block is a target too; otherwise every error stays inside its own block."""
+    rng = random.Random(seed)
+    words = BLOCK_BITS // width
+    limit = BLOCK_BITS - 58
+    flips = {}
+    for block in sorted(targets):
+        wanted = targets[block]
+        before = {block - 1: flips[block - 1]} if block - 1 in flips else {}
+        carried = len(symbols_in_error(before, width).get(block, ()))
+        if carried == wanted:
+            continue
+        for _ in range(200000):
+            trial = [(rng.randrange(words), rng.randrange(width)) for _ in range(rng.randint(1, 3))]
+            inside = all(word * width + bit < limit for word, bit in trial)
+            if not inside and not (spill and block + 1 in targets):
+                continue
+            hit = symbols_in_error({**before, block: trial}, width)
+            if len(hit.get(block, ())) != wanted:
+                continue
+            following = len(hit.get(block + 1, ()))
+            if following and (block + 1 not in targets or following > targets[block + 1] or following > 2):
+                continue
+            flips[block] = trial
+            break
+        else:
+            raise SystemExit("no line errors give block %d %d symbol errors" % (block, wanted))
+    return flips
+
+
+def check_symbol_errors(built, wanted_forward, wanted_reverse):
+    """Decode both directions as the model does and check the symbol errors of every block."""
+    for lines, clean, word_bytes, wanted in ((built.forward_line, built.forward_clean, 8, wanted_forward),
+                                              (built.reverse_line, built.reverse_clean, 4, wanted_reverse)):
+        for block, (_, symbols, _) in enumerate(tap.decode_direction(lines, word_bytes, clean)):
+            assert symbols == wanted.get(block, 0), (block, symbols, wanted.get(block, 0))
+
+
 def reverse_fill(seed, low=0, high=58, start=0):
     rng = random.Random(seed)
     return lambda time: rng.randint(low, high) if time >= start else None
@@ -171,6 +232,57 @@ def case_capacity_corrected():
         flips = [len(f) for f in s.forward_errors.values()]
         print("case capacity_corrected: line errors in %d of blocks %d to %d (%.1f%%), %d with one bit, %d with two"
               % (len(flips), first, last, 100.0 * len(flips) / (last - first + 1), flips.count(1), flips.count(2)))
+
+    s.adjust = adjust
+    s.verify = verify
+    return s
+
+
+def case_rev_capacity():
+    s = base_scenario("rev_capacity", 191, 12)
+    s.notes = ("reverse lane at 1 GHz (4 GB/s), forward lanes at 500 MHz without packets; from 1.2 us every reverse "
+               "block carries data frames of 28 and 29 payload words and 1 to 7 symbol errors, so every block is "
+               "corrected; REV_BLOCKS, REV_CORRECTED and BLOCK_DROPS cleared at 1 us; no block may be dropped")
+    # Keep the reverse lane below one word a core cycle, so that its elastic buffer passes every block.
+    s.lane_periods = [2000, 2000, 1000]
+    s.may_start = lambda time, n: False
+    probe = farend.Line(s)
+
+    # Clear the block counters at 1 us, so that their end reads count the blocks taken and dropped since
+    window = 1000 * NS
+    write_register(s, window, 0x18, clear_bits(["REV_BLOCKS", "REV_CORRECTED", "BLOCK_DROPS"]))
+
+    # Fill the blocks between 200 ns after the clear and 300 ns before the end with two frames each
+    # The blocks at both ends of the window stay clean, as in capacity_corrected.
+    period = s.lane_periods[2]
+    row = [b for b in range(probe.reverse_blocks)
+           if probe.reverse_start(b) >= window + 200 * NS and probe.reverse_end(b) + 300 * NS <= s.end_time]
+
+    def reverse_frame(time):
+        block, position = divmod((time - s.first_edges[2]) // period, 65)
+        if block not in row:
+            return None
+        return {2: 28, 31: 29}.get(position)
+
+    s.reverse_frame = reverse_frame
+    # Give the last block at least two errors, since a single one needs a flip that reaches the block after it
+    targets = {block: 1 + number % 7 for number, block in enumerate(row)}
+    targets[row[-1]] = max(targets[row[-1]], 2)
+    s.reverse_errors = symbol_errors(192, targets, 32, spill=True)
+
+    def adjust(built, forward, reverse, counters):
+        # The reverse record buffer cannot log frames at this rate, so frames that do not fit are dropped
+        for item in reverse:
+            item.kind = 3
+        widen(counters, ["REV_FRAMES_DROPPED"])
+        return forward, reverse, counters
+
+    def verify(built, outcomes):
+        check_symbol_errors(built, {}, targets)
+        frames = [f for f in built.frames if f.start[0] in row]
+        assert len(frames) == 2 * len(row) and all(len(f.words) in (29, 30) for f in frames)
+        print("case rev_capacity: reverse blocks %d to %d (%d in a row) each carry two frames and 1 to 7 symbol "
+              "errors, %.1f MB/s offered" % (row[0], row[-1], len(row), 65 * 4 * 1000.0 / (65 * period / NS)))
 
     s.adjust = adjust
     s.verify = verify
@@ -329,6 +441,85 @@ def case_verdicts():
 
     s.choose_errors = choose_errors
     s.allowed = allowed
+    return s
+
+
+def case_verdict_order():
+    s = base_scenario("verdict_order", 181, 20)
+    s.notes = ("one empty packet in each of 260 forward blocks, ACKed in the first reverse word after the edge that "
+               "samples the block's last word. 1: 130 corrected blocks with the header in W[29], every ACK in a clean "
+               "reverse block, one block end at each 2 ns phase of the reverse block. 2: 130 blocks, clean or "
+               "corrected after a clean or a corrected block, headers in W[1], W[15] and W[29], reverse blocks clean "
+               "and corrected two by two. 2 to 7 symbol errors in each corrected block, TIMEOUT 0, rec_ready high")
+    # Put each reverse word on the pins 0.1 ns after an edge of fck1, the later forward lane, and answer in the first
+    # reverse word after the edge that samples the block's last word. The bench drives a word 0.3 ns after its edge.
+    s.first_edges = [1000, 1370, 1170]
+    s.receiver_delay = s.lane_periods[1] - 200
+    probe = farend.Line(s)
+    write_register(s, 300 * NS, 0x08, 0)
+
+    # Plan one copy for each forward block
+    sweep = 130
+    mixed = [(tap.STATUS_CLEAN, 29), (tap.STATUS_CLEAN, 1), (tap.STATUS_CORRECTED, 1),
+             (tap.STATUS_CORRECTED, 15), (tap.STATUS_CLEAN, 15), (tap.STATUS_CORRECTED, 29)]
+    first = min(b for b in range(probe.forward_blocks) if probe.forward_start(b) >= 1500 * NS)
+    plan = []
+    for number in range(2 * sweep):
+        status, word = (tap.STATUS_CORRECTED, 29) if number < sweep else mixed[(number - sweep) % len(mixed)]
+        plan.append((first + number, word, status))
+    starts = [probe.forward_time(block, word) for block, word, _ in plan]
+
+    s.may_start = lambda time, n: n < len(plan) and time >= starts[n]
+    s.packet_length = lambda n: 0 if n < len(plan) else None
+    found = {}
+
+    # Give the reverse blocks of the sweep no errors and the rest a clean and corrected pattern
+    def choose_errors(built):
+        acks = {frame.n: frame for frame in built.frames if frame.frame_type == line.FRAME_ACK}
+        swept = set(acks[n].start[0] for n in range(sweep))
+        reverse = sorted(set(acks[n].start[0] for n in range(len(plan))))
+        corrected = [block for block in reverse if block not in swept and block % 4 >= 2]
+        forward = {block: 2 + number % 6 for number, (block, _, status) in enumerate(plan)
+                   if status == tap.STATUS_CORRECTED}
+        found["reverse"] = {block: 2 + position % 6 for position, block in enumerate(corrected)}
+        found["forward"] = forward
+        found["acks"] = acks
+        s.forward_errors = symbol_errors(182, forward, 64)
+        s.reverse_errors = symbol_errors(183, found["reverse"], 32)
+
+    def verify(built, outcomes):
+        check_symbol_errors(built, found["forward"], found["reverse"])
+
+        # Check that every copy leaves as a plain packet record and nothing is stale
+        for outcome in outcomes:
+            assert outcome.counters.high["STALE"] == 0, "a copy or verdict reads as stale"
+            released = {index: (kind, inferred) for _, index, kind, _, inferred in outcome.releases}
+            for number in range(len(plan)):
+                assert released.get(number) == ("data", False), (number, released.get(number))
+
+        # Report the placements of each combination
+        table = {}
+        for number, (block, word, status) in enumerate(plan):
+            copy = next(c for c in built.copies if c.n == number)
+            assert copy.start == (block, word), (number, copy.start, block, word)
+            ack = found["acks"][number]
+            reverse_block, index = ack.start
+            gap = built.reverse_end(reverse_block) - built.forward_end(block)
+            key = (number < sweep, status, word, int(reverse_block in found["reverse"]))
+            table.setdefault(key, []).append((index, gap))
+        swept = set(index for index, _ in table[(True, tap.STATUS_CORRECTED, 29, 0)])
+        assert swept == set(range(1, 60)), "the sweep misses verdict words %s" % sorted(set(range(1, 60)) - swept)
+        for (part, status, word, reverse), placements in sorted(table.items(), reverse=True):
+            indices = [index for index, _ in placements]
+            gaps = [gap for _, gap in placements]
+            print("case verdict_order: %s forward %s, header W[%d], reverse %s: %d copies, ACK in R[%d] to R[%d] "
+                  "(%d words), reverse block ends %.1f to %.1f ns after the forward block"
+                  % ("sweep" if part else "mixed", ("clean", "corrected")[status], word,
+                     ("clean", "corrected")[reverse], len(placements), min(indices), max(indices),
+                     len(set(indices)), min(gaps) / NS, max(gaps) / NS))
+
+    s.choose_errors = choose_errors
+    s.verify = verify
     return s
 
 
@@ -590,7 +781,7 @@ def case_outage():
         Phase(4000 * NS, 4400 * NS, lambda n: 29, limit=1),
         Phase(4400 * NS, 4900 * NS, mixed_lengths(143, 100000, 0, 1), limit=63),
         Phase(4900 * NS, 7000 * NS, mixed_lengths(144, 100000, 0, 3), pace=150 * NS, limit=8),
-        Phase(7600 * NS, 9000 * NS, lambda n: 0, limit=180, **fast),
+        Phase(7500 * NS, 9000 * NS, lambda n: 0, limit=180, **fast),
         Phase(11000 * NS, 12500 * NS, mixed_lengths(145, 100000, 0, 5), pace=300 * NS),
         Phase(13000 * NS, 18000 * NS, lambda n: 29, limit=64, naked=[0], retransmit_delay=4500 * NS),
         Phase(18000 * NS, 21000 * NS, lambda n: 0, limit=29, **fast),
@@ -729,7 +920,8 @@ def case_alignment():
 
 
 CASES = [case_workload, case_capacity, case_capacity_corrected, case_skew, case_fec_errors, case_verdicts,
-         case_backpressure, case_resets, case_regs, case_alignment, case_reset_parity, case_outage]
+         case_backpressure, case_resets, case_regs, case_alignment, case_reset_parity, case_outage, case_verdict_order,
+         case_rev_capacity]
 
 
 # file output

@@ -696,8 +696,16 @@ def predict(built, variant, forward_results, reverse_results, warnings, edges=(f
                            (reverse_results[block], after_gap)))
     for item in forward.items:
         events.append((item["time"], 2, "copy", item))
+
+    # Hold each verdict until its own copy has arrived. The far end answers only after the whole copy has passed the
+    # tap, so a variant that pairs a slow forward path with a fast reverse one must not let the verdict overtake it.
+    copy_times = {(item["origin"].n, item["origin"].attempt): item["time"] for item in forward.items}
     for item in reverse.items:
-        events.append((item["time"], 2, "frame", item))
+        origin = item["origin"]
+        time = item["time"]
+        if origin.frame_type in (line.FRAME_ACK, line.FRAME_NAK):
+            time = max(time, copy_times.get((origin.n, origin.attempt), time))
+        events.append((time, 2, "frame", item))
     for time in forward.header_errors:
         events.append((time, 1, "header_error", None))
     for time, item in forward.cuts:
