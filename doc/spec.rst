@@ -813,13 +813,22 @@ eight placement sites (0.432 um), and the height is 1.5 times the width, rounded
 to a multiple of eight rows (2.16 um). The rounding leaves the core at 53.8%.
 The cell area is what remains of that share of the core after the macros.
 
+The die was fixed at RTL freeze at 152.496 x 226.80 um, the outline of clean
+build C. The reverse decoder's four slots later brought the cells to
+11,511 um2 and the macros to 6,707 um2, 55.3% of that build's core of
+148.176 x 222.48 um, so the margin between core and die is four rows (1.08 um)
+instead of eight, and the core is 150.336 x 224.64 um in the same die. The cells
+and macros fill 54.0% of it at the floorplan. The core's edges then lie off the
+M4 track grid, onto which ``place_macro`` moves every macro up, so the north
+bank row is taken down onto the grid (24 nm) to stay inside the core.
+
 The core is divided into bands that follow the data flow from west to east.
 
 * The west band, 25 um wide, holds the three lane receivers beside their pins
   (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides of
   each elastic buffer and its synchronizers, so that the Gray buses stay short.
   Deskew sits east of the forward receivers.
-* The centre, about 74 um wide, holds the forward decoder in the north and
+* The centre, about 76 um wide, holds the forward decoder in the north and
   middle, with its delay memory at 60% of the core height, and the reverse
   decoder, its delay memory (at 20% of the height) and the frame parser in the
   south. Both delay memories face east, toward their correction stages.
@@ -829,7 +838,7 @@ The core is divided into bands that follow the data flow from west to east.
   is its mirror image (MY, pins east). Each column is split two and two around a
   gap at mid-height. The banks of a pair stand 0.54 um apart, so that the router
   has room beside each bank's lowest output pin, and the four banks leave a gap
-  of 53.40 um. The gap in the east column holds the output stage, the record port and
+  of 55.54 um. The gap in the east column holds the output stage, the record port and
   ``cclk``. The gap in the west column holds the sequence table, with the
   tracker beside it. The bank mux, the write data and the address fan-out lie in
   the channel.
@@ -842,19 +851,19 @@ The core is divided into bands that follow the data flow from west to east.
 =====  ====  ==============================================  =====================  =======
 Edge   Pins  Ports                                           Span                   Pitch
 =====  ====  ==============================================  =====================  =======
-West   102   three lanes, each a clock, 32 data bits and a   each lane in its       1.9 um
+West   102   three lanes, each a clock, 32 data bits and a   each lane in its       2.0 um
              reset, ``fwd0`` north, ``fwd1`` middle,         third of the edge,
-             ``rev`` south                                   66.2 um
-East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 51.4 um       0.6 um
-North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 72.3 um   0.94 um
-South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 72.3 um   2.1 um
+             ``rev`` south                                   66.9 um
+East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 53.5 um       0.64 um
+North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 74.9 um   0.97 um
+South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 74.9 um   2.1 um
              16 scan inputs, 16 scan outputs
 =====  ====  ==============================================  =====================  =======
 
 The span keeps 4 um clear at each end of a lane's third and 1 um at each end of
 the east gap, and the centre band's span runs from 25 um to 2 um short of the
 west bank column. The west and east pins are on M4 and the north and south pins
-on M5. The tightest edge is the east gap, which still leaves about 12 M4 tracks
+on M5. The tightest edge is the east gap, which still leaves about 13 M4 tracks
 between neighbouring pins.
 
 

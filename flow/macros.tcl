@@ -49,8 +49,12 @@ set west [expr {$east - $channel - $bank_width}]
 # Stack the banks of a pair two rows apart
 # The lowest output pin lies 48 nm above a bank's edge, and abutted banks left the router four M4 spacing markers
 # there, between that pin's wire and the bank below.
+# place_macro moves a macro up onto the M4 track grid, which counts from the die's origin. With a core edge off that
+# grid the north banks would stand over the core's top edge, so their row is taken down onto the grid first.
 set stack_gap 0.54
-set rows [list [expr {$top - $bank_height}] [expr {$top - 2 * $bank_height - $stack_gap}] \
+set track [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($micron)}]
+set north [expr {floor(($top - $bank_height) / $track + 1e-6) * $track}]
+set rows [list $north [expr {$north - $bank_height - $stack_gap}] \
     [expr {$bottom + $bank_height + $stack_gap}] $bottom]
 set gap [expr {[lindex $rows 1] - [lindex $rows 2] - $bank_height}]
 if {$gap < 10.0} {
