@@ -1342,7 +1342,7 @@ scan flops swapped in, at 54% and 3:2 with the long edges west and east. It is
 fixed in ``flow/config.mk`` for the variant.
 
 ==================================  ====================  ====================
-Quantity                            Block                 Derivative
+Quantity                            Block, release 1.1    Derivative
 ==================================  ====================  ====================
 Standard cell area at floorplan     11,240 um2            11,775 um2
 Macros                              6,660 um2             6,660 um2
@@ -1350,6 +1350,11 @@ Core, width x height                148.176 x 222.48 um   150.768 x 226.80 um
 Utilization at the floorplan        54.3%                 53.9%
 Die, with a 2.16 um margin          152.496 x 226.80 um   155.088 x 231.12 um
 ==================================  ====================  ====================
+
+The table gives the derivative's sizing against release 1.1. The reverse
+decoder's four slots later grew both. The block's core is now 150.336 x
+224.64 um in its unchanged die (see Floorplan), and the derivative's cells
+(12,010 um2) and macros (6,707 um2) fill 54.7% of its unchanged core.
 
 The floorplan scripts find every macro and pin by query and place them from the
 core's edges, so the derivative keeps the block's bands and only their sizes

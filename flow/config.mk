@@ -92,6 +92,14 @@ export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 export ECO_HOLD_FLOOR = 3
 
+# The routed block's drop analysis runs in the ECO stage's final report. The cclk tree's script fixes the clock mux
+# beside its pin without turning it to its row, and the ECO stage turns it (flow/eco.tcl), so the report before that
+# stage leaves the analysis out rather than stop on the mux's unconnected supply pin.
+ifeq ($(filter eco n8_eco,$(FLOW_VARIANT)),)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+endif
+
 # Derivative: the same RTL with the forward decoder at 8 symbols a cycle (FWD_RS_SYMBOLS = 8), as flow variant n8
 # in its own results folder. Its outline is the core that 54% gave at its first synthesis (80,614 cells, 11,775 um2
 # with scan flops, and 6,660 um2 of macros): 150.768 x 226.8 um, a die of 155.088 x 231.12 um.

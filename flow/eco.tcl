@@ -56,6 +56,23 @@ set hold_short [swap_for_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGI
 set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
 eco_report "after flavour swaps"
 
+# Find fixed cells that stand in a row of the other orientation
+# The cclk tree's script fixes the clock mux beside its pin without turning it to its row, so its supply pins can
+# miss the rails. Detailed placement never moves a fixed cell, so the stage turns it here.
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set misoriented {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+    set y [[$inst getBBox] yMin]
+    if {[dict exists $row_orients $y] && [dict get $row_orients $y] ne [$inst getOrient]} {
+        lappend misoriented $inst
+    }
+}
+puts "eco: [llength $misoriented] fixed cells in a row of the other orientation"
+
 # Add cells only for what the swaps left
 # New cells are placed for any pin still over the slew limit, any endpoint under the hold floor, or any setup
 # violation.
@@ -65,17 +82,28 @@ puts "eco: [dict size $slew_left] pins over $::env(ECO_MAX_SLEW) ps, [dict size 
     $::env(ECO_HOLD_FLOOR) ps of hold, setup [expr {$setup_left ? "violated" : "met"}]"
 set changed 0
 set touched [dict create]
-if {[dict size $slew_left] || [dict size $hold_left] || $setup_left} {
+if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength $misoriented]} {
     # The cells as they stand, so that changes can be found afterwards
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 
     # Fillers go while cells may be added; they come back after routing
     remove_fillers
     source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
     global_route -start_incremental
+
+    # Turn each misoriented fixed cell to its row
+    foreach inst $misoriented {
+        set y [[$inst getBBox] yMin]
+        lassign [$inst getLocation] x
+        $inst setPlacementStatus PLACED
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts "eco: [$inst getName] turned to [$inst getOrient]"
+    }
 
     # Electrical repair with a small margin in hand: the misses are a few ps, and a large margin would touch
     # hundreds of nets that already pass
@@ -108,7 +136,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
