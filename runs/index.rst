@@ -244,6 +244,15 @@ and cells are the standard cells at synthesis.
      - n.r.
      - n.m.
      - 80,614
+   * - :doc:`reverse_decoder` (run M)
+     - detailed route to 0 violations; ECO stage not ended
+     - -11.3 (routed, before the ECO stage)
+     - -31.5
+     - -3.8
+     - 0
+     - 0
+     - 18,218 (floorplan)
+     - 78,874
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and
@@ -267,3 +276,7 @@ Commit 9ad9c80 changed the RTL for two sign-off lines of clean build C, as
 Commit e546c17 lets a design file set ``FWD_RS_SYMBOLS`` by the define
 ``TAP_FWD_RS_SYMBOLS`` for the derivative. The block's synthesized netlist is
 the same with and without that change, apart from the source line attributes.
+Commit d34eb3f changed the reverse decoder for two failing runs, as
+:doc:`reverse_decoder` records: a copy reached the tracker after its own ACK
+(``verdict_order``), and the reverse path dropped corrected blocks at 4 bytes a
+core cycle (``rev_capacity``).

@@ -23,49 +23,59 @@ The [flow runs](runs/index.rst) say what each run decided.
 ## Targets and results
 
 Release 1.1 is commit 87e788392c3f2d128302714ab0a095bdf33f7650 (87e7883), and
-the block is **signed off**: run L, a clean `make signoff THREADS=12` of commit
+that block is **signed off**: run L, a clean `make signoff THREADS=12` of commit
 6775350 in a fresh clone with an empty `build/`, ended
 `SIGNOFF PASS dendera_tap: 29 passed` with every target script, the views and
 their read-back passing, and
 `signoff run signoff/dendera_tap.toml --release` on its ECO result at commit
-87e7883 ended `SIGNOFF PASS` (see [releases](runs/releases.rst)). The commits
-between 6775350 and 87e7883 change no input of the flow. Figures are from run L
-unless a row says otherwise; release 1.0's (closure run I) are in the Release
-section. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV
-and the specification's uncertainty. The block is one flat level, so its flat
-timing in sign-off is the sign-off timing. The macro views are typical-only, so
-every figure that rests on them is an estimate.
+87e7883 ended `SIGNOFF PASS` (see [releases](runs/releases.rst)).
+
+The RTL has changed since release 1.1 (commit d34eb3f, see
+[reverse decoder](runs/reverse_decoder.rst)), and the block of this commit is
+**not signed off**. Every reverse block now leaves its decoder at the latency of
+a corrected one, so that a verdict never overtakes the copy it answers, and the
+reverse decoder has four slots, so that it takes corrected blocks at 4 bytes a
+core cycle. The core grew inside the same die to keep 54% at the floorplan. Run
+M lays this block out; its state is given under What is open. The table gives
+run M's figures where a row names it, and release 1.1's (run L) otherwise,
+which stand for the release, not for this commit. Timing is at SS (0.63 V,
+100 C) for setup and FF for hold, with 5% OCV and the specification's
+uncertainty. The block is one flat level, so its flat timing in sign-off is the
+sign-off timing. The macro views are typical-only, so every figure that rests on
+them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | +1.6 ps (`u_tracker.copy_attempt[0]` to `u_tracker.entry_attempt[42][0]`); release 1.0: +5.5 ps | sign-off, run L | closed |
-| setup, functional, TT and FF | at least 0 | +129.7 ps, +183.0 ps | sign-off, run L | closed |
-| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_record_buffer.inflight_tag[11]` to `queue_tag[1][10]`) | sign-off, run L | closed |
-| hold at every port input, FF | at least +10 ps (release 1.1) | +13.8 ps functional (`scan_in[13]`), +11.8 ps shift (`pclk_rst_n`, removal); release 1.0: +2.7 ps | `make port-hold`, run L | closed |
-| hold, functional, SS and TT | at least 0 | +27.8 ps, +17.3 ps | sign-off, run L | closed |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,798 ps, hold +9.9 ps (FF), removal +6.3 ps (SS) | sign-off, run L | closed |
-| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 203 to 283 ps SS, 144 to 199 ps FF (285 and 200 ps counted from the input of the pin's driving cell) | `make clock-tree`, run L | closed |
-| lane clocks insertion delay | at most 350 ps | fck0 196, fck1 187, rck 202 ps SS; pclk 232 ps | `make clock-tree`, run L | closed |
-| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 43 ps SS and 29 ps FF, lanes 15 to 35 ps, pclk 50 ps SS | `make clock-tree`, run L | closed |
-| Gray pointer buses, per bit | at most 800 ps | 165 to 263 ps launch clock to D, SS | `make gray-bus`, run L | closed |
-| Gray pointer buses, bit to bit | at most 300 ps | 49 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run L | closed |
-| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, height over width 1.501 | `make flow-check`, run L | closed |
-| starting utilization | 54% | 54.3% at the floorplan, 56.4% routed | `make utilization`, sign-off, run L | closed |
-| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run L | closed |
-| SLVT share | at most 35% of cells | 1.5% | `make slvt`, run L | closed |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.719% (estimates: macro power from the specification) | sign-off, run L | closed |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run L | closed |
-| clock slew, slew, capacitance | sign-off limits | clock slew 56.7 ps TT (60); slew 297.9 ps SS (320) at `u_tracker.queued_length[0]` SE; capacitance 16.4 fF FF (23.0) | sign-off, run L | closed |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, run L | closed |
-| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, run L | closed |
-| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run L | closed |
-| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run L | closed |
-| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run L | closed |
-| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run L | closed |
-| power (workload, TT) | none given (release 1.1: lower than release 1.0) | 87.14 mW, leakage 1.79 mW (estimate: macro power from Liberty and the specification); release 1.0: 87.72 mW | sign-off, run L | closed |
-| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | 63.0 mW of 87.1 mW, 45.4 mW of it at the macro clock pins; release 1.0: 63.6 mW | `make clock-power`, run L | closed |
-| cells | about 50,000 planned, corrected to 75,288 | 76,843 at synthesis | sign-off size, run L | closed |
-| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.005 ps of the mode's own constraints under sign-off conditions | `make views-check`, run L | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +1.6 ps (`u_tracker.copy_attempt[0]` to `u_tracker.entry_attempt[42][0]`); release 1.0: +5.5 ps | sign-off, run L | closed in release 1.1 |
+| setup, functional, TT and FF | at least 0 | +129.7 ps, +183.0 ps | sign-off, run L | closed in release 1.1 |
+| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_record_buffer.inflight_tag[11]` to `queue_tag[1][10]`) | sign-off, run L | closed in release 1.1 |
+| hold at every port input, FF | at least +10 ps (release 1.1) | +13.8 ps functional (`scan_in[13]`), +11.8 ps shift (`pclk_rst_n`, removal); release 1.0: +2.7 ps | `make port-hold`, run L | closed in release 1.1 |
+| hold, functional, SS and TT | at least 0 | +27.8 ps, +17.3 ps | sign-off, run L | closed in release 1.1 |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,798 ps, hold +9.9 ps (FF), removal +6.3 ps (SS) | sign-off, run L | closed in release 1.1 |
+| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 203 to 283 ps SS, 144 to 199 ps FF (285 and 200 ps counted from the input of the pin's driving cell) | `make clock-tree`, run L | closed in release 1.1 |
+| lane clocks insertion delay | at most 350 ps | fck0 196, fck1 187, rck 202 ps SS; pclk 232 ps | `make clock-tree`, run L | closed in release 1.1 |
+| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 43 ps SS and 29 ps FF, lanes 15 to 35 ps, pclk 50 ps SS | `make clock-tree`, run L | closed in release 1.1 |
+| Gray pointer buses, per bit | at most 800 ps | 165 to 263 ps launch clock to D, SS | `make gray-bus`, run L | closed in release 1.1 |
+| Gray pointer buses, bit to bit | at most 300 ps | 49 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run L | closed in release 1.1 |
+| outline | 3:2, long edges west and east | 150.34 x 224.64 um core in the die fixed at RTL freeze (152.50 x 226.80 um), height over width 1.494 | `make flow-check`, run M | closed |
+| starting utilization | 54% | 54.0% at the floorplan | `make utilization`, run M | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run L | closed in release 1.1 |
+| SLVT share | at most 35% of cells | 1.5% | `make slvt`, run L | closed in release 1.1 |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.719% (estimates: macro power from the specification) | sign-off, run L | closed in release 1.1 |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run L | closed in release 1.1 |
+| clock slew, slew, capacitance | sign-off limits | clock slew 56.7 ps TT (60); slew 297.9 ps SS (320) at `u_tracker.queued_length[0]` SE; capacitance 16.4 fF FF (23.0) | sign-off, run L | closed in release 1.1 |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, run L | closed in release 1.1 |
+| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, run L | closed in release 1.1 |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run L | closed in release 1.1 |
+| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run L and commit 2819d05 | closed |
+| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run L and commit 2819d05 | closed |
+| reverse capacity | 4 bytes a core cycle (4.5 GB/s), with or without correctable errors | 4,004.4 MB/s of 4,000 offered at the reverse lane's 1 GHz, every block corrected, none dropped (`make rev-capacity`, run `rev_capacity`) | `make rev-capacity`, commit d34eb3f | closed |
+| a copy reaches the tracker before its own verdict | specification, Link assumptions | verdict at least 51.6 ns after its copy at N = 4 (80.0 ns at 8), over 260 placements of copy and ACK; far-end turnaround 140 ns | bench run `verdict_order`, commit 2819d05 | closed |
+| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run L and commit 2819d05 | closed |
+| power (workload, TT) | none given (release 1.1: lower than release 1.0) | 87.14 mW, leakage 1.79 mW (estimate: macro power from Liberty and the specification); release 1.0: 87.72 mW | sign-off, run L | closed in release 1.1 |
+| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | 63.0 mW of 87.1 mW, 45.4 mW of it at the macro clock pins; release 1.0: 63.6 mW | `make clock-power`, run L | closed in release 1.1 |
+| cells | about 50,000 planned, corrected to 75,288 | 78,874 at synthesis | the flow's `synth_stat.txt`, run M | closed |
+| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.005 ps of the mode's own constraints under sign-off conditions | `make views-check`, run L | closed in release 1.1 |
 
 The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
 The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
@@ -85,11 +95,39 @@ synthesis, which the block passes.
 
 ## What is open
 
-Nothing of the block is open in `signoff/pending`, which holds only the
-derivative's goal `bench_fwd_peak_mbps` (see Derivative at 8 symbols a cycle). Run L, the clean `make signoff
-THREADS=12` of release 1.1, took 136 minutes (49 of them in detailed routing,
-peak 32.5 GB). Its routed block is byte for byte that of variant run K, and
-its sign-off and release runs ended `SIGNOFF PASS`.
+`signoff/pending` holds only the derivative's goal `bench_fwd_peak_mbps` (see
+Derivative at 8 symbols a cycle).
+
+- **This commit's block is not signed off.** Run M (see
+  [reverse decoder](runs/reverse_decoder.rst)) placed it with cclk setup at
+  +47.2 ps at SS, routed it globally without overflow and in detail to 0
+  violations. The routed block missed setup at SS by 11.3 ps (TNS -31.5 ps),
+  slew by 28.9 ps at 34 pins and hold by 3.8 ps at FF before the ECO stage.
+  The ECO stage's incremental route had not ended when this commit was made,
+  so no sign-off run, target script or view has been made on run M's result,
+  and every figure of release 1.1 in the table above is run L's.
+- The cclk tree's script (`flow/clock_build.tcl`) fixes the clock mux beside
+  its pin without turning it to its row. In run M's floorplan the pin's row has
+  the other orientation, the mux's VDD pin missed the rail, and the flow's
+  final report stopped on it (PSM-0069). The ECO stage turns any fixed cell to
+  its row's orientation and routes its nets again, and the report before that
+  stage leaves the drop analysis out. The tree's script should turn the mux
+  itself in the next layout.
+- The far-end turnaround that the block tolerates is 140 ns (specification,
+  Link assumptions), set by the longest verdict path, 154 ns. Release 1.1's
+  specification gave 30 ns, which held only for clean reverse blocks.
+- At the reverse capacity the reverse record buffer logs only part of the
+  frames: in `rev_capacity` 124 of 320 frames were dropped and counted in
+  `REV_FRAMES_DROPPED`, with the record port always ready. The run counts
+  decoded blocks (`REV_BLOCKS`), as the forward capacity runs count forward
+  blocks. At the specified 1 GB/s no frame is dropped (`workload`).
+- `rev_capacity` is not among sign-off's bench runs, which take at most 12 per
+  design. It runs through `make rev-capacity` and in CI.
+
+Release 1.1, run L, took 136 minutes for the clean `make signoff THREADS=12`
+(49 of them in detailed routing, peak 32.5 GB). Its routed block is byte for
+byte that of variant run K, and its sign-off and release runs ended
+`SIGNOFF PASS`. What stayed open in release 1.1:
 
 - Setup has less in hand than in release 1.0: +1.6 ps at SS against +5.5 ps.
   The worst path launches from a register behind a cloned clock gate, clocked
@@ -136,9 +174,13 @@ sign-off configuration is `signoff/dendera_tap_n8.toml` on the locked
 `build/flow/results/asap7/dendera_tap/n8`. Its bench is the block's, with the
 run `capacity_corrected` in place of `capacity`.
 
-The flow figures come from the inputs of commit e546c17, which later commits
-leave unchanged, and the tree trial ran on the same placement (see
-[derivative placement](runs/n8_placement.rst)):
+The placement and tree-trial figures below come from the inputs of commit
+e546c17 (see [derivative placement](runs/n8_placement.rst)). The reverse
+decoder's four slots (commit d34eb3f) changed the derivative's RTL as they did
+the block's: `make floorplan VARIANT=n8` at commit a205824 gave 82,283 cells
+at synthesis and 12,010 um2 of cells with 6,707 um2 of macros, 54.7% of its
+unchanged core. Its placement was not run again outside CI, which places it
+globally and runs sign-off's early checks on it.
 
 | figure | block (release 1.1) | derivative |
 |---|---|---|
@@ -327,6 +369,8 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make test-n8` | sign-off's lock, design and bench checks of the derivative |
 | `make capacity-carry` | builds the bench at 4 and at 8 symbols a cycle as sign-off does, runs `capacity_corrected` on each and prints the forward MB/s carried and the blocks dropped; fails unless the build at 8 passes the run and carries at least 7,920 MB/s |
 | `make capacity-carry-fault` | holds the run at 4 to the same bar, and passes only when the check fails on it |
+| `make rev-capacity` | builds the bench as sign-off does, runs `rev_capacity` (corrected reverse blocks at 4 GB/s) and counts `REV_BLOCKS` over its window; fails unless it carries at least 3,960 MB/s and drops no block |
+| `make rev-capacity-fault` | runs the same check on a copy of the RTL with the reverse decoder at two slots, and passes only when the check fails on it |
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), with synthesis beside the function checks |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
@@ -347,12 +391,12 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 
 ## Continuous integration
 
-`.ci/run` runs twenty-one steps for the block and the derivative, at most 15
+`.ci/run` runs twenty-three steps for the block and the derivative, at most 15
 threads together except where the two global placements overlap. The two
 syntheses (`make synth` and `make synth VARIANT=n8`) run on one thread each
 while three function lanes run beside them: `make test` on 8 cores, `unit`
-followed by `make test-n8` (the derivative's lock, design and bench) and
-`make capacity-carry`, and
+followed by `make test-n8` (the derivative's lock, design and bench),
+`make capacity-carry`, `make rev-capacity` and `make rev-capacity-fault`, and
 `model-check`, `xprop` and `latency`. Both floorplans then run side by side,
 and each variant continues in a lane of its own. The block's lane runs
 `power-sources` and `make global-place` at 12 threads, the thread count of
@@ -372,8 +416,11 @@ checkout with an empty `build/`:
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes, and with the derivative's lane it misses them. A cold
-run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
+CI aims at 20 minutes, and with the derivative's lane it misses them. The last
+cold run, of commit 1685676 in a fresh clone at nice 10 beside run M's ECO
+stage (twelve routing threads), passed all twenty-three steps in 2,906 s; its
+syntheses took 727 and 762 s and its global placements 1,423 and 1,766 s, so it
+says nothing of the time alone. A cold run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
 machine, passed all twenty-one steps in 1,267 s (21.1 minutes). The
 derivative's lane sets the length: its synthesis (439 s), floorplan (103 s),
 global placement (629 s, beside the block's, which took 489 s against 309 s
