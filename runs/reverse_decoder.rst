@@ -147,3 +147,26 @@ routed block it read::
 
 Setup at SS was -11.3 ps and slew 348.9 ps (limit 320) on the routed block
 before the ECO stage, where run L's routed block met both.
+
+The worst setup paths of the routed block, read from its final SPEF at SS with
+the flow's constraints (an ``openroad`` session outside the flow), all end at
+one tracker entry's slot register and start at the pending queue's valid bit::
+
+    u_tracker.pend_valid[0] -> u_tracker.entry_slot[6][3]   -11.28 ps
+    u_tracker.pend_valid[0] -> u_tracker.entry_slot[6][0]   -10.87 ps
+    u_tracker.pend_valid[0] -> u_tracker.entry_slot[6][6]    -8.46 ps
+    u_tracker.pend_valid[0] -> u_tracker.entry_slot[6][5]    -0.93 ps
+
+The path is launched 270 ps after the pin and captured 229 ps after it, and
+two one-drive gates on loaded nets take most of it (``NAND2x1`` at 186 ps of
+slew, ``AND3x1`` at 197 ps and 159 ps of delay). Upsizing those two drivers is
+the first fix to try in the ECO stage; the stage's own ``repair_timing`` had
+made five changes when this record was written.
+
+Open
+====
+
+- The ECO stage's incremental route was still running when this record was
+  committed (676 violations after its first pass over the block), so run M
+  has no ECO result, sign-off run, target scripts or views.
+- ``flow/clock_build.tcl`` should turn the cclk mux to its row itself.

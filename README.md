@@ -105,7 +105,13 @@ Derivative at 8 symbols a cycle).
   slew by 28.9 ps at 34 pins and hold by 3.8 ps at FF before the ECO stage.
   The ECO stage's incremental route had not ended when this commit was made,
   so no sign-off run, target script or view has been made on run M's result,
-  and every figure of release 1.1 in the table above is run L's.
+  and every figure of release 1.1 in the table above is run L's. The setup
+  misses all run from `u_tracker.pend_valid[0]` to `u_tracker.entry_slot[6][*]`
+  through two one-drive gates at 186 and 197 ps of slew.
+  To finish, run `make signoff THREADS=12` on run M's routed block, or build
+  again from the clock tree once the tree's script turns the mux (below). Then
+  renew `runs/signoff.csv` with `--record`, since the cell count has moved
+  more than sign-off's 2%.
 - The cclk tree's script (`flow/clock_build.tcl`) fixes the clock mux beside
   its pin without turning it to its row. In run M's floorplan the pin's row has
   the other orientation, the mux's VDD pin missed the rail, and the flow's
