@@ -1712,10 +1712,10 @@ cut blocks. Its last run on the current RTL passed at every value.
 =========================================  ===========  ===========  ===========
 Decoder unit test                          N = 8        N = 4        Reverse
 =========================================  ===========  ===========  ===========
-Checks passed, failed                      343, 0       325, 0       323, 0
+Checks passed, failed                      343, 0       325, 0       343, 0
 Latency of a block with errors             61 cycles    93 cycles    93 cycles
-Latency of a clean block                   7 cycles     7 cycles     7 cycles
-40 blocks with 8 errors each, back to      40 at 32     22 at 64     20 at 125
+Latency of a clean block                   7 cycles     7 cycles     93 cycles
+40 blocks with 8 errors each, back to      40 at 32     22 at 64     40 at 64
 back: blocks decoded, cycles a block
 40 blocks with 8 errors each at the lane   none         none         none
 rate: blocks dropped
