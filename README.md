@@ -380,7 +380,7 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), with synthesis beside the function checks |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
-| `make eco` | slew and hold repair on the routed database by flavour swaps, and new cells with an incremental route only for what the swaps leave, then the final report and GDS in the flow variant `eco` |
+| `make eco` | slew and hold repair on the routed database by flavour swaps, and new cells with an incremental route only for what the swaps leave, fixed cells turned to their rows' orientation with their nets routed again, then the final report and GDS in the flow variant `eco` |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make route-correlation` | setup slack of the worst endpoints at global route against the routed block, for the setup margin at global route |
 | `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
