@@ -112,15 +112,28 @@ proc free_spot {x y} {
     error "clock: no free point within 80 um of ($x, $y)"
 }
 
-# Place a cell at a point, on a row and a site
+# Place a cell at a point, on a row and a site, in the row's orientation
+# A cell that is fixed at once (the core clock's mux) never passes through detailed placement, which would otherwise
+# turn it; in the other orientation its supply pins face the wrong rails.
 proc place {inst x y} {
-    global core row_height site_width
+    global block core row_height site_width
     lassign [free_spot $x $y] x y
     set width [[$inst getMaster] getWidth]
     set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
     set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set orient ""
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+            set orient [$row getOrient]
+            break
+        }
+    }
+    if {$orient eq ""} {
+        error "clock: no row starts at y = $y for [$inst getName]"
+    }
+    $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }

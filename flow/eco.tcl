@@ -46,6 +46,23 @@ proc eco_report {label} {
 }
 eco_report "before"
 
+# The layout that a cell stands for: its master without the flavour
+# The R, L and SL flavours share one layout, so a cell that only changed flavour keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t} base
+    return $base
+}
+
+# Repair setup by flavour swaps alone, which keep every wire
+# On run M's routed block, repair_timing met setup (-11.3 to +11.5 ps) with two flavour swaps; what it cannot mend
+# this way is left to the repair with new cells below.
+if {[sta::worst_slack_cmd max] < 0} {
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp} message]} {
+        error "eco: setup repair by flavour swaps stopped: $message"
+    }
+    puts "eco: setup after flavour swaps [format %.1f [sta::worst_slack_cmd max]] ps"
+}
+
 # Swap flavours for slew, then for hold
 # Faster drivers go first, since they take hold from the paths through them. Hold swaps aim at the flow's hold
 # margin and keep setup and slew in bounds.
@@ -86,7 +103,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength 
     # The cells as they stand, so that changes can be found afterwards
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     }
 
     # Fillers go while cells may be added; they come back after routing
@@ -116,7 +133,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength 
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -125,7 +142,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength 
             incr changed
         }
     }
-    puts "eco: $changed new or resized cells"
+    puts "eco: $changed new or resized cells (flavour swaps not counted)"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -136,7 +153,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength 
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

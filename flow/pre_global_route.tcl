@@ -11,3 +11,10 @@ set_global_routing_layer_adjustment M4-M7 0.15
 if {[info exists ::env(TAP_CLOCK_MIN_LAYER)]} {
     set_routing_layers -clock $::env(TAP_CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+# Split the heaviest nets in global route's repair
+# Run M's routed block had 34 pins over the 320 ps slew limit, all on one net: the lane 1 elastic buffer's read
+# select, a BUFx10 with 112 loads (net8445). Extracted, its far loads saw 349 ps, where the placement estimate gave
+# 160 ps, so no slew margin at global route reaches it. Three nets had more than 100 loads; none above 100 is left
+# for the router.
+set_max_fanout 100 [current_design]
