@@ -85,16 +85,23 @@ export MAX_ROUTING_LAYER = M7
 
 # Engineering change on the routed block
 # Swaps aim at 5% under the slew limit and at the hold margin above. Cells are added only for a pin over the limit
-# or an endpoint under 3 ps of hold: on closure run H's routed block, sign-off read the worst hold endpoint 1.0 ps
-# below the flow's view of it (-0.8 against +0.2 ps).
+# or an endpoint more than 1 ps under hold in the flow's view, which for a port input still holds the port margin
+# of 10 ps. Run M's ECO stage added five cells and its incremental detailed route did not converge (676 violations
+# after its first pass over the block, 464 after its second, 35 minutes in), so the floor asks for cells only for a
+# miss in the flow's own view: with the earlier floor of 3 ps, run N's ECO stage would have added hold buffers at two
+# scan inputs whose flow view, port margin included, stood at 0.0 and +1.8 ps after the swaps. The floor lies 1 ps
+# under zero so that a path left at 0.0 ps asks for no cell. An internal endpoint left between -1 and 0 ps would
+# still fail sign-off, which judges it: on closure run H's routed block sign-off read the worst internal hold
+# endpoint 1.0 ps below the flow's view of it (-0.8 against +0.2 ps).
 export ECO_MAX_SLEW = 320
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
-export ECO_HOLD_FLOOR = 3
+export ECO_HOLD_FLOOR = -1
 
-# The routed block's drop analysis runs in the ECO stage's final report. The cclk tree's script fixes the clock mux
-# beside its pin without turning it to its row, and the ECO stage turns it (flow/eco.tcl), so the report before that
-# stage leaves the analysis out rather than stop on the mux's unconnected supply pin.
+# The routed block's drop analysis runs in the ECO stage's final report, on the database that sign-off reads. In run M
+# the cclk tree's script had fixed the clock mux beside its pin without turning it to its row, and the report before
+# the ECO stage stopped on the mux's unconnected supply pin. The script now turns the mux itself, and the ECO stage
+# still turns any fixed cell that stands in a row of the other orientation (flow/eco.tcl).
 ifeq ($(filter eco n8_eco,$(FLOW_VARIANT)),)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -53,21 +53,16 @@ proc footprint {master} {
     return $base
 }
 
-# Repair setup by flavour swaps alone, which keep every wire
-# On run M's routed block, repair_timing met setup (-11.3 to +11.5 ps) with two flavour swaps; what it cannot mend
-# this way is left to the repair with new cells below.
-if {[sta::worst_slack_cmd max] < 0} {
-    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -skip_last_gasp} message]} {
-        error "eco: setup repair by flavour swaps stopped: $message"
-    }
-    puts "eco: setup after flavour swaps [format %.1f [sta::worst_slack_cmd max]] ps"
-}
-
 # Swap flavours for slew, then for hold
 # Faster drivers go first, since they take hold from the paths through them. Hold swaps aim at the flow's hold
 # margin and keep setup and slew in bounds.
 source $::env(FLOW_DIR)/eco_swap.tcl
 set slew_target [expr {$::env(ECO_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# Setup first, by flavour swaps on the worst paths
+# On run N's routed block the resizer met setup (-9.9 to +14.8 ps) with one flavour swap, but inside an incremental
+# global route, whose end took the wires off that cell's nets (design_is_routed failed, run N's third ECO try).
+swap_for_setup $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $slew_target 30
 set slew_left [swap_for_slew $slew_target $::env(ECO_MAX_SLEW) $::env(HOLD_SLACK_MARGIN)]
 set hold_short [swap_for_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) 20 $slew_target]
 set slew_left [slew_violators $::env(ECO_MAX_SLEW)]
@@ -125,6 +120,7 @@ if {[dict size $slew_left] || [dict size $hold_left] || $setup_left || [llength 
     # Electrical repair with a small margin in hand: the misses are a few ps, and a large margin would touch
     # hundreds of nets that already pass
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_HOLD_FLOOR)
 

@@ -153,3 +153,57 @@ proc swap_for_hold {hold_margin setup_margin setup_room slew_target} {
     }
     return $short
 }
+
+# Speed up cells of the worst setup path, one flavour swap at a time, until setup keeps its target
+# Each round tries the faster flavour of every cell that drives a pin of the worst path at the slow corner, keeps
+# the one swap that gains the path's endpoint most, and finds the worst path again. A swap is not kept if it takes
+# hold at its pin below both its slack before and the hold margin, or slew over the target. The resizer's own
+# flavour swaps open the global router's incremental mode, whose end takes the wires off the swapped cells' nets;
+# replace_cell keeps them (release 1.1's ECO stage made 88 such swaps and routing passed sign-off).
+proc swap_for_setup {target hold_margin slew_target max_rounds} {
+    set swaps 0
+    set tried {}
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
+        if {$path eq "" || [get_property $path slack] >= $target} break
+        # Read the path out at once: a swap invalidates it
+        set endpoint [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        set best ""
+        set best_slack $slack
+        foreach pin $pins {
+            if {[is_port_pin $pin] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set cell_name [get_full_name $cell]
+            if {[dict exists $tried $cell_name] || [string match clk* $cell_name]} continue
+            set master [get_property $cell ref_name]
+            set faster [flavour_master $master -1]
+            if {$faster eq "" || [regexp {^(ICG|BUFx12|BUFx16|BUFx24)} $master]} continue
+            set hold [get_property $pin slack_min]
+            swap_cell $cell $faster
+            set after [get_property $endpoint slack_max]
+            set hold_after [get_property $pin slack_min]
+            set slew_after [worst_load_slew [get_nets -of_objects $pin]]
+            swap_cell $cell $master
+            if {$hold_after < $hold && $hold_after < $hold_margin} continue
+            if {$slew_after > $slew_target} continue
+            if {$after > $best_slack + 0.05} {
+                set best [list $cell $cell_name $master $faster]
+                set best_slack $after
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: no flavour swap gains setup at %s (%.1f ps)" [get_full_name $endpoint] $slack]
+            break
+        }
+        lassign $best cell cell_name master faster
+        swap_cell $cell $faster
+        dict set tried $cell_name 1
+        puts [format "eco: %s %s to %s, setup at %s %.1f to %.1f ps" $cell_name $master $faster \
+            [get_full_name $endpoint] $slack $best_slack]
+        incr swaps
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
+    puts [format "eco: %d flavour swaps for setup, worst setup %.1f ps" $swaps [get_property $path slack]]
+}
