@@ -245,7 +245,7 @@ and cells are the standard cells at synthesis.
      - n.m.
      - 80,614
    * - :doc:`reverse_decoder` (run M)
-     - detailed route to 0 violations; ECO stage not ended
+     - detailed route to 0 violations; ECO stage stopped in its incremental route
      - -11.3 (routed, before the ECO stage)
      - -31.5
      - -3.8
@@ -253,6 +253,15 @@ and cells are the standard cells at synthesis.
      - 0
      - 18,218 (floorplan)
      - 78,874
+   * - :doc:`reverse_decoder` (run N, from the clock tree)
+     - ECO result, sign-off FAIL on power and ir only (locked macro power names a fakeregfile_64x64)
+     - +14.8 (sign-off)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 18,753 (sign-off)
+     - 78,861 (sign-off)
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

@@ -3,7 +3,8 @@ Reverse decoder latency and capacity
 =====================================
 
 Two faults of release 1.1 lay in the reverse decoder, and one RTL change mends
-both, so the block was laid out once more for it (run M).
+both, so the block was laid out once more for it (run M, then run N from the
+clock tree).
 
 Faults
 ======
@@ -163,10 +164,187 @@ slew, ``AND3x1`` at 197 ps and 159 ps of delay). Upsizing those two drivers is
 the first fix to try in the ECO stage; the stage's own ``repair_timing`` had
 made five changes when this record was written.
 
+Run N
+=====
+
+Run N lays out the same RTL (d34eb3f) again from the clock tree, in the same
+checkout, with three changes to the flow:
+
+- ``flow/clock_build.tcl`` places each cell that it creates or moves in the
+  orientation of its row. The cclk mux now stands MX, its row's orientation,
+  where run M left it R0 (commit 94fca08).
+- The global-route repair splits nets with more than 100 loads
+  (``set_max_fanout 100`` in ``flow/pre_global_route.tcl``). Run M's slew
+  misses were all on one net, the lane 1 elastic buffer's read select
+  (``net8445``, a ``BUFx10`` from ``u_fwd1_eb.read_pointer[1]`` with 112
+  loads): its far loads saw 349 ps extracted, where the placement estimate of
+  the same net gave 160 ps, so no slew margin at global route reaches it. Three
+  nets had more than 100 loads, and the repair split them (3 fanout
+  violations, 73 buffers in 29 nets against 51 in 26 in run M).
+- The ECO stage repairs setup by flavour swaps on the worst paths
+  (``swap_for_setup`` in ``flow/eco_swap.tcl``), and adds cells only for a
+  hold miss of more than 1 ps in the flow's view (``ECO_HOLD_FLOOR`` = -1,
+  commit e79db37).
+
+Synthesis, the floorplan and placement are run M's (the same files). Each
+stage from the clock tree on ran once on these inputs at 12 threads:
+
+======================================  ===========  ===================================
+Stage                                   Time         Result
+======================================  ===========  ===================================
+clock tree and its repair               18 min       as run M: setup +11.7 ps against
+                                                     the flow's 10 ps margin, 3,303 hold
+                                                     buffers
+global route with repair                17 min       no overflow, setup +11.0 ps,
+                                                     134 hold buffers
+detailed route                          88 min       21,663, 2,510, 1,795, 57, 13, 13, 0
+                                                     violations, peak 32.6 GB (pin
+                                                     access 9 min)
+fill, final report, GDS                 about 5 min  6_final.odb
+ECO stage with its report and GDS       about 17     1 swap for setup, 64 for hold, no
+                                        min          cell added, no wire changed
+======================================  ===========  ===================================
+
+Detailed routing ran beside a CI run of commit 94fca08 (at nice 10).
+
+The ECO stage read the routed block with its SPEF at both corners::
+
+    eco: before
+    worst slack max -9.9
+    worst slack min -2.7
+    tns max -25.5
+    eco: _124509_ AND3x1_ASAP7_75t_R to AND3x1_ASAP7_75t_L, setup at u_tracker.entry_slot[6][3]$_DFFE_PP_/D -9.9 to 31.6 ps
+    eco: 0 flavour swaps for slew, 0 pins still over 304.0 ps, 0 over 320 ps
+    eco: 64 flavour swaps for hold, 5 endpoints still under 10 ps
+    eco: after flavour swaps
+    worst slack max 14.8
+    worst slack min 0.0
+    tns max 0.0
+    eco: 0 pins over 320 ps, 0 endpoints under -1 ps of hold, setup met
+    eco: no cell added or moved, the routed wires stand
+
+The setup misses were run M's: ``u_tracker.pend_valid[0]`` to
+``u_tracker.entry_slot[6][*]``, and the one swap is the ``AND3x1`` on that path
+that run M's reading had named. The line printed after the setup swaps in the
+log (``worst setup -2309.7 ps``) came from ``sta::worst_slack_cmd`` read between
+swaps and is wrong; the stage's report after the swaps, above, gives +14.8 ps,
+and the script now prints the worst path's slack there. The five endpoints
+under the 10 ps hold margin are port paths, whose flow view carries the 10 ps
+port margin: ``u_frame_parser.vd_seq[2]`` SI at 0.0 ps, ``u_fwd1_rx.position[4]``
+SI at +1.8 ps (``scan_in[13]``), ``rb_data[31]`` SI at +7.8 ps, and
+``u_regs.scratch[8]`` and ``u_regs.timeout[8]`` at +9.4 and +9.8 ps. The final
+report's drop analysis, now run on the ECO result, read 0.33% on VDD and on VSS
+with every shape connected.
+
+The ECO stage took five tries on run N's routed block, each from the same
+database:
+
+1. The resizer's flavour swaps for setup crash outside an incremental global
+   route (``GlobalRouter::addDirtyNet``, seen first on run M's block), so the
+   stage opened one for them: they met setup with one swap. With the floor of
+   3 ps it then wanted hold buffers at the two scan inputs, and
+   ``repair_design`` in the branch that adds cells stopped on the swapped
+   cell's partial global route (RSZ-0074). The floor became -1 ps.
+2. With the swaps moved into that branch, ahead of ``repair_design``: the same
+   stop.
+3. With ``repair_design`` ahead of the swaps, the stage met setup, added no
+   cell and stopped on its own check: ``design_is_routed`` failed, since the
+   end of the incremental global route had taken the wires off the swapped
+   cell's nets.
+4. ``swap_for_setup`` (``replace_cell``, as the slew and hold swaps do) read a
+   timing path after a swap had invalidated it, and ``openroad`` aborted.
+5. With the path's pins read out first, the stage ran to the end as above.
+
+Sign-off of run N
+-----------------
+
+``signoff run signoff/dendera_tap.toml -D results=<eco> --record -j 8`` on
+run N's ECO result, in the same checkout, beside the target scripts and the
+views (3,112 s). It ended::
+
+    ERROR power        0 of 1 items passed, 1740 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    ERROR ir           0 of 1 items passed, 1740 s
+            error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL dendera_tap (not signed off): 26 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: lock, placement, size, structure, design, grid,
+equiv, crossings, bench, electrical, parasitics, slack, corners, coverage,
+lvs, macros, rtl, exceptions, constrained, clocks, sdc, routing (0 of 81,237
+nets open, 0 violations), gatesim, drc, mutants and goals. The locked limits
+give macro power per macro name for the drop analysis, and they name the
+``fakeregfile_64x64`` of the requirements' reverse FEC delay, which the RTL of
+d34eb3f replaced by a ``fakeregfile_128x64`` for the reverse capacity. Both
+checks stand in ``signoff/pending``. ``runs/signoff.csv`` now holds run N's
+figures, and no power figure, since the power check did not run.
+
+Worst paths (slack in ps, sign-off):
+
+======  ======  ========  ==================================================================
+Mode    Corner  Check     Worst path
+======  ======  ========  ==================================================================
+func    SS      setup     +14.8, ``u_tracker.rp_view_state[2]`` to ``u_tracker.rp_view_slot[6]``
+func    TT      setup     +142.7, ``rec_ready`` to ``rec_data[14]``
+func    FF      setup     +206.2, ``rec_ready`` to ``rec_data[14]``
+func    SS      hold      +28.8, ``scan_in[13]`` to ``u_fwd1_rx.position[4]`` SI
+func    TT      hold      +17.5, ``u_record_out.fifo_entry[0][65]`` to ``fifo_entry[2][65]`` SI
+func    FF      hold      +9.9, ``u_rev_decoder.u_core.fill_slot[1]`` to the delay memory's ``waddr_in[6]``
+shift   SS      setup     +4,793.9, ``cclk_rst_n`` to ``u_tracker.entry_slot[21][3]``
+shift   SS      removal   +19.5, ``pclk_rst_n`` to ``u_pclk_rst_sync.stage1``
+shift   FF      hold      +9.9, as func FF
+======  ======  ========  ==================================================================
+
+Slew was at most 270.2 ps at SS (limit 320), clock slew 55.8 ps at TT (limit
+60) and capacitance 14.7 fF at FF (limit 23.0). Sign-off counted 78,861 cells
+in the synthesized netlist, 80,341 placed cells, 12,046.9 um2 of cells and
+510,436 um of wire.
+
+The target scripts on the ECO result (``make -k`` of every target but
+``port-hold``, which reads the sign-off folder and ran after it) all passed:
+
+- ``xprop`` and ``xprop-netlist``: no unknown output after reset;
+- ``latency`` and ``latency-netlist``: 4 cycles over 1,996 free releases;
+- ``utilization``: 54.0% at the floorplan;
+- ``gray-bus``: 170 to 274 ps a bit at SS, 60 ps of skew at most
+  (``u_fwd0_eb.u_read_pointer_sync``);
+- ``clock-tree``: cclk 207 to 282 ps at SS and 149 to 203 ps at FF, skew 39
+  and 28 ps; fck0 199, fck1 187, rck 204 and pclk 218 ps latest at SS;
+- ``scan-flush``: 16 chains, 12,031 flops;
+- ``slvt``: 1.5% (1,216 of 80,341 cells);
+- ``flow-check``: 8 of 8;
+- ``power-sources``: 550 VDD and 560 VSS feed points.
+
+``make port-hold`` (sign-off's FF parasitics, after the sign-off run) passed:
+153 input ports with hold paths in functional mode, worst +11.8 ps at
+``scan_in[13]``, and 158 in shift mode, worst +10.3 ps at ``scan_in[10]`` (to
+``u_frame_parser.vd_seq[2]`` SI), against the port margin of 10 ps. These are
+the two paths that the ECO stage's old floor of 3 ps would have buffered.
+
+``make views`` wrote 17 files and the manifest from the ECO result (its
+manifest names the commit as e79db37 with uncommitted changes, which were this
+record, the README and ``signoff/pending``), and ``make views-check`` passed::
+
+    func  ss        293   451     436  585 slacks, worst +0.00 ps at reg_wdata[8] late; the models' context +37.5 ps at reg_wdata[8] late
+    shift ss        289   449     446  582 slacks, worst -0.00 ps at scan_out[8] early; the models' context +43.0 ps at fwd0_data[17] late
+    func  ff        293   451     436  585 slacks, worst +0.00 ps at fwd0_data[31] late; the models' context +15.1 ps at reg_wdata[7] late
+    shift ff        289   449     446  582 slacks, worst -0.00 ps at reg_wdata[24] early; the models' context -21.3 ps at rec_data[57] late
+    PASS views read-back (models within 3.0 ps of flat timing, block's constraints within 0.5 ps of the mode's own, func ss, shift ss, func ff, shift ff)
+
+The models differ from flat timing by at most 0.3 ps (late clock-to-output of
+``scan_out[7]``, FF) with ideal ports.
+
+``make clock-power`` was not run: it reads sign-off's power run, which did not
+run.
+
+The layout picture ``runs/final.png`` is now drawn from run N's ECO result
+(``scripts/flow_image.py build/flow/results/asap7/dendera_tap/eco/6_final.odb``).
+
 Open
 ====
 
-- The ECO stage's incremental route was still running when this record was
-  committed (676 violations after its first pass over the block), so run M
-  has no ECO result, sign-off run, target scripts or views.
-- ``flow/clock_build.tcl`` should turn the cclk mux to its row itself.
+- Sign-off's ``power`` and ``ir`` checks cannot run on this block while the
+  locked limits name a ``fakeregfile_64x64`` (see Sign-off of run N), so the
+  block is not signed off.
+- Run M's ECO stage, whose incremental route did not converge, was stopped and
+  replaced by run N; run M has no ECO result.

@@ -34,48 +34,58 @@ The RTL has changed since release 1.1 (commit d34eb3f, see
 [reverse decoder](runs/reverse_decoder.rst)), and the block of this commit is
 **not signed off**. Every reverse block now leaves its decoder at the latency of
 a corrected one, so that a verdict never overtakes the copy it answers, and the
-reverse decoder has four slots, so that it takes corrected blocks at 4 bytes a
-core cycle. The core grew inside the same die to keep 54% at the floorplan. Run
-M lays this block out; its state is given under What is open. The table gives
-run M's figures where a row names it, and release 1.1's (run L) otherwise,
-which stand for the release, not for this commit. Timing is at SS (0.63 V,
-100 C) for setup and FF for hold, with 5% OCV and the specification's
-uncertainty. The block is one flat level, so its flat timing in sign-off is the
-sign-off timing. The macro views are typical-only, so every figure that rests on
-them is an estimate.
+reverse decoder keeps four codewords in a `fakeregfile_128x64`, so that it
+takes corrected blocks at 4 bytes a core cycle. The core grew inside the same
+die to keep 54% at the floorplan. Run N laid this block out from the clock tree
+on (run M's synthesis and placement), and
+`signoff run signoff/dendera_tap.toml --record` on its ECO result ended
+`SIGNOFF FAIL dendera_tap (not signed off): 26 passed; failed: power, ir`.
+Every timing, electrical, clock, routing, DRC, LVS, equivalence, bench,
+mutant and coverage check passed. The power and drop checks stopped before
+they ran: the locked limits give macro power for a `fakeregfile_64x64`, the
+requirements' reverse FEC delay, and the block no longer has one (see What is
+open). Both stand in `signoff/pending`.
+
+The table gives run N's figures where a row names it; rows marked release 1.1
+give run L's, which stand for that release, not for this commit. Timing is at
+SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
+specification's uncertainty. The block is one flat level, so its flat timing in
+sign-off is the sign-off timing. The macro views are typical-only, so every
+figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | +1.6 ps (`u_tracker.copy_attempt[0]` to `u_tracker.entry_attempt[42][0]`); release 1.0: +5.5 ps | sign-off, run L | closed in release 1.1 |
-| setup, functional, TT and FF | at least 0 | +129.7 ps, +183.0 ps | sign-off, run L | closed in release 1.1 |
-| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_record_buffer.inflight_tag[11]` to `queue_tag[1][10]`) | sign-off, run L | closed in release 1.1 |
-| hold at every port input, FF | at least +10 ps (release 1.1) | +13.8 ps functional (`scan_in[13]`), +11.8 ps shift (`pclk_rst_n`, removal); release 1.0: +2.7 ps | `make port-hold`, run L | closed in release 1.1 |
-| hold, functional, SS and TT | at least 0 | +27.8 ps, +17.3 ps | sign-off, run L | closed in release 1.1 |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,798 ps, hold +9.9 ps (FF), removal +6.3 ps (SS) | sign-off, run L | closed in release 1.1 |
-| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 203 to 283 ps SS, 144 to 199 ps FF (285 and 200 ps counted from the input of the pin's driving cell) | `make clock-tree`, run L | closed in release 1.1 |
-| lane clocks insertion delay | at most 350 ps | fck0 196, fck1 187, rck 202 ps SS; pclk 232 ps | `make clock-tree`, run L | closed in release 1.1 |
-| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 43 ps SS and 29 ps FF, lanes 15 to 35 ps, pclk 50 ps SS | `make clock-tree`, run L | closed in release 1.1 |
-| Gray pointer buses, per bit | at most 800 ps | 165 to 263 ps launch clock to D, SS | `make gray-bus`, run L | closed in release 1.1 |
-| Gray pointer buses, bit to bit | at most 300 ps | 49 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run L | closed in release 1.1 |
-| outline | 3:2, long edges west and east | 150.34 x 224.64 um core in the die fixed at RTL freeze (152.50 x 226.80 um), height over width 1.494 | `make flow-check`, run M | closed |
-| starting utilization | 54% | 54.0% at the floorplan | `make utilization`, run M | closed |
-| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run L | closed in release 1.1 |
-| SLVT share | at most 35% of cells | 1.5% | `make slvt`, run L | closed in release 1.1 |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.677%, VSS 0.719% (estimates: macro power from the specification) | sign-off, run L | closed in release 1.1 |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 2,201 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run L | closed in release 1.1 |
-| clock slew, slew, capacitance | sign-off limits | clock slew 56.7 ps TT (60); slew 297.9 ps SS (320) at `u_tracker.queued_length[0]` SE; capacitance 16.4 fF FF (23.0) | sign-off, run L | closed in release 1.1 |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens | sign-off, run L | closed in release 1.1 |
-| scan | 16 chains, each in one domain | 16 chains, 11,693 flops, flushed | `make scan-flush`, run L | closed in release 1.1 |
-| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run L | closed in release 1.1 |
-| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run L and commit 2819d05 | closed |
-| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run L and commit 2819d05 | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +14.8 ps (`u_tracker.rp_view_state[2]` to `u_tracker.rp_view_slot[6]`); release 1.1: +1.6 ps | sign-off, run N | closed |
+| setup, functional, TT and FF | at least 0 | +142.7 ps, +206.2 ps | sign-off, run N | closed |
+| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_decoder.u_core.fill_slot[1]` to the reverse delay memory's `waddr_in[6]`) | sign-off, run N | closed |
+| hold at every port input, FF | at least +10 ps (release 1.1) | +11.8 ps functional (`scan_in[13]`), +10.3 ps shift (`scan_in[10]`); release 1.1: +13.8 and +11.8 ps | `make port-hold`, run N | closed |
+| hold, functional, SS and TT | at least 0 | +28.8 ps (`scan_in[13]`), +17.5 ps | sign-off, run N | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,794 ps (SS), hold +9.9 ps (FF), removal +19.5 ps (SS, `pclk_rst_n`) | sign-off, run N | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 207 to 282 ps SS, 149 to 203 ps FF (284 and 204 ps counted from the input of the pin's driving cell) | `make clock-tree`, run N | closed |
+| lane clocks insertion delay | at most 350 ps | fck0 199, fck1 187, rck 204 ps SS; pclk 218 ps | `make clock-tree`, run N | closed |
+| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 39 ps SS and 28 ps FF, lanes 30 to 35 ps SS, pclk 38 ps SS | `make clock-tree`, run N | closed |
+| Gray pointer buses, per bit | at most 800 ps | 170 to 274 ps launch clock to D, SS | `make gray-bus`, run N | closed |
+| Gray pointer buses, bit to bit | at most 300 ps | 60 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run N | closed |
+| outline | 3:2, long edges west and east | 150.34 x 224.64 um core in the die fixed at RTL freeze (152.50 x 226.80 um), height over width 1.494 | `make flow-check`, run N | closed |
+| starting utilization | 54% | 54.0% at the floorplan | `make utilization`, run N | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run N | closed |
+| SLVT share | at most 35% of cells | 1.5% (1,216 of 80,341 cells) | `make slvt`, run N | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | not measured by sign-off: its `ir` check stops on the locked macro power, which names a `fakeregfile_64x64` that the block does not have; the flow's own analysis of the same database read 0.33% on each rail; release 1.1: VDD 0.677%, VSS 0.719% | flow's final report of the ECO stage, run N | open (`signoff/pending`) |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 1,996 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run N | closed |
+| clock slew, slew, capacitance | sign-off limits | clock slew 55.8 ps TT (60); slew 270.2 ps SS (320); capacitance 14.7 fF FF (23.0) | sign-off, run N | closed |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens of 81,237 nets | sign-off, run N | closed |
+| scan | 16 chains, each in one domain | 16 chains, 12,031 flops, flushed | `make scan-flush`, run N | closed |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run N | closed |
+| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run N | closed |
+| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run N | closed |
 | reverse capacity | 4 bytes a core cycle (4.5 GB/s), with or without correctable errors | 4,004.4 MB/s of 4,000 offered at the reverse lane's 1 GHz, every block corrected, none dropped (`make rev-capacity`, run `rev_capacity`) | `make rev-capacity`, commit d34eb3f | closed |
 | a copy reaches the tracker before its own verdict | specification, Link assumptions | verdict at least 51.6 ns after its copy at N = 4 (80.0 ns at 8), over 260 placements of copy and ACK; far-end turnaround 140 ns | bench run `verdict_order`, commit 2819d05 | closed |
-| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run L and commit 2819d05 | closed |
-| power (workload, TT) | none given (release 1.1: lower than release 1.0) | 87.14 mW, leakage 1.79 mW (estimate: macro power from Liberty and the specification); release 1.0: 87.72 mW | sign-off, run L | closed in release 1.1 |
-| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | 63.0 mW of 87.1 mW, 45.4 mW of it at the macro clock pins; release 1.0: 63.6 mW | `make clock-power`, run L | closed in release 1.1 |
+| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run N | closed |
+| power (workload, TT) | none given (release 1.1: lower than release 1.0) | not measured: sign-off's `power` check stops on the locked macro power, as the drop check does; release 1.1: 87.14 mW | sign-off, run N | open (`signoff/pending`) |
+| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | not measured for this block, since `make clock-power` reads sign-off's power run; release 1.1: 63.0 mW of 87.1 mW | `make clock-power`, run L | closed in release 1.1 |
 | cells | about 50,000 planned, corrected to 75,288 | 78,874 at synthesis | the flow's `synth_stat.txt`, run M | closed |
-| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing, every timed port with its arcs in both modes; block SDC within 0.005 ps of the mode's own constraints under sign-off conditions | `make views-check`, run L | closed in release 1.1 |
+| FEC delay memories | 1R1W 128x64 forward and 1R1W 64x64 reverse | 1R1W 128x64 forward and 1R1W 128x64 reverse (`fakeregfile_128x64`), four reverse codewords for the reverse capacity | RTL of d34eb3f, sign-off `macros`, run N | missed (see What is open) |
+| hand-off views read back | within 3 ps of flat timing | models within 0.3 ps of flat timing (late clock-to-output of `scan_out[7]`, FF), every timed port with its arcs in both modes; block SDC slacks equal to the mode's own constraints' to the 0.01 ps printed, under sign-off conditions | `make views`, `make views-check`, run N | closed |
 
 The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
 The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
@@ -95,30 +105,38 @@ synthesis, which the block passes.
 
 ## What is open
 
-`signoff/pending` holds only the derivative's goal `bench_fwd_peak_mbps` (see
+`signoff/pending` holds the power and drop checks of the block and of the
+derivative (below), and the derivative's goal `bench_fwd_peak_mbps` (see
 Derivative at 8 symbols a cycle).
 
-- **This commit's block is not signed off.** Run M (see
-  [reverse decoder](runs/reverse_decoder.rst)) placed it with cclk setup at
-  +47.2 ps at SS, routed it globally without overflow and in detail to 0
-  violations. The routed block missed setup at SS by 11.3 ps (TNS -31.5 ps),
-  slew by 28.9 ps at 34 pins and hold by 3.8 ps at FF before the ECO stage.
-  The ECO stage's incremental route had not ended when this commit was made,
-  so no sign-off run, target script or view has been made on run M's result,
-  and every figure of release 1.1 in the table above is run L's. The setup
-  misses all run from `u_tracker.pend_valid[0]` to `u_tracker.entry_slot[6][*]`
-  through two one-drive gates at 186 and 197 ps of slew.
-  To finish, run `make signoff THREADS=12` on run M's routed block, or build
-  again from the clock tree once the tree's script turns the mux (below). Then
-  renew `runs/signoff.csv` with `--record`, since the cell count has moved
-  more than sign-off's 2%.
-- The cclk tree's script (`flow/clock_build.tcl`) fixes the clock mux beside
-  its pin without turning it to its row. In run M's floorplan the pin's row has
-  the other orientation, the mux's VDD pin missed the rail, and the flow's
-  final report stopped on it (PSM-0069). The ECO stage turns any fixed cell to
-  its row's orientation and routes its nets again, and the report before that
-  stage leaves the drop analysis out. The tree's script should turn the mux
-  itself in the next layout.
+- **This commit's block is not signed off.** The requirements give the
+  reverse FEC delay as a 1R1W 64x64 memory and the reverse path's capacity as
+  4 bytes a core cycle, and the block cannot have both. A 64x64 holds two
+  codewords; with two, corrected reverse blocks were taken at about 1.8 bytes
+  a cycle, and with every reverse block held for a corrected block's latency
+  (so that a verdict never overtakes its copy) two slots dropped clean blocks
+  at full rate in the decoder's unit test. Since commit d34eb3f the reverse
+  decoder keeps four codewords in a `fakeregfile_128x64`, and the block meets
+  the capacity (4,004.4 MB/s carried, none dropped). The locked limits give
+  macro power for the drop analysis per macro name and name a
+  `fakeregfile_64x64`, so sign-off's `power` and `ir` checks stop before they
+  run ("fakeregfile_64x64 must be a macro of the layout"), and run N's
+  sign-off ended FAIL on those two checks alone. Either the locked limits name
+  the macros that the block has, or the reverse decoder goes back to the 64x64
+  with the reverse capacity listed as a miss; that choice is the
+  requirements' owner's.
+- Sign-off measured neither power nor drop for this block. The flow's own
+  drop analysis of run N's ECO result (OpenROAD's `analyze_power_grid` in the
+  ECO stage's final report) read 0.33% on each rail with every shape
+  connected; release 1.1's sign-off read 0.677% and 0.719% with the locked
+  macro power.
+- The ECO stage now adds cells only for a hold miss of more than 1 ps in the
+  flow's view (`ECO_HOLD_FLOOR`, in `flow/config.mk`), since run M's
+  incremental detailed route of five new or resized cells did not converge.
+  Run N's ECO stage left two scan-input paths at 0.0 and +1.8 ps in the
+  flow's view, which holds 10 ps of port margin on top; `make port-hold`, in
+  sign-off's FF parasitics, read them at +10.3 ps (`scan_in[10]`, shift) and
+  +11.8 ps (`scan_in[13]`), 0.3 and 1.8 ps above the port margin.
 - The far-end turnaround that the block tolerates is 140 ns (specification,
   Link assumptions), set by the longest verdict path, 154 ns. Release 1.1's
   specification gave 30 ns, which held only for clean reverse blocks.
@@ -333,7 +351,7 @@ release 1.0's. The release's trials (T1 to T8, runs J and K) are in
 | setup, SS | at least 0 | +5.5 ps | +1.6 ps |
 | hold, every mode and corner | at least 0 | +2.7 ps | +6.3 ps (shift removal, SS) |
 | clock slew, TT | at most 60 ps | 50.0 ps | 56.7 ps |
-| SLVT share | at most 35% | 2.8% | 1.5% |
+| SLVT share | at most 35% of cells | 1.5% (1,216 of 80,341 cells) | `make slvt`, run N | closed |
 | utilization, routed | 54% at the floorplan | 56.8% | 56.4% |
 | static IR drop, worst rail | at most 1% | 0.718% | 0.719% |
 | cclk tree cells | none | 2,284 | 917 |
@@ -380,7 +398,7 @@ and Python 3. `make model` also needs `rumur` (Debian package).
 | `make early` | sign-off's early checks of the constraints and taps on the placed database |
 | `make ci` | everything that CI runs (`.ci/run`), with synthesis beside the function checks |
 | `make signoff` | the flow to GDS, the ECO stage, then `signoff run` on the ECO result, the project's own target scripts and the hand-off views with their read-back |
-| `make eco` | slew and hold repair on the routed database by flavour swaps, and new cells with an incremental route only for what the swaps leave, fixed cells turned to their rows' orientation with their nets routed again, then the final report and GDS in the flow variant `eco` |
+| `make eco` | setup, slew and hold repair on the routed database by flavour swaps, which keep every wire, and new cells with an incremental route only for a slew miss, a setup miss that the swaps leave, or a hold miss of more than 1 ps in the flow's view; fixed cells turned to their rows' orientation with their nets routed again |
 | `make eco-signoff` | `signoff run` on the `eco` variant |
 | `make route-correlation` | setup slack of the worst endpoints at global route against the routed block, for the setup margin at global route |
 | `make bench-faults` | runs the bench's workload clean and with each injected record fault, which must fail |
@@ -423,10 +441,10 @@ env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
 CI aims at 20 minutes, and with the derivative's lane it misses them. The last
-cold run, of commit 1685676 in a fresh clone at nice 10 beside run M's ECO
-stage (twelve routing threads), passed all twenty-three steps in 2,906 s; its
-syntheses took 727 and 762 s and its global placements 1,423 and 1,766 s, so it
-says nothing of the time alone. A cold run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
+cold run, of commit 94fca08 in a fresh clone at nice 10 beside run N's
+detailed routing (twelve routing threads), passed all twenty-three steps in
+3,794 s; its syntheses took 1,259 and 1,288 s and its global placements 1,678
+and 2,092 s, so it says nothing of the time alone. A cold run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
 machine, passed all twenty-one steps in 1,267 s (21.1 minutes). The
 derivative's lane sets the length: its synthesis (439 s), floorplan (103 s),
 global placement (629 s, beside the block's, which took 489 s against 309 s
