@@ -121,10 +121,16 @@ Derivative at 8 symbols a cycle).
   macro power for the drop analysis per macro name and name a
   `fakeregfile_64x64`, so sign-off's `power` and `ir` checks stop before they
   run ("fakeregfile_64x64 must be a macro of the layout"), and run N's
-  sign-off ended FAIL on those two checks alone. Either the locked limits name
-  the macros that the block has, or the reverse decoder goes back to the 64x64
-  with the reverse capacity listed as a miss; that choice is the
-  requirements' owner's.
+  sign-off ended FAIL on those two checks alone. Only a change of the
+  requirements settles it: either the locked limits name the macros that the
+  block has, or the reverse decoder goes back to the 64x64 with the reverse
+  capacity listed as a miss.
+- Run N is not a clean `make signoff` of one commit. It ran from run M's
+  synthesis and placement in the project's checkout, the ECO stage's script
+  changed between its five tries on the same routed database (commit e79db37
+  is the one that ran to the end, but for one report line), and the sign-off
+  run, the target scripts and the views ran as commands of their own after
+  it, not through `make signoff`.
 - Sign-off measured neither power nor drop for this block. The flow's own
   drop analysis of run N's ECO result (OpenROAD's `analyze_power_grid` in the
   ECO stage's final report) read 0.33% on each rail with every shape
