@@ -613,6 +613,15 @@ reverse path's capacity of one 32-bit word a core cycle (4 bytes a cycle,
 holds its slot for about 64 + 93 + 60 = 217 cycles, under the 256 that four
 slots give.
 
+*Dendera-TAP requirements*, section Memories, give the reverse FEC delay as a
+1R1W 64x64 memory, which holds two such slots. Two slots take corrected reverse
+blocks at about 1.8 bytes a cycle, and with every reverse block held for a
+corrected block's latency they drop clean blocks at the full rate, so the block
+departs from that memory to meet the same requirements' reverse throughput of
+4 bytes a cycle. Sign-off's power and drop checks read macro power per macro
+name from the locked limits, which name the 64x64; they do not run on this
+block (see the README, What is open).
+
 With the decode latencies that the decoder unit test measures (see
 Verification and sign-off), a forward codeword at N = 4 stays about
 74 + 93 + 30 = 197 cycles at the lane rate (arrival, decoding, output), and a
