@@ -450,7 +450,10 @@ CI aims at 20 minutes, and with the derivative's lane it misses them. The last
 cold run, of commit 94fca08 in a fresh clone at nice 10 beside run N's
 detailed routing (twelve routing threads), passed all twenty-three steps in
 3,794 s; its syntheses took 1,259 and 1,288 s and its global placements 1,678
-and 2,092 s, so it says nothing of the time alone. A cold run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
+and 2,092 s, so it says nothing of the time alone. A cold run of commit 48bd05c
+in a fresh clone with an empty `HOME`, alone on the machine, passed all
+twenty-three steps in 1,684 s; its syntheses took 557 and 579 s and its global
+placements 688 and 805 s. A cold run of commit dbad793 in a fresh clone with an empty `HOME`, alone on the
 machine, passed all twenty-one steps in 1,267 s (21.1 minutes). The
 derivative's lane sets the length: its synthesis (439 s), floorplan (103 s),
 global placement (629 s, beside the block's, which took 489 s against 309 s
