@@ -98,7 +98,8 @@
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram7_64x28",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -28,7 +28,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the macros twice as much, since their views are typical only
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64} {
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }

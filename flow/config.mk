@@ -18,7 +18,7 @@ export TAP_FLOW_SDC = $(FLOW_DIR)/dendera_tap.sdc
 export SDC_FILE = $(TAP_FLOW_SDC)
 
 # Macros
-MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64
+MACROS = fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*

@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
         "fakeram7_64x28 *u_seq_table*" { set sequence_table $name }
         "fakeram7_64x28 *u_desc*" { set descriptor_table $name }
         "fakeram7_256x32 *" { set record_buffer $name }
-        "fakeregfile_128x64 *u_fwd_decoder*" { set forward_delay $name }
-        "fakeregfile_128x64 *u_rev_decoder*" { set reverse_delay $name }
+        "fakeregfile_128x64 *" { set forward_delay $name }
+        "fakeregfile_64x64 *" { set reverse_delay $name }
         default { error "macros: no place planned for $name" }
     }
 }

@@ -24,11 +24,11 @@ module tap_rs_decoder_rev (
 );
 
   logic        mem_write;
-  logic [1:0]  mem_write_slot;
+  logic [0:0]  mem_write_slot;
   logic [5:0]  mem_write_word;
   logic [31:0] mem_write_data;
   logic        mem_read;
-  logic [1:0]  mem_read_slot;
+  logic [0:0]  mem_read_slot;
   logic [5:0]  mem_read_word;
   logic [31:0] mem_read_data;
   logic [63:0] entry_data;
@@ -41,7 +41,7 @@ module tap_rs_decoder_rev (
   tap_rs_decoder_core #(
     .WORD_SYMBOLS  (4),
     .CHIEN_SYMBOLS (4),
-    .SLOT_BITS     (2),
+    .SLOT_BITS     (1),
     .CLEAN_WAIT    (86)
   ) u_core (
     .clk               (clk),
@@ -71,8 +71,8 @@ module tap_rs_decoder_rev (
     .sym_corrected     (sym_corrected)
   );
 
-  // two words an entry, four codeword slots, written through the bit mask
-  tap_regfile_128x64 u_delay (
+  // two words an entry, written through the bit mask
+  tap_regfile_64x64 u_delay (
     .clk   (clk),
     .we    (mem_write),
     .waddr ({mem_write_slot, mem_write_word[5:1]}),

@@ -47,7 +47,7 @@ NORTH = ["pclk", "pclk_rst_n", "reg_req", "reg_we", "reg_addr", "reg_wdata", "re
 SOUTH = ["test_clk", "test_mode", "scan_en", "scan_in", "scan_out"]
 LANES = [("fwd0", ["fck0", "fwd0_data", "fck0_rst_n"]), ("fwd1", ["fck1", "fwd1_data", "fck1_rst_n"]),
          ("rev", ["rck", "rev_data", "rck_rst_n"])]
-ORIENTATIONS = {"fakeram7_256x32": "R0", "fakeregfile_128x64": "MY"}
+ORIENTATIONS = {"fakeram7_256x32": "R0", "fakeregfile_128x64": "MY", "fakeregfile_64x64": "MY"}
 CHAINS = {**{index: "cclk" for index in range(12)}, 12: "fck0", 13: "fck1", 14: "rck", 15: "pclk"}
 TOP_LAYER = "M7"
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))

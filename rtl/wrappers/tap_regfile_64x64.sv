@@ -1,0 +1,26 @@
+// Register file, one read and one write port, 64 x 64
+module tap_regfile_64x64 (
+    input  logic        clk,
+    input  logic        we,
+    input  logic [5:0]  waddr,
+    input  logic [63:0] wdata,
+    input  logic [63:0] wmask,
+    input  logic        re,
+    input  logic [5:0]  raddr,
+    output logic [63:0] rdata
+);
+
+    // Both ports run on the core clock
+    fakeregfile_64x64 u_macro (
+        .wclk(clk),
+        .wen_in(we),
+        .waddr_in(waddr),
+        .wdata_in(wdata),
+        .wmask_in(wmask),
+        .rclk(clk),
+        .ren_in(re),
+        .raddr_in(raddr),
+        .rdata_out(rdata)
+    );
+
+endmodule
