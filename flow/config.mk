@@ -39,13 +39,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 # Floorplan
 export TAP_UTILIZATION = 54
 export TAP_ASPECT = 1.5
-# The die is fixed at RTL freeze (152.496 x 226.8 um, the outline that 54% gave at clean build C). The reverse
-# decoder's four slots took the cells to 55.3% of that build's core, so the core keeps a margin of four rows and
-# twenty sites, not eight rows, and grows to 150.336 x 224.64 um inside the same die. The starting utilization
-# is still checked against TAP_UTILIZATION.
-export TAP_CORE_MARGIN = 1.08
-export TAP_CORE_WIDTH = 150.336
-export TAP_CORE_HEIGHT = 224.64
+export TAP_CORE_MARGIN = 2.16
+# The outline fixed at RTL freeze: the core that 54% gave at clean build C (148.176 x 222.48 um, a die of
+# 152.496 x 226.8 um). The starting utilization is still checked against TAP_UTILIZATION.
+export TAP_CORE_WIDTH = 148.176
+export TAP_CORE_HEIGHT = 222.48
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -112,7 +110,6 @@ endif
 # with scan flops, and 6,660 um2 of macros): 150.768 x 226.8 um, a die of 155.088 x 231.12 um.
 ifeq ($(FLOW_VARIANT),n8)
 export VERILOG_DEFINES = -D TAP_FWD_RS_SYMBOLS=8
-export TAP_CORE_MARGIN = 2.16
 export TAP_CORE_WIDTH = 150.768
 export TAP_CORE_HEIGHT = 226.8
 endif
