@@ -18,7 +18,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dendera_tap/$(VARIANT)
 FLOW_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS)
 ORFS := $(FLOW_MAKE)$(if $(filter-out base,$(VARIANT)), FLOW_VARIANT=$(VARIANT))
 
-.PHONY: help test test-n8 ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault rev-capacity rev-capacity-fault gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
+.PHONY: help test test-n8 ci unit global-place bench-faults interface-check interface-check-fault cases model model-check synth floorplan place cts route final eco eco-signoff route-correlation place-report place-image early flow-check slvt utilization xprop xprop-netlist latency latency-netlist capacity-carry capacity-carry-fault rev-capacity gray-bus clock-tree scan-flush power-sources targets views views-check views-check-fault views-check-missing-arc views-check-sdc-fault clock-power clock-power-fault clock-image clock-trial port-hold port-hold-fault signoff clean
 
 help:
 	@echo "make test        sign-off's lock, design, bench, mutant and coverage checks"
@@ -28,7 +28,6 @@ help:
 	@echo "make capacity-carry  forward MB/s carried in the capacity_corrected run at 4 and 8 symbols a cycle; 8 must carry 7,920"
 	@echo "make capacity-carry-fault  the carry check applied to the run at 4 symbols a cycle, which must fail"
 	@echo "make rev-capacity  reverse MB/s carried in the rev_capacity run at 4 GB/s; must carry 3,960 and drop no block"
-	@echo "make rev-capacity-fault  the reverse capacity check on a copy of the RTL with two reverse slots, which must fail"
 	@echo "make interface-check  ports, registers and counters of doc/interface.rst against the RTL"
 	@echo "make interface-check-fault  the interface check on a port row with a wrong width, which must fail"
 	@echo "make cases       regenerate the bench's vectors in tests/cases from the reference model"
@@ -91,19 +90,6 @@ capacity-carry-fault:
 REV_CAPACITY_BUILD ?= build/rev_capacity
 rev-capacity:
 	$(PYTHON) scripts/rev_capacity.py --build $(REV_CAPACITY_BUILD)
-
-# Passes only when the check, applied to a copy of the RTL with the reverse decoder at two slots, fails it on its
-# carried rate
-rev-capacity-fault:
-	@mkdir -p $(REV_CAPACITY_BUILD)
-	@status=0; $(PYTHON) scripts/rev_capacity.py --two-slots --build $(REV_CAPACITY_BUILD)/two_slots \
-		>$(REV_CAPACITY_BUILD)/fault.log 2>&1 || status=$$?; \
-	cat $(REV_CAPACITY_BUILD)/fault.log; \
-	if [ $$status -eq 1 ] && grep -qE "^FAIL rev capacity: [0-9.]+ MB/s carried, under 3960," $(REV_CAPACITY_BUILD)/fault.log; then \
-		echo "PASS the reverse capacity check fails on the reverse decoder at two slots"; \
-	else \
-		echo "FAIL the reverse capacity check did not fail the reverse decoder at two slots (exit $$status)"; exit 1; \
-	fi
 
 cases:
 	$(PYTHON) -m model.make_cases

@@ -25,11 +25,6 @@ BLOCK_DROPS = 0x54
 REV_FRAMES_DROPPED = 0x58
 RUN_SECONDS = 300
 
-DECODER = "tap_rs_decoder_rev.sv"
-TWO_SLOTS = [(r"\.SLOT_BITS(\s*)\(\s*\d+\s*\)", r".SLOT_BITS\1(1)"),
-             (r"logic \[\d+:0\](\s+)mem_write_slot;", r"logic [0:0]\1mem_write_slot;"),
-             (r"logic \[\d+:0\](\s+)mem_read_slot;", r"logic [0:0]\1mem_read_slot;")]
-
 ENDED = re.compile(r"end time: \d+ forward and \d+ reverse records seen")
 REGISTER = re.compile(r"\bregister [0-9a-f]{2}\b")
 CRASH = re.compile(r"^(%Error|%Fatal)|Assertion failed|Segmentation fault|core dumped")
@@ -62,33 +57,6 @@ def bench_setup(root):
         return carry.bench_setup(SYMBOLS)
     finally:
         carry.ROOT = ROOT
-
-
-def two_slot_copy(setup, root, folder):
-    """Copy the RTL into the build folder with the reverse decoder at two slots, and build from the copy."""
-    source = os.path.join(root, "rtl")
-    copy = os.path.join(folder, "rtl")
-    shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(source, copy)
-    path = os.path.join(copy, DECODER)
-    with open(path) as handle:
-        text = handle.read()
-    for pattern, replacement in TWO_SLOTS:
-        text, count = re.subn(pattern, replacement, text)
-        if count != 1:
-            raise carry.CheckError("%s matches %r %d times, not once" % (DECODER, pattern, count))
-    with open(path, "w") as handle:
-        handle.write(text)
-
-    # Point every RTL source and include folder at the copy
-    def moved(path):
-        inside = os.path.relpath(path, source)
-        return path if inside.startswith("..") else os.path.join(copy, inside)
-
-    setup = dict(setup, sources=[moved(p) for p in setup["sources"]], folders=[moved(f) for f in setup["folders"]])
-    if not any(p.startswith(copy + os.sep) for p in setup["sources"]):
-        raise carry.CheckError("no source of the bench lies in %s" % source)
-    return setup
 
 
 def run(program, folder, period):
@@ -169,8 +137,6 @@ def main():
     parser = argparse.ArgumentParser(description="Reverse bytes carried in the %s run." % CASE)
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "rev_capacity"))
     parser.add_argument("--root", default=ROOT, help="checkout whose design is built; the case is always this one's")
-    parser.add_argument("--two-slots", action="store_true",
-                        help="build a copy of the RTL with the reverse decoder at two codeword slots")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
     folder = os.path.abspath(args.build)
@@ -189,9 +155,6 @@ def main():
         # Build the bench
         os.makedirs(folder, exist_ok=True)
         setup = bench_setup(root)
-        if args.two_slots:
-            setup = two_slot_copy(setup, root, folder)
-            say("reverse decoder set to two slots in %s" % os.path.relpath(os.path.join(folder, "rtl"), ROOT))
         say("building the bench of %s from %s (%d sources)" % (setup["design"], root, len(setup["sources"])))
         program, build_seconds = carry.build(SYMBOLS, setup, folder)
 

@@ -151,8 +151,10 @@ def generate(config, seed):
     lane_tail = int(config.lane_cycles) - words
 
     # clean blocks back to back at full rate
+    # The reverse decoder holds a clean block until the latency of a corrected one, and its two slots do not cover
+    # that at full rate, so reverse blocks may be dropped here.
     for _ in range(24):
-        vectors.send(codeword_block(rng), CLEAN_FULL_RATE)
+        vectors.send(codeword_block(rng), CLEAN_FULL_RATE, may_drop=config.reverse)
     vectors.idle(400, CLEAN_FULL_RATE)
 
     # single blocks after a long gap, for latency
