@@ -11,8 +11,11 @@ reviewed in the same way (rows 22 to 32), and so was the plan of the derivative
 at 8 symbols a cycle (rows 33 to 38), while its first placement ran. No finding
 changed an input of that placement.
 Those faults are fixed in the plan,
-and a run that has not been made yet is marked as planned. Every fault in this table held and is fixed, and
-no requirement was eased. The last column names the test or run that covers each
+and a run that has not been made yet is marked as planned. Row 39 was not found
+by a review but by the decoder unit test and ``make rev-capacity``, after the
+reverse decoder was made to hold every block for a corrected block's latency
+(row 2). Every fault in this table held. All but row 39 are fixed, and no
+requirement was eased. The last column names the test or run that covers each
 fault.
 
 .. list-table::
@@ -471,6 +474,20 @@ test or run that covers it.
      - low
      - Corrected in the section.
      - The flow's synthesis reports of both variants.
+   * - 39
+     - Every reverse block holds its delay slot for a corrected block's
+       latency, about 64 + 93 + 60 = 217 cycles, so that a verdict never
+       overtakes its copy (row 2). The requirements' 1R1W 64x64 holds two
+       slots, and at 4 bytes a core cycle a reverse block arrives every 64
+       cycles, so every second block is dropped, clean or corrected.
+     - medium
+     - None in the block. The reverse FEC delay stays the requirements' 64x64,
+       and the reverse capacity is listed as a miss. The rated reverse lane
+       (1 GB/s) brings a block every 292.5 cycles, which two slots carry.
+     - ``make rev-capacity``, a listed miss (2,002.2 MB/s of 4,000 offered,
+       88 of 174 blocks dropped), decoder unit test (12 of 24 clean and 20 of
+       40 corrected reverse blocks taken back to back), testbench run
+       ``workload`` (999.7 MB/s reverse, none dropped).
 
 Checked budgets
 ===============

@@ -13,10 +13,10 @@ Placement and pins
 ==================
 
 The block is a rectangle with a 3:2 outline and its long edges west and east.
-The core is 150.336 x 224.64 um, inside a margin of 1.08 um on every side, so
+The core is 148.176 x 222.48 um, inside a margin of 2.16 um on every side, so
 the block is 152.496 x 226.80 um (34,586 um2). This outline was fixed at RTL
-freeze from clean build C, and the flow settings now hold it whatever the RTL
-gives. The LEF abstract gives the
+freeze from clean build C, where the cells and macros filled 54% of the core at
+the floorplan, and the flow settings now hold it whatever the RTL gives. The LEF abstract gives the
 outline of each release. Place every instance with its west edge facing its
 deserializers, in orientation R0 or MX, because the lane data is timed to the
 lane clock at the block's pin and the wires from the deserializers must stay

@@ -39,12 +39,12 @@ The far end can act on a verdict only once it has received and decoded the whole
 that carries it, so the turnaround is counted from the end of that block. It ends when the forward
 block that carries the reply's header has passed the tap, because a reply can span blocks and the
 overrun force is raised at its header. Its bound follows from
-the tap's own latencies (see Decode latency). A verdict reaches the tracker at most 154 ns after
-the end of its reverse block passes the tap, in the block's last payload word, whether the block
+the tap's own latencies (see Decode latency). A verdict reaches the tracker at most about 154 ns
+(154.04 ns measured) after the end of its reverse block passes the tap, in the block's last payload word, whether the block
 needs correction or not. A copy in the first payload word of a clean forward block reaches it
-20 ns after the end of its block, which is the shortest copy path. A reply that passes the tap
-less than 134 ns after the verdict's block can therefore reach the tracker first. The remaining
-6 ns are margin for the spread of both latencies and the tracker's cycle. With a
+20 ns after the end of its block (20.29 ns measured), which is the shortest copy path. A reply
+that passes the tap less than 134 ns after the verdict's block can therefore reach the tracker
+first. The remaining 6 ns are margin for the spread of both latencies and the tracker's cycle. With a
 shorter turnaround the rules below stay correct, but the released packet can carry ``inferred``
 instead of being a plain packet record, and a burst of such replies can fill the pending
 queue (see Overrun and the pending queue).

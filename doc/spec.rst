@@ -522,17 +522,17 @@ The block contains 13 SRAM macros, each behind a wrapper of the project's own.
      - 1R1W, cclk
      - 281
    * - Reverse FEC delay
-     - ``fakeregfile_128x64``
+     - ``fakeregfile_64x64``
      - 1
-     - 8.36 x 33.6
+     - 8.36 x 28.0
      - 1R1W, cclk
-     - 281
+     - 234
    * - Total
      -
      - 13
      -
      -
-     - 6,707
+     - 6,660
 
 The kit provides only typical views of these macros. Every figure in this
 specification that rests on them (read times, hold requirements, macro power)
@@ -601,26 +601,25 @@ FEC delay memories
 
 Each delay memory is divided into codeword slots. The forward memory (128
 entries of one 64-bit word) holds four slots of 32 words, and the reverse memory
-(128 entries of two 32-bit words) four slots of 64 words. A codeword takes a slot
+(64 entries of two 32-bit words) two slots of 64 words. A codeword takes a slot
 at its first word and frees it when its last word has been read back, and a
 block that finds every slot taken is dropped whole and counted. At the lane rate
 a forward block arrives every 74.25 cycles and a reverse block every 292.5
 cycles, so a codeword can stay about 297 cycles in the forward memory and 585
 cycles in the reverse memory before a block is dropped. These are the latency
-budgets of the two decoders. The reverse memory's four slots also carry the
-reverse path's capacity of one 32-bit word a core cycle (4 bytes a cycle,
-4.5 GB/s), clean or corrected. At that rate a block arrives every 64 cycles and
-holds its slot for about 64 + 93 + 60 = 217 cycles, under the 256 that four
-slots give.
+budgets of the two decoders.
 
-*Dendera-TAP requirements*, section Memories, give the reverse FEC delay as a
-1R1W 64x64 memory, which holds two such slots. Two slots take corrected reverse
-blocks at about 1.8 bytes a cycle, and with every reverse block held for a
-corrected block's latency they drop clean blocks at the full rate, so the block
-departs from that memory to meet the same requirements' reverse throughput of
-4 bytes a cycle. Sign-off's power and drop checks read macro power per macro
-name from the locked limits, which name the 64x64; they do not run on this
-block (see the README, What is open).
+Every reverse block holds its slot for a corrected block's latency (see RS
+decoders), about 64 + 93 + 60 = 217 cycles from its first word to its last read
+when its words come one a cycle. The two slots therefore take at most two
+blocks in about 217 cycles, clean or corrected. *Dendera-TAP requirements*,
+section Throughput, give the reverse path 4 bytes a core cycle, one block every
+64 cycles, and the block does not meet that capacity. With the reverse lane at
+1 GHz (4 GB/s) and a correctable error in every block it carries
+2,002.2 MB/s and drops 88 of 174 blocks (``make rev-capacity``), and in the
+decoder unit test it takes every second block of a back-to-back stream. The
+rated lane (``rck`` at 250 MHz, 1 GB/s) brings a reverse block every 292.5
+cycles, which the two slots carry without a drop.
 
 With the decode latencies that the decoder unit test measures (see
 Verification and sign-off), a forward codeword at N = 4 stays about
@@ -822,22 +821,13 @@ eight placement sites (0.432 um), and the height is 1.5 times the width, rounded
 to a multiple of eight rows (2.16 um). The rounding leaves the core at 53.8%.
 The cell area is what remains of that share of the core after the macros.
 
-The die was fixed at RTL freeze at 152.496 x 226.80 um, the outline of clean
-build C. The reverse decoder's four slots later brought the cells to
-11,511 um2 and the macros to 6,707 um2, 55.3% of that build's core of
-148.176 x 222.48 um, so the margin between core and die is four rows (1.08 um)
-instead of eight, and the core is 150.336 x 224.64 um in the same die. The cells
-and macros fill 54.0% of it at the floorplan. The core's edges then lie off the
-M4 track grid, onto which ``place_macro`` moves every macro up, so the north
-bank row is taken down onto the grid (24 nm) to stay inside the core.
-
 The core is divided into bands that follow the data flow from west to east.
 
 * The west band, 25 um wide, holds the three lane receivers beside their pins
   (``fwd0`` north, ``fwd1`` in the middle, ``rev`` south), with both sides of
   each elastic buffer and its synchronizers, so that the Gray buses stay short.
   Deskew sits east of the forward receivers.
-* The centre, about 76 um wide, holds the forward decoder in the north and
+* The centre, about 74 um wide, holds the forward decoder in the north and
   middle, with its delay memory at 60% of the core height, and the reverse
   decoder, its delay memory (at 20% of the height) and the frame parser in the
   south. Both delay memories face east, toward their correction stages.
@@ -847,7 +837,7 @@ The core is divided into bands that follow the data flow from west to east.
   is its mirror image (MY, pins east). Each column is split two and two around a
   gap at mid-height. The banks of a pair stand 0.54 um apart, so that the router
   has room beside each bank's lowest output pin, and the four banks leave a gap
-  of 55.54 um. The gap in the east column holds the output stage, the record port and
+  of 53.40 um. The gap in the east column holds the output stage, the record port and
   ``cclk``. The gap in the west column holds the sequence table, with the
   tracker beside it. The bank mux, the write data and the address fan-out lie in
   the channel.
@@ -860,19 +850,19 @@ The core is divided into bands that follow the data flow from west to east.
 =====  ====  ==============================================  =====================  =======
 Edge   Pins  Ports                                           Span                   Pitch
 =====  ====  ==============================================  =====================  =======
-West   102   three lanes, each a clock, 32 data bits and a   each lane in its       2.0 um
+West   102   three lanes, each a clock, 32 data bits and a   each lane in its       1.9 um
              reset, ``fwd0`` north, ``fwd1`` middle,         third of the edge,
-             ``rev`` south                                   66.9 um
-East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 53.5 um       0.64 um
-North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 74.9 um   0.97 um
-South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 74.9 um   2.1 um
+             ``rev`` south                                   66.2 um
+East   84    ``cclk``, ``cclk_rst_n``, record port           the gap, 51.4 um       0.6 um
+North  77    ``pclk``, ``pclk_rst_n``, register port         centre band, 72.3 um   0.94 um
+South  35    ``test_clk``, ``test_mode``, ``scan_en``,       centre band, 72.3 um   2.1 um
              16 scan inputs, 16 scan outputs
 =====  ====  ==============================================  =====================  =======
 
 The span keeps 4 um clear at each end of a lane's third and 1 um at each end of
 the east gap, and the centre band's span runs from 25 um to 2 um short of the
 west bank column. The west and east pins are on M4 and the north and south pins
-on M5. The tightest edge is the east gap, which still leaves about 13 M4 tracks
+on M5. The tightest edge is the east gap, which still leaves about 12 M4 tracks
 between neighbouring pins.
 
 
@@ -1192,25 +1182,32 @@ Decode latency
 
 The time from the end of a block on the line to the tracker sets the shortest
 far-end turnaround (see Link assumptions). The table gives it at the rated
-clocks, from the lane edge that samples the block's last word to the tracker's
-input register, as a probe on the tracker's inputs read it in testbench run
-``verdict_order``. These figures are not limits.
+clocks, from the lane edge that samples the block's last word at the pins to
+the cclk edge at which the tracker's input register loads, as a probe on the
+tracker's inputs read it in testbench run ``verdict_order`` at N = 4 and 8.
+Each figure spans under one cclk cycle (0.8 ns) with the lane clocks' phase.
+The run has no clean copy in the last payload word behind a clean block and
+none in the first payload word behind a corrected one, so those three figures
+(marked *) are the run's other word of the same kind of block moved by the
+28 cycles between the two words. These figures are not limits.
 
 ============================================  ===============  ===============
 Path                                          First payload    Last payload
                                               word             word
 ============================================  ===============  ===============
-copy, clean forward block                     20 ns            46 ns
-copy, clean, behind a corrected one, N = 4    57 ns            83 ns
-copy, clean, behind a corrected one, N = 8    29 ns            54 ns
+copy, clean forward block                     20 ns            46 ns *
+copy, clean, behind a corrected one, N = 4    57 ns *          83 ns
+copy, clean, behind a corrected one, N = 8    29 ns *          54 ns
 copy, corrected forward block, N = 4          97 ns            122 ns
 copy, corrected forward block, N = 8          68 ns            94 ns
 verdict, clean or corrected reverse block     102 ns           154 ns
 ============================================  ===============  ===============
 
-A reverse block leaves the decoder at one latency whatever its FEC status. At
-the rated ``rck`` a reverse block has left about 157 cycles after its end, and
-the next one ends 292.5 cycles later, so no verdict waits behind an older block.
+A reverse block leaves the decoder at one latency whatever its FEC status, and
+the verdict latency is the same at N = 4 and 8. At the rated ``rck`` a reverse
+block's last payload word reaches the tracker about 172 cycles after the
+block's end, and the next block ends 292.5 cycles later, so no verdict waits
+behind an older block.
 In ``verdict_order`` a verdict reached the tracker at least 51.6 ns after its
 own copy at N = 4 and 80.0 ns at N = 8. The testbench's expected results hold
 for any latency from 20 to 160 ns forward and from 10 to 200 ns reverse, as long
@@ -1361,9 +1358,10 @@ Die, with a 2.16 um margin          152.496 x 226.80 um   155.088 x 231.12 um
 ==================================  ====================  ====================
 
 The table gives the derivative's sizing against release 1.1. The reverse
-decoder's four slots later grew both. The block's core is now 150.336 x
-224.64 um in its unchanged die (see Floorplan), and the derivative's cells
-(12,010 um2) and macros (6,707 um2) fill 54.7% of its unchanged core.
+decoder's wait for a corrected block's latency (commit d34eb3f) changes neither
+outline. On the RTL of commit afb2efe the block's cells (11,270 um2) and macros
+fill 54.4% of its core at the floorplan (run O), and the derivative's cells
+(11,817 um2) and macros 54.0% of its own.
 
 The floorplan scripts find every macro and pin by query and place them from the
 core's edges, so the derivative keeps the block's bands and only their sizes
@@ -1721,10 +1719,12 @@ cut blocks. Its last run on the current RTL passed at every value.
 =========================================  ===========  ===========  ===========
 Decoder unit test                          N = 8        N = 4        Reverse
 =========================================  ===========  ===========  ===========
-Checks passed, failed                      343, 0       325, 0       343, 0
+Checks passed, failed                      343, 0       325, 0       311, 0
 Latency of a block with errors             61 cycles    93 cycles    93 cycles
 Latency of a clean block                   7 cycles     7 cycles     93 cycles
-40 blocks with 8 errors each, back to      40 at 32     22 at 64     40 at 64
+24 clean blocks, back to back: blocks      24 at 32     24 at 32     12 at 122
+decoded, cycles a block
+40 blocks with 8 errors each, back to      40 at 32     22 at 64     20 at 125
 back: blocks decoded, cycles a block
 40 blocks with 8 errors each at the lane   none         none         none
 rate: blocks dropped

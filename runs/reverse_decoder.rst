@@ -2,9 +2,15 @@
 Reverse decoder latency and capacity
 =====================================
 
-Two faults of release 1.1 lay in the reverse decoder, and one RTL change mends
-both, so the block was laid out once more for it (run M, then run N from the
-clock tree).
+Two faults of release 1.1 lay in the reverse decoder. A verdict could overtake
+the copy it answers, and the reverse path took corrected blocks at less than
+the requirements' 4 bytes a core cycle. Commit d34eb3f mended both, the second
+with four codeword slots in a ``fakeregfile_128x64``, and the block was laid
+out for it (run M, then run N from the clock tree). Sign-off could not run its
+power and drop checks on that block, and the requirements give the reverse FEC
+delay as a 1R1W 64x64, so commit afb2efe returned the reverse decoder to two
+slots in the 64x64 and kept the first repair. The reverse capacity is now a
+listed miss, and the block was laid out again from synthesis (run O).
 
 Faults
 ======
@@ -52,7 +58,8 @@ Commit d34eb3f:
 A version with the wait and two slots was also tried, since it kept the
 memory. Its decoder unit test failed, 208 of 311 reverse blocks: clean blocks
 back to back at one word a cycle were dropped, which release 1.1 had carried.
-It was not laid out.
+It was not laid out then. It is the design of commit afb2efe (see Return to
+the 64x64).
 
 The wait lengthens the verdict path for a clean reverse block to that of a
 corrected one, so the far-end turnaround that the block tolerates is now set
@@ -339,6 +346,55 @@ run.
 
 The layout picture ``runs/final.png`` is now drawn from run N's ECO result
 (``scripts/flow_image.py build/flow/results/asap7/dendera_tap/eco/6_final.odb``).
+
+Return to the 64x64
+===================
+
+Commit afb2efe sets the reverse decoder back to ``SLOT_BITS`` 1 in
+``tap_regfile_64x64`` and keeps ``CLEAN_WAIT`` 86, so every reverse block still
+leaves 93 cycles after its last word. The flow settings, constraints, macro
+placement, flow check, design files and sign-off configurations name
+``fakeregfile_64x64`` again. Commit 46f8a77 returns the core to the one fixed
+at RTL freeze (148.176 x 222.48 um, margin 2.16 um), since the four-row margin
+served only the four slots. The cells (11,270 um2) and macros (6,660 um2) fill
+54.4% of it at the floorplan.
+
+Commit 0962297 lets the decoder unit test drop clean reverse blocks sent back
+to back at full rate, as it already let it drop corrected ones, because two
+slots cannot hold clean blocks for a corrected block's latency at that rate.
+``make unit`` then passed 6 of 6 configurations. The reverse decoder passed 311
+checks, took 12 of 24 clean blocks (122 cycles a block) and 20 of 40 corrected
+blocks (125 cycles a block) sent back to back, and dropped none at the lane
+rate or with random gaps. Every block that left was correct.
+
+``make rev-capacity`` on afb2efe::
+
+    rev capacity: 86 blocks taken (80 corrected) and 88 dropped from 1000.0 to 12167.7 ns, 0 reverse frames dropped, bench FAIL (run 1.4 s)
+    FAIL rev capacity: 2002.2 MB/s carried, under 3960, of 4000.0 offered, 88 blocks dropped, bench FAIL
+
+A slot is held from a block's first word to its last read, about
+64 + 93 + 60 = 217 cycles at one word a cycle, and at 4 bytes a core cycle a
+block comes every 64 cycles, so the two slots take every second block. The
+miss stands in ``signoff/pending`` under ``rev-capacity``, and CI counts the
+check as a listed miss when it fails on its carried rate. ``make
+rev-capacity-fault``, which ran the check on a two-slot copy of the RTL, is
+gone, since the design itself is now that case. A verdict held for the
+corrected latency outside the delay memory, or a decoder that lets the next
+codeword write behind the read, might carry the capacity in the 64x64; neither
+was tried.
+
+On commit 0962297 ``make test`` (lock, design, bench with 20 of 20 runs,
+mutants and coverage), ``make test-n8`` (lock, design and bench), ``make
+xprop``, ``make latency`` (4 cycles) and ``make interface-check`` passed. A
+temporary probe on the tracker's inputs in bench run ``verdict_order`` (not
+committed) read the copy and verdict latencies of the specification's Decode
+latency table again at N = 4 and 8. Every figure agreed to the rounded
+nanosecond, and a verdict reached the tracker at least 51.562 ns after its own
+copy at N = 4 and 80.010 ns at N = 8, as on d34eb3f. The longest verdict path
+read 154.037 ns and the shortest copy path 20.288 ns, so the margin against
+the 140 ns turnaround is 6.25 ns. Three cells of that table have no copy in
+``verdict_order`` and are the run's other word of the same kind of block moved
+by 28 cycles, which the table now marks.
 
 Open
 ====
