@@ -262,6 +262,15 @@ and cells are the standard cells at synthesis.
      - 0
      - 18,753 (sign-off)
      - 78,861 (sign-off)
+   * - :doc:`reverse_decoder` (run O, two slots in the 64x64, fresh clone of 0962297)
+     - ECO result, sign-off PASS (second run, after the stale pending rows of run N were removed)
+     - +10.3 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 18,446 (sign-off)
+     - 77,145 (sign-off)
 
 (n.r.: not reached in that run. n.m.: not measured.) For :doc:`first_route`
 the slack is sign-off's, with extracted parasitics: setup in both modes, and

@@ -133,7 +133,7 @@ and 2% on M6; the leaf nets take 15,641 um of it, 83% of those on M2 and M3.
 The picture of the clock nets in :doc:`clock_trials` (run K) stands for run L,
 whose routed DEF is the same. The layout picture ``runs/final.png`` was drawn
 from run L's ECO result (``scripts/flow_image.py``) for this release; it now
-shows run N (see :doc:`reverse_decoder`).
+shows run O (see :doc:`reverse_decoder`).
 
 Not done: the early clock-to-output, derates and driver slew stay out of the
 models, as in release 1.0.1.

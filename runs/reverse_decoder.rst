@@ -396,11 +396,143 @@ the 140 ns turnaround is 6.25 ns. Three cells of that table have no copy in
 ``verdict_order`` and are the run's other word of the same kind of block moved
 by 28 cycles, which the table now marks.
 
+Sign-off and CI build the bench at N = 4 and 8 only. The bench was also built
+as sign-off builds it with ``TAP_FWD_RS_SYMBOLS`` at 5, 6 and 7 (not committed)
+and ran ``verdict_order`` on 6545135. All three ended ``BENCH PASS`` with
+``STALE`` and ``MISSING`` at 0, and a verdict reached the tracker at least
+62.2, 70.2 and 75.6 ns after its own copy. The gap grows with N because the
+verdicts stay where they are and a corrected forward copy moves earlier by the
+shorter Chien search (ceil(256/N) cycles).
+
+Run O
+=====
+
+Run O is ``make final THREADS=12`` and then ``make eco THREADS=12`` in a fresh
+clone of commit 0962297 with an empty ``build/``, alone on the machine but for
+a CI run at nice 10 (commit 6545135) during the clock tree, global route and
+the first half of detailed routing. Every stage ran once:
+
+======================================  ===========  ===================================
+Stage                                   Time         Result
+======================================  ===========  ===================================
+synthesis                               8 min        77,158 cells
+floorplan and placement                 14 min       54.4% at the floorplan;
+                                                     ``make flow-check`` 8 of 8
+clock tree and its repair               10 min       setup +11.1 ps against the flow's
+                                                     10 ps margin, 2,974 hold buffers
+global route with repair                13 min       no overflow, 644,817 um of wire,
+                                                     setup +12.3 ps, 187 hold buffers
+detailed route                          82 min       12,955, 2,407, 1,663, 34, 7, 7, 0
+                                                     violations, peak 31.8 GB
+fill, final report, GDS                 4 min        6_final.odb
+ECO stage with its report and GDS       12 min       2 swaps for setup, 46 for hold, no
+                                                     cell added, no wire changed
+======================================  ===========  ===================================
+
+The ECO stage read::
+
+    eco: before
+    worst slack max -8.1
+    worst slack min 3.8
+    tns max -9.9
+    eco: _097938_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L, setup at u_tracker.forced$_SDFF_PN0_/D -8.1 to 24.4 ps
+    eco: _133456_ AO22x1_ASAP7_75t_R to AO22x1_ASAP7_75t_L, setup at u_tracker.target_copy$_DFF_P_/D -0.6 to 16.9 ps
+    eco: 2 flavour swaps for setup, worst setup 11.7 ps
+    eco: 0 flavour swaps for slew, 0 pins still over 304.0 ps, 0 over 320 ps
+    eco: 92 endpoints under 10 ps of hold
+    eco: 46 flavour swaps for hold, 2 endpoints still under 10 ps
+    eco: hold at u_regs.u_rev_config.request_data[6]$_DFF_P_/SI stays at 6.2 ps
+    eco: hold at u_rev_rx.pin_data[26]$_DFF_P_/SI stays at 7.6 ps
+    eco: after flavour swaps
+    worst slack max 11.7
+    worst slack min 6.2
+    tns max 0.0
+    eco: no cell added or moved, the routed wires stand
+
+The two endpoints under 10 ps are scan-input paths (``scan_in[15]`` and
+``scan_in[14]``), whose flow view carries the 10 ps port margin. The final
+report's drop analysis read 0.38%.
+
+Sign-off of run O
+-----------------
+
+``signoff run signoff/dendera_tap.toml -D results=<eco> --record -j 8`` on
+run O's ECO result, in the project's checkout at commit 6545135 with this
+record's changes, ended::
+
+    FAIL  power        8 of 9 items passed, 1009 s
+            fail pending/run: nothing fails under the pending row dendera_tap:power:run: remove the row
+    FAIL  ir           2 of 3 items passed, 1392 s
+            fail pending/run: nothing fails under the pending row dendera_tap:ir:run: remove the row
+    SIGNOFF FAIL dendera_tap (not signed off): 26 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both checks ran and passed every item of their own (87.05 mW on the workload
+at TT; drop 0.676% on VDD and 0.719% on VSS against 1%, worst at the reverse
+descriptor FIFO's macro), and failed only on their rows in
+``signoff/pending``, which named run N's stop. The rows were removed, and the
+second run, ``--record -j 12`` on the same result, ended::
+
+    PASS  power        8 of 8 items passed, 1027 s
+    PASS  ir           2 of 2 items passed, 1232 s
+    SIGNOFF PASS dendera_tap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the same as the first run's, and ``runs/signoff.csv`` holds
+them (power 87.049 mW).
+
+Worst paths (slack in ps, sign-off):
+
+======  ======  ========  ==================================================================
+Mode    Corner  Check     Worst path
+======  ======  ========  ==================================================================
+func    SS      setup     +10.3, ``rec_ready`` to ``rec_data[19]``
+func    TT      setup     +107.8, ``rec_ready`` to ``rec_data[19]``
+func    FF      setup     +156.1, ``rec_ready`` to ``rec_data[16]``
+func    SS      hold      +30.3, ``rev_ew_data[20]`` to ``u_rev_eb.entry[3][20]``
+func    TT      hold      +18.1, ``u_frame_parser.word_data[4]`` to ``word_data[23]`` SI
+func    FF      hold      +10.0, ``rds_data[31]`` to ``u_rev_decoder.mem_write_data[31]``
+shift   SS      setup     +4,783.2, ``cclk_rst_n`` to ``u_tracker.entry_slot[10][1]``
+shift   FF      removal   +17.5, ``cclk_rst_n`` to ``u_cclk_rst_sync.stage1``
+shift   FF      hold      +10.0, as func FF
+======  ======  ========  ==================================================================
+
+Slew was at most 285.1 ps at SS (limit 320), clock slew 27.0 ps at TT (limit
+60) and capacitance 15.5 fF at FF (limit 23.0). Routing had 0 of 79,368 signal
+nets open and 0 violations. The mutants caught 28 of 30 (control 19 of 20).
+
+The target scripts on the ECO result, in the clone, all passed:
+
+- ``xprop`` and ``xprop-netlist``: no unknown output after reset;
+- ``latency`` and ``latency-netlist``: 4 cycles over 1,996 free releases;
+- ``utilization``: 54.4% at the floorplan;
+- ``gray-bus``: 106 to 362 ps a bit at SS, 38 ps of skew at most
+  (``u_rev_eb.u_read_pointer_sync``);
+- ``clock-tree``: cclk 202 to 277 ps at SS and 143 to 202 ps at FF, skew 37
+  and 33 ps; fck0 192, fck1 195, rck 196 and pclk 223 ps latest at SS;
+- ``scan-flush``: 16 chains, 11,709 flops;
+- ``slvt``: 1.5% (1,170 of 78,472 cells);
+- ``flow-check``: 8 of 8;
+- ``power-sources``: the feed points match the floorplan's M7 straps.
+
+``make port-hold`` on the first sign-off run's folder passed: 153 input ports
+with hold paths in functional mode, worst +15.7 ps at ``scan_in[15]`` (to
+``u_regs.u_rev_config.request_data[6]`` SI), and 158 in shift mode, worst
++17.5 ps at ``cclk_rst_n``, against the port margin of 10 ps.
+
+``make views`` and ``make views-check`` passed in the clone; the models are
+within 0.2 ps of flat timing (late clock-to-output of ``scan_out[15]``, shift
+SS) with ideal ports, and the block SDC agrees with each mode's own
+constraints within 0.5 ps.
+
+``make clock-power`` on the second run's power run passed::
+
+    PASS clock power: clock network 62.973 mW of 87.049 mW (72.3%)
+
+The layout picture ``runs/final.png`` is now drawn from run O's ECO result.
+
 Open
 ====
 
-- Sign-off's ``power`` and ``ir`` checks cannot run on this block while the
-  locked limits name a ``fakeregfile_64x64`` (see Sign-off of run N), so the
-  block is not signed off.
+- The reverse capacity is a listed miss (see Return to the 64x64).
 - Run M's ECO stage, whose incremental route did not converge, was stopped and
-  replaced by run N; run M has no ECO result.
+  replaced by run N; run M has no ECO result. Run N's block, with the four
+  slots, is superseded by run O.

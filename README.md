@@ -30,23 +30,19 @@ their read-back passing, and
 `signoff run signoff/dendera_tap.toml --release` on its ECO result at commit
 87e7883 ended `SIGNOFF PASS` (see [releases](runs/releases.rst)).
 
-The RTL has changed since release 1.1 (commit d34eb3f, see
-[reverse decoder](runs/reverse_decoder.rst)), and the block of this commit is
-**not signed off**. Every reverse block now leaves its decoder at the latency of
-a corrected one, so that a verdict never overtakes the copy it answers, and the
-reverse decoder keeps four codewords in a `fakeregfile_128x64`, so that it
-takes corrected blocks at 4 bytes a core cycle. The core grew inside the same
-die to keep 54% at the floorplan. Run N laid this block out from the clock tree
-on (run M's synthesis and placement), and
+The RTL has changed since release 1.1 (see
+[reverse decoder](runs/reverse_decoder.rst)). Every reverse block now leaves
+its decoder at the latency of a corrected one (commit d34eb3f), so that a
+verdict never overtakes the copy it answers, and the reverse decoder keeps two
+codewords in the requirements' 1R1W 64x64 (commit afb2efe). The block of this
+commit is **signed off**, with the reverse capacity listed as a miss (see What
+is open). Run O, a clean `make final THREADS=12` and `make eco THREADS=12` of
+commit 0962297 in a fresh clone with an empty `build/`, laid it out, and
 `signoff run signoff/dendera_tap.toml --record` on its ECO result ended
-`SIGNOFF FAIL dendera_tap (not signed off): 26 passed; failed: power, ir`.
-Every timing, electrical, clock, routing, DRC, LVS, equivalence, bench,
-mutant and coverage check passed. The power and drop checks stopped before
-they ran: the locked limits give macro power for a `fakeregfile_64x64`, the
-requirements' reverse FEC delay, and the block no longer has one (see What is
-open). Both stand in `signoff/pending`.
+`SIGNOFF PASS dendera_tap: 28 passed`. Every target script, `make port-hold`,
+the views and their read-back passed on the same result.
 
-The table gives run N's figures where a row names it; rows marked release 1.1
+The table gives run O's figures where a row names it; rows marked release 1.1
 give run L's, which stand for that release, not for this commit. Timing is at
 SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and the
 specification's uncertainty. The block is one flat level, so its flat timing in
@@ -55,37 +51,37 @@ figure that rests on them is an estimate.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| setup, functional, SS (5% OCV) | at least 0 | +14.8 ps (`u_tracker.rp_view_state[2]` to `u_tracker.rp_view_slot[6]`); release 1.1: +1.6 ps | sign-off, run N | closed |
-| setup, functional, TT and FF | at least 0 | +142.7 ps, +206.2 ps | sign-off, run N | closed |
-| hold, functional, FF | at least 0 | +9.9 ps (`u_rev_decoder.u_core.fill_slot[1]` to the reverse delay memory's `waddr_in[6]`) | sign-off, run N | closed |
-| hold at every port input, FF | at least +10 ps (release 1.1) | +11.8 ps functional (`scan_in[13]`), +10.3 ps shift (`scan_in[10]`); release 1.1: +13.8 and +11.8 ps | `make port-hold`, run N | closed |
-| hold, functional, SS and TT | at least 0 | +28.8 ps (`scan_in[13]`), +17.5 ps | sign-off, run N | closed |
-| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,794 ps (SS), hold +9.9 ps (FF), removal +19.5 ps (SS, `pclk_rst_n`) | sign-off, run N | closed |
-| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 207 to 282 ps SS, 149 to 203 ps FF (284 and 204 ps counted from the input of the pin's driving cell) | `make clock-tree`, run N | closed |
-| lane clocks insertion delay | at most 350 ps | fck0 199, fck1 187, rck 204 ps SS; pclk 218 ps | `make clock-tree`, run N | closed |
-| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 39 ps SS and 28 ps FF, lanes 30 to 35 ps SS, pclk 38 ps SS | `make clock-tree`, run N | closed |
-| Gray pointer buses, per bit | at most 800 ps | 170 to 274 ps launch clock to D, SS | `make gray-bus`, run N | closed |
-| Gray pointer buses, bit to bit | at most 300 ps | 60 ps worst (`u_fwd0_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run N | closed |
-| outline | 3:2, long edges west and east | 150.34 x 224.64 um core in the die fixed at RTL freeze (152.50 x 226.80 um), height over width 1.494 | `make flow-check`, run N | closed |
-| starting utilization | 54% | 54.0% at the floorplan | `make utilization`, run N | closed |
-| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run N | closed |
-| SLVT share | at most 35% of cells | 1.5% (1,216 of 80,341 cells) | `make slvt`, run N | closed |
-| static IR drop per rail | at most 2% (sign-off limit 1%) | not measured by sign-off: its `ir` check stops on the locked macro power, which names a `fakeregfile_64x64` that the block does not have; the flow's own analysis of the same database read 0.33% on each rail; release 1.1: VDD 0.677%, VSS 0.719% | flow's final report of the ECO stage, run N | open (`signoff/pending`) |
-| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 1,996 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run N | closed |
-| clock slew, slew, capacitance | sign-off limits | clock slew 55.8 ps TT (60); slew 270.2 ps SS (320); capacitance 14.7 fF FF (23.0) | sign-off, run N | closed |
-| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens of 81,237 nets | sign-off, run N | closed |
-| scan | 16 chains, each in one domain | 16 chains, 12,031 flops, flushed | `make scan-flush`, run N | closed |
-| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run N | closed |
-| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run N | closed |
-| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run N | closed |
-| reverse capacity | 4 bytes a core cycle (4.5 GB/s), with or without correctable errors | 4,004.4 MB/s of 4,000 offered at the reverse lane's 1 GHz, every block corrected, none dropped (`make rev-capacity`, run `rev_capacity`) | `make rev-capacity`, commit d34eb3f | closed |
-| a copy reaches the tracker before its own verdict | specification, Link assumptions | verdict at least 51.6 ns after its copy at N = 4 (80.0 ns at 8), over 260 placements of copy and ACK; far-end turnaround 140 ns | bench run `verdict_order`, commit 2819d05 | closed |
-| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run N | closed |
-| power (workload, TT) | none given (release 1.1: lower than release 1.0) | not measured: sign-off's `power` check stops on the locked macro power, as the drop check does; release 1.1: 87.14 mW | sign-off, run N | open (`signoff/pending`) |
-| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | not measured for this block, since `make clock-power` reads sign-off's power run; release 1.1: 63.0 mW of 87.1 mW | `make clock-power`, run L | closed in release 1.1 |
-| cells | about 50,000 planned, corrected to 75,288 | 78,874 at synthesis | the flow's `synth_stat.txt`, run M | closed |
-| FEC delay memories | 1R1W 128x64 forward and 1R1W 64x64 reverse | 1R1W 128x64 forward and 1R1W 128x64 reverse (`fakeregfile_128x64`), four reverse codewords for the reverse capacity | RTL of d34eb3f, sign-off `macros`, run N | missed (see What is open) |
-| hand-off views read back | within 3 ps of flat timing | models within 0.3 ps of flat timing (late clock-to-output of `scan_out[7]`, FF), every timed port with its arcs in both modes; block SDC slacks equal to the mode's own constraints' to the 0.01 ps printed, under sign-off conditions | `make views`, `make views-check`, run N | closed |
+| setup, functional, SS (5% OCV) | at least 0 | +10.3 ps (`rec_ready` to `rec_data[19]`); release 1.1: +1.6 ps | sign-off, run O | closed |
+| setup, functional, TT and FF | at least 0 | +107.8 ps, +156.1 ps | sign-off, run O | closed |
+| hold, functional, FF | at least 0 | +10.0 ps (`rds_data[31]` to `u_rev_decoder.mem_write_data[31]`) | sign-off, run O | closed |
+| hold at every port input, FF | at least +10 ps (release 1.1) | +15.7 ps functional (`scan_in[15]`), +17.5 ps shift (`cclk_rst_n`); release 1.1: +13.8 and +11.8 ps | `make port-hold`, run O | closed |
+| hold, functional, SS and TT | at least 0 | +30.3 ps (`rev_ew_data[20]` to `u_rev_eb.entry[3][20]`), +18.1 ps | sign-off, run O | closed |
+| setup and hold, shift, SS/TT/FF | at least 0 | setup +4,783 ps (SS), hold +10.0 ps (FF), removal +17.5 ps (FF, `cclk_rst_n`) | sign-off, run O | closed |
+| cclk insertion delay, pin to flop or macro | at most 350 ps (release 1.1: 300 ps from the pin) | 202 to 277 ps SS, 143 to 202 ps FF (279 and 203 ps counted from the input of the pin's driving cell) | `make clock-tree`, run O | closed |
+| lane clocks insertion delay | at most 350 ps | fck0 192, fck1 195, rck 196 ps SS; pclk 223 ps | `make clock-tree`, run O | closed |
+| skew within each domain | at most 80 ps (release 1.1: 60 ps) | cclk 37 ps SS and 33 ps FF, lanes 32 to 35 ps SS, pclk 30 ps SS | `make clock-tree`, run O | closed |
+| Gray pointer buses, per bit | at most 800 ps | 106 to 362 ps launch clock to D, SS | `make gray-bus`, run O | closed |
+| Gray pointer buses, bit to bit | at most 300 ps | 38 ps worst (`u_rev_eb.u_read_pointer_sync`, SS) | `make gray-bus`, run O | closed |
+| outline | 3:2, long edges west and east | 148.18 x 222.48 um core, fixed at RTL freeze, in a die of 152.50 x 226.80 um, height over width 1.501 | `make flow-check`, run O | closed |
+| starting utilization | 54% | 54.4% at the floorplan | `make utilization`, run O | closed |
+| routing layers | M1 to M7 | signals M2 to M7, supply pins on M7 | `make flow-check` and sign-off routing, run O | closed |
+| SLVT share | at most 35% of cells | 1.5% (1,170 of 78,472 cells) | `make slvt`, run O | closed |
+| static IR drop per rail | at most 2% (sign-off limit 1%) | VDD 0.676%, VSS 0.719%, worst at the reverse descriptor FIFO's macro | sign-off, run O | closed |
+| release latency, no bank conflict | at most 5 cclk cycles | 4 cycles over 1,996 free releases, on the RTL and on the netlist | `make latency`, `make latency-netlist`, run O | closed |
+| clock slew, slew, capacitance | sign-off limits | clock slew 27.0 ps TT (60); slew 285.1 ps SS (320); capacitance 15.5 fF FF (23.0) | sign-off, run O | closed |
+| DRC, LVS, routing | no class beyond a stock block's | pass; 0 routing violations, 0 opens of 79,368 nets | sign-off, run O | closed |
+| scan | 16 chains, each in one domain | 16 chains, 11,709 flops, flushed | `make scan-flush`, run O | closed |
+| no unknown control output after reset | none | none on RTL and netlist | `make xprop`, `make xprop-netlist`, run O | closed |
+| forward throughput, sustained workload | 4 GB/s from the lanes (locked minimum 3,960 MB/s) | 3,999.4 MB/s (`bench_fwd_mbps`, bench run `workload`), no block dropped | sign-off bench, run O | closed |
+| reverse throughput, sustained workload | 1 GB/s from the lane (locked minimum 990 MB/s) | 999.7 MB/s (`bench_rev_mbps`, bench run `workload`) | sign-off bench, run O | closed |
+| reverse capacity | 4 bytes a core cycle (4.5 GB/s), with or without correctable errors | 2,002.2 MB/s of 4,000 offered at the reverse lane's 1 GHz with a correctable error in every block, 88 of 174 blocks dropped; the two codeword slots of the 64x64 hold each block for a corrected block's latency (see What is open) | `make rev-capacity`, commit afb2efe | missed (`signoff/pending`) |
+| a copy reaches the tracker before its own verdict | specification, Link assumptions | verdict at least 51.6 ns after its copy at N = 4, 62.2, 70.2, 75.6 and 80.0 ns at N = 5 to 8, over 260 placements of copy and ACK; far-end turnaround 140 ns | bench run `verdict_order`, commit 6545135 (N = 5 to 7 built outside sign-off, see [reverse decoder](runs/reverse_decoder.rst)) | closed |
+| forward capacity, `FWD_RS_SYMBOLS` = 4 | 4.5 GB/s at 4 symbols a cycle (9 GB/s at 8) | 7,996.3 MB/s (`bench_fwd_peak_mbps`, bench run `capacity`), all that the two lanes offer at 1 GHz | sign-off bench, run O | closed |
+| power (workload, TT) | none given (release 1.1: lower than release 1.0) | 87.05 mW; release 1.1: 87.14 mW | sign-off, run O | closed |
+| clock network power (workload, TT) | release 1.1: measured, lower than release 1.0 | 62.97 mW of 87.05 mW; release 1.1: 63.0 mW of 87.1 mW | `make clock-power`, run O | closed |
+| cells | about 50,000 planned, corrected to 75,288 | 77,158 at synthesis | the flow's `synth_stat.txt`, run O | closed |
+| FEC delay memories | 1R1W 128x64 forward and 1R1W 64x64 reverse | 1R1W 128x64 forward (`fakeregfile_128x64`) and 1R1W 64x64 reverse (`fakeregfile_64x64`), among the 13 macros | RTL of afb2efe, sign-off `macros`, run O | closed |
+| hand-off views read back | within 3 ps of flat timing | models within 0.2 ps of flat timing (late clock-to-output of `scan_out[15]`, shift SS), every timed port with its arcs in both modes; block SDC slacks equal to the mode's own constraints' to the 0.01 ps printed, under sign-off conditions | `make views`, `make views-check`, run O | closed |
 
 The forward path's capacity depends on the decoder's parallelism, `FWD_RS_SYMBOLS`.
 The block is built with 4 symbols a cycle. The decoder then takes a clean block at the word
@@ -105,54 +101,47 @@ synthesis, which the block passes.
 
 ## What is open
 
-`signoff/pending` holds the power and drop checks of the block and of the
-derivative (below), and the derivative's goal `bench_fwd_peak_mbps` (see
-Derivative at 8 symbols a cycle).
+`signoff/pending` holds the reverse capacity (`rev-capacity`), the power and
+drop checks of the derivative, which has no routed layout, and the
+derivative's goal `bench_fwd_peak_mbps` (see Derivative at 8 symbols a cycle).
 
-- **This commit's block is not signed off.** The requirements give the
-  reverse FEC delay as a 1R1W 64x64 memory and the reverse path's capacity as
-  4 bytes a core cycle, and the block cannot have both. A 64x64 holds two
-  codewords; with two, corrected reverse blocks were taken at about 1.8 bytes
-  a cycle, and with every reverse block held for a corrected block's latency
-  (so that a verdict never overtakes its copy) two slots dropped clean blocks
-  at full rate in the decoder's unit test. Since commit d34eb3f the reverse
-  decoder keeps four codewords in a `fakeregfile_128x64`, and the block meets
-  the capacity (4,004.4 MB/s carried, none dropped). The locked limits give
-  macro power for the drop analysis per macro name and name a
-  `fakeregfile_64x64`, so sign-off's `power` and `ir` checks stop before they
-  run ("fakeregfile_64x64 must be a macro of the layout"), and run N's
-  sign-off ended FAIL on those two checks alone. Only a change of the
-  requirements settles it: either the locked limits name the macros that the
-  block has, or the reverse decoder goes back to the 64x64 with the reverse
-  capacity listed as a miss.
-- Run N is not a clean `make signoff` of one commit. It ran from run M's
-  synthesis and placement in the project's checkout, the ECO stage's script
-  changed between its five tries on the same routed database (commit e79db37
-  is the one that ran to the end, but for one report line), and the sign-off
-  run, the target scripts and the views ran as commands of their own after
-  it, not through `make signoff`.
-- Sign-off measured neither power nor drop for this block. The flow's own
-  drop analysis of run N's ECO result (OpenROAD's `analyze_power_grid` in the
-  ECO stage's final report) read 0.33% on each rail with every shape
-  connected; release 1.1's sign-off read 0.677% and 0.719% with the locked
-  macro power.
-- The ECO stage now adds cells only for a hold miss of more than 1 ps in the
+- **Reverse capacity, missed.** The requirements give the reverse path 4 bytes
+  a core cycle, and the reverse FEC delay as a 1R1W 64x64, which holds two
+  codewords of 64 words. Every reverse block holds its slot for a corrected
+  block's latency, about 64 + 93 + 60 = 217 cycles from its first word to its
+  last read, so that a verdict never overtakes its copy. At 4 bytes a core
+  cycle a block arrives every 64 cycles, and the two slots take every second
+  one, clean or corrected: `make rev-capacity` carried 2,002.2 MB/s of 4,000
+  offered at the reverse lane's 1 GHz and dropped 88 of 174 blocks. The rated
+  reverse lane (`rck` at 250 MHz, 1 GB/s) brings a block every 292.5 cycles,
+  and the `workload` run carries it with no block dropped. A verdict held for
+  the corrected latency outside the delay memory, or a decoder that lets the
+  next codeword write behind the read, might carry the capacity in the 64x64;
+  neither was tried. The decoder unit test lets clean reverse blocks sent back
+  to back at full rate be dropped (12 of 24), as it lets corrected ones (20 of
+  40), and checks every block that leaves.
+- Run O is not a `make signoff`. The flow (`make final`, then `make eco`, at
+  12 threads) ran in a fresh clone of commit 0962297 with an empty `build/`;
+  the target scripts, `make port-hold` and the views ran there on its ECO
+  result as commands of their own. Sign-off ran in the project's checkout at
+  the later commit whose documents and `signoff/pending` this README
+  describes; its first run ended `SIGNOFF FAIL` on `power` and `ir` only,
+  because their pending rows from run N matched nothing any more (both checks
+  passed, 87.05 mW and 0.719%), and the rows were removed before the second.
+- The ECO stage adds cells only for a hold miss of more than 1 ps in the
   flow's view (`ECO_HOLD_FLOOR`, in `flow/config.mk`), since run M's
   incremental detailed route of five new or resized cells did not converge.
-  Run N's ECO stage left two scan-input paths at 0.0 and +1.8 ps in the
-  flow's view, which holds 10 ps of port margin on top; `make port-hold`, in
-  sign-off's FF parasitics, read them at +10.3 ps (`scan_in[10]`, shift) and
-  +11.8 ps (`scan_in[13]`), 0.3 and 1.8 ps above the port margin.
+  Run O's ECO stage made 2 flavour swaps for setup and 46 for hold, added no
+  cell and left two scan-input paths at +6.2 and +7.6 ps in the flow's view,
+  which holds 10 ps of port margin on top; `make port-hold` read every port
+  input at +15.7 ps or more.
 - The far-end turnaround that the block tolerates is 140 ns (specification,
   Link assumptions), set by the longest verdict path, 154 ns. Release 1.1's
   specification gave 30 ns, which held only for clean reverse blocks.
-- At the reverse capacity the reverse record buffer logs only part of the
-  frames: in `rev_capacity` 124 of 320 frames were dropped and counted in
-  `REV_FRAMES_DROPPED`, with the record port always ready. The run counts
-  decoded blocks (`REV_BLOCKS`), as the forward capacity runs count forward
-  blocks. At the specified 1 GB/s no frame is dropped (`workload`).
 - `rev_capacity` is not among sign-off's bench runs, which take at most 12 per
-  design. It runs through `make rev-capacity` and in CI.
+  design. It runs through `make rev-capacity` and in CI, where its failure
+  counts as a listed miss.
+- `signoff run --release` was not run on run O's result.
 
 Release 1.1, run L, took 136 minutes for the clean `make signoff THREADS=12`
 (49 of them in detailed routing, peak 32.5 GB). Its routed block is byte for
@@ -206,11 +195,12 @@ run `capacity_corrected` in place of `capacity`.
 
 The placement and tree-trial figures below come from the inputs of commit
 e546c17 (see [derivative placement](runs/n8_placement.rst)). The reverse
-decoder's four slots (commit d34eb3f) changed the derivative's RTL as they did
-the block's: `make floorplan VARIANT=n8` at commit a205824 gave 82,283 cells
-at synthesis and 12,010 um2 of cells with 6,707 um2 of macros, 54.7% of its
-unchanged core. Its placement was not run again outside CI, which places it
-globally and runs sign-off's early checks on it.
+decoder's wait for a corrected block's latency (commits d34eb3f and afb2efe)
+changed the derivative's RTL as it did the block's: `make floorplan VARIANT=n8`
+on the RTL of afb2efe gave 81,013 cells at synthesis and 11,817 um2 of cells
+with 6,660 um2 of macros, 54.0% of its unchanged core. Its placement was not
+run again outside CI, which places it globally and runs sign-off's early checks
+on it.
 
 | figure | block (release 1.1) | derivative |
 |---|---|---|
@@ -252,7 +242,7 @@ passed. Open:
 The RTL was frozen at commit 1c1d1de, after the bench, mutant and coverage
 checks passed on it and the first full pass to GDS ran on it. Since then an RTL
 change needs a reason from a report, a review finding or a failing test, named
-in its commit. Commit 9ad9c80 made the two changes so far, each for a sign-off
+in its commit. Commit 9ad9c80 made the first two changes, each for a sign-off
 line of clean build C:
 
 - The forward decoder's read side keeps its own copy of the chosen slot's error
@@ -261,6 +251,12 @@ line of clean build C:
 - The reverse record buffer drives the reverse tag's constant bits (15 and 0)
   where the tag leaves its queue, for sign-off's `rtl` item, which found two
   registers that differ behind three registers that only ever held a constant.
+
+Commits d34eb3f and afb2efe changed the reverse decoder
+([reverse decoder](runs/reverse_decoder.rst)). Every reverse block leaves at
+the latency of a corrected one, for the bench run `verdict_order`, which failed
+on commit 461d42f. The reverse FEC delay is the requirements' 64x64 with two
+codeword slots; d34eb3f had four in a 128x64, and afb2efe undid that.
 
 The outline was fixed at the same time: the flow settings give the core of
 clean build C (148.176 x 222.48 um), so RTL changes no longer move it, and the
@@ -447,8 +443,11 @@ checkout with an empty `build/`:
 env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
-CI aims at 20 minutes, and with the derivative's lane it misses them. The last
-cold run, of commit 94fca08 in a fresh clone at nice 10 beside run N's
+CI aims at 20 minutes, and with the derivative's lane it misses them. A cold
+run of commit 6545135 in a fresh clone with an empty `HOME`, at nice 10 beside
+run O's clock tree, global route and detailed routing, passed 21 steps and
+counted `rev-capacity` as a listed miss in 3,026 s. An earlier cold run, of
+commit 94fca08 in a fresh clone at nice 10 beside run N's
 detailed routing (twelve routing threads), passed all twenty-three steps in
 3,794 s; its syntheses took 1,259 and 1,288 s and its global placements 1,678
 and 2,092 s, so it says nothing of the time alone. A cold run of commit 48bd05c
