@@ -35,12 +35,14 @@ The RTL has changed since release 1.1 (see
 its decoder at the latency of a corrected one (commit d34eb3f), so that a
 verdict never overtakes the copy it answers, and the reverse decoder keeps two
 codewords in the requirements' 1R1W 64x64 (commit afb2efe). The block of this
-commit is **signed off**, with the reverse capacity listed as a miss (see What
-is open). Run O, a clean `make final THREADS=12` and `make eco THREADS=12` of
-commit 0962297 in a fresh clone with an empty `build/`, laid it out, and
+commit passes sign-off, and one target, the reverse capacity, is missed and
+listed in `signoff/pending` (see What is open). Run O, a clean
+`make final THREADS=12` and `make eco THREADS=12` of commit 0962297 in a fresh
+clone with an empty `build/`, laid it out, and
 `signoff run signoff/dendera_tap.toml --record` on its ECO result ended
 `SIGNOFF PASS dendera_tap: 28 passed`. Every target script, `make port-hold`,
-the views and their read-back passed on the same result.
+the views and their read-back passed on the same result. Run O is these steps
+run one by one, not one `make signoff` (see What is open).
 
 The table gives run O's figures where a row names it; rows marked release 1.1
 give run L's, which stand for that release, not for this commit. Timing is at
