@@ -313,7 +313,7 @@ The target scripts on the ECO result (``make -k`` of every target but
 - ``xprop`` and ``xprop-netlist``: no unknown output after reset;
 - ``latency`` and ``latency-netlist``: 4 cycles over 1,996 free releases;
 - ``utilization``: 54.0% at the floorplan;
-- ``gray-bus``: 170 to 274 ps a bit at SS, 60 ps of skew at most
+- ``gray-bus``: 105 to 390 ps a bit at SS (launch clock pin to D), 60 ps of skew at most
   (``u_fwd0_eb.u_read_pointer_sync``);
 - ``clock-tree``: cclk 207 to 282 ps at SS and 149 to 203 ps at FF, skew 39
   and 28 ps; fck0 199, fck1 187, rck 204 and pclk 218 ps latest at SS;
