@@ -446,7 +446,9 @@ env -i PATH=$PATH HOME=$(mktemp -d) CI=true bash .ci/run
 ```
 
 CI aims at 20 minutes, and with the derivative's lane it misses them. A cold
-run of commit 6545135 in a fresh clone with an empty `HOME`, at nice 10 beside
+run of commit dc373f2 in a fresh clone with an empty `HOME`, alone on the
+machine, passed 21 steps and counted `rev-capacity` as a listed miss in
+1,444 s. A cold run of commit 6545135 in a fresh clone with an empty `HOME`, at nice 10 beside
 run O's clock tree, global route and detailed routing, passed 21 steps and
 counted `rev-capacity` as a listed miss in 3,026 s. An earlier cold run, of
 commit 94fca08 in a fresh clone at nice 10 beside run N's
